@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 150000
+
+[timing]
+max_slew_ns = 0.150
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.678
+uncertainty_ns = [0.005, 0.020]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.020]
+
+[routing]
+top_layer = "M6"
+
+[limits]
+ir_drop_pct = 0.7
+
+[power]
+macro_mw.fakeram7_64x256 = 2.5
+macro_mw.fakeram7_128x64 = 1.5
