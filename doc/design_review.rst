@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, working concrete cases through it. A second reading added cases
+on weight updates and resets. Each finding below held for the plan as first
+written, and the fix is now in the specification. The last column names the test
+or run that covers it. Test runs are the top-level testbench's plusargs
+(``test=NAME``), unit benches are under ``tests/unit``, and runs are recorded in
+``runs/``.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 18
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - The triplet stage reads a derivative row again before its write-back has
+       landed (triplets (17, 19) then (18, 19)), so earlier terms are lost.
+     - Row ``j`` is summed in registers and added once per loop, the write-back
+       is forwarded to the read when rows match, and a read meeting a write on
+       one macro waits a cycle.
+     - unit bench ``tests/unit/deriv`` (every triplet order for 2 to 20
+       members, bit-exact against the model), ``test=workload``
+   * - R2
+     - One descriptor port set per side must serve two lanes, so 1,026 nets run
+       along a 12 um channel with 770 tracks before the multicast.
+     - Four descriptor port sets on ``nnp_desc``, each opposite its lane.
+     - floorplan check (pin sides), ``runs/`` placement records
+   * - R3
+     - A fixed 16-weight word does not scale with the column count (357 cycles
+       at 12 columns instead of 267).
+     - ``LANE_COLUMNS`` is 6, 8, 12 or 16 with ``C`` weights a word packed
+       without gaps.
+     - ``test=workload`` figure at the chosen count, model packing tests at
+       every count
+   * - R4
+     - Multicast wires over ``nnp_desc`` cannot be repeated, and 360 um of M7
+       has a transition of about 215 ps.
+     - All 513 wires run in the two vertical channels with repeaters.
+     - floorplan check (channels), top placement record
+   * - R5
+     - SRAMs between a lane's logic and its pin edge force 1,687 or more nets
+       across the macros on M6 alone.
+     - SRAMs on the far side, logic band on the pin edge, 2:1 pre-mux in each
+       pin channel.
+     - lane placement record (congestion), floorplan check
+   * - R6
+     - The outlines were not drawn from the specified utilization.
+     - Utilization is cell area after scan over the core less macros and halos,
+       and outlines come from the first synthesis.
+     - floorplan check (utilization), synthesis run record
+   * - R7
+     - A core reset in mid-atom misframes both streams.
+     - ``atom_first`` and ``force_first``, and the writer drops beats until a
+       header after a reset.
+     - ``test=reset_core``
+   * - R8
+     - The A0 hold margin equals the B0 uncertainty step, so B0 would touch
+       every repaired path.
+     - A0 repairs hold to about 12 ps at FF and slew below 110 ps, and counts
+       the B0 step before freezing.
+     - first full layout pass (not yet run)
+   * - W1
+     - Atoms streaming during a weight update run on a mixture of old and new
+       words, because the lane takes single words between atoms.
+     - ``CTRL.HOLD`` stops new atoms and ``STATUS.IDLE`` reports the drain.
+       Weight and parameter writes are taken only while idle, else SLVERR.
+     - ``test=axi``
+   * - W2
+     - A core reset alone can leave an accepted AXI write without a response,
+       and an AXI reset alone can leave the weight group count out of step.
+     - Accesses caught by a core reset are answered SLVERR. Either reset clears
+       the staging register, and software rewrites a group from quarter 0.
+     - ``test=reset_core``, ``test=reset_axi``
+   * - W3
+     - An AXI clock gate held open in reset clocks the AXI domain at 678 ps,
+       which sign-off never times.
+     - Only ``axi_clk_en`` opens the gate in functional mode. The AXI reset is
+       held for two ``axi_clk`` edges after release, and the core ignores the
+       slave meanwhile.
+     - ``test=reset_axi`` (with ``axi_clk_en`` low in reset), clock
+       constraints
+   * - W4
+     - A reset synchronizer that asserts at once reaches running synchronous
+       logic inside its setup window.
+     - Assertion passes through the same two flops as release.
+     - crossings check at sign-off (not yet run), ``test=reset_core``
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 18
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - More than 22 angular neighbors overflow a slot.
+     - The angular set is capped at 20 and the records at 32, with flags.
+     - ``test=mixed`` (overflow atoms)
+   * - M2
+     - 190 reads and 32 writes a 200-cycle atom exceed one port.
+     - Two pairs in each per-pair word.
+     - unit bench ``tests/unit/deriv``, ``test=workload``
+   * - M3
+     - A radial derivative word at 20 bits needs 300 bits.
+     - 16-bit scalars, 240 bits.
+     - model tests, ``test=workload``
+   * - M4
+     - A fixed-priority gradient arbiter reorders atoms.
+     - Gradient streams are taken in dispatch rotation.
+     - ``test=backpressure``
+   * - M5
+     - Registered handshakes at crossings send a word twice or drop one.
+     - Credits at every partition crossing.
+     - every run (exact beat counts)
+   * - M6
+     - A registered AWREADY accepts a write during a core reset.
+     - The AXI side sees the core reset and holds its readies low.
+     - ``test=reset_core``
+   * - M7
+     - A long core reset stalls the AXI master.
+     - None. No port may take a transfer while the logic behind it is in reset,
+       and :doc:`interface` states it.
+     - ``test=reset_core``
+   * - M8
+     - An AXI reset with ``axi_clk_en`` low never clocks the AXI flops.
+     - The AXI outputs are gated off from the core domain until two
+       ``axi_clk`` edges after release (replacing the gate held open, see W3).
+     - ``test=reset_axi``
+   * - M9
+     - A weight write between the forward and reverse passes gives forces of no
+       network.
+     - Weight writes only while the tile is idle (W1).
+     - ``test=axi``
+   * - M10
+     - SRAM input hold at FF is short of 50 ps.
+     - One delay cell on each SRAM input net as well as the clock lead.
+     - first full layout pass (not yet run)
+   * - M11
+     - Lanes need MX and R180 copies as well as MY.
+     - Orientations R0, MX, MY and R180.
+     - floorplan check (orientations)
+   * - M12
+     - A 32-bit write cannot change part of a 128-bit word.
+     - A staging register, committed by the fourth write of a group.
+     - ``test=axi``, every run's weight load

@@ -1,0 +1,61 @@
+Integration notes
+=================
+
+These notes are for the chip team that places 48 tiles. The ports and registers
+are in :doc:`interface`, and the outline, pins and grid in :doc:`floorplan`.
+
+Clocks
+------
+
+* ``clk`` is the only clock input. The tile's own tree starts at the ``clk`` pin
+  on the west edge.
+* ``axi_clk_en`` must be high in every second ``clk`` cycle, with the chip's AXI
+  clock rising on the edges that it enables. It is timed as a 300 ps input on
+  ``clk`` and is the AXI clock's phase at the boundary. The AXI4-Lite port is
+  timed against ``axi_clk`` with a 610 ps budget each way.
+* In scan shift only ``clk`` runs, at 10 ns, with ``scan_en`` high.
+
+Resets
+------
+
+* ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and may be asserted
+  and released in any order. Each is synchronized inside the tile.
+* Hold ``rst_n`` low for at least four ``clk`` cycles. The tile takes atoms and
+  AXI accesses a few cycles after release, and holds its ready outputs low
+  until then.
+* ``axi_clk_en`` may be low during an AXI reset. The AXI outputs stay low until
+  two ``axi_clk`` edges have passed after the release.
+
+Software
+--------
+
+To load or change a network or the parameters:
+
+#. Set ``CTRL.HOLD``.
+#. Poll ``STATUS`` until ``IDLE`` reads 1. Atoms already in the tile finish and
+   leave on the force stream.
+#. Write ``PARAM`` and the weight words. Each weight half takes four writes in
+   quarter order, and the fourth commits it.
+#. Clear ``CTRL.HOLD``.
+
+A core reset clears the parameters and ``CTRL`` but not the weights. After either
+reset, an interrupted weight group must be written again from quarter 0.
+
+Streams
+-------
+
+* The atom sender may hold a beat through a core reset. The tile drops beats
+  until the next header, so a partly sent atom is lost and the stream stays
+  framed.
+* The force receiver finds each atom's first beat by ``force_first``, also after a
+  core reset.
+* The multicast bus is passed from the north edge to the south edge with exactly
+  two cycles of latency in every state of the tile, resets included.
+
+Hand-off views
+--------------
+
+``make views`` builds, for each level, the GDS, the LEF abstract, the Liberty
+views by corner, the netlist, the SPEF by corner and the SDC by mode, under
+``build/views``. The figures in the README say which run they come from and
+whether that run is signed off.

@@ -1,0 +1,286 @@
+Poinsettia-NNP tile specification
+=================================
+
+Poinsettia-NNP is the neural-network potential tile of a molecular-dynamics
+accelerator. The chip carries 48 of them. A tile takes one center atom with up to
+32 neighbors and returns the atom's energy and a force for every pair. It runs at
+1.475 GHz (678 ps) at the SS corner, 0.63 V and 100 C, in ASAP7, with about
+300,000 placed cells and 66 SRAM macros in three hardened levels.
+
+What is seen at the ports and registers is in :doc:`interface`, and the
+arithmetic in :doc:`numerics`. This page covers the structure, the clocks, the
+budgets and the margins.
+
+Data flow
+---------
+
+An atom moves through the tile in this order:
+
+#. The header and the record beats arrive on the west edge. The atom writer
+   stores up to 32 records in the neighbor-record SRAM.
+#. The pair stage reads one record a cycle. It computes the distance, the unit
+   vector, the cutoff function, the 12 radial functions of the neighbor's element
+   with their derivatives, and the two angular radial factors. It writes one
+   radial derivative word a record to the derivative buffer and one per-pair term
+   for each neighbor inside the angular cutoff to the per-pair SRAM.
+#. The triplet stage walks the pairs of the angular set, one triplet a cycle, and
+   accumulates the 16 angular functions and their derivative rows.
+#. The 64 descriptors leave ``nnp_desc`` as one 1,024-bit BF16 word, on the port
+   set of the next lane in strict rotation.
+#. The lane runs its element's network forward and backward and returns the
+   energy and the 64 descriptor gradients.
+#. The force scatter takes the gradient streams in the same rotation, multiplies
+   them by the stored derivatives and sends the energy beat and one force beat per
+   stored record.
+
+Atoms leave in arrival order. Back-pressure on the force output or a slow lane
+stalls the tile and never reorders atoms.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - contents
+     - SRAMs
+   * - top
+     - ``nnp_tile``
+     - 1
+     - I/O registers, AXI4-Lite slave and register block, weight staging and
+       write path, reset synchronizers, AXI clock gate, multicast stages
+     - none
+   * - descriptor partition
+     - ``nnp_desc``
+     - 1
+     - atom writer, neighbor-record store, pair stage, triplet stage, derivative
+       buffer controller, descriptor output and dispatch, gradient intake, force
+       scatter, parameter registers
+     - 13 of 64x256, 1 of 128x64
+   * - network lane
+     - ``nnp_lane``
+     - 4
+     - descriptor register, sequencer, weight store and bank select, multiply
+       columns, adder tree, activation unit, activation store, gradient buffer
+     - 12 of 256x128, 1 register file of 64x64
+
+The descriptor rotation and the gradient rotation are kept in ``nnp_desc``,
+next to the data that they steer. The top only wires the four port sets from
+``nnp_desc`` to the lanes, so no descriptor bit passes through a top register.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+   * - derivative buffer
+     - ``fakeram7_64x256``
+     - 12
+     - six atom slots of ten addresses in every macro
+   * - per-pair terms
+     - ``fakeram7_64x256``
+     - 1
+     - two atom buffers, two pairs a word
+   * - neighbor records
+     - ``fakeram7_128x64``
+     - 1
+     - four atom buffers of 32 records
+   * - weights
+     - ``fakeram_256x128``
+     - 12 a lane
+     - six banks of 256 words by 256 bits
+   * - activations
+     - ``fakeregfile_64x64``
+     - 1 a lane
+     - h1, fp1, h2 and fp2 as BF16, four a word
+
+Every macro sits behind a wrapper (``nnp_sram_*``, ``nnp_regfile_64x64``). The
+kit has no usable simulation model for 64x256, 128x64 or the register file, so
+the project keeps its own behavioral models with the kit's pin names in
+``rtl/macros``. Their Liberty views are typical only, so every timing figure
+through a macro carries a 10% derate and is an estimate.
+
+Derivative buffer
+~~~~~~~~~~~~~~~~~
+
+A slot holds one atom. Record ``j`` has one radial word in macro ``j % 12`` at
+slot address ``j / 12``, so 32 records use three addresses. Member ``i`` of the
+angular set has a row of four words in macros ``4 (i % 3)`` to ``4 (i % 3) + 3``
+at slot address ``3 + i / 3``, so 20 rows use seven addresses and a row is read
+and written in one cycle. The ten addresses of a slot hold 120 words, of which
+32 radial and 80 angular are used.
+
+Six slots cover the atoms in flight. The pair and triplet stages hold one or
+two, the four lanes hold up to four, and the force scatter reads the slot of the
+lane that it serves.
+
+Derivative rows
+~~~~~~~~~~~~~~~
+
+The triplet stage loops over ``j`` and, inside, over ``k > j``. Row ``k`` is a
+read-modify-write of four words every cycle. Row ``j``'s terms are summed in
+registers and added once after its loop. A row can come back before its own
+write-back has landed, as triplets (17, 19) and (18, 19) do, so the write-back is
+forwarded to the read when the rows match. A read that meets a write on the same
+macro waits a cycle.
+
+Each row holds 16 scalars ``S`` and 16 vectors ``V``. The derivative of angular
+function ``m`` by neighbor ``i`` is ``S[m] u_i + V[m]``. Keeping the part along
+the neighbor's own unit vector as a scalar saves 48 multipliers a row in the
+triplet stage, and the force scatter applies ``u_i`` once per record.
+
+Weights
+~~~~~~~
+
+A lane reads 256 bits a cycle from a pair of SRAMs. At ``C`` columns a logical
+word holds one input's weights for ``C`` consecutive neurons, packed without gaps.
+One element's network takes 346 physical words at every supported ``C``, and the
+four elements take 1,384 of the 1,536. The forward pass gives each column one
+neuron and broadcasts the input. The reverse pass reads the same words, input by
+input, and sums the ``C`` products in the adder tree, so no transposed copy of
+the weights is needed.
+
+``LANE_COLUMNS`` takes a divisor of 48 that one 256-bit read can feed (6, 8, 12
+or 16). At 6 and 12 a staging register of two physical words and a rotator
+deliver ``C`` weights a cycle. The customer's range runs from 6 to 20, but other
+counts leave columns idle in every layer and counts above 16 need a 384-bit read.
+
+The 256x128 macro has no write mask. AXI4-Lite writes 32 bits at a time into a
+128-bit staging register in the top, and the fourth write of a group commits the
+word to all four lanes. Weight and parameter writes are taken only while the tile
+is held idle, so an atom never runs on a mixture of old and new values.
+
+Throughput
+----------
+
+A lane needs 10,848 multiply-accumulates an atom, forward and reverse, so at
+``C`` columns about 10,850 / C cycles plus about 70 cycles of fill between layers.
+At 16 columns that is about 750 cycles, and four lanes give one atom every 188
+cycles. The triplet stage needs 190 cycles for 20 angular neighbors and the pair
+stage needs about 130 for 32 records, overlapped with the triplet stage of the
+previous atom. The tile therefore sustains one atom per 200 cycles at 16 columns,
+and the figure scales as 16 / C for smaller counts (267 at 12, 400 at 8).
+
+The workload run of the testbench measures the figure. It prints
+``FIGURE cycles_per_atom`` and ``FIGURE lane_columns``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port ``clk``
+     - 678 ps
+     - everything except the AXI4-Lite slave
+   * - ``axi_clk``
+     - clock gate on ``clk``, enabled by port ``axi_clk_en``
+     - 1,356 ps
+     - AXI4-Lite slave
+   * - ``clk`` in scan shift
+     - port ``clk``
+     - 10 ns
+     - every scan flop
+
+The chip's clock controller drives ``axi_clk_en`` high in every second core
+cycle, and the tile gates its own core clock with it. ``axi_clk`` is a generated
+clock with edges 1, 2 and 5 of ``clk``, and both domains hang on one tree. Paths
+between them are synchronous and timed, without synchronizers. A signal from the
+core to the AXI slave is held until the AXI side has taken it, because a
+one-cycle core pulse can fall between two ``axi_clk`` edges.
+
+Each reset port is synchronized by two flops on ``clk``, for assertion as well as
+release, so no register sees an asynchronous edge. All other registers use
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
+partitions take the synchronized core reset as a synchronous input and register
+it at their pin. The AXI slave's reset is held for two ``axi_clk`` edges after
+the synchronized release, and the AXI ready and valid outputs are gated off from
+the core domain while either reset applies, so the port is quiet even when
+``axi_clk_en`` is low. In functional mode only ``axi_clk_en`` opens the clock
+gate, so the AXI domain never sees a 678 ps cycle.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and only
+``clk`` runs, at 10 ns.
+
+Floorplan
+---------
+
+The tile is a rectangle, wider east-west. ``nnp_desc`` stands in the middle at
+full height, with two lanes west of it and two east, one above the other. The
+lanes are placed R0, MX, MY and R180, so every lane's pin edge faces
+``nnp_desc`` with its descriptor and gradient pins near the tile's middle row.
+Each lane has its own descriptor port set on ``nnp_desc``, so every bit crosses a
+12 um channel at right angles. Channels between the partitions are 12 um, with 12
+um strips along the north, south and west edges. The multicast bus runs north to
+south in the two vertical channels, with its first stage in the north strip and
+its second in the south strip, so no multicast wire runs over ``nnp_desc``.
+
+The outlines, the macro and pin placement and the power grid are derived in
+:doc:`floorplan`.
+
+Power
+-----
+
+M8 and M9 carry the tile grid, M7 joins it to the partitions' M6 straps, the
+partitions route signals on M1 to M6 and the top on M1 to M7. The static drop
+budget of 2.5% a rail is shared as 0.7% inside each partition and 1.8% in the
+top grid, because the drops add. Macros are counted at 4 mW for each 256x128,
+2.5 mW for each 64x256 and 1.5 mW for the others.
+
+Timing budgets
+--------------
+
+At SS with 5% OCV, 20 ps setup uncertainty and the SRAM derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - weight read, one cycle
+     - SRAM access 240 ps, pre-mux, bank select and up to 250 um of wire about
+       300 ps, setup and skew about 80 ps
+   * - column accumulate, one cycle
+     - the 48-bit adder and its register only; product alignment is pipelined
+       ahead of it
+   * - partition crossing, one cycle
+     - register to register across a 12 um channel, about 150 um of wire
+   * - multicast hop
+     - 360 um stage to stage in a vertical channel, with repeaters about every
+       150 um
+   * - derivative row
+     - SRAM read data registered, add and clamp in one stage, write the next
+       cycle, with forwarding
+
+The SRAMs are clocked ahead of the flops that drive them, which gives the read
+path the same lead and covers most of their 50 ps input hold. The lead shrinks
+from about 50 ps at SS to about 29 ps at FF, so one delay cell on each SRAM input
+net is planned as well. The first multicast stage's inputs are hold-critical and
+get delay cells next to the flops.
+
+The B0 stepping raises the hold uncertainty from 5 to 10 ps and cuts the data
+transition limit from 150 to 110 ps, with the clock tree, macros, outlines and
+pins frozen and at most 3% of each level's instances touched. So A0 repairs hold
+to about 12 ps at FF in each block and slew with margin below 110 ps, and the
+paths and nets inside the B0 step are counted before A0 is frozen.
+
+Test
+----
+
+Every level has eight scan chains, and the tile threads its chains through the
+top, ``nnp_desc`` and the four lanes. ASAP7's SDFH flop has only QN, so the chains
+invert. No chain ends on a synchronizer's first stage. The AXI clock gate is an
+ICG cell whose test enable is ``scan_en``.
