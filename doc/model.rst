@@ -1,0 +1,216 @@
+Reference model
+===============
+
+The reference model in ``model/`` computes what the tile returns for a stream of
+atoms, with Python integers and in the order of operations written in the
+*Numerics* page. Its output beats are the expected values of the top-level
+testbench, so the RTL must match them bit for bit. A floating-point reference
+computes the same symmetry functions, network and forces in double precision and
+bounds the error that the integer arithmetic adds.
+
+Integer model
+-------------
+
+``model/nnp_model.py`` holds one function for each step of the *Numerics* page.
+Every shift is Python's ``>>``, which is the arithmetic shift that page means, and
+no intermediate is limited except where the page limits it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - result
+   * - ``exp_neg(a)``, ``fix2bf(v, L)``
+     - ``EXP`` and ``FIX2BF``
+   * - ``pair_stage(records, params)``
+     - one ``PairRecord`` per stored record (cutoff, unit vector, ``g``, ``dg``,
+       ``R``, ``Rp``), the angular set, ``overflow_angular`` and ``GR``
+   * - ``PairRecord.radial_word()``
+     - the 256-bit radial derivative word
+   * - ``triplet_stage(pairs)``
+     - ``GA`` and the saturating rows ``S`` and ``V`` of every angular member
+   * - ``angular_row_words(triplets, i)``
+     - the four 256-bit row words of member ``i``
+   * - ``descriptors()``, ``descriptor_word()``
+     - the 64 BF16 descriptors and the 1,024-bit word
+   * - ``lane(x, network)``
+     - energy, the 64 gradients and every activation of the forward and reverse
+       passes
+   * - ``grad_beats(lane_result)``
+     - the five gradient beats of the lane
+   * - ``force_scatter(pairs, triplets, grad)``
+     - one force per stored record
+   * - ``run_atom()``, ``run_tile()``
+     - one atom, or a list of atoms with a weight image, as output beats
+   * - ``atom_beats()``, ``parse_atom_beats()``
+     - the atom stream, and its framing rules in reverse
+
+The radial derivative word of a record without ``in_rad`` is zero except for its
+element. The RTL may store other values there, because the force scatter never
+reads them.
+
+``model/pack.py`` converts float weights to BF16 by round-to-nearest-even, with
+subnormals stored as zero. It packs an element into its 346 physical words for 6,
+8, 12 or 16 columns, unpacks them, and builds the AXI write list. Each physical
+word is written half 0 then half 1, quarters 0 to 3 of each, in word order. The
+same module replays a write list into parameter registers and a weight image, as
+the tile does.
+
+For debugging, ``python3 -m model.dump tests/cases/mixed`` prints every
+intermediate value of every atom of a case, with the radial words, row words,
+descriptor word and gradient beats in hex, and marks each output beat that differs
+from ``forces.hex``. ``--tag``, ``--columns``, ``--params`` and ``--forces`` select
+one atom, a packed image, a second parameter file and another set of expected
+beats.
+
+Float reference
+---------------
+
+``model/nnp_float.py`` uses the parameters and BF16 weights that the tile holds,
+turned into floats, and the exact functions (``exp``, square root, the cubic
+cutoff and ``(1 + lambda cos)^zeta``). It applies the same record limit, the same
+0.5 Å and cutoff tests and the same angular set. It has no saturation and no
+rounding. Forces come from the analytic chain rule, and a central difference of
+its energy with a step of 1e-5 Å checks them.
+
+Accuracy
+--------
+
+We measured the integer model against the float reference over every atom of the
+committed cases (53 atoms). Two atoms of the ``edge`` case hold 20 neighbors in a
+narrow cone at 0.55 to 0.8 Å and saturate the angular rows on purpose. They are
+listed apart and are not held to the force and descriptor limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - largest error measured
+     - limit enforced by the tests
+   * - descriptor
+     - 2^-7 of its value plus 5.5e-5
+     - (2^-7 + 2^-10) of its value plus 5e-4
+   * - energy
+     - 0.022 eV (mean 0.005 eV)
+     - 0.05 eV
+   * - force component
+     - 0.017 eV/Å, with forces up to 0.94 eV/Å
+     - 0.02 eV/Å plus 3% of the atom's largest force
+   * - float force against central difference
+     - 4.5e-10 eV/Å
+     - 1e-6 eV/Å
+   * - cone atoms (saturated rows)
+     - 0.372 eV/Å force, 0.015 eV energy
+     - energy limit only
+
+Truncation of the descriptors to BF16 dominates. It takes up to 2^-7 of each
+value, always toward zero, so the energy error is a bias more than noise. The
+workload keeps its angular rows below 19 of their range of 128, and no product in
+any case reaches the 16-bit limit of the left shift in ``ALIGN`` or ``GM``.
+
+``python3 -m model.accuracy`` prints these figures again.
+
+Observed properties of the arithmetic
+-------------------------------------
+
+The angular functions use ``fc`` of the radial cutoff, so ``R`` is not zero at
+Rca (0.146 for ``ANG_ETA`` 0.01 and 0.077 for 0.05 at 4 Å). The atom's energy
+therefore steps when a neighbor crosses Rca. In the first workload atom, moving
+one member from 3.9995 Å to 4.0005 Å raises the energy by 0.018 eV in the integer
+model and 0.020 eV in the float reference, and the forces do not see the step. The
+same holds at the 0.5 Å limit, where one record gives a step of 0.17 eV.
+
+Test vectors
+------------
+
+``tests/cases/gen_cases.py`` writes every case from fixed seeds, and the files it
+writes are committed beside it. The parameters are Rc = 6 Å (``INV_RC2`` 29127),
+Rca = 4 Å (``RCA2`` 1,048,576), 12 radial functions with ``RS`` from 0.5 to 5.5 Å
+and ``ETA`` from 6 down to 2 Å^-2, and ``ANG_ETA`` 0.01 and 0.05 Å^-2. Each
+element has its own random network. Layer 1 is drawn with a fan-in scale divided
+by the typical size of its input (3 for radial and 40 for angular descriptors),
+so that most neurons stay in the active range of the activation. Biases are
+drawn with a standard deviation of 0.1 (0.5 for the output). Neighbors are placed
+at random directions and distances from 0.9 to 5.9 Å unless a case says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - elements loaded
+     - AXI writes
+     - atom beats
+     - output beats
+     - content
+   * - ``workload``
+     - 0
+     - 2,784
+     - 144
+     - 528
+     - 16 atoms with 32 neighbors, exactly 20 inside Rca
+   * - ``mixed``
+     - 0 to 3
+     - 11,088
+     - 60
+     - 192
+     - 12 atoms of every element with 0 to 32 records, records nearer than 0.5 Å,
+       at the center and beyond Rc
+   * - ``overflow``
+     - 0
+     - 2,784
+     - 78
+     - 241
+     - 33 and 63 records, 21 and 23 angular candidates, each followed by a
+       normal atom
+   * - ``reset``
+     - 1
+     - 2,784
+     - 51
+     - 176
+     - 8 atoms of 1 to 32 records, for runs with resets
+   * - ``param_change``
+     - 2
+     - 2,784
+     - 26
+     - 89
+     - 4 atoms before and after the 16 parameter writes of ``axi_b.hex``
+   * - ``edge``
+     - 0, 1, 3
+     - 8,320
+     - 18
+     - 60
+     - records on the integer boundaries of 0.5 Å, Rca and Rc, extreme
+       coordinates, collinear members and saturating cones
+
+Every case folder contains these files:
+
+* ``axi.hex``: one write a line, 13 hex digits ``{addr[19:0], data[31:0]}``, the
+  parameter writes then the weight writes packed for 16 columns, ended by a line
+  with address ``FFFFF``. ``axi_c6.hex``, ``axi_c8.hex`` and ``axi_c12.hex`` hold
+  the same load for the other column counts. The files contain no ``CTRL``
+  write, so the testbench sets ``HOLD`` and waits for ``IDLE`` before the load
+  and clears ``HOLD`` after it.
+* ``atoms.hex``: one beat a line, 65 hex digits, with bit 256 ``atom_first`` and
+  bits 255:0 the data. The line after the last beat has bit 259 set.
+* ``forces.hex``: the expected output beats, 33 hex digits, with bit 128
+  ``force_first`` and bits 127:0 the data. The line after the last beat has bit
+  131 set.
+* ``meta.txt``: counts, flags and energy of each atom.
+
+The ``param_change`` case also has ``axi_b.hex`` and ``forces_b.hex``, the second
+parameter set and the beats of the same atoms under it. In ``reset``,
+``forces.hex`` assumes that every atom completes, and the testbench removes the
+atoms that a reset cuts.
+
+Running
+-------
+
+.. code-block:: sh
+
+   python3 tests/cases/gen_cases.py          # rewrite every case
+   python3 -m pytest model/                  # 35 tests, about 12 s
+
+The tests check the primitives against worked values, packing and unpacking at
+every column count, the word layout at 16 columns, the AXI write list, framing,
+the accuracy limits above, and that the committed vectors are exactly what the
+generator writes.

@@ -1,0 +1,80 @@
+from pathlib import Path
+
+import numpy as np
+
+from model.dump import read_axi, read_stream
+from model.nnp_float import evaluate_atom, finite_difference_forces
+from model.nnp_model import bf16_to_float, parse_atom_beats, run_atom
+from model.pack import apply_writes, params_from_registers, unpack_image
+
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+CASE_NAMES = ("workload", "mixed", "overflow", "reset", "param_change", "edge")
+
+# Limits enforced by the tests, in eV and eV/A.
+DESCRIPTOR_RELATIVE = 2.0 ** -7 + 2.0 ** -10
+DESCRIPTOR_ABSOLUTE = 5e-4
+ENERGY_LIMIT = 0.05
+FORCE_ABSOLUTE = 0.02
+FORCE_RELATIVE = 0.03
+FINITE_DIFFERENCE_LIMIT = 1e-6
+
+
+def case_atoms(name):
+    folder = CASES / name
+    registers, image = apply_writes(read_axi(folder / "axi.hex"))
+    params = params_from_registers(registers)
+    atoms = parse_atom_beats(read_stream(folder / "atoms.hex", 256))
+    networks = {e: unpack_image(image, e, 16) for e in sorted({a.element for a in atoms})}
+    return atoms, params, networks
+
+
+def compare_atom(atom, params, networks, finite_differences=True):
+    result = run_atom(atom, params, networks)
+    reference = evaluate_atom(atom, params, networks[atom.element])
+    x = np.array([bf16_to_float(v) for v in result.x])
+    descriptor_error = np.abs(x - reference.descriptors)
+    forces = np.array(result.forces, dtype=float).reshape(-1, 3) / 65536
+    force_scale = np.abs(reference.forces).max() if len(forces) else 0.0
+    figures = {
+        "saturations": result.triplets.saturations,
+        "descriptor_excess": float(np.max(descriptor_error - DESCRIPTOR_RELATIVE * np.abs(reference.descriptors))),
+        "descriptor_relative": float(np.max(descriptor_error / np.maximum(np.abs(reference.descriptors), 0.25))),
+        "energy": abs(result.lane.energy / 65536 - reference.energy),
+        "force": float(np.abs(forces - reference.forces).max()) if len(forces) else 0.0,
+        "force_scale": float(force_scale),
+        "finite_difference": 0.0,
+    }
+    if finite_differences and len(forces):
+        numeric = finite_difference_forces(atom, params, networks[atom.element])
+        figures["finite_difference"] = float(np.abs(numeric - reference.forces).max())
+    return figures
+
+
+def measure(names=CASE_NAMES, finite_differences=True):
+    rows = []
+    for name in names:
+        atoms, params, networks = case_atoms(name)
+        for atom in atoms:
+            rows.append((name, atom.tag, compare_atom(atom, params, networks, finite_differences)))
+    return rows
+
+
+def main():
+    rows = measure()
+    clean = [f for _, _, f in rows if f["saturations"] == 0]
+    print(f"atoms {len(rows)}, without row saturation {len(clean)}")
+    for key in ("descriptor_relative", "descriptor_excess", "energy", "force", "finite_difference"):
+        values = [f[key] for f in clean]
+        print(f"{key:20s} max {max(values):.3e} mean {np.mean(values):.3e}")
+    ratio = [f["force"] / (FORCE_ABSOLUTE + FORCE_RELATIVE * f["force_scale"]) for f in clean]
+    print(f"force error over its limit, worst {max(ratio):.3f}")
+    print(f"largest force {max(f['force_scale'] for f in clean):.3f} eV/A")
+    for name, tag, f in rows:
+        if f["saturations"]:
+            print(f"{name} 0x{tag:04X}: {f['saturations']} row saturations, descriptor excess "
+                  f"{f['descriptor_excess']:.4f}, energy error {f['energy']:.4f}, "
+                  f"force error {f['force']:.4f} of {f['force_scale']:.4f}")
+
+
+if __name__ == "__main__":
+    main()
