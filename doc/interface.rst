@@ -284,9 +284,9 @@ time. Reads of ``WEIGHT`` answer SLVERR with data 0.
      - ``INV_RC2``
      - 1 / Rc^2, LSB 2^-20 Å^-2
    * - 0x00104
-     - 31:0
-     - ``RCA2``
-     - Rca^2, LSB 2^-16 Å^2
+     - 19:0
+     - ``INV_RCA2``
+     - 1 / Rca^2, LSB 2^-20 Å^-2
    * - 0x00140 + 4k, k = 0 to 11
      - 15:0, 31:16
      - ``RAD_ETA[k]``, ``RAD_RS[k]``

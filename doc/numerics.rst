@@ -32,12 +32,13 @@ Pair stage
 ~~~~~~~~~~
 
 For each stored record, with ``dx``, ``dy``, ``dz`` from the record and the
-parameters of :doc:`interface`::
+parameters of :doc:`interface`, all of which are unsigned::
 
     r2   = dx*dx + dy*dy + dz*dz                  LSB 2^-24
     x    = (r2 * INV_RC2) >> 28                   LSB 2^-16
     in_rad = r2 >= 2^22 and x < 65536             records nearer than 0.5 A are ignored
-    in_ang = in_rad and (r2 >> 8) < RCA2
+    xa   = (r2 * INV_RCA2) >> 28
+    in_ang = in_rad and xa < 65536
 
 The angular set is the first 20 stored records, in record order, with ``in_ang``.
 A 21st such record is left out of every angular sum and sets
@@ -61,11 +62,20 @@ For ``k`` = 0 to 11, with ``ETA = RAD_ETA[k]`` and ``RS = RAD_RS[k]``::
     h    = fcp - ((2 * ETA * t * fc) >> 24)
     dg[k] = clamp16((e * h) >> 21)                d g / d r, LSB 2^-11
 
-For a record in the angular set, for ``a`` = 0, 1 with ``ETA = ANG_ETA[a]``::
+The angular terms have their own cutoff at Rca, so the energy stays continuous
+when a neighbor crosses the angular cutoff. For a record in the angular set::
+
+    ya   = 65536 - xa
+    ya2  = (ya * ya) >> 16
+    fca  = (ya2 * ya) >> 16
+    wa   = (ya2 * r) >> 12
+    fcap = -((6 * wa * INV_RCA2) >> 20)
+
+and for ``a`` = 0, 1 with ``ETA = ANG_ETA[a]``::
 
     ea   = EXP((ETA * r2) >> 24)
-    R[a] = min((ea * fc) >> 16, 65535)            LSB 2^-16
-    ha   = fcp - ((2 * ETA * r * fc) >> 24)
+    R[a] = min((ea * fca) >> 16, 65535)           LSB 2^-16
+    ha   = fcap - ((2 * ETA * r * fca) >> 24)
     Rp[a] = clamp16((ea * ha) >> 21)              d R / d r, LSB 2^-11
 
 The radial sums are ``GR[12 e + k] = sum of g[k]`` over the records with
@@ -130,8 +140,9 @@ converts an integer with LSB ``2^-L`` by truncation::
     0 if v == 0
     p    = bit length of |v|, less 1
     frac = (|v| >> (p - 7)) & 127  if p >= 7,  else (|v| << (7 - p)) & 127
-    exp  = p - L + 127; 0 if exp <= 0; exp = 254 and frac = 127 if exp >= 255
+    exp  = p - L + 127
     sign bit = v < 0
+    the whole word is 0 if exp <= 0; exp = 254 and frac = 127 if exp >= 255
 
 Network
 -------
@@ -143,10 +154,11 @@ signed fixed-point accumulator of 48 bits with LSB 2^-24::
 
     MUL(a, b): zero if either exponent field is 0, else
                mag = (128 | frac_a) * (128 | frac_b),  sh = exp_a + exp_b - 244
-    ALIGN    : mag << min(sh, 16) if sh >= 0, else mag >> -sh (0 if -sh >= 16),
+    ALIGN    : mag << min(sh, 24) if sh >= 0, else mag >> -sh (0 if -sh >= 16),
                negated if the signs differ
 
-The accumulator wraps at 48 bits. The activation works on the accumulator::
+A product of magnitude 2^16 or more is out of range and is scaled wrongly by the
+cap on the shift. The accumulator wraps at 48 bits. The activation works on the accumulator::
 
     z   = clamp16(acc >> 11)                      LSB 2^-13
     f   = 8192, fp = 0                            if z >= 16384
