@@ -23,8 +23,8 @@ no intermediate is limited except where the page limits it.
    * - ``exp_neg(a)``, ``fix2bf(v, L)``
      - ``EXP`` and ``FIX2BF``
    * - ``pair_stage(records, params)``
-     - one ``PairRecord`` per stored record (cutoff, unit vector, ``g``, ``dg``,
-       ``R``, ``Rp``), the angular set, ``overflow_angular`` and ``GR``
+     - one ``PairRecord`` per stored record (both cutoffs, unit vector, ``g``,
+       ``dg``, ``R``, ``Rp``), the angular set, ``overflow_angular`` and ``GR``
    * - ``PairRecord.radial_word()``
      - the 256-bit radial derivative word
    * - ``triplet_stage(pairs)``
@@ -68,18 +68,21 @@ Float reference
 
 ``model/nnp_float.py`` uses the parameters and BF16 weights that the tile holds,
 turned into floats, and the exact functions (``exp``, square root, the cubic
-cutoff and ``(1 + lambda cos)^zeta``). It applies the same record limit, the same
-0.5 Å and cutoff tests and the same angular set. It has no saturation and no
-rounding. Forces come from the analytic chain rule, and a central difference of
-its energy with a step of 1e-5 Å checks them.
+cutoffs at Rc and Rca and ``(1 + lambda cos)^zeta``). It applies the same record
+limit, the same 0.5 Å and cutoff tests and the same angular set. It has no
+saturation and no rounding. Forces come from the analytic chain rule, and a
+central difference of its energy with a step of 1e-5 Å checks them.
 
 Accuracy
 --------
 
 We measured the integer model against the float reference over every atom of the
-committed cases (53 atoms). Two atoms of the ``edge`` case hold 20 neighbors in a
-narrow cone at 0.55 to 0.8 Å and saturate the angular rows on purpose. They are
-listed apart and are not held to the force and descriptor limits.
+committed cases (55 atoms). One atom of the ``edge`` case holds 20 neighbors in a
+narrow cone at 0.55 to 0.8 Å and saturates the angular rows on purpose. It is
+listed apart and is not held to the force and descriptor limits. Its twin, with
+the members spread over both sides of the center, reaches 124 of the row range of
+128 without saturating and is measured with the rest. It gives the largest energy
+error, and no other atom exceeds 0.020 eV.
 
 .. list-table::
    :header-rows: 1
@@ -88,45 +91,68 @@ listed apart and are not held to the force and descriptor limits.
      - largest error measured
      - limit enforced by the tests
    * - descriptor
-     - 2^-7 of its value plus 5.5e-5
+     - 2^-7 of its value plus 1.0e-4
      - (2^-7 + 2^-10) of its value plus 5e-4
    * - energy
-     - 0.022 eV (mean 0.005 eV)
+     - 0.030 eV (mean 0.005 eV)
      - 0.05 eV
    * - force component
-     - 0.017 eV/Å, with forces up to 0.94 eV/Å
+     - 0.018 eV/Å, with forces up to 1.01 eV/Å
      - 0.02 eV/Å plus 3% of the atom's largest force
    * - float force against central difference
-     - 4.5e-10 eV/Å
+     - 4.1e-10 eV/Å
      - 1e-6 eV/Å
-   * - cone atoms (saturated rows)
-     - 0.372 eV/Å force, 0.015 eV energy
+   * - saturating cone atom
+     - 0.351 eV/Å force, 0.014 eV energy
      - energy limit only
+   * - energy step of the integer model at Rca
+     - 3.4e-4 eV
+     - 0.005 eV
+   * - energy step of the float reference at Rca
+     - 5.3e-10 eV
+     - 1e-6 eV
 
 Truncation of the descriptors to BF16 dominates. It takes up to 2^-7 of each
 value, always toward zero, so the energy error is a bias more than noise. The
-workload keeps its angular rows below 19 of their range of 128, and no product in
-any case reaches the 16-bit limit of the left shift in ``ALIGN`` or ``GM``.
+workload keeps its angular rows below 12 of their range of 128. No product in any
+case comes near the cap on the left shift. The largest shift is 11 in ``ALIGN``,
+against a cap of 24, and -3 in ``GM``, against 16.
 
 ``python3 -m model.accuracy`` prints these figures again.
 
 Observed properties of the arithmetic
 -------------------------------------
 
-The angular functions use ``fc`` of the radial cutoff, so ``R`` is not zero at
-Rca (0.146 for ``ANG_ETA`` 0.01 and 0.077 for 0.05 at 4 Å). The atom's energy
-therefore steps when a neighbor crosses Rca. In the first workload atom, moving
-one member from 3.9995 Å to 4.0005 Å raises the energy by 0.018 eV in the integer
-model and 0.020 eV in the float reference, and the forces do not see the step. The
-same holds at the 0.5 Å limit, where one record gives a step of 0.17 eV.
+The angular functions have their own cutoff ``fca`` at Rca, so ``R`` and ``Rp``
+fall to zero there and the energy and forces are continuous when a neighbor
+crosses Rca. In the integer model ``fca`` is exactly 0 once ``xa`` exceeds 65280
+(``ya2`` is 0 for ``ya`` below 256), which is the last 0.008 Å inside Rca = 4 Å.
+A member that leaves the angular set there changes no angular sum.
+
+The energy step at Rca in the table is measured on the 16 workload atoms. The
+first angular member of each is placed on the x axis at the last integer position
+inside Rca and at the next one, and in the float reference at 1e-9 of Rca either
+side. The tests repeat this on eight workload atoms, and at Rca = 5 Å on eight
+random atoms with 14 members. While the angular terms used the radial cutoff,
+moving a member of the first workload atom from 3.9995 Å to 4.0005 Å stepped the
+energy by 0.018 eV. The same move now leaves the integer energy unchanged and
+moves the float energy by 3.7e-5 eV.
+
+Two steps remain, and both are part of the arithmetic:
+
+* A record crossing the 0.5 Å limit. Moving a member of the first workload atom
+  from 0.4995 Å to 0.5005 Å steps the energy by 0.095 eV (0.092 eV in the float
+  reference).
+* A member leaving a full angular set, which lets the 21st candidate in.
 
 Test vectors
 ------------
 
 ``tests/cases/gen_cases.py`` writes every case from fixed seeds, and the files it
 writes are committed beside it. The parameters are Rc = 6 Å (``INV_RC2`` 29127),
-Rca = 4 Å (``RCA2`` 1,048,576), 12 radial functions with ``RS`` from 0.5 to 5.5 Å
-and ``ETA`` from 6 down to 2 Å^-2, and ``ANG_ETA`` 0.01 and 0.05 Å^-2. Each
+Rca = 4 Å (``INV_RCA2`` 65536, which needs 17 bits), 12 radial functions with
+``RS`` from 0.5 to 5.5 Å and ``ETA`` from 6 down to 2 Å^-2, and ``ANG_ETA`` 0.01
+and 0.05 Å^-2. Each
 element has its own random network. Layer 1 is drawn with a fan-in scale divided
 by the typical size of its input (3 for radial and 40 for angular descriptors),
 so that most neurons stay in the active range of the activation. Biases are
@@ -173,14 +199,16 @@ at random directions and distances from 0.9 to 5.9 Å unless a case says otherwi
      - 2,784
      - 26
      - 89
-     - 4 atoms before and after the 16 parameter writes of ``axi_b.hex``
+     - 4 atoms before and after the 16 parameter writes of ``axi_b.hex``, which
+       set Rca = 5 Å (``INV_RCA2`` 41943)
    * - ``edge``
      - 0, 1, 3
      - 8,320
-     - 18
-     - 60
+     - 30
+     - 96
      - records on the integer boundaries of 0.5 Å, Rca and Rc, extreme
-       coordinates, collinear members and saturating cones
+       coordinates, collinear members, cones of close members, and two atoms
+       with one member one LSB inside and outside Rca
 
 Every case folder contains these files:
 
@@ -208,9 +236,9 @@ Running
 .. code-block:: sh
 
    python3 tests/cases/gen_cases.py          # rewrite every case
-   python3 -m pytest model/                  # 35 tests, about 12 s
+   python3 -m pytest model/                  # 38 tests, about 15 s
 
 The tests check the primitives against worked values, packing and unpacking at
-every column count, the word layout at 16 columns, the AXI write list, framing,
-the accuracy limits above, and that the committed vectors are exactly what the
-generator writes.
+every column count, the word layout at 16 columns, the parameter registers, the
+AXI write list, framing, the accuracy limits above, the energy step at Rca, and
+that the committed vectors are exactly what the generator writes.

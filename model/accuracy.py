@@ -1,11 +1,12 @@
+import math
 from pathlib import Path
 
 import numpy as np
 
 from model.dump import read_axi, read_stream
-from model.nnp_float import evaluate_atom, finite_difference_forces
-from model.nnp_model import bf16_to_float, parse_atom_beats, run_atom
-from model.pack import apply_writes, params_from_registers, unpack_image
+from model.nnp_float import FloatParams, atom_geometry, evaluate, evaluate_atom, finite_difference_forces
+from model.nnp_model import Atom, bf16_to_float, parse_atom_beats, run_atom
+from model.pack import apply_writes, network_to_float, params_from_registers, unpack_image
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 CASE_NAMES = ("workload", "mixed", "overflow", "reset", "param_change", "edge")
@@ -17,6 +18,8 @@ ENERGY_LIMIT = 0.05
 FORCE_ABSOLUTE = 0.02
 FORCE_RELATIVE = 0.03
 FINITE_DIFFERENCE_LIMIT = 1e-6
+FLOAT_RCA_STEP_LIMIT = 1e-6
+INTEGER_RCA_STEP_LIMIT = 0.005
 
 
 def case_atoms(name):
@@ -50,6 +53,39 @@ def compare_atom(atom, params, networks, finite_differences=True):
     return figures
 
 
+def last_inside_rca(params):
+    return math.isqrt(((1 << 44) - 1) // params.inv_rca2)
+
+
+def rca_step(atom, params, networks):
+    # Moves the first angular member onto the x axis, just inside and just outside Rca.
+    member = run_atom(atom, params, networks).pairs.members[0]
+    element = atom.records[member][3]
+
+    # integer model, one LSB either side of the xa limit
+    results = []
+    for dx in (last_inside_rca(params), last_inside_rca(params) + 1):
+        records = list(atom.records)
+        records[member] = (dx, 0, 0, element)
+        results.append(run_atom(Atom(atom.tag, atom.element, records), params, networks))
+    inside, outside = results
+    assert inside.pairs.records[member].member and not outside.pairs.records[member].in_ang
+
+    # float reference, 1e-9 of Rca either side
+    fp = FloatParams.from_params(params)
+    weights = network_to_float(networks[atom.element])
+    positions, elements = atom_geometry(atom)
+    energies = []
+    for scale in (1 - 1e-9, 1 + 1e-9):
+        positions[member] = (scale / math.sqrt(fp.inv_rca2), 0.0, 0.0)
+        energies.append(evaluate(positions, elements, fp, weights).energy)
+    return {
+        "integer": (outside.lane.energy - inside.lane.energy) / 65536,
+        "angular_sums_equal": inside.triplets.GA == outside.triplets.GA,
+        "float": energies[1] - energies[0],
+    }
+
+
 def measure(names=CASE_NAMES, finite_differences=True):
     rows = []
     for name in names:
@@ -69,6 +105,11 @@ def main():
     ratio = [f["force"] / (FORCE_ABSOLUTE + FORCE_RELATIVE * f["force_scale"]) for f in clean]
     print(f"force error over its limit, worst {max(ratio):.3f}")
     print(f"largest force {max(f['force_scale'] for f in clean):.3f} eV/A")
+    atoms, params, networks = case_atoms("workload")
+    steps = [rca_step(atom, params, networks) for atom in atoms]
+    print(f"energy step at Rca, float {max(abs(s['float']) for s in steps):.3e}, integer "
+          f"{max(abs(s['integer']) for s in steps):.3e} eV, angular sums equal "
+          f"{all(s['angular_sums_equal'] for s in steps)}")
     for name, tag, f in rows:
         if f["saturations"]:
             print(f"{name} 0x{tag:04X}: {f['saturations']} row saturations, descriptor excess "

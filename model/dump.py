@@ -38,7 +38,7 @@ def show_atom(result, expected):
     # pair stage
     for pair in result.pairs.records:
         print(f"record {pair.index:2d} d=({pair.dx},{pair.dy},{pair.dz}) element {pair.element} "
-              f"r2={pair.r2} x={pair.x} in_rad={int(pair.in_rad)} in_ang={int(pair.in_ang)} "
+              f"r2={pair.r2} x={pair.x} xa={pair.xa} in_rad={int(pair.in_rad)} in_ang={int(pair.in_ang)} "
               f"member={int(pair.member)} index={pair.ang_index}")
         if not pair.in_rad:
             continue
@@ -47,7 +47,7 @@ def show_atom(result, expected):
         print(f"  g={pair.g}")
         print(f"  dg={pair.dg}")
         if pair.member:
-            print(f"  R={pair.R} Rp={pair.Rp}")
+            print(f"  fca={pair.fca} wa={pair.wa} fcap={pair.fcap} R={pair.R} Rp={pair.Rp}")
         print(f"  radial word {pair.radial_word():064X}")
 
     # triplet stage

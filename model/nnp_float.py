@@ -11,14 +11,14 @@ LSB = 4096.0
 @dataclass
 class FloatParams:
     inv_rc2: float
-    rca2: float
+    inv_rca2: float
     rad_eta: np.ndarray
     rad_rs: np.ndarray
     ang_eta: np.ndarray
 
     @classmethod
     def from_params(cls, params):
-        return cls(params.inv_rc2 / 2 ** 20, params.rca2 / 2 ** 16,
+        return cls(params.inv_rc2 / 2 ** 20, params.inv_rca2 / 2 ** 20,
                    np.array(params.rad_eta) / LSB, np.array(params.rad_rs) / LSB,
                    np.array(params.ang_eta) / LSB)
 
@@ -43,16 +43,16 @@ def atom_geometry(atom):
 def select(positions, fp):
     r2 = np.sum(positions ** 2, axis=1)
     in_rad = (r2 >= 0.25) & (r2 * fp.inv_rc2 < 1.0)
-    in_ang = in_rad & (r2 < fp.rca2)
+    in_ang = in_rad & (r2 * fp.inv_rca2 < 1.0)
     members = np.flatnonzero(in_ang)[:ANGULAR_LIMIT]
     return in_rad, members
 
 
 # SYMMETRY FUNCTIONS
 
-def cutoff(r, fp):
-    y = 1.0 - r * r * fp.inv_rc2
-    return y ** 3, -6.0 * r * fp.inv_rc2 * y ** 2
+def cutoff(r, inverse_square):
+    y = 1.0 - r * r * inverse_square
+    return y ** 3, -6.0 * r * inverse_square * y ** 2
 
 
 def cosine_terms(c):
@@ -70,7 +70,7 @@ def symmetry(positions, elements, fp, in_rad, members):
     r = np.sqrt(np.sum(positions ** 2, axis=1))
     safe_r = np.where(r > 0, r, 1.0)
     unit = positions / safe_r[:, None]
-    fc, fcp = cutoff(r, fp)
+    fc, fcp = cutoff(r, fp.inv_rc2)
 
     # radial
     t = r[:, None] - fp.rad_rs[None, :]
@@ -86,9 +86,10 @@ def symmetry(positions, elements, fp, in_rad, members):
     # angular
     rm = r[members]
     um = unit[members]
+    fca, fcap = cutoff(rm, fp.inv_rca2)
     ea = np.exp(-fp.ang_eta[None, :] * rm[:, None] ** 2)
-    R = ea * fc[members, None]
-    Rp = ea * (fcp[members, None] - 2.0 * fp.ang_eta[None, :] * rm[:, None] * fc[members, None])
+    R = ea * fca[:, None]
+    Rp = ea * (fcap[:, None] - 2.0 * fp.ang_eta[None, :] * rm[:, None] * fca[:, None])
     j, k = np.triu_indices(len(members), 1)
     c = np.clip(np.sum(um[j] * um[k], axis=1), -1.0, 1.0)
     P, Pd = cosine_terms(c)

@@ -41,13 +41,13 @@ def to_signed(value, bits):
 @dataclass
 class Params:
     inv_rc2: int
-    rca2: int
+    inv_rca2: int
     rad_eta: list
     rad_rs: list
     ang_eta: list
 
     def register_writes(self):
-        writes = [(0x100, self.inv_rc2 & 0xFFFF), (0x104, self.rca2 & 0xFFFFFFFF)]
+        writes = [(0x100, self.inv_rc2 & 0xFFFF), (0x104, self.inv_rca2 & 0xFFFFF)]
         for k in range(RADIAL_COUNT):
             writes.append((0x140 + 4 * k, (self.rad_eta[k] & 0xFFFF) | ((self.rad_rs[k] & 0xFFFF) << 16)))
         for a in range(2):
@@ -89,7 +89,7 @@ def fix2bf(value, lsb_bits):
         frac = (magnitude << (7 - p)) & 127
     exponent = p - lsb_bits + 127
 
-    # Unreachable for the widths used in the tile, kept as written.
+    # Neither limit is reached at the widths used in the tile.
     if exponent <= 0:
         return 0
     if exponent >= 255:
@@ -118,6 +118,7 @@ class PairRecord:
     element: int
     r2: int
     x: int
+    xa: int
     in_rad: bool
     in_ang: bool
     member: bool = False                           # in the angular set
@@ -132,6 +133,9 @@ class PairRecord:
     ir: int = 0
     w: int = 0
     fcp: int = 0
+    fca: int = 0
+    wa: int = 0
+    fcap: int = 0
     g: list = field(default_factory=lambda: [0] * RADIAL_COUNT)
     dg: list = field(default_factory=lambda: [0] * RADIAL_COUNT)
     R: list = field(default_factory=lambda: [0, 0])
@@ -164,8 +168,9 @@ def pair_record(index, record, params):
     r2 = dx * dx + dy * dy + dz * dz
     x = (r2 * params.inv_rc2) >> 28
     in_rad = r2 >= (1 << 22) and x < 65536
-    in_ang = in_rad and (r2 >> 8) < params.rca2
-    pair = PairRecord(index, dx, dy, dz, element, r2, x, in_rad, in_ang)
+    xa = (r2 * params.inv_rca2) >> 28
+    in_ang = in_rad and xa < 65536
+    pair = PairRecord(index, dx, dy, dz, element, r2, x, xa, in_rad, in_ang)
     if not in_rad:
         return pair
 
@@ -194,11 +199,18 @@ def pair_record(index, record, params):
 
 
 def angular_radial(pair, params):
+    # angular cutoff
+    ya = 65536 - pair.xa
+    ya2 = (ya * ya) >> 16
+    pair.fca = (ya2 * ya) >> 16
+    pair.wa = (ya2 * pair.r) >> 12
+    pair.fcap = -((6 * pair.wa * params.inv_rca2) >> 20)
+
     for a in range(2):
         eta = params.ang_eta[a]
         ea = exp_neg((eta * pair.r2) >> 24)
-        pair.R[a] = min((ea * pair.fc) >> 16, 65535)
-        ha = pair.fcp - ((2 * eta * pair.r * pair.fc) >> 24)
+        pair.R[a] = min((ea * pair.fca) >> 16, 65535)
+        ha = pair.fcap - ((2 * eta * pair.r * pair.fca) >> 24)
         pair.Rp[a] = clamp16((ea * ha) >> 21)
 
 
@@ -354,7 +366,7 @@ def mul_align(a, b):
     magnitude = (128 | (a & 127)) * (128 | (b & 127))
     sh = exp_a + exp_b - 244
     if sh >= 0:
-        magnitude <<= min(sh, 16)
+        magnitude <<= min(sh, 24)
     elif -sh >= 16:
         magnitude = 0
     else:

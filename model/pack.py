@@ -201,7 +201,7 @@ def params_from_registers(registers):
 
     return Params(
         inv_rc2=read(0x100) & 0xFFFF,
-        rca2=read(0x104),
+        inv_rca2=read(0x104) & 0xFFFFF,
         rad_eta=[read(0x140 + 4 * k) & 0xFFFF for k in range(12)],
         rad_rs=[read(0x140 + 4 * k) >> 16 for k in range(12)],
         ang_eta=[read(0x180 + 4 * a) & 0xFFFF for a in range(2)],

@@ -15,7 +15,7 @@ def make_params(rc=6.0, rca=4.0, rad_eta=None, rad_rs=None, ang_eta=(0.01, 0.05)
         rad_eta = np.linspace(6.0, 2.0, RADIAL_COUNT)
     return Params(
         inv_rc2=round(2 ** 20 / rc ** 2),
-        rca2=round(rca ** 2 * 2 ** 16),
+        inv_rca2=round(2 ** 20 / rca ** 2),
         rad_eta=[round(v * LSB) for v in rad_eta],
         rad_rs=[round(v * LSB) for v in rad_rs],
         ang_eta=[round(v * LSB) for v in ang_eta],

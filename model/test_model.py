@@ -12,7 +12,7 @@ from model.nnp_model import (Atom, EXP_TABLE, ONE_BF16, atom_beats, exp_neg, fix
 from model.dump import read_axi, read_stream
 from model.pack import (ELEMENT_WORDS, SUPPORTED_COLUMNS, apply_writes, build_image, logical_words, pack,
                         params_from_registers, sram_location, unpack, unpack_image, weight_writes)
-from model.stimulus import random_atom, random_network, standard_networks, standard_params
+from model.stimulus import alternate_params, random_atom, random_network, standard_networks, standard_params
 
 ROOT = Path(__file__).resolve().parents[1]
 
@@ -49,13 +49,17 @@ def test_fix2bf():
     assert fix2bf(0x1FF, 8) == 0x3FFF                # truncates, never rounds up
     assert fix2bf(8192, 13) == 0x3F80
     assert fix2bf(1, 24) == 0x3380
+    assert fix2bf(1, 126) == 0x0080
+    assert fix2bf(-1, 127) == 0                      # no sign bit left on an underflow
+    assert fix2bf(1 << 200, 0) == 0x7F7F
 
 
 def test_mul_align():
     assert mul_align(ONE_BF16, ONE_BF16) == 1 << 24
     assert mul_align(0xBF80, ONE_BF16) == -(1 << 24)
     assert mul_align(0x0040, ONE_BF16) == 0          # exponent field 0 reads as zero
-    assert mul_align(0x4300, 0x4300) == 128 * 128 << 16   # shift limited to 16
+    assert mul_align(0x4300, 0x4300) == 128 * 128 << 24   # 2^14 at full scale
+    assert mul_align(0x4380, 0x4300) == 128 * 128 << 24   # 2^15 read as 2^14, shift limited to 24
     assert mul_align(0x3380, 0x3F80) == 1
     assert mul_align(0x3300, 0x3F80) == 0
     assert mul_align(0xBFC0, 0x3FC0) == -(9 << 22)
@@ -67,6 +71,22 @@ def test_gm():
     assert gm(ONE_BF16, -256, 8) == -65536
     assert gm(0, 1000, 8) == 0
     assert gm(0x3F00, 3, 8) == 384
+
+
+# PARAMETER REGISTERS
+
+def test_parameter_registers():
+    params = standard_params()
+    assert params.inv_rca2 == 65536
+    assert alternate_params().inv_rca2 == 41943
+    writes = params.register_writes()
+    assert (0x104, 65536) in writes
+    registers, _ = apply_writes(writes)
+    assert params_from_registers(registers) == params
+    registers[0x104] = 0xFFFFFFFF
+    registers[0x100] = 0xFFFFFFFF
+    read_back = params_from_registers(registers)
+    assert (read_back.inv_rc2, read_back.inv_rca2) == (0xFFFF, 0xFFFFF)
 
 
 # WEIGHT PACKING
@@ -217,6 +237,24 @@ def test_forces(measured):
 def test_float_forces_against_finite_differences(measured):
     for name, tag, figures in measured:
         assert figures["finite_difference"] <= accuracy.FINITE_DIFFERENCE_LIMIT, (name, tag)
+
+
+@pytest.mark.parametrize("parameter_set", ("standard", "alternate"))
+def test_energy_continuous_at_angular_cutoff(parameter_set):
+    atoms, params, networks = accuracy.case_atoms("workload")
+    atoms = atoms[:8]
+
+    # Atoms are drawn with fewer than 20 members at Rca = 5 A, because a member that leaves a full
+    # angular set lets the next candidate in, and that step is not the one under test.
+    if parameter_set == "alternate":
+        params = alternate_params()
+        rng = np.random.default_rng(15)
+        atoms = [random_atom(rng, n, 0, 24, 14, elements=(0, 1, 2, 3), rca=5.0) for n in range(8)]
+    for atom in atoms:
+        step = accuracy.rca_step(atom, params, networks)
+        assert step["angular_sums_equal"], atom.tag
+        assert abs(step["float"]) <= accuracy.FLOAT_RCA_STEP_LIMIT, atom.tag
+        assert abs(step["integer"]) <= accuracy.INTEGER_RCA_STEP_LIMIT, atom.tag
 
 
 def test_workload_is_free_of_saturation(measured):

@@ -198,8 +198,8 @@ def edge_case(params, networks):
     atoms.append(Atom(0x600, 3, [
         (2048, 0, 0, 0),                             # r2 = 2^22, inside
         (2047, 63, 0, 1),                            # r2 just under 2^22, ignored
-        (16383, 181, 0, 2),                          # last r2 inside Rca
-        (0, 16384, 0, 3),                            # r2 = 2^28, outside Rca
+        (16383, 181, 0, 2),                          # xa = 65535, last inside Rca
+        (0, 16384, 0, 3),                            # xa = 65536, first outside Rca
         (24576, 48, 0, 0),                           # last r2 inside Rc, fc = 0
         (24576, 48, 1, 1),                           # first r2 outside Rc
         (-131072, -131072, -131072, 2),              # most negative coordinates
@@ -229,9 +229,16 @@ def edge_case(params, networks):
     records = [(-dx, -dy, -dz, e) if n % 2 else (dx, dy, dz, e)
                for n, (dx, dy, dz, e) in enumerate(records)]
     atoms.append(Atom(0x603, 1, records))
+
+    # one member moved across Rca by one LSB
+    rng = np.random.default_rng(1007)
+    records = random_records(rng, 16, 10, ALL_ELEMENTS)
+    atoms.append(Atom(0x604, 0, records + [(16383, 0, 0, 1)]))
+    atoms.append(Atom(0x605, 0, records + [(16384, 0, 0, 1)]))
     note = ("Records on the integer boundaries of both cutoffs and the 0.5 A limit, the extreme "
-            "coordinates, collinear and perpendicular members, and close cones that saturate the "
-            "angular derivative rows.")
+            "coordinates, collinear and perpendicular members, close cones that saturate or nearly "
+            "saturate the angular derivative rows, and two atoms that differ only by one record just "
+            "inside and just outside Rca.")
     write_case("edge", atoms, params, networks, note)
 
 
