@@ -111,8 +111,11 @@ Framing rules:
   dropped. After a core reset the tile therefore waits for the next header.
 * A beat with ``atom_first`` that arrives while records are still expected ends
   the unfinished atom, which is dropped without output, and starts a new one.
-* ``atom_ready`` is low while the core reset is asserted, during the cycles after
-  its release given above, and while ``CTRL.HOLD`` is 1.
+* ``atom_ready`` is low while the core reset is asserted and during the cycles
+  after its release given above.
+* ``CTRL.HOLD`` takes effect at an atom boundary. While it is 1, the tile still
+  takes the record beats of an atom whose header it has taken, as the header's
+  count gives them, and then holds ``atom_ready`` low until ``HOLD`` is cleared.
 * An atom whose records have been partly or wholly taken when the core reset is
   asserted is lost, and no output is produced for it.
 
@@ -262,7 +265,8 @@ Registers
      - network weights, see below
 
 Any other address answers DECERR, and a read of it returns 0. A write with
-``s_axi_wstrb`` other than 0xF answers SLVERR and changes nothing. ``IDLE`` is 1
+``s_axi_wstrb`` other than 0xF, or a write to ``ID``, ``STATUS`` or ``ATOMS``,
+answers SLVERR and changes nothing. ``IDLE`` is 1
 when ``HOLD`` is 1 and no atom is in the tile, from its first beat in the input
 register to its last force beat on the port.
 
