@@ -1,0 +1,77 @@
+// Atom input port with a registered ready and credit delivery to nnp_desc.
+module nnp_tile_atom_in (
+  input  logic         clk,
+  input  logic         core_rst_n,
+  input  logic         hold,
+
+  input  logic         atom_valid,
+  output logic         atom_ready,
+  input  logic         atom_first,
+  input  logic [255:0] atom_data,
+
+  output logic         desc_valid,
+  output logic         desc_first,
+  output logic [255:0] desc_data,
+  input  logic         desc_ready,
+
+  output logic         empty
+);
+
+  localparam logic [1:0] DESC_DEPTH = 2'd2;  // beats buffered in nnp_desc
+
+  logic [256:0] slot [2];
+  logic         write_slot;
+  logic         read_slot;
+  logic [1:0]   count;
+  logic [1:0]   count_next;
+  logic [1:0]   credits;
+  logic         credit_return;
+  logic         take;
+  logic         send;
+
+  assign take = atom_valid & atom_ready;
+  assign send = (count != 2'd0) & (credits != 2'd0);
+
+  assign count_next = count + {1'b0, take} - {1'b0, send};
+
+  // PORT BUFFER
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      atom_ready <= 1'b0;
+      count      <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+    end else begin
+      atom_ready <= (count_next != 2'd2) & ~hold;
+      count      <= count_next;
+      if (take) begin
+        write_slot <= ~write_slot;
+      end
+      if (send) begin
+        read_slot <= ~read_slot;
+      end
+    end
+    if (take) begin
+      slot[write_slot] <= {atom_first, atom_data};
+    end
+  end
+
+  // DELIVERY UNDER CREDITS
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      desc_valid    <= 1'b0;
+      credit_return <= 1'b0;
+      credits       <= DESC_DEPTH;
+    end else begin
+      desc_valid    <= send;
+      credit_return <= desc_ready;
+      credits       <= credits - {1'b0, send} + {1'b0, credit_return};
+    end
+    if (send) begin
+      {desc_first, desc_data} <= slot[read_slot];
+    end
+  end
+
+  assign empty = (count == 2'd0) & ~desc_valid & (credits == DESC_DEPTH);
+
+endmodule

@@ -1,0 +1,68 @@
+// Reset synchronizers, the AXI reset hold and the AXI port gates.
+module nnp_tile_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic axi_rst_n,
+  input  logic axi_clk_en,
+  output logic core_rst_n,
+  output logic axi_hold,        // reset of the axi_clk flops, active high
+  output logic axi_valid_open,  // AXI valid outputs allowed
+  output logic axi_ready_open   // AXI ready outputs allowed
+);
+
+  logic axi_sync_n;
+  logic axi_edge_seen;          // one axi_clk edge counted since release
+  logic open_next;
+  logic hold_next;
+  logic edge_seen_next;
+
+  // SYNCHRONIZERS
+  nnp_sync u_core_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_rst_n)
+  );
+
+  nnp_sync u_axi_sync (
+    .clk (clk),
+    .d   (axi_rst_n),
+    .q   (axi_sync_n)
+  );
+
+  // AXI RESET SEQUENCE
+  // The ports close one cycle before the hold starts, so an access taken on
+  // the last open edge still reaches the core before it stops listening.
+  // The hold then lasts until the axi_clk flops have seen it on two edges
+  // after release, which also covers a reset taken with axi_clk_en low.
+  always_comb begin
+    open_next      = axi_valid_open;
+    hold_next      = axi_hold;
+    edge_seen_next = axi_edge_seen;
+    if (!axi_sync_n) begin
+      open_next      = 1'b0;
+      hold_next      = axi_hold | ~axi_valid_open;
+      edge_seen_next = 1'b0;
+    end else if (!axi_hold) begin
+      if (!axi_valid_open) begin
+        hold_next      = 1'b1;
+        edge_seen_next = 1'b0;
+      end
+    end else if (axi_clk_en) begin
+      if (axi_edge_seen) begin
+        hold_next      = 1'b0;
+        open_next      = 1'b1;
+        edge_seen_next = 1'b0;
+      end else begin
+        edge_seen_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    axi_valid_open <= open_next;
+    axi_hold       <= hold_next;
+    axi_edge_seen  <= edge_seen_next;
+    axi_ready_open <= open_next & core_rst_n;
+  end
+
+endmodule
