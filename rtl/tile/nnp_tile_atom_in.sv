@@ -28,22 +28,36 @@ module nnp_tile_atom_in (
   logic         credit_return;
   logic         take;
   logic         send;
+  logic [3:0]   beats_left;         // record beats still due for the current atom
+  logic [3:0]   beats_left_next;
 
   assign take = atom_valid & atom_ready;
   assign send = (count != 2'd0) & (credits != 2'd0);
 
   assign count_next = count + {1'b0, take} - {1'b0, send};
 
+  // HOLD waits for the record beats that the last header announced
+  always_comb begin
+    beats_left_next = beats_left;
+    if (take && atom_first) begin
+      beats_left_next = 4'((7'(atom_data[21:16]) + 7'd3) >> 2);
+    end else if (take && beats_left != 4'd0) begin
+      beats_left_next = beats_left - 4'd1;
+    end
+  end
+
   // PORT BUFFER
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       atom_ready <= 1'b0;
       count      <= 2'd0;
+      beats_left <= 4'd0;
       write_slot <= 1'b0;
       read_slot  <= 1'b0;
     end else begin
-      atom_ready <= (count_next != 2'd2) & ~hold;
+      atom_ready <= (count_next != 2'd2) & (~hold | (beats_left_next != 4'd0));
       count      <= count_next;
+      beats_left <= beats_left_next;
       if (take) begin
         write_slot <= ~write_slot;
       end

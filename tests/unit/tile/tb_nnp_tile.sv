@@ -440,6 +440,7 @@ module tb_nnp_tile;
   // MONITORS
   logic        core_reset_seen;     // core flops were cleared on the last edge
   logic        hold_seen;
+  int          beats_left_model = 0;  // record beats due after the last header taken
   logic [1:0]  axi_sync_model;
   logic        axi_quiet;
   int          axi_quiet_edges = 0;
@@ -451,6 +452,13 @@ module tb_nnp_tile;
   always @(posedge clk) begin
     core_reset_seen <= ~dut.core_rst_n;
     hold_seen       <= dut.u_regs.hold;
+    if (!dut.core_rst_n) begin
+      beats_left_model <= 0;
+    end else if (atom_valid && atom_ready && atom_first) begin
+      beats_left_model <= (int'(atom_data[21:16]) + 3) / 4;
+    end else if (atom_valid && atom_ready && beats_left_model != 0) begin
+      beats_left_model <= beats_left_model - 1;
+    end
     axi_sync_model  <= {axi_sync_model[0], axi_rst_n};
     if (!axi_sync_model[1]) begin
       axi_quiet       <= 1'b1;
@@ -475,8 +483,8 @@ module tb_nnp_tile;
       if (axi_quiet && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
         monitor_error("AXI output high before two axi_clk edges after the AXI reset");
       end
-      if (hold_seen && atom_ready) begin
-        monitor_error("atom_ready high under HOLD");
+      if (hold_seen && atom_ready && beats_left_model == 0) begin
+        monitor_error("atom_ready high under HOLD between atoms");
       end
     end
   end
@@ -768,7 +776,7 @@ module tb_nnp_tile;
     end
     end_test();
 
-    begin_test("HOLD in mid-atom keeps the atom");
+    begin_test("HOLD in mid-atom takes the rest of the atom");
     receive_mode = 1;
     for (int i = 0; i < 6; i++) begin
       atom_t atom;
@@ -781,15 +789,15 @@ module tb_nnp_tile;
         @(negedge clk);
       end
       write_expect(CTRL_ADDR, 32'h1, OKAY);
-      check(!atom_ready, "atom_ready low under HOLD");
-      step(200);
-      read_expect(STATUS_ADDR, 32'h0000_1002, OKAY);
-      check(!sender_between_atoms, "the atom waits in mid-stream");
+      wait_idle(reached);
+      check(reached, "IDLE after the cut atom completes");
+      check(sender_between_atoms || (atom_valid && atom_first), "the atom was taken to its last record");
+      check(!atom_ready, "atom_ready low under HOLD at the boundary");
       write_expect(CTRL_ADDR, 32'h0, OKAY);
       step(30);
     end
     wait_drained(reached);
-    check(reached, "held atoms complete after HOLD is cleared");
+    check(reached, "atoms continue after HOLD is cleared");
     end_test();
 
     // CORE RESET
