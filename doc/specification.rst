@@ -100,7 +100,11 @@ Memories
    * - activations
      - ``fakeregfile_64x64``
      - 1 a lane
-     - h1, fp1, h2 and fp2 as BF16, four a word
+     - h1 and fp1 as BF16, one neuron a word
+
+Layer 3 and the reverse pass of layer 2 need ``C`` values of h2 and fp2 in one
+cycle, more than one register-file read gives, so h2 and fp2 stay in two banks of
+registers in the columns.
 
 Every macro sits behind a wrapper (``nnp_sram_*``, ``nnp_regfile_64x64``). The
 kit has no usable simulation model for 64x256, 128x64 or the register file, so
