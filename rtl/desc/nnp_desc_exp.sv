@@ -1,0 +1,50 @@
+// Table exponential exp(-a) with linear interpolation, two stages.
+module nnp_desc_exp (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic [16:0] arg,     // a, LSB 2^-12; callers saturate a >= 65536 to 65536
+  output logic [16:0] result   // exp(-a), LSB 2^-16, two enabled cycles after arg
+);
+
+  // LOOKUP
+  logic [16:0] table_value;
+  logic [11:0] table_step;
+
+  nnp_desc_exp_table u_table (
+    .index (arg[15:8]),
+    .value (table_value),
+    .step  (table_step)
+  );
+
+  logic [16:0] value_q;
+  logic [11:0] step_q;
+  logic [7:0]  fraction_q;
+  logic        beyond_q;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      value_q <= table_value;
+      step_q <= table_step;
+      fraction_q <= arg[7:0];
+      beyond_q <= arg[16];
+    end
+  end
+
+  // INTERPOLATION
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] drop;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign drop = step_q * fraction_q;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      if (beyond_q) begin
+        result <= '0;
+      end else begin
+        result <= value_q - 17'(drop[19:8]);
+      end
+    end
+  end
+
+endmodule

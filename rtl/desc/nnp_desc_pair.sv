@@ -1,0 +1,736 @@
+// Pair stage: distances, cutoff, radial and angular functions of every stored record.
+module nnp_desc_pair (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // PARAMETERS
+  input  logic [15:0]   inv_rc2,
+  input  logic [31:0]   rca2,
+  input  logic [191:0]  rad_eta,
+  input  logic [191:0]  rad_rs,
+  input  logic [31:0]   ang_eta,
+
+  // STORED ATOMS
+  input  logic          stored_valid,
+  input  logic [1:0]    stored_buffer,
+  input  logic [15:0]   stored_tag,
+  input  logic [5:0]    stored_count,
+  input  logic [1:0]    stored_element,
+  input  logic          stored_overflow_total,
+  output logic          stored_ready,          // the buffer has been read and is free again
+
+  // RECORD STORE READ
+  output logic          store_rd_en,
+  output logic [6:0]    store_rd_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]   store_rd_data,         // the cycle after store_rd_en; bits 63:56 are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // DERIVATIVE SIDE
+  input  logic          pair_slot_ready,
+  output logic          pair_begin,
+  input  logic [2:0]    pair_slot,
+  output logic          rad_valid,
+  output logic [4:0]    rad_record,
+  output logic [255:0]  rad_data,
+  input  logic          rad_ready,
+  output logic          ang_valid,
+  output logic [4:0]    ang_index,
+  output logic [127:0]  ang_data,
+  input  logic          ang_ready,
+  output logic          pair_end,
+  output logic [4:0]    pair_ang_count,
+
+  // ATOM INFO
+  output logic          atom_info_valid,
+  output logic [1055:0] atom_info_radial,
+  output logic [15:0]   atom_info_tag,
+  output logic [5:0]    atom_info_count,
+  output logic [1:0]    atom_info_element,
+  output logic          atom_info_overflow_total,
+  output logic          atom_info_overflow_angular,
+  output logic [2:0]    atom_info_slot,
+  input  logic          atom_info_ready,
+
+  output logic          idle
+);
+
+  localparam int CONTEXTS = 8;       // records in flight stay under 8
+  localparam int ANGULAR_MAX = 20;
+  localparam int FLOW_STAGES = 15;
+  localparam int LANE_STAGES = 9;
+
+  typedef enum logic [1:0] {
+    WAIT_ATOM,
+    RUN,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  // STALL
+  // Every pipeline register moves only while both output queues have room for
+  // one more record, so the queues need no more than two entries.
+  logic rad_full;
+  logic ang_full;
+  logic ang_empty;
+  logic rad_empty;
+  logic advance;
+
+  assign advance = !rad_full && !ang_full;
+
+  // ATOM CONTROL
+  logic [1:0]  atom_buffer;
+  logic [15:0] atom_tag;
+  logic [5:0]  atom_count;
+  logic [1:0]  atom_element;
+  logic        atom_overflow_total;
+  logic [5:0]  issue_next;
+  logic [1:0]  issue_phase;
+  logic        released;
+  logic [5:0]  words_taken;
+  logic [4:0]  angular_count;
+  logic        overflow_angular;
+  logic        atom_done;
+
+  assign pair_begin = (state == WAIT_ATOM) && stored_valid && pair_slot_ready;
+  assign store_rd_en = (state == RUN) && advance && (issue_phase == 2'd0) && (issue_next != atom_count);
+  assign store_rd_addr = {atom_buffer, issue_next[4:0]};
+  assign stored_ready = (state == RUN) && !released && (issue_next == atom_count);
+  assign atom_done = (state == RUN) && released && (words_taken == atom_count) && rad_empty && ang_empty;
+  assign pair_end = (atom_done || state == FINISH) && !atom_info_valid;
+  assign pair_ang_count = angular_count;
+  assign idle = (state == WAIT_ATOM) && !atom_info_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WAIT_ATOM;
+      issue_next <= '0;
+      issue_phase <= '0;
+      released <= 1'b0;
+      words_taken <= '0;
+    end else begin
+      case (state)
+        WAIT_ATOM: begin
+          if (pair_begin) begin
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (pair_end) begin
+            state <= WAIT_ATOM;
+          end else if (atom_done) begin
+            state <= FINISH;
+          end
+        end
+        default: begin
+          if (pair_end) begin
+            state <= WAIT_ATOM;
+          end
+        end
+      endcase
+
+      if (pair_begin) begin
+        issue_next <= '0;
+        issue_phase <= '0;
+        released <= 1'b0;
+        words_taken <= '0;
+      end else begin
+        if (state == RUN && advance) begin
+          issue_phase <= issue_phase + 2'd1;
+        end
+        if (store_rd_en) begin
+          issue_next <= issue_next + 6'd1;
+        end
+        if (stored_ready) begin
+          released <= 1'b1;
+        end
+        if (rad_valid && rad_ready) begin
+          words_taken <= words_taken + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_begin) begin
+      atom_buffer <= stored_buffer;
+      atom_tag <= stored_tag;
+      atom_count <= stored_count;
+      atom_element <= stored_element;
+      atom_overflow_total <= stored_overflow_total;
+    end
+  end
+
+  // RECORD CAPTURE
+  logic        read_pending;
+  logic [4:0]  read_index;
+  logic        record_valid;
+  logic [4:0]  record_index;
+  logic [53:0] record_position;
+
+  logic [55:0] context_record [CONTEXTS];   // dx, dy, dz, element
+  logic [35:0] context_r2 [CONTEXTS];
+  logic        context_in_rad [CONTEXTS];
+  logic        context_member [CONTEXTS];
+  logic [4:0]  context_angular [CONTEXTS];
+
+  // A record enters the pipeline in the second advancing cycle after its read,
+  // whenever the read data came, so records stay four advancing cycles apart.
+  logic record_take;
+
+  assign record_take = advance && record_valid && (issue_phase == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      record_valid <= 1'b0;
+    end else begin
+      read_pending <= store_rd_en;
+      if (read_pending) begin
+        record_valid <= 1'b1;
+      end else if (record_take) begin
+        record_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_rd_en) begin
+      read_index <= issue_next[4:0];
+    end
+    if (read_pending) begin
+      record_index <= read_index;
+      record_position <= store_rd_data[53:0];
+      context_record[read_index[2:0]] <= store_rd_data[55:0];
+    end
+  end
+
+  // FLOW CONTROL OF THE RECORD PIPELINE
+  logic       flow_valid [1:FLOW_STAGES];
+  logic [4:0] flow_index [1:FLOW_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= FLOW_STAGES; s++) begin
+        flow_valid[s] <= 1'b0;
+      end
+    end else if (advance) begin
+      flow_valid[1] <= record_take;
+      for (int s = 2; s <= FLOW_STAGES; s++) begin
+        flow_valid[s] <= flow_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      flow_index[1] <= record_index;
+      for (int s = 2; s <= FLOW_STAGES; s++) begin
+        flow_index[s] <= flow_index[s-1];
+      end
+    end
+  end
+
+  // SQUARES
+  // Every multiplier is split in two along one operand, and the halves are
+  // added in the next stage, to keep each stage within the clock. Products and
+  // sums keep their full width, and the shifts of the numerics leave some of
+  // their bits unused.
+  logic signed [27:0] square_low_1 [3];
+  logic signed [26:0] square_high_1 [3];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int c = 0; c < 3; c++) begin
+        square_low_1[c] <= $signed(record_position[18*c +: 18]) * $signed({1'b0, record_position[18*c +: 9]});
+        square_high_1[c] <= $signed(record_position[18*c +: 18]) * $signed(record_position[18*c+9 +: 9]);
+      end
+    end
+  end
+
+  // R2
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [37:0] r2_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [35:0]        r2_2;
+
+  always_comb begin
+    r2_sum = '0;
+    for (int c = 0; c < 3; c++) begin
+      r2_sum = r2_sum + 38'(square_low_1[c]) + (38'(square_high_1[c]) <<< 9);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      r2_2 <= r2_sum[35:0];
+    end
+    if (advance && flow_valid[1]) begin
+      context_r2[flow_index[1][2:0]] <= r2_sum[35:0];
+    end
+  end
+
+  // CUTOFF TESTS
+  logic [25:0] x_part_3 [4];   // r2 half h times INV_RC2 byte b at [2h+b]
+  logic        too_near_3;
+  logic        angular_near_3;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      x_part_3[0] <= r2_2[17:0] * inv_rc2[7:0];
+      x_part_3[1] <= r2_2[17:0] * inv_rc2[15:8];
+      x_part_3[2] <= r2_2[35:18] * inv_rc2[7:0];
+      x_part_3[3] <= r2_2[35:18] * inv_rc2[15:8];
+      too_near_3 <= (r2_2[35:22] == '0);
+      angular_near_3 <= ({4'd0, r2_2[35:8]} < rca2);
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [51:0] x_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        in_rad_4;
+  logic        in_ang_4;
+  logic [16:0] y_pipe [4:9];
+
+  assign x_full = {26'd0, x_part_3[0]} + {18'd0, x_part_3[1], 8'd0}
+                  + {8'd0, x_part_3[2], 18'd0} + {x_part_3[3], 26'd0};
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      in_rad_4 <= !too_near_3 && (x_full[51:44] == '0);
+      in_ang_4 <= !too_near_3 && (x_full[51:44] == '0) && angular_near_3;
+      y_pipe[4] <= 17'h10000 - {1'b0, x_full[43:28]};
+      for (int s = 5; s <= 9; s++) begin
+        y_pipe[s] <= y_pipe[s-1];
+      end
+    end
+  end
+
+  // ANGULAR SET
+  logic angular_member;
+
+  assign angular_member = in_ang_4 && (angular_count < 5'(ANGULAR_MAX));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      angular_count <= '0;
+      overflow_angular <= 1'b0;
+    end else if (pair_begin) begin
+      angular_count <= '0;
+      overflow_angular <= 1'b0;
+    end else if (advance && flow_valid[4]) begin
+      if (angular_member) begin
+        angular_count <= angular_count + 5'd1;
+      end
+      if (in_ang_4 && !angular_member) begin
+        overflow_angular <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && flow_valid[4]) begin
+      context_in_rad[flow_index[4][2:0]] <= in_rad_4;
+      context_member[flow_index[4][2:0]] <= angular_member;
+      context_angular[flow_index[4][2:0]] <= angular_count;
+    end
+  end
+
+  // CUTOFF FUNCTION
+  // The chain runs late, so fc and y2 are ready when the root is.
+  logic [25:0] y_squared_low_8;
+  logic [24:0] y_squared_high_8;
+  logic [16:0] y2_9;
+  logic [25:0] y_cubed_low_10;
+  logic [24:0] y_cubed_high_10;
+  logic [16:0] y2_10;
+  logic [16:0] y2_11;
+  logic [16:0] fc_11;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] y_squared;
+  logic [33:0] y_cubed;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign y_squared = {8'd0, y_squared_low_8} + {y_squared_high_8, 9'd0};
+  assign y_cubed = {8'd0, y_cubed_low_10} + {y_cubed_high_10, 9'd0};
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      y_squared_low_8 <= y_pipe[7] * y_pipe[7][8:0];
+      y_squared_high_8 <= y_pipe[7] * y_pipe[7][16:9];
+      y2_9 <= y_squared[32:16];
+      y_cubed_low_10 <= y2_9 * y_pipe[9][8:0];
+      y_cubed_high_10 <= y2_9 * y_pipe[9][16:9];
+      y2_10 <= y2_9;
+      fc_11 <= y_cubed[32:16];
+      y2_11 <= y2_10;
+    end
+  end
+
+  // R
+  logic [17:0] root_11;
+
+  nnp_desc_pair_isqrt u_isqrt (
+    .clk      (clk),
+    .enable   (advance),
+    .radicand (r2_2),
+    .root     (root_11)
+  );
+
+  // FC SLOPE
+  logic [25:0] w_low_12;
+  logic [25:0] w_high_12;
+  logic [21:0] w_13;
+  logic [29:0] slope_low_14;
+  logic [29:0] slope_high_14;
+  logic [37:0] slope_15;
+  logic [16:0] fc_pipe [12:15];
+  logic [17:0] r_pipe [12:15];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] w_product;
+  logic [40:0] slope_times_six;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign w_product = {9'd0, w_low_12} + {w_high_12, 9'd0};
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      w_low_12 <= y2_11 * root_11[8:0];
+      w_high_12 <= y2_11 * root_11[17:9];
+      w_13 <= w_product[33:12];
+      slope_low_14 <= w_13 * inv_rc2[7:0];
+      slope_high_14 <= w_13 * inv_rc2[15:8];
+      slope_15 <= {8'd0, slope_low_14} + {slope_high_14, 8'd0};
+      fc_pipe[12] <= fc_11;
+      r_pipe[12] <= root_11;
+      for (int s = 13; s <= 15; s++) begin
+        fc_pipe[s] <= fc_pipe[s-1];
+        r_pipe[s] <= r_pipe[s-1];
+      end
+    end
+  end
+
+  assign slope_times_six = {1'b0, slope_15, 2'b00} + {2'b00, slope_15, 1'b0};
+
+  // LANE FEED
+  // A record holds the lane inputs for four phases. Records are read four
+  // advancing cycles apart, so the next one arrives as phase 3 is fed.
+  logic        hold_busy;
+  logic [1:0]  hold_phase;
+  logic [4:0]  hold_index;
+  logic [17:0] hold_r;
+  logic [35:0] hold_r2;
+  logic [16:0] hold_fc;
+  logic [21:0] hold_fcp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_busy <= 1'b0;
+      hold_phase <= '0;
+    end else if (advance) begin
+      if (flow_valid[FLOW_STAGES]) begin
+        hold_busy <= 1'b1;
+        hold_phase <= '0;
+      end else if (hold_busy) begin
+        hold_phase <= hold_phase + 2'd1;
+        if (hold_phase == 2'd3) begin
+          hold_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  hold_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    advance && flow_valid[FLOW_STAGES] |-> !hold_busy || hold_phase == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (advance && flow_valid[FLOW_STAGES]) begin
+      hold_index <= flow_index[FLOW_STAGES];
+      hold_r <= r_pipe[FLOW_STAGES];
+      hold_r2 <= context_r2[flow_index[FLOW_STAGES][2:0]];
+      hold_fc <= fc_pipe[FLOW_STAGES];
+      hold_fcp <= 22'(-{1'b0, slope_times_six[40:20]});
+    end
+  end
+
+  // LANES
+  logic [67:0] lane_g;
+  logic [63:0] lane_dv;
+
+  nnp_desc_pair_lanes u_lanes (
+    .clk     (clk),
+    .enable  (advance),
+    .phase   (hold_phase),
+    .r       (hold_r),
+    .r2      (hold_r2),
+    .fc      (hold_fc),
+    .fcp     (hold_fcp),
+    .rad_eta (rad_eta),
+    .rad_rs  (rad_rs),
+    .ang_eta (ang_eta),
+    .g       (lane_g),
+    .dv      (lane_dv)
+  );
+
+  logic       lane_valid [LANE_STAGES];
+  logic [1:0] lane_phase [LANE_STAGES];
+  logic [4:0] lane_index [LANE_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < LANE_STAGES; s++) begin
+        lane_valid[s] <= 1'b0;
+      end
+    end else if (advance) begin
+      lane_valid[0] <= hold_busy;
+      for (int s = 1; s < LANE_STAGES; s++) begin
+        lane_valid[s] <= lane_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      lane_phase[0] <= hold_phase;
+      lane_index[0] <= hold_index;
+      for (int s = 1; s < LANE_STAGES; s++) begin
+        lane_phase[s] <= lane_phase[s-1];
+        lane_index[s] <= lane_index[s-1];
+      end
+    end
+  end
+
+  // RECORD FIELDS AT THE LANE OUTPUT
+  // Read from the context a cycle ahead, so the radial sums start from flops.
+  logic [2:0] next_context;
+  logic [1:0] next_element;
+  logic       out_valid;
+  logic [1:0] out_phase;
+  logic [4:0] out_index;
+  logic [1:0] out_element;
+  logic       out_in_rad;
+  logic       out_member;
+  logic [4:0] out_angular;
+  logic [3:0] out_group;       // 3 element + phase, four radial sums each
+  logic [3:0] next_group;
+
+  assign next_context = lane_index[LANE_STAGES-2][2:0];
+  assign next_element = context_record[next_context][55:54];
+  assign out_valid = advance && lane_valid[LANE_STAGES-1];
+  assign out_phase = lane_phase[LANE_STAGES-1];
+  assign out_index = lane_index[LANE_STAGES-1];
+
+  always_comb begin
+    case (lane_phase[LANE_STAGES-2])
+      2'd0: next_group = 4'(3 * next_element);
+      2'd1: next_group = 4'(3 * next_element + 1);
+      2'd2: next_group = 4'(3 * next_element + 2);
+      default: next_group = 4'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_element <= next_element;
+      out_in_rad <= context_in_rad[next_context];
+      out_member <= context_member[next_context];
+      out_angular <= context_angular[next_context];
+      out_group <= next_group;
+    end
+  end
+
+  // UNIT VECTOR
+  // The reciprocal is fed from the lane feed and has the latency of the lanes,
+  // so its result belongs to the record that the lanes return. One multiplier
+  // takes x, y and z in phases 0 to 2, with the operand picked a cycle ahead,
+  // and its halves are added a phase later. z is added as the word is built.
+  logic [17:0]        inverse_r;
+  logic [53:0]        next_position;
+  logic [17:0]        component;
+  logic signed [27:0] unit_low;
+  logic signed [27:0] unit_high;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [36:0] unit_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        unit_x;
+  logic [15:0]        unit_y;
+  logic [15:0]        unit_z;
+  logic [13:0]        inverse_r_scaled;
+
+  nnp_desc_pair_recip u_recip (
+    .clk      (clk),
+    .enable   (advance),
+    .divisor  (hold_r),
+    .quotient (inverse_r)
+  );
+
+  assign next_position = context_record[next_context][53:0];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      case (lane_phase[LANE_STAGES-2])
+        2'd0: component <= next_position[17:0];
+        2'd1: component <= next_position[35:18];
+        default: component <= next_position[53:36];
+      endcase
+    end
+  end
+
+  assign unit_product = 37'(unit_low) + (37'(unit_high) <<< 9);
+  assign unit_z = unit_product[29:14];
+
+  always_ff @(posedge clk) begin
+    if (out_valid) begin
+      unit_low <= $signed(component) * $signed({1'b0, inverse_r[8:0]});
+      unit_high <= $signed(component) * $signed({1'b0, inverse_r[17:9]});
+      case (out_phase)
+        2'd0: inverse_r_scaled <= inverse_r[17:4];
+        2'd1: unit_x <= unit_product[29:14];
+        2'd2: unit_y <= unit_product[29:14];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // RADIAL DERIVATIVES OF PHASES 0 TO 2
+  logic [15:0] collected_dg [12];
+
+  always_ff @(posedge clk) begin
+    if (out_valid) begin
+      for (int j = 0; j < 4; j++) begin
+        case (out_phase)
+          2'd0: collected_dg[j] <= lane_dv[16*j +: 16];
+          2'd1: collected_dg[4+j] <= lane_dv[16*j +: 16];
+          2'd2: collected_dg[8+j] <= lane_dv[16*j +: 16];
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // RADIAL SUMS
+  logic [21:0] radial_sum [12][4];   // GR[12 e + 4 p + j] at [3 e + p][j]; phase 3 reads group 0
+  logic [21:0] sum_next [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      sum_next[j] = {5'd0, lane_g[17*j +: 17]};
+      for (int n = 0; n < 12; n++) begin
+        if (out_group == 4'(n)) begin
+          sum_next[j] = radial_sum[n][j] + {5'd0, lane_g[17*j +: 17]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_begin) begin
+      for (int n = 0; n < 12; n++) begin
+        for (int j = 0; j < 4; j++) begin
+          radial_sum[n][j] <= '0;
+        end
+      end
+    end else if (out_valid && out_phase != 2'd3 && out_in_rad) begin
+      for (int n = 0; n < 12; n++) begin
+        if (out_group == 4'(n)) begin
+          for (int j = 0; j < 4; j++) begin
+            radial_sum[n][j] <= sum_next[j];
+          end
+        end
+      end
+    end
+  end
+
+  // OUTPUT WORDS
+  logic         record_done;
+  logic [255:0] radial_word;
+  logic [127:0] pair_term;
+  logic [15:0]  angular_value [2];
+
+  assign record_done = out_valid && out_phase == 2'd3;
+
+  always_comb begin
+    radial_word = '0;
+    if (out_in_rad) begin
+      for (int k = 0; k < 12; k++) begin
+        radial_word[16*k +: 16] = collected_dg[k];
+      end
+      radial_word[207:192] = unit_x;
+      radial_word[223:208] = unit_y;
+      radial_word[239:224] = unit_z;
+    end
+    radial_word[241:240] = out_element;
+    radial_word[242] = out_in_rad;
+    radial_word[243] = out_member;
+    radial_word[248:244] = out_member ? out_angular : 5'd0;
+  end
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      angular_value[a] = lane_g[17*a+16] ? 16'hFFFF : lane_g[17*a +: 16];
+    end
+  end
+
+  assign pair_term = {lane_dv[31:16], lane_dv[15:0], angular_value[1], angular_value[0],
+                      2'b00, inverse_r_scaled, unit_z, unit_y, unit_x};
+
+  nnp_desc_pair_queue #(
+    .WIDTH (261)
+  ) u_radial_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (record_done),
+    .push_data ({out_index, radial_word}),
+    .out_valid (rad_valid),
+    .out_data  ({rad_record, rad_data}),
+    .out_ready (rad_ready),
+    .full      (rad_full),
+    .empty     (rad_empty)
+  );
+
+  nnp_desc_pair_queue #(
+    .WIDTH (133)
+  ) u_angular_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (record_done && out_member),
+    .push_data ({out_angular, pair_term}),
+    .out_valid (ang_valid),
+    .out_data  ({ang_index, ang_data}),
+    .out_ready (ang_ready),
+    .full      (ang_full),
+    .empty     (ang_empty)
+  );
+
+  // ATOM INFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      atom_info_valid <= 1'b0;
+    end else if (pair_end) begin
+      atom_info_valid <= 1'b1;
+    end else if (atom_info_ready) begin
+      atom_info_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_end) begin
+      for (int n = 0; n < 12; n++) begin
+        for (int j = 0; j < 4; j++) begin
+          atom_info_radial[22*(4*n+j) +: 22] <= radial_sum[n][j];
+        end
+      end
+      atom_info_tag <= atom_tag;
+      atom_info_count <= atom_count;
+      atom_info_element <= atom_element;
+      atom_info_overflow_total <= atom_overflow_total;
+      atom_info_overflow_angular <= overflow_angular;
+      atom_info_slot <= pair_slot;
+    end
+  end
+
+endmodule

@@ -1,0 +1,278 @@
+// Four symmetry-function lanes of the pair stage, one radial or angular function each a cycle.
+module nnp_desc_pair_lanes (
+  input  logic         clk,
+  input  logic         enable,
+
+  input  logic [1:0]   phase,     // 0 to 2: radial functions 4 phase + lane, 3: angular functions of lanes 0 and 1
+  input  logic [17:0]  r,
+  input  logic [35:0]  r2,
+  input  logic [16:0]  fc,
+  input  logic [21:0]  fcp,       // signed
+
+  input  logic [191:0] rad_eta,
+  input  logic [191:0] rad_rs,
+  input  logic [31:0]  ang_eta,
+
+  output logic [67:0]  g,         // g or unlimited R of lane j at [17j+16:17j]
+  output logic [63:0]  dv         // dg or Rp of lane j at [16j+15:16j], nine enabled cycles after phase
+);
+
+  localparam int LANES = 4;
+
+  // SHARED OPERANDS
+  logic        angular_a;
+  logic        angular_b;
+  logic [35:0] r2_a;
+  logic [35:0] r2_b;
+  logic [16:0] fc_a;
+  logic [16:0] fc_b;
+  logic [16:0] fc_s;
+  logic [16:0] fc_c;
+  logic [16:0] fc_d;
+  logic [16:0] fc_e;
+  logic [21:0] fcp_a;
+  logic [21:0] fcp_b;
+  logic [21:0] fcp_s;
+  logic [21:0] fcp_c;
+  logic [21:0] fcp_d;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      angular_a <= (phase == 2'd3);
+      angular_b <= angular_a;
+      r2_a <= r2;
+      r2_b <= r2_a;
+      fc_a <= fc;
+      fc_b <= fc_a;
+      fc_s <= fc_b;
+      fc_c <= fc_s;
+      fc_d <= fc_c;
+      fc_e <= fc_d;
+      fcp_a <= fcp;
+      fcp_b <= fcp_a;
+      fcp_s <= fcp_b;
+      fcp_c <= fcp_s;
+      fcp_d <= fcp_c;
+    end
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+
+    // PARAMETER SELECT AND DISTANCE
+    // The angular functions take RS = 0, so t = r and one datapath serves both.
+    logic [15:0] eta;
+    logic [15:0] shift;
+    logic [18:0] t;
+    logic [17:0] magnitude;
+
+    always_comb begin
+      case (phase)
+        2'd0: begin
+          eta = rad_eta[16*j +: 16];
+          shift = rad_rs[16*j +: 16];
+        end
+        2'd1: begin
+          eta = rad_eta[16*(4+j) +: 16];
+          shift = rad_rs[16*(4+j) +: 16];
+        end
+        2'd2: begin
+          eta = rad_eta[16*(8+j) +: 16];
+          shift = rad_rs[16*(8+j) +: 16];
+        end
+        default: begin
+          eta = (j < 2) ? ang_eta[16*(j%2) +: 16] : 16'd0;
+          shift = 16'd0;
+        end
+      endcase
+    end
+
+    assign t = {1'b0, r} - {3'b000, shift};
+    assign magnitude = t[18] ? 18'({3'b000, shift} - {1'b0, r}) : t[17:0];
+
+    logic [17:0] magnitude_a;
+    logic [17:0] narrow_a;
+    logic        negative_a;
+    logic [15:0] eta_a;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        magnitude_a <= magnitude;
+        narrow_a <= (phase == 2'd3) ? {2'b00, eta} : magnitude;
+        negative_a <= t[18];
+        eta_a <= eta;
+      end
+    end
+
+    // ETA * |t|
+    logic [24:0] scaled_low_b;
+    logic [24:0] scaled_high_b;
+    logic [17:0] narrow_b;
+    logic        negative_b;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        scaled_low_b <= eta_a * magnitude_a[8:0];
+        scaled_high_b <= eta_a * magnitude_a[17:9];
+        narrow_b <= narrow_a;
+        negative_b <= negative_a;
+      end
+    end
+
+    logic [33:0] scaled_b;
+
+    assign scaled_b = {9'd0, scaled_low_b} + {scaled_high_b, 9'd0};
+
+    // OPERAND SELECT
+    // The exponent is ETA |t| |t| (radial) or ETA r2 (angular). Once ETA |t|
+    // reaches 2^28 the exponent is at least 2^40 and EXP gives 0, whatever the
+    // slope, so 28 bits of ETA |t| are kept. Each lane takes its own copy of fc
+    // where it feeds multipliers, to keep that fan-out within the lane.
+    logic [35:0] wide_s;
+    logic [17:0] narrow_s;
+    logic [16:0] fc_slope;
+    logic [27:0] scaled_s;
+    logic        beyond_s;
+    logic        negative_s;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        wide_s <= angular_b ? r2_b : {8'd0, scaled_b[27:0]};
+        narrow_s <= narrow_b;
+        fc_slope <= fc_b;
+        scaled_s <= scaled_b[27:0];
+        beyond_s <= (scaled_b[33:28] != '0);
+        negative_s <= negative_b;
+      end
+    end
+
+    // PARTIAL PRODUCTS
+    logic [26:0] exponent_part_c [4];   // wide half w times narrow half n at [2w+n]
+    logic [22:0] slope_part_c [4];      // ETA |t| half w times fc half n at [2w+n]
+    logic        beyond_c;
+    logic        negative_c;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        exponent_part_c[0] <= wide_s[17:0] * narrow_s[8:0];
+        exponent_part_c[1] <= wide_s[17:0] * narrow_s[17:9];
+        exponent_part_c[2] <= wide_s[35:18] * narrow_s[8:0];
+        exponent_part_c[3] <= wide_s[35:18] * narrow_s[17:9];
+        slope_part_c[0] <= scaled_s[13:0] * fc_slope[8:0];
+        slope_part_c[1] <= scaled_s[13:0] * fc_slope[16:9];
+        slope_part_c[2] <= scaled_s[27:14] * fc_slope[8:0];
+        slope_part_c[3] <= scaled_s[27:14] * fc_slope[16:9];
+        beyond_c <= beyond_s;
+        negative_c <= negative_s;
+      end
+    end
+
+    // EXPONENT AND SLOPE SUMS
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [53:0] exponent;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [44:0] slope;
+
+    assign exponent = {27'd0, exponent_part_c[0]} + {18'd0, exponent_part_c[1], 9'd0}
+                      + {9'd0, exponent_part_c[2], 18'd0} + {exponent_part_c[3], 27'd0};
+    assign slope = {22'd0, slope_part_c[0]} + {13'd0, slope_part_c[1], 9'd0}
+                   + {8'd0, slope_part_c[2], 14'd0} + {slope_part_c[3][21:0], 23'd0};
+
+    logic [16:0] argument_d;
+    logic [21:0] slope_d;      // ETA |t| fc >> 23
+    logic        inexact_d;    // bits below 2^23 were dropped
+    logic        negative_d;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        argument_d <= (beyond_c || exponent[53:40] != '0) ? 17'h10000 : {1'b0, exponent[39:24]};
+        slope_d <= slope[44:23];
+        inexact_d <= (slope[22:0] != '0);
+        negative_d <= negative_c;
+      end
+    end
+
+    // H AND EXPONENTIAL
+    // For negative t the shift of -2 ETA |t| fc rounds away from zero, hence the
+    // extra one when low bits were dropped.
+    logic [23:0] fcp_wide;
+    logic [23:0] h_e;
+    logic [23:0] h_f;
+    logic [16:0] exponential;
+    logic [16:0] fc_value;
+
+    assign fcp_wide = {{2{fcp_d[21]}}, fcp_d};
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        if (negative_d) begin
+          h_e <= fcp_wide + {2'b00, slope_d} + 24'(inexact_d);
+        end else begin
+          h_e <= fcp_wide - {2'b00, slope_d};
+        end
+        h_f <= h_e;
+        fc_value <= fc_e;
+      end
+    end
+
+    nnp_desc_exp u_exp (
+      .clk    (clk),
+      .enable (enable),
+      .arg    (argument_d),
+      .result (exponential)
+    );
+
+    // PRODUCTS WITH THE EXPONENTIAL
+    logic [25:0]        value_low_g;
+    logic [24:0]        value_high_g;
+    logic [24:0]        derivative_low_g;
+    logic [24:0]        derivative_middle_g;
+    logic signed [24:0] derivative_high_g;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        value_low_g <= exponential * fc_value[8:0];
+        value_high_g <= exponential * fc_value[16:9];
+        derivative_low_g <= exponential * h_f[7:0];
+        derivative_middle_g <= exponential * h_f[15:8];
+        derivative_high_g <= $signed({1'b0, exponential}) * $signed(h_f[23:16]);
+      end
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] value_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign value_product = {8'd0, value_low_g} + {value_high_g, 9'd0};
+
+    // DERIVATIVE SUM AND LIMIT
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [40:0] derivative;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [19:0] derivative_shifted;
+
+    assign derivative = $signed({derivative_high_g, 16'd0}) + $signed({8'd0, derivative_middle_g, 8'd0})
+                        + $signed({16'd0, derivative_low_g});
+    assign derivative_shifted = derivative[40:21];
+
+    logic [16:0] value_h;
+    logic [15:0] derivative_h;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        value_h <= value_product[32:16];
+        if (derivative_shifted > 20'sd32767) begin
+          derivative_h <= 16'h7FFF;
+        end else if (derivative_shifted < -20'sd32768) begin
+          derivative_h <= 16'h8000;
+        end else begin
+          derivative_h <= derivative_shifted[15:0];
+        end
+      end
+    end
+
+    assign g[17*j +: 17] = value_h;
+    assign dv[16*j +: 16] = derivative_h;
+
+  end
+
+endmodule
