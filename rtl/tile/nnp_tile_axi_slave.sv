@@ -135,9 +135,15 @@ module nnp_tile_axi_slave (
       req_strb <= 4'h0;
     end
 
-    if (state == WAIT && resp_valid) begin
+    if (axi_hold) begin
+      s_axi_bresp <= 2'b00;
+      s_axi_rresp <= 2'b00;
+    end else if (state == WAIT && resp_valid) begin
       s_axi_bresp <= resp_code;
       s_axi_rresp <= resp_code;
+    end
+
+    if (state == WAIT && resp_valid) begin
       s_axi_rdata <= req_write ? 32'h0 : resp_data;
     end
   end

@@ -57,13 +57,21 @@ module nnp_tile_force_out (
       skid_valid <= 1'b1;
     end
 
-    if (advance) begin
+    if (!core_rst_n) begin
+      force_first <= 1'b0;
+    end else if (advance) begin
       if (skid_valid) begin
         force_first <= skid_first;
-        force_data  <= skid_data;
       end else if (in_valid) begin
         force_first <= in_first;
-        force_data  <= in_data;
+      end
+    end
+
+    if (advance) begin
+      if (skid_valid) begin
+        force_data <= skid_data;
+      end else if (in_valid) begin
+        force_data <= in_data;
       end
     end
 
