@@ -1,9 +1,9 @@
-// Table exponential exp(-a) with linear interpolation, two stages.
+// Table exponential exp(-a) with linear interpolation, three stages.
 module nnp_desc_exp (
   input  logic        clk,
   input  logic        enable,
   input  logic [16:0] arg,     // a, LSB 2^-12; callers saturate a >= 65536 to 65536
-  output logic [16:0] result   // exp(-a), LSB 2^-16, two enabled cycles after arg
+  output logic [16:0] result   // exp(-a), LSB 2^-16, three enabled cycles after arg
 );
 
   // LOOKUP
@@ -34,16 +34,22 @@ module nnp_desc_exp (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [19:0] drop;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] drop_q;
+  logic [16:0] base_q;
 
   assign drop = step_q * fraction_q;
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      if (beyond_q) begin
-        result <= '0;
-      end else begin
-        result <= value_q - 17'(drop[19:8]);
-      end
+      drop_q <= drop[19:8];
+      base_q <= beyond_q ? 17'd0 : value_q;
+    end
+  end
+
+  // A saturated argument leaves base 0 and its fraction 0, so no drop either.
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      result <= base_q - {5'd0, drop_q};
     end
   end
 

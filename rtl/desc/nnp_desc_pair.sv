@@ -5,7 +5,7 @@ module nnp_desc_pair (
 
   // PARAMETERS
   input  logic [15:0]   inv_rc2,
-  input  logic [31:0]   rca2,
+  input  logic [19:0]   inv_rca2,
   input  logic [191:0]  rad_eta,
   input  logic [191:0]  rad_rs,
   input  logic [31:0]   ang_eta,
@@ -57,8 +57,8 @@ module nnp_desc_pair (
 
   localparam int CONTEXTS = 8;       // records in flight stay under 8
   localparam int ANGULAR_MAX = 20;
-  localparam int FLOW_STAGES = 15;
-  localparam int LANE_STAGES = 9;
+  localparam int FLOW_STAGES = 17;
+  localparam int LANE_STAGES = 12;
 
   typedef enum logic [1:0] {
     WAIT_ATOM,
@@ -168,6 +168,7 @@ module nnp_desc_pair (
   logic        record_valid;
   logic [4:0]  record_index;
   logic [53:0] record_position;
+  logic [53:0] square_operand;
 
   logic [55:0] context_record [CONTEXTS];   // dx, dy, dz, element
   logic [35:0] context_r2 [CONTEXTS];
@@ -206,7 +207,19 @@ module nnp_desc_pair (
     end
   end
 
+  // The squares need their operands for all four turns of a record, also
+  // when the read data arrives in a stalled cycle, so they have their own
+  // register that moves only with the pipeline.
+  always_ff @(posedge clk) begin
+    if (advance && issue_phase == 2'd1) begin
+      square_operand <= read_pending ? store_rd_data[53:0] : record_position;
+    end
+  end
+
   // FLOW CONTROL OF THE RECORD PIPELINE
+  // A record is in stage s of the flow with flow_valid[s]. Its operands stay
+  // four cycles, and a stage that works on several values of the record takes
+  // them in turns: turn k of stage s comes with flow_valid[s+k].
   logic       flow_valid [1:FLOW_STAGES];
   logic [4:0] flow_index [1:FLOW_STAGES];
 
@@ -232,19 +245,22 @@ module nnp_desc_pair (
     end
   end
 
+  // Turn of the value held by stage s. Records enter with issue_phase 3.
+  function automatic logic [1:0] turn(input int s);
+    return 2'(issue_phase - 2'(s + 2));
+  endfunction
+
   // SQUARES
-  // Every multiplier is split in two along one operand, and the halves are
-  // added in the next stage, to keep each stage within the clock. Products and
-  // sums keep their full width, and the shifts of the numerics leave some of
-  // their bits unused.
+  // Every multiplier is split along one operand, and the parts are added in
+  // the next stage, to keep each stage well within the clock.
   logic signed [27:0] square_low_1 [3];
   logic signed [26:0] square_high_1 [3];
 
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int c = 0; c < 3; c++) begin
-        square_low_1[c] <= $signed(record_position[18*c +: 18]) * $signed({1'b0, record_position[18*c +: 9]});
-        square_high_1[c] <= $signed(record_position[18*c +: 18]) * $signed(record_position[18*c+9 +: 9]);
+        square_low_1[c] <= $signed(square_operand[18*c +: 18]) * $signed({1'b0, square_operand[18*c +: 9]});
+        square_high_1[c] <= $signed(square_operand[18*c +: 18]) * $signed(square_operand[18*c+9 +: 9]);
       end
     end
   end
@@ -272,46 +288,74 @@ module nnp_desc_pair (
   end
 
   // CUTOFF TESTS
-  logic [25:0] x_part_3 [4];   // r2 half h times INV_RC2 byte b at [2h+b]
+  // Turn 0 forms x with INV_RC2 and turn 1 forms xa with INV_RCA2 on the same
+  // multiplier, and both then share the cutoff chain a cycle apart.
+  logic [19:0] inverse_square;
+  logic [27:0] scaled_part_3 [4];   // r2 half h times parameter half b at [2h+b]
   logic        too_near_3;
-  logic        angular_near_3;
+  logic        too_near_4;
+  logic        too_near_5;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      x_part_3[0] <= r2_2[17:0] * inv_rc2[7:0];
-      x_part_3[1] <= r2_2[17:0] * inv_rc2[15:8];
-      x_part_3[2] <= r2_2[35:18] * inv_rc2[7:0];
-      x_part_3[3] <= r2_2[35:18] * inv_rc2[15:8];
-      too_near_3 <= (r2_2[35:22] == '0);
-      angular_near_3 <= ({4'd0, r2_2[35:8]} < rca2);
+      inverse_square <= turn(1)[0] ? inv_rca2 : {4'd0, inv_rc2};
     end
   end
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [51:0] x_full;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        in_rad_4;
-  logic        in_ang_4;
-  logic [16:0] y_pipe [4:9];
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      scaled_part_3[0] <= r2_2[17:0] * inverse_square[9:0];
+      scaled_part_3[1] <= r2_2[17:0] * inverse_square[19:10];
+      scaled_part_3[2] <= r2_2[35:18] * inverse_square[9:0];
+      scaled_part_3[3] <= r2_2[35:18] * inverse_square[19:10];
+      too_near_3 <= (r2_2[35:22] == '0);
+      too_near_4 <= too_near_3;
+      too_near_5 <= too_near_4;
+    end
+  end
 
-  assign x_full = {26'd0, x_part_3[0]} + {18'd0, x_part_3[1], 8'd0}
-                  + {8'd0, x_part_3[2], 18'd0} + {x_part_3[3], 26'd0};
+  // Bits below 2^28 only carry into x, so the register keeps the sum from
+  // bit 28 up.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [55:0] scaled_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [27:0] scaled_4;
+
+  assign scaled_sum = {28'd0, scaled_part_3[0]} + {18'd0, scaled_part_3[1], 10'd0}
+                      + {10'd0, scaled_part_3[2], 18'd0} + {scaled_part_3[3], 28'd0};
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      in_rad_4 <= !too_near_3 && (x_full[51:44] == '0);
-      in_ang_4 <= !too_near_3 && (x_full[51:44] == '0) && angular_near_3;
-      y_pipe[4] <= 17'h10000 - {1'b0, x_full[43:28]};
-      for (int s = 5; s <= 9; s++) begin
+      scaled_4 <= scaled_sum[55:28];
+    end
+  end
+
+  logic        inside_5;     // x or xa below 65536
+  logic [16:0] y_pipe [5:10];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      inside_5 <= (scaled_4[27:16] == '0);
+      y_pipe[5] <= 17'h10000 - {1'b0, scaled_4[15:0]};
+      for (int s = 6; s <= 10; s++) begin
         y_pipe[s] <= y_pipe[s-1];
       end
     end
   end
 
   // ANGULAR SET
+  logic in_rad_6;
+  logic in_ang;
   logic angular_member;
 
-  assign angular_member = in_ang_4 && (angular_count < 5'(ANGULAR_MAX));
+  assign in_ang = in_rad_6 && inside_5;
+  assign angular_member = in_ang && (angular_count < 5'(ANGULAR_MAX));
+
+  always_ff @(posedge clk) begin
+    if (advance && flow_valid[5]) begin
+      in_rad_6 <= !too_near_5 && inside_5;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,52 +364,51 @@ module nnp_desc_pair (
     end else if (pair_begin) begin
       angular_count <= '0;
       overflow_angular <= 1'b0;
-    end else if (advance && flow_valid[4]) begin
+    end else if (advance && flow_valid[6]) begin
       if (angular_member) begin
         angular_count <= angular_count + 5'd1;
       end
-      if (in_ang_4 && !angular_member) begin
+      if (in_ang && !angular_member) begin
         overflow_angular <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && flow_valid[4]) begin
-      context_in_rad[flow_index[4][2:0]] <= in_rad_4;
-      context_member[flow_index[4][2:0]] <= angular_member;
-      context_angular[flow_index[4][2:0]] <= angular_count;
+    if (advance && flow_valid[6]) begin
+      context_in_rad[flow_index[6][2:0]] <= in_rad_6;
+      context_member[flow_index[6][2:0]] <= angular_member;
+      context_angular[flow_index[6][2:0]] <= angular_count;
     end
   end
 
   // CUTOFF FUNCTION
-  // The chain runs late, so fc and y2 are ready when the root is.
-  logic [25:0] y_squared_low_8;
-  logic [24:0] y_squared_high_8;
-  logic [16:0] y2_9;
-  logic [25:0] y_cubed_low_10;
-  logic [24:0] y_cubed_high_10;
+  // y2 and fc of turn 0, ya2 and fca of turn 1. The chain runs late, so y2 is
+  // ready when the root is.
+  logic [25:0] y_squared_low_9;
+  logic [24:0] y_squared_high_9;
   logic [16:0] y2_10;
+  logic [25:0] y_cubed_low_11;
+  logic [24:0] y_cubed_high_11;
   logic [16:0] y2_11;
-  logic [16:0] fc_11;
+  logic [16:0] fc_12;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] y_squared;
   logic [33:0] y_cubed;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign y_squared = {8'd0, y_squared_low_8} + {y_squared_high_8, 9'd0};
-  assign y_cubed = {8'd0, y_cubed_low_10} + {y_cubed_high_10, 9'd0};
+  assign y_squared = {8'd0, y_squared_low_9} + {y_squared_high_9, 9'd0};
+  assign y_cubed = {8'd0, y_cubed_low_11} + {y_cubed_high_11, 9'd0};
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      y_squared_low_8 <= y_pipe[7] * y_pipe[7][8:0];
-      y_squared_high_8 <= y_pipe[7] * y_pipe[7][16:9];
-      y2_9 <= y_squared[32:16];
-      y_cubed_low_10 <= y2_9 * y_pipe[9][8:0];
-      y_cubed_high_10 <= y2_9 * y_pipe[9][16:9];
-      y2_10 <= y2_9;
-      fc_11 <= y_cubed[32:16];
+      y_squared_low_9 <= y_pipe[8] * y_pipe[8][8:0];
+      y_squared_high_9 <= y_pipe[8] * y_pipe[8][16:9];
+      y2_10 <= y_squared[32:16];
+      y_cubed_low_11 <= y2_10 * y_pipe[10][8:0];
+      y_cubed_high_11 <= y2_10 * y_pipe[10][16:9];
       y2_11 <= y2_10;
+      fc_12 <= y_cubed[32:16];
     end
   end
 
@@ -380,78 +423,91 @@ module nnp_desc_pair (
   );
 
   // FC SLOPE
+  // fcp of turn 0 and fcap of turn 1. Six times each parameter is formed
+  // ahead, so the product needs no further add. 21 bits of magnitude are kept,
+  // which is exact for fcp and for the fcap of angular members, whose
+  // r2 INV_RCA2 < 2^44 bounds it by 2^19.
+  logic [18:0] six_inv_rc2;
+  logic [22:0] six_inv_rca2;
+  logic [22:0] six_inverse;
+
+  always_ff @(posedge clk) begin
+    six_inv_rc2 <= 19'({inv_rc2, 2'b00} + {1'b0, inv_rc2, 1'b0});
+    six_inv_rca2 <= 23'({inv_rca2, 2'b00} + {1'b0, inv_rca2, 1'b0});
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      six_inverse <= turn(12)[0] ? six_inv_rca2 : {4'd0, six_inv_rc2};
+    end
+  end
+
   logic [25:0] w_low_12;
   logic [25:0] w_high_12;
   logic [21:0] w_13;
-  logic [29:0] slope_low_14;
-  logic [29:0] slope_high_14;
-  logic [37:0] slope_15;
-  logic [16:0] fc_pipe [12:15];
-  logic [17:0] r_pipe [12:15];
+  logic [33:0] slope_low_14;
+  logic [32:0] slope_high_14;
+  logic [20:0] slope_15;
+  logic [21:0] fcp_16;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [34:0] w_product;
-  logic [40:0] slope_times_six;
+  logic [45:0] slope_product;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign w_product = {9'd0, w_low_12} + {w_high_12, 9'd0};
+  assign slope_product = {12'd0, slope_low_14} + {1'b0, slope_high_14, 12'd0};
 
   always_ff @(posedge clk) begin
     if (advance) begin
       w_low_12 <= y2_11 * root_11[8:0];
       w_high_12 <= y2_11 * root_11[17:9];
       w_13 <= w_product[33:12];
-      slope_low_14 <= w_13 * inv_rc2[7:0];
-      slope_high_14 <= w_13 * inv_rc2[15:8];
-      slope_15 <= {8'd0, slope_low_14} + {slope_high_14, 8'd0};
-      fc_pipe[12] <= fc_11;
-      r_pipe[12] <= root_11;
-      for (int s = 13; s <= 15; s++) begin
-        fc_pipe[s] <= fc_pipe[s-1];
-        r_pipe[s] <= r_pipe[s-1];
-      end
+      slope_low_14 <= w_13 * six_inverse[11:0];
+      slope_high_14 <= w_13 * six_inverse[22:12];
+      slope_15 <= slope_product[40:20];
+      fcp_16 <= 22'(-{1'b0, slope_15});
     end
   end
-
-  assign slope_times_six = {1'b0, slope_15, 2'b00} + {2'b00, slope_15, 1'b0};
 
   // LANE FEED
-  // A record holds the lane inputs for four phases. Records are read four
-  // advancing cycles apart, so the next one arrives as phase 3 is fed.
-  logic        hold_busy;
-  logic [1:0]  hold_phase;
-  logic [4:0]  hold_index;
-  logic [17:0] hold_r;
-  logic [35:0] hold_r2;
-  logic [16:0] hold_fc;
-  logic [21:0] hold_fcp;
+  // The lanes take the record from the root stage, phase k with turn k. fc
+  // and fcp reach them later. lane_fc and lane_fcp load the radial value as it
+  // leaves the chain and the angular one, held meanwhile, for phase 3.
+  logic [4:0]  feed_index;
+  logic [35:0] feed_r2;
+  logic [16:0] hold_fca;
+  logic [21:0] hold_fcap;
+  logic [16:0] lane_fc;
+  logic [21:0] lane_fcp;
+  logic        feed_busy;
+
+  assign feed_busy = flow_valid[11] || flow_valid[12] || flow_valid[13] || flow_valid[14];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_busy <= 1'b0;
-      hold_phase <= '0;
-    end else if (advance) begin
-      if (flow_valid[FLOW_STAGES]) begin
-        hold_busy <= 1'b1;
-        hold_phase <= '0;
-      end else if (hold_busy) begin
-        hold_phase <= hold_phase + 2'd1;
-        if (hold_phase == 2'd3) begin
-          hold_busy <= 1'b0;
-        end
-      end
+    if (advance && flow_valid[11]) begin
+      feed_index <= flow_index[11];
+      feed_r2 <= context_r2[flow_index[11][2:0]];
+    end
+    if (advance && flow_valid[13]) begin
+      hold_fca <= fc_12;
+    end
+    if (advance && flow_valid[17]) begin
+      hold_fcap <= fcp_16;
     end
   end
 
-  hold_spacing: assert property (@(posedge clk) disable iff (!rst_n)
-    advance && flow_valid[FLOW_STAGES] |-> !hold_busy || hold_phase == 2'd3);
-
   always_ff @(posedge clk) begin
-    if (advance && flow_valid[FLOW_STAGES]) begin
-      hold_index <= flow_index[FLOW_STAGES];
-      hold_r <= r_pipe[FLOW_STAGES];
-      hold_r2 <= context_r2[flow_index[FLOW_STAGES][2:0]];
-      hold_fc <= fc_pipe[FLOW_STAGES];
-      hold_fcp <= 22'(-{1'b0, slope_times_six[40:20]});
+    if (advance) begin
+      if (turn(12) == 2'd0) begin
+        lane_fc <= fc_12;
+      end else if (turn(12) == 2'd3) begin
+        lane_fc <= hold_fca;
+      end
+      if (turn(16) == 2'd0) begin
+        lane_fcp <= fcp_16;
+      end else if (turn(16) == 2'd3) begin
+        lane_fcp <= hold_fcap;
+      end
     end
   end
 
@@ -462,11 +518,11 @@ module nnp_desc_pair (
   nnp_desc_pair_lanes u_lanes (
     .clk     (clk),
     .enable  (advance),
-    .phase   (hold_phase),
-    .r       (hold_r),
-    .r2      (hold_r2),
-    .fc      (hold_fc),
-    .fcp     (hold_fcp),
+    .phase   (turn(11)),
+    .r       (root_11),
+    .r2      (feed_r2),
+    .fc      (lane_fc),
+    .fcp     (lane_fcp),
     .rad_eta (rad_eta),
     .rad_rs  (rad_rs),
     .ang_eta (ang_eta),
@@ -484,7 +540,7 @@ module nnp_desc_pair (
         lane_valid[s] <= 1'b0;
       end
     end else if (advance) begin
-      lane_valid[0] <= hold_busy;
+      lane_valid[0] <= feed_busy;
       for (int s = 1; s < LANE_STAGES; s++) begin
         lane_valid[s] <= lane_valid[s-1];
       end
@@ -493,8 +549,8 @@ module nnp_desc_pair (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      lane_phase[0] <= hold_phase;
-      lane_index[0] <= hold_index;
+      lane_phase[0] <= turn(11);
+      lane_index[0] <= flow_valid[11] ? flow_index[11] : feed_index;
       for (int s = 1; s < LANE_STAGES; s++) begin
         lane_phase[s] <= lane_phase[s-1];
         lane_index[s] <= lane_index[s-1];
@@ -542,8 +598,8 @@ module nnp_desc_pair (
   end
 
   // UNIT VECTOR
-  // The reciprocal is fed from the lane feed and has the latency of the lanes,
-  // so its result belongs to the record that the lanes return. One multiplier
+  // The reciprocal is fed from the root stage with the lanes and has their
+  // latency, so its result belongs to the record that the lanes return. One multiplier
   // takes x, y and z in phases 0 to 2, with the operand picked a cycle ahead,
   // and its halves are added a phase later. z is added as the word is built.
   logic [17:0]        inverse_r;
@@ -562,7 +618,7 @@ module nnp_desc_pair (
   nnp_desc_pair_recip u_recip (
     .clk      (clk),
     .enable   (advance),
-    .divisor  (hold_r),
+    .divisor  (root_11),
     .quotient (inverse_r)
   );
 

@@ -6,15 +6,15 @@ module nnp_desc_pair_lanes (
   input  logic [1:0]   phase,     // 0 to 2: radial functions 4 phase + lane, 3: angular functions of lanes 0 and 1
   input  logic [17:0]  r,
   input  logic [35:0]  r2,
-  input  logic [16:0]  fc,
-  input  logic [21:0]  fcp,       // signed
+  input  logic [16:0]  fc,        // fc or fca of the phase two enabled cycles before
+  input  logic [21:0]  fcp,       // fcp or fcap of the phase six enabled cycles before, signed
 
   input  logic [191:0] rad_eta,
   input  logic [191:0] rad_rs,
   input  logic [31:0]  ang_eta,
 
   output logic [67:0]  g,         // g or unlimited R of lane j at [17j+16:17j]
-  output logic [63:0]  dv         // dg or Rp of lane j at [16j+15:16j], nine enabled cycles after phase
+  output logic [63:0]  dv         // dg or Rp of lane j at [16j+15:16j], twelve enabled cycles after phase
 );
 
   localparam int LANES = 4;
@@ -24,17 +24,12 @@ module nnp_desc_pair_lanes (
   logic        angular_b;
   logic [35:0] r2_a;
   logic [35:0] r2_b;
-  logic [16:0] fc_a;
-  logic [16:0] fc_b;
   logic [16:0] fc_s;
   logic [16:0] fc_c;
+  logic [16:0] fc_m;
   logic [16:0] fc_d;
   logic [16:0] fc_e;
-  logic [21:0] fcp_a;
-  logic [21:0] fcp_b;
-  logic [21:0] fcp_s;
-  logic [21:0] fcp_c;
-  logic [21:0] fcp_d;
+  logic [16:0] fc_f;
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -42,17 +37,12 @@ module nnp_desc_pair_lanes (
       angular_b <= angular_a;
       r2_a <= r2;
       r2_b <= r2_a;
-      fc_a <= fc;
-      fc_b <= fc_a;
-      fc_s <= fc_b;
+      fc_s <= fc;
       fc_c <= fc_s;
-      fc_d <= fc_c;
+      fc_m <= fc_c;
+      fc_d <= fc_m;
       fc_e <= fc_d;
-      fcp_a <= fcp;
-      fcp_b <= fcp_a;
-      fcp_s <= fcp_b;
-      fcp_c <= fcp_s;
-      fcp_d <= fcp_c;
+      fc_f <= fc_e;
     end
   end
 
@@ -138,7 +128,7 @@ module nnp_desc_pair_lanes (
       if (enable) begin
         wide_s <= angular_b ? r2_b : {8'd0, scaled_b[27:0]};
         narrow_s <= narrow_b;
-        fc_slope <= fc_b;
+        fc_slope <= fc;
         scaled_s <= scaled_b[27:0];
         beyond_s <= (scaled_b[33:28] != '0);
         negative_s <= negative_b;
@@ -167,6 +157,8 @@ module nnp_desc_pair_lanes (
     end
 
     // EXPONENT AND SLOPE SUMS
+    // Bits of the exponent below 2^24 only carry into the argument, so the
+    // register keeps the sum from bit 24 up.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [53:0] exponent;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -177,17 +169,34 @@ module nnp_desc_pair_lanes (
     assign slope = {22'd0, slope_part_c[0]} + {13'd0, slope_part_c[1], 9'd0}
                    + {8'd0, slope_part_c[2], 14'd0} + {slope_part_c[3][21:0], 23'd0};
 
+    logic [29:0] exponent_m;
+    logic [21:0] slope_m;      // ETA |t| fc >> 23
+    logic        inexact_m;    // bits below 2^23 were dropped
+    logic        beyond_m;
+    logic        negative_m;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        exponent_m <= exponent[53:24];
+        slope_m <= slope[44:23];
+        inexact_m <= (slope[22:0] != '0);
+        beyond_m <= beyond_c;
+        negative_m <= negative_c;
+      end
+    end
+
+    // ARGUMENT
     logic [16:0] argument_d;
-    logic [21:0] slope_d;      // ETA |t| fc >> 23
-    logic        inexact_d;    // bits below 2^23 were dropped
+    logic [21:0] slope_d;
+    logic        inexact_d;
     logic        negative_d;
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        argument_d <= (beyond_c || exponent[53:40] != '0) ? 17'h10000 : {1'b0, exponent[39:24]};
-        slope_d <= slope[44:23];
-        inexact_d <= (slope[22:0] != '0);
-        negative_d <= negative_c;
+        argument_d <= (beyond_m || exponent_m[29:16] != '0) ? 17'h10000 : {1'b0, exponent_m[15:0]};
+        slope_d <= slope_m;
+        inexact_d <= inexact_m;
+        negative_d <= negative_m;
       end
     end
 
@@ -197,10 +206,11 @@ module nnp_desc_pair_lanes (
     logic [23:0] fcp_wide;
     logic [23:0] h_e;
     logic [23:0] h_f;
+    logic [23:0] h_x;
     logic [16:0] exponential;
     logic [16:0] fc_value;
 
-    assign fcp_wide = {{2{fcp_d[21]}}, fcp_d};
+    assign fcp_wide = {{2{fcp[21]}}, fcp};
 
     always_ff @(posedge clk) begin
       if (enable) begin
@@ -210,7 +220,8 @@ module nnp_desc_pair_lanes (
           h_e <= fcp_wide - {2'b00, slope_d};
         end
         h_f <= h_e;
-        fc_value <= fc_e;
+        h_x <= h_f;
+        fc_value <= fc_f;
       end
     end
 
@@ -232,9 +243,9 @@ module nnp_desc_pair_lanes (
       if (enable) begin
         value_low_g <= exponential * fc_value[8:0];
         value_high_g <= exponential * fc_value[16:9];
-        derivative_low_g <= exponential * h_f[7:0];
-        derivative_middle_g <= exponential * h_f[15:8];
-        derivative_high_g <= $signed({1'b0, exponential}) * $signed(h_f[23:16]);
+        derivative_low_g <= exponential * h_x[7:0];
+        derivative_middle_g <= exponential * h_x[15:8];
+        derivative_high_g <= $signed({1'b0, exponential}) * $signed(h_x[23:16]);
       end
     end
 
@@ -254,18 +265,28 @@ module nnp_desc_pair_lanes (
                         + $signed({16'd0, derivative_low_g});
     assign derivative_shifted = derivative[40:21];
 
+    logic [16:0]        value_k;
+    logic signed [19:0] derivative_k;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        value_k <= value_product[32:16];
+        derivative_k <= derivative_shifted;
+      end
+    end
+
     logic [16:0] value_h;
     logic [15:0] derivative_h;
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        value_h <= value_product[32:16];
-        if (derivative_shifted > 20'sd32767) begin
+        value_h <= value_k;
+        if (derivative_k > 20'sd32767) begin
           derivative_h <= 16'h7FFF;
-        end else if (derivative_shifted < -20'sd32768) begin
+        end else if (derivative_k < -20'sd32768) begin
           derivative_h <= 16'h8000;
         end else begin
-          derivative_h <= derivative_shifted[15:0];
+          derivative_h <= derivative_k[15:0];
         end
       end
     end

@@ -1,12 +1,13 @@
-// Pipelined reciprocal 2^28 // r for r from 2048 up, two quotient bits a stage.
+// Pipelined reciprocal 2^28 // r for r from 2048 up, one or two quotient bits a stage.
 module nnp_desc_pair_recip (
   input  logic        clk,
   input  logic        enable,
   input  logic [17:0] divisor,
-  output logic [17:0] quotient  // nine enabled cycles after divisor
+  output logic [17:0] quotient  // twelve enabled cycles after divisor
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 12;
+  localparam int DOUBLE_STAGES = 6;   // the first six take two bits, the rest one
 
   logic [18:0] remainder_q [STAGES];
   logic [17:0] quotient_q [STAGES];
@@ -42,7 +43,7 @@ module nnp_desc_pair_recip (
           by = divisor_q[s-1];
           first = divide_step(remainder_q[s-1], quotient_q[s-1], by);
         end
-        second = divide_step(first[36:18], first[17:0], by);
+        second = (s < DOUBLE_STAGES) ? divide_step(first[36:18], first[17:0], by) : first;
         remainder_q[s] <= second[36:18];
         quotient_q[s] <= second[17:0];
         divisor_q[s] <= by;

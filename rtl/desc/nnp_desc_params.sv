@@ -9,14 +9,14 @@ module nnp_desc_params (
   output logic [31:0]  par_rd_data,
 
   output logic [15:0]  inv_rc2,
-  output logic [31:0]  rca2,
+  output logic [19:0]  inv_rca2,
   output logic [191:0] rad_eta,  // RAD_ETA[k] at [16k+15:16k]
   output logic [191:0] rad_rs,   // RAD_RS[k] at [16k+15:16k]
   output logic [31:0]  ang_eta   // ANG_ETA[a] at [16a+15:16a]
 );
 
   localparam logic [5:0] ADDR_INV_RC2 = 6'd0;
-  localparam logic [5:0] ADDR_RCA2 = 6'd1;
+  localparam logic [5:0] ADDR_INV_RCA2 = 6'd1;
   localparam int RAD_BASE = 16;
   localparam int ANG_BASE = 32;
 
@@ -24,7 +24,7 @@ module nnp_desc_params (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inv_rc2 <= '0;
-      rca2 <= '0;
+      inv_rca2 <= '0;
       rad_eta <= '0;
       rad_rs <= '0;
       ang_eta <= '0;
@@ -32,8 +32,8 @@ module nnp_desc_params (
       if (par_addr == ADDR_INV_RC2) begin
         inv_rc2 <= par_wr_data[15:0];
       end
-      if (par_addr == ADDR_RCA2) begin
-        rca2 <= par_wr_data;
+      if (par_addr == ADDR_INV_RCA2) begin
+        inv_rca2 <= par_wr_data[19:0];
       end
       for (int k = 0; k < 12; k++) begin
         if (par_addr == 6'(RAD_BASE + k)) begin
@@ -58,8 +58,8 @@ module nnp_desc_params (
     if (read_addr == ADDR_INV_RC2) begin
       read_word = {16'd0, inv_rc2};
     end
-    if (read_addr == ADDR_RCA2) begin
-      read_word = rca2;
+    if (read_addr == ADDR_INV_RCA2) begin
+      read_word = {12'd0, inv_rca2};
     end
     for (int k = 0; k < 12; k++) begin
       if (read_addr == 6'(RAD_BASE + k)) begin

@@ -8,13 +8,13 @@ import pair_model as model
 
 RC = 6.0
 RCA = 4.5
-REGISTER_MASKS = {0: 0xFFFF, 1: 0xFFFFFFFF, **{16 + k: 0xFFFFFFFF for k in range(12)}, 32: 0xFFFF, 33: 0xFFFF}
+REGISTER_MASKS = {0: 0xFFFF, 1: 0xFFFFF, **{16 + k: 0xFFFFFFFF for k in range(12)}, 32: 0xFFFF, 33: 0xFFFF}
 
 
 def realistic_params():
     return model.Params(
         inv_rc2=round(2**20 / RC**2),
-        rca2=round(RCA**2 * 65536),
+        inv_rca2=round(2**20 / RCA**2),
         rad_eta=[round(eta * 4096) for eta in (0.5, 0.8, 1.2, 2.0, 3.0, 4.0, 0.5, 0.8, 1.2, 2.0, 3.0, 4.0)],
         rad_rs=[round(rs * 4096) for rs in (0.5, 1.0, 1.5, 2.0, 2.5, 3.0, 3.5, 4.0, 4.5, 5.0, 5.5, 6.0)],
         ang_eta=[round(0.01 * 4096), round(0.1 * 4096)],
@@ -27,7 +27,7 @@ def extreme_params(rng):
 
     return model.Params(
         inv_rc2=rng.choice([1, 255, 4096, 29127, 65535, rng.getrandbits(16)]),
-        rca2=pick(32),
+        inv_rca2=rng.choice([1, 65535, 65536, (1 << 20) - 1, pick(20), pick(20)]),
         rad_eta=[pick(16) for _ in range(12)],
         rad_rs=[pick(16) for _ in range(12)],
         ang_eta=[pick(16) for _ in range(2)],
@@ -42,6 +42,33 @@ def at_distance(rng, distance):
             break
     scale = distance * 4096 / norm
     return [max(-(1 << 17), min((1 << 17) - 1, round(c * scale))) for c in v]
+
+
+def three_squares(rng, total):
+    """A random (dx, dy, dz) with dx^2 + dy^2 + dz^2 == total, or None."""
+    for _ in range(200):
+        dx = rng.randrange(math.isqrt(total) + 1)
+        rest = total - dx * dx
+        for dy in range(math.isqrt(rest // 2), -1, -1):
+            dz = math.isqrt(rest - dy * dy)
+            if dz * dz == rest - dy * dy:
+                signs = [rng.choice([-1, 1]) for _ in range(3)]
+                values = [sign * value for sign, value in zip(signs, (dx, dy, dz))]
+                rng.shuffle(values)
+                return values
+    return None
+
+
+def at_xa(rng, inv_rca2, xa):
+    """A record whose (r2 * INV_RCA2) >> 28 is exactly xa."""
+    low = -(-(xa << 28) // inv_rca2)
+    high = (((xa + 1) << 28) - 1) // inv_rca2
+    for total in [low, high] + [rng.randrange(low, high + 1) for _ in range(20)]:
+        values = three_squares(rng, total)
+        if values is not None:
+            assert (total * inv_rca2) >> 28 == xa
+            return values
+    raise SystemExit(f"no record at xa {xa} for INV_RCA2 {inv_rca2}")
 
 
 def record_at(rng, distance):
@@ -86,7 +113,7 @@ class Script:
             self.beat(False, data, gap)
 
     def params(self, params):
-        for addr, word in params.words().items():
+        for addr, word in model.register_words(params).items():
             self.lines.append(f"P {addr} {word:x}")
 
     def write_word(self, addr, word):
@@ -145,6 +172,22 @@ def generate(seed):
     script.atom(next(tag), 2, [inside() for _ in range(40)], beats=3)
     script.atom(next(tag), 3, [inside() for _ in range(63)])
     script.wait()
+
+    # ANGULAR CUTOFF BOUNDARY
+    # Records with xa of exactly 65535 (inside) and 65536 (outside), for a
+    # realistic Rca, a large INV_RCA2 and one above 16 bits.
+    for inv_rca2 in (round(2**20 / RCA**2), 70001, (1 << 20) - 1):
+        params = realistic_params()
+        params.inv_rca2 = inv_rca2
+        script.params(params)
+        records = []
+        for xa in (65535, 65536, 65535, 65536, 65535, 65536):
+            records.append(at_xa(rng, inv_rca2, xa) + [rng.randrange(4)])
+        records += [inside() for _ in range(6)]
+        rng.shuffle(records)
+        script.atom(next(tag), rng.randrange(4), records)
+        script.wait()
+    script.params(realistic_params())
     for _ in range(4):
         full = [record_at(rng, rng.uniform(0.8, 4.4)) for _ in range(20)]
         full += [record_at(rng, rng.uniform(4.6, 5.9)) for _ in range(12)]
@@ -163,11 +206,11 @@ def generate(seed):
     # LIMITS
     # With every ETA at 0 and no cutoff, each g is 65536 and R saturates, and
     # 32 records of one element bring GR to its largest value, 2^21.
-    script.params(model.Params(inv_rc2=0, rca2=0xFFFFFFFF, rad_eta=[0] * 12, rad_rs=[0] * 12, ang_eta=[0, 0]))
+    script.params(model.Params(inv_rc2=0, inv_rca2=0, rad_eta=[0] * 12, rad_rs=[0] * 12, ang_eta=[0, 0]))
     script.atom(next(tag), 1, [record_at(rng, rng.uniform(0.6, 30.0))[:3] + [2] for _ in range(32)])
     script.atom(next(tag), 2, [wide_record(rng) for _ in range(32)])
     script.wait()
-    script.params(model.Params(inv_rc2=1, rca2=0xFFFFFFFF, rad_eta=[0, 65535] * 6, rad_rs=[65535, 0] * 6,
+    script.params(model.Params(inv_rc2=1, inv_rca2=0, rad_eta=[0, 65535] * 6, rad_rs=[65535, 0] * 6,
                                ang_eta=[0, 65535]))
     script.atom(next(tag), 3, [wide_record(rng) for _ in range(32)])
     script.wait()
@@ -216,7 +259,7 @@ def expected_events(lines):
             atom = framer.feed(fields[1] == "1", int(fields[2], 16))
             if atom is not None:
                 params = model.Params(
-                    inv_rc2=words.get(0, 0), rca2=words.get(1, 0),
+                    inv_rc2=words.get(0, 0), inv_rca2=words.get(1, 0),
                     rad_eta=[words.get(16 + k, 0) & 0xFFFF for k in range(12)],
                     rad_rs=[words.get(16 + k, 0) >> 16 for k in range(12)],
                     ang_eta=[words.get(32 + a, 0) for a in range(2)])
@@ -281,7 +324,7 @@ def check(script_path, log_path):
         failures.append(f"{len(atoms)} atoms expected, {len(blocks)} pair blocks and {len(infos)} atom infos seen")
     words_checked = 0
     for n, (atom, block, info) in enumerate(zip(atoms, blocks, infos)):
-        radial_words, pair_terms, radial_sums, overflow_angular = atom["result"]
+        radial_words, pair_terms, radial_sums, overflow_angular, _ = atom["result"]
         where = f"atom {n} (tag {atom['tag']})"
         if block["duplicate"]:
             failures.append(f"{where}: records sent twice {block['duplicate']}")
@@ -316,6 +359,13 @@ def check(script_path, log_path):
           f"parameter reads {len(reads)}")
     print(f"overflow_total atoms {sum(a['overflow_total'] for a in atoms)}, "
           f"overflow_angular atoms {sum(a['result'][3] for a in atoms)}")
+    edges = [edge for atom in atoms for edge in atom["result"][4]]
+    print(f"records at xa 65535: {sum(xa == 65535 for xa, _ in edges)} "
+          f"({sum(xa == 65535 and member for xa, member in edges)} angular members), "
+          f"at xa 65536: {sum(xa == 65536 for xa, _ in edges)} "
+          f"({sum(xa == 65536 and member for xa, member in edges)} angular members)")
+    if not any(xa == 65535 and member for xa, member in edges) or not any(xa == 65536 for xa, _ in edges):
+        failures.append("the run has no angular member at xa 65535 or no record at xa 65536")
     print("events " + ", ".join(f"{name} {value}" for name, value in stats.items()))
     if full_cycles:
         print(f"FIGURE pair_cycles_32_records {max(full_cycles)} (pair_begin to pair_end, no back-pressure)")

@@ -17,7 +17,7 @@ module tb_pair;
   logic [31:0]   par_wr_data;
   logic [31:0]   par_rd_data;
   logic [15:0]   inv_rc2;
-  logic [31:0]   rca2;
+  logic [19:0]   inv_rca2;
   logic [191:0]  rad_eta;
   logic [191:0]  rad_rs;
   logic [31:0]   ang_eta;
@@ -86,7 +86,7 @@ module tb_pair;
     .par_wr_data (par_wr_data),
     .par_rd_data (par_rd_data),
     .inv_rc2     (inv_rc2),
-    .rca2        (rca2),
+    .inv_rca2    (inv_rca2),
     .rad_eta     (rad_eta),
     .rad_rs      (rad_rs),
     .ang_eta     (ang_eta)
@@ -96,7 +96,7 @@ module tb_pair;
     .clk                        (clk),
     .rst_n                      (rst_n),
     .inv_rc2                    (inv_rc2),
-    .rca2                       (rca2),
+    .inv_rca2                   (inv_rca2),
     .rad_eta                    (rad_eta),
     .rad_rs                     (rad_rs),
     .ang_eta                    (ang_eta),
