@@ -87,6 +87,16 @@ Serious
        slave meanwhile.
      - ``test=reset_axi`` (with ``axi_clk_en`` low in reset), clock
        constraints
+   * - A1
+     - The first trial synthesis of ``nnp_desc`` gave about 365,000 cells, five
+       times the plan, because the triplet stage evaluated 16 functions and 96
+       derivative components a cycle with about 230 multipliers.
+     - Angular functions with zeta 1 to 4 are polynomials in the cosine, so the
+       triplet stage accumulates moments and the force scatter applies the
+       coefficients. This change was reviewed like the plan, with the
+       finite-difference and continuity tests of the model as its cases.
+     - model tests (forces against finite differences), ``test=workload``,
+       synthesis run record
    * - W4
      - A reset synchronizer that asserts at once reaches running synchronous
        logic inside its setup window.

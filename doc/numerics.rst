@@ -85,51 +85,85 @@ and gets a zero force.
 Triplet stage
 ~~~~~~~~~~~~~
 
+Angular function ``m = 8 a + 4 l + z`` (``a``, ``l`` = 0, 1 and ``z`` = 0 to 3)
+has ``eta = ANG_ETA[a]``, ``lambda = +1`` for ``l = 0`` and ``-1`` for ``l = 1``,
+and ``zeta = z + 1``. Its term for the triplet of members ``j`` and ``k`` is
+``P_m(c) R_j[a] R_k[a]`` with ``P_m(c) = 2^(1 - zeta) (1 + lambda c)^zeta`` and
+``c`` the cosine of the angle between them.
+
+``P_m`` is a polynomial of degree ``zeta`` in ``c``, so the triplet stage does not
+evaluate the 16 functions. It accumulates moments, sums of ``c^n`` times the
+radial factors for ``n`` = 0 to 4, and the functions and their derivatives are
+formed from the moments once an atom or a record is complete. A triplet then costs
+about 80 multiplies instead of about 230. With ``C(n, i)`` the binomial
+coefficient, the polynomial coefficients are::
+
+    P_m(c)       = 2^-z * sum over n = 0 .. zeta     of  lambda^n C(zeta, n) c^n
+    c * P_m'(c)  = 2^-z * sum over n = 1 .. zeta     of  lambda^n zeta C(zeta - 1, n - 1) c^n
+    P_m'(c)      = 2^-z * sum over n = 0 .. zeta - 1 of  lambda^(n + 1) zeta C(zeta - 1, n) c^n
+
 For every pair ``j < k`` of the angular set, by index ``j`` in the outer loop and
 ``k`` in the inner loop::
 
     c    = (ux_j*ux_k + uy_j*uy_k + uz_j*uz_k) >> 14, limited to -16384..16384
+    cp[0] = 16384;  cp[1] = c;  cp[2] = (c*c) >> 14
+    cp[3] = (cp[2]*c) >> 14;  cp[4] = (cp[2]*cp[2]) >> 14          LSB 2^-14
 
-For ``l`` = 0 (lambda = +1) and ``l`` = 1 (lambda = -1)::
+For ``a`` = 0, 1 and ``n`` = 0 to 4::
 
-    b    = (16384 + c) >> 1  or  (16384 - c) >> 1
-    b2 = (b*b) >> 14;  b3 = (b2*b) >> 14;  b4 = (b2*b2) >> 14
-    b7 = (b4*b3) >> 14;  b8 = (b4*b4) >> 14
-    P    = 2b, 2b2, 2b4, 2b8                      zeta = 1, 2, 4, 8 (z = 0 .. 3)
-    Pd   = s*16384, s*2b, s*4b3, s*8b7            s = +1 for l = 0, -1 for l = 1
+    RR     = (R_j[a] * R_k[a]) >> 16
+    Z[a][n] += (cp[n] * RR) >> 14                   descriptor moment, LSB 2^-16
+    xk[n]  = (cp[n] * R_k[a]) >> 14                 LSB 2^-16
+    xj[n]  = (cp[n] * R_j[a]) >> 14
 
-``P`` is ``2^(1 - zeta) (1 + lambda cos)^zeta`` and ``Pd`` its derivative by
-the cosine, both with LSB 2^-14. For ``a`` = 0, 1::
+Row ``j`` takes the terms ``xk[n] >> 6`` for ``X[a][n]`` and, for ``n`` = 0 to 3
+and each of x, y and z, ``(xk[n] * u_k) >> 20`` for ``Y[a][n]``. Row ``k`` takes
+``xj[n] >> 6`` and ``(xj[n] * u_j) >> 20`` alike. All have LSB 2^-10.
 
-    RR = (R_j[a] * R_k[a]) >> 16
-    Qj = (RR * ir_j) >> 12;      Qk = (RR * ir_k) >> 12
-    Bj = (R_k[a] * Rp_j[a]) >> 16;   Bk = (R_j[a] * Rp_k[a]) >> 16
+The angular sums are formed from the moments after the atom's last triplet::
 
-For each function ``m = 8 a + 4 l + z``::
-
-    T    = (P * RR) >> 14                         term, LSB 2^-16
-    aj   = (Pd * Qj) >> 14;   ak = (Pd * Qk) >> 14
-    bj   = (P * Bj) >> 14;    bk = (P * Bk) >> 14
-    sj   = (bj - ((aj * c) >> 19)) >> 3          LSB 2^-8
-    sk   = (bk - ((ak * c) >> 19)) >> 3
-    vj   = (aj * u_k) >> 22, for each of x, y, z  LSB 2^-8
-    vk   = (ak * u_j) >> 22
-
-The angular sums are ``GA[m] = sum of T``. The derivative of term ``T`` with
-respect to the position of neighbor ``j`` is ``sj * u_j + vj``, and with respect
-to neighbor ``k`` it is ``sk * u_k + vk``.
+    GA[m] = (sum over n = 0 .. zeta of lambda^n C(zeta, n) Z[a][n]) >> z
 
 Derivative rows
 ~~~~~~~~~~~~~~~
 
-Each member ``i`` of the angular set has a row of 64 values, ``S[m]`` and
-``V[m]`` in x, y and z, each a 16-bit integer with LSB 2^-8. Rows start at zero.
-The order of the additions is part of the result, because each store saturates:
+Each member ``i`` of the angular set has a row of 48 16-bit values in three
+words of 16:
 
-* In the inner loop, triplet ``(j, k)`` adds ``sk`` to ``S[m]`` and ``vk`` to
-  ``V[m]`` of row ``k`` at once, each by ``clamp16(row + term)``.
-* The terms ``sj`` and ``vj`` of loop ``j`` are summed without limit, and the sums
-  are added to row ``j`` by ``clamp16`` once, after the last triplet of loop ``j``.
+.. list-table::
+   :header-rows: 1
+
+   * - values
+     - content
+   * - 0 to 9
+     - ``X[a][n]`` at ``5 a + n``, signed, LSB 2^-10
+   * - 10 to 33
+     - ``Y[a][n].c`` at ``10 + 12 a + 3 n + c`` (c = 0, 1, 2 for x, y, z), signed,
+       LSB 2^-10
+   * - 34, 35
+     - ``Rp[0]``, ``Rp[1]`` of member ``i``
+   * - 36, 37
+     - ``R[0]``, ``R[1]`` of member ``i``
+   * - 38
+     - ``ir`` of member ``i``
+   * - 39 to 47
+     - zero
+
+``X`` and ``Y`` start at zero. The order of the additions is part of the result,
+because each store saturates:
+
+* In the inner loop, triplet ``(j, k)`` adds row ``k``'s terms to row ``k`` at
+  once, each by ``clamp16(row + term)``.
+* The terms of row ``j`` in loop ``j`` are summed without limit, and the sums are
+  added to row ``j`` by ``clamp16`` once, after the last triplet of loop ``j``.
+
+Every row of the angular set is written at least once, with its member's ``Rp``,
+``R`` and ``ir``, also when the set has one member and no triplet.
+
+The derivative of angular function ``m`` by the position of member ``j`` is
+``u_j (R'_j P(X) - (R_j / r_j) Q(X)) + (R_j / r_j) D(Y)``, where ``P``, ``Q`` and
+``D`` apply the coefficients of ``P_m``, ``c P_m'`` and ``P_m'`` to the moments of
+row ``j`` (see Force scatter).
 
 Descriptor word
 ~~~~~~~~~~~~~~~
@@ -239,12 +273,28 @@ Force scatter
     p  = |v| * (128 | frac_g),  sh = exp_g - 134 - L + 16
     p << min(sh, 16) if sh >= 0, else p >> -sh; negated if the signs differ
 
-For record ``j`` of element ``e`` with ``in_rad``, and ``i`` its index in the
-angular set if it has one::
+For record ``j`` of element ``e`` with ``in_rad``::
 
     s  = sum over k of GM(grad[12 e + k], dg[k], 11)
-         + sum over m of GM(grad[48 + m], S_i[m], 8)          angular members only
-    Vc = sum over m of GM(grad[48 + m], V_i[m].c, 8)          c = x, y, z; 0 otherwise
-    F.c = clamp32(-(((clamp32(s) * u.c) >> 14) + Vc))
+
+If the record is a member of the angular set, its row gives ``X``, ``Y``, ``Rp``,
+``R`` and ``ir``. For each angular function ``m = 8 a + 4 l + z``, with
+``zeta = z + 1`` and ``lambda``, and with ``g = grad[48 + m]``::
+
+    PX   = sum over n = 0 .. zeta     of lambda^n C(zeta, n) X[a][n]
+    QX   = sum over n = 1 .. zeta     of lambda^n zeta C(zeta - 1, n - 1) X[a][n]
+    DY.c = sum over n = 0 .. zeta - 1 of lambda^(n + 1) zeta C(zeta - 1, n) Y[a][n].c
+    SP[a] += GM(g, PX, 10 + z);  SQ[a] += GM(g, QX, 10 + z)
+    VD[a].c += GM(g, DY.c, 10 + z)
+
+and then, for ``a`` = 0, 1::
+
+    Rr[a] = min((R[a] * ir) >> 13, 65535)                 R / r, LSB 2^-15
+    s    += ((SP[a] * Rp[a]) >> 11) - ((SQ[a] * Rr[a]) >> 15)
+    V.c  += (VD[a].c * Rr[a]) >> 15
+
+``V`` is zero for a record outside the angular set. The force is::
+
+    F.c = clamp32(-(((clamp32(s) * u.c) >> 14) + V.c))
 
 The sums are exact. A record without ``in_rad`` has ``F = 0``.

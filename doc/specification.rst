@@ -117,10 +117,10 @@ Derivative buffer
 
 A slot holds one atom. Record ``j`` has one radial word in macro ``j % 12`` at
 slot address ``j / 12``, so 32 records use three addresses. Member ``i`` of the
-angular set has a row of four words in macros ``4 (i % 3)`` to ``4 (i % 3) + 3``
-at slot address ``3 + i / 3``, so 20 rows use seven addresses and a row is read
-and written in one cycle. The ten addresses of a slot hold 120 words, of which
-32 radial and 80 angular are used.
+angular set has a row of three words in macros ``3 (i % 4)`` to ``3 (i % 4) + 2``
+at slot address ``3 + i / 4``, so 20 rows use five addresses and a row is read
+and written in one cycle. Of the 120 words of a slot's ten addresses, 32 radial
+and 60 angular are used.
 
 Six slots cover the atoms in flight. The pair and triplet stages hold one or
 two, the four lanes hold up to four, and the force scatter reads the slot of the
@@ -136,10 +136,14 @@ write-back has landed, as triplets (17, 19) and (18, 19) do, so the write-back i
 forwarded to the read when the rows match. A read that meets a write on the same
 macro waits a cycle.
 
-Each row holds 16 scalars ``S`` and 16 vectors ``V``. The derivative of angular
-function ``m`` by neighbor ``i`` is ``S[m] u_i + V[m]``. Keeping the part along
-the neighbor's own unit vector as a scalar saves 48 multipliers a row in the
-triplet stage, and the force scatter applies ``u_i`` once per record.
+Each row holds angular moments rather than the 16 functions' derivatives. The
+functions are polynomials of degree 1 to 4 in the cosine, so for each of the two
+angular radial factors the row keeps five scalar sums ``X[n]`` of ``c^n`` times
+the other member's factor and four vector sums ``Y[n]`` of the same times the
+other member's unit vector. The force scatter applies the polynomial
+coefficients, the gradients and the member's own factors once per record. A
+triplet costs about 80 multiplies, where evaluating the 16 functions and their
+derivatives directly costs about 230, and a row is 34 values instead of 64.
 
 Weights
 ~~~~~~~

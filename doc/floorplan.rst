@@ -1,0 +1,276 @@
+Floorplan
+=========
+
+The tile is built from three hardened levels. ``nnp_desc`` stands in the middle
+at full height, two copies of ``nnp_lane`` stand west of it and two east, and
+the top's own cells live in 12 um strips along the west, north and south edges
+and in the channels between the partitions. Every outline is drawn from the
+first synthesis of its level, and every macro and pin is placed by a script
+that finds it by query.
+
+Utilization
+-----------
+
+We define utilization as standard-cell area after scan insertion, before the
+clock tree, over the core less its macros and their halos. The flow computes
+the cell area from the synthesized netlist with every flop counted at the area
+of its scan twin, and draws the outline so that this ratio meets the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - target
+     - macro halo
+     - core margin
+   * - ``nnp_lane``
+     - 62%
+     - 1.0 um
+     - 1.08 um
+   * - ``nnp_desc``
+     - 60%
+     - 1.0 um
+     - 1.08 um
+   * - ``nnp_tile``
+     - (strips and channels)
+     - 0.54 um
+     - none
+
+The placement rows are cut at the halos, so the free area is the area of the
+rows that are left. The floorplan check holds the netlist after scan insertion
+to the target within 1.5 points.
+
+Network lane
+------------
+
+The lane's height is set by two weight SRAMs (fakeram_256x128, 16.72 by 84 um)
+stacked one above the other, flush with the core's top and bottom edges and a
+halo pair apart. That gives 630 rows of 0.27 um, a core of 170.10 um.
+
+The twelve weight SRAMs stand as six columns on the west side, away from the pin
+edge. Columns 2k (MY) and 2k+1 (R0) face each other across pin channel k, and
+each channel holds banks 2k and 2k+1, so the bank select starts with a 2:1 mux
+in the channel. The even half-word SRAM of each bank stands at the bottom of its
+column and the odd one at the top. Columns that stand back to back are 0.54 um
+apart. The activation register file (fakeregfile_64x64) stands 2 um east of the
+SRAM block at mid height, with its pins toward the logic (MY). The logic band
+fills the rest of the width and meets the pin edge, so the port registers sit
+next to their pins and no port wire crosses a macro.
+
+.. list-table:: Lane outline from the first synthesis
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells, of which registers
+     - 40,304, 9,472
+   * - cell area after scan
+     - 6,565 um2
+   * - free area at 62%
+     - 10,586 um2
+   * - SRAM block width (6 x 16.72 + 3 x 7.0 + 2 x 0.54)
+     - 122.40 um
+   * - logic band width
+     - about 39 um
+   * - core
+     - 172.422 x 170.100 um
+   * - die
+     - 174.582 x 172.260 um
+
+A pin channel is 7 um wide, 5 um of rows between the halos. That is sized for
+the pre-mux and the SRAM input buffers, and a wider channel would draw other
+logic away from the pin edge.
+
+Descriptor partition
+--------------------
+
+``nnp_desc`` is as tall as the two lanes and the channel between them
+(2 x 172.260 + 12 = 356.52 um), so its width follows from its cell area at 60%.
+Its 64x256 SRAMs (33.25 by 46.8 um) stand in one column along the west edge and
+one along the east edge, mirrored so that their pins face the logic between
+them: the west column is MY and the east column R0. The neighbor-record SRAM
+(128x64) stands at the middle of the west column, where the atom stream enters,
+with three derivative-buffer SRAMs above and three below. The east column holds
+the other six derivative-buffer SRAMs with the per-pair SRAM in its middle. Each
+column is stacked with a halo pair between macros and centred on the core.
+
+The derivative buffer's twelve SRAMs are found as the 64x256 instances that
+share one name pattern, and the per-pair SRAM as the one that differs.
+
+Tile
+----
+
+The tile's outline is the sum of its parts:
+
+* width: west strip 12 + lane + channel 12 + ``nnp_desc`` + channel 12 + lane,
+* height: south strip 12 + ``nnp_desc`` + north strip 12, rounded up to a row.
+
+With the lane at 174.582 um and ``nnp_desc`` near 115 um the tile is about
+500 by 381 um, or 1.31:1. The lane's height is fixed by its SRAMs and its width
+by its cell area, so 1.4:1 would need the lanes below their specified
+utilization.
+
+.. list-table:: Partitions in the tile
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+   * - lane 0
+     - south-west
+     - R0
+   * - lane 1
+     - north-west
+     - MX
+   * - lane 2
+     - south-east
+     - MY
+   * - lane 3
+     - north-east
+     - R180
+   * - ``nnp_desc``
+     - middle, full height
+     - R0
+
+Lane k is found as the lane whose ``desc_valid`` comes from ``nnp_desc``'s
+``desck_valid``. With these orientations every lane's pin edge faces
+``nnp_desc`` and its descriptor pins stand next to the tile's middle row.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - ports
+     - layer
+   * - ``nnp_lane``
+     - east (pin edge)
+     - ``desc_*``, ``grad_*`` (1,287)
+     - M4
+   * - ``nnp_lane``
+     - south
+     - ``clk``, ``rst_n``, ``wt_wr_*``, scan (160)
+     - M5
+   * - ``nnp_desc``
+     - west
+     - ``desc0_*``, ``grad0_*``, ``desc1_*``, ``grad1_*``; ``atom_*`` and
+       ``force_*`` in the middle
+     - M4
+   * - ``nnp_desc``
+     - east
+     - ``desc2_*``, ``grad2_*``, ``desc3_*``, ``grad3_*``
+     - M4
+   * - ``nnp_desc``
+     - south
+     - ``clk``, ``rst_n``, ``par_*``, ``idle``, scan
+     - M5
+   * - ``nnp_tile``
+     - west
+     - atom, force and AXI4-Lite ports, clock, resets, ``axi_clk_en``, scan
+     - M4
+   * - ``nnp_tile``
+     - north
+     - ``mcast_in_*``, half over each vertical channel
+     - M5
+   * - ``nnp_tile``
+     - south
+     - ``mcast_out_*``, half over each vertical channel
+     - M5
+
+The lane's crossing pins stand one every other M4 track (0.096 um), starting
+14 um from its middle-facing edge, and run 123.5 um along it. ``nnp_desc``
+repeats the same heights for lanes 0 and 2 and mirrors them about its middle for
+lanes 1 and 3, so every bit runs straight across its channel. The 14 um leave
+the middle 37 um of ``nnp_desc``'s west edge to the 390 atom and force pins,
+which face the channel between the two west lanes.
+
+The weight-write, reset, clock and scan pins of a lane face the north or south
+strip, which carries the top's east-west wiring. The pins of each level are
+placed by the level's own script from the lane's pin plan, so the two sides of a
+crossing cannot drift apart.
+
+Channels
+--------
+
+Every channel and strip is 12 um wide.
+
+.. list-table:: Tracks across 12 um
+   :header-rows: 1
+
+   * - channel
+     - direction of the wires
+     - tracks
+     - wires
+   * - vertical, lane to ``nnp_desc``
+     - north-south
+     - M3 333, M5 250, M7 187: 770
+     - 257 multicast
+   * - vertical, lane to ``nnp_desc``
+     - east-west
+     - M4 250, of which every other one at the pins
+     - 1,287 a lane, over 123.5 um
+   * - horizontal, between the west lanes
+     - east-west
+     - M2 333, M4 250, M6 187: 770
+     - 390 atom and force
+   * - north and south strips
+     - east-west
+     - M2 333, M4 250, M6 187: 770
+     - about 230 (weight write, parameters, reset, scan)
+
+The multicast bus has its first stage in the north strip and its second in the
+south strip, with the bus split between the two vertical channels. No top wire
+is to run over ``nnp_desc``, because the top has no cells there to repeat it.
+
+Crossing budgets
+----------------
+
+Every partition port is registered next to its pin, so a crossing is one
+register-to-register path. We split the 678 ps period as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - clock uncertainty
+     - 20 ps
+   * - the sending partition, register to pin
+     - 258 ps
+   * - the channel and the top's wire
+     - 142 ps
+   * - the receiving partition, pin to register and setup
+     - 258 ps
+
+Each partition therefore sees 400 ps outside its ports, in and out, counted
+from the mean clock arrival at its registers. The top's own paths into the
+partitions (atom, force, parameters, weight write, reset) use the same split.
+In scan shift the ports take 4,000 ps of the 10 ns period.
+
+Power
+-----
+
+The partitions carry M1 and M2 rails, M5 straps of 0.12 um at a 4.32 um pitch
+and M6 straps of 0.288 um at an 8.64 um pitch. The M6 straps are the partition's
+supply pins. The SRAMs' M4 rails are joined to the M5 straps that cross them.
+
+The top adds M5 and M6 straps in its strips and channels, M7 straps of 0.544 um
+at a 10.8 um pitch over the whole tile, which join the partitions' M6 pins, and
+a mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch. Vias between M6 and M7
+use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the
+grid generator's default cuts stand closer than the rules allow.
+
+Scan
+----
+
+Each level has eight chains. The flow swaps every flop for its scan twin after
+the floorplan and stitches the chains by place after the first global
+placement. In a partition the flops are cut into eight groups by x, and each
+chain walks from its scan input to the nearest flop not yet taken, ending on the
+flop nearest its scan output. In the tile each chain runs through the
+partitions as the RTL connects them, and every top flop joins the hop between
+two scan ports that it lengthens least. No chain ends on a synchronizer's first
+stage. SDFH has only QN, so the chains invert.
