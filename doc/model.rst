@@ -27,10 +27,14 @@ no intermediate is limited except where the page limits it.
        ``dg``, ``R``, ``Rp``), the angular set, ``overflow_angular`` and ``GR``
    * - ``PairRecord.radial_word()``
      - the 256-bit radial derivative word
+   * - ``angular_function(m)``
+     - ``a``, ``z`` and the integer coefficients of ``P_m``, ``c P_m'`` and ``P_m'``,
+       each times ``2^z``
    * - ``triplet_stage(pairs)``
-     - ``GA`` and the saturating rows ``S`` and ``V`` of every angular member
+     - the moments ``Z``, ``GA`` and the 48-value row of every angular member
+       (``X``, ``Y``, ``Rp``, ``R``, ``ir``)
    * - ``angular_row_words(triplets, i)``
-     - the four 256-bit row words of member ``i``
+     - the three 256-bit row words of member ``i``
    * - ``descriptors()``, ``descriptor_word()``
      - the 64 BF16 descriptors and the 1,024-bit word
    * - ``lane(x, network)``
@@ -39,7 +43,8 @@ no intermediate is limited except where the page limits it.
    * - ``grad_beats(lane_result)``
      - the five gradient beats of the lane
    * - ``force_scatter(pairs, triplets, grad)``
-     - one force per stored record
+     - one force per stored record, with the angular part read from the member's
+       row
    * - ``run_atom()``, ``run_tile()``
      - one atom, or a list of atoms with a weight image, as output beats
    * - ``atom_beats()``, ``parse_atom_beats()``
@@ -67,22 +72,33 @@ Float reference
 ---------------
 
 ``model/nnp_float.py`` uses the parameters and BF16 weights that the tile holds,
-turned into floats, and the exact functions (``exp``, square root, the cubic
-cutoffs at Rc and Rca and ``(1 + lambda cos)^zeta``). It applies the same record
-limit, the same 0.5 Å and cutoff tests and the same angular set. It has no
+turned into floats, and the exact functions (``exp``, square root and the cubic
+cutoffs at Rc and Rca). It evaluates each angular function directly as
+``2^(1 - zeta) (1 + lambda cos)^zeta R_j R_k`` summed over the pairs ``j < k``,
+with ``zeta`` from 1 to 4, and does not use the moments. It applies the same
+record limit, the same 0.5 Å and cutoff tests and the same angular set. It has no
 saturation and no rounding. Forces come from the analytic chain rule, and a
 central difference of its energy with a step of 1e-5 Å checks them.
+
+The moments themselves are checked in exact rational arithmetic. For random sets
+of one to six members with rational unit vectors, distances and radial factors,
+the sums and derivatives formed from ``Z``, ``X`` and ``Y`` with the coefficients
+of ``angular_function`` equal the direct sums and their chain-rule derivatives
+for all 16 functions.
 
 Accuracy
 --------
 
 We measured the integer model against the float reference over every atom of the
-committed cases (55 atoms). One atom of the ``edge`` case holds 20 neighbors in a
-narrow cone at 0.55 to 0.8 Å and saturates the angular rows on purpose. It is
-listed apart and is not held to the force and descriptor limits. Its twin, with
-the members spread over both sides of the center, reaches 124 of the row range of
-128 without saturating and is measured with the rest. It gives the largest energy
-error, and no other atom exceeds 0.020 eV.
+committed cases (55 atoms). No row saturates in any of them. One atom of the
+``edge`` case holds 20 neighbors in a narrow cone at 0.55 to 0.8 Å. Its
+cosines are 1 - 0.0037 on average, and the integer cosine is high by 1.8e-4 on
+average (about 3 LSB) because the unit vectors of such short distances come out
+slightly longer than 1. Its ``lambda = -1``, ``zeta = 1`` descriptor is therefore
+0.030 low out of 0.596. The descriptor limit has a second term for this, 2^-12
+of the sum of ``R_j R_k`` over the atom's triplets, and the cone atom uses about
+0.6 of it. The cone's twin, with the members spread over both sides of the
+center, gives the largest energy error, and no other atom exceeds 0.012 eV.
 
 .. list-table::
    :header-rows: 1
@@ -91,22 +107,23 @@ error, and no other atom exceeds 0.020 eV.
      - largest error measured
      - limit enforced by the tests
    * - descriptor
-     - 2^-7 of its value plus 1.0e-4
-     - (2^-7 + 2^-10) of its value plus 5e-4
+     - 2^-7 of its value plus 1.3e-4, except the cone atom
+     - (2^-7 + 2^-10) of its value plus 5e-4, and for an angular descriptor
+       2^-12 of the sum of ``R_j R_k``
+   * - angular descriptor of the cone atom
+     - 0.030 (5.0% of its value)
+     - as above
    * - energy
-     - 0.030 eV (mean 0.005 eV)
+     - 0.028 eV (mean 0.005 eV)
      - 0.05 eV
    * - force component
-     - 0.018 eV/Å, with forces up to 1.01 eV/Å
+     - 0.015 eV/Å, with forces up to 1.06 eV/Å
      - 0.02 eV/Å plus 3% of the atom's largest force
    * - float force against central difference
-     - 4.1e-10 eV/Å
+     - 3.9e-10 eV/Å
      - 1e-6 eV/Å
-   * - saturating cone atom
-     - 0.351 eV/Å force, 0.014 eV energy
-     - energy limit only
    * - energy step of the integer model at Rca
-     - 3.4e-4 eV
+     - 0 eV
      - 0.005 eV
    * - energy step of the float reference at Rca
      - 5.3e-10 eV
@@ -114,14 +131,26 @@ error, and no other atom exceeds 0.020 eV.
 
 Truncation of the descriptors to BF16 dominates. It takes up to 2^-7 of each
 value, always toward zero, so the energy error is a bias more than noise. The
-workload keeps its angular rows below 12 of their range of 128. No product in any
-case comes near the cap on the left shift. The largest shift is 11 in ``ALIGN``,
-against a cap of 24, and -3 in ``GM``, against 16.
+largest force error is 0.32 of its limit. No product in any case comes near the
+cap on the left shift. The largest shift is 11 in ``ALIGN``, against a cap of 24,
+and -3 in ``GM``, against 16.
 
 ``python3 -m model.accuracy`` prints these figures again.
 
 Observed properties of the arithmetic
 -------------------------------------
+
+The derivative rows cannot saturate. A row value adds one term of at most 1,024
+LSB for each of the other 19 members, so it stays below 19,456 of the range of
+32,767, and the saturation order in the *Numerics* page never changes a result.
+Row values reach 9.1 in the workload and 17.4 in the cone atom, against a range of
+32, and the moment ``Z[a][0]`` reaches 38 in the workload and 160 in the cone
+atom.
+
+The ``lambda = -1`` sums at ``zeta`` = 3 and 4 nearly cancel when two members are
+almost collinear, and ``GA`` can then come out at -1 LSB. A single triplet with
+``c`` = 16347 and ``RR`` = 60028 gives ``Z`` = 60028, 59892, 59756, 59621, 59485
+and ``GA[6] = GA[7] = -1``. None of the committed atoms has a negative ``GA``.
 
 The angular functions have their own cutoff ``fca`` at Rca, so ``R`` and ``Rp``
 fall to zero there and the energy and forces are continuous when a neighbor
@@ -133,16 +162,15 @@ The energy step at Rca in the table is measured on the 16 workload atoms. The
 first angular member of each is placed on the x axis at the last integer position
 inside Rca and at the next one, and in the float reference at 1e-9 of Rca either
 side. The tests repeat this on eight workload atoms, and at Rca = 5 Å on eight
-random atoms with 14 members. While the angular terms used the radial cutoff,
-moving a member of the first workload atom from 3.9995 Å to 4.0005 Å stepped the
-energy by 0.018 eV. The same move now leaves the integer energy unchanged and
-moves the float energy by 3.7e-5 eV.
+random atoms with 14 members. Moving the first member of the first workload atom
+from 3.9995 Å to 4.0005 Å leaves the integer energy unchanged and moves the float
+energy by 3.8e-5 eV.
 
 Two steps remain, and both are part of the arithmetic:
 
-* A record crossing the 0.5 Å limit. Moving a member of the first workload atom
-  from 0.4995 Å to 0.5005 Å steps the energy by 0.095 eV (0.092 eV in the float
-  reference).
+* A record crossing the 0.5 Å limit. Moving the first member of the first
+  workload atom from 0.4995 Å to 0.5005 Å steps the energy by 0.047 eV (0.049 eV
+  in the float reference).
 * A member leaving a full angular set, which lets the 21st candidate in.
 
 Test vectors
@@ -236,9 +264,11 @@ Running
 .. code-block:: sh
 
    python3 tests/cases/gen_cases.py          # rewrite every case
-   python3 -m pytest model/                  # 38 tests, about 15 s
+   python3 -m pytest model/                  # 40 tests, about 15 s
 
 The tests check the primitives against worked values, packing and unpacking at
 every column count, the word layout at 16 columns, the parameter registers, the
-AXI write list, framing, the accuracy limits above, the energy step at Rca, and
-that the committed vectors are exactly what the generator writes.
+AXI write list, framing, the moments against the direct sums in rational
+arithmetic, the layout of the row words, the accuracy limits above, the energy
+step at Rca, and that the committed vectors are exactly what the generator
+writes.

@@ -14,6 +14,7 @@ CASE_NAMES = ("workload", "mixed", "overflow", "reset", "param_change", "edge")
 # Limits enforced by the tests, in eV and eV/A.
 DESCRIPTOR_RELATIVE = 2.0 ** -7 + 2.0 ** -10
 DESCRIPTOR_ABSOLUTE = 5e-4
+DESCRIPTOR_COSINE = 2.0 ** -12
 ENERGY_LIMIT = 0.05
 FORCE_ABSOLUTE = 0.02
 FORCE_RELATIVE = 0.03
@@ -31,16 +32,28 @@ def case_atoms(name):
     return atoms, params, networks
 
 
+def descriptor_allowance(descriptors):
+    # The cosine of a triplet is known to a few LSB of 2^-14, which matters when 1 - c is
+    # small. An angular descriptor is allowed 2^-12 of its sum of R_j R_k, which is the mean
+    # of its lambda = +1 and -1 functions at zeta = 1.
+    allowance = DESCRIPTOR_RELATIVE * np.abs(descriptors)
+    for a in range(2):
+        pair_sum = (descriptors[48 + 8 * a] + descriptors[52 + 8 * a]) / 2
+        allowance[48 + 8 * a:56 + 8 * a] += DESCRIPTOR_COSINE * pair_sum
+    return allowance
+
+
 def compare_atom(atom, params, networks, finite_differences=True):
     result = run_atom(atom, params, networks)
     reference = evaluate_atom(atom, params, networks[atom.element])
     x = np.array([bf16_to_float(v) for v in result.x])
     descriptor_error = np.abs(x - reference.descriptors)
+    allowance = descriptor_allowance(reference.descriptors)
     forces = np.array(result.forces, dtype=float).reshape(-1, 3) / 65536
     force_scale = np.abs(reference.forces).max() if len(forces) else 0.0
     figures = {
         "saturations": result.triplets.saturations,
-        "descriptor_excess": float(np.max(descriptor_error - DESCRIPTOR_RELATIVE * np.abs(reference.descriptors))),
+        "descriptor_excess": float(np.max(descriptor_error - allowance)),
         "descriptor_relative": float(np.max(descriptor_error / np.maximum(np.abs(reference.descriptors), 0.25))),
         "energy": abs(result.lane.energy / 65536 - reference.energy),
         "force": float(np.abs(forces - reference.forces).max()) if len(forces) else 0.0,

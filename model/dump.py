@@ -51,14 +51,18 @@ def show_atom(result, expected):
         print(f"  radial word {pair.radial_word():064X}")
 
     # triplet stage
+    triplets = result.triplets
     for i, index in enumerate(result.pairs.members):
-        words = angular_row_words(result.triplets, i)
-        print(f"member {i:2d} record {index:2d} S={result.triplets.S[i]}")
-        for w, word in enumerate(words):
+        row = triplets.rows[i]
+        print(f"member {i:2d} record {index:2d} X={row[0:10]}")
+        print(f"  Y={row[10:34]}")
+        print(f"  Rp={row[34:36]} R={row[36:38]} ir={row[38]}")
+        for w, word in enumerate(angular_row_words(triplets, i)):
             print(f"  row word {w} {word:064X}")
-    print(f"row saturations {result.triplets.saturations}")
+    print(f"row saturations {triplets.saturations}")
+    print(f"Z={triplets.Z}")
     print(f"GR={result.pairs.GR}")
-    print(f"GA={result.triplets.GA}")
+    print(f"GA={triplets.GA}")
     print(f"descriptors {[round(bf16_to_float(v), 5) for v in result.x]}")
     print(f"descriptor word {descriptor_word(result.x):0256X}")
 

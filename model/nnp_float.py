@@ -58,7 +58,7 @@ def cutoff(r, inverse_square):
 def cosine_terms(c):
     P, Pd = [], []
     for lam in (1.0, -1.0):
-        for zeta in (1, 2, 4, 8):
+        for zeta in (1, 2, 3, 4):
             base = 1.0 + lam * c
             P.append(2.0 ** (1 - zeta) * base ** zeta)
             Pd.append(lam * zeta * 2.0 ** (1 - zeta) * base ** (zeta - 1))

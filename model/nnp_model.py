@@ -243,63 +243,43 @@ def pair_stage(records, params):
 
 # TRIPLET STAGE
 
-def cosine_powers(c, l):
-    b = (16384 + c) >> 1 if l == 0 else (16384 - c) >> 1
-    b2 = (b * b) >> 14
-    b3 = (b2 * b) >> 14
-    b4 = (b2 * b2) >> 14
-    b7 = (b4 * b3) >> 14
-    b8 = (b4 * b4) >> 14
-    s = 1 if l == 0 else -1
-    P = [2 * b, 2 * b2, 2 * b4, 2 * b8]
-    Pd = [s * 16384, s * 2 * b, s * 4 * b3, s * 8 * b7]
-    return P, Pd
+def angular_function(m):
+    a, l, z = m >> 3, (m >> 2) & 1, m & 3
+    zeta = z + 1
+    sign = 1 if l == 0 else -1
+    p = [sign ** n * math.comb(zeta, n) for n in range(zeta + 1)]
+    q = [0] + [sign ** n * zeta * math.comb(zeta - 1, n - 1) for n in range(1, zeta + 1)]
+    d = [sign ** (n + 1) * zeta * math.comb(zeta - 1, n) for n in range(zeta)]
+    return a, z, p, q, d                            # coefficients of P, c P' and P', scaled by 2^z
 
 
-def triplet_terms(pj, pk):
-    uj = (pj.ux, pj.uy, pj.uz)
-    uk = (pk.ux, pk.uy, pk.uz)
-    c = (uj[0] * uk[0] + uj[1] * uk[1] + uj[2] * uk[2]) >> 14
+def cosine_powers(pj, pk):
+    c = (pj.ux * pk.ux + pj.uy * pk.uy + pj.uz * pk.uz) >> 14
     c = max(-16384, min(16384, c))
-    powers = [cosine_powers(c, 0), cosine_powers(c, 1)]
-
-    terms = []
-    for a in range(2):
-        RR = (pj.R[a] * pk.R[a]) >> 16
-        Qj = (RR * pj.ir) >> 12
-        Qk = (RR * pk.ir) >> 12
-        Bj = (pk.R[a] * pj.Rp[a]) >> 16
-        Bk = (pj.R[a] * pk.Rp[a]) >> 16
-        for l in range(2):
-            P, Pd = powers[l]
-            for z in range(4):
-                T = (P[z] * RR) >> 14
-                aj = (Pd[z] * Qj) >> 14
-                ak = (Pd[z] * Qk) >> 14
-                bj = (P[z] * Bj) >> 14
-                bk = (P[z] * Bk) >> 14
-                sj = (bj - ((aj * c) >> 19)) >> 3
-                sk = (bk - ((ak * c) >> 19)) >> 3
-                vj = [(aj * u) >> 22 for u in uk]
-                vk = [(ak * u) >> 22 for u in uj]
-                terms.append((T, sj, vj, sk, vk))
-    return c, terms
+    c2 = (c * c) >> 14
+    return [16384, c, c2, (c2 * c) >> 14, (c2 * c2) >> 14]
 
 
 @dataclass
 class TripletResult:
+    Z: list                                         # Z[a][n]
     GA: list
-    S: list                                         # S[i][m], member i
-    V: list                                         # V[i][m] = [x, y, z]
+    rows: list                                      # 48 values of each member's row
     saturations: int
+
+    def X(self, i, a, n):
+        return self.rows[i][5 * a + n]
+
+    def Y(self, i, a, n, axis):
+        return self.rows[i][10 + 12 * a + 3 * n + axis]
 
 
 def triplet_stage(pair_result):
     members = [pair_result.records[index] for index in pair_result.members]
     count = len(members)
-    GA = [0] * ANGULAR_COUNT
-    S = [[0] * ANGULAR_COUNT for _ in range(count)]
-    V = [[[0, 0, 0] for _ in range(ANGULAR_COUNT)] for _ in range(count)]
+    Z = [[0] * 5 for _ in range(2)]
+    X = [[[0] * 5 for _ in range(2)] for _ in range(count)]
+    Y = [[[[0, 0, 0] for _ in range(4)] for _ in range(2)] for _ in range(count)]
     saturations = 0
 
     def store(row, addend):
@@ -310,34 +290,56 @@ def triplet_stage(pair_result):
         return clamp16(total)
 
     for j in range(count):
-        sum_s = [0] * ANGULAR_COUNT
-        sum_v = [[0, 0, 0] for _ in range(ANGULAR_COUNT)]
+        pj = members[j]
+        uj = (pj.ux, pj.uy, pj.uz)
+        sum_x = [[0] * 5 for _ in range(2)]
+        sum_y = [[[0, 0, 0] for _ in range(4)] for _ in range(2)]
         for k in range(j + 1, count):
-            _, terms = triplet_terms(members[j], members[k])
-            for m, (T, sj, vj, sk, vk) in enumerate(terms):
-                GA[m] += T
-                sum_s[m] += sj
-                for axis in range(3):
-                    sum_v[m][axis] += vj[axis]
-                S[k][m] = store(S[k][m], sk)
-                for axis in range(3):
-                    V[k][m][axis] = store(V[k][m][axis], vk[axis])
+            pk = members[k]
+            uk = (pk.ux, pk.uy, pk.uz)
+            cp = cosine_powers(pj, pk)
+            for a in range(2):
+                RR = (pj.R[a] * pk.R[a]) >> 16
+                for n in range(5):
+                    Z[a][n] += (cp[n] * RR) >> 14
+                    xk = (cp[n] * pk.R[a]) >> 14
+                    xj = (cp[n] * pj.R[a]) >> 14
+                    sum_x[a][n] += xk >> 6
+                    X[k][a][n] = store(X[k][a][n], xj >> 6)
+                    if n == 4:
+                        continue
+                    for axis in range(3):
+                        sum_y[a][n][axis] += (xk * uk[axis]) >> 20
+                        Y[k][a][n][axis] = store(Y[k][a][n][axis], (xj * uj[axis]) >> 20)
 
         # row j once per loop
-        if j + 1 < count:
-            for m in range(ANGULAR_COUNT):
-                S[j][m] = store(S[j][m], sum_s[m])
+        for a in range(2):
+            for n in range(5):
+                X[j][a][n] = store(X[j][a][n], sum_x[a][n])
+            for n in range(4):
                 for axis in range(3):
-                    V[j][m][axis] = store(V[j][m][axis], sum_v[m][axis])
-    return TripletResult(GA, S, V, saturations)
+                    Y[j][a][n][axis] = store(Y[j][a][n][axis], sum_y[a][n][axis])
+
+    # angular sums from the moments
+    GA = []
+    for m in range(ANGULAR_COUNT):
+        a, z, p, _, _ = angular_function(m)
+        GA.append(sum(p[n] * Z[a][n] for n in range(len(p))) >> z)
+
+    rows = []
+    for i, pair in enumerate(members):
+        row = [X[i][a][n] for a in range(2) for n in range(5)]
+        row += [Y[i][a][n][axis] for a in range(2) for n in range(4) for axis in range(3)]
+        row += [pair.Rp[0], pair.Rp[1], pair.R[0], pair.R[1], pair.ir]
+        row += [0] * 9
+        rows.append(row)
+    return TripletResult(Z, GA, rows, saturations)
 
 
 def angular_row_words(triplet_result, member):
-    words = [0, 0, 0, 0]
-    for m in range(ANGULAR_COUNT):
-        words[0] |= to_unsigned(triplet_result.S[member][m], 16) << (16 * m)
-        for axis in range(3):
-            words[1 + axis] |= to_unsigned(triplet_result.V[member][m][axis], 16) << (16 * m)
+    words = [0, 0, 0]
+    for v, value in enumerate(triplet_result.rows[member]):
+        words[v >> 4] |= to_unsigned(value, 16) << (16 * (v & 15))
     return words
 
 
@@ -477,6 +479,33 @@ def gm(g, v, lsb_bits):
     return -p if (g >> 15) ^ (v < 0) else p
 
 
+def angular_scatter(grad, triplet_result, i):
+    row = triplet_result.rows[i]
+    SP = [0, 0]
+    SQ = [0, 0]
+    VD = [[0, 0, 0], [0, 0, 0]]
+    for m in range(ANGULAR_COUNT):
+        a, z, p, q, d = angular_function(m)
+        g = grad[48 + m]
+        PX = sum(p[n] * triplet_result.X(i, a, n) for n in range(len(p)))
+        QX = sum(q[n] * triplet_result.X(i, a, n) for n in range(1, len(q)))
+        SP[a] += gm(g, PX, 10 + z)
+        SQ[a] += gm(g, QX, 10 + z)
+        for axis in range(3):
+            DY = sum(d[n] * triplet_result.Y(i, a, n, axis) for n in range(len(d)))
+            VD[a][axis] += gm(g, DY, 10 + z)
+
+    s = 0
+    V = [0, 0, 0]
+    ir = row[38]
+    for a in range(2):
+        Rr = min((row[36 + a] * ir) >> 13, 65535)
+        s += ((SP[a] * row[34 + a]) >> 11) - ((SQ[a] * Rr) >> 15)
+        for axis in range(3):
+            V[axis] += (VD[a][axis] * Rr) >> 15
+    return s, V
+
+
 def force_scatter(pair_result, triplet_result, grad):
     forces = []
     for pair in pair_result.records:
@@ -485,15 +514,13 @@ def force_scatter(pair_result, triplet_result, grad):
             continue
         e = pair.element
         s = sum(gm(grad[RADIAL_COUNT * e + k], pair.dg[k], 11) for k in range(RADIAL_COUNT))
-        vc = [0, 0, 0]
+        V = [0, 0, 0]
         if pair.member:
-            i = pair.ang_index
-            s += sum(gm(grad[48 + m], triplet_result.S[i][m], 8) for m in range(ANGULAR_COUNT))
-            for axis in range(3):
-                vc[axis] = sum(gm(grad[48 + m], triplet_result.V[i][m][axis], 8) for m in range(ANGULAR_COUNT))
+            angular_s, V = angular_scatter(grad, triplet_result, pair.ang_index)
+            s += angular_s
         s = clamp32(s)
         unit = (pair.ux, pair.uy, pair.uz)
-        forces.append(tuple(clamp32(-(((s * unit[axis]) >> 14) + vc[axis])) for axis in range(3)))
+        forces.append(tuple(clamp32(-(((s * unit[axis]) >> 14) + V[axis])) for axis in range(3)))
     return forces
 
 

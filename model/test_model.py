@@ -1,14 +1,17 @@
 import math
+import random
 import subprocess
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
 import pytest
 
 from model import accuracy
-from model.nnp_model import (Atom, EXP_TABLE, ONE_BF16, atom_beats, exp_neg, fix2bf, gm, mul_align,
-                             pair_stage, parse_atom_beats, run_atom, run_tile, to_signed)
+from model.nnp_model import (Atom, EXP_TABLE, ONE_BF16, angular_function, angular_row_words, atom_beats,
+                             exp_neg, fix2bf, gm, mul_align, pair_stage, parse_atom_beats, run_atom, run_tile,
+                             to_signed, triplet_stage)
 from model.dump import read_axi, read_stream
 from model.pack import (ELEMENT_WORDS, SUPPORTED_COLUMNS, apply_writes, build_image, logical_words, pack,
                         params_from_registers, sram_location, unpack, unpack_image, weight_writes)
@@ -193,6 +196,103 @@ def test_radial_word_layout():
     assert result.records[2].radial_word() == 1 << 240
 
 
+# ANGULAR MOMENTS
+
+def rational_unit(rng):
+    # Euler's parametrization of the Pythagorean quadruples gives exact unit vectors.
+    while True:
+        m, n, p, q = (rng.randint(-4, 4) for _ in range(4))
+        norm = m * m + n * n + p * p + q * q
+        if norm:
+            return (Fraction(m * m + n * n - p * p - q * q, norm), Fraction(2 * (m * q + n * p), norm),
+                    Fraction(2 * (n * q - m * p), norm))
+
+
+def dot(u, v):
+    return sum(a * b for a, b in zip(u, v))
+
+
+def direct_function(m, u, r, R, Rp):
+    zeta = (m & 3) + 1
+    lam = 1 if (m >> 2) & 1 == 0 else -1
+    count = len(u)
+    value = Fraction(0)
+    gradient = [[Fraction(0)] * 3 for _ in range(count)]
+    for j in range(count):
+        for k in range(j + 1, count):
+            c = dot(u[j], u[k])
+            P = Fraction(2) ** (1 - zeta) * (1 + lam * c) ** zeta
+            Pd = lam * zeta * Fraction(2) ** (1 - zeta) * (1 + lam * c) ** (zeta - 1)
+            value += P * R[j] * R[k]
+            for i, o in ((j, k), (k, j)):
+                for axis in range(3):
+                    gradient[i][axis] += (P * Rp[i] * R[o] * u[i][axis]
+                                          + Pd * R[i] * R[o] * (u[o][axis] - c * u[i][axis]) / r[i])
+    return value, gradient
+
+
+def moment_function(m, u, r, R, Rp):
+    _, z, p, q, d = angular_function(m)
+    scale = Fraction(1, 2 ** z)
+    count = len(u)
+    Z = [sum(dot(u[j], u[k]) ** n * R[j] * R[k] for j in range(count) for k in range(j + 1, count))
+         for n in range(5)]
+    value = scale * sum(p[n] * Z[n] for n in range(len(p)))
+    gradient = []
+    for i in range(count):
+        others = [o for o in range(count) if o != i]
+        X = [sum(dot(u[i], u[o]) ** n * R[o] for o in others) for n in range(5)]
+        Y = [[sum(dot(u[i], u[o]) ** n * R[o] * u[o][axis] for o in others) for axis in range(3)]
+             for n in range(4)]
+        PX = sum(p[n] * X[n] for n in range(len(p)))
+        QX = sum(q[n] * X[n] for n in range(len(q)))
+        DY = [sum(d[n] * Y[n][axis] for n in range(len(d))) for axis in range(3)]
+        gradient.append([scale * (u[i][axis] * (Rp[i] * PX - R[i] / r[i] * QX) + R[i] / r[i] * DY[axis])
+                         for axis in range(3)])
+    return value, gradient
+
+
+def test_moments_equal_direct_evaluation():
+    rng = random.Random(16)
+    for _ in range(30):
+        count = rng.randint(1, 6)
+        u = [rational_unit(rng) for _ in range(count)]
+        r = [Fraction(rng.randint(2, 24), 4) for _ in range(count)]
+        R = [Fraction(rng.randint(0, 64), 64) for _ in range(count)]
+        Rp = [Fraction(rng.randint(-64, 64), 64) for _ in range(count)]
+        for m in range(16):
+            assert moment_function(m, u, r, R, Rp) == direct_function(m, u, r, R, Rp), m
+
+
+def test_angular_rows():
+    params = standard_params()
+
+    # one member, no triplet
+    pairs = pair_stage([(8192, 0, 0, 1)], params)
+    member = pairs.records[0]
+    rows = triplet_stage(pairs).rows
+    assert rows == [[0] * 34 + member.Rp + member.R + [member.ir] + [0] * 9]
+
+    pairs = pair_stage([(8192, 0, 0, 1), (0, 6000, 0, 2), (-5000, 3000, 1000, 0), (30000, 0, 0, 3)], params)
+    triplets = triplet_stage(pairs)
+    assert len(triplets.rows) == 3
+    for i, index in enumerate(pairs.members):
+        words = angular_row_words(triplets, i)
+        assert len(words) == 3 and max(words) < 1 << 256
+        values = [to_signed(words[v >> 4] >> (16 * (v & 15)), 16) for v in range(48)]
+        assert values[:36] == triplets.rows[i][:36]
+        assert [v & 0xFFFF for v in values[36:39]] == pairs.records[index].R + [pairs.records[index].ir]
+        assert values[39:] == [0] * 9
+
+    # perpendicular members see c = 0, so only the n = 0 moments are set
+    pairs = pair_stage([(8192, 0, 0, 1), (0, 6000, 0, 2)], params)
+    first, second = triplet_stage(pairs).rows
+    other = pairs.records[1].R[0]
+    assert first[0:5] == [other >> 6, 0, 0, 0, 0]
+    assert first[10:22] == [0, other >> 6, 0] + [0] * 9
+    assert second[0:5] == [pairs.records[0].R[0] >> 6, 0, 0, 0, 0]
+
+
 def test_flags_and_zero_forces():
     params = standard_params()
     networks = standard_networks()
@@ -257,8 +357,8 @@ def test_energy_continuous_at_angular_cutoff(parameter_set):
         assert abs(step["integer"]) <= accuracy.INTEGER_RCA_STEP_LIMIT, atom.tag
 
 
-def test_workload_is_free_of_saturation(measured):
-    assert all(figures["saturations"] == 0 for name, _, figures in measured if name == "workload")
+def test_rows_never_saturate(measured):
+    assert all(figures["saturations"] == 0 for _, _, figures in measured)
 
 
 # VECTORS
@@ -267,8 +367,9 @@ def test_vectors_match_generator(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "tests" / "cases" / "gen_cases.py"), "--output", str(tmp_path)],
                    check=True, capture_output=True)
     generated = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*") if p.is_file())
-    committed = sorted(p.relative_to(ROOT / "tests" / "cases") for p in (ROOT / "tests" / "cases").rglob("*")
-                       if p.is_file() and p.name != "gen_cases.py")
+    cases = ROOT / "tests" / "cases"
+    committed = sorted(p.relative_to(cases) for name in accuracy.CASE_NAMES for p in (cases / name).rglob("*")
+                       if p.is_file())
     assert generated == committed
     for path in generated:
         assert (tmp_path / path).read_bytes() == (ROOT / "tests" / "cases" / path).read_bytes(), path

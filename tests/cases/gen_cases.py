@@ -212,7 +212,7 @@ def edge_case(params, networks):
         (0, 0, -7000, 0), (0, 0, 9000, 1), (-4096, 0, 0, 2), (2896, 2896, 0, 3),
     ]))
 
-    # a tight cone of close members to drive the angular rows into saturation
+    # a tight cone of close members, for the largest rows and moments and the smallest 1 - c
     rng = np.random.default_rng(1006)
     axis = np.array([1.0, 0.2, -0.3])
     axis /= np.linalg.norm(axis)
@@ -236,9 +236,9 @@ def edge_case(params, networks):
     atoms.append(Atom(0x604, 0, records + [(16383, 0, 0, 1)]))
     atoms.append(Atom(0x605, 0, records + [(16384, 0, 0, 1)]))
     note = ("Records on the integer boundaries of both cutoffs and the 0.5 A limit, the extreme "
-            "coordinates, collinear and perpendicular members, close cones that saturate or nearly "
-            "saturate the angular derivative rows, and two atoms that differ only by one record just "
-            "inside and just outside Rca.")
+            "coordinates, collinear and perpendicular members, close cones that give the largest angular "
+            "rows and moments, and two atoms that differ only by one record just inside and just "
+            "outside Rca.")
     write_case("edge", atoms, params, networks, note)
 
 
