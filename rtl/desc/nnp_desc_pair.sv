@@ -69,15 +69,17 @@ module nnp_desc_pair (
   state_t state;
 
   // STALL
-  // Every pipeline register moves only while both output queues have room for
-  // one more record, so the queues need no more than two entries.
+  // The pipeline holds only while a record is about to leave the lanes and an
+  // output register still has the word before it. Words are four cycles
+  // apart, so one register for each output is enough.
   logic rad_full;
   logic ang_full;
   logic ang_empty;
   logic rad_empty;
+  logic word_due;
   logic advance;
 
-  assign advance = !rad_full && !ang_full;
+  assign advance = !(word_due && (rad_full || ang_full));
 
   // ATOM CONTROL
   logic [1:0]  atom_buffer;
@@ -168,19 +170,18 @@ module nnp_desc_pair (
   logic        record_valid;
   logic [4:0]  record_index;
   logic [53:0] record_position;
-  logic [53:0] square_operand;
+  logic [53:0] square_operand;   // the component to square at bits 17:0
 
   logic [55:0] context_record [CONTEXTS];   // dx, dy, dz, element
-  logic [35:0] context_r2 [CONTEXTS];
   logic        context_in_rad [CONTEXTS];
   logic        context_member [CONTEXTS];
   logic [4:0]  context_angular [CONTEXTS];
 
-  // A record enters the pipeline in the second advancing cycle after its read,
+  // A record enters the pipeline in the fourth advancing cycle after its read,
   // whenever the read data came, so records stay four advancing cycles apart.
   logic record_take;
 
-  assign record_take = advance && record_valid && (issue_phase == 2'd2);
+  assign record_take = advance && record_valid && (issue_phase == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,12 +208,16 @@ module nnp_desc_pair (
     end
   end
 
-  // The squares need their operands for all four turns of a record, also
-  // when the read data arrives in a stalled cycle, so they have their own
+  // The squares take x, y and z in the three turns after the load, also when
+  // the read data arrives in a stalled cycle, so the operand has its own
   // register that moves only with the pipeline.
   always_ff @(posedge clk) begin
-    if (advance && issue_phase == 2'd1) begin
-      square_operand <= read_pending ? store_rd_data[53:0] : record_position;
+    if (advance) begin
+      if (issue_phase == 2'd1) begin
+        square_operand <= read_pending ? store_rd_data[53:0] : record_position;
+      end else begin
+        square_operand <= {18'd0, square_operand[53:18]};
+      end
     end
   end
 
@@ -245,51 +250,53 @@ module nnp_desc_pair (
     end
   end
 
-  // Turn of the value held by stage s. Records enter with issue_phase 3.
+  // Turn of the value held by stage s. Records enter with issue_phase 1.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] turn(input int s);
-    return 2'(issue_phase - 2'(s + 2));
+  /* verilator lint_on UNUSEDSIGNAL */
+    return 2'(issue_phase - 2'(s));
   endfunction
 
   // SQUARES
   // Every multiplier is split along one operand, and the parts are added in
-  // the next stage, to keep each stage well within the clock.
-  logic signed [27:0] square_low_1 [3];
-  logic signed [26:0] square_high_1 [3];
+  // the next stage, to keep each stage well within the clock. One squarer
+  // takes x, y and z in turn, and the squares are summed as they come.
+  logic signed [27:0] square_low;
+  logic signed [26:0] square_high;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int c = 0; c < 3; c++) begin
-        square_low_1[c] <= $signed(square_operand[18*c +: 18]) * $signed({1'b0, square_operand[18*c +: 9]});
-        square_high_1[c] <= $signed(square_operand[18*c +: 18]) * $signed(square_operand[18*c+9 +: 9]);
-      end
+      square_low <= $signed(square_operand[17:0]) * $signed({1'b0, square_operand[8:0]});
+      square_high <= $signed(square_operand[17:0]) * $signed(square_operand[17:9]);
     end
   end
 
   // R2
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [37:0] r2_sum;
+  logic signed [37:0] square;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [35:0]        square_total;
   logic [35:0]        r2_2;
 
-  always_comb begin
-    r2_sum = '0;
-    for (int c = 0; c < 3; c++) begin
-      r2_sum = r2_sum + 38'(square_low_1[c]) + (38'(square_high_1[c]) <<< 9);
-    end
-  end
+  assign square = 38'(square_low) + (38'(square_high) <<< 9);
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      r2_2 <= r2_sum[35:0];
-    end
-    if (advance && flow_valid[1]) begin
-      context_r2[flow_index[1][2:0]] <= r2_sum[35:0];
+      case (issue_phase)
+        2'd3: square_total <= square[35:0];
+        2'd0: square_total <= square_total + square[35:0];
+        2'd1: r2_2 <= square_total + square[35:0];
+        default: begin
+        end
+      endcase
     end
   end
 
-  // CUTOFF TESTS
+  // CUTOFF TESTS AND ANGULAR EXPONENTS
   // Turn 0 forms x with INV_RC2 and turn 1 forms xa with INV_RCA2 on the same
-  // multiplier, and both then share the cutoff chain a cycle apart.
+  // multiplier, and both then share the cutoff chain a cycle apart. Turns 2
+  // and 3 form the EXP arguments of the angular factors, with ANG_ETA[a]
+  // shifted up by 4 so that the same bits of the product are kept.
   logic [19:0] inverse_square;
   logic [27:0] scaled_part_3 [4];   // r2 half h times parameter half b at [2h+b]
   logic        too_near_3;
@@ -298,7 +305,12 @@ module nnp_desc_pair (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      inverse_square <= turn(1)[0] ? inv_rca2 : {4'd0, inv_rc2};
+      case (turn(1))
+        2'd0: inverse_square <= {4'd0, inv_rc2};
+        2'd1: inverse_square <= inv_rca2;
+        2'd2: inverse_square <= {ang_eta[15:0], 4'd0};
+        default: inverse_square <= {ang_eta[31:16], 4'd0};
+      endcase
     end
   end
 
@@ -331,6 +343,22 @@ module nnp_desc_pair (
   end
 
   logic        inside_5;     // x or xa below 65536
+  logic [16:0] angular_argument [4][2];   // by record index modulo 4 and factor
+  logic [16:0] argument_4;
+
+  // An entry is read twelve cycles after it is written, and the record four
+  // places later writes it sixteen cycles after, so four entries suffice.
+  assign argument_4 = (scaled_4[27:16] != '0) ? 17'h10000 : {1'b0, scaled_4[15:0]};
+
+  always_ff @(posedge clk) begin
+    if (advance && flow_valid[6]) begin
+      angular_argument[flow_index[6][1:0]][0] <= argument_4;
+    end
+    if (advance && flow_valid[7]) begin
+      angular_argument[flow_index[7][1:0]][1] <= argument_4;
+    end
+  end
+
   logic [16:0] y_pipe [5:10];
 
   always_ff @(posedge clk) begin
@@ -418,6 +446,7 @@ module nnp_desc_pair (
   nnp_desc_pair_isqrt u_isqrt (
     .clk      (clk),
     .enable   (advance),
+    .turn_ahead (turn(1)),
     .radicand (r2_2),
     .root     (root_11)
   );
@@ -471,10 +500,9 @@ module nnp_desc_pair (
 
   // LANE FEED
   // The lanes take the record from the root stage, phase k with turn k. fc
-  // and fcp reach them later. lane_fc and lane_fcp load the radial value as it
-  // leaves the chain and the angular one, held meanwhile, for phase 3.
+  // and fcp reach them later, as they leave the chain. The angular factors
+  // take fca and fcap, held meanwhile.
   logic [4:0]  feed_index;
-  logic [35:0] feed_r2;
   logic [16:0] hold_fca;
   logic [21:0] hold_fcap;
   logic [16:0] lane_fc;
@@ -486,7 +514,6 @@ module nnp_desc_pair (
   always_ff @(posedge clk) begin
     if (advance && flow_valid[11]) begin
       feed_index <= flow_index[11];
-      feed_r2 <= context_r2[flow_index[11][2:0]];
     end
     if (advance && flow_valid[13]) begin
       hold_fca <= fc_12;
@@ -500,34 +527,43 @@ module nnp_desc_pair (
     if (advance) begin
       if (turn(12) == 2'd0) begin
         lane_fc <= fc_12;
-      end else if (turn(12) == 2'd3) begin
-        lane_fc <= hold_fca;
       end
       if (turn(16) == 2'd0) begin
         lane_fcp <= fcp_16;
-      end else if (turn(16) == 2'd3) begin
-        lane_fcp <= hold_fcap;
       end
     end
   end
 
   // LANES
-  logic [67:0] lane_g;
-  logic [63:0] lane_dv;
+  logic [50:0] lane_g;
+  logic [47:0] lane_dv;
+  logic [16:0] angular_g;
+  logic [15:0] angular_dv;
 
   nnp_desc_pair_lanes u_lanes (
     .clk     (clk),
     .enable  (advance),
     .phase   (turn(11)),
     .r       (root_11),
-    .r2      (feed_r2),
     .fc      (lane_fc),
     .fcp     (lane_fcp),
     .rad_eta (rad_eta),
     .rad_rs  (rad_rs),
-    .ang_eta (ang_eta),
     .g       (lane_g),
     .dv      (lane_dv)
+  );
+
+  nnp_desc_pair_angular u_angular (
+    .clk      (clk),
+    .enable   (advance),
+    .phase    (turn(11)),
+    .r        (root_11),
+    .fc       (hold_fca),
+    .fcp      (hold_fcap),
+    .argument (angular_argument[lane_index[4][1:0]][lane_phase[4][0]]),
+    .ang_eta  (ang_eta),
+    .g        (angular_g),
+    .dv       (angular_dv)
   );
 
   logic       lane_valid [LANE_STAGES];
@@ -569,23 +605,14 @@ module nnp_desc_pair (
   logic       out_in_rad;
   logic       out_member;
   logic [4:0] out_angular;
-  logic [3:0] out_group;       // 3 element + phase, four radial sums each
-  logic [3:0] next_group;
+  logic [3:0] out_group;       // 4 element + phase, three radial sums each
 
   assign next_context = lane_index[LANE_STAGES-2][2:0];
   assign next_element = context_record[next_context][55:54];
   assign out_valid = advance && lane_valid[LANE_STAGES-1];
+  assign word_due = lane_valid[LANE_STAGES-1] && (lane_phase[LANE_STAGES-1] == 2'd3);
   assign out_phase = lane_phase[LANE_STAGES-1];
   assign out_index = lane_index[LANE_STAGES-1];
-
-  always_comb begin
-    case (lane_phase[LANE_STAGES-2])
-      2'd0: next_group = 4'(3 * next_element);
-      2'd1: next_group = 4'(3 * next_element + 1);
-      2'd2: next_group = 4'(3 * next_element + 2);
-      default: next_group = 4'd0;
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -593,7 +620,7 @@ module nnp_desc_pair (
       out_in_rad <= context_in_rad[next_context];
       out_member <= context_member[next_context];
       out_angular <= context_angular[next_context];
-      out_group <= next_group;
+      out_group <= {next_element, lane_phase[LANE_STAGES-2]};
     end
   end
 
@@ -618,6 +645,7 @@ module nnp_desc_pair (
   nnp_desc_pair_recip u_recip (
     .clk      (clk),
     .enable   (advance),
+    .turn_ahead (turn(10)),
     .divisor  (root_11),
     .quotient (inverse_r)
   );
@@ -651,31 +679,41 @@ module nnp_desc_pair (
     end
   end
 
-  // RADIAL DERIVATIVES OF PHASES 0 TO 2
-  logic [15:0] collected_dg [12];
+  // VALUES OF PHASES 0 TO 2
+  // Phase 3 goes into the words as it leaves the lanes.
+  logic [15:0] collected_dg [9];
+  logic [15:0] held_r;
+  logic [15:0] held_rp;
+  logic [15:0] angular_value;
+
+  assign angular_value = angular_g[16] ? 16'hFFFF : angular_g[15:0];
 
   always_ff @(posedge clk) begin
     if (out_valid) begin
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < 3; j++) begin
         case (out_phase)
           2'd0: collected_dg[j] <= lane_dv[16*j +: 16];
-          2'd1: collected_dg[4+j] <= lane_dv[16*j +: 16];
-          2'd2: collected_dg[8+j] <= lane_dv[16*j +: 16];
+          2'd1: collected_dg[3+j] <= lane_dv[16*j +: 16];
+          2'd2: collected_dg[6+j] <= lane_dv[16*j +: 16];
           default: begin
           end
         endcase
+      end
+      if (out_phase == 2'd2) begin
+        held_r <= angular_value;
+        held_rp <= angular_dv;
       end
     end
   end
 
   // RADIAL SUMS
-  logic [21:0] radial_sum [12][4];   // GR[12 e + 4 p + j] at [3 e + p][j]; phase 3 reads group 0
-  logic [21:0] sum_next [4];
+  logic [21:0] radial_sum [16][3];   // GR[12 e + 3 p + j] at [4 e + p][j]
+  logic [21:0] sum_next [3];
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < 3; j++) begin
       sum_next[j] = {5'd0, lane_g[17*j +: 17]};
-      for (int n = 0; n < 12; n++) begin
+      for (int n = 0; n < 16; n++) begin
         if (out_group == 4'(n)) begin
           sum_next[j] = radial_sum[n][j] + {5'd0, lane_g[17*j +: 17]};
         end
@@ -685,15 +723,15 @@ module nnp_desc_pair (
 
   always_ff @(posedge clk) begin
     if (pair_begin) begin
-      for (int n = 0; n < 12; n++) begin
-        for (int j = 0; j < 4; j++) begin
+      for (int n = 0; n < 16; n++) begin
+        for (int j = 0; j < 3; j++) begin
           radial_sum[n][j] <= '0;
         end
       end
-    end else if (out_valid && out_phase != 2'd3 && out_in_rad) begin
-      for (int n = 0; n < 12; n++) begin
+    end else if (out_valid && out_in_rad) begin
+      for (int n = 0; n < 16; n++) begin
         if (out_group == 4'(n)) begin
-          for (int j = 0; j < 4; j++) begin
+          for (int j = 0; j < 3; j++) begin
             radial_sum[n][j] <= sum_next[j];
           end
         end
@@ -705,16 +743,16 @@ module nnp_desc_pair (
   logic         record_done;
   logic [255:0] radial_word;
   logic [127:0] pair_term;
-  logic [15:0]  angular_value [2];
 
   assign record_done = out_valid && out_phase == 2'd3;
 
   always_comb begin
     radial_word = '0;
     if (out_in_rad) begin
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < 9; k++) begin
         radial_word[16*k +: 16] = collected_dg[k];
       end
+      radial_word[191:144] = lane_dv;
       radial_word[207:192] = unit_x;
       radial_word[223:208] = unit_y;
       radial_word[239:224] = unit_z;
@@ -725,13 +763,7 @@ module nnp_desc_pair (
     radial_word[248:244] = out_member ? out_angular : 5'd0;
   end
 
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      angular_value[a] = lane_g[17*a+16] ? 16'hFFFF : lane_g[17*a +: 16];
-    end
-  end
-
-  assign pair_term = {lane_dv[31:16], lane_dv[15:0], angular_value[1], angular_value[0],
+  assign pair_term = {angular_dv, held_rp, angular_value, held_r,
                       2'b00, inverse_r_scaled, unit_z, unit_y, unit_x};
 
   nnp_desc_pair_queue #(
@@ -775,9 +807,9 @@ module nnp_desc_pair (
 
   always_ff @(posedge clk) begin
     if (pair_end) begin
-      for (int n = 0; n < 12; n++) begin
-        for (int j = 0; j < 4; j++) begin
-          atom_info_radial[22*(4*n+j) +: 22] <= radial_sum[n][j];
+      for (int n = 0; n < 16; n++) begin
+        for (int j = 0; j < 3; j++) begin
+          atom_info_radial[22*(3*n+j) +: 22] <= radial_sum[n][j];
         end
       end
       atom_info_tag <= atom_tag;

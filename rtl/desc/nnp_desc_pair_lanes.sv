@@ -1,55 +1,52 @@
-// Four symmetry-function lanes of the pair stage, one radial or angular function each a cycle.
+// Three radial symmetry-function lanes of the pair stage, one function each a cycle.
 module nnp_desc_pair_lanes (
   input  logic         clk,
   input  logic         enable,
 
-  input  logic [1:0]   phase,     // 0 to 2: radial functions 4 phase + lane, 3: angular functions of lanes 0 and 1
+  input  logic [1:0]   phase,     // radial function 3 phase + lane
   input  logic [17:0]  r,
-  input  logic [35:0]  r2,
-  input  logic [16:0]  fc,        // fc or fca of the phase two enabled cycles before
-  input  logic [21:0]  fcp,       // fcp or fcap of the phase six enabled cycles before, signed
+  input  logic [16:0]  fc,        // fc of the record, from two enabled cycles after phase 0 to five after phase 3
+  input  logic [21:0]  fcp,       // fcp of the record, signed, from six enabled cycles after phase 0 to nine after phase 3
 
   input  logic [191:0] rad_eta,
   input  logic [191:0] rad_rs,
-  input  logic [31:0]  ang_eta,
 
-  output logic [67:0]  g,         // g or unlimited R of lane j at [17j+16:17j]
-  output logic [63:0]  dv         // dg or Rp of lane j at [16j+15:16j], twelve enabled cycles after phase
+  output logic [50:0]  g,         // g of lane j at [17j+16:17j]
+  output logic [47:0]  dv         // dg of lane j at [16j+15:16j], twelve enabled cycles after phase
 );
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
-  // SHARED OPERANDS
-  logic        angular_a;
-  logic        angular_b;
-  logic [35:0] r2_a;
-  logic [35:0] r2_b;
-  logic [16:0] fc_s;
-  logic [16:0] fc_c;
-  logic [16:0] fc_m;
-  logic [16:0] fc_d;
-  logic [16:0] fc_e;
-  logic [16:0] fc_f;
+  // SHARED CUTOFF VALUE
+  // fc is the same for the four phases of a record, so it is taken once
+  // after phase 3 and again when phase 0 reaches the products.
+  logic        last_a;
+  logic        last_b;
+  logic        last_s;
+  logic        last_c;
+  logic        last_m;
+  logic [16:0] fc_hold;
+  logic [16:0] fc_value;
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      angular_a <= (phase == 2'd3);
-      angular_b <= angular_a;
-      r2_a <= r2;
-      r2_b <= r2_a;
-      fc_s <= fc;
-      fc_c <= fc_s;
-      fc_m <= fc_c;
-      fc_d <= fc_m;
-      fc_e <= fc_d;
-      fc_f <= fc_e;
+      last_a <= (phase == 2'd3);
+      last_b <= last_a;
+      last_s <= last_b;
+      last_c <= last_s;
+      last_m <= last_c;
+      if (last_b) begin
+        fc_hold <= fc;
+      end
+      if (last_m) begin
+        fc_value <= fc_hold;
+      end
     end
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
 
     // PARAMETER SELECT AND DISTANCE
-    // The angular functions take RS = 0, so t = r and one datapath serves both.
     logic [15:0] eta;
     logic [15:0] shift;
     logic [18:0] t;
@@ -62,16 +59,16 @@ module nnp_desc_pair_lanes (
           shift = rad_rs[16*j +: 16];
         end
         2'd1: begin
-          eta = rad_eta[16*(4+j) +: 16];
-          shift = rad_rs[16*(4+j) +: 16];
+          eta = rad_eta[16*(3+j) +: 16];
+          shift = rad_rs[16*(3+j) +: 16];
         end
         2'd2: begin
-          eta = rad_eta[16*(8+j) +: 16];
-          shift = rad_rs[16*(8+j) +: 16];
+          eta = rad_eta[16*(6+j) +: 16];
+          shift = rad_rs[16*(6+j) +: 16];
         end
         default: begin
-          eta = (j < 2) ? ang_eta[16*(j%2) +: 16] : 16'd0;
-          shift = 16'd0;
+          eta = rad_eta[16*(9+j) +: 16];
+          shift = rad_rs[16*(9+j) +: 16];
         end
       endcase
     end
@@ -80,14 +77,12 @@ module nnp_desc_pair_lanes (
     assign magnitude = t[18] ? 18'({3'b000, shift} - {1'b0, r}) : t[17:0];
 
     logic [17:0] magnitude_a;
-    logic [17:0] narrow_a;
     logic        negative_a;
     logic [15:0] eta_a;
 
     always_ff @(posedge clk) begin
       if (enable) begin
         magnitude_a <= magnitude;
-        narrow_a <= (phase == 2'd3) ? {2'b00, eta} : magnitude;
         negative_a <= t[18];
         eta_a <= eta;
       end
@@ -96,14 +91,14 @@ module nnp_desc_pair_lanes (
     // ETA * |t|
     logic [24:0] scaled_low_b;
     logic [24:0] scaled_high_b;
-    logic [17:0] narrow_b;
+    logic [17:0] magnitude_b;
     logic        negative_b;
 
     always_ff @(posedge clk) begin
       if (enable) begin
         scaled_low_b <= eta_a * magnitude_a[8:0];
         scaled_high_b <= eta_a * magnitude_a[17:9];
-        narrow_b <= narrow_a;
+        magnitude_b <= magnitude_a;
         negative_b <= negative_a;
       end
     end
@@ -113,12 +108,11 @@ module nnp_desc_pair_lanes (
     assign scaled_b = {9'd0, scaled_low_b} + {scaled_high_b, 9'd0};
 
     // OPERAND SELECT
-    // The exponent is ETA |t| |t| (radial) or ETA r2 (angular). Once ETA |t|
-    // reaches 2^28 the exponent is at least 2^40 and EXP gives 0, whatever the
-    // slope, so 28 bits of ETA |t| are kept. Each lane takes its own copy of fc
-    // where it feeds multipliers, to keep that fan-out within the lane.
-    logic [35:0] wide_s;
-    logic [17:0] narrow_s;
+    // Once ETA |t| reaches 2^28 the exponent ETA t t is at least 2^40 and EXP
+    // gives 0, whatever the slope, so 28 bits of ETA |t| are kept. Each lane
+    // takes its own copy of fc where it feeds multipliers, to keep that
+    // fan-out within the lane.
+    logic [17:0] magnitude_s;
     logic [16:0] fc_slope;
     logic [27:0] scaled_s;
     logic        beyond_s;
@@ -126,8 +120,7 @@ module nnp_desc_pair_lanes (
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        wide_s <= angular_b ? r2_b : {8'd0, scaled_b[27:0]};
-        narrow_s <= narrow_b;
+        magnitude_s <= magnitude_b;
         fc_slope <= fc;
         scaled_s <= scaled_b[27:0];
         beyond_s <= (scaled_b[33:28] != '0);
@@ -136,17 +129,17 @@ module nnp_desc_pair_lanes (
     end
 
     // PARTIAL PRODUCTS
-    logic [26:0] exponent_part_c [4];   // wide half w times narrow half n at [2w+n]
+    logic [22:0] exponent_part_c [4];   // ETA |t| half w times |t| half n at [2w+n]
     logic [22:0] slope_part_c [4];      // ETA |t| half w times fc half n at [2w+n]
     logic        beyond_c;
     logic        negative_c;
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        exponent_part_c[0] <= wide_s[17:0] * narrow_s[8:0];
-        exponent_part_c[1] <= wide_s[17:0] * narrow_s[17:9];
-        exponent_part_c[2] <= wide_s[35:18] * narrow_s[8:0];
-        exponent_part_c[3] <= wide_s[35:18] * narrow_s[17:9];
+        exponent_part_c[0] <= scaled_s[13:0] * magnitude_s[8:0];
+        exponent_part_c[1] <= scaled_s[13:0] * magnitude_s[17:9];
+        exponent_part_c[2] <= scaled_s[27:14] * magnitude_s[8:0];
+        exponent_part_c[3] <= scaled_s[27:14] * magnitude_s[17:9];
         slope_part_c[0] <= scaled_s[13:0] * fc_slope[8:0];
         slope_part_c[1] <= scaled_s[13:0] * fc_slope[16:9];
         slope_part_c[2] <= scaled_s[27:14] * fc_slope[8:0];
@@ -160,16 +153,16 @@ module nnp_desc_pair_lanes (
     // Bits of the exponent below 2^24 only carry into the argument, so the
     // register keeps the sum from bit 24 up.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [53:0] exponent;
+    logic [45:0] exponent;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [44:0] slope;
 
-    assign exponent = {27'd0, exponent_part_c[0]} + {18'd0, exponent_part_c[1], 9'd0}
-                      + {9'd0, exponent_part_c[2], 18'd0} + {exponent_part_c[3], 27'd0};
+    assign exponent = {23'd0, exponent_part_c[0]} + {14'd0, exponent_part_c[1], 9'd0}
+                      + {9'd0, exponent_part_c[2], 14'd0} + {exponent_part_c[3], 23'd0};
     assign slope = {22'd0, slope_part_c[0]} + {13'd0, slope_part_c[1], 9'd0}
                    + {8'd0, slope_part_c[2], 14'd0} + {slope_part_c[3][21:0], 23'd0};
 
-    logic [29:0] exponent_m;
+    logic [21:0] exponent_m;
     logic [21:0] slope_m;      // ETA |t| fc >> 23
     logic        inexact_m;    // bits below 2^23 were dropped
     logic        beyond_m;
@@ -177,7 +170,7 @@ module nnp_desc_pair_lanes (
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        exponent_m <= exponent[53:24];
+        exponent_m <= exponent[45:24];
         slope_m <= slope[44:23];
         inexact_m <= (slope[22:0] != '0);
         beyond_m <= beyond_c;
@@ -193,7 +186,7 @@ module nnp_desc_pair_lanes (
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        argument_d <= (beyond_m || exponent_m[29:16] != '0) ? 17'h10000 : {1'b0, exponent_m[15:0]};
+        argument_d <= (beyond_m || exponent_m[21:16] != '0) ? 17'h10000 : {1'b0, exponent_m[15:0]};
         slope_d <= slope_m;
         inexact_d <= inexact_m;
         negative_d <= negative_m;
@@ -208,7 +201,6 @@ module nnp_desc_pair_lanes (
     logic [23:0] h_f;
     logic [23:0] h_x;
     logic [16:0] exponential;
-    logic [16:0] fc_value;
 
     assign fcp_wide = {{2{fcp[21]}}, fcp};
 
@@ -221,7 +213,6 @@ module nnp_desc_pair_lanes (
         end
         h_f <= h_e;
         h_x <= h_f;
-        fc_value <= fc_f;
       end
     end
 

@@ -1,17 +1,11 @@
-// Pipelined reciprocal 2^28 // r for r from 2048 up, one or two quotient bits a stage.
+// Reciprocal 2^28 // r for r from 2048 up, by three iterative units, two quotient bits a cycle each.
 module nnp_desc_pair_recip (
   input  logic        clk,
   input  logic        enable,
+  input  logic [1:0]  turn_ahead,  // 0 to 3 while the divisor is held, one enabled cycle ahead
   input  logic [17:0] divisor,
-  output logic [17:0] quotient  // twelve enabled cycles after divisor
+  output logic [17:0] quotient     // from twelve enabled cycles after turn 0, for four cycles
 );
-
-  localparam int STAGES = 12;
-  localparam int DOUBLE_STAGES = 6;   // the first six take two bits, the rest one
-
-  logic [18:0] remainder_q [STAGES];
-  logic [17:0] quotient_q [STAGES];
-  logic [17:0] divisor_q [STAGES];
 
   // Quotient bits 28 to 18 are zero for divisors of 2048 and more, which
   // leaves 2^28 >> 18 = 1024 as the starting remainder. Each step shifts the
@@ -30,27 +24,57 @@ module nnp_desc_pair_recip (
     end
   endfunction
 
+  function automatic logic [36:0] double_step(input logic [36:0] state,
+                                              input logic [17:0] by);
+    double_step = divide_step(state[36:18], state[17:0], by);
+    double_step = divide_step(double_step[36:18], double_step[17:0], by);
+  endfunction
+
+  // TURN
+  // The turn is registered to keep the phase counter off the step paths.
+  logic [1:0] turn;
+
   always_ff @(posedge clk) begin
     if (enable) begin
-      for (int s = 0; s < STAGES; s++) begin
-        logic [36:0] first;
-        logic [36:0] second;
-        logic [17:0] by;
-        if (s == 0) begin
-          by = divisor;
-          first = divide_step(19'd1024, '0, by);
-        end else begin
-          by = divisor_q[s-1];
-          first = divide_step(remainder_q[s-1], quotient_q[s-1], by);
-        end
-        second = (s < DOUBLE_STAGES) ? divide_step(first[36:18], first[17:0], by) : first;
-        remainder_q[s] <= second[36:18];
-        quotient_q[s] <= second[17:0];
-        divisor_q[s] <= by;
-      end
+      turn <= turn_ahead;
     end
   end
 
-  assign quotient = quotient_q[STAGES-1];
+  // UNITS
+  // Unit 0 works in turns 3, 0 and 1, unit 1 in turns 2, 3 and 0, unit 2 in
+  // turns 1, 2 and 3. Each keeps its own copy of the divisor.
+  logic [17:0] divisor_0;
+  logic [17:0] divisor_1;
+  logic [17:0] divisor_2;
+  logic [36:0] state_0;          // remainder and partial quotient
+  logic [36:0] state_1;
+  logic [36:0] state_2;
+  logic [36:0] next_0;
+  logic [36:0] next_1;
+  logic [36:0] next_2;
+
+  assign next_0 = double_step((turn == 2'd3) ? {19'd1024, 18'd0} : state_0, divisor_0);
+  assign next_1 = double_step((turn == 2'd2) ? state_0 : state_1, divisor_1);
+  assign next_2 = double_step((turn == 2'd1) ? state_1 : state_2, divisor_2);
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      state_0 <= next_0;
+      state_1 <= next_1;
+      state_2 <= next_2;
+      if (turn == 2'd2) begin
+        divisor_0 <= divisor;
+      end
+      if (turn == 2'd1) begin
+        divisor_1 <= divisor_0;
+      end
+      if (turn == 2'd0) begin
+        divisor_2 <= divisor_1;
+      end
+      if (turn == 2'd3) begin
+        quotient <= next_2[17:0];
+      end
+    end
+  end
 
 endmodule
