@@ -1,0 +1,359 @@
+// Derivative side of the descriptor partition: derivative buffer, per-pair store, triplet stage and their arbitration.
+module nnp_desc_deriv (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // PAIR STAGE SIDE
+  output logic         pair_slot_ready,
+  input  logic         pair_begin,
+  output logic [2:0]   pair_slot,
+  input  logic         rad_valid,
+  input  logic [4:0]   rad_record,
+  input  logic [255:0] rad_data,
+  output logic         rad_ready,
+  input  logic         ang_valid,
+  input  logic [4:0]   ang_index,
+  input  logic [127:0] ang_data,
+  output logic         ang_ready,
+  input  logic         pair_end,
+  input  logic [4:0]   pair_ang_count,
+
+  // ANGULAR SUMS
+  output logic         tri_valid,
+  output logic [399:0] tri_sums,
+  output logic [2:0]   tri_slot,
+  input  logic         tri_ready,
+
+  // FORCE SCATTER SIDE
+  input  logic         sc_req_valid,
+  input  logic [2:0]   sc_req_slot,
+  input  logic         sc_req_angular,
+  input  logic [4:0]   sc_req_index,
+  input  logic [1:0]   sc_req_word,
+  output logic         sc_req_ready,
+  output logic         sc_rsp_valid,
+  output logic [255:0] sc_rsp_data,
+  input  logic         sc_free,
+  input  logic [2:0]   sc_free_slot,
+
+  output logic         idle
+);
+
+  localparam logic [1:0] BUFFER_FREE = 2'd0;
+  localparam logic [1:0] BUFFER_FILL = 2'd1;
+  localparam logic [1:0] BUFFER_FULL = 2'd2;
+  localparam logic [1:0] BUFFER_BUSY = 2'd3;
+
+  function automatic logic [5:0] slot_base(input logic [2:0] slot);
+    return {slot, 3'b000} + {2'b00, slot, 1'b0};
+  endfunction
+
+  // SLOTS
+  logic [5:0] free_slots;
+  logic [2:0] lowest_free;
+  logic [2:0] atoms_held;
+
+  always_comb begin
+    lowest_free = '0;
+    for (int s = 5; s >= 0; s--) begin
+      if (free_slots[s]) begin
+        lowest_free = 3'(s);
+      end
+    end
+  end
+
+  // PER-PAIR BUFFERS
+  logic [1:0] buffer_state [2];
+  logic [4:0] buffer_count [2];
+  logic [2:0] buffer_slot [2];
+  logic       begin_pointer;
+  logic       pair_buffer;
+  logic       triplet_pointer;
+  logic [1:0] buffer_pending;
+
+  logic       atom_take;
+  logic       buffer_release;
+  logic       release_buffer;
+
+  assign pair_slot_ready = (free_slots != '0) && (buffer_state[begin_pointer] == BUFFER_FREE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_slots <= '1;
+      pair_slot <= '0;
+      begin_pointer <= 1'b0;
+      pair_buffer <= 1'b0;
+      triplet_pointer <= 1'b0;
+      buffer_state[0] <= BUFFER_FREE;
+      buffer_state[1] <= BUFFER_FREE;
+      buffer_count[0] <= '0;
+      buffer_count[1] <= '0;
+      buffer_slot[0] <= '0;
+      buffer_slot[1] <= '0;
+      atoms_held <= '0;
+    end else begin
+      if (pair_begin) begin
+        pair_slot <= lowest_free;
+        pair_buffer <= begin_pointer;
+        begin_pointer <= !begin_pointer;
+        buffer_state[begin_pointer] <= BUFFER_FILL;
+        buffer_slot[begin_pointer] <= lowest_free;
+      end
+      free_slots <= (free_slots & ~(pair_begin ? (6'd1 << lowest_free) : 6'd0))
+                  | (sc_free ? (6'd1 << sc_free_slot) : 6'd0);
+      if (pair_end) begin
+        buffer_state[pair_buffer] <= BUFFER_FULL;
+        buffer_count[pair_buffer] <= pair_ang_count;
+      end
+      if (atom_take) begin
+        buffer_state[triplet_pointer] <= BUFFER_BUSY;
+        triplet_pointer <= !triplet_pointer;
+      end
+      if (buffer_release) begin
+        buffer_state[release_buffer] <= BUFFER_FREE;
+      end
+      atoms_held <= atoms_held + 3'(pair_begin) - 3'(tri_valid && tri_ready);
+    end
+  end
+
+  assign idle = (atoms_held == '0);
+
+  // PER-PAIR TERM WRITES
+  // Terms come one at a time and words are written whole, so an even term waits for its partner or the atom's end.
+  logic         hold_valid;
+  logic         hold_buffer;
+  logic [3:0]   hold_word;
+  logic [127:0] hold_data;
+  logic         flush_pending;
+  logic         write_valid;
+  logic [5:0]   write_address;
+  logic [255:0] write_data;
+  logic         write_fire;
+  logic         ang_take;
+  logic         store_read;
+  logic [5:0]   store_address;
+  logic [255:0] store_rdata;
+
+  assign ang_ready = !flush_pending && (!hold_valid || !write_valid);
+  assign ang_take = ang_valid && ang_ready;
+  assign write_fire = write_valid && !store_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      flush_pending <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      if (ang_take && !ang_index[0]) begin
+        hold_valid <= 1'b1;
+      end else if (ang_take && ang_index[0]) begin
+        hold_valid <= 1'b0;
+        write_valid <= 1'b1;
+      end else if (flush_pending && (!write_valid || write_fire)) begin
+        hold_valid <= 1'b0;
+        flush_pending <= 1'b0;
+        write_valid <= 1'b1;
+      end else if (write_fire) begin
+        write_valid <= 1'b0;
+      end
+      if (pair_end && hold_valid) begin
+        flush_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ang_take && !ang_index[0]) begin
+      hold_data <= ang_data;
+      hold_buffer <= pair_buffer;
+      hold_word <= ang_index[4:1];
+    end
+    if (ang_take && ang_index[0]) begin
+      write_data <= {ang_data, hold_data};
+      write_address <= {hold_buffer, 1'b0, hold_word};
+    end else if (flush_pending && (!write_valid || write_fire)) begin
+      write_data <= {128'd0, hold_data};
+      write_address <= {hold_buffer, 1'b0, hold_word};
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_pending[b] = (hold_valid && hold_buffer == 1'(b)) || (write_valid && write_address[5] == 1'(b));
+    end
+  end
+
+  nnp_sram_64x256 u_store (
+    .clk   (clk),
+    .ce    (store_read || write_fire),
+    .we    (!store_read),
+    .addr  (store_read ? store_address : write_address),
+    .wdata (write_data),
+    .rdata (store_rdata)
+  );
+
+  // TRIPLET STAGE
+  logic [2:0]    group_enable;
+  logic [2:0]    group_write;
+  logic [17:0]   group_address;
+  logic [2:0]    group_from_k;
+  logic [2:0]    group_from_j;
+  logic [1023:0] row_k_data;
+  logic [1023:0] row_j_data;
+  logic [3071:0] ram_rdata;
+
+  nnp_desc_triplet u_triplet (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .atom_valid     ((buffer_state[triplet_pointer] == BUFFER_FULL) && !buffer_pending[triplet_pointer]),
+    .atom_count     (buffer_count[triplet_pointer]),
+    .atom_buffer    (triplet_pointer),
+    .atom_slot      (buffer_slot[triplet_pointer]),
+    .atom_take      (atom_take),
+    .buffer_release (buffer_release),
+    .release_buffer (release_buffer),
+    .store_read     (store_read),
+    .store_address  (store_address),
+    .store_rdata    (store_rdata),
+    .group_enable   (group_enable),
+    .group_write    (group_write),
+    .group_address  (group_address),
+    .group_from_k   (group_from_k),
+    .group_from_j   (group_from_j),
+    .row_k_data     (row_k_data),
+    .row_j_data     (row_j_data),
+    .group_rdata    (ram_rdata),
+    .tri_valid      (tri_valid),
+    .tri_sums       (tri_sums),
+    .tri_slot       (tri_slot),
+    .tri_ready      (tri_ready)
+  );
+
+  // SCATTER AND RADIAL ARBITRATION
+  // The triplet stage owns a group in any cycle it uses it, the scatter and the radial writes share what is left.
+  logic [3:0] scatter_macro;
+  logic [5:0] scatter_address;
+  logic [3:0] radial_macro;
+  logic [5:0] radial_address;
+  logic [3:0] group_taken;
+  logic       scatter_open;
+  logic       radial_open;
+  logic       clash;
+  logic       radial_turn;
+  logic       scatter_fire;
+  logic       radial_fire;
+
+  always_comb begin
+    if (sc_req_angular) begin
+      scatter_macro = {2'(sc_req_index % 5'd3), sc_req_word};
+      scatter_address = slot_base(sc_req_slot) + 6'd3 + 6'(sc_req_index / 5'd3);
+    end else begin
+      scatter_macro = 4'(sc_req_index % 5'd12);
+      scatter_address = slot_base(sc_req_slot) + 6'(sc_req_index / 5'd12);
+    end
+    radial_macro = 4'(rad_record % 5'd12);
+    radial_address = slot_base(pair_slot) + 6'(rad_record / 5'd12);
+  end
+
+  assign group_taken = {1'b0, group_enable};
+  assign scatter_open = !group_taken[scatter_macro[3:2]];
+  assign radial_open = !group_taken[radial_macro[3:2]];
+  assign clash = sc_req_valid && rad_valid && scatter_open && radial_open && (scatter_macro == radial_macro);
+  assign sc_req_ready = scatter_open && !(clash && radial_turn);
+  assign rad_ready = radial_open && !(clash && !radial_turn);
+  assign scatter_fire = sc_req_valid && sc_req_ready;
+  assign radial_fire = rad_valid && rad_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      radial_turn <= 1'b0;
+    end else if (clash) begin
+      radial_turn <= !radial_turn;
+    end
+  end
+
+  // DERIVATIVE BUFFER
+  logic [11:0]  ram_enable;
+  logic [11:0]  ram_write;
+  logic [5:0]   ram_address [12];
+  logic [255:0] ram_wdata [12];
+
+  always_comb begin
+    for (int m = 0; m < 12; m++) begin
+      ram_enable[m] = 1'b0;
+      ram_write[m] = 1'b0;
+      ram_address[m] = radial_address;
+      if (group_from_k[m/4]) begin
+        ram_wdata[m] = row_k_data[256*(m%4) +: 256];
+      end else if (group_from_j[m/4]) begin
+        ram_wdata[m] = row_j_data[256*(m%4) +: 256];
+      end else begin
+        ram_wdata[m] = rad_data;
+      end
+      if (group_enable[m/4]) begin
+        ram_enable[m] = 1'b1;
+        ram_write[m] = group_write[m/4];
+        ram_address[m] = group_address[6*(m/4) +: 6];
+      end else if (scatter_fire && scatter_macro == 4'(m)) begin
+        ram_enable[m] = 1'b1;
+        ram_address[m] = scatter_address;
+      end else if (radial_fire && radial_macro == 4'(m)) begin
+        ram_enable[m] = 1'b1;
+        ram_write[m] = 1'b1;
+      end
+    end
+  end
+
+  generate
+    for (genvar m = 0; m < 12; m++) begin : g_ram
+      nnp_sram_64x256 u_ram (
+        .clk   (clk),
+        .ce    (ram_enable[m]),
+        .we    (ram_write[m]),
+        .addr  (ram_address[m]),
+        .wdata (ram_wdata[m]),
+        .rdata (ram_rdata[256*m +: 256])
+      );
+    end
+  endgenerate
+
+  // SCATTER RESPONSES
+  logic       scatter_pending;
+  logic [3:0] scatter_pending_macro;
+  logic [255:0] scatter_word;
+
+  always_comb begin
+    scatter_word = ram_rdata[255:0];
+    for (int m = 1; m < 12; m++) begin
+      if (scatter_pending_macro == 4'(m)) begin
+        scatter_word = ram_rdata[256*m +: 256];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scatter_pending <= 1'b0;
+      sc_rsp_valid <= 1'b0;
+    end else begin
+      scatter_pending <= scatter_fire;
+      sc_rsp_valid <= scatter_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scatter_pending_macro <= scatter_macro;
+    sc_rsp_data <= scatter_word;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pair_begin && !pair_slot_ready));
+      assert (!(sc_free && free_slots[sc_free_slot]));
+      assert (!(ang_take && ang_index[0] && !hold_valid));
+      assert (!(ang_take && ang_data[63:48] > 16'd8192));
+    end
+  end
+
+endmodule
