@@ -115,16 +115,18 @@ through a macro carries a 10% derate and is an estimate.
 Derivative buffer
 ~~~~~~~~~~~~~~~~~
 
-A slot holds one atom. Record ``j`` has one radial word in macro ``j % 12`` at
-slot address ``j / 12``, so 32 records use three addresses. Member ``i`` of the
-angular set has a row of three words in macros ``3 (i % 4)`` to ``3 (i % 4) + 2``
-at slot address ``3 + i / 4``, so 20 rows use five addresses and a row is read
-and written in one cycle. Of the 120 words of a slot's ten addresses, 32 radial
-and 60 angular are used.
+A slot holds one atom and takes eight addresses in every macro. Record ``j`` has
+one radial word in macro ``j % 12`` at slot address ``j / 12``, so 32 records use
+three addresses. Member ``i`` of the angular set has a row of three words in
+macros ``3 (i % 4)`` to ``3 (i % 4) + 2`` at slot address ``3 + i / 4``, so 20
+rows use five addresses and a row is read and written in one cycle. Of the 96
+words of a slot, 32 radial and 60 angular are used.
 
-Six slots cover the atoms in flight. The pair and triplet stages hold one or
-two, the four lanes hold up to four, and the force scatter reads the slot of the
-lane that it serves.
+An atom holds its slot from the start of its pair stage to the end of its force
+scatter, about 157 + 200 + 750 + 150 cycles plus the waits for dispatch, so at
+one atom per 200 cycles about seven atoms hold slots at once. The 64 addresses of
+a macro give eight slots of eight addresses. Six slots of ten addresses, as first
+planned, held the tile to one atom per 266 cycles in the workload run.
 
 Derivative rows
 ~~~~~~~~~~~~~~~
