@@ -1,0 +1,72 @@
+{
+  "top": "nnp_lane",
+  "files": [
+    "rtl/common/nnp_sram_256x128.sv",
+    "rtl/common/nnp_regfile_64x64.sv",
+    "rtl/lane/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nnp_tile_tb",
+    "files": [
+      "rtl/common/nnp_sram_64x256.sv",
+      "rtl/common/nnp_sram_128x64.sv",
+      "rtl/common/nnp_sync.sv",
+      "rtl/common/nnp_clock_gate.sv",
+      "rtl/desc/*.sv",
+      "rtl/tile/*.sv",
+      "tb/nnp_tb_mcast.sv",
+      "tb/nnp_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=overflow +seed=2",
+      "+test=stalls +seed=3",
+      "+test=axi +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=6",
+      "+test=param_change +seed=7"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nnp_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nnp_lane/settings.tcl",
+    "sdc": [
+      "constraints/nnp_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
