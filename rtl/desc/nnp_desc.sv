@@ -156,7 +156,7 @@ module nnp_desc (
   logic          atom_info_ready;
 
   logic          tri_valid;
-  logic [399:0]  tri_sums;
+  logic [431:0]  tri_sums;
   logic [2:0]    tri_slot;
   logic          tri_ready;
 

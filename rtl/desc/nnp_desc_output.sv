@@ -16,7 +16,7 @@ module nnp_desc_output (
 
   // ANGULAR SUMS
   input  logic          tri_valid,
-  input  logic [399:0]  tri_sums,
+  input  logic [431:0]  tri_sums,
   input  logic [2:0]    tri_slot,
   output logic          tri_ready,
 
@@ -48,8 +48,9 @@ module nnp_desc_output (
 
   logic        a_valid;
   logic [2:0]  a_group;
-  logic [24:0] a_value [8];
-  logic [24:0] select  [8];
+  logic [26:0] select   [8];
+  logic [26:0] a_value  [8];
+  logic [7:0]  a_negative;
 
   logic        b_valid;
   logic [2:0]  b_group;
@@ -110,12 +111,12 @@ module nnp_desc_output (
       select[n] = '0;
       for (int g = 0; g < 6; g++) begin
         if (issue_group == 3'(g)) begin
-          select[n] = {3'b000, atom_info_radial[22*(8*g+n) +: 22]};
+          select[n] = {5'b00000, atom_info_radial[22*(8*g+n) +: 22]};
         end
       end
       for (int g = 6; g < 8; g++) begin
         if (issue_group == 3'(g)) begin
-          select[n] = tri_sums[25*(8*(g-6)+n) +: 25];
+          select[n] = tri_sums[27*(8*(g-6)+n) +: 27];
         end
       end
     end
@@ -131,20 +132,24 @@ module nnp_desc_output (
     end
   end
 
+  // An angular sum that should be non-negative can come out slightly negative by
+  // truncation, so the sums are taken as sign and magnitude.
   always_ff @(posedge clk) begin
     a_group <= issue_group;
     b_group <= a_group;
     for (int n = 0; n < 8; n++) begin
-      a_value[n] <= select[n];
+      a_value[n] <= select[n][26] ? 27'(-select[n]) : select[n];
+      a_negative[n] <= select[n][26];
     end
   end
 
   // CONVERTERS
   for (genvar n = 0; n < 8; n++) begin : g_fix2bf
     nnp_desc_output_fix2bf u_fix2bf (
-      .clk   (clk),
-      .value (a_value[n]),
-      .bf16  (bf16[n])
+      .clk       (clk),
+      .magnitude (a_value[n]),
+      .negative  (a_negative[n]),
+      .bf16      (bf16[n])
     );
   end
 

@@ -1,23 +1,25 @@
-// BF16 conversion of one unsigned descriptor sum with LSB 2^-16, truncating.
+// BF16 conversion of one signed descriptor sum with LSB 2^-16, truncating.
 module nnp_desc_output_fix2bf (
   input  logic        clk,
-  input  logic [24:0] value,      // sum, registered by the caller
-  output logic [15:0] bf16        // result of the value one cycle earlier
+  input  logic [26:0] magnitude,  // of the sum, registered by the caller
+  input  logic        negative,
+  output logic [15:0] bf16        // result of the inputs one cycle earlier
 );
 
   logic [4:0]  msb;
   logic [4:0]  msb_q;
-  logic [24:0] value_q;
+  logic [26:0] magnitude_q;
+  logic        negative_q;
   logic        zero_q;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [24:0] normalized;            // only the seven bits below the leading one are kept
+  logic [26:0] normalized;            // only the seven bits below the leading one are kept
   /* verilator lint_on UNUSEDSIGNAL */
 
   // LEADING ONE
   always_comb begin
     msb = '0;
-    for (int b = 0; b < 25; b++) begin
-      if (value[b]) begin
+    for (int b = 0; b < 27; b++) begin
+      if (magnitude[b]) begin
         msb = 5'(b);
       end
     end
@@ -25,13 +27,14 @@ module nnp_desc_output_fix2bf (
 
   always_ff @(posedge clk) begin
     msb_q <= msb;
-    value_q <= value;
-    zero_q <= (value == '0);
+    magnitude_q <= magnitude;
+    negative_q <= negative;
+    zero_q <= (magnitude == '0);
   end
 
   // NORMALIZE AND PACK
-  // The exponent is msb - 16 + 127, which stays between 111 and 135 for 25-bit sums.
-  assign normalized = value_q << (5'd24 - msb_q);
-  assign bf16 = zero_q ? 16'h0000 : {1'b0, 8'(msb_q) + 8'd111, normalized[23:17]};
+  // The exponent is msb - 16 + 127, which stays between 111 and 137 for 27-bit sums.
+  assign normalized = magnitude_q << (5'd26 - msb_q);
+  assign bf16 = zero_q ? 16'h0000 : {negative_q, 8'(msb_q) + 8'd111, normalized[25:19]};
 
 endmodule

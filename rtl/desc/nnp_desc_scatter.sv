@@ -40,14 +40,28 @@ module nnp_desc_scatter (
   output logic         idle
 );
 
-  localparam int TAG_WIDTH = 20;
-  localparam int OUT_DEPTH = 8;
+  localparam int TAG_WIDTH = 13;
+  localparam int TAG_DEPTH = 8;
+  localparam int WORD_DEPTH = 5;
+  localparam int WORD_WIDTH = 259;
+  localparam int OUT_DEPTH = 6;
+  localparam int SIDE = 6;
+  localparam int CW = $clog2(WORD_DEPTH + 1);
+  localparam int RW = $clog2(OUT_DEPTH + 1);
 
-  typedef enum logic [1:0] {
-    RUN_IDLE,
-    RUN_WAIT,
-    RUN_ISSUE
-  } run_state_t;
+  // word types, in the order a member's words are requested
+  localparam logic [1:0] TYPE_RADIAL = 2'd0;
+  localparam logic [1:0] TYPE_FACTOR = 2'd1;   // angular word 2: Rp, R, ir and the last Y values
+  localparam logic [1:0] TYPE_X = 2'd2;        // angular word 0: X moments
+  localparam logic [1:0] TYPE_Y = 2'd3;        // angular word 1: Y moments
+
+  // multiplier passes
+  localparam logic [2:0] KIND_RADIAL = 3'd0;
+  localparam logic [2:0] KIND_P = 3'd1;
+  localparam logic [2:0] KIND_Q = 3'd2;
+  localparam logic [2:0] KIND_DX = 3'd3;
+  localparam logic [2:0] KIND_DY = 3'd4;
+  localparam logic [2:0] KIND_DZ = 3'd5;
 
   // scan engine
   logic        scan_busy;
@@ -66,7 +80,9 @@ module nnp_desc_scatter (
   logic [1:0][31:0] member;               // angular member bits, one bank for each engine
 
   // run engine
-  run_state_t  run_state;
+  logic        run_busy;
+  logic        run_issuing;
+  logic        run_injected;
   logic        run_bank;
   logic [15:0] run_tag;
   logic [5:0]  run_count;
@@ -75,35 +91,65 @@ module nnp_desc_scatter (
   logic        run_overflow_angular;
   logic [2:0]  run_slot;
   logic [4:0]  record;
-  logic [2:0]  step;                      // 0 radial word, 1 to 4 angular words 0 to 3
+  logic [1:0]  step;                      // word type of the next request
   logic [4:0]  row;
-  logic [3:0]  run_pending;
   logic        handoff;
   logic        run_member;
   logic        run_last;
-
-  // request
   logic        run_record_last;
   logic        run_atom_last;
-  logic        run_angular;
-  logic [4:0]  run_index;
-  logic [1:0]  run_word;
+  logic        run_budget;
+
+  // request port
   logic        port_free;
   logic        run_load;
   logic        scan_load;
   logic        load;
-  logic        inject;
+  logic [CW-1:0] word_credit;             // radial, X and Y words requested and not yet used
+  logic [1:0]  factor_count;              // factor words requested and not yet used
 
   logic                 tag_empty;
   logic                 tag_full;
   logic [TAG_WIDTH-1:0] tag_push;
   logic [TAG_WIDTH-1:0] tag_head;
   logic                 rsp_scan;
+  logic [1:0]           rsp_type;
   logic                 rsp_bank;
   logic [4:0]           rsp_record;
+  logic                 rsp_atom_last;
+  logic [2:0]           rsp_slot;
+  logic                 rsp_run;
+
+  // words and factors
+  logic                  word_push;
+  logic                  word_pop;
+  logic                  word_empty;
+  logic                  word_full;
+  logic [WORD_WIDTH-1:0] word_head;
+  logic [1:0]            head_type;
+  logic                  head_atom_last;
+  logic [255:0]          head;
+  logic [1:0][111:0]     factor_word;     // angular word 2, bits 111:0, of two members
+  logic [1:0][31:0]      factor_ratio;    // Rr[1], Rr[0] of the same members
+  logic                  ratio_pending;
+  logic                  ratio_slot;
+  logic                  factor_write;
+  logic                  factor_read;
+  logic [95:0]           carry;           // Y[0][0] and Y[0][1] of the X word
+
+  // pass engine
+  logic        need_inject;
+  logic        inject;
+  logic [1:0]  pass;
+  logic [2:0]  kind;
+  logic        pass_word_last;
+  logic        pass_record_last;
+  logic        pass_atom_last;
+  logic        go;
+  logic [4:0]  op_record;
 
   // reservations and credits
-  logic [3:0]  reserved;
+  logic [RW-1:0] reserved;
   logic        reserve_ok;
   logic [1:0]  credit;
   logic        out_pop;
@@ -123,36 +169,31 @@ module nnp_desc_scatter (
   logic [57:0] energy_beat;
   logic        token_busy;
 
-  // response stage
-  logic         p0_valid;
-  logic         p0_energy;
-  logic [TAG_WIDTH-2:0] p0_tag;          // as the request tag, without the scan bit
-  logic [255:0] p0_data;
-  logic         p0_bank;
-  logic         p0_angular;
-  logic [1:0]   p0_word;
-  logic [4:0]   p0_record;
-  logic [4:0]   p0_row;
-  logic         p0_record_last;
-  logic         p0_atom_last;
-  logic [2:0]   p0_slot;
+  // operands
+  logic [17:0][15:0]  operand;            // dg, or X[a][n] at 5a + n and Y[a][n].c at 10 + 4a + n
+  logic [2:0]         operand_kind;
+  logic [1:0]         operand_element;
+  logic signed [15:0] x_moment [2][5];
+  logic signed [15:0] w_moment [2][4];
+  logic signed [15:0] y_moment [2][4][3];
+  logic signed [20:0] lane_value [16];
+  logic [15:0]        lane_grad [16];
+  logic [1:0][15:0]   rr;
+  logic [31:0]        factor;
 
-  // multiplier operands and results
-  logic [15:0]       gm_grad  [16];
-  logic [15:0]       gm_value [16];
-  logic [15:0][39:0] gm_magnitude;
+  logic [15:0][43:0] gm_magnitude;
   logic [15:0]       gm_negative;
-  logic [45:0]       word_sum;
+  logic [1:0][47:0]  tree_sum;
 
   // tags along the datapath
-  logic        side_valid        [6];
-  logic        side_energy       [6];
-  logic        side_angular      [6];
-  logic [1:0]  side_word         [6];
-  logic        side_record_last  [6];
-  logic [4:0]  side_record       [6];
-  logic [47:0] side_unit         [6];
-  logic        side_radial       [6];
+  logic        side_valid       [SIDE];
+  logic        side_energy      [SIDE];
+  logic [2:0]  side_kind        [SIDE];
+  logic        side_record_last [SIDE];
+  logic [4:0]  side_record      [SIDE];
+  logic [47:0] side_unit        [SIDE];
+  logic        side_radial      [SIDE];
+  logic [31:0] side_factor      [SIDE];
 
   logic         force_out_valid;
   logic         force_out_energy;
@@ -160,13 +201,12 @@ module nnp_desc_scatter (
 
   // SCAN ENGINE
   // Every radial word of an atom is read once ahead for its angular member bit, so the run
-  // engine can issue one word a cycle in record order without waiting on its own responses.
-  // Scan requests take the port whenever the run engine does not, which hides them behind
-  // a run stalled on the force stream or waiting for gradients.
+  // engine can issue in record order without waiting on its own responses. Scan requests
+  // take the port whenever the run engine does not.
   assign atom_ready = !scan_busy;
   assign scan_last = ({1'b0, scan_record} == scan_count - 6'd1);
   assign scan_done = scan_busy && !scan_issuing && (scan_pending == 4'd0);
-  assign handoff = scan_done && (run_state == RUN_IDLE);
+  assign handoff = scan_done && !run_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,69 +250,54 @@ module nnp_desc_scatter (
   end
 
   // RUN ENGINE
+  // A member is read as radial word, word 2, word 0, word 1, so its factors are in place
+  // before its first angular pass.
   assign run_member = member[run_bank][record];
   assign run_last = ({1'b0, record} == run_count - 6'd1);
-
-  always_comb begin
-    run_angular = 1'b0;
-    run_index = record;
-    run_word = '0;
-    if (step == 3'd0) begin
-      run_record_last = !run_member;
-    end else begin
-      run_angular = 1'b1;
-      run_index = row;
-      run_word = 2'(step - 3'd1);
-      run_record_last = (step == 3'd4);
-    end
-    run_atom_last = run_record_last && run_last;
-  end
-
-  // The energy marker enters the response stage when no run response is in flight, so it
-  // sits between the previous atom's last record and this atom's first.
-  assign inject = (run_state == RUN_WAIT) && (run_pending == 4'd0) && !p0_valid && grad_full
-                  && !token_busy && reserve_ok;
+  assign run_record_last = (step == TYPE_Y) || ((step == TYPE_RADIAL) && !run_member);
+  assign run_atom_last = run_record_last && run_last;
+  assign run_budget = (step == TYPE_FACTOR) ? (factor_count != 2'd2) : (word_credit != CW'(WORD_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_state <= RUN_IDLE;
+      run_busy <= 1'b0;
+      run_issuing <= 1'b0;
+      run_injected <= 1'b0;
       run_bank <= 1'b0;
       record <= '0;
       step <= '0;
       row <= '0;
     end else begin
-      case (run_state)
-        RUN_IDLE: begin
-          if (handoff) begin
-            run_state <= RUN_WAIT;
-            run_bank <= scan_bank;
-          end
+      if (handoff) begin
+        run_busy <= 1'b1;
+        run_issuing <= (scan_count != 6'd0);
+        run_injected <= 1'b0;
+        run_bank <= scan_bank;
+        record <= '0;
+        step <= '0;
+        row <= '0;
+      end else begin
+        if (run_injected && !run_issuing) begin
+          run_busy <= 1'b0;
         end
-        RUN_WAIT: begin
-          if (inject) begin
-            run_state <= (run_count == 6'd0) ? RUN_IDLE : RUN_ISSUE;
-            record <= '0;
-            step <= '0;
-            row <= '0;
-          end
+        if (inject) begin
+          run_injected <= 1'b1;
         end
-        default: begin
-          if (run_load) begin
-            if (run_record_last) begin
-              record <= record + 5'd1;
-              step <= '0;
-              if (run_member) begin
-                row <= row + 5'd1;
-              end
-              if (run_atom_last) begin
-                run_state <= RUN_IDLE;
-              end
-            end else begin
-              step <= step + 3'd1;
+        if (run_load) begin
+          if (run_record_last) begin
+            record <= record + 5'd1;
+            step <= TYPE_RADIAL;
+            if (run_member) begin
+              row <= row + 5'd1;
             end
+            if (run_last) begin
+              run_issuing <= 1'b0;
+            end
+          end else begin
+            step <= step + 2'd1;
           end
         end
-      endcase
+      end
     end
   end
 
@@ -288,15 +313,14 @@ module nnp_desc_scatter (
   end
 
   // REQUEST PORT
-  assign reserve_ok = (reserved < 4'(OUT_DEPTH));
   assign port_free = (!sc_req_valid || sc_req_ready) && !tag_full;
-  assign run_load = (run_state == RUN_ISSUE) && (!run_record_last || reserve_ok) && port_free;
+  assign run_load = run_issuing && run_budget && port_free;
   assign scan_load = scan_issuing && !run_load && port_free;
   assign load = run_load || scan_load;
 
   assign tag_push = run_load
-                    ? {1'b0, run_bank, run_angular, run_word, record, row, run_record_last, run_atom_last, run_slot}
-                    : {1'b1, scan_bank, 1'b0, 2'b00, scan_record, 5'd0, 1'b0, 1'b0, scan_slot};
+                    ? {1'b0, step, run_bank, record, run_atom_last, run_slot}
+                    : {1'b1, TYPE_RADIAL, scan_bank, scan_record, 1'b0, scan_slot};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,9 +335,13 @@ module nnp_desc_scatter (
   always_ff @(posedge clk) begin
     if (run_load) begin
       sc_req_slot <= run_slot;
-      sc_req_angular <= run_angular;
-      sc_req_index <= run_index;
-      sc_req_word <= run_word;
+      sc_req_angular <= (step != TYPE_RADIAL);
+      sc_req_index <= (step == TYPE_RADIAL) ? record : row;
+      case (step)
+        TYPE_FACTOR: sc_req_word <= 2'd2;
+        TYPE_X: sc_req_word <= 2'd0;
+        default: sc_req_word <= 2'd1;
+      endcase
     end else if (scan_load) begin
       sc_req_slot <= scan_slot;
       sc_req_angular <= 1'b0;
@@ -326,7 +354,7 @@ module nnp_desc_scatter (
   // A tag is queued when the request register loads, so the queue bounds the responses in flight.
   nnp_desc_scatter_fifo #(
     .WIDTH (TAG_WIDTH),
-    .DEPTH (8)
+    .DEPTH (TAG_DEPTH)
   ) u_tags (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -338,47 +366,146 @@ module nnp_desc_scatter (
     .full      (tag_full)
   );
 
-  assign rsp_scan = tag_head[19];
-  assign rsp_bank = tag_head[18];
-  assign rsp_record = tag_head[14:10];
+  assign {rsp_scan, rsp_type, rsp_bank, rsp_record, rsp_atom_last, rsp_slot} = tag_head;
+  assign rsp_run = sc_rsp_valid && !rsp_scan;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_pending <= '0;
-      run_pending <= '0;
     end else begin
       scan_pending <= scan_pending + 4'(scan_load) - 4'(sc_rsp_valid && rsp_scan);
-      run_pending <= run_pending + 4'(run_load) - 4'(sc_rsp_valid && !rsp_scan);
     end
   end
 
-  // RESPONSE STAGE
+  // The last response of an atom frees its slot, since every word is held here from then on.
+  assign sc_free = (rsp_run && rsp_atom_last) || (inject && (run_count == 6'd0));
+  assign sc_free_slot = inject ? run_slot : rsp_slot;
+
+  // WORD QUEUE AND FACTORS
+  assign word_push = rsp_run && (rsp_type != TYPE_FACTOR);
+
+  nnp_desc_scatter_fifo #(
+    .WIDTH (WORD_WIDTH),
+    .DEPTH (WORD_DEPTH)
+  ) u_words (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (word_push),
+    .push_data ({rsp_type, rsp_atom_last, sc_rsp_data}),
+    .pop       (word_pop),
+    .head      (word_head),
+    .empty     (word_empty),
+    .full      (word_full)
+  );
+
+  assign {head_type, head_atom_last, head} = word_head;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p0_valid <= 1'b0;
-      p0_energy <= 1'b0;
-    end else begin
-      p0_valid <= (sc_rsp_valid && !rsp_scan) || inject;
-      p0_energy <= inject;
+      factor_write <= 1'b0;
+    end else if (rsp_run && (rsp_type == TYPE_FACTOR)) begin
+      factor_write <= !factor_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (inject) begin
-      p0_tag <= {run_bank, 1'b0, 2'b00, 5'd0, 5'd0, 1'b0, (run_count == 6'd0), run_slot};
-    end else if (sc_rsp_valid && !rsp_scan) begin
-      p0_tag <= tag_head[TAG_WIDTH-2:0];
-      p0_data <= sc_rsp_data;
+    if (rsp_run && (rsp_type == TYPE_FACTOR)) begin
+      factor_word[factor_write] <= sc_rsp_data[111:0];
+      ratio_slot <= factor_write;
     end
   end
 
-  assign {p0_bank, p0_angular, p0_word, p0_record, p0_row, p0_record_last, p0_atom_last, p0_slot} = p0_tag;
+  // Rr = min((R * ir) >> 13, 65535) is formed the cycle after the factor word lands, which
+  // is still ahead of the member's first pass because the X word follows it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ratio_pending <= 1'b0;
+    end else begin
+      ratio_pending <= rsp_run && (rsp_type == TYPE_FACTOR);
+    end
+  end
 
-  // The last word of an atom has picked its gradients here, so the slot and the gradient
-  // registers are given back.
-  assign release_atom = p0_valid && p0_atom_last;
-  assign sc_free = release_atom;
-  assign sc_free_slot = p0_slot;
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      logic [18:0] ratio;
+      ratio = 19'((32'(factor_word[ratio_slot][64 + 16*a +: 16]) * 32'(factor_word[ratio_slot][111:96])) >> 13);
+      rr[a] = (ratio[18:16] != 3'b000) ? 16'hffff : ratio[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ratio_pending) begin
+      factor_ratio[ratio_slot] <= {rr[1], rr[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_credit <= '0;
+      factor_count <= '0;
+    end else begin
+      word_credit <= word_credit + CW'(run_load && (step != TYPE_FACTOR)) - CW'(word_pop);
+      factor_count <= factor_count + 2'(run_load && (step == TYPE_FACTOR))
+                      - 2'(go && (kind == KIND_DZ));
+    end
+  end
+
+  // PASS ENGINE
+  // A radial word takes one pass of the multipliers, the X word two (P, Q) and the Y word
+  // three (D.x, D.y, D.z).
+  always_comb begin
+    case (head_type)
+      TYPE_X: kind = (pass == 2'd0) ? KIND_P : KIND_Q;
+      TYPE_Y: kind = 3'(KIND_DX + 3'(pass));
+      default: kind = KIND_RADIAL;
+    endcase
+  end
+
+  assign pass_word_last = (head_type == TYPE_RADIAL) || ((head_type == TYPE_X) && (pass == 2'd1))
+                          || ((head_type == TYPE_Y) && (pass == 2'd2));
+  assign pass_record_last = ((head_type == TYPE_RADIAL) && !head[243]) || (kind == KIND_DZ);
+  assign pass_atom_last = pass_word_last && head_atom_last;
+  assign go = !need_inject && !word_empty && (!pass_record_last || reserve_ok);
+  assign word_pop = go && pass_word_last;
+
+  // The energy marker enters the datapath between the previous atom's last pass and this
+  // atom's first, once this atom's gradients are in.
+  assign inject = need_inject && run_busy && !run_injected && grad_full && !token_busy && reserve_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_inject <= 1'b1;
+      pass <= '0;
+      factor_read <= 1'b0;
+      op_record <= '0;
+    end else begin
+      if (inject) begin
+        need_inject <= (run_count == 6'd0);
+        op_record <= '0;
+      end
+      if (go) begin
+        pass <= pass_word_last ? 2'd0 : pass + 2'd1;
+        if (pass_record_last) begin
+          op_record <= op_record + 5'd1;
+        end
+        if (pass_atom_last) begin
+          need_inject <= 1'b1;
+        end
+        if (kind == KIND_DZ) begin
+          factor_read <= !factor_read;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && (kind == KIND_Q)) begin
+      carry <= head[255:160];
+    end
+  end
+
+  // The last pass of an atom has picked its gradients, so the gradient registers are given back.
+  assign release_atom = (go && pass_atom_last) || (inject && (run_count == 6'd0));
 
   // GRADIENT COLLECTION
   assign beat_ready = !grad_full;
@@ -430,30 +557,154 @@ module nnp_desc_scatter (
     end
   end
 
-  // OPERAND SELECT
+  // MOMENTS
+  // Value v of the X word is at bits 16v; Y[a][n].c is value 10 + 12a + 3n + c of the row,
+  // spread over the carried part of the X word, the Y word and the factor word.
   always_comb begin
-    for (int n = 0; n < 16; n++) begin
-      gm_value[n] = p0_data[16*n +: 16];
-      if (p0_angular) begin
-        gm_grad[n] = grad[48 + n];
-      end else begin
-        gm_grad[n] = '0;
-        for (int e = 0; e < 4; e++) begin
-          if ((p0_data[241:240] == 2'(e)) && (n < 12)) begin
-            gm_grad[n] = grad[12*e + n];
+    for (int c = 0; c < 3; c++) begin
+      y_moment[0][0][c] = $signed(carry[16*c +: 16]);
+      y_moment[0][1][c] = $signed(carry[16*(3+c) +: 16]);
+      y_moment[0][2][c] = $signed(head[16*c +: 16]);
+      y_moment[0][3][c] = $signed(head[16*(3+c) +: 16]);
+      y_moment[1][0][c] = $signed(head[16*(6+c) +: 16]);
+      y_moment[1][1][c] = $signed(head[16*(9+c) +: 16]);
+      y_moment[1][2][c] = $signed(head[16*(12+c) +: 16]);
+    end
+    y_moment[1][3][0] = $signed(head[255:240]);
+    y_moment[1][3][1] = $signed(factor_word[factor_read][15:0]);
+    y_moment[1][3][2] = $signed(factor_word[factor_read][31:16]);
+  end
+
+  // OPERAND REGISTER
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 10; i++) begin
+      operand[i] <= head[16*i +: 16];
+    end
+    for (int a = 0; a < 2; a++) begin
+      for (int n = 0; n < 4; n++) begin
+        case (kind)
+          KIND_DX: operand[10 + 4*a + n] <= y_moment[a][n][0];
+          KIND_DY: operand[10 + 4*a + n] <= y_moment[a][n][1];
+          KIND_DZ: operand[10 + 4*a + n] <= y_moment[a][n][2];
+          default: operand[10 + 4*a + n] <= head[16*(10 + 4*a + n) +: 16];
+        endcase
+      end
+    end
+    operand_kind <= kind;
+    operand_element <= head[241:240];
+  end
+
+  // Q and D share their coefficients, on X[a][n + 1] and on Y[a][n].c
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int n = 0; n < 5; n++) begin
+        x_moment[a][n] = $signed(operand[5*a + n]);
+      end
+      for (int n = 0; n < 4; n++) begin
+        w_moment[a][n] = (operand_kind == KIND_Q) ? x_moment[a][n+1] : $signed(operand[10 + 4*a + n]);
+      end
+    end
+  end
+
+  // LANE VALUES
+  // Lane m takes function m = 8a + 4l + z. Each polynomial is split into its even and odd
+  // powers, so lanes l = 0 and l = 1 share the sums and differ in one adder.
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int z = 0; z < 4; z++) begin
+        logic signed [21:0] even_p;
+        logic signed [21:0] odd_p;
+        logic signed [21:0] even_t;
+        logic signed [21:0] odd_t;
+        logic signed [21:0] x0;
+        logic signed [21:0] x1;
+        logic signed [21:0] x2;
+        logic signed [21:0] x3;
+        logic signed [21:0] x4;
+        logic signed [21:0] w0;
+        logic signed [21:0] w1;
+        logic signed [21:0] w2;
+        logic signed [21:0] w3;
+        x0 = 22'(x_moment[a][0]);
+        x1 = 22'(x_moment[a][1]);
+        x2 = 22'(x_moment[a][2]);
+        x3 = 22'(x_moment[a][3]);
+        x4 = 22'(x_moment[a][4]);
+        w0 = 22'(w_moment[a][0]);
+        w1 = 22'(w_moment[a][1]);
+        w2 = 22'(w_moment[a][2]);
+        w3 = 22'(w_moment[a][3]);
+        case (z)
+          0: begin
+            even_p = x0;
+            odd_p = x1;
+            even_t = w0;
+            odd_t = '0;
+          end
+          1: begin
+            even_p = x0 + x2;
+            odd_p = x1 <<< 1;
+            even_t = w0 <<< 1;
+            odd_t = w1 <<< 1;
+          end
+          2: begin
+            even_p = x0 + x2 + (x2 <<< 1);
+            odd_p = x1 + (x1 <<< 1) + x3;
+            even_t = (w0 + w2) + ((w0 + w2) <<< 1);
+            odd_t = (w1 <<< 2) + (w1 <<< 1);
+          end
+          default: begin
+            even_p = x0 + (x2 <<< 2) + (x2 <<< 1) + x4;
+            odd_p = (x1 + x3) <<< 2;
+            even_t = (w0 + w2 + (w2 <<< 1)) <<< 2;
+            odd_t = (w1 + (w1 <<< 1) + w3) <<< 2;
+          end
+        endcase
+        for (int l = 0; l < 2; l++) begin
+          int m;
+          m = 8*a + 4*l + z;
+          if (operand_kind == KIND_RADIAL) begin
+            lane_value[m] = (m < 12) ? 21'($signed(operand[m])) : '0;
+          end else if (operand_kind == KIND_P) begin
+            lane_value[m] = 21'((l == 0) ? even_p + odd_p : even_p - odd_p);
+          end else begin
+            lane_value[m] = 21'((l == 0) ? even_t + odd_t : odd_t - even_t);
           end
         end
       end
     end
   end
 
+  // LANE GRADIENTS
+  // They are read a cycle after the pass starts, which is still before a new beat can
+  // overwrite them after the atom's last pass.
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      if (operand_kind != KIND_RADIAL) begin
+        lane_grad[n] = grad[48 + n];
+      end else begin
+        lane_grad[n] = '0;
+        for (int e = 0; e < 4; e++) begin
+          if ((operand_element == 2'(e)) && (n < 12)) begin
+            lane_grad[n] = grad[12*e + n];
+          end
+        end
+      end
+    end
+  end
+
+  // FACTORS
+  assign factor = (kind == KIND_P) ? factor_word[factor_read][63:32] : factor_ratio[factor_read];
+
   // GRADIENT PRODUCTS
   for (genvar n = 0; n < 16; n++) begin : g_gm
-    nnp_desc_scatter_gm u_gm (
+    nnp_desc_scatter_gm #(
+      .ANGULAR_LSB (10 + n % 4)
+    ) u_gm (
       .clk       (clk),
-      .grad      (gm_grad[n]),
-      .value     (gm_value[n]),
-      .angular   (p0_angular),
+      .grad      (lane_grad[n]),
+      .value     (lane_value[n]),
+      .angular   (operand_kind != KIND_RADIAL),
       .magnitude (gm_magnitude[n]),
       .negative  (gm_negative[n])
     );
@@ -463,39 +714,39 @@ module nnp_desc_scatter (
     .clk       (clk),
     .magnitude (gm_magnitude),
     .negative  (gm_negative),
-    .sum       (word_sum)
+    .sum       (tree_sum)
   );
 
   // DATAPATH TAGS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < SIDE; k++) begin
         side_valid[k] <= 1'b0;
       end
     end else begin
-      side_valid[0] <= p0_valid;
-      for (int k = 1; k < 6; k++) begin
+      side_valid[0] <= go || inject;
+      for (int k = 1; k < SIDE; k++) begin
         side_valid[k] <= side_valid[k-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    side_energy[0] <= p0_energy;
-    side_angular[0] <= p0_angular;
-    side_word[0] <= p0_word;
-    side_record_last[0] <= p0_record_last;
-    side_record[0] <= p0_record;
-    side_unit[0] <= p0_data[239:192];
-    side_radial[0] <= p0_data[242];
-    for (int k = 1; k < 6; k++) begin
+    side_energy[0] <= inject;
+    side_kind[0] <= kind;
+    side_record_last[0] <= pass_record_last;
+    side_record[0] <= op_record;
+    side_unit[0] <= head[239:192];
+    side_radial[0] <= head[242];
+    side_factor[0] <= factor;
+    for (int k = 1; k < SIDE; k++) begin
       side_energy[k] <= side_energy[k-1];
-      side_angular[k] <= side_angular[k-1];
-      side_word[k] <= side_word[k-1];
+      side_kind[k] <= side_kind[k-1];
       side_record_last[k] <= side_record_last[k-1];
       side_record[k] <= side_record[k-1];
       side_unit[k] <= side_unit[k-1];
       side_radial[k] <= side_radial[k-1];
+      side_factor[k] <= side_factor[k-1];
     end
   end
 
@@ -503,23 +754,23 @@ module nnp_desc_scatter (
   nnp_desc_scatter_force u_force (
     .clk            (clk),
     .rst_n          (rst_n),
-    .in_valid       (side_valid[5]),
-    .in_energy      (side_energy[5]),
-    .in_angular     (side_angular[5]),
-    .in_word        (side_word[5]),
-    .in_record_last (side_record_last[5]),
-    .in_record      (side_record[5]),
-    .in_unit        (side_unit[5]),
-    .in_radial      (side_radial[5]),
-    .in_sum         (word_sum),
+    .in_valid       (side_valid[SIDE-1]),
+    .in_energy      (side_energy[SIDE-1]),
+    .in_kind        (side_kind[SIDE-1]),
+    .in_record_last (side_record_last[SIDE-1]),
+    .in_record      (side_record[SIDE-1]),
+    .in_unit        (side_unit[SIDE-1]),
+    .in_radial      (side_radial[SIDE-1]),
+    .in_factor      (side_factor[SIDE-1]),
+    .in_sum         (tree_sum),
     .out_valid      (force_out_valid),
     .out_energy     (force_out_energy),
     .out_force      (force_out)
   );
 
   // OUTPUT QUEUE
-  // Every beat holds a place here from the moment its last request is issued, so the
-  // datapath never has to stop.
+  // Every beat holds a place here from the moment its last pass starts, so the datapath
+  // never has to stop.
   assign out_push_data = force_out_energy ? {1'b1, 44'h0, energy_beat} : {1'b0, force_out};
 
   nnp_desc_scatter_fifo #(
@@ -540,6 +791,7 @@ module nnp_desc_scatter (
   assign force_valid = out_pop;
   assign force_first = out_head[102];
   assign force_data = {26'h0, out_head[101:0]};
+  assign reserve_ok = (reserved != RW'(OUT_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -547,27 +799,23 @@ module nnp_desc_scatter (
       reserved <= '0;
     end else begin
       credit <= credit - 2'(out_pop) + 2'(force_credit);
-      reserved <= reserved + 4'((run_load && run_record_last) || inject) - 4'(out_pop);
+      reserved <= reserved + RW'((go && pass_record_last) || inject) - RW'(out_pop);
     end
   end
 
-  assign idle = !scan_busy && (run_state == RUN_IDLE) && tag_empty && !p0_valid && (reserved == 4'd0)
+  assign idle = !scan_busy && !run_busy && tag_empty && word_empty && (reserved == '0)
                 && (credit == 2'd2) && !grad_full && (beat_count == 3'd0);
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(sc_rsp_valid && tag_empty));
+      assert (!(word_push && word_full));
       assert (!(force_out_valid && out_full));
       assert (!(force_credit && (credit == 2'd2) && !out_pop));
+      assert (!((rsp_run && rsp_atom_last) && (inject && (run_count == 6'd0))));
       if (beat_valid && beat_ready) begin
         assert (beat_last == (beat_count == 3'd4));
-      end
-      if (p0_valid && !p0_energy && !p0_angular) begin
-        assert (p0_data[243] == member[p0_bank][p0_record]);
-        if (p0_data[243]) begin
-          assert (p0_data[248:244] == p0_row);
-        end
       end
     end
   end

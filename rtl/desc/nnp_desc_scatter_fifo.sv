@@ -1,4 +1,4 @@
-// Small first-in first-out buffer held in flops.
+// Small first-in first-out buffer held in flops, head at a fixed place.
 module nnp_desc_scatter_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
@@ -13,38 +13,37 @@ module nnp_desc_scatter_fifo #(
   output logic             full
 );
 
-  localparam int PW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int FW = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] store [DEPTH];
-  logic [PW-1:0]    write_ptr;
-  logic [PW-1:0]    read_ptr;
-  logic [PW:0]      fill;
+  logic [FW-1:0]    fill;
 
   assign empty = (fill == '0);
-  assign full = (fill == (PW+1)'(DEPTH));
-  assign head = store[read_ptr];
+  assign full = (fill == FW'(DEPTH));
+  assign head = store[0];
 
-  // POINTERS
+  // FILL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
       fill <= '0;
     end else begin
-      if (push) begin
-        write_ptr <= (write_ptr == PW'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-      end
-      if (pop) begin
-        read_ptr <= (read_ptr == PW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-      end
-      fill <= fill + (PW+1)'(push) - (PW+1)'(pop);
+      fill <= fill + FW'(push) - FW'(pop);
     end
   end
 
   // STORAGE
+  // Entries move one place toward the head on every pop, so the head needs no read multiplexer.
   always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_ptr] <= push_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (pop) begin
+        if (push && (fill == FW'(i + 1))) begin
+          store[i] <= push_data;
+        end else if (i < DEPTH - 1) begin
+          store[i] <= store[(i < DEPTH - 1) ? i + 1 : i];
+        end
+      end else if (push && (fill == FW'(i))) begin
+        store[i] <= push_data;
+      end
     end
   end
 

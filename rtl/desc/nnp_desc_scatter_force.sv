@@ -1,28 +1,54 @@
-// Record accumulation and the final force of each record.
+// Radial factors, record accumulation and the final force of each record.
 module nnp_desc_scatter_force (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
-  // WORD SUMS IN RECORD ORDER
-  input  logic         in_valid,
-  input  logic         in_energy,       // marker that holds the place of the energy beat
-  input  logic         in_angular,
-  input  logic [1:0]   in_word,
-  input  logic         in_record_last,
-  input  logic [4:0]   in_record,
-  input  logic [47:0]  in_unit,         // uz, uy, ux of the radial word
-  input  logic         in_radial,       // in_rad of the radial word
-  input  logic [45:0]  in_sum,
+  // SUMS IN RECORD ORDER
+  input  logic             in_valid,
+  input  logic             in_energy,       // marker that holds the place of the energy beat
+  input  logic [2:0]       in_kind,         // radial word, P, Q or D.x, D.y, D.z
+  input  logic             in_record_last,
+  input  logic [4:0]       in_record,
+  input  logic [47:0]      in_unit,         // uz, uy, ux of the radial word
+  input  logic             in_radial,       // in_rad of the radial word
+  input  logic [31:0]      in_factor,       // Rp or Rr, a = 1 in the upper half
+  input  logic [1:0][47:0] in_sum,          // sums over the functions of a = 0 and a = 1
 
   // RESULTS
-  output logic         out_valid,
-  output logic         out_energy,
-  output logic [101:0] out_force        // Fz, Fy, Fx and the record index as in the force beat
+  output logic             out_valid,
+  output logic             out_energy,
+  output logic [101:0]     out_force        // Fz, Fy, Fx and the record index as in the force beat
 );
 
-  logic signed [45:0] s_acc;
-  logic signed [45:0] s_next;
-  logic signed [45:0] v_acc [3];
+  localparam logic [2:0] KIND_RADIAL = 3'd0;
+  localparam logic [2:0] KIND_P = 3'd1;
+  localparam logic [2:0] KIND_Q = 3'd2;
+
+  logic signed [16:0] factor [2];
+
+  logic               h_valid;
+  logic               h_energy;
+  logic [2:0]         h_kind;
+  logic               h_record_last;
+  logic [4:0]         h_record;
+  logic [47:0]        h_unit;
+  logic               h_radial;
+  logic signed [56:0] h_low [2];
+  logic signed [56:0] h_high [2];
+  logic signed [64:0] product [2];
+
+  logic               m_valid;
+  logic               m_energy;
+  logic [2:0]         m_kind;
+  logic               m_record_last;
+  logic [4:0]         m_record;
+  logic [47:0]        m_unit;
+  logic               m_radial;
+  logic signed [53:0] m_term [2];
+
+  logic signed [53:0] m_pair;
+  logic signed [53:0] s_acc;
+  logic signed [49:0] v_acc [3];
   logic [47:0]        unit_acc;
   logic               radial_acc;
   logic [4:0]         record_acc;
@@ -35,66 +61,122 @@ module nnp_desc_scatter_force (
   logic               f1_radial;
   logic signed [31:0] f1_s;
   logic signed [15:0] f1_unit [3];
-  logic signed [45:0] f1_v [3];
+  logic signed [49:0] f1_v [3];
 
   logic               f2_valid;
   logic               f2_energy;
   logic [4:0]         f2_record;
   logic               f2_radial;
   logic signed [24:0] f2_part [3][4];
-  logic signed [45:0] f2_v [3];
+  logic signed [49:0] f2_v [3];
 
   logic               f3_valid;
   logic               f3_energy;
   logic [4:0]         f3_record;
   logic               f3_radial;
-  logic signed [47:0] f3_total [3];
+  logic signed [51:0] f3_total [3];
 
-  logic signed [59:0] total [3];
-  logic signed [48:0] negated [3];
+  logic signed [65:0] total [3];
+  logic signed [52:0] negated [3];
   logic [31:0]        force_c [3];
 
-  // RECORD ACCUMULATION
-  // The radial word opens a record and clears V, so a record outside the angular set
-  // closes on its radial word with V = 0.
-  assign s_next = s_acc + $signed(in_sum);
-
-  always_ff @(posedge clk) begin
-    if (in_valid && !in_energy) begin
-      record_acc <= in_record;
-      if (!in_angular) begin
-        s_acc <= $signed(in_sum);
-        v_acc[0] <= '0;
-        v_acc[1] <= '0;
-        v_acc[2] <= '0;
-        unit_acc <= in_unit;
-        radial_acc <= in_radial;
+  // RADIAL FACTORS
+  // A radial word passes through as its sum times 2^11, shifted back by 11. The product is
+  // taken in two cycles, as the low byte and the signed upper nine bits of the factor.
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      if (in_kind == KIND_RADIAL) begin
+        factor[a] = 17'sd2048;
+      end else if (in_kind == KIND_P) begin
+        factor[a] = 17'($signed(in_factor[16*a +: 16]));
       end else begin
-        case (in_word)
-          2'd0: s_acc <= s_next;
-          2'd1: v_acc[0] <= $signed(in_sum);
-          2'd2: v_acc[1] <= $signed(in_sum);
-          default: v_acc[2] <= $signed(in_sum);
-        endcase
+        factor[a] = $signed({1'b0, in_factor[16*a +: 16]});
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      h_low[a] <= 57'($signed(in_sum[a])) * 57'($signed({1'b0, factor[a][7:0]}));
+      h_high[a] <= 57'($signed(in_sum[a])) * 57'($signed(factor[a][16:8]));
+    end
+    h_kind <= in_kind;
+    h_record_last <= in_record_last;
+    h_record <= in_record;
+    h_unit <= in_unit;
+    h_radial <= in_radial;
+  end
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      product[a] = (65'(h_high[a]) <<< 8) + 65'(h_low[a]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if ((h_kind == KIND_RADIAL) || (h_kind == KIND_P)) begin
+        m_term[a] <= 54'(product[a] >>> 11);
+      end else begin
+        m_term[a] <= 54'(product[a] >>> 15);
+      end
+    end
+    m_kind <= h_kind;
+    m_record_last <= h_record_last;
+    m_record <= h_record;
+    m_unit <= h_unit;
+    m_radial <= h_radial;
+  end
+
+  // RECORD ACCUMULATION
+  // The radial word opens a record and clears V, so a record outside the angular set
+  // closes on its radial word with V = 0.
+  assign m_pair = m_term[0] + m_term[1];
+
+  always_ff @(posedge clk) begin
+    if (m_valid && !m_energy) begin
+      case (m_kind)
+        KIND_RADIAL: begin
+          s_acc <= m_pair;
+          v_acc[0] <= '0;
+          v_acc[1] <= '0;
+          v_acc[2] <= '0;
+          unit_acc <= m_unit;
+          radial_acc <= m_radial;
+          record_acc <= m_record;
+        end
+        KIND_P: s_acc <= s_acc + m_pair;
+        KIND_Q: s_acc <= s_acc - m_pair;
+        3'd3: v_acc[0] <= v_acc[0] + 50'(m_pair);
+        3'd4: v_acc[1] <= v_acc[1] + 50'(m_pair);
+        default: v_acc[2] <= v_acc[2] + 50'(m_pair);
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      h_valid <= 1'b0;
+      h_energy <= 1'b0;
+      m_valid <= 1'b0;
+      m_energy <= 1'b0;
       done <= 1'b0;
       energy_acc <= 1'b0;
     end else begin
-      done <= in_valid && !in_energy && in_record_last;
-      energy_acc <= in_valid && in_energy;
+      h_valid <= in_valid;
+      h_energy <= in_valid && in_energy;
+      m_valid <= h_valid;
+      m_energy <= h_energy;
+      done <= m_valid && !m_energy && m_record_last;
+      energy_acc <= m_valid && m_energy;
     end
   end
 
   // CLAMP
   always_ff @(posedge clk) begin
-    if (s_acc > 46'sd2147483647) begin
+    if (s_acc > 54'sd2147483647) begin
       f1_s <= 32'sh7fffffff;
-    end else if (s_acc < -46'sd2147483648) begin
+    end else if (s_acc < -54'sd2147483648) begin
       f1_s <= 32'sh80000000;
     end else begin
       f1_s <= s_acc[31:0];
@@ -125,14 +207,14 @@ module nnp_desc_scatter_force (
   // V is added at 2^14 ahead of the shift, which gives the same floor as adding it after.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      total[c] = (60'(f2_part[c][3]) <<< 24) + (60'(f2_part[c][2]) <<< 16) + (60'(f2_part[c][1]) <<< 8)
-                 + 60'(f2_part[c][0]) + (60'(f2_v[c]) <<< 14);
+      total[c] = (66'(f2_part[c][3]) <<< 24) + (66'(f2_part[c][2]) <<< 16) + (66'(f2_part[c][1]) <<< 8)
+                 + 66'(f2_part[c][0]) + (66'(f2_v[c]) <<< 14);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      f3_total[c] <= 48'(total[c] >>> 14);
+      f3_total[c] <= 52'(total[c] >>> 14);
     end
     f3_record <= f2_record;
     f3_radial <= f2_radial;
@@ -141,12 +223,12 @@ module nnp_desc_scatter_force (
   // NEGATE AND CLAMP
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      negated[c] = -49'(f3_total[c]);
+      negated[c] = -53'(f3_total[c]);
       if (!f3_radial) begin
         force_c[c] = '0;
-      end else if (negated[c] > 49'sd2147483647) begin
+      end else if (negated[c] > 53'sd2147483647) begin
         force_c[c] = 32'h7fffffff;
-      end else if (negated[c] < -49'sd2147483648) begin
+      end else if (negated[c] < -53'sd2147483648) begin
         force_c[c] = 32'h80000000;
       end else begin
         force_c[c] = negated[c][31:0];

@@ -1,16 +1,14 @@
-// Exact signed sum of sixteen aligned gradient products in three stages.
+// Exact signed sums of eight aligned gradient products, one for each radial factor a.
 module nnp_desc_scatter_tree (
-  input  logic             clk,
-  input  logic [15:0][39:0] magnitude,
-  input  logic [15:0]      negative,
-  output logic [45:0]      sum           // three cycles after the inputs
+  input  logic              clk,
+  input  logic [15:0][43:0] magnitude,
+  input  logic [15:0]       negative,
+  output logic [1:0][47:0]  sum           // lanes 0 to 7 and 8 to 15, two cycles after the inputs
 );
 
-  logic signed [40:0] term [16];
-  logic signed [41:0] pair_q [8];
-  logic signed [43:0] quad_sum [2];
-  logic signed [43:0] quad_q [2];
-  logic signed [45:0] sum_q;
+  logic signed [44:0] term [16];
+  logic signed [46:0] quad_q [4];
+  logic signed [47:0] sum_q [2];
 
   // SIGN AND FIRST LEVEL
   always_comb begin
@@ -20,28 +18,19 @@ module nnp_desc_scatter_tree (
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      pair_q[k] <= 42'(term[2*k]) + 42'(term[2*k+1]);
+    for (int k = 0; k < 4; k++) begin
+      quad_q[k] <= 47'(term[4*k]) + 47'(term[4*k+1]) + 47'(term[4*k+2]) + 47'(term[4*k+3]);
     end
   end
 
-  // SECOND AND THIRD LEVELS
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      quad_sum[k] = 44'(pair_q[4*k]) + 44'(pair_q[4*k+1]) + 44'(pair_q[4*k+2]) + 44'(pair_q[4*k+3]);
+  // SECOND LEVEL
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      sum_q[a] <= 48'(quad_q[2*a]) + 48'(quad_q[2*a+1]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    quad_q[0] <= quad_sum[0];
-    quad_q[1] <= quad_sum[1];
-  end
-
-  // LAST LEVEL
-  always_ff @(posedge clk) begin
-    sum_q <= 46'(quad_q[0]) + 46'(quad_q[1]);
-  end
-
-  assign sum = sum_q;
+  assign sum[0] = sum_q[0];
+  assign sum[1] = sum_q[1];
 
 endmodule

@@ -18,7 +18,7 @@ module nnp_desc_deriv (
   input  logic [4:0]   pair_ang_count,
 
   output logic         tri_valid,
-  output logic [399:0] tri_sums,
+  output logic [431:0] tri_sums,
   output logic [2:0]   tri_slot,
   input  logic         tri_ready,
 
@@ -108,7 +108,7 @@ module nnp_desc_deriv (
         tri_valid <= 1'b1;
         tri_slot <= 3'(tri_queue[0]);
         for (int m = 0; m < 16; m++) begin
-          tri_sums[25*m +: 25] <= 25'($urandom);
+          tri_sums[27*m +: 27] <= 27'($urandom);
         end
       end
 
@@ -120,6 +120,9 @@ module nnp_desc_deriv (
           $error("deriv stand-in: request to free slot %0d", sc_req_slot);
         end
         if (sc_req_angular) begin
+          if (sc_req_word == 2'd3) begin
+            $error("deriv stand-in: angular word 3 requested");
+          end
           if (int'(sc_req_index) >= angular_count[sc_req_slot]) begin
             $error("deriv stand-in: angular row %0d beyond %0d", sc_req_index, angular_count[sc_req_slot]);
           end

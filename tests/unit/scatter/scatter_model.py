@@ -1,3 +1,8 @@
+from math import comb
+
+ANGULAR_FUNCTIONS = 16
+
+
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -39,6 +44,52 @@ def gm(grad, value, lsb_bits):
     return -product if negative else product
 
 
+def row_values(words):
+    """The 48 values of an angular row from its three words, as stored (unsigned 16-bit)."""
+    return [(words[w] >> (16 * n)) & 0xFFFF for w in range(3) for n in range(16)]
+
+
+def row_fields(words):
+    values = row_values(words)
+    X = [[signed(values[5 * a + n], 16) for n in range(5)] for a in range(2)]
+    Y = [[[signed(values[10 + 12 * a + 3 * n + c], 16) for c in range(3)] for n in range(4)]
+         for a in range(2)]
+    Rp = [signed(values[34 + a], 16) for a in range(2)]
+    R = [values[36 + a] for a in range(2)]
+    ir = values[38]
+    return X, Y, Rp, R, ir
+
+
+def angular_force(words, grads, product=gm, stats=None):
+    """Angular part of s and V of one member, by the scatter arithmetic of the numerics."""
+    X, Y, Rp, R, ir = row_fields(words)
+    s = 0
+    v = [0, 0, 0]
+    for a in range(2):
+        SP = 0
+        SQ = 0
+        VD = [0, 0, 0]
+        for l in range(2):
+            lam = 1 if l == 0 else -1
+            for z in range(4):
+                zeta = z + 1
+                g = grads[48 + 8 * a + 4 * l + z]
+                PX = sum(lam ** n * comb(zeta, n) * X[a][n] for n in range(zeta + 1))
+                QX = sum(lam ** n * zeta * comb(zeta - 1, n - 1) * X[a][n] for n in range(1, zeta + 1))
+                SP += product(g, PX, 10 + z)
+                SQ += product(g, QX, 10 + z)
+                for c in range(3):
+                    DY = sum(lam ** (n + 1) * zeta * comb(zeta - 1, n) * Y[a][n][c] for n in range(zeta))
+                    VD[c] += product(g, DY, 10 + z)
+        Rr = min((R[a] * ir) >> 13, 65535)
+        if stats is not None:
+            stats["rr_limited"] += Rr == 65535
+        s += ((SP * Rp[a]) >> 11) - ((SQ * Rr) >> 15)
+        for c in range(3):
+            v[c] += (VD[c] * Rr) >> 15
+    return s, v
+
+
 def descriptor_word(radial_sums, angular_sums):
     word = 0
     for i, value in enumerate(list(radial_sums) + list(angular_sums)):
@@ -56,11 +107,8 @@ def record_force(radial_word, rows, grads, stats=None, product=gm):
     unit = [signed(radial_word >> (192 + 16 * c), 16) for c in range(3)]
     v = [0, 0, 0]
     if (radial_word >> 243) & 1:
-        row = rows[(radial_word >> 244) & 31]
-        for m in range(16):
-            s += product(grads[48 + m], signed(row[0] >> (16 * m), 16), 8)
-            for c in range(3):
-                v[c] += product(grads[48 + m], signed(row[1 + c] >> (16 * m), 16), 8)
+        s_angular, v = angular_force(rows[(radial_word >> 244) & 31], grads, product, stats)
+        s += s_angular
     sc = clamp32(s)
     force = tuple(clamp32(-(((sc * unit[c]) >> 14) + v[c])) for c in range(3))
     if stats is not None:

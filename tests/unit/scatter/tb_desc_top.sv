@@ -253,9 +253,9 @@ module tb_desc_top;
           end else if (desc_element[n] !== element[atom]) begin
             fail($sformatf("lane %0d atom %0d element %0d, expected %0d", n, atom, desc_element[n], element[atom]));
           end
-          for (int i = 0; i < 64; i++) begin
+          for (int i = 0; i < 48; i++) begin
             if (desc_data[n][16*i + 15]) begin
-              fail($sformatf("descriptor %0d of atom %0d is negative", i, atom));
+              fail($sformatf("radial descriptor %0d of atom %0d is negative", i, atom));
             end
           end
           lane_words[n].push_back(atom);

@@ -16,10 +16,10 @@ module tb_scatter;
   // EXPECTED DATA
   logic [31:0]   header       [MAX_ATOMS];
   logic [1055:0] radial_sums  [MAX_ATOMS];
-  logic [399:0]  tri_data     [MAX_ATOMS];
+  logic [431:0]  tri_data     [MAX_ATOMS];
   logic [1023:0] descriptor   [MAX_ATOMS];
   logic [255:0]  radial_words [MAX_ATOMS*32];
-  logic [255:0]  rows         [MAX_ATOMS*80];
+  logic [255:0]  rows         [MAX_ATOMS*60];
   logic [255:0]  grad_beats   [MAX_ATOMS*5];
   logic [127:0]  beats        [MAX_ATOMS*33];
 
@@ -41,7 +41,7 @@ module tb_scatter;
   logic [2:0]    atom_info_slot;
   logic          atom_info_ready;
   logic          tri_valid;
-  logic [399:0]  tri_sums;
+  logic [431:0]  tri_sums;
   logic [2:0]    tri_slot;
   logic          tri_ready;
 
@@ -289,7 +289,10 @@ module tb_scatter;
           if (32'(sc_req_index) >= 32'(header[atom][31:26])) begin
             fail($sformatf("angular request %0d beyond rows of atom %0d", sc_req_index, atom));
           end
-          data = rows[atom*80 + 4*32'(sc_req_index) + 32'(sc_req_word)];
+          if (sc_req_word == 2'd3) begin
+            fail($sformatf("angular request for word 3 of atom %0d", atom));
+          end
+          data = rows[atom*60 + 3*32'(sc_req_index) + 32'(sc_req_word)];
         end
         due = cycle + $urandom_range(1, max_latency);
         if (due <= last_due) begin
