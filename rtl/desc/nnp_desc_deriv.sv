@@ -20,7 +20,7 @@ module nnp_desc_deriv (
 
   // ANGULAR SUMS
   output logic         tri_valid,
-  output logic [399:0] tri_sums,
+  output logic [431:0] tri_sums,
   output logic [2:0]   tri_slot,
   input  logic         tri_ready,
 
@@ -45,17 +45,17 @@ module nnp_desc_deriv (
   localparam logic [1:0] BUFFER_BUSY = 2'd3;
 
   function automatic logic [5:0] slot_base(input logic [2:0] slot);
-    return {slot, 3'b000} + {2'b00, slot, 1'b0};
+    return {slot, 3'b000};
   endfunction
 
   // SLOTS
-  logic [5:0] free_slots;
+  logic [7:0] free_slots;
   logic [2:0] lowest_free;
   logic [2:0] atoms_held;
 
   always_comb begin
     lowest_free = '0;
-    for (int s = 5; s >= 0; s--) begin
+    for (int s = 7; s >= 0; s--) begin
       if (free_slots[s]) begin
         lowest_free = 3'(s);
       end
@@ -99,8 +99,8 @@ module nnp_desc_deriv (
         buffer_state[begin_pointer] <= BUFFER_FILL;
         buffer_slot[begin_pointer] <= lowest_free;
       end
-      free_slots <= (free_slots & ~(pair_begin ? (6'd1 << lowest_free) : 6'd0))
-                  | (sc_free ? (6'd1 << sc_free_slot) : 6'd0);
+      free_slots <= (free_slots & ~(pair_begin ? (8'd1 << lowest_free) : 8'd0))
+                  | (sc_free ? (8'd1 << sc_free_slot) : 8'd0);
       if (pair_end) begin
         buffer_state[pair_buffer] <= BUFFER_FULL;
         buffer_count[pair_buffer] <= pair_ang_count;
@@ -144,20 +144,20 @@ module nnp_desc_deriv (
       flush_pending <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      if (ang_take && !ang_index[0]) begin
-        hold_valid <= 1'b1;
-      end else if (ang_take && ang_index[0]) begin
-        hold_valid <= 1'b0;
-        write_valid <= 1'b1;
+      if (ang_take) begin
+        hold_valid <= !ang_index[0];
       end else if (flush_pending && (!write_valid || write_fire)) begin
         hold_valid <= 1'b0;
-        flush_pending <= 1'b0;
-        write_valid <= 1'b1;
-      end else if (write_fire) begin
-        write_valid <= 1'b0;
       end
       if (pair_end && hold_valid) begin
         flush_pending <= 1'b1;
+      end else if (!write_valid || write_fire) begin
+        flush_pending <= 1'b0;
+      end
+      if ((ang_take && ang_index[0]) || (flush_pending && (!write_valid || write_fire))) begin
+        write_valid <= 1'b1;
+      end else if (write_fire) begin
+        write_valid <= 1'b0;
       end
     end
   end
@@ -193,13 +193,13 @@ module nnp_desc_deriv (
   );
 
   // TRIPLET STAGE
-  logic [2:0]    group_enable;
-  logic [2:0]    group_write;
-  logic [17:0]   group_address;
-  logic [2:0]    group_from_k;
-  logic [2:0]    group_from_j;
-  logic [1023:0] row_k_data;
-  logic [1023:0] row_j_data;
+  logic [3:0]    group_enable;
+  logic [3:0]    group_write;
+  logic [23:0]   group_address;
+  logic [3:0]    group_from_k;
+  logic [3:0]    group_from_j;
+  logic [767:0]  row_k_data;
+  logic [767:0]  row_j_data;
   logic [3071:0] ram_rdata;
 
   nnp_desc_triplet u_triplet (
@@ -222,7 +222,7 @@ module nnp_desc_deriv (
     .group_from_j   (group_from_j),
     .row_k_data     (row_k_data),
     .row_j_data     (row_j_data),
-    .group_rdata    (ram_rdata),
+    .ram_rdata      (ram_rdata),
     .tri_valid      (tri_valid),
     .tri_sums       (tri_sums),
     .tri_slot       (tri_slot),
@@ -230,35 +230,41 @@ module nnp_desc_deriv (
   );
 
   // SCATTER AND RADIAL ARBITRATION
-  // The triplet stage owns a group in any cycle it uses it, the scatter and the radial writes share what is left.
-  logic [3:0] scatter_macro;
-  logic [5:0] scatter_address;
-  logic [3:0] radial_macro;
-  logic [5:0] radial_address;
-  logic [3:0] group_taken;
-  logic       scatter_open;
-  logic       radial_open;
-  logic       clash;
-  logic       radial_turn;
-  logic       scatter_fire;
-  logic       radial_fire;
+  // The triplet stage owns a group of three macros in any cycle it uses it, the scatter and the radial writes
+  // share what is left.
+  logic [11:0] scatter_hit;               // one-hot macro of the request
+  logic [11:0] radial_hit;
+  logic [11:0] macro_busy;
+  logic [5:0]  scatter_address;
+  logic [5:0]  radial_address;
+  logic        scatter_open;
+  logic        radial_open;
+  logic        clash;
+  logic        radial_turn;
+  logic        scatter_fire;
+  logic        radial_fire;
 
   always_comb begin
+    for (int m = 0; m < 12; m++) begin
+      macro_busy[m] = group_enable[m/3];
+      if (sc_req_angular) begin
+        scatter_hit[m] = (sc_req_index[1:0] == 2'(m / 3)) && (sc_req_word == 2'(m % 3));
+      end else begin
+        scatter_hit[m] = (sc_req_index == 5'(m)) || (sc_req_index == 5'(m + 12)) || (m < 8 && sc_req_index == 5'(m + 24));
+      end
+      radial_hit[m] = (rad_record == 5'(m)) || (rad_record == 5'(m + 12)) || (m < 8 && rad_record == 5'(m + 24));
+    end
     if (sc_req_angular) begin
-      scatter_macro = {2'(sc_req_index % 5'd3), sc_req_word};
-      scatter_address = slot_base(sc_req_slot) + 6'd3 + 6'(sc_req_index / 5'd3);
+      scatter_address = slot_base(sc_req_slot) + 6'd3 + {3'b000, sc_req_index[4:2]};
     end else begin
-      scatter_macro = 4'(sc_req_index % 5'd12);
       scatter_address = slot_base(sc_req_slot) + 6'(sc_req_index / 5'd12);
     end
-    radial_macro = 4'(rad_record % 5'd12);
     radial_address = slot_base(pair_slot) + 6'(rad_record / 5'd12);
   end
 
-  assign group_taken = {1'b0, group_enable};
-  assign scatter_open = !group_taken[scatter_macro[3:2]];
-  assign radial_open = !group_taken[radial_macro[3:2]];
-  assign clash = sc_req_valid && rad_valid && scatter_open && radial_open && (scatter_macro == radial_macro);
+  assign scatter_open = !(|(scatter_hit & macro_busy));
+  assign radial_open = !(|(radial_hit & macro_busy));
+  assign clash = sc_req_valid && rad_valid && scatter_open && radial_open && (|(scatter_hit & radial_hit));
   assign sc_req_ready = scatter_open && !(clash && radial_turn);
   assign rad_ready = radial_open && !(clash && !radial_turn);
   assign scatter_fire = sc_req_valid && sc_req_ready;
@@ -283,21 +289,21 @@ module nnp_desc_deriv (
       ram_enable[m] = 1'b0;
       ram_write[m] = 1'b0;
       ram_address[m] = radial_address;
-      if (group_from_k[m/4]) begin
-        ram_wdata[m] = row_k_data[256*(m%4) +: 256];
-      end else if (group_from_j[m/4]) begin
-        ram_wdata[m] = row_j_data[256*(m%4) +: 256];
+      if (group_from_k[m/3]) begin
+        ram_wdata[m] = row_k_data[256*(m%3) +: 256];
+      end else if (group_from_j[m/3]) begin
+        ram_wdata[m] = row_j_data[256*(m%3) +: 256];
       end else begin
         ram_wdata[m] = rad_data;
       end
-      if (group_enable[m/4]) begin
+      if (group_enable[m/3]) begin
         ram_enable[m] = 1'b1;
-        ram_write[m] = group_write[m/4];
-        ram_address[m] = group_address[6*(m/4) +: 6];
-      end else if (scatter_fire && scatter_macro == 4'(m)) begin
+        ram_write[m] = group_write[m/3];
+        ram_address[m] = group_address[6*(m/3) +: 6];
+      end else if (scatter_fire && scatter_hit[m]) begin
         ram_enable[m] = 1'b1;
         ram_address[m] = scatter_address;
-      end else if (radial_fire && radial_macro == 4'(m)) begin
+      end else if (radial_fire && radial_hit[m]) begin
         ram_enable[m] = 1'b1;
         ram_write[m] = 1'b1;
       end
@@ -318,16 +324,14 @@ module nnp_desc_deriv (
   endgenerate
 
   // SCATTER RESPONSES
-  logic       scatter_pending;
-  logic [3:0] scatter_pending_macro;
+  logic         scatter_pending;
+  logic [11:0]  scatter_pending_hit;
   logic [255:0] scatter_word;
 
   always_comb begin
-    scatter_word = ram_rdata[255:0];
-    for (int m = 1; m < 12; m++) begin
-      if (scatter_pending_macro == 4'(m)) begin
-        scatter_word = ram_rdata[256*m +: 256];
-      end
+    scatter_word = '0;
+    for (int m = 0; m < 12; m++) begin
+      scatter_word |= ram_rdata[256*m +: 256] & {256{scatter_pending_hit[m]}};
     end
   end
 
@@ -342,7 +346,7 @@ module nnp_desc_deriv (
   end
 
   always_ff @(posedge clk) begin
-    scatter_pending_macro <= scatter_macro;
+    scatter_pending_hit <= scatter_hit;
     sc_rsp_data <= scatter_word;
   end
 
@@ -353,6 +357,7 @@ module nnp_desc_deriv (
       assert (!(sc_free && free_slots[sc_free_slot]));
       assert (!(ang_take && ang_index[0] && !hold_valid));
       assert (!(ang_take && ang_data[63:48] > 16'd8192));
+      assert (!(sc_req_valid && sc_req_angular && sc_req_word == 2'd3));
     end
   end
 

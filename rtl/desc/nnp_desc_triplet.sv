@@ -1,4 +1,4 @@
-// Triplet stage: walks the angular pairs of an atom, one triplet a cycle, and updates the derivative rows.
+// Triplet stage: walks the angular pairs of an atom, one triplet a cycle, and keeps the moment rows and sums.
 module nnp_desc_triplet (
   input  logic           clk,
   input  logic           rst_n,
@@ -9,7 +9,7 @@ module nnp_desc_triplet (
   input  logic           atom_buffer,
   input  logic [2:0]     atom_slot,
   output logic           atom_take,        // first triplet of the head atom issued
-  output logic           buffer_release,   // last triplet issued, its per-pair buffer is free
+  output logic           buffer_release,   // last per-pair read issued
   output logic           release_buffer,
 
   // PER-PAIR STORE READ
@@ -17,86 +17,75 @@ module nnp_desc_triplet (
   output logic [5:0]     store_address,
   input  logic [255:0]   store_rdata,
 
-  // DERIVATIVE BUFFER, ONE PORT SET PER GROUP OF FOUR MACROS
-  output logic [2:0]     group_enable,
-  output logic [2:0]     group_write,
-  output logic [17:0]    group_address,    // group g at [6g+5:6g]
-  output logic [2:0]     group_from_k,     // group written with the row-k result
-  output logic [2:0]     group_from_j,     // group written with the row-j result
-  output logic [1023:0]  row_k_data,
-  output logic [1023:0]  row_j_data,
-  input  logic [3071:0]  group_rdata,
+  // DERIVATIVE BUFFER, ONE PORT SET PER GROUP OF THREE MACROS
+  output logic [3:0]     group_enable,
+  output logic [3:0]     group_write,
+  output logic [23:0]    group_address,    // group g at [6g+5:6g]
+  output logic [3:0]     group_from_k,     // write data of group g is row_k_data
+  output logic [3:0]     group_from_j,
+  output logic [767:0]   row_k_data,
+  output logic [767:0]   row_j_data,
+  input  logic [3071:0]  ram_rdata,        // macro m at [256m+255:256m]
 
   // ANGULAR SUMS
   output logic           tri_valid,
-  output logic [399:0]   tri_sums,
+  output logic [431:0]   tri_sums,
   output logic [2:0]     tri_slot,
   input  logic           tri_ready
 );
 
-  localparam int QUEUE_DEPTH = 6;
+  localparam int VALUES = 34;            // moment values of a row, the member's own factors follow
+
+  // Stages after the issue, which is stage 0. Row k is read, registered, summed and written in four
+  // stages in a row, and row j is written one stage after row k.
+  localparam int MOMENT_STAGE = 7;       // descriptor moments summed
+  localparam int READ_STAGE = 6;
+  localparam int OLD_STAGE = 7;
+  localparam int SUM_STAGE = 8;
+  localparam int WRITE_STAGE = 9;
+  localparam int ROW_STAGE = 10;
+  localparam int LAST_STAGE = ROW_STAGE;
 
   typedef struct packed {
     logic       valid;
-    logic       triplet;       // a real triplet, with a row-k update
-    logic       loop_end;      // row-j sum goes to the queue
-    logic       empty;         // atom without angular members
+    logic       pair;          // a triplet, with row-k and row-j terms
+    logic       row_write;     // row j is written at ROW_STAGE
     logic       atom_first;
-    logic       loop_first;
     logic       atom_last;
-    logic       row_first;     // j = 0, rows untouched before
+    logic       loop_first;
+    logic       row_first;     // j = 0, rows hold nothing of this atom yet
+    logic       capture;       // row k ends here and is the next loop's row j
+    logic       read;          // row k comes from the macros
+    logic       forward_add;   // row k comes from the previous triplet's sum
+    logic       forward_old;   // row k comes from the write stage
+    logic       bank;          // row-j accumulator of this loop
+    logic       atom;
     logic [4:0] j;
     logic [4:0] k;
-    logic [1:0] k_group;
-    logic [2:0] k_address;
-    logic [1:0] j_group;
-    logic [2:0] j_address;
     logic [2:0] slot;
   } op_t;
 
-  typedef struct packed {
-    logic [1215:0] sum;
-    logic [1:0]    group;
-    logic [2:0]    row_address;
-    logic [2:0]    slot;
-    logic          row_first;
-    logic          atom_last;
-    logic          empty;
-  } loop_end_t;
-
-  function automatic logic [1:0] group_of(input logic [4:0] row);
-    return 2'(row % 5'd3);
+  function automatic logic [5:0] row_address(input logic [2:0] slot, input logic [2:0] row_quarter);
+    return {slot, 3'b000} + 6'd3 + {3'b000, row_quarter};
   endfunction
 
-  function automatic logic [2:0] address_of(input logic [4:0] row);
-    return 3'(row / 5'd3);
-  endfunction
-
-  function automatic logic [5:0] row_address(input logic [2:0] slot, input logic [2:0] offset);
-    return {slot, 3'b000} + {2'b00, slot, 1'b0} + 6'd3 + {3'b000, offset};
-  endfunction
-
-  function automatic logic [1023:0] group_row(input logic [1:0] group);
-    case (group)
-      2'd1: return group_rdata[2047:1024];
-      2'd2: return group_rdata[3071:2048];
-      default: return group_rdata[1023:0];
-    endcase
-  endfunction
-
-  function automatic logic [15:0] clamp16(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
+  function automatic logic [15:0] clamp16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
       return 16'h7fff;
-    end else if (value < -20'sd32768) begin
+    end else if (value < -18'sd32768) begin
       return 16'h8000;
     end else begin
       return value[15:0];
     end
   endfunction
 
-  op_t        stage [13];                // stage[i] holds the op between stages i and i+1
-  op_t        fetch;
-  op_t        candidate;
+  // ir, R[1], R[0], Rp[1], Rp[0] as values 38 down to 34
+  function automatic logic [79:0] own_factors(input logic [127:48] term);
+    return {term[63:48], term[95:64], term[127:96]};
+  endfunction
+
+  op_t stage [1:LAST_STAGE];
+  op_t candidate;
 
   // ISSUE STATE
   logic       active;
@@ -105,51 +94,75 @@ module nnp_desc_triplet (
   logic [4:0] current_count;
   logic       current_buffer;
   logic [2:0] current_slot;
-  logic [1:0] outstanding;
-  logic [2:0] loop_end_count;
+  logic       atom_toggle;
+  logic       last_bank;
   logic       held_valid;
   logic [3:0] held_word;
+  logic [1:0] results_pending;
 
   logic [4:0] candidate_count;
   logic       candidate_buffer;
   logic       candidate_valid;
   logic       candidate_k_end;
-  logic       read_hazard;
-  logic       capacity_hazard;
+  logic       head_busy;
+  logic       read_clash;
+  logic       write_clash;
+  logic       sums_busy;
   logic       issue;
   logic       need_word;
 
-  // CANDIDATE OP
+  // CANDIDATE TRIPLET
   always_comb begin
+    head_busy = 1'b0;
+    for (int s = 1; s < SUM_STAGE - 1; s++) begin
+      head_busy |= stage[s].valid && stage[s].atom_first;
+    end
+
     candidate_count = active ? current_count : atom_count;
     candidate_buffer = active ? current_buffer : atom_buffer;
-    candidate_valid = active || (atom_valid && outstanding != 2'd2);
+    candidate_valid = active || (atom_valid && !head_busy);
+
     candidate.valid = candidate_valid;
     candidate.j = active ? current_j : 5'd0;
     candidate.k = active ? current_k : 5'd1;
     candidate.slot = active ? current_slot : atom_slot;
+    candidate.atom = active ? atom_toggle : !atom_toggle;
     candidate_k_end = (candidate.k == candidate_count - 5'd1);
-    candidate.triplet = (candidate_count >= 5'd2);
-    candidate.loop_end = !candidate.triplet || candidate_k_end;
-    candidate.empty = (candidate_count == 5'd0);
+    candidate.pair = (candidate_count >= 5'd2);
+    candidate.row_write = (candidate_count == 5'd1) || (candidate.pair && candidate_k_end);
     candidate.atom_first = !active;
-    candidate.loop_first = !candidate.triplet || (candidate.k == candidate.j + 5'd1);
-    candidate.atom_last = !candidate.triplet || (candidate_k_end && candidate.j == candidate_count - 5'd2);
+    candidate.atom_last = !candidate.pair || (candidate_k_end && candidate.j == candidate_count - 5'd2);
+    candidate.loop_first = !candidate.pair || (candidate.k == candidate.j + 5'd1);
     candidate.row_first = (candidate.j == 5'd0);
-    candidate.k_group = group_of(candidate.k);
-    candidate.k_address = address_of(candidate.k);
-    candidate.j_group = group_of(candidate.j);
-    candidate.j_address = address_of(candidate.j);
+    candidate.capture = candidate.pair && candidate.loop_first && !candidate_k_end;
+    candidate.bank = candidate.loop_first ? !last_bank : last_bank;
+
+    candidate.forward_add = candidate.pair && !candidate.row_first && stage[1].valid && stage[1].pair
+                          && (stage[1].atom == candidate.atom) && (stage[1].k == candidate.k);
+    candidate.forward_old = candidate.pair && !candidate.row_first && !candidate.forward_add
+                          && stage[2].valid && stage[2].pair
+                          && (stage[2].atom == candidate.atom) && (stage[2].k == candidate.k);
+    candidate.read = candidate.pair && !candidate.row_first && !candidate.forward_add && !candidate.forward_old;
   end
 
-  // A row-k read four cycles after an older row-k write would meet it on the same macros.
-  assign read_hazard = candidate.triplet && !candidate.row_first && stage[2].valid && stage[2].triplet
-                     && (stage[2].k_group == candidate.k_group);
-  assign capacity_hazard = candidate.loop_end && (loop_end_count == 3'(QUEUE_DEPTH));
-  assign issue = candidate_valid && !read_hazard && !capacity_hazard;
+  // HAZARDS
+  // A row-k read must not meet a row-k write or a row-j write on its group, and a row-k write must not
+  // meet a row-j write. A read of the row being written at that moment
+  // waits as well, which also covers the one distance that has no forwarding path.
+  assign read_clash = candidate.read
+                    && ((stage[WRITE_STAGE-READ_STAGE].valid && stage[WRITE_STAGE-READ_STAGE].pair
+                         && stage[WRITE_STAGE-READ_STAGE].k[1:0] == candidate.k[1:0])
+                     || (stage[ROW_STAGE-READ_STAGE].valid && stage[ROW_STAGE-READ_STAGE].row_write
+                         && stage[ROW_STAGE-READ_STAGE].j[1:0] == candidate.k[1:0]));
+  assign write_clash = candidate.pair && stage[ROW_STAGE-WRITE_STAGE].valid
+                     && stage[ROW_STAGE-WRITE_STAGE].row_write
+                     && (stage[ROW_STAGE-WRITE_STAGE].j[1:0] == candidate.k[1:0]);
+  assign sums_busy = candidate.atom_last && (results_pending != 2'd0);
+  assign issue = candidate_valid && !read_clash && !write_clash && !sums_busy;
 
-  assign need_word = candidate.triplet
-                   && (candidate.atom_first || !(held_valid && held_word == candidate.k[4:1] && candidate.k[0]));
+  assign need_word = candidate.pair
+                   ? (candidate.atom_first || !(held_valid && held_word == candidate.k[4:1] && candidate.k[0]))
+                   : (candidate_count == 5'd1);
   assign store_read = issue && need_word;
   assign store_address = {candidate_buffer, 1'b0, candidate.k[4:1]};
   assign atom_take = issue && candidate.atom_first;
@@ -164,6 +177,8 @@ module nnp_desc_triplet (
       current_count <= '0;
       current_buffer <= 1'b0;
       current_slot <= '0;
+      atom_toggle <= 1'b0;
+      last_bank <= 1'b0;
       held_valid <= 1'b0;
       held_word <= '0;
     end else if (issue) begin
@@ -171,6 +186,8 @@ module nnp_desc_triplet (
       current_count <= candidate_count;
       current_buffer <= candidate_buffer;
       current_slot <= candidate.slot;
+      atom_toggle <= candidate.atom;
+      last_bank <= candidate.bank;
       if (candidate_k_end) begin
         current_j <= candidate.j + 5'd1;
         current_k <= candidate.j + 5'd2;
@@ -185,358 +202,273 @@ module nnp_desc_triplet (
     end
   end
 
-  // FETCH STAGE
+  // OP PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= LAST_STAGE; s++) begin
+        stage[s] <= '0;
+      end
+    end else begin
+      stage[1] <= issue ? candidate : '0;
+      for (int s = 2; s <= LAST_STAGE; s++) begin
+        stage[s] <= stage[s-1];
+      end
+    end
+  end
+
+  // FETCH, STAGE 1
+  // Member j+1 is the first k of loop j, so it is kept for loop j+1 instead of being read again.
   logic          fetch_read;
   logic [127:0]  held_high;
-  logic [127:0]  pair_current;
-  logic [127:0]  pair_next;
-  logic [127:0]  fetch_j;
+  logic [79:0]   pair_current;
+  logic [79:0]   pair_next;
   logic [127:0]  fetch_k;
-  logic [127:0]  pair_j;
-  logic [127:0]  pair_k;
+  logic [79:0]   fetch_j;
+  logic [79:0]   head_factors;
+  logic [79:0]   own_k [2:OLD_STAGE];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch <= '0;
       fetch_read <= 1'b0;
     end else begin
-      fetch <= issue ? candidate : '0;
       fetch_read <= store_read;
     end
   end
 
-  assign fetch_k = !fetch.k[0] ? store_rdata[127:0]
+  assign fetch_k = !stage[1].k[0] ? store_rdata[127:0]
                  : fetch_read ? store_rdata[255:128]
                  : held_high;
-  assign fetch_j = fetch.atom_first ? store_rdata[127:0]
-                 : fetch.loop_first ? pair_next
+  assign fetch_j = stage[1].atom_first ? {store_rdata[95:64], store_rdata[47:0]}
+                 : stage[1].loop_first ? pair_next
                  : pair_current;
 
-  // Neighbor j+1 is the first k of loop j, so it is kept for loop j+1 instead of being read again.
   always_ff @(posedge clk) begin
     if (fetch_read) begin
       held_high <= store_rdata[255:128];
     end
-    if (fetch.valid && fetch.triplet && fetch.loop_first) begin
+    if (stage[1].valid && stage[1].pair && stage[1].loop_first) begin
       pair_current <= fetch_j;
-      pair_next <= fetch_k;
+      pair_next <= {fetch_k[95:64], fetch_k[47:0]};
     end
-    pair_j <= fetch_j;
-    pair_k <= fetch_k;
-  end
-
-  // OP PIPELINE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 13; i++) begin
-        stage[i] <= '0;
-      end
-    end else begin
-      stage[0] <= fetch;
-      for (int i = 1; i < 13; i++) begin
-        stage[i] <= stage[i-1];
-      end
+    if (stage[1].valid && stage[1].atom_first) begin
+      head_factors <= own_factors(store_rdata[127:48]);
+    end
+    own_k[2] <= own_factors(fetch_k[127:48]);
+    for (int s = 3; s <= OLD_STAGE; s++) begin
+      own_k[s] <= own_k[s-1];
     end
   end
 
-  // ARITHMETIC
-  logic [271:0] term;
-  logic [959:0] row_term_j;
-  logic [959:0] row_term_k;
+  // ARITHMETIC, STAGES 1 TO 7
+  logic [169:0] moment_term;
+  logic [407:0] row_term_j;
+  logic [407:0] row_term_k;
 
   nnp_desc_triplet_math u_math (
-    .clk        (clk),
-    .pair_j     (pair_j),
-    .pair_k     (pair_k),
-    .term       (term),
-    .row_term_j (row_term_j),
-    .row_term_k (row_term_k)
+    .clk         (clk),
+    .unit_j      (fetch_j[47:0]),
+    .radial_j    (fetch_j[79:48]),
+    .unit_k      (fetch_k[47:0]),
+    .radial_k    (fetch_k[95:64]),
+    .moment_term (moment_term),
+    .row_term_j  (row_term_j),
+    .row_term_k  (row_term_k)
   );
 
   // ROW-K READ, MODIFY, WRITE
-  // Read in stage 8, read data registered in stage 9, forwarding in stage 10, add in stage 11, write in stage 12.
   logic          k_read;
   logic          k_write;
-  logic [1023:0] k_read_data;
-  logic [1023:0] k_old;
-  logic          k_bypass;
-  logic [1023:0] k_new;
-  logic [1023:0] k_written;
-  logic [1023:0] k_base;
-  logic          match_add;
-  logic          match_write;
-  logic          match_written;
+  logic [623:0]  k_group_data;
+  logic [623:0]  k_old;
+  logic [623:0]  k_base;
+  logic [623:0]  k_new;
 
-  assign k_read = stage[7].valid && stage[7].triplet && !stage[7].row_first;
-  assign k_write = stage[11].valid && stage[11].triplet;
+  assign k_read = stage[READ_STAGE].valid && stage[READ_STAGE].read;
+  assign k_write = stage[WRITE_STAGE].valid && stage[WRITE_STAGE].pair;
 
-  function automatic logic same_row(input op_t younger, input op_t older);
-    return older.valid && older.triplet && (older.slot == younger.slot) && (older.k == younger.k);
-  endfunction
-
-  assign match_add = same_row(stage[9], stage[10]);
-  assign match_write = same_row(stage[9], stage[11]);
-  assign match_written = same_row(stage[9], stage[12]);
+  always_comb begin
+    k_group_data = ram_rdata[623:0];
+    for (int g = 1; g < 4; g++) begin
+      if (stage[OLD_STAGE].k[1:0] == 2'(g)) begin
+        k_group_data = ram_rdata[768*g +: 624];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    k_read_data <= group_row(stage[8].k_group);
-
-    k_bypass <= match_add && !stage[9].row_first;
-    if (stage[9].row_first) begin
-      k_old <= '0;
-    end else if (match_write) begin
+    if (stage[OLD_STAGE].row_first) begin
+      k_old <= {own_k[OLD_STAGE], 544'd0};
+    end else if (stage[OLD_STAGE].forward_old) begin
       k_old <= k_new;
-    end else if (match_written) begin
-      k_old <= k_written;
     end else begin
-      k_old <= k_read_data;
-    end
-
-    for (int v = 0; v < 64; v++) begin
-      k_new[16*v +: 16] <= clamp16(20'($signed(k_base[16*v +: 16])) + 20'($signed(row_term_k[15*v +: 15])));
-    end
-
-    k_written <= k_new;
-  end
-
-  assign k_base = k_bypass ? k_new : k_old;
-
-  // ANGULAR SUMS AND ROW-J SUMS, STAGE 11
-  logic [399:0]  angular_sum;
-  logic [399:0]  angular_next;
-  logic [1215:0] loop_sum;
-  logic [1215:0] loop_next;
-
-  always_comb begin
-    for (int m = 0; m < 16; m++) begin
-      angular_next[25*m +: 25] = (stage[10].atom_first ? 25'd0 : angular_sum[25*m +: 25])
-                               + (stage[10].triplet ? 25'(term[17*m +: 17]) : 25'd0);
-    end
-    for (int v = 0; v < 64; v++) begin
-      loop_next[19*v +: 19] = ((stage[10].loop_first || !stage[10].triplet) ? 19'd0 : loop_sum[19*v +: 19])
-                            + (stage[10].triplet ? 19'($signed(row_term_j[15*v +: 15])) : 19'd0);
+      k_old <= k_group_data;
     end
   end
+
+  assign k_base = stage[SUM_STAGE].forward_add ? k_new : k_old;
 
   always_ff @(posedge clk) begin
-    if (stage[10].valid) begin
-      angular_sum <= angular_next;
-      loop_sum <= loop_next;
-    end
-  end
-
-  // LOOP-END QUEUE
-  // Row j needs nothing from later triplets, so its sum waits here for free macros instead of holding the issue.
-  // The queue shifts toward entry 0 on a pop, so the head is always entry 0.
-  loop_end_t         queue [QUEUE_DEPTH];
-  loop_end_t         head;
-  loop_end_t         arriving;
-  logic [2:0]        queue_fill;
-  logic              queue_push;
-  logic              queue_pop;
-
-  // A loop's sum enters the queue from its register, a cycle after the last add.
-  assign queue_push = stage[11].valid && stage[11].loop_end;
-  assign head = queue[0];
-
-  always_comb begin
-    arriving.sum = loop_sum;
-    arriving.group = stage[11].j_group;
-    arriving.row_address = stage[11].j_address;
-    arriving.slot = stage[11].slot;
-    arriving.row_first = stage[11].row_first;
-    arriving.atom_last = stage[11].atom_last;
-    arriving.empty = stage[11].empty;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_push && 3'(i) == queue_fill - 3'(queue_pop)) begin
-        queue[i] <= arriving;
-      end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
-        queue[i] <= queue[i+1];
+    if (stage[SUM_STAGE].valid && stage[SUM_STAGE].pair) begin
+      k_new[623:544] <= k_base[623:544];
+      for (int v = 0; v < VALUES; v++) begin
+        k_new[16*v +: 16] <= clamp16(18'($signed(k_base[16*v +: 16])) + 18'($signed(row_term_k[12*v +: 12])));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_fill <= '0;
-      loop_end_count <= '0;
-    end else begin
-      queue_fill <= queue_fill + 3'(queue_push) - 3'(queue_pop);
-      loop_end_count <= loop_end_count + 3'(issue && candidate.loop_end) - 3'(queue_pop);
+  // ROW-J ACCUMULATORS
+  // Loops alternate between two banks. A loop starts from its row as the row-k chain left it, which the
+  // previous loop's first triplet hands over at its write stage, so row j is never read back. A bank is
+  // read by the row-j write in the cycle the next capture may overwrite it.
+  logic [18*VALUES-1:0] loop_sum [2];
+  logic [79:0]          loop_own [2];
+  logic [18*VALUES-1:0] loop_start;
+  logic [18*VALUES-1:0] loop_next;
+  logic                 sum_bank;
+
+  assign sum_bank = stage[SUM_STAGE].bank;
+
+  always_comb begin
+    for (int v = 0; v < VALUES; v++) begin
+      loop_start[18*v +: 18] = (stage[SUM_STAGE].loop_first && stage[SUM_STAGE].row_first) ? 18'd0 : loop_sum[sum_bank][18*v +: 18];
+      loop_next[18*v +: 18] = loop_start[18*v +: 18]
+                            + (stage[SUM_STAGE].pair ? 18'($signed(row_term_j[12*v +: 12])) : 18'd0);
     end
   end
 
-  // ROW-J ENGINE
-  // One row at a time: read on a free group, add in the third cycle, write in the fourth.
-  logic          engine_start;
-  logic          engine_free;
-  logic [3:0]    busy_now;
-  logic [3:0]    busy_later;
-  logic          e1_valid;
-  logic          e2_valid;
-  logic          e3_valid;
-  logic          e1_read;
-  logic          e2_first;
-  logic [1:0]    e1_group;
-  logic [1:0]    e3_group;
-  logic [5:0]    e3_address;
-  logic          e3_last;
-  logic [1023:0] j_read_data;
-  logic [1023:0] j_new;
-  logic          j_read;
+  always_ff @(posedge clk) begin
+    if (stage[SUM_STAGE].valid && (stage[SUM_STAGE].pair || stage[SUM_STAGE].row_write)) begin
+      loop_sum[sum_bank] <= loop_next;
+      if (stage[SUM_STAGE].loop_first && stage[SUM_STAGE].row_first) begin
+        loop_own[sum_bank] <= head_factors;
+      end
+    end
+    if (stage[WRITE_STAGE].valid && stage[WRITE_STAGE].capture) begin
+      for (int v = 0; v < VALUES; v++) begin
+        loop_sum[!stage[WRITE_STAGE].bank][18*v +: 18] <= 18'($signed(k_new[16*v +: 16]));
+      end
+      loop_own[!stage[WRITE_STAGE].bank] <= k_new[623:544];
+    end
+  end
+
   logic          j_write;
-  logic          atom_done;
+  logic [623:0]  j_row;
+
+  assign j_write = stage[ROW_STAGE].valid && stage[ROW_STAGE].row_write;
 
   always_comb begin
-    busy_now = '0;
-    busy_later = '0;
-    if (k_read) begin
-      busy_now[stage[7].k_group] = 1'b1;
-    end
-    if (k_write) begin
-      busy_now[stage[11].k_group] = 1'b1;
-    end
-    if (e3_valid) begin
-      busy_now[e3_group] = 1'b1;
-    end
-    if (stage[4].valid && stage[4].triplet && !stage[4].row_first) begin
-      busy_later[stage[4].k_group] = 1'b1;
-    end
-    if (stage[8].valid && stage[8].triplet) begin
-      busy_later[stage[8].k_group] = 1'b1;
-    end
-  end
-
-  assign engine_free = (queue_fill != 3'd0) && !e1_valid && !e2_valid;
-  assign engine_start = engine_free
-                      && (head.empty ? !e3_valid
-                                     : ((head.row_first || !busy_now[head.group]) && !busy_later[head.group]));
-  assign j_read = engine_start && !head.empty && !head.row_first;
-  assign queue_pop = (engine_start && head.empty) || e2_valid;
-  assign j_write = e3_valid;
-  assign atom_done = (engine_start && head.empty) || (e3_valid && e3_last);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e1_valid <= 1'b0;
-      e2_valid <= 1'b0;
-      e3_valid <= 1'b0;
-    end else begin
-      e1_valid <= engine_start && !head.empty;
-      e2_valid <= e1_valid;
-      e3_valid <= e2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    e1_group <= head.group;
-    e1_read <= j_read;
-    j_read_data <= group_row(e1_group);
-    e2_first <= !e1_read;
-    if (e2_valid) begin
-      for (int v = 0; v < 64; v++) begin
-        j_new[16*v +: 16] <= clamp16((e2_first ? 20'sd0 : 20'($signed(j_read_data[16*v +: 16])))
-                                     + 20'($signed(head.sum[19*v +: 19])));
-      end
-      e3_group <= head.group;
-      e3_address <= row_address(head.slot, head.row_address);
-      e3_last <= head.atom_last;
+    j_row[623:544] = loop_own[stage[ROW_STAGE].bank];
+    for (int v = 0; v < VALUES; v++) begin
+      j_row[16*v +: 16] = clamp16(loop_sum[stage[ROW_STAGE].bank][18*v +: 18]);
     end
   end
 
   // GROUP PORTS
-  // The write selects are registered a cycle ahead because each one steers 1,024 write-data pins.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_from_k <= '0;
-      group_from_j <= '0;
-    end else begin
-      for (int g = 0; g < 3; g++) begin
-        group_from_k[g] <= stage[10].valid && stage[10].triplet && (stage[10].k_group == 2'(g));
-        group_from_j[g] <= e2_valid && (head.group == 2'(g));
-      end
-    end
-  end
-
-  assign group_write = group_from_k | group_from_j;
-  assign row_k_data = k_new;
-  assign row_j_data = j_new;
+  assign row_k_data = {144'd0, k_new};
+  assign row_j_data = {144'd0, j_row};
 
   always_comb begin
-    group_enable = group_write;
-    group_address = '0;
-    for (int g = 0; g < 3; g++) begin
-      group_address[6*g +: 6] = row_address(stage[7].slot, stage[7].k_address);
-      if (k_read && stage[7].k_group == 2'(g)) begin
+    for (int g = 0; g < 4; g++) begin
+      group_enable[g] = 1'b0;
+      group_write[g] = 1'b0;
+      group_address[6*g +: 6] = row_address(stage[READ_STAGE].slot, stage[READ_STAGE].k[4:2]);
+      group_from_k[g] = 1'b0;
+      group_from_j[g] = 1'b0;
+      if (k_read && stage[READ_STAGE].k[1:0] == 2'(g)) begin
         group_enable[g] = 1'b1;
       end
-      if (group_from_k[g]) begin
-        group_address[6*g +: 6] = row_address(stage[11].slot, stage[11].k_address);
-      end
-      if (j_read && head.group == 2'(g)) begin
+      if (k_write && stage[WRITE_STAGE].k[1:0] == 2'(g)) begin
         group_enable[g] = 1'b1;
-        group_address[6*g +: 6] = row_address(head.slot, head.row_address);
+        group_write[g] = 1'b1;
+        group_address[6*g +: 6] = row_address(stage[WRITE_STAGE].slot, stage[WRITE_STAGE].k[4:2]);
+        group_from_k[g] = 1'b1;
       end
-      if (group_from_j[g]) begin
-        group_address[6*g +: 6] = e3_address;
+      if (j_write && stage[ROW_STAGE].j[1:0] == 2'(g)) begin
+        group_enable[g] = 1'b1;
+        group_write[g] = 1'b1;
+        group_address[6*g +: 6] = row_address(stage[ROW_STAGE].slot, stage[ROW_STAGE].j[4:2]);
+        group_from_j[g] = 1'b1;
       end
     end
   end
 
-  // ANGULAR SUM OUTPUT
-  logic [402:0] result [2];
-  logic         result_write;
-  logic         result_read;
-  logic [1:0]   result_fill;
-  logic [1:0]   result_done;
-  logic         result_pop;
-
-  assign result_pop = tri_valid && tri_ready;
+  // DESCRIPTOR MOMENTS
+  logic signed [24:0] moment [2][5];
 
   always_ff @(posedge clk) begin
-    if (stage[10].valid && stage[10].atom_last) begin
-      result[result_write] <= {stage[10].slot, angular_next};
+    if (stage[MOMENT_STAGE].valid) begin
+      for (int a = 0; a < 2; a++) begin
+        for (int n = 0; n < 5; n++) begin
+          moment[a][n] <= (stage[MOMENT_STAGE].atom_first ? 25'sd0 : moment[a][n])
+                        + (stage[MOMENT_STAGE].pair ? 25'($signed(moment_term[17*(5*a+n) +: 17])) : 25'sd0);
+        end
+      end
     end
   end
 
+  // ANGULAR SUMS
+  // GA = (sum of lambda^n C(zeta, n) Z[n]) >> z, by shifts and adds. The even and odd powers are summed
+  // apart, so lambda = -1 only changes the sign of the odd part.
+  logic [431:0] sums_next;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      logic signed [29:0] z0;
+      logic signed [29:0] z1;
+      logic signed [29:0] z2;
+      logic signed [29:0] z3;
+      logic signed [29:0] z4;
+      logic signed [29:0] even [4];
+      logic signed [29:0] odd [4];
+      z0 = 30'(moment[a][0]);
+      z1 = 30'(moment[a][1]);
+      z2 = 30'(moment[a][2]);
+      z3 = 30'(moment[a][3]);
+      z4 = 30'(moment[a][4]);
+      even[0] = z0;
+      odd[0] = z1;
+      even[1] = z0 + z2;
+      odd[1] = z1 <<< 1;
+      even[2] = z0 + (z2 <<< 1) + z2;
+      odd[2] = (z1 <<< 1) + z1 + z3;
+      even[3] = z0 + (z2 <<< 2) + (z2 <<< 1) + z4;
+      odd[3] = (z1 + z3) <<< 2;
+      for (int z = 0; z < 4; z++) begin
+        sums_next[27*(8*a+z) +: 27] = 27'((even[z] + odd[z]) >>> z);
+        sums_next[27*(8*a+4+z) +: 27] = 27'((even[z] - odd[z]) >>> z);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[SUM_STAGE].valid && stage[SUM_STAGE].atom_last) begin
+      tri_sums <= sums_next;
+      tri_slot <= stage[SUM_STAGE].slot;
+    end
+  end
+
+  // Sums are shown once the atom's last row write has landed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_write <= 1'b0;
-      result_read <= 1'b0;
-      result_fill <= '0;
-      result_done <= '0;
-      outstanding <= '0;
+      tri_valid <= 1'b0;
+      results_pending <= '0;
     end else begin
-      if (stage[10].valid && stage[10].atom_last) begin
-        result_write <= !result_write;
+      if (stage[ROW_STAGE].valid && stage[ROW_STAGE].atom_last) begin
+        tri_valid <= 1'b1;
+      end else if (tri_ready) begin
+        tri_valid <= 1'b0;
       end
-      if (result_pop) begin
-        result_read <= !result_read;
-      end
-      result_fill <= result_fill + 2'(stage[10].valid && stage[10].atom_last) - 2'(result_pop);
-      result_done <= result_done + 2'(atom_done) - 2'(result_pop);
-      outstanding <= outstanding + 2'(atom_take) - 2'(result_pop);
+      results_pending <= results_pending + 2'(issue && candidate.atom_last) - 2'(tri_valid && tri_ready);
     end
   end
-
-  assign tri_valid = (result_done != 2'd0);
-  assign tri_sums = result[result_read][399:0];
-  assign tri_slot = result[result_read][402:400];
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(queue_push && queue_fill == 3'(QUEUE_DEPTH)));
-      assert (!(stage[10].valid && stage[10].atom_last && result_fill == 2'd2));
-      assert (!(k_read && k_write && stage[7].k_group == stage[11].k_group));
-      assert (!(j_read && (busy_now[head.group])));
-      assert (!(j_write && k_write && e3_group == stage[11].k_group));
-      assert (group_from_k == (k_write ? (3'd1 << stage[11].k_group) : 3'd0));
-      assert (group_from_j == (j_write ? (3'd1 << e3_group) : 3'd0));
-      assert (!(j_write && k_read && e3_group == stage[7].k_group));
+      assert (!(k_read && k_write && stage[READ_STAGE].k[1:0] == stage[WRITE_STAGE].k[1:0]));
+      assert (!(k_read && j_write && stage[READ_STAGE].k[1:0] == stage[ROW_STAGE].j[1:0]));
+      assert (!(k_write && j_write && stage[WRITE_STAGE].k[1:0] == stage[ROW_STAGE].j[1:0]));
+      assert (!(stage[ROW_STAGE].valid && stage[ROW_STAGE].atom_last && tri_valid));
     end
   end
 

@@ -1,248 +1,252 @@
-// Arithmetic of one triplet a cycle, ten stages from the two per-pair terms to the row terms.
+// Triplet arithmetic: cosine powers, descriptor moments and the row terms of both members, one triplet a cycle.
 module nnp_desc_triplet_math (
-  input  logic          clk,
-  input  logic [127:0]  pair_j,          // per-pair term of neighbor j
-  input  logic [127:0]  pair_k,          // per-pair term of neighbor k
-  output logic [271:0]  term,            // T[m], 17 bits at [17m+16:17m]
-  output logic [959:0]  row_term_j,      // sj and vj in row order, 15 bits each
-  output logic [959:0]  row_term_k       // sk and vk in row order, 15 bits each
+  input  logic         clk,
+
+  // MEMBERS, STAGE 1
+  input  logic [47:0]  unit_j,           // ux, uy, uz of member j, Q1.14
+  input  logic [31:0]  radial_j,         // R[0], R[1] of member j
+  input  logic [47:0]  unit_k,
+  input  logic [31:0]  radial_k,
+
+  // TERMS
+  output logic [169:0] moment_term,      // (cp[n] * RR[a]) >> 14 at [17(5a+n)+16:17(5a+n)], stage 7
+  output logic [407:0] row_term_j,       // terms of row j, value v at [12v+11:12v], stage 8
+  output logic [407:0] row_term_k
 );
 
-  // FIELDS
-  logic signed [15:0] unit_j [3];
-  logic signed [15:0] unit_k [3];
-  logic        [13:0] inverse_j;
-  logic        [13:0] inverse_k;
-  logic        [15:0] r_j [2];
-  logic        [15:0] r_k [2];
-  logic signed [15:0] rp_j [2];
-  logic signed [15:0] rp_k [2];
-
-  always_comb begin
-    for (int axis = 0; axis < 3; axis++) begin
-      unit_j[axis] = pair_j[16*axis +: 16];
-      unit_k[axis] = pair_k[16*axis +: 16];
+  // Multipliers enter the multiply stages as radix-4 digits, coded a stage ahead where there is time.
+  function automatic logic [23:0] signed_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    bits = {value, 1'b0};
+    for (int d = 0; d < 8; d++) begin
+      signed_digits[3*d] = bits[2*d] ^ bits[2*d+1];
+      signed_digits[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      signed_digits[3*d+2] = bits[2*d+2];
     end
-    for (int a = 0; a < 2; a++) begin
-      r_j[a] = pair_j[64+16*a +: 16];
-      r_k[a] = pair_k[64+16*a +: 16];
-      rp_j[a] = pair_j[96+16*a +: 16];
-      rp_k[a] = pair_k[96+16*a +: 16];
-    end
-  end
+  endfunction
 
-  // The pair stage never gives ir above 8192 (r of 0.5 A or more), so 14 bits are kept.
-  assign inverse_j = pair_j[61:48];
-  assign inverse_k = pair_k[61:48];
+  // An unsigned multiplier needs a ninth digit, which is 0 or 1.
+  function automatic logic [26:0] unsigned_digits(input logic [15:0] value);
+    return {2'b00, value[15], signed_digits(value)};
+  endfunction
 
-  // STAGE 1: DOT PRODUCT TERMS, RR, BJ, BK
-  logic signed [31:0] s1_dot [3];
-  logic        [15:0] s1_radial [2];
-  logic signed [15:0] s1_cross_j [2];
-  logic signed [15:0] s1_cross_k [2];
-  logic        [95:0] s1_unit;
-  logic        [13:0] s1_inverse_j;
-  logic        [13:0] s1_inverse_k;
+  function automatic logic [15:0] field(input logic [47:0] bus, input int index);
+    return bus[16*index +: 16];
+  endfunction
 
-  logic        [31:0] radial_product [2];
-  logic signed [31:0] cross_j_product [2];
-  logic signed [31:0] cross_k_product [2];
-
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      radial_product[a] = r_j[a] * r_k[a];
-      cross_j_product[a] = $signed({1'b0, r_k[a]}) * rp_j[a];
-      cross_k_product[a] = $signed({1'b0, r_j[a]}) * rp_k[a];
-    end
-  end
+  // MEMBER REGISTERS
+  logic [47:0]  unit_j_2;
+  logic [47:0]  unit_k_2;
+  logic [71:0]  unit_k_digits_2;
+  logic [31:0]  radial_j_2;
+  logic [31:0]  radial_k_2;
+  logic [53:0]  radial_k_digits_2;
 
   always_ff @(posedge clk) begin
-    for (int axis = 0; axis < 3; axis++) begin
-      s1_dot[axis] <= unit_j[axis] * unit_k[axis];
+    unit_j_2 <= unit_j;
+    unit_k_2 <= unit_k;
+    radial_j_2 <= radial_j;
+    radial_k_2 <= radial_k;
+    for (int c = 0; c < 3; c++) begin
+      unit_k_digits_2[24*c +: 24] <= signed_digits(field(unit_k, c));
     end
     for (int a = 0; a < 2; a++) begin
-      s1_radial[a] <= radial_product[a][31:16];
-      s1_cross_j[a] <= cross_j_product[a][31:16];
-      s1_cross_k[a] <= cross_k_product[a][31:16];
-    end
-    s1_unit <= {pair_k[47:0], pair_j[47:0]};
-    s1_inverse_j <= inverse_j;
-    s1_inverse_k <= inverse_k;
-  end
-
-  // STAGE 2: COSINE, BASES, QJ, QK
-  logic signed [33:0] dot_sum;
-  logic signed [19:0] dot_shifted;
-  logic signed [15:0] cosine;
-  logic        [15:0] plus_sum;
-  logic        [15:0] minus_sum;
-  logic        [29:0] slope_j_product [2];
-  logic        [29:0] slope_k_product [2];
-
-  assign dot_sum = 34'(s1_dot[0]) + 34'(s1_dot[1]) + 34'(s1_dot[2]);
-  assign dot_shifted = dot_sum[33:14];
-  assign cosine = (dot_shifted > 20'sd16384) ? 16'sd16384
-                : (dot_shifted < -20'sd16384) ? -16'sd16384
-                : dot_shifted[15:0];
-  assign plus_sum = 16'd16384 + cosine;
-  assign minus_sum = 16'd16384 - cosine;
-
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      slope_j_product[a] = s1_radial[a] * s1_inverse_j;
-      slope_k_product[a] = s1_radial[a] * s1_inverse_k;
+      radial_k_digits_2[27*a +: 27] <= unsigned_digits(radial_k[16*a +: 16]);
     end
   end
 
-  logic signed [15:0] s2_cosine;
-  logic        [14:0] s2_base [2];
-  logic        [16:0] s2_slope_j [2];
-  logic        [16:0] s2_slope_k [2];
-  logic        [15:0] s2_radial [2];
-  logic signed [15:0] s2_cross_j [2];
-  logic signed [15:0] s2_cross_k [2];
-  logic        [95:0] s2_unit;
+  // AXIS AND RADIAL PRODUCTS
+  logic signed [31:0] axis_product [3];
+  logic signed [34:0] rr_product [2];
+
+  for (genvar c = 0; c < 3; c++) begin : g_axis
+    nnp_desc_triplet_booth #(.WIDTH(16), .DIGITS(8)) u_axis (
+      .multiplicand (unit_j_2[16*c +: 16]),
+      .digits       (unit_k_digits_2[24*c +: 24]),
+      .product      (axis_product[c])
+    );
+  end
+
+  for (genvar a = 0; a < 2; a++) begin : g_rr
+    nnp_desc_triplet_booth #(.WIDTH(17), .DIGITS(9)) u_rr (
+      .multiplicand ({1'b0, radial_j_2[16*a +: 16]}),
+      .digits       (radial_k_digits_2[27*a +: 27]),
+      .product      (rr_product[a])
+    );
+  end
+
+  logic signed [31:0] axis_product_3 [3];
+  logic [15:0]        product_rr_3 [2];
+  logic [47:0]        unit_j_3;
+  logic [47:0]        unit_k_3;
+  logic [31:0]        radial_j_3;
+  logic [31:0]        radial_k_3;
 
   always_ff @(posedge clk) begin
-    s2_cosine <= cosine;
-    s2_base[0] <= plus_sum[15:1];
-    s2_base[1] <= minus_sum[15:1];
+    axis_product_3 <= axis_product;
     for (int a = 0; a < 2; a++) begin
-      s2_slope_j[a] <= slope_j_product[a][28:12];
-      s2_slope_k[a] <= slope_k_product[a][28:12];
+      product_rr_3[a] <= rr_product[a][31:16];
     end
-    s2_radial <= s1_radial;
-    s2_cross_j <= s1_cross_j;
-    s2_cross_k <= s1_cross_k;
-    s2_unit <= s1_unit;
+    unit_j_3 <= unit_j_2;
+    unit_k_3 <= unit_k_2;
+    radial_j_3 <= radial_j_2;
+    radial_k_3 <= radial_k_2;
   end
 
-  // STAGES 3 TO 5: POWERS OF B
-  logic [29:0] power [2][6];
-
-  generate
-    for (genvar l = 0; l < 2; l++) begin : g_power
-      nnp_desc_triplet_power u_power (
-        .clk    (clk),
-        .base   (s2_base[l]),
-        .power1 (power[l][0]),
-        .power2 (power[l][1]),
-        .power3 (power[l][2]),
-        .power4 (power[l][3]),
-        .power7 (power[l][4]),
-        .power8 (power[l][5])
-      );
-    end
-  endgenerate
-
-  // Q with the sign of lambda applied, carried beside the powers
-  logic signed [15:0] s3_cosine;
-  logic signed [15:0] s4_cosine;
-  logic signed [15:0] s5_cosine;
-  logic signed [17:0] s3_slope_j [2][2];
-  logic signed [17:0] s3_slope_k [2][2];
-  logic signed [17:0] s4_slope_j [2][2];
-  logic signed [17:0] s4_slope_k [2][2];
-  logic        [15:0] s3_radial [2];
-  logic        [15:0] s4_radial [2];
-  logic signed [15:0] s3_cross_j [2];
-  logic signed [15:0] s4_cross_j [2];
-  logic signed [15:0] s3_cross_k [2];
-  logic signed [15:0] s4_cross_k [2];
-  logic        [95:0] s3_unit;
-  logic        [95:0] s4_unit;
-  logic        [95:0] s5_unit;
+  // COSINE
+  // The range is judged here, so the next stage only squares and selects.
+  logic signed [15:0] cosine_narrow_4;
+  logic               cosine_in_range_4;
+  logic               cosine_negative_4;
+  logic [15:0]        product_rr_4 [2];
+  logic [47:0]        unit_j_4;
+  logic [47:0]        unit_k_4;
+  logic [31:0]        radial_j_4;
+  logic [31:0]        radial_k_4;
 
   always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      s3_slope_j[a][0] <= $signed({1'b0, s2_slope_j[a]});
-      s3_slope_j[a][1] <= -$signed({1'b0, s2_slope_j[a]});
-      s3_slope_k[a][0] <= $signed({1'b0, s2_slope_k[a]});
-      s3_slope_k[a][1] <= -$signed({1'b0, s2_slope_k[a]});
-    end
-    s3_cosine <= s2_cosine;
-    s3_radial <= s2_radial;
-    s3_cross_j <= s2_cross_j;
-    s3_cross_k <= s2_cross_k;
-    s3_unit <= s2_unit;
-
-    s4_slope_j <= s3_slope_j;
-    s4_slope_k <= s3_slope_k;
-    s4_cosine <= s3_cosine;
-    s4_radial <= s3_radial;
-    s4_cross_j <= s3_cross_j;
-    s4_cross_k <= s3_cross_k;
-    s4_unit <= s3_unit;
-
-    s5_cosine <= s4_cosine;
-    s5_unit <= s4_unit;
+    logic signed [33:0] dot;
+    logic signed [19:0] cosine_raw;
+    dot = 34'(axis_product_3[0]) + 34'(axis_product_3[1]) + 34'(axis_product_3[2]);
+    cosine_raw = 20'(dot >>> 14);
+    cosine_narrow_4 <= cosine_raw[15:0];
+    cosine_in_range_4 <= (cosine_raw > -20'sd16384) && (cosine_raw < 20'sd16384);
+    cosine_negative_4 <= cosine_raw[19];
+    product_rr_4 <= product_rr_3;
+    unit_j_4 <= unit_j_3;
+    unit_k_4 <= unit_k_3;
+    radial_j_4 <= radial_j_3;
+    radial_k_4 <= radial_k_3;
   end
 
-  // STAGES 6 TO 10: THE SIXTEEN FUNCTIONS
-  // Every function gets its own copy of the shared operands in stages 5 and 6. The copies cost about
-  // 3,000 flops but keep the fanout of c, u and RR off the multiplier paths.
-  logic        [15:0] s5_radial [16];
-  logic signed [17:0] s5_slope_j [16];
-  logic signed [17:0] s5_slope_k [16];
-  logic signed [15:0] s5_cross_j [16];
-  logic signed [15:0] s5_cross_k [16];
-  logic signed [15:0] s6_cosine [16];
-  logic        [95:0] s6_unit [16];
+  // LIMIT AND SQUARE
+  // The square is taken of the unlimited cosine and replaced when it is out of range.
+  logic signed [15:0] cosine_5;
+  logic [14:0]        power2_5;
+  logic [15:0]        product_rr_5 [2];
+  logic [47:0]        unit_j_5;
+  logic [47:0]        unit_k_5;
+  logic [31:0]        radial_j_5;
+  logic [31:0]        radial_k_5;
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 16; m++) begin
-      s5_radial[m] <= s4_radial[m/8];
-      s5_slope_j[m] <= s4_slope_j[m/8][(m/4)%2];
-      s5_slope_k[m] <= s4_slope_k[m/8][(m/4)%2];
-      s5_cross_j[m] <= s4_cross_j[m/8];
-      s5_cross_k[m] <= s4_cross_k[m/8];
-      s6_cosine[m] <= s5_cosine;
-      s6_unit[m] <= s5_unit;
+    logic [31:0] square;
+    square = 32'(cosine_narrow_4 * cosine_narrow_4);
+    if (cosine_in_range_4) begin
+      cosine_5 <= cosine_narrow_4;
+      power2_5 <= 15'(square >> 14);
+    end else begin
+      cosine_5 <= cosine_negative_4 ? -16'sd16384 : 16'sd16384;
+      power2_5 <= 15'd16384;
     end
+    product_rr_5 <= product_rr_4;
+    unit_j_5 <= unit_j_4;
+    unit_k_5 <= unit_k_4;
+    radial_j_5 <= radial_j_4;
+    radial_k_5 <= radial_k_4;
   end
 
-  logic        [16:0] function_term [16];
-  logic signed [14:0] function_scalar_j [16];
-  logic signed [14:0] function_scalar_k [16];
-  logic signed [41:0] function_vector_j [16];
-  logic signed [41:0] function_vector_k [16];
+  // THIRD AND FOURTH POWERS
+  logic signed [15:0] power_6 [2][1:4];  // cp[n], a copy for each radial factor to halve the fan-out
+  logic [15:0]        product_rr_6 [2];
+  logic [80:0]        factor_digits_6 [2];   // RR[a], R_k[a], R_j[a] as digits
+  logic [47:0]        unit_j_6;
+  logic [47:0]        unit_k_6;
+  logic [31:0]        radial_j_6;
+  logic [31:0]        radial_k_6;
 
-  generate
-    for (genvar m = 0; m < 16; m++) begin : g_function
-      localparam int L = (m / 4) % 2;
-      localparam int Z = m % 4;
-      localparam int TERM_POWER = (Z == 0) ? 0 : (Z == 1) ? 1 : (Z == 2) ? 3 : 5;
-      localparam int SLOPE_POWER = (Z == 3) ? 4 : (Z == 2) ? 2 : 0;
+  always_ff @(posedge clk) begin
+    logic signed [31:0] cube;
+    logic [29:0]        fourth;
+    cube = 32'(cosine_5 * $signed({1'b0, power2_5}));
+    fourth = 30'(power2_5 * power2_5);
+    for (int a = 0; a < 2; a++) begin
+      power_6[a][1] <= cosine_5;
+      power_6[a][2] <= $signed({1'b0, power2_5});
+      power_6[a][3] <= 16'(cube >>> 14);
+      power_6[a][4] <= $signed({1'b0, 15'(fourth >> 14)});
+      factor_digits_6[a] <= {unsigned_digits(radial_j_5[16*a +: 16]), unsigned_digits(radial_k_5[16*a +: 16]),
+                             unsigned_digits(product_rr_5[a])};
+    end
+    product_rr_6 <= product_rr_5;
+    radial_j_6 <= radial_j_5;
+    radial_k_6 <= radial_k_5;
+    unit_j_6 <= unit_j_5;
+    unit_k_6 <= unit_k_5;
+  end
 
-      nnp_desc_triplet_function #(
-        .ZETA (Z)
-      ) u_function (
-        .clk         (clk),
-        .power_term  (power[L][TERM_POWER][15*(m/8) +: 15]),
-        .power_slope (power[L][SLOPE_POWER][15*(m/8) +: 15]),
-        .radial      (s5_radial[m]),
-        .slope_j     (s5_slope_j[m]),
-        .slope_k     (s5_slope_k[m]),
-        .cross_j     (s5_cross_j[m]),
-        .cross_k     (s5_cross_k[m]),
-        .cosine      (s6_cosine[m]),
-        .unit_j      (s6_unit[m][47:0]),
-        .unit_k      (s6_unit[m][95:48]),
-        .term        (function_term[m]),
-        .scalar_j    (function_scalar_j[m]),
-        .scalar_k    (function_scalar_k[m]),
-        .vector_j    (function_vector_j[m]),
-        .vector_k    (function_vector_k[m])
-      );
+  // MOMENT TERMS AND SCALED FACTORS
+  // Factor f of a: 0 is RR, 1 is R_k, 2 is R_j; n = 0 needs no product.
+  logic signed [33:0] factor_product [2][3][5];
 
-      assign term[17*m +: 17] = function_term[m];
-      assign row_term_j[15*m +: 15] = function_scalar_j[m];
-      assign row_term_k[15*m +: 15] = function_scalar_k[m];
-      for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-        assign row_term_j[15*(16*(axis+1)+m) +: 15] = 15'($signed(function_vector_j[m][14*axis +: 14]));
-        assign row_term_k[15*(16*(axis+1)+m) +: 15] = 15'($signed(function_vector_k[m][14*axis +: 14]));
+  for (genvar a = 0; a < 2; a++) begin : g_factor
+    for (genvar f = 0; f < 3; f++) begin : g_kind
+      for (genvar n = 1; n < 5; n++) begin : g_power
+        nnp_desc_triplet_booth #(.WIDTH(16), .DIGITS(9)) u_factor (
+          .multiplicand (power_6[a][n]),
+          .digits       (factor_digits_6[a][27*f +: 27]),
+          .product      (factor_product[a][f][n])
+        );
       end
     end
-  endgenerate
+  end
+
+  logic signed [16:0] scaled_k [2][5];   // xk[a][n]
+  logic signed [16:0] scaled_j [2][5];   // xj[a][n]
+  logic [143:0]       unit_digits_7 [2]; // u_j then u_k as digits, a copy for each radial factor
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      moment_term[17*(5*a) +: 17] <= 17'(product_rr_6[a]);
+      scaled_k[a][0] <= $signed({1'b0, radial_k_6[16*a +: 16]});
+      scaled_j[a][0] <= $signed({1'b0, radial_j_6[16*a +: 16]});
+      for (int n = 1; n < 5; n++) begin
+        moment_term[17*(5*a+n) +: 17] <= 17'(factor_product[a][0][n] >>> 14);
+        scaled_k[a][n] <= 17'(factor_product[a][1][n] >>> 14);
+        scaled_j[a][n] <= 17'(factor_product[a][2][n] >>> 14);
+      end
+      for (int c = 0; c < 3; c++) begin
+        unit_digits_7[a][24*c +: 24] <= signed_digits(field(unit_j_6, c));
+        unit_digits_7[a][72+24*c +: 24] <= signed_digits(field(unit_k_6, c));
+      end
+    end
+  end
+
+  // ROW TERMS
+  // Row j takes xk with the unit vector of k, row k takes xj with the unit vector of j.
+  logic signed [32:0] axis_term_j [2][4][3];
+  logic signed [32:0] axis_term_k [2][4][3];
+
+  for (genvar a = 0; a < 2; a++) begin : g_row
+    for (genvar n = 0; n < 4; n++) begin : g_power
+      for (genvar c = 0; c < 3; c++) begin : g_axis
+        nnp_desc_triplet_booth #(.WIDTH(17), .DIGITS(8)) u_term_j (
+          .multiplicand (scaled_k[a][n]),
+          .digits       (unit_digits_7[a][72+24*c +: 24]),
+          .product      (axis_term_j[a][n][c])
+        );
+        nnp_desc_triplet_booth #(.WIDTH(17), .DIGITS(8)) u_term_k (
+          .multiplicand (scaled_j[a][n]),
+          .digits       (unit_digits_7[a][24*c +: 24]),
+          .product      (axis_term_k[a][n][c])
+        );
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      for (int n = 0; n < 5; n++) begin
+        row_term_j[12*(5*a+n) +: 12] <= 12'(scaled_k[a][n] >>> 6);
+        row_term_k[12*(5*a+n) +: 12] <= 12'(scaled_j[a][n] >>> 6);
+      end
+      for (int n = 0; n < 4; n++) begin
+        for (int c = 0; c < 3; c++) begin
+          row_term_j[12*(10+12*a+3*n+c) +: 12] <= 12'(axis_term_j[a][n][c] >>> 20);
+          row_term_k[12*(10+12*a+3*n+c) +: 12] <= 12'(axis_term_k[a][n][c] >>> 20);
+        end
+      end
+    end
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Unit testbench of the derivative side against the triplet-stage reference.
+// Unit testbench of the derivative side against the reference model.
 `timescale 1ns / 1ps
 module deriv_tb;
 
@@ -26,7 +26,7 @@ module deriv_tb;
   logic         pair_end = 1'b0;
   logic [4:0]   pair_ang_count = '0;
   logic         tri_valid;
-  logic [399:0] tri_sums;
+  logic [431:0] tri_sums;
   logic [2:0]   tri_slot;
   logic         tri_ready = 1'b0;
   logic         sc_req_valid = 1'b0;
@@ -49,7 +49,7 @@ module deriv_tb;
   logic [255:0] radial [MAX_RADIAL];
   logic [7:0]   radial_index [MAX_RADIAL];
   logic [255:0] rows [MAX_ROWS];
-  logic [399:0] sums [MAX_ATOMS];
+  logic [431:0] sums [MAX_ATOMS];
   int atom_total;
   int term_offset [MAX_ATOMS];
   int radial_offset [MAX_ATOMS];
@@ -64,7 +64,12 @@ module deriv_tb;
   int scatter_wait_max = 0;
   int radial_wait_max = 0;
   longint take_cycle [MAX_ATOMS];
+  longint release_cycle [MAX_ATOMS];
+  longint sums_cycle [MAX_ATOMS];
+  longint end_cycle [MAX_ATOMS];
   int takes = 0;
+  int releases = 0;
+  int sums_rises = 0;
 
   int scatter_queue [$];
   logic [255:0] response_queue [$];
@@ -124,10 +129,16 @@ module deriv_tb;
     end
   endtask
 
+  // The atom numbered alone starts only once the partition is idle, so nothing before it shares its cycles.
+  int alone = -1;
+
   initial begin : pair_driver
     wait (rst_n);
     for (int atom = 0; atom < atom_total; atom++) begin
       @(negedge clk);
+      if (atom == alone) begin
+        while (!idle) @(negedge clk);
+      end
       while (!pair_slot_ready) @(negedge clk);
       pair_begin = 1'b1;
       @(negedge clk);
@@ -139,6 +150,7 @@ module deriv_tb;
       join
       pair_end = 1'b1;
       pair_ang_count = 5'(count_of(atom));
+      end_cycle[atom] = cycle;
       @(negedge clk);
       pair_end = 1'b0;
     end
@@ -153,7 +165,9 @@ module deriv_tb;
       #4;
       if (tri_valid && tri_ready) begin
         checks++;
-        if (tri_sums !== sums[sums_seen]) fail($sformatf("atom %0d angular sums", sums_seen));
+        if (tri_sums !== sums[sums_seen]) begin
+          fail($sformatf("atom %0d angular sums %h expected %h", sums_seen, tri_sums, sums[sums_seen]));
+        end
         if (int'(tri_slot) != atom_slot[sums_seen]) fail($sformatf("atom %0d slot %0d", sums_seen, tri_slot));
         scatter_queue.push_back(sums_seen);
         sums_seen++;
@@ -162,6 +176,7 @@ module deriv_tb;
   end
 
   // FORCE SCATTER
+  // Every radial word and every row word of the atom is read once, in random order with random gaps.
   initial begin : scatter_driver
     wait (rst_n);
     forever begin
@@ -169,22 +184,26 @@ module deriv_tb;
       automatic int requests [$];
       wait (scatter_queue.size() != 0);
       atom = scatter_queue.pop_front();
-      if (atom % 5 == 3) begin
-        repeat (400) @(negedge clk);
+      if (atom % 7 == 3) begin
+        repeat (300) @(negedge clk);
       end
-      for (int i = 0; i < 4 * count_of(atom); i++) requests.push_back(i);
+      for (int i = 0; i < 3 * count_of(atom); i++) requests.push_back(i);
       for (int r = 0; r < records_of(atom); r++) requests.push_back(1000 + r);
       requests.shuffle();
       foreach (requests[q]) begin
         automatic int waited = 0;
         @(negedge clk);
+        if ($urandom_range(0, 3) == 0) begin
+          sc_req_valid = 1'b0;
+          repeat ($urandom_range(1, 3)) @(negedge clk);
+        end
         sc_req_valid = 1'b1;
         sc_req_slot = 3'(atom_slot[atom]);
         if (requests[q] >= 1000) begin
           automatic int record = requests[q] - 1000;
           sc_req_angular = 1'b0;
           sc_req_index = 5'(record);
-          sc_req_word = 2'($urandom);
+          sc_req_word = 2'($urandom_range(0, 2));
           for (int r = 0; r < records_of(atom); r++) begin
             if (int'(radial_index[radial_offset[atom] + r]) == record) begin
               response_queue.push_back(radial[radial_offset[atom] + r]);
@@ -192,8 +211,8 @@ module deriv_tb;
           end
         end else begin
           sc_req_angular = 1'b1;
-          sc_req_index = 5'(requests[q] / 4);
-          sc_req_word = 2'(requests[q] % 4);
+          sc_req_index = 5'(requests[q] / 3);
+          sc_req_word = 2'(requests[q] % 3);
           response_queue.push_back(rows[row_offset[atom] + requests[q]]);
         end
         forever begin
@@ -233,28 +252,38 @@ module deriv_tb;
     end
   end
 
-  // THROUGHPUT
-  initial begin : take_monitor
-    forever begin
-      @(negedge clk);
-      #4;
-      if (rst_n && dut.u_triplet.atom_take) begin
-        take_cycle[takes] = cycle;
-        takes++;
-      end
-    end
-  end
-
-  // FORWARDING COVERAGE
+  // THROUGHPUT AND COVERAGE
   int forward_add = 0;
-  int forward_write = 0;
-  int forward_written = 0;
+  int forward_old = 0;
+  int read_waits = 0;
+  int write_waits = 0;
+  int sums_waits = 0;
+  logic tri_valid_last = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n && dut.u_triplet.stage[9].valid && dut.u_triplet.stage[9].triplet && !dut.u_triplet.stage[9].row_first) begin
-      if (dut.u_triplet.match_add) forward_add <= forward_add + 1;
-      else if (dut.u_triplet.match_write) forward_write <= forward_write + 1;
-      else if (dut.u_triplet.match_written) forward_written <= forward_written + 1;
+    if (rst_n) begin
+      if (dut.u_triplet.atom_take) begin
+        take_cycle[takes] <= cycle;
+        takes <= takes + 1;
+      end
+      if (dut.u_triplet.buffer_release) begin
+        release_cycle[releases] <= cycle;
+        releases <= releases + 1;
+      end
+      tri_valid_last <= tri_valid;
+      if (tri_valid && !tri_valid_last) begin
+        sums_cycle[sums_rises] <= cycle;
+        sums_rises <= sums_rises + 1;
+      end
+      if (dut.u_triplet.issue) begin
+        if (dut.u_triplet.candidate.forward_add) forward_add <= forward_add + 1;
+        if (dut.u_triplet.candidate.forward_old) forward_old <= forward_old + 1;
+      end
+      if (dut.u_triplet.candidate_valid && dut.u_triplet.read_clash) read_waits <= read_waits + 1;
+      if (dut.u_triplet.candidate_valid && !dut.u_triplet.read_clash && dut.u_triplet.write_clash) begin
+        write_waits <= write_waits + 1;
+      end
+      if (dut.u_triplet.candidate_valid && dut.u_triplet.sums_busy) sums_waits <= sums_waits + 1;
     end
   end
 
@@ -264,11 +293,13 @@ module deriv_tb;
     int file;
     int term_count;
     int radial_count;
-    int saturated;
+    int saturations;
+    int back_to_back;
     if (!$value$plusargs("data=%s", data)) data = ".";
+    if (!$value$plusargs("alone=%d", alone)) alone = -1;
     file = $fopen({data, "/counts.txt"}, "r");
     if (file == 0) $fatal(1, "no reference data in %s", data);
-    void'($fscanf(file, "%d %d %d %d", atom_total, term_count, radial_count, saturated));
+    void'($fscanf(file, "%d %d %d %d", atom_total, term_count, radial_count, saturations));
     $fclose(file);
     $readmemh({data, "/headers.mem"}, headers);
     $readmemh({data, "/terms.mem"}, terms);
@@ -282,7 +313,7 @@ module deriv_tb;
     for (int atom = 1; atom < atom_total; atom++) begin
       term_offset[atom] = term_offset[atom-1] + count_of(atom-1);
       radial_offset[atom] = radial_offset[atom-1] + records_of(atom-1);
-      row_offset[atom] = row_offset[atom-1] + 4 * count_of(atom-1);
+      row_offset[atom] = row_offset[atom-1] + 3 * count_of(atom-1);
     end
 
     repeat (5) @(negedge clk);
@@ -297,21 +328,31 @@ module deriv_tb;
     join_any
     repeat (20) @(negedge clk);
     if (!idle) fail("not idle at the end");
+    if (takes != atom_total || releases != atom_total || sums_rises != atom_total) fail("atom count");
 
-    // A full atom that follows another full atom must not take longer than the budget.
-    for (int atom = 0; atom + 1 < takes; atom++) begin
+    // Triplet cycles are counted from the first issue to the cycle after the last. An atom of 20 whose terms
+    // were all in before the previous atom of 20 ended must be taken within 200 cycles of that one.
+    back_to_back = 0;
+    for (int atom = 0; atom < takes; atom++) begin
       longint span;
-      span = take_cycle[atom+1] - take_cycle[atom];
-      $display("FIGURE triplet_cycles atom %0d n %0d cycles %0d", atom, count_of(atom), span);
-      if (atom > 0 && count_of(atom) == 20 && count_of(atom-1) == 20 && span > 200) begin
-        fail($sformatf("atom %0d took %0d cycles", atom, span));
+      longint follow;
+      span = release_cycle[atom] - take_cycle[atom] + 1;
+      follow = (atom + 1 < takes) ? take_cycle[atom+1] - take_cycle[atom] : 0;
+      $display("FIGURE atom %0d n %0d triplet_cycles %0d take_to_next_take %0d take_to_sums %0d%s", atom,
+               count_of(atom), span, follow, sums_cycle[atom] - take_cycle[atom], (atom == alone) ? " alone" : "");
+      if (atom + 1 < takes && count_of(atom) == 20 && count_of(atom+1) == 20
+          && end_cycle[atom+1] + 4 < release_cycle[atom]) begin
+        back_to_back++;
+        if (follow > 200) fail($sformatf("atom %0d took %0d cycles", atom, follow));
       end
     end
-    $display("FIGURE forwarding add %0d write %0d written %0d", forward_add, forward_write, forward_written);
-    if (forward_add == 0 || forward_write == 0 || forward_written == 0) fail("a forwarding path was never used");
-    if (takes != atom_total) fail("atom count");
+    $display("FIGURE back_to_back_pairs %0d", back_to_back);
+    if (back_to_back == 0) fail("no atom of 20 followed another back to back");
+    $display("FIGURE forwarding add %0d old %0d", forward_add, forward_old);
+    $display("FIGURE waits read %0d write %0d sums %0d", read_waits, write_waits, sums_waits);
+    if (forward_add == 0 || forward_old == 0) fail("a forwarding path was never used");
     $display("FIGURE scatter_wait_max %0d radial_wait_max %0d", scatter_wait_max, radial_wait_max);
-    $display("deriv: %0d checks, saturated reference values %0d", checks, saturated);
+    $display("deriv: %0d checks, reference saturations %0d", checks, saturations);
     $display("deriv: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) $fatal(1, "derivative side mismatches");
     $finish;
