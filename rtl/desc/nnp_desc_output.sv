@@ -67,6 +67,37 @@ module nnp_desc_output (
   logic                  book_empty;
   logic [BOOK_WIDTH-1:0] book_head;
 
+  logic                  info_valid;
+  logic [1055:0]         info_radial;
+  logic [BOOK_WIDTH-1:0] info_book;
+  logic                  info_load;
+
+  // RADIAL SUMS HELD
+  // The pair stage's register is freed as soon as its sums arrive, so the next
+  // atom's pair stage can finish while this atom waits for its angular sums.
+  // Without this the triplet stage of each atom waited for the previous atom's
+  // conversion, about 20 cycles an atom.
+  assign info_load = atom_info_valid && (!info_valid || take);
+  assign atom_info_ready = info_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_valid <= 1'b0;
+    end else if (info_load) begin
+      info_valid <= 1'b1;
+    end else if (take) begin
+      info_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (info_load) begin
+      info_radial <= atom_info_radial;
+      info_book   <= {atom_info_slot, atom_info_overflow_angular, atom_info_overflow_total,
+                      atom_info_element, atom_info_count, atom_info_tag};
+    end
+  end
+
   // CONVERSION CONTROL
   // The sums are read in eight groups straight from the producers, which hold them until taken.
   always_ff @(posedge clk) begin
@@ -77,7 +108,7 @@ module nnp_desc_output (
       take <= 1'b0;
     end else begin
       take <= issuing && (issue_group == 3'd7);
-      if (!converting && !word_full && atom_info_valid && tri_valid) begin
+      if (!converting && !word_full && info_valid && tri_valid) begin
         converting <= 1'b1;
         issuing <= 1'b1;
         issue_group <= '0;
@@ -95,13 +126,11 @@ module nnp_desc_output (
     end
   end
 
-  assign atom_info_ready = take;
   assign tri_ready = take;
 
   always_ff @(posedge clk) begin
-    if (!converting && !word_full && atom_info_valid && tri_valid) begin
-      word_book <= {atom_info_slot, atom_info_overflow_angular, atom_info_overflow_total,
-                    atom_info_element, atom_info_count, atom_info_tag};
+    if (!converting && !word_full && info_valid && tri_valid) begin
+      word_book <= info_book;
     end
   end
 
@@ -111,7 +140,7 @@ module nnp_desc_output (
       select[n] = '0;
       for (int g = 0; g < 6; g++) begin
         if (issue_group == 3'(g)) begin
-          select[n] = {5'b00000, atom_info_radial[22*(8*g+n) +: 22]};
+          select[n] = {5'b00000, info_radial[22*(8*g+n) +: 22]};
         end
       end
       for (int g = 6; g < 8; g++) begin
@@ -225,14 +254,14 @@ module nnp_desc_output (
   assign atom_overflow_angular = book_head[25];
   assign atom_slot = book_head[28:26];
 
-  assign idle = !converting && !word_full && book_empty;
+  assign idle = !info_valid && !converting && !word_full && book_empty;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (take) begin
-        assert (atom_info_valid && tri_valid);
-        assert (atom_info_slot == tri_slot);
+        assert (info_valid && tri_valid);
+        assert (info_book[28:26] == tri_slot);
       end
       for (int n = 0; n < 4; n++) begin
         assert (!(desc_credit[n] && lane_credit[n] && !desc_send[n]));

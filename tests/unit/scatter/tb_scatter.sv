@@ -15,6 +15,17 @@ module tb_scatter;
 
   // EXPECTED DATA
   logic [31:0]   header       [MAX_ATOMS];
+  bit            info_taken;
+  bit            sums_taken;
+  int            info_delay;
+  int            sums_delay;
+  bit            info_fire;            // transfers seen at the last rising edge
+  bit            sums_fire;
+
+  always @(posedge clk) begin
+    info_fire <= atom_info_valid && atom_info_ready;
+    sums_fire <= tri_valid && tri_ready;
+  end
   logic [1055:0] radial_sums  [MAX_ATOMS];
   logic [431:0]  tri_data     [MAX_ATOMS];
   logic [1023:0] descriptor   [MAX_ATOMS];
@@ -221,27 +232,42 @@ module tb_scatter;
       atom_info_slot = 3'(slot);
       tri_sums = tri_data[a];
       tri_slot = 3'(slot);
+      // the radial sums are taken ahead of the angular sums, each by its own handshake
+      info_taken = 1'b0;
+      sums_taken = 1'b0;
+      info_delay = 0;
+      sums_delay = 0;
       if ($urandom_range(0, 1) == 1 || fast_phase(a)) begin
-        atom_info_valid = 1'b1;
-        tri_valid = 1'b1;
+        info_delay = 0;
       end else if ($urandom_range(0, 1) == 1) begin
-        atom_info_valid = 1'b1;
-        repeat ($urandom_range(1, 8)) @(negedge clk);
-        tri_valid = 1'b1;
+        sums_delay = $urandom_range(1, 8);
       end else begin
-        tri_valid = 1'b1;
-        repeat ($urandom_range(1, 8)) @(negedge clk);
-        atom_info_valid = 1'b1;
+        info_delay = $urandom_range(1, 8);
       end
+      atom_info_valid = (info_delay == 0);
+      tri_valid = (sums_delay == 0);
       do begin
         @(negedge clk);
-        if (atom_info_ready != tri_ready) begin
-          fail("atom_info_ready and tri_ready differ");
+        if (info_fire) begin
+          atom_info_valid = 1'b0;
+          info_taken = 1'b1;
         end
-      end while (!(atom_info_valid && tri_valid && atom_info_ready));
-      @(negedge clk);
-      atom_info_valid = 1'b0;
-      tri_valid = 1'b0;
+        if (sums_fire) begin
+          tri_valid = 1'b0;
+          sums_taken = 1'b1;
+          if (!info_taken) begin
+            fail("angular sums taken before the radial sums");
+          end
+        end
+        if (info_delay > 0) begin
+          info_delay--;
+          atom_info_valid = (info_delay == 0);
+        end
+        if (sums_delay > 0) begin
+          sums_delay--;
+          tri_valid = (sums_delay == 0);
+        end
+      end while (!(info_taken && sums_taken));
       info_sent++;
     end
   end
