@@ -8,6 +8,41 @@ and in the channels between the partitions. Every outline is drawn from the
 first synthesis of its level, and every macro and pin is placed by a script
 that finds it by query.
 
+First synthesis
+---------------
+
+Each level was synthesized at 678 ps before its outline was drawn. The top
+counts only its own cells, with the partitions as black boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - registers
+     - cell area after scan
+     - planned cells
+   * - ``nnp_lane``
+     - 40,304
+     - 9,472
+     - 6,565 um2
+     - 48,000
+   * - ``nnp_desc``
+     - 247,939
+     - 36,024
+     - 37,015 um2
+     - 75,000
+   * - ``nnp_tile``
+     - 7,825
+     - 2,713
+     - 1,383 um2
+     - 25,000
+
+The lane runs at the largest supported column count (16) and still stays under
+its plan. ``nnp_desc`` is 3.3 times its plan. In a synthesis that keeps its
+modules apart the triplet stage takes about 90,000 cells, and the force scatter
+and the pair stage about 60,000 each.
+
 Utilization
 -----------
 
@@ -86,6 +121,8 @@ Descriptor partition
 
 ``nnp_desc`` is as tall as the two lanes and the channel between them
 (2 x 172.260 + 12 = 356.52 um), so its width follows from its cell area at 60%.
+At the first synthesis that needs 61,701 um2 of free area, a core of 236.682 by
+354.240 um and a die of 238.842 by 356.520 um.
 Its 64x256 SRAMs (33.25 by 46.8 um) stand in one column along the west edge and
 one along the east edge, mirrored so that their pins face the logic between
 them: the west column is MY and the east column R0. The neighbor-record SRAM
@@ -105,10 +142,11 @@ The tile's outline is the sum of its parts:
 * width: west strip 12 + lane + channel 12 + ``nnp_desc`` + channel 12 + lane,
 * height: south strip 12 + ``nnp_desc`` + north strip 12, rounded up to a row.
 
-With the lane at 174.582 um and ``nnp_desc`` near 115 um the tile is about
-500 by 381 um, or 1.31:1. The lane's height is fixed by its SRAMs and its width
-by its cell area, so 1.4:1 would need the lanes below their specified
-utilization.
+The lane's height is fixed by its SRAMs and its width by its cell area. At the
+planned 75,000 cells ``nnp_desc`` would be about 114 um wide and the tile about
+500 by 381 um, or 1.31:1, and 1.4:1 would need the lanes below their specified
+utilization. With ``nnp_desc`` as synthesized (238.842 um) the tile is 624.0 by
+380.7 um, or 1.64:1.
 
 .. list-table:: Partitions in the tile
    :header-rows: 1

@@ -1,0 +1,108 @@
+LEVEL ?= nnp_lane
+
+include tools/tools.mk
+
+# LIBRARIES
+LIBDIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The RVT sequential library is read only for the clock gate that the RTL instantiates; synthesis
+# may not choose its cells.
+CELL_LIBS = $(LIBDIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(foreach vt,LVT SLVT,$(LIBDIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(LIBDIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(LIBDIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+LIBS_nnp_lane = $(CELL_LIBS) $(LIBDIR)/fakeram_256x128.lib $(LIBDIR)/fakeregfile_64x64.lib
+LIBS_nnp_desc = $(CELL_LIBS) $(LIBDIR)/fakeram7_64x256.lib $(LIBDIR)/fakeram7_128x64.lib
+MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x256 fakeram7_128x64,$(LIBDIR)/$(macro).lib)
+LIBS_nnp_tile = $(CELL_LIBS) $(MACRO_LIBS)
+
+# SOURCES
+COMMON = $(wildcard rtl/common/*.sv)
+SOURCES_nnp_lane = $(wildcard rtl/lane/*.sv) $(COMMON)
+SOURCES_nnp_desc = $(wildcard rtl/desc/*.sv) $(COMMON)
+SOURCES_nnp_tile = $(wildcard rtl/tile/*.sv) rtl/lane/nnp_lane.sv rtl/desc/nnp_desc.sv $(COMMON)
+BLACKBOXES_nnp_tile = nnp_desc nnp_lane
+
+# STAGES
+B = build/$(LEVEL)
+FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
+
+.PHONY: synth floorplan pins pdn scan place report picture abstract check check-cases all clean
+.DELETE_ON_ERROR:
+
+synth: $(B)/synth.v
+floorplan: $(B)/1_floorplan.odb
+pins: $(B)/2_pins.odb
+pdn: $(B)/3_pdn.odb
+scan: $(B)/4_scan.odb
+place: $(B)/7_dplace.odb $(B)/7_dplace.summary.rpt
+report: $(B)/7_dplace.summary.rpt
+picture: $(B)/7_dplace.png
+abstract: $(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib $(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib
+
+$(B)/synth.v: tools/synth.tcl constraints/$(LEVEL).func.sdc $(SOURCES_$(LEVEL))
+	mkdir -p $(B)
+	$(call synthesize,$(LEVEL),constraints/$(LEVEL).func.sdc,$(LIBS_$(LEVEL)),$(BLACKBOXES_$(LEVEL)),$(SOURCES_$(LEVEL)))
+
+# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+$(B)/1_floorplan.odb: $(B)/synth.v flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/floorplan.tcl,$(B)/floorplan.log)
+$(B)/2_pins.odb: $(B)/1_floorplan.odb flow/pins.tcl flow/crossing.tcl flow/$(LEVEL)/pins.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/pins.tcl,$(B)/pins.log)
+$(B)/3_pdn.odb: $(B)/2_pins.odb flow/pdn.tcl flow/$(LEVEL)/pdn.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/pdn.tcl,$(B)/pdn.log)
+$(B)/4_scan.odb: $(B)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/scan_swap.tcl,$(B)/scan_swap.log)
+$(B)/5_gplace.odb: $(B)/4_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/global_place.tcl,$(B)/global_place.log)
+$(B)/6_stitch.odb: $(B)/5_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/scan_stitch.tcl,$(B)/scan_stitch.log)
+$(B)/7_dplace.odb: $(B)/6_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/detail_place.tcl,$(B)/detail_place.log)
+$(B)/7_dplace.summary.rpt: $(B)/7_dplace.odb flow/report.tcl
+	$(call layout,$(LEVEL),flow/report.tcl,$(B)/report.log)
+$(B)/7_dplace.png: $(B)/7_dplace.odb flow/picture.tcl
+	$(call picture,$(LEVEL),7_dplace)
+
+# PARTITION VIEWS
+# One session for each corner, so a view never takes another corner's delays. The LEF comes with SS.
+$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib: $(B)/7_dplace.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+	CORNER=SS $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.SS.log)
+$(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/7_dplace.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+	CORNER=$* $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.$*.log)
+
+# The outline of the lane sets the height of nnp_desc, and both partitions' views set the tile.
+ifeq ($(LEVEL),nnp_desc)
+$(B)/1_floorplan.odb $(B)/2_pins.odb: build/nnp_lane/outline.tcl
+build/nnp_lane/outline.tcl: FORCE
+	$(MAKE) floorplan LEVEL=nnp_lane
+endif
+ifeq ($(LEVEL),nnp_tile)
+$(B)/1_floorplan.odb: build/nnp_lane/nnp_lane.SS.lib build/nnp_desc/nnp_desc.SS.lib
+build/nnp_lane/nnp_lane.lef build/nnp_lane/nnp_lane.SS.lib &: FORCE
+	$(MAKE) abstract LEVEL=nnp_lane
+build/nnp_desc/nnp_desc.lef build/nnp_desc/nnp_desc.SS.lib &: FORCE
+	$(MAKE) abstract LEVEL=nnp_desc
+endif
+FORCE:
+
+# CHECKS
+CHECK_ARGS_nnp_lane = --scan-def build/nnp_lane/4_scan.def
+CHECK_ARGS_nnp_desc = --scan-def build/nnp_desc/4_scan.def
+CHECK_ARGS_nnp_tile = --lef build/nnp_lane/nnp_lane.lef --lef build/nnp_desc/nnp_desc.lef
+check: $(B)/7_dplace.odb
+	python3 scripts/floorplan_check.py --level $(LEVEL) --def $(B)/7_dplace.def $(CHECK_ARGS_$(LEVEL))
+
+# The check must fail on a bad input and name each fault planted in it.
+check-cases:
+	mkdir -p build
+	! python3 scripts/floorplan_check.py --level nnp_lane --def tests/cases/floorplan/lane_bad.def \
+		--settings tests/cases/floorplan/lane_bad.settings.tcl > build/floorplan_case.log
+	! grep -vxF -f build/floorplan_case.log tests/cases/floorplan/lane_bad.expected
+
+all:
+	$(MAKE) place picture check LEVEL=nnp_lane
+	$(MAKE) place picture check LEVEL=nnp_desc
+	$(MAKE) place picture check LEVEL=nnp_tile
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,98 @@
+set level $::env(LEVEL)
+set build build/$level
+source flow/platform.tcl
+source flow/$level/settings.tcl
+
+# VIEWS
+proc read_libraries {} {
+    global macro_libs
+    foreach file [cell_libraries SS] {
+        read_liberty $file
+    }
+    foreach file $macro_libs {
+        read_liberty $file
+    }
+}
+
+proc read_physical {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach file [concat $cell_lefs $macro_lefs] {
+        read_lef $file
+    }
+}
+
+# STAGES
+proc load_stage {stage} {
+    global build level platform dont_use_cells
+    read_libraries
+    read_db $build/$stage.odb
+    read_sdc constraints/$level.func.sdc
+    source $platform/setRC.tcl
+    set_dont_use $dont_use_cells
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+# QUERIES
+# Names of the instances of one cell, in dictionary order.
+proc instances_of {cell} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $cell} {
+            lappend found [$inst getName]
+        }
+    }
+    lsort -dictionary $found
+}
+
+# GEOMETRY
+# Area of the union of boxes {x0 y0 x1 y1}, each clipped to the clip box.
+proc union_area {boxes clip} {
+    lassign $clip cx0 cy0 cx1 cy1
+    set clipped {}
+    set xs [list $cx0 $cx1]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, $cx0)}]
+        set y0 [expr {max($y0, $cy0)}]
+        set x1 [expr {min($x1, $cx1)}]
+        set y1 [expr {min($y1, $cy1)}]
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        lappend clipped [list $x0 $y0 $x1 $y1]
+        lappend xs $x0 $x1
+    }
+    set xs [lsort -real -unique $xs]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set left [lindex $xs $i]
+        set right [lindex $xs [expr {$i + 1}]]
+        set spans {}
+        foreach box $clipped {
+            lassign $box x0 y0 x1 y1
+            if {$x0 <= $left && $x1 >= $right} {
+                lappend spans [list $y0 $y1]
+            }
+        }
+        set covered 0.0
+        set top -1e9
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span y0 y1
+            set y0 [expr {max($y0, $top)}]
+            if {$y1 > $y0} {
+                set covered [expr {$covered + $y1 - $y0}]
+            }
+            set top [expr {max($top, $y1)}]
+        }
+        set area [expr {$area + $covered * ($right - $left)}]
+    }
+    return $area
+}
+
+proc snap {value step} {
+    expr {round(ceil($value / $step - 1e-9)) * $step}
+}

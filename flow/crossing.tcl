@@ -1,0 +1,35 @@
+# PARTITION CROSSINGS
+# The lane's descriptor and gradient pins stand on M4, one every other track, from crossing_start below
+# the lane's edge nearest the tile's middle row. nnp_desc repeats the same positions for each lane, so
+# every bit crosses its channel straight.
+set crossing_layer M4
+set crossing_pitch 0.096
+set crossing_start 14.0
+set track_offset 0.012
+set track_pitch 0.048
+
+# The crossing ports of one lane, or of one lane's port set on nnp_desc (prefix desc0_ to desc3_), in
+# pin order from the middle-facing edge: handshakes, element, gradients, then descriptor bits, high first.
+proc crossing_ports {{lane ""}} {
+    set groups {valid last ready element grad_data desc_data}
+    set ranked {}
+    foreach port [get_ports [list desc${lane}_* grad${lane}_*]] {
+        set name [get_name $port]
+        regexp {^(desc|grad)[0-9]?_([a-z]+)(\[([0-9]+)\])?$} $name -> bus field - bit
+        set group [expr {$field eq "data" ? "${bus}_data" : $field}]
+        lappend ranked [list [lsearch $groups $group] [expr {$bit eq "" ? 0 : -$bit}] $bus $name]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 -decreasing $ranked]]] { lindex $entry 3 }
+}
+
+# Height of each pin above the lane's bottom edge in R0, where the middle-facing edge is the top.
+proc crossing_heights {lane_height count} {
+    global crossing_pitch crossing_start track_offset track_pitch
+    set top [expr {$lane_height - $crossing_start}]
+    set first [expr {$track_offset + floor(($top - $track_offset) / $track_pitch) * $track_pitch}]
+    set heights {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend heights [expr {$first - $i * $crossing_pitch}]
+    }
+    return $heights
+}

@@ -1,0 +1,46 @@
+# DESCRIPTOR AND GRADIENT (WEST LANES 0 AND 1, EAST LANES 2 AND 3)
+# Lanes 0 (R0) and 2 (MY) stand in the lower half, level with nnp_desc's bottom edge, so their pins keep
+# their heights. Lanes 1 (MX) and 3 (R180) are mirrored about the tile's middle row.
+source build/nnp_lane/outline.tcl
+lassign $outline(nnp_lane) lane_width lane_height
+foreach lane {0 1 2 3} {
+    set names [crossing_ports $lane]
+    set heights [crossing_heights $lane_height [llength $names]]
+    set x [expr {$lane < 2 ? 0.0 : $die_width}]
+    foreach port $names y $heights {
+        if {$lane % 2} {
+            set y [expr {$die_height - $y}]
+        }
+        place_pin -pin_name $port -layer $crossing_layer -location [list $x $y] -force_to_die_boundary
+    }
+}
+
+# ATOM AND FORCE (WEST, MIDDLE)
+# They come from the top's west strip through the channel between the two west lanes.
+set middle {atom_valid atom_first atom_ready force_valid force_first force_ready}
+foreach pattern {atom_data[*] force_data[*]} {
+    foreach port [lsort -dictionary [get_ports $pattern]] {
+        lappend middle [get_name $port]
+    }
+}
+set y [expr {$die_height / 2 + ([llength $middle] - 1) * $crossing_pitch / 2}]
+foreach name $middle {
+    set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
+    place_pin -pin_name $name -layer $crossing_layer -location [list 0.0 $y] -force_to_die_boundary
+    set y [expr {$y - $crossing_pitch}]
+}
+
+# PARAMETERS, STATUS, RESET, CLOCK AND SCAN (SOUTH)
+set south {clk rst_n scan_en par_wr_valid idle}
+foreach pattern {par_addr[*] par_wr_data[*] par_rd_data[*] scan_in[*] scan_out[*]} {
+    foreach port [lsort -dictionary [get_ports $pattern]] {
+        lappend south [get_name $port]
+    }
+}
+set master [[ord::get_db] findMaster fakeram7_64x256]
+set x [expr {$core_margin + [$master getWidth] / double($dbu) + 2 * $macro_halo + 2.0}]
+foreach name $south {
+    set x [expr {0.024 + ceil(($x - 0.024) / 0.048) * 0.048}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $crossing_pitch}]
+}

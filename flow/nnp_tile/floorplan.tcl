@@ -1,0 +1,41 @@
+# PARTITIONS BY THEIR DESCRIPTOR PORTS
+# Lane k is the one whose desc_valid comes from nnp_desc's desck_valid.
+set partition [lindex [get_cells -filter "ref_name == nnp_desc" *] 0]
+set lanes {}
+foreach k {0 1 2 3} {
+    set net [get_nets -of_objects [get_pins [get_full_name $partition]/desc${k}_valid]]
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "nnp_lane"} {
+            lappend lanes [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+}
+if {[llength $lanes] != 4} {
+    error "found lanes {$lanes} on the four descriptor port sets"
+}
+set lane_master [[ord::get_db] findMaster nnp_lane]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+set desc_master [[ord::get_db] findMaster nnp_desc]
+set desc_width [expr {[$desc_master getWidth] / double($dbu)}]
+set desc_height [expr {[$desc_master getHeight] / double($dbu)}]
+
+# OUTLINE
+# West strip, two lanes, nnp_desc, two lanes; north and south strips around nnp_desc's full height.
+set die_width [expr {$strip + 2 * $lane_width + 2 * $channel + $desc_width}]
+set die_height [expr {2 * $strip + $desc_height}]
+set die_width [snap $die_width $site_width]
+set die_height [snap $die_height $row_height]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# PLACEMENT
+# Every lane's pin edge faces nnp_desc, with its descriptor pins at the tile's middle row.
+set west $strip
+set middle [expr {$strip + $lane_width + $channel}]
+set east [expr {$middle + $desc_width + $channel}]
+set upper [expr {$strip + $lane_height + $channel}]
+place_macro -macro_name [get_full_name $partition] -location [list $middle $strip] -orientation R0
+foreach lane $lanes x [list $west $west $east $east] y [list $strip $upper $strip $upper] orient {R0 MX MY R180} {
+    place_macro -macro_name $lane -location [list $x $y] -orientation $orient
+}

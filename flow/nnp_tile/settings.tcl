@@ -1,0 +1,24 @@
+# MACROS
+# The partitions come in as the views written from their placed databases.
+set macro_lefs [list build/nnp_lane/nnp_lane.lef build/nnp_desc/nnp_desc.lef]
+set macro_libs [list build/nnp_lane/nnp_lane.SS.lib build/nnp_desc/nnp_desc.SS.lib]
+foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256 fakeram7_128x64} {
+    lappend macro_libs $libdir/$macro.lib
+}
+
+# FLOORPLAN
+set strip 12.0                         ;# west, north and south edges
+set channel 12.0                       ;# between partitions
+set core_margin 0.0
+set macro_halo 0.54                     ;# two rows, so rails beside a partition still reach a strap
+
+# ROUTING
+set min_layer M2
+set max_layer M7
+
+# SCAN
+set scan_chains 8
+set async_inputs {rst_n axi_rst_n}
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,12 @@
+# Run by openroad, which reads the DEF that laypnr wrote.
+source flow/platform.tcl
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+source flow/$level/settings.tcl
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+}
+read_def build/$level/$stage.def
+
+save_image -resolution 0.2 build/$level/$stage.png
