@@ -1,4 +1,4 @@
-# Run by openroad, which reads the DEF that laypnr wrote.
+# Run by openroad, which reads the DEF that the layout stages wrote.
 source flow/platform.tcl
 set level $::env(LEVEL)
 set stage $::env(STAGE)
