@@ -26,7 +26,7 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
 
-.PHONY: synth floorplan pins pdn scan place report picture abstract check check-cases all clean
+.PHONY: synth floorplan pins pdn scan place report picture abstract check check-cases all clean ci
 .DELETE_ON_ERROR:
 
 synth: $(B)/synth.v
@@ -106,3 +106,7 @@ all:
 
 clean:
 	rm -rf $(B)
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh

@@ -19,3 +19,21 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Partition crossings: 400 ps each way from the mean clock arrival, a
+# register on each side of a 12 um channel (see the floorplan notes).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6

@@ -27,3 +27,20 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# Ports without a budget of the specification (scan, resets): the project's.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
