@@ -34,10 +34,12 @@ Clocks and resets
      - in, in, out
      - eight scan chains. ``scan_en`` is 0 in functional mode.
 
-Both resets are synchronized inside the tile. Assertion and release each take
-effect two or three ``clk`` cycles after the port changes, so a glitch-free
-synchronous copy reaches every register. All registers outside the synchronizers
-use synchronous reset.
+Both resets are synchronized inside the tile, so a glitch-free synchronous copy
+reaches every register. Assertion and release each take effect in the top's
+registers and at the ports two or three ``clk`` cycles after the port changes.
+The core reset reaches the registers of ``nnp_desc`` and the lanes two cycles
+later, through a register stage beside each partition and the partition's own pin
+register. All registers outside the synchronizers use synchronous reset.
 
 Only ``axi_clk_en`` opens the AXI clock gate in functional mode. ``scan_en`` opens
 it in scan shift.

@@ -6,7 +6,7 @@ module nnp_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_L u_icg (
     .GCLK (gated_clk),
     .ENA  (enable),
     .SE   (scan_en),

@@ -68,6 +68,23 @@ module nnp_tile (
     .axi_ready_open (axi_ready_open)
   );
 
+  // PARTITION RESETS
+  // One stage for each partition, to be placed beside it, splits the core reset's
+  // run across the tile. The partitions' own pin registers follow.
+  logic reset_to_desc;
+  logic reset_to_lane0;
+  logic reset_to_lane1;
+  logic reset_to_lane2;
+  logic reset_to_lane3;
+
+  always_ff @(posedge clk) begin
+    reset_to_desc  <= core_rst_n;
+    reset_to_lane0 <= core_rst_n;
+    reset_to_lane1 <= core_rst_n;
+    reset_to_lane2 <= core_rst_n;
+    reset_to_lane3 <= core_rst_n;
+  end
+
   // AXI4-LITE SLAVE
   logic        req_valid;
   logic        req_write;
@@ -215,7 +232,7 @@ module nnp_tile (
 
   nnp_desc u_desc (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_to_desc),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (desc_scan_out),
@@ -269,7 +286,7 @@ module nnp_tile (
   // NETWORK LANES
   nnp_lane u_lane0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_to_lane0),
     .scan_en      (scan_en),
     .scan_in      (desc_scan_out),
     .scan_out     (lane_scan_out[0]),
@@ -288,7 +305,7 @@ module nnp_tile (
 
   nnp_lane u_lane1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_to_lane1),
     .scan_en      (scan_en),
     .scan_in      (lane_scan_out[0]),
     .scan_out     (lane_scan_out[1]),
@@ -307,7 +324,7 @@ module nnp_tile (
 
   nnp_lane u_lane2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_to_lane2),
     .scan_en      (scan_en),
     .scan_in      (lane_scan_out[1]),
     .scan_out     (lane_scan_out[2]),
@@ -326,7 +343,7 @@ module nnp_tile (
 
   nnp_lane u_lane3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reset_to_lane3),
     .scan_en      (scan_en),
     .scan_in      (lane_scan_out[2]),
     .scan_out     (lane_scan_out[3]),

@@ -13,6 +13,7 @@ module nnp_tile_reset (
   logic axi_sync_n;
   logic axi_edge_seen;          // one axi_clk edge counted since release
   logic open_next;
+  logic ready_next;
   logic hold_next;
   logic edge_seen_next;
 
@@ -58,11 +59,28 @@ module nnp_tile_reset (
     end
   end
 
+  // The gates open only on clk edges that are also axi_clk edges, so the AXI
+  // outputs that they drive can be timed over a whole axi_clk cycle. They close
+  // on any edge, because the outputs must be low whatever axi_clk_en does.
+  assign ready_next = open_next & core_rst_n & (axi_ready_open | axi_clk_en);
+
   always_ff @(posedge clk) begin
     axi_valid_open <= open_next;
     axi_hold       <= hold_next;
     axi_edge_seen  <= edge_seen_next;
-    axi_ready_open <= open_next & core_rst_n;
+    axi_ready_open <= ready_next;
   end
+
+  // CHECKS
+  // The multicycle paths from the gates to the AXI outputs rest on these.
+  property valid_opens_on_axi_edge;
+    @(posedge clk) !axi_valid_open && open_next |-> axi_clk_en;
+  endproperty
+  assert property (valid_opens_on_axi_edge);
+
+  property ready_opens_on_axi_edge;
+    @(posedge clk) !axi_ready_open && ready_next |-> axi_clk_en;
+  endproperty
+  assert property (ready_opens_on_axi_edge);
 
 endmodule
