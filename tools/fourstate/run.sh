@@ -35,7 +35,9 @@ if ! command -v poppy > /dev/null; then
   echo "fourstate: the simulator poppy is not on PATH" >&2
   exit 2
 fi
+# The kit models its cells in RVT only, and the LVT clock gate is built on that model.
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+clock_gate=$root/tests/unit/tile/ICGx1_ASAP7_75t_L.v
 if [ -z "${FLOW_HOME:-}" ] || [ ! -f "$cells" ]; then
   echo "fourstate: ASAP7 cell model not found, FLOW_HOME must point at the flow installation" >&2
   exit 2
@@ -79,7 +81,7 @@ for level in "${levels[@]}"; do
 
   timeout "$limit" poppy sim --top "$bench" -nospecify --seed "$seed" \
     --threads "$threads" --build-threads "$threads" \
-    "$here/$bench.sv" -f "$list" -v "$cells" > "$log" 2>&1
+    "$here/$bench.sv" -f "$list" -v "$cells" -v "$clock_gate" > "$log" 2>&1
   status=$?
 
   summary=$(grep -E "^fourstate: $level [0-9]+ unknown samples in cycles" "$log" | tail -n 1)
