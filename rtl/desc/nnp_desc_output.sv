@@ -183,10 +183,15 @@ module nnp_desc_output (
   end
 
   // WORD REGISTER
+  // Each group is written by a constant part-select, because synthesis front
+  // ends differ on a part-select whose base is a signal on the left of an
+  // assignment: one of them wrote only the first value.
   always_ff @(posedge clk) begin
-    if (b_valid) begin
-      for (int n = 0; n < 8; n++) begin
-        word[128*b_group + 16*n +: 16] <= bf16[n];
+    for (int g = 0; g < 8; g++) begin
+      if (b_valid && (b_group == 3'(g))) begin
+        for (int n = 0; n < 8; n++) begin
+          word[128*g + 16*n +: 16] <= bf16[n];
+        end
       end
     end
   end

@@ -266,7 +266,11 @@ module nnp_tile_regs (
           wt_wr_valid <= 1'b1;
           staging     <= 96'h0;
         end else begin
-          staging[32*op_quarter +: 32] <= op_data;
+          for (int q = 0; q < 3; q++) begin
+            if (op_quarter == 2'(q)) begin
+              staging[32*q +: 32] <= op_data;
+            end
+          end
         end
       end else if (axi_hold) begin
         staging <= 96'h0;
