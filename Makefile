@@ -4,8 +4,8 @@ include tools/tools.mk
 
 # LIBRARIES
 LIBDIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-# The RVT sequential library is read only for the clock gate that the RTL instantiates; synthesis
-# may not choose its cells.
+# The RVT sequential library is read but barred, so that a stray RVT cell is reported rather than
+# left unlinked.
 CELL_LIBS = $(LIBDIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(foreach vt,LVT SLVT,$(LIBDIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(foreach group,SIMPLE AO OA,$(LIBDIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
