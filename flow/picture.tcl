@@ -10,3 +10,8 @@ foreach file [concat $cell_lefs $macro_lefs] {
 read_def build/$level/$stage.def
 
 save_image -resolution 0.2 build/$level/$stage.png
+
+# small picture for the documents, about 800 pixels wide
+set die [[ord::get_db_block] getDieArea]
+set width_um [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width_um / 800.0}] build/$level/$stage.small.png

@@ -1,0 +1,89 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup figures at
+SS; hold, overflow and DRC come with routing and are not reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - :doc:`synthesis-first`
+     - 50ed71c
+     - ``nnp_desc`` (direct angular arithmetic)
+     - synthesis
+     - -171 (estimate)
+     -
+     -
+     -
+     -
+     - about 365,000 cells
+   * - :doc:`synthesis-first`
+     - aedde27
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - lane 6,565, ``nnp_desc`` 37,015, top 1,383 (after scan)
+   * - :doc:`throughput`
+     - aedde27
+     - tile, RTL
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     - 199 cycles an atom
+   * - :doc:`placement-first`
+     - aedde27
+     - ``nnp_lane``
+     - detailed placement
+     - +37.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,096
+   * - :doc:`placement-first`
+     - aedde27
+     - ``nnp_desc``
+     - detailed placement
+     - -38.2
+     - -18,518
+     - not run
+     - not run
+     - not run
+     - 41,981
+   * - :doc:`placement-first`
+     - aedde27
+     - ``nnp_tile``
+     - detailed placement
+     - -75.0
+     - -366
+     - not run
+     - not run
+     - not run
+     - 2,359 (own cells)
+   * - :doc:`placement-first`
+     - 8fc689e
+     - ``nnp_tile``
+     - detailed placement
+     - -1.5
+     - -2.9
+     - not run
+     - not run
+     - not run
+     - 2,359 (own cells)
