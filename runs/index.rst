@@ -76,7 +76,7 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - not run
      - not run
      - not run
-     - 2,359 (own cells)
+     - 2,239 (own cells)
    * - :doc:`placement-first`
      - 8fc689e
      - ``nnp_tile``
