@@ -68,6 +68,27 @@ module nnp_desc_pair (
 
   state_t state;
 
+  // Multipliers enter the multiply stages as radix-4 digits, coded a stage ahead.
+  function automatic logic [17:0] digits_of_10(input logic [9:0] value);
+    logic [12:0] bits;
+    bits = {2'b00, value, 1'b0};
+    for (int d = 0; d < 6; d++) begin
+      digits_of_10[3*d] = bits[2*d] ^ bits[2*d+1];
+      digits_of_10[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits_of_10[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
+  function automatic logic [20:0] digits_of_12(input logic [11:0] value);
+    logic [14:0] bits;
+    bits = {2'b00, value, 1'b0};
+    for (int d = 0; d < 7; d++) begin
+      digits_of_12[3*d] = bits[2*d] ^ bits[2*d+1];
+      digits_of_12[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits_of_12[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
   // STALL
   // The pipeline holds only while a record is about to leave the lanes and an
   // output register still has the word before it. Words are four cycles
@@ -297,29 +318,62 @@ module nnp_desc_pair (
   // multiplier, and both then share the cutoff chain a cycle apart. Turns 2
   // and 3 form the EXP arguments of the angular factors, with ANG_ETA[a]
   // shifted up by 4 so that the same bits of the product are kept.
-  logic [19:0] inverse_square;
+  logic [17:0] inverse_digits [2][2];   // parameter half b for r2 half h at [h][b]
+  logic [35:0] r2_product [2];          // a copy of r2 for each parameter half
   logic [27:0] scaled_part_3 [4];   // r2 half h times parameter half b at [2h+b]
   logic        too_near_3;
   logic        too_near_4;
   logic        too_near_5;
 
+  logic [19:0] inverse_square;
+
+  always_comb begin
+    case (turn(1))
+      2'd0: inverse_square = {4'd0, inv_rc2};
+      2'd1: inverse_square = inv_rca2;
+      2'd2: inverse_square = {ang_eta[15:0], 4'd0};
+      default: inverse_square = {ang_eta[31:16], 4'd0};
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      case (turn(1))
-        2'd0: inverse_square <= {4'd0, inv_rc2};
-        2'd1: inverse_square <= inv_rca2;
-        2'd2: inverse_square <= {ang_eta[15:0], 4'd0};
-        default: inverse_square <= {ang_eta[31:16], 4'd0};
-      endcase
+      for (int h = 0; h < 2; h++) begin
+        inverse_digits[h][0] <= digits_of_10(inverse_square[9:0]);
+        inverse_digits[h][1] <= digits_of_10(inverse_square[19:10]);
+      end
+    end
+  end
+
+  // r2 is written once a record, in the cycle of turn 1 when the next value
+  // of the square sum is complete, so its copies follow the same rule.
+  always_ff @(posedge clk) begin
+    if (advance && issue_phase == 2'd1) begin
+      for (int b = 0; b < 2; b++) begin
+        r2_product[b] <= square_total + square[35:0];
+      end
+    end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [30:0] scaled_product [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar h = 0; h < 2; h++) begin : g_scaled_half
+    for (genvar b = 0; b < 2; b++) begin : g_scaled_part
+      nnp_desc_triplet_booth #(.WIDTH(19), .DIGITS(6)) u_scaled (
+        .multiplicand ({1'b0, r2_product[b][18*h +: 18]}),
+        .digits       (inverse_digits[h][b]),
+        .product      (scaled_product[2*h+b])
+      );
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      scaled_part_3[0] <= r2_2[17:0] * inverse_square[9:0];
-      scaled_part_3[1] <= r2_2[17:0] * inverse_square[19:10];
-      scaled_part_3[2] <= r2_2[35:18] * inverse_square[9:0];
-      scaled_part_3[3] <= r2_2[35:18] * inverse_square[19:10];
+      for (int p = 0; p < 4; p++) begin
+        scaled_part_3[p] <= scaled_product[p][27:0];
+      end
       too_near_3 <= (r2_2[35:22] == '0);
       too_near_4 <= too_near_3;
       too_near_5 <= too_near_4;
@@ -459,15 +513,19 @@ module nnp_desc_pair (
   logic [18:0] six_inv_rc2;
   logic [22:0] six_inv_rca2;
   logic [22:0] six_inverse;
+  logic [20:0] six_inverse_digits [2];   // bits 11:0 and 22:12 as digits
 
   always_ff @(posedge clk) begin
     six_inv_rc2 <= 19'({inv_rc2, 2'b00} + {1'b0, inv_rc2, 1'b0});
     six_inv_rca2 <= 23'({inv_rca2, 2'b00} + {1'b0, inv_rca2, 1'b0});
   end
 
+  assign six_inverse = turn(12)[0] ? six_inv_rca2 : {4'd0, six_inv_rc2};
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      six_inverse <= turn(12)[0] ? six_inv_rca2 : {4'd0, six_inv_rc2};
+      six_inverse_digits[0] <= digits_of_12(six_inverse[11:0]);
+      six_inverse_digits[1] <= digits_of_12({1'b0, six_inverse[22:12]});
     end
   end
 
@@ -483,6 +541,18 @@ module nnp_desc_pair (
   logic [45:0] slope_product;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [36:0] slope_part [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar h = 0; h < 2; h++) begin : g_slope
+    nnp_desc_triplet_booth #(.WIDTH(23), .DIGITS(7)) u_slope (
+      .multiplicand ({1'b0, w_13}),
+      .digits       (six_inverse_digits[h]),
+      .product      (slope_part[h])
+    );
+  end
+
   assign w_product = {9'd0, w_low_12} + {w_high_12, 9'd0};
   assign slope_product = {12'd0, slope_low_14} + {1'b0, slope_high_14, 12'd0};
 
@@ -491,8 +561,8 @@ module nnp_desc_pair (
       w_low_12 <= y2_11 * root_11[8:0];
       w_high_12 <= y2_11 * root_11[17:9];
       w_13 <= w_product[33:12];
-      slope_low_14 <= w_13 * six_inverse[11:0];
-      slope_high_14 <= w_13 * six_inverse[22:12];
+      slope_low_14 <= slope_part[0][33:0];
+      slope_high_14 <= slope_part[1][32:0];
       slope_15 <= slope_product[40:20];
       fcp_16 <= 22'(-{1'b0, slope_15});
     end

@@ -14,6 +14,37 @@ module nnp_desc_pair_angular (
   output logic [15:0] dv          // Rp
 );
 
+  // Multipliers enter the multiply stages as radix-4 digits, coded a stage ahead.
+  function automatic logic [14:0] digits_of_9(input logic [8:0] value);
+    logic [10:0] bits;
+    bits = {1'b0, value, 1'b0};
+    for (int d = 0; d < 5; d++) begin
+      digits_of_9[3*d] = bits[2*d] ^ bits[2*d+1];
+      digits_of_9[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits_of_9[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
+  function automatic logic [11:0] digits_of_signed_8(input logic [7:0] value);
+    logic [8:0] bits;
+    bits = {value, 1'b0};
+    for (int d = 0; d < 4; d++) begin
+      digits_of_signed_8[3*d] = bits[2*d] ^ bits[2*d+1];
+      digits_of_signed_8[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits_of_signed_8[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
+  function automatic logic [26:0] digits_of_16(input logic [15:0] value);
+    logic [18:0] bits;
+    bits = {2'b00, value, 1'b0};
+    for (int d = 0; d < 9; d++) begin
+      digits_of_16[3*d] = bits[2*d] ^ bits[2*d+1];
+      digits_of_16[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits_of_16[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
   // CUTOFF VALUE
   logic        last_a;
   logic        last_b;
@@ -21,7 +52,7 @@ module nnp_desc_pair_angular (
   logic        last_c;
   logic        last_m;
   logic [16:0] fc_hold;
-  logic [16:0] fc_value;
+  logic [29:0] fc_value_digits;   // fca half n as digits at [15n+14:15n]
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -34,20 +65,34 @@ module nnp_desc_pair_angular (
         fc_hold <= fc;
       end
       if (last_m) begin
-        fc_value <= fc_hold;
+        fc_value_digits <= {digits_of_9({1'b0, fc_hold[16:9]}), digits_of_9(fc_hold[8:0])};
       end
     end
   end
 
   // ETA * r
   logic [17:0] r_a;
-  logic [15:0] eta_a;
+  logic [26:0] eta_digits_a [2];   // a copy for each half of r
 
   always_ff @(posedge clk) begin
     if (enable) begin
       r_a <= r;
-      eta_a <= phase[0] ? ang_eta[31:16] : ang_eta[15:0];
+      for (int h = 0; h < 2; h++) begin
+        eta_digits_a[h] <= digits_of_16(phase[0] ? ang_eta[31:16] : ang_eta[15:0]);
+      end
     end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [27:0] eta_product [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar h = 0; h < 2; h++) begin : g_eta
+    nnp_desc_triplet_booth #(.WIDTH(10), .DIGITS(9)) u_eta (
+      .multiplicand ({1'b0, r_a[9*h +: 9]}),
+      .digits       (eta_digits_a[h]),
+      .product      (eta_product[h])
+    );
   end
 
   logic [24:0] scaled_low_b;
@@ -55,8 +100,8 @@ module nnp_desc_pair_angular (
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      scaled_low_b <= eta_a * r_a[8:0];
-      scaled_high_b <= eta_a * r_a[17:9];
+      scaled_low_b <= eta_product[0][24:0];
+      scaled_high_b <= eta_product[1][24:0];
     end
   end
 
@@ -69,24 +114,40 @@ module nnp_desc_pair_angular (
   // SLOPE
   // ETA r of 2^28 or more brings ETA r2 to 2^40 or more and EXP to 0, so 28
   // bits are enough. t = r is never negative, so the shift needs no rounding.
-  logic [27:0] scaled_s;
-  logic [16:0] fc_slope;
+  logic [27:0] scaled_s [2];        // a copy for each half of fca
+  logic [14:0] fc_digits_s [4];     // fca half n for part 2w+n
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      scaled_s <= scaled_b[27:0];
-      fc_slope <= fc;
+      for (int w = 0; w < 2; w++) begin
+        scaled_s[w] <= scaled_b[27:0];
+        fc_digits_s[2*w] <= digits_of_9(fc[8:0]);
+        fc_digits_s[2*w+1] <= digits_of_9({1'b0, fc[16:9]});
+      end
     end
   end
 
-  logic [22:0] slope_part_c [4];   // ETA r half w times fc half n at [2w+n]
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [24:0] slope_product [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar w = 0; w < 2; w++) begin : g_half
+    for (genvar n = 0; n < 2; n++) begin : g_part
+      nnp_desc_triplet_booth #(.WIDTH(15), .DIGITS(5)) u_slope (
+        .multiplicand ({1'b0, scaled_s[n][14*w +: 14]}),
+        .digits       (fc_digits_s[2*w+n]),
+        .product      (slope_product[2*w+n])
+      );
+    end
+  end
+
+  logic [22:0] slope_part_c [4];   // ETA r half w times fca half n at [2w+n]
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      slope_part_c[0] <= scaled_s[13:0] * fc_slope[8:0];
-      slope_part_c[1] <= scaled_s[13:0] * fc_slope[16:9];
-      slope_part_c[2] <= scaled_s[27:14] * fc_slope[8:0];
-      slope_part_c[3] <= scaled_s[27:14] * fc_slope[16:9];
+      for (int p = 0; p < 4; p++) begin
+        slope_part_c[p] <= slope_product[p][22:0];
+      end
     end
   end
 
@@ -111,14 +172,14 @@ module nnp_desc_pair_angular (
   // H AND EXPONENTIAL
   logic [23:0] h_e;
   logic [23:0] h_f;
-  logic [23:0] h_x;
+  logic [41:0] h_digits_x;   // h bytes 0, 1 unsigned and byte 2 signed, as digits
   logic [16:0] exponential;
 
   always_ff @(posedge clk) begin
     if (enable) begin
       h_e <= {{2{fcp[21]}}, fcp} - {2'b00, slope_d};
       h_f <= h_e;
-      h_x <= h_f;
+      h_digits_x <= {digits_of_signed_8(h_f[23:16]), digits_of_9({1'b0, h_f[15:8]}), digits_of_9({1'b0, h_f[7:0]})};
     end
   end
 
@@ -136,13 +197,37 @@ module nnp_desc_pair_angular (
   logic [24:0]        derivative_middle_g;
   logic signed [24:0] derivative_high_g;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [27:0] exponential_product [4];   // by fca half 0, 1 and h byte 0, 1
+  logic signed [25:0] exponential_high;          // by h byte 2
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar q = 0; q < 2; q++) begin : g_value
+    nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(5)) u_value (
+      .multiplicand ({1'b0, exponential}),
+      .digits       (fc_value_digits[15*q +: 15]),
+      .product      (exponential_product[q])
+    );
+    nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(5)) u_derivative (
+      .multiplicand ({1'b0, exponential}),
+      .digits       (h_digits_x[15*q +: 15]),
+      .product      (exponential_product[2+q])
+    );
+  end
+
+  nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(4)) u_derivative_high (
+    .multiplicand ({1'b0, exponential}),
+    .digits       (h_digits_x[41:30]),
+    .product      (exponential_high)
+  );
+
   always_ff @(posedge clk) begin
     if (enable) begin
-      value_low_g <= exponential * fc_value[8:0];
-      value_high_g <= exponential * fc_value[16:9];
-      derivative_low_g <= exponential * h_x[7:0];
-      derivative_middle_g <= exponential * h_x[15:8];
-      derivative_high_g <= $signed({1'b0, exponential}) * $signed(h_x[23:16]);
+      value_low_g <= exponential_product[0][25:0];
+      value_high_g <= exponential_product[1][24:0];
+      derivative_low_g <= exponential_product[2][24:0];
+      derivative_middle_g <= exponential_product[3][24:0];
+      derivative_high_g <= exponential_high[24:0];
     end
   end
 

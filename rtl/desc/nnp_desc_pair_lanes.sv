@@ -17,6 +17,37 @@ module nnp_desc_pair_lanes (
 
   localparam int LANES = 3;
 
+  // Multipliers enter the multiply stages as radix-4 digits, coded a stage ahead.
+  function automatic logic [14:0] digits_of_9(input logic [8:0] value);
+    logic [10:0] bits;
+    bits = {1'b0, value, 1'b0};
+    for (int d = 0; d < 5; d++) begin
+      digits_of_9[3*d] = bits[2*d] ^ bits[2*d+1];
+      digits_of_9[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits_of_9[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
+  function automatic logic [11:0] digits_of_signed_8(input logic [7:0] value);
+    logic [8:0] bits;
+    bits = {value, 1'b0};
+    for (int d = 0; d < 4; d++) begin
+      digits_of_signed_8[3*d] = bits[2*d] ^ bits[2*d+1];
+      digits_of_signed_8[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits_of_signed_8[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
+  function automatic logic [26:0] digits_of_16(input logic [15:0] value);
+    logic [18:0] bits;
+    bits = {2'b00, value, 1'b0};
+    for (int d = 0; d < 9; d++) begin
+      digits_of_16[3*d] = bits[2*d] ^ bits[2*d+1];
+      digits_of_16[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      digits_of_16[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
   // SHARED CUTOFF VALUE
   // fc is the same for the four phases of a record, so it is taken once
   // after phase 3 and again when phase 0 reaches the products.
@@ -26,7 +57,7 @@ module nnp_desc_pair_lanes (
   logic        last_c;
   logic        last_m;
   logic [16:0] fc_hold;
-  logic [16:0] fc_value;
+  logic [29:0] fc_value_digits;   // fc half n as digits at [15n+14:15n]
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -39,7 +70,7 @@ module nnp_desc_pair_lanes (
         fc_hold <= fc;
       end
       if (last_m) begin
-        fc_value <= fc_hold;
+        fc_value_digits <= {digits_of_9({1'b0, fc_hold[16:9]}), digits_of_9(fc_hold[8:0])};
       end
     end
   end
@@ -78,17 +109,30 @@ module nnp_desc_pair_lanes (
 
     logic [17:0] magnitude_a;
     logic        negative_a;
-    logic [15:0] eta_a;
+    logic [26:0] eta_digits_a [2];   // a copy for each half of |t|
 
     always_ff @(posedge clk) begin
       if (enable) begin
         magnitude_a <= magnitude;
         negative_a <= t[18];
-        eta_a <= eta;
+        eta_digits_a[0] <= digits_of_16(eta);
+        eta_digits_a[1] <= digits_of_16(eta);
       end
     end
 
     // ETA * |t|
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [27:0] eta_product [2];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar h = 0; h < 2; h++) begin : g_eta
+      nnp_desc_triplet_booth #(.WIDTH(10), .DIGITS(9)) u_eta (
+        .multiplicand ({1'b0, magnitude_a[9*h +: 9]}),
+        .digits       (eta_digits_a[h]),
+        .product      (eta_product[h])
+      );
+    end
+
     logic [24:0] scaled_low_b;
     logic [24:0] scaled_high_b;
     logic [17:0] magnitude_b;
@@ -96,8 +140,8 @@ module nnp_desc_pair_lanes (
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        scaled_low_b <= eta_a * magnitude_a[8:0];
-        scaled_high_b <= eta_a * magnitude_a[17:9];
+        scaled_low_b <= eta_product[0][24:0];
+        scaled_high_b <= eta_product[1][24:0];
         magnitude_b <= magnitude_a;
         negative_b <= negative_a;
       end
@@ -111,18 +155,25 @@ module nnp_desc_pair_lanes (
     // Once ETA |t| reaches 2^28 the exponent ETA t t is at least 2^40 and EXP
     // gives 0, whatever the slope, so 28 bits of ETA |t| are kept. Each lane
     // takes its own copy of fc where it feeds multipliers, to keep that
-    // fan-out within the lane.
-    logic [17:0] magnitude_s;
-    logic [16:0] fc_slope;
-    logic [27:0] scaled_s;
+    // fan-out within the lane. ETA |t| has a copy for each multiplier
+    // pair, and the other operands are coded into digits here.
+    logic [14:0] magnitude_digits_s [4];   // |t| half n for exponent part 2w+n
+    logic [14:0] fc_digits_s [4];          // fc half n for slope part 2w+n
+    logic [27:0] scaled_s [4];             // exponent half 0, 1, slope half 0, 1
     logic        beyond_s;
     logic        negative_s;
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        magnitude_s <= magnitude_b;
-        fc_slope <= fc;
-        scaled_s <= scaled_b[27:0];
+        for (int w = 0; w < 2; w++) begin
+          magnitude_digits_s[2*w] <= digits_of_9(magnitude_b[8:0]);
+          magnitude_digits_s[2*w+1] <= digits_of_9(magnitude_b[17:9]);
+          fc_digits_s[2*w] <= digits_of_9(fc[8:0]);
+          fc_digits_s[2*w+1] <= digits_of_9({1'b0, fc[16:9]});
+        end
+        for (int c = 0; c < 4; c++) begin
+          scaled_s[c] <= scaled_b[27:0];
+        end
         beyond_s <= (scaled_b[33:28] != '0);
         negative_s <= negative_b;
       end
@@ -134,16 +185,32 @@ module nnp_desc_pair_lanes (
     logic        beyond_c;
     logic        negative_c;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [24:0] exponent_product [4];
+    logic signed [24:0] slope_product [4];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar w = 0; w < 2; w++) begin : g_half
+      for (genvar n = 0; n < 2; n++) begin : g_part
+        nnp_desc_triplet_booth #(.WIDTH(15), .DIGITS(5)) u_exponent (
+          .multiplicand ({1'b0, scaled_s[n][14*w +: 14]}),
+          .digits       (magnitude_digits_s[2*w+n]),
+          .product      (exponent_product[2*w+n])
+        );
+        nnp_desc_triplet_booth #(.WIDTH(15), .DIGITS(5)) u_slope (
+          .multiplicand ({1'b0, scaled_s[2+n][14*w +: 14]}),
+          .digits       (fc_digits_s[2*w+n]),
+          .product      (slope_product[2*w+n])
+        );
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (enable) begin
-        exponent_part_c[0] <= scaled_s[13:0] * magnitude_s[8:0];
-        exponent_part_c[1] <= scaled_s[13:0] * magnitude_s[17:9];
-        exponent_part_c[2] <= scaled_s[27:14] * magnitude_s[8:0];
-        exponent_part_c[3] <= scaled_s[27:14] * magnitude_s[17:9];
-        slope_part_c[0] <= scaled_s[13:0] * fc_slope[8:0];
-        slope_part_c[1] <= scaled_s[13:0] * fc_slope[16:9];
-        slope_part_c[2] <= scaled_s[27:14] * fc_slope[8:0];
-        slope_part_c[3] <= scaled_s[27:14] * fc_slope[16:9];
+        for (int p = 0; p < 4; p++) begin
+          exponent_part_c[p] <= exponent_product[p][22:0];
+          slope_part_c[p] <= slope_product[p][22:0];
+        end
         beyond_c <= beyond_s;
         negative_c <= negative_s;
       end
@@ -199,7 +266,7 @@ module nnp_desc_pair_lanes (
     logic [23:0] fcp_wide;
     logic [23:0] h_e;
     logic [23:0] h_f;
-    logic [23:0] h_x;
+    logic [41:0] h_digits_x;   // h bytes 0, 1 unsigned and byte 2 signed, as digits
     logic [16:0] exponential;
 
     assign fcp_wide = {{2{fcp[21]}}, fcp};
@@ -212,7 +279,7 @@ module nnp_desc_pair_lanes (
           h_e <= fcp_wide - {2'b00, slope_d};
         end
         h_f <= h_e;
-        h_x <= h_f;
+        h_digits_x <= {digits_of_signed_8(h_f[23:16]), digits_of_9({1'b0, h_f[15:8]}), digits_of_9({1'b0, h_f[7:0]})};
       end
     end
 
@@ -230,13 +297,37 @@ module nnp_desc_pair_lanes (
     logic [24:0]        derivative_middle_g;
     logic signed [24:0] derivative_high_g;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [27:0] exponential_product [4];   // by fc half 0, 1 and h byte 0, 1
+    logic signed [25:0] exponential_high;          // by h byte 2
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar q = 0; q < 2; q++) begin : g_value
+      nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(5)) u_value (
+        .multiplicand ({1'b0, exponential}),
+        .digits       (fc_value_digits[15*q +: 15]),
+        .product      (exponential_product[q])
+      );
+      nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(5)) u_derivative (
+        .multiplicand ({1'b0, exponential}),
+        .digits       (h_digits_x[15*q +: 15]),
+        .product      (exponential_product[2+q])
+      );
+    end
+
+    nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(4)) u_derivative_high (
+      .multiplicand ({1'b0, exponential}),
+      .digits       (h_digits_x[41:30]),
+      .product      (exponential_high)
+    );
+
     always_ff @(posedge clk) begin
       if (enable) begin
-        value_low_g <= exponential * fc_value[8:0];
-        value_high_g <= exponential * fc_value[16:9];
-        derivative_low_g <= exponential * h_x[7:0];
-        derivative_middle_g <= exponential * h_x[15:8];
-        derivative_high_g <= $signed({1'b0, exponential}) * $signed(h_x[23:16]);
+        value_low_g <= exponential_product[0][25:0];
+        value_high_g <= exponential_product[1][24:0];
+        derivative_low_g <= exponential_product[2][24:0];
+        derivative_middle_g <= exponential_product[3][24:0];
+        derivative_high_g <= exponential_high[24:0];
       end
     end
 

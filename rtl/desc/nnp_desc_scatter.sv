@@ -100,6 +100,17 @@ module nnp_desc_scatter (
   logic        run_atom_last;
   logic        run_budget;
 
+  // Multipliers enter the product as radix-4 digits, coded as the word lands.
+  function automatic logic [26:0] inverse_digits(input logic [15:0] value);
+    logic [18:0] bits;
+    bits = {2'b00, value, 1'b0};
+    for (int d = 0; d < 9; d++) begin
+      inverse_digits[3*d] = bits[2*d] ^ bits[2*d+1];
+      inverse_digits[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      inverse_digits[3*d+2] = bits[2*d+2];
+    end
+  endfunction
+
   // request port
   logic        port_free;
   logic        run_load;
@@ -133,6 +144,9 @@ module nnp_desc_scatter (
   logic [1:0][31:0]      factor_ratio;    // Rr[1], Rr[0] of the same members
   logic                  ratio_pending;
   logic                  ratio_slot;
+  logic [15:0]           ratio_radial [2];           // R[a] of the word that just landed
+  logic [26:0]           ratio_inverse_digits [2];   // its ir as digits, a copy for each R[a]
+  logic signed [34:0]    ratio_product [2];
   logic                  factor_write;
   logic                  factor_read;
   logic [95:0]           carry;           // Y[0][0] and Y[0][1] of the X word
@@ -412,11 +426,24 @@ module nnp_desc_scatter (
     if (rsp_run && (rsp_type == TYPE_FACTOR)) begin
       factor_word[factor_write] <= sc_rsp_data[111:0];
       ratio_slot <= factor_write;
+      for (int a = 0; a < 2; a++) begin
+        ratio_radial[a] <= sc_rsp_data[64 + 16*a +: 16];
+        ratio_inverse_digits[a] <= inverse_digits(sc_rsp_data[111:96]);
+      end
     end
   end
 
   // Rr = min((R * ir) >> 13, 65535) is formed the cycle after the factor word lands, which
-  // is still ahead of the member's first pass because the X word follows it.
+  // is still ahead of the member's first pass because the X word follows it. Its operands
+  // are taken straight from the response, so the slot select stays out of the product.
+  for (genvar a = 0; a < 2; a++) begin : g_ratio
+    nnp_desc_triplet_booth #(.WIDTH(17), .DIGITS(9)) u_ratio (
+      .multiplicand ({1'b0, ratio_radial[a]}),
+      .digits       (ratio_inverse_digits[a]),
+      .product      (ratio_product[a])
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ratio_pending <= 1'b0;
@@ -428,7 +455,7 @@ module nnp_desc_scatter (
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       logic [18:0] ratio;
-      ratio = 19'((32'(factor_word[ratio_slot][64 + 16*a +: 16]) * 32'(factor_word[ratio_slot][111:96])) >> 13);
+      ratio = ratio_product[a][31:13];
       rr[a] = (ratio[18:16] != 3'b000) ? 16'hffff : ratio[15:0];
     end
   end

@@ -11,6 +11,17 @@ module nnp_desc_scatter_gm #(
 );
 
   localparam logic [8:0] RADIAL_BASE = 9'd145;
+
+  // The mantissa enters the product as radix-4 digits, coded a stage ahead.
+  function automatic logic [14:0] mantissa_digits(input logic [7:0] mantissa);
+    logic [10:0] bits;
+    bits = {2'b00, mantissa, 1'b0};
+    for (int d = 0; d < 5; d++) begin
+      mantissa_digits[3*d] = bits[2*d] ^ bits[2*d+1];
+      mantissa_digits[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      mantissa_digits[3*d+2] = bits[2*d+2];
+    end
+  endfunction
   localparam logic [8:0] ANGULAR_BASE = 9'(134 + ANGULAR_LSB);
 
   logic [7:0]  exponent;
@@ -18,7 +29,7 @@ module nnp_desc_scatter_gm #(
   logic [5:0]  shift;
 
   logic signed [20:0] value_q;
-  logic [7:0]  mantissa_q;
+  logic [14:0] mantissa_q;   // as radix-4 digits
   logic [5:0]  shift_q;
   logic        negative_q;
 
@@ -48,15 +59,25 @@ module nnp_desc_scatter_gm #(
 
   always_ff @(posedge clk) begin
     value_q <= value;
-    mantissa_q <= (exponent == 8'd0) ? 8'd0 : {1'b1, grad[6:0]};
+    mantissa_q <= mantissa_digits((exponent == 8'd0) ? 8'd0 : {1'b1, grad[6:0]});
     shift_q <= shift;
     negative_q <= grad[15];
   end
 
   // MULTIPLY
   // The value keeps its sign through the product, which moves the magnitude to the next stage.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [30:0] product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  nnp_desc_triplet_booth #(.WIDTH(21), .DIGITS(5)) u_product (
+    .multiplicand (value_q),
+    .digits       (mantissa_q),
+    .product      (product)
+  );
+
   always_ff @(posedge clk) begin
-    product_q <= 29'(value_q * $signed({1'b0, mantissa_q}));
+    product_q <= product[28:0];
     shift_qq <= shift_q;
     negative_qq <= negative_q;
   end

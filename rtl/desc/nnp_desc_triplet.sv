@@ -38,12 +38,12 @@ module nnp_desc_triplet (
 
   // Stages after the issue, which is stage 0. Row k is read, registered, summed and written in four
   // stages in a row, and row j is written one stage after row k.
-  localparam int MOMENT_STAGE = 7;       // descriptor moments summed
-  localparam int READ_STAGE = 6;
-  localparam int OLD_STAGE = 7;
-  localparam int SUM_STAGE = 8;
-  localparam int WRITE_STAGE = 9;
-  localparam int ROW_STAGE = 10;
+  localparam int MOMENT_STAGE = 8;       // descriptor moments summed
+  localparam int READ_STAGE = 7;
+  localparam int OLD_STAGE = 8;
+  localparam int SUM_STAGE = 9;
+  localparam int WRITE_STAGE = 10;
+  localparam int ROW_STAGE = 11;
   localparam int LAST_STAGE = ROW_STAGE;
 
   typedef struct packed {
@@ -259,7 +259,7 @@ module nnp_desc_triplet (
     end
   end
 
-  // ARITHMETIC, STAGES 1 TO 7
+  // ARITHMETIC, STAGES 1 TO 8
   logic [169:0] moment_term;
   logic [407:0] row_term_j;
   logic [407:0] row_term_k;

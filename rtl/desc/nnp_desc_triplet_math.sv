@@ -9,8 +9,8 @@ module nnp_desc_triplet_math (
   input  logic [31:0]  radial_k,
 
   // TERMS
-  output logic [169:0] moment_term,      // (cp[n] * RR[a]) >> 14 at [17(5a+n)+16:17(5a+n)], stage 7
-  output logic [407:0] row_term_j,       // terms of row j, value v at [12v+11:12v], stage 8
+  output logic [169:0] moment_term,      // (cp[n] * RR[a]) >> 14 at [17(5a+n)+16:17(5a+n)], stage 8
+  output logic [407:0] row_term_j,       // terms of row j, value v at [12v+11:12v], stage 9
   output logic [407:0] row_term_k
 );
 
@@ -147,7 +147,7 @@ module nnp_desc_triplet_math (
   end
 
   // THIRD AND FOURTH POWERS
-  logic signed [15:0] power_6 [2][1:4];  // cp[n], a copy for each radial factor to halve the fan-out
+  logic signed [15:0] power_6 [2][3][1:4];  // cp[n], a copy for each product to cut the fan-out
   logic [15:0]        product_rr_6 [2];
   logic [80:0]        factor_digits_6 [2];   // RR[a], R_k[a], R_j[a] as digits
   logic [47:0]        unit_j_6;
@@ -161,10 +161,12 @@ module nnp_desc_triplet_math (
     cube = 32'(cosine_5 * $signed({1'b0, power2_5}));
     fourth = 30'(power2_5 * power2_5);
     for (int a = 0; a < 2; a++) begin
-      power_6[a][1] <= cosine_5;
-      power_6[a][2] <= $signed({1'b0, power2_5});
-      power_6[a][3] <= 16'(cube >>> 14);
-      power_6[a][4] <= $signed({1'b0, 15'(fourth >> 14)});
+      for (int f = 0; f < 3; f++) begin
+        power_6[a][f][1] <= cosine_5;
+        power_6[a][f][2] <= $signed({1'b0, power2_5});
+        power_6[a][f][3] <= 16'(cube >>> 14);
+        power_6[a][f][4] <= $signed({1'b0, 15'(fourth >> 14)});
+      end
       factor_digits_6[a] <= {unsigned_digits(radial_j_5[16*a +: 16]), unsigned_digits(radial_k_5[16*a +: 16]),
                              unsigned_digits(product_rr_5[a])};
     end
@@ -176,38 +178,80 @@ module nnp_desc_triplet_math (
   end
 
   // MOMENT TERMS AND SCALED FACTORS
-  // Factor f of a: 0 is RR, 1 is R_k, 2 is R_j; n = 0 needs no product.
-  logic signed [33:0] factor_product [2][3][5];
+  // Factor f of a: 0 is RR, 1 is R_k, 2 is R_j; n = 0 needs no product. Each
+  // product is taken as two registered parts, digits 0 to 4 and 5 to 8, and
+  // the parts are added in the next stage.
+  logic signed [25:0] factor_low [2][3][1:4];
+  logic signed [23:0] factor_high [2][3][1:4];
 
   for (genvar a = 0; a < 2; a++) begin : g_factor
     for (genvar f = 0; f < 3; f++) begin : g_kind
       for (genvar n = 1; n < 5; n++) begin : g_power
-        nnp_desc_triplet_booth #(.WIDTH(16), .DIGITS(9)) u_factor (
-          .multiplicand (power_6[a][n]),
-          .digits       (factor_digits_6[a][27*f +: 27]),
-          .product      (factor_product[a][f][n])
+        nnp_desc_triplet_booth #(.WIDTH(16), .DIGITS(5)) u_factor_low (
+          .multiplicand (power_6[a][f][n]),
+          .digits       (factor_digits_6[a][27*f +: 15]),
+          .product      (factor_low[a][f][n])
+        );
+        nnp_desc_triplet_booth #(.WIDTH(16), .DIGITS(4)) u_factor_high (
+          .multiplicand (power_6[a][f][n]),
+          .digits       (factor_digits_6[a][27*f+15 +: 12]),
+          .product      (factor_high[a][f][n])
         );
       end
     end
   end
 
-  logic signed [16:0] scaled_k [2][5];   // xk[a][n]
-  logic signed [16:0] scaled_j [2][5];   // xj[a][n]
-  logic [143:0]       unit_digits_7 [2]; // u_j then u_k as digits, a copy for each radial factor
+  logic signed [25:0] factor_low_7 [2][3][1:4];
+  logic signed [23:0] factor_high_7 [2][3][1:4];
+  logic [15:0]        product_rr_7 [2];
+  logic [47:0]        unit_j_7;
+  logic [47:0]        unit_k_7;
+  logic [31:0]        radial_j_7;
+  logic [31:0]        radial_k_7;
+
+  always_ff @(posedge clk) begin
+    factor_low_7 <= factor_low;
+    factor_high_7 <= factor_high;
+    product_rr_7 <= product_rr_6;
+    radial_j_7 <= radial_j_6;
+    radial_k_7 <= radial_k_6;
+    unit_j_7 <= unit_j_6;
+    unit_k_7 <= unit_k_6;
+  end
+
+  logic signed [33:0] factor_product [2][3][1:4];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int f = 0; f < 3; f++) begin
+        for (int n = 1; n < 5; n++) begin
+          factor_product[a][f][n] = 34'(factor_low_7[a][f][n]) + (34'(factor_high_7[a][f][n]) <<< 10);
+        end
+      end
+    end
+  end
+
+  logic signed [16:0] scaled_k [2][5][3];   // xk[a][n], a copy for each axis
+  logic signed [16:0] scaled_j [2][5][3];   // xj[a][n]
+  logic [143:0]       unit_digits_8 [2];    // u_j then u_k as digits, a copy for each radial factor
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      moment_term[17*(5*a) +: 17] <= 17'(product_rr_6[a]);
-      scaled_k[a][0] <= $signed({1'b0, radial_k_6[16*a +: 16]});
-      scaled_j[a][0] <= $signed({1'b0, radial_j_6[16*a +: 16]});
+      moment_term[17*(5*a) +: 17] <= 17'(product_rr_7[a]);
+      for (int c = 0; c < 3; c++) begin
+        scaled_k[a][0][c] <= $signed({1'b0, radial_k_7[16*a +: 16]});
+        scaled_j[a][0][c] <= $signed({1'b0, radial_j_7[16*a +: 16]});
+      end
       for (int n = 1; n < 5; n++) begin
         moment_term[17*(5*a+n) +: 17] <= 17'(factor_product[a][0][n] >>> 14);
-        scaled_k[a][n] <= 17'(factor_product[a][1][n] >>> 14);
-        scaled_j[a][n] <= 17'(factor_product[a][2][n] >>> 14);
+        for (int c = 0; c < 3; c++) begin
+          scaled_k[a][n][c] <= 17'(factor_product[a][1][n] >>> 14);
+          scaled_j[a][n][c] <= 17'(factor_product[a][2][n] >>> 14);
+        end
       end
       for (int c = 0; c < 3; c++) begin
-        unit_digits_7[a][24*c +: 24] <= signed_digits(field(unit_j_6, c));
-        unit_digits_7[a][72+24*c +: 24] <= signed_digits(field(unit_k_6, c));
+        unit_digits_8[a][24*c +: 24] <= signed_digits(field(unit_j_7, c));
+        unit_digits_8[a][72+24*c +: 24] <= signed_digits(field(unit_k_7, c));
       end
     end
   end
@@ -221,13 +265,13 @@ module nnp_desc_triplet_math (
     for (genvar n = 0; n < 4; n++) begin : g_power
       for (genvar c = 0; c < 3; c++) begin : g_axis
         nnp_desc_triplet_booth #(.WIDTH(17), .DIGITS(8)) u_term_j (
-          .multiplicand (scaled_k[a][n]),
-          .digits       (unit_digits_7[a][72+24*c +: 24]),
+          .multiplicand (scaled_k[a][n][c]),
+          .digits       (unit_digits_8[a][72+24*c +: 24]),
           .product      (axis_term_j[a][n][c])
         );
         nnp_desc_triplet_booth #(.WIDTH(17), .DIGITS(8)) u_term_k (
-          .multiplicand (scaled_j[a][n]),
-          .digits       (unit_digits_7[a][24*c +: 24]),
+          .multiplicand (scaled_j[a][n][c]),
+          .digits       (unit_digits_8[a][24*c +: 24]),
           .product      (axis_term_k[a][n][c])
         );
       end
@@ -237,8 +281,8 @@ module nnp_desc_triplet_math (
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       for (int n = 0; n < 5; n++) begin
-        row_term_j[12*(5*a+n) +: 12] <= 12'(scaled_k[a][n] >>> 6);
-        row_term_k[12*(5*a+n) +: 12] <= 12'(scaled_j[a][n] >>> 6);
+        row_term_j[12*(5*a+n) +: 12] <= 12'(scaled_k[a][n][0] >>> 6);
+        row_term_k[12*(5*a+n) +: 12] <= 12'(scaled_j[a][n][0] >>> 6);
       end
       for (int n = 0; n < 4; n++) begin
         for (int c = 0; c < 3; c++) begin

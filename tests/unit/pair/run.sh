@@ -25,6 +25,7 @@ verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-sty
   "$root/rtl/desc/nnp_desc_pair_queue.sv" \
   "$root/rtl/desc/nnp_desc_pair_isqrt.sv" \
   "$root/rtl/desc/nnp_desc_pair_recip.sv" \
+  "$root/rtl/desc/nnp_desc_triplet_booth.sv" \
   "$root/rtl/desc/nnp_desc_pair_lanes.sv" \
   "$root/rtl/desc/nnp_desc_pair_angular.sv" \
   "$root/rtl/desc/nnp_desc_pair.sv" \

@@ -14,6 +14,7 @@ back_end=(
   "$root/rtl/desc/nnp_desc_output_fix2bf.sv"
   "$root/rtl/desc/nnp_desc_output.sv"
   "$root/rtl/desc/nnp_desc_grad_in.sv"
+  "$root/rtl/desc/nnp_desc_triplet_booth.sv"
   "$root/rtl/desc/nnp_desc_scatter_gm.sv"
   "$root/rtl/desc/nnp_desc_scatter_tree.sv"
   "$root/rtl/desc/nnp_desc_scatter_force.sv"
