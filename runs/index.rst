@@ -68,6 +68,16 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - not run
      - 41,981
    * - :doc:`placement-first`
+     - 0b5f930
+     - ``nnp_desc``
+     - detailed placement
+     - +0.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 43,894
+   * - :doc:`placement-first`
      - aedde27
      - ``nnp_tile``
      - detailed placement

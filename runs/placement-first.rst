@@ -34,6 +34,14 @@ than -34 ps, 5% of the period.
      - -38.2
      - -18,518
      - 25.4%
+   * - ``nnp_desc``
+     - 0b5f930
+     - 314,205
+     - 238.8 x 356.5
+     - 60.0%
+     - +0.9
+     - 0
+     - 23.7%
    * - ``nnp_tile``, own cells
      - aedde27
      - 16,965
@@ -80,7 +88,15 @@ Fixes
   partition, and the atom port registers its inputs before any logic. The one
   path left is the 600 um weight-write bus to the far lane (-1.5 ps), which
   moves by tens of picoseconds between placements.
-* ``nnp_desc``: the worst stages get another pipeline register (in progress).
+* ``nnp_desc`` (0b5f930): the multipliers of the pair stage's lanes and angular
+  unit, the cutoff multiplier, the triplet stage's moment products and the
+  force scatter's GM units take radix-4 digits coded a stage ahead, and wide
+  operands get a register copy for each group of multipliers. The triplet stage
+  became one cycle longer, which moved the workload figure from 199 to 200
+  cycles an atom. WNS went from -38.2 to +0.9 ps and TNS to 0, for 4.6% more
+  cell area. The closest paths left pass by 1 to 6 ps: the moment combination
+  ahead of the scatter's GM units, the scatter's force stage, the triplet
+  stage's row-term products and the angular sums.
 
 Early sign-off
 --------------

@@ -21,6 +21,9 @@ at 16 columns.
    * - aedde27
      - radial sums held apart from the angular sums in the output stage
      - 199
+   * - 0b5f930
+     - one more stage in the triplet stage's moment products, for timing
+     - 200
 
 Six slots
 ---------
@@ -46,3 +49,8 @@ and the lanes (733 cycles each, 183 for four) close behind.
 
     FIGURE lane_columns 16
     FIGURE cycles_per_atom 199
+
+One more pipeline stage in the triplet stage, added for timing at placement,
+costs one cycle an atom, so the figure is now exactly at the limit. Any further
+stage in that loop must be paid for elsewhere, for example by forwarding the
+last row write to remove some of the ten waits an atom.
