@@ -215,8 +215,9 @@ one-cycle core pulse can fall between two ``axi_clk`` edges.
 Each reset port is synchronized by two flops on ``clk``, for assertion as well as
 release, so no register sees an asynchronous edge. All other registers use
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
-partitions take the synchronized core reset as a synchronous input and register
-it at their pin. The AXI slave's reset is held for two ``axi_clk`` edges after
+top registers the synchronized core reset once more beside each partition, so
+no reset wire crosses the tile in one cycle, and the partitions take it as a
+synchronous input and register it at their pin. The AXI slave's reset is held for two ``axi_clk`` edges after
 the synchronized release, and the AXI ready and valid outputs are gated off from
 the core domain while either reset applies, so the port is quiet even when
 ``axi_clk_en`` is low. In functional mode only ``axi_clk_en`` opens the clock
