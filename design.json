@@ -60,7 +60,9 @@
     "fakeram_256x128",
     "fakeregfile_64x64",
     "fakeram7_64x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "nnp_desc",
+    "nnp_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -44,3 +44,16 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# HARDENED PARTITIONS
+# Views written by the layout flow from each partition's placed database, one
+# corner a session.
+[[macro]]
+name = "nnp_desc"
+lef = "build/nnp_desc/nnp_desc.lef"
+lib = { slow = "build/nnp_desc/nnp_desc.SS.lib", typical = "build/nnp_desc/nnp_desc.TT.lib", fast = "build/nnp_desc/nnp_desc.FF.lib" }
+
+[[macro]]
+name = "nnp_lane"
+lef = "build/nnp_lane/nnp_lane.lef"
+lib = { slow = "build/nnp_lane/nnp_lane.SS.lib", typical = "build/nnp_lane/nnp_lane.TT.lib", fast = "build/nnp_lane/nnp_lane.FF.lib" }
