@@ -167,26 +167,6 @@ module nnp_tile (
     .wt_wr_data   (wt_wr_data)
   );
 
-  // WEIGHT WRITES TO THE EAST LANES
-  // The east lanes lie about 600 um from the register block, so their weight
-  // writes take one more register stage, placed beside each lane. Writes come
-  // only while the tile is idle, so the extra cycle is never seen.
-  logic         wt_east_valid [2];
-  logic [11:0]  wt_east_addr  [2];
-  logic [127:0] wt_east_data  [2];
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (!core_rst_n) begin
-        wt_east_valid[lane] <= 1'b0;
-      end else begin
-        wt_east_valid[lane] <= wt_wr_valid;
-      end
-      wt_east_addr[lane] <= wt_wr_addr;
-      wt_east_data[lane] <= wt_wr_data;
-    end
-  end
-
   // ATOM INPUT
   logic         desc_atom_valid;
   logic         desc_atom_first;
@@ -356,9 +336,9 @@ module nnp_tile (
     .grad_data    (lane_grad_data[2]),
     .grad_last    (lane_grad_last[2]),
     .grad_ready   (lane_grad_ready[2]),
-    .wt_wr_valid  (wt_east_valid[0]),
-    .wt_wr_addr   (wt_east_addr[0]),
-    .wt_wr_data   (wt_east_data[0])
+    .wt_wr_valid  (wt_wr_valid),
+    .wt_wr_addr   (wt_wr_addr),
+    .wt_wr_data   (wt_wr_data)
   );
 
   nnp_lane u_lane3 (
@@ -375,9 +355,9 @@ module nnp_tile (
     .grad_data    (lane_grad_data[3]),
     .grad_last    (lane_grad_last[3]),
     .grad_ready   (lane_grad_ready[3]),
-    .wt_wr_valid  (wt_east_valid[1]),
-    .wt_wr_addr   (wt_east_addr[1]),
-    .wt_wr_data   (wt_east_data[1])
+    .wt_wr_valid  (wt_wr_valid),
+    .wt_wr_addr   (wt_wr_addr),
+    .wt_wr_data   (wt_wr_data)
   );
 
   assign scan_out = lane_scan_out[3];
