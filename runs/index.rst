@@ -97,3 +97,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - not run
      - not run
      - 2,359 (own cells)
+   * - :doc:`placement-first`
+     - c44608f
+     - ``nnp_tile``
+     - detailed placement
+     - -15.3
+     - -15.8
+     - not run
+     - not run
+     - not run
+     - 2,346 (own cells)

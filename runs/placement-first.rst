@@ -58,6 +58,14 @@ than -34 ps, 5% of the period.
      - -1.5
      - -2.9
      - 6.9%
+   * - ``nnp_tile``, own cells, with the views of ``nnp_desc`` at 0b5f930
+     - c44608f
+     - 17,086
+     - 624.0 x 380.7
+     - strips and channels
+     - -15.3
+     - -15.8
+     - 8.3%
 
 The top's timing reads the partitions' views written from their placed
 databases before any clock tree, so it is an estimate.
@@ -88,6 +96,12 @@ Fixes
   partition, and the atom port registers its inputs before any logic. The one
   path left is the 600 um weight-write bus to the far lane (-1.5 ps), which
   moves by tens of picoseconds between placements.
+* Top, with the views of the timed ``nnp_desc``: the weight-write bus to the
+  far lane (``u_regs.wt_wr_data`` to ``u_lane3``) is the worst path at -15.3 ps.
+  One more register stage on the east lanes' weight writes was tried and taken
+  out again, because placement then pulled the register block east and the
+  tile fell to -105 ps; the next try is a placement region for the register
+  block in the west strip, and a reset stage for the top's own registers.
 * ``nnp_desc`` (0b5f930): the multipliers of the pair stage's lanes and angular
   unit, the cutoff multiplier, the triplet stage's moment products and the
   force scatter's GM units take radix-4 digits coded a stage ahead, and wide

@@ -18,23 +18,23 @@ The specification is in [doc/](doc/): `specification.rst`, `interface.rst`
 
 ## Status
 
-Figures are from commit 8fc689e unless a row says otherwise. **The design is not
+Figures are from the commits that each row names, and from aedde27 where none is named. **The design is not
 signed off.** Every level is synthesized and placed at full size with scan
 chains; clock trees, routing, GDS and the full sign-off run are not done yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at placement (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.9 ps, `nnp_desc` -38.2 ps, top -1.5 ps | [placement](runs/placement-first.rst) |
+| core clock, setup at placement (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.9 ps (aedde27), `nnp_desc` +0.9 ps (0b5f930), top -15.3 ps (c44608f) | [placement](runs/placement-first.rst) |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained, timed at placement | [placement](runs/placement-first.rst) |
 | scan shift | 100 MHz, 8 chains a level | constrained; 8 chains stitched at every level; no shift simulation yet | [placement](runs/placement-first.rst) |
 | hold uncertainty | 5 ps (10 ps after the ECO) | in the constraints; hold not repaired (no clock tree) | open |
 | max transition | 150 ps data, 90 ps clock | set in the constraints; slew not yet repaired to sign-off | open |
 | port budgets | atom 300, force 340, multicast 240, AXI 610 ps | in the constraints at these values | [early sign-off](runs/placement-first.rst) |
-| SLVT share | at most 28% of cells | lane 2.5%, `nnp_desc` 25.4%, top 6.9% | [placement](runs/placement-first.rst) |
+| SLVT share | at most 28% of cells | lane 2.5%, `nnp_desc` 23.7%, top 8.3% | [placement](runs/placement-first.rst) |
 | utilization | 62% lane, 60% `nnp_desc` | 62.3%, 60.0% | [placement](runs/placement-first.rst) |
 | channels between partitions | at most 12 um | 12 um | floorplan check |
-| throughput | 200 cycles an atom at 16 columns | 199 cycles at 16 columns | [throughput](runs/throughput.rst) |
-| cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,304, `nnp_desc` 247,939, top 7,825 (first synthesis) | [synthesis](runs/synthesis-first.rst) |
+| throughput | 200 cycles an atom at 16 columns | 200 cycles at 16 columns (0b5f930), exactly at the limit | [throughput](runs/throughput.rst) |
+| cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,304, `nnp_desc` 253,019 (0b5f930), top 7,825 | [synthesis](runs/synthesis-first.rst) |
 | static IR drop | 2.5% a rail | not run | open |
 | hold buffers after the ECO | under 7% of cell area | not run | open |
 | sign-off | SIGNOFF PASS at every level | lock, design and bench pass; mutants in CI; the rest not run | open |
@@ -46,8 +46,13 @@ designed floorplan.
 
 Open:
 
-- `nnp_desc` is 3.3 times its planned size and above the 150,000 cells of its
-  sign-off limits file. Its placed setup slack is 4 ps short of the -34 ps aim.
+- `nnp_desc` is 3.4 times its planned size and above the size bar of its
+  sign-off limits (listed in `signoff/pending`). It fits this machine's sign-off
+  only up to about 110,000 cells a level, so the full sign-off of `nnp_desc`
+  needs the area work first.
+- The top misses 678 ps at placement by 15.3 ps on the weight-write bus to the
+  far lane, and the tile is 1.64:1 instead of near 1.4:1 because `nnp_desc` is
+  wide.
 - Clock trees, hold repair, routing, GDS, the partitions' final views, the full
   sign-off and the B0 ECO.
 - The Makefile decides a rebuild by file dates, not by content.
