@@ -736,6 +736,8 @@ module nnp_tile_tb;
 
       // AXI reset
       // The outputs stay low from the reset until two slave edges after its release.
+      // The synchronizer may release at edge axi_release + 2, so the edges counted are
+      // the later ones.
       if (axi_window && k > axi_assert) begin
         if (k == axi_assert + 3) begin
           aw_count = 0;
@@ -745,7 +747,7 @@ module nnp_tile_tb;
           r_count = 0;
         end
         if (k >= axi_assert + 4) begin
-          if (slave_edge && k >= axi_release + 2) axi_release_edges++;
+          if (slave_edge && k >= axi_release + 3) axi_release_edges++;
           if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
             fail($sformatf("AXI outputs not low around the AXI reset: aw %b w %b ar %b b %b r %b",
                            s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -1375,6 +1377,7 @@ module nnp_tile_tb;
     // strobes
     write_expect(CtrlAddr, 32'h1, 4'h1, SlvErr);
     write_expect(CtrlAddr, 32'h1, 4'h7, SlvErr);
+    write_expect(CtrlAddr, 32'h1, 4'hB, SlvErr);
     write_expect(CtrlAddr, 32'h1, 4'h0, SlvErr);
     read_and_check(CtrlAddr);
     steps(10);
@@ -1416,12 +1419,13 @@ module nnp_tile_tb;
     read_and_check(StatusAddr);
 
     // A refused strobe must neither stage nor commit, so each bias group ends up as
-    // loaded only if the two refused writes changed nothing.
+    // loaded only if the refused writes changed nothing.
     for (int e = 0; e < 4; e++) begin
       logic [19:0] base;
       base = bias_quarter(e);
       write_expect(base, image_word(base), 4'hF, Okay);
       write_expect(base, image_word(base) ^ 32'h0000_4000, 4'h3, SlvErr);
+      write_expect(base, image_word(base) ^ 32'h0000_4000, 4'hB, SlvErr);
       write_expect(base + 20'h4, image_word(base + 20'h4), 4'hF, Okay);
       write_expect(base + 20'h8, image_word(base + 20'h8), 4'hF, Okay);
       write_expect(base + 20'hC, image_word(base + 20'hC) ^ 32'h0400_0000, 4'h7, SlvErr);
@@ -1768,6 +1772,20 @@ module nnp_tile_tb;
     join
     traffic_reads(1000000);
     wait_drain();
+
+    // short resets with a read offered from the release on, at both phases of the
+    // enable and with the enable held low past the release
+    for (int i = 0; i < 6; i++) begin
+      axi_reset(2 + i % 3, i >= 3);
+      if (i >= 3) begin
+        fork
+          start_axi_clock(2 + 2 * i);
+          read_and_check(CtrlAddr);
+        join
+      end else begin
+        read_and_check(CtrlAddr);
+      end
+    end
 
     // hold across an AXI reset
     wait_in_atom(3);

@@ -7,7 +7,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.nnp_model import Atom, atom_beats, run_atom  # noqa: E402
+from model.nnp_model import Atom, atom_beats, mul_align, run_atom  # noqa: E402
 from model.pack import SUPPORTED_COLUMNS, build_image, load_writes  # noqa: E402
 from model.stimulus import (alternate_params, random_atom, random_records, record_at,  # noqa: E402
                             standard_networks, standard_params)
@@ -15,6 +15,19 @@ from model.stimulus import (alternate_params, random_atom, random_records, recor
 OUTPUT = ROOT / "tests" / "cases"
 END_ADDRESS = 0xFFFFF
 ALL_ELEMENTS = (0, 1, 2, 3)
+
+# An element 0 atom, found by a search over record positions, whose reverse-pass product
+# d1[27] = MUL(g1[27], fp1[27]) aligns to 25 LSB of 2^-24. FIX2BF then has only five
+# significant bits and fills the low fraction bits with zeros.
+SMALL_DELTA_RECORDS = [
+    (3499, 15408, -9422, 1), (-7831, 8605, 5488, 3), (550, -16886, -2379, 3), (-5964, 4294, -18388, 0),
+    (-15522, -1888, 12890, 1), (-1962, 4694, -5145, 1), (-14954, 9411, 12225, 1), (-1546, -3955, -4121, 2),
+    (-13595, 6332, -6289, 0), (16071, -6857, 3316, 2), (16638, -8871, 701, 0), (6729, -14418, -11391, 0),
+    (5891, -15962, 14057, 3), (-2467, -3142, 3119, 2), (2111, -4120, 925, 0), (-7584, -277, 59, 3),
+    (-8072, -3630, -11152, 0), (10157, 9041, -5727, 0), (-8961, 2447, 7442, 0), (16665, 812, 14535, 1),
+    (-7887, -1083, -2757, 3),
+]
+SMALL_DELTA_NEURON = 27
 
 
 # FILE WRITERS
@@ -235,10 +248,28 @@ def edge_case(params, networks):
     records = random_records(rng, 16, 10, ALL_ELEMENTS)
     atoms.append(Atom(0x604, 0, records + [(16383, 0, 0, 1)]))
     atoms.append(Atom(0x605, 0, records + [(16384, 0, 0, 1)]))
+
+    # small reverse-pass product, once for each lane
+    for n in range(4):
+        atoms.append(Atom(0x606 + n, 0, SMALL_DELTA_RECORDS))
+    lane_result = run_atom(atoms[-1], params, networks).lane
+    product = mul_align(lane_result.g1[SMALL_DELTA_NEURON], lane_result.fp1[SMALL_DELTA_NEURON])
+    if not 16 <= abs(product) < 64:
+        raise SystemExit(f"edge: d1[{SMALL_DELTA_NEURON}] aligns to {product} LSB, no longer 16 to 63")
+
+    # Angular sets of four members back to back. The second loop of such an atom reads
+    # rows 2 and 3 while the first loop's writes to them are still in the pipeline.
+    rng = np.random.default_rng(1008)
+    for n, count in enumerate((4, 9, 6)):
+        atom = random_atom(rng, 0x60A + n, 0, count, 4, elements=ALL_ELEMENTS)
+        if len(run_atom(atom, params, networks).pairs.members) != 4:
+            raise SystemExit(f"edge: atom {0x60A + n:X} has no angular set of four")
+        atoms.append(atom)
     note = ("Records on the integer boundaries of both cutoffs and the 0.5 A limit, the extreme "
             "coordinates, collinear and perpendicular members, close cones that give the largest angular "
-            "rows and moments, and two atoms that differ only by one record just inside and just "
-            "outside Rca.")
+            "rows and moments, two atoms that differ only by one record just inside and just "
+            "outside Rca, four copies of an atom whose reverse-pass product d1[27] is 25 LSB of 2^-24, "
+            "and three atoms with angular sets of four members.")
     write_case("edge", atoms, params, networks, note)
 
 
