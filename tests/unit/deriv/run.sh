@@ -3,7 +3,7 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/nnp_work/deriv/unit}
+build=${BUILD_DIR:-$root/build/unit/deriv}
 seed=${SEED:-1}
 alone=${ALONE:-6}
 threads=${THREADS:-3}

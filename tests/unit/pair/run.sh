@@ -4,7 +4,7 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/nnp_work/pair/unit}
+build=${BUILD_DIR:-$root/build/unit/pair}
 seed=${SEED:-1}
 threads=${THREADS:-3}
 
