@@ -27,7 +27,9 @@ Serious
        is forwarded to the read when rows match, and a read meeting a write on
        one macro waits a cycle.
      - unit bench ``tests/unit/deriv`` (every triplet order for 2 to 20
-       members, bit-exact against the model), ``test=workload``
+       members, bit-exact against the model), ``test=workload``, and
+       ``test=mixed`` with back-to-back atoms of four angular members, the one
+       shape that reads a row two triplets after its last write
    * - R2
      - One descriptor port set per side must serve two lanes, so 1,026 nets run
        along a 12 um channel with 770 tracks before the multicast.
@@ -60,7 +62,7 @@ Serious
      - A core reset in mid-atom misframes both streams.
      - ``atom_first`` and ``force_first``, and the writer drops beats until a
        header after a reset.
-     - ``test=reset_core``
+     - ``test=core_reset``
    * - R8
      - The A0 hold margin equals the B0 uncertainty step, so B0 would touch
        every repaired path.
@@ -78,14 +80,14 @@ Serious
        and an AXI reset alone can leave the weight group count out of step.
      - Accesses caught by a core reset are answered SLVERR. Either reset clears
        the staging register, and software rewrites a group from quarter 0.
-     - ``test=reset_core``, ``test=reset_axi``
+     - ``test=core_reset``, ``test=axi_reset``
    * - W3
      - An AXI clock gate held open in reset clocks the AXI domain at 678 ps,
        which sign-off never times.
      - Only ``axi_clk_en`` opens the gate in functional mode. The AXI reset is
        held for two ``axi_clk`` edges after release, and the core ignores the
        slave meanwhile.
-     - ``test=reset_axi`` (with ``axi_clk_en`` low in reset), clock
+     - ``test=axi_reset`` (with ``axi_clk_en`` low in reset), clock
        constraints
    * - A1
      - The first trial synthesis of ``nnp_desc`` gave about 365,000 cells, five
@@ -101,7 +103,7 @@ Serious
      - A reset synchronizer that asserts at once reaches running synchronous
        logic inside its setup window.
      - Assertion passes through the same two flops as release.
-     - crossings check at sign-off (not yet run), ``test=reset_core``
+     - crossings check at sign-off (not yet run), ``test=core_reset``
 
 Minor
 -----
@@ -129,7 +131,7 @@ Minor
    * - M4
      - A fixed-priority gradient arbiter reorders atoms.
      - Gradient streams are taken in dispatch rotation.
-     - ``test=backpressure``
+     - ``test=stalls``
    * - M5
      - Registered handshakes at crossings send a word twice or drop one.
      - Credits at every partition crossing.
@@ -137,17 +139,17 @@ Minor
    * - M6
      - A registered AWREADY accepts a write during a core reset.
      - The AXI side sees the core reset and holds its readies low.
-     - ``test=reset_core``
+     - ``test=core_reset``
    * - M7
      - A long core reset stalls the AXI master.
      - None. No port may take a transfer while the logic behind it is in reset,
        and :doc:`interface` states it.
-     - ``test=reset_core``
+     - ``test=core_reset``
    * - M8
      - An AXI reset with ``axi_clk_en`` low never clocks the AXI flops.
      - The AXI outputs are gated off from the core domain until two
        ``axi_clk`` edges after release (replacing the gate held open, see W3).
-     - ``test=reset_axi``
+     - ``test=axi_reset``
    * - M9
      - A weight write between the forward and reverse passes gives forces of no
        network.
