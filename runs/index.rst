@@ -107,3 +107,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - not run
      - not run
      - 2,346 (own cells)
+   * - :doc:`mutants`
+     - c156a5d
+     - tile, RTL
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30, 19 of 20 caught
