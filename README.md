@@ -18,8 +18,8 @@ The specification is in [doc/](doc/): `specification.rst`, `interface.rst`
 
 ## Status
 
-Figures are from the commits that each row names, and from aedde27 where none is named. **The design is not
-signed off.** Every level is synthesized and placed at full size with scan
+Figures are from the commits that each row names, and from aedde27 where none
+is named. **The design is not signed off.** Every level is synthesized and placed at full size with scan
 chains; clock trees, routing, GDS and the full sign-off run are not done yet.
 
 | target | specification | measured | run |
@@ -37,7 +37,7 @@ chains; clock trees, routing, GDS and the full sign-off run are not done yet.
 | cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,304, `nnp_desc` 253,019 (0b5f930), top 7,825 | [synthesis](runs/synthesis-first.rst) |
 | static IR drop | 2.5% a rail | not run | open |
 | hold buffers after the ECO | under 7% of cell area | not run | open |
-| sign-off | SIGNOFF PASS at every level | lock, design and bench pass; mutants in CI; the rest not run | open |
+| sign-off | SIGNOFF PASS at every level | lock, design and bench pass at every level; mutants 29 of 30 and 19 of 20 (c156a5d); early runs pass on the placed levels; the rest not run | [mutants](runs/mutants.rst) |
 
 Closed: the specification and the review table, the reference model, the RTL of
 every unit at full size, the top-level testbench (eight runs, all passing),
@@ -68,7 +68,9 @@ top and `--only lock,design,bench` on the partitions, the four-state reset check
 the layout flow at full size through placement at every level, the floorplan
 check (and its failing case), and `signoff run --early` on each placed level.
 `make place LEVEL=nnp_lane` (or `nnp_desc`, `nnp_tile`) runs one level through
-placement, and `make all` all three.
+placement, and `make all` all three. On this 15-core machine `make ci` takes
+about 40 minutes, most of it the mutation check and the placement of
+`nnp_desc`.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
