@@ -50,3 +50,10 @@ Survivors
 
 Result at the last run: 29 of 30 over all modules (bar 26) and 19 of 20 in
 control logic (bar 14).
+
+Coverage
+--------
+
+The same eight runs reach 99.0% of the RTL's lines and 98.3% of its branches
+(``signoff run --only coverage`` on the top, at 94b7aba), against bars of 90%.
+Coverage joins CI at RTL freeze, which is not declared yet.
