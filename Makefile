@@ -26,7 +26,7 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
 
-.PHONY: synth floorplan pins pdn scan place report picture abstract check check-cases all clean ci
+.PHONY: synth floorplan pins pdn scan place cts groute route gds report picture abstract check check-cases all clean ci
 .DELETE_ON_ERROR:
 
 synth: $(B)/synth.v
@@ -35,6 +35,10 @@ pins: $(B)/2_pins.odb
 pdn: $(B)/3_pdn.odb
 scan: $(B)/4_scan.odb
 place: $(B)/7_dplace.odb $(B)/7_dplace.summary.rpt
+cts: $(B)/8_cts.odb
+groute: $(B)/9_groute.odb
+route: $(B)/11_repair.odb
+gds: $(B)/$(LEVEL).gds
 report: $(B)/7_dplace.summary.rpt
 picture: $(B)/7_dplace.png
 abstract: $(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib $(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib
@@ -58,6 +62,28 @@ $(B)/6_stitch.odb: $(B)/5_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call layout,$(LEVEL),flow/scan_stitch.tcl,$(B)/scan_stitch.log)
 $(B)/7_dplace.odb: $(B)/6_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call layout,$(LEVEL),flow/detail_place.tcl,$(B)/detail_place.log)
+$(B)/8_cts.odb: $(B)/7_dplace.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/cts.tcl,$(B)/cts.log)
+$(B)/9_groute.odb: $(B)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/global_route.tcl,$(B)/global_route.log)
+$(B)/10_droute.odb: $(B)/9_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/detail_route.tcl,$(B)/detail_route.log)
+$(B)/11_repair.odb: $(B)/10_droute.odb flow/routed_repair.tcl $(FLOW_COMMON)
+	$(call layout,$(LEVEL),flow/routed_repair.tcl,$(B)/routed_repair.log)
+
+# GDS
+# The cells' layouts are merged by KLayout. The SRAMs have none in the kit and stay as their abstracts.
+KIT = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x256 fakeram7_128x64,$(KIT)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_nnp_tile = build/nnp_lane/nnp_lane.lef build/nnp_desc/nnp_desc.lef
+GDS_CELLS_nnp_tile = build/nnp_lane/nnp_lane.gds build/nnp_desc/nnp_desc.gds
+$(B)/$(LEVEL).gds: $(B)/11_repair.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_path=$(B)/11_repair.def -rd out=$@ \
+		-rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))" -rd gds="$(GDS_CELLS) $(GDS_CELLS_$(LEVEL))" \
+		-rd empty='fake.*' > $(B)/gds.log 2>&1
+
 $(B)/7_dplace.summary.rpt: $(B)/7_dplace.odb flow/report.tcl
 	$(call layout,$(LEVEL),flow/report.tcl,$(B)/report.log)
 $(B)/7_dplace.png: $(B)/7_dplace.odb flow/picture.tcl
@@ -65,9 +91,9 @@ $(B)/7_dplace.png: $(B)/7_dplace.odb flow/picture.tcl
 
 # PARTITION VIEWS
 # One session for each corner, so a view never takes another corner's delays. The LEF comes with SS.
-$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib: $(B)/7_dplace.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib: $(B)/11_repair.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
 	CORNER=SS $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.SS.log)
-$(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/7_dplace.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+$(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/11_repair.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
 	CORNER=$* $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.$*.log)
 
 # The outline of the lane sets the height of nnp_desc, and both partitions' views set the tile.
@@ -82,6 +108,11 @@ build/nnp_lane/nnp_lane.lef build/nnp_lane/nnp_lane.SS.lib &: FORCE
 	$(MAKE) abstract LEVEL=nnp_lane
 build/nnp_desc/nnp_desc.lef build/nnp_desc/nnp_desc.SS.lib &: FORCE
 	$(MAKE) abstract LEVEL=nnp_desc
+$(B)/$(LEVEL).gds: $(GDS_CELLS_nnp_tile)
+build/nnp_lane/nnp_lane.gds: FORCE
+	$(MAKE) gds LEVEL=nnp_lane
+build/nnp_desc/nnp_desc.gds: FORCE
+	$(MAKE) gds LEVEL=nnp_desc
 endif
 FORCE:
 

@@ -8,18 +8,24 @@ foreach file [cell_libraries $corner] {
 foreach file $macro_libs {
     read_liberty $file
 }
-read_db $build/7_dplace.odb
+read_db $build/11_repair.odb
 
-# The view is written without the ports' driving cells, which would otherwise be counted into every arc.
+# The view is written without the ports' driving cells, which would otherwise be counted into every arc,
+# and without derates and uncertainty, which the top applies to the partition's arcs itself.
 set source [open constraints/$level.func.sdc]
 set lines [split [read $source] \n]
 close $source
-set sdc [open $build/abstract.sdc w]
-puts $sdc [join [lsearch -all -inline -not $lines {set_driving_cell *}] \n]
+foreach command {set_driving_cell set_timing_derate set_clock_uncertainty} {
+    set lines [lsearch -all -inline -not $lines "$command *"]
+}
+set sdc [open $build/abstract.$corner.sdc w]
+puts $sdc [join $lines \n]
 close $sdc
-read_sdc $build/abstract.sdc
+set ::clock_tree_built 1
+read_sdc $build/abstract.$corner.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
 if {$corner eq "SS"} {

@@ -32,6 +32,29 @@ proc load_stage {stage} {
     set_dont_use $dont_use_cells
 }
 
+# Slow and fast corners in one session, for the repairs after the clock tree. The SRAM views are
+# typical only and stand in both. A partition's view is the one written for the corner.
+proc load_corners {stage {tree_built 0}} {
+    global build level platform dont_use_cells macro_libs
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach file [cell_libraries $corner] {
+            read_liberty -corner $corner $file
+        }
+        foreach file $macro_libs {
+            read_liberty -corner $corner [regsub {\.SS\.lib$} $file .$corner.lib]
+        }
+    }
+    read_db $build/$stage.odb
+    set ::clock_tree_built $tree_built
+    read_sdc constraints/$level.func.sdc
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $platform/setRC.tcl
+    set_dont_use $dont_use_cells
+}
+
 proc save_stage {stage} {
     global build
     write_db $build/$stage.odb

@@ -2,7 +2,9 @@ source flow/common.tcl
 load_stage 6_stitch
 
 # REPAIR
-# scan_en is held by case analysis in func, so its net is buffered only when asked by name.
+# Every switching port gets a buffer of its own next to its pin. scan_en is held by case analysis in
+# func, so its net is buffered only when asked by name.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup

@@ -42,3 +42,30 @@ set scan_twins {
     DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
     DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
 }
+
+# CLOCK TREE
+# LVT buffers, with the leaves kept sharper than the 90 ps limit on clock nets.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_leaf_slew 60
+set sram_clock_lead 40
+
+# REPAIR MARGINS
+# Hold is kept 12 ps clear at FF so that the B0 step of 5 ps, and the 4 to 6 ps that flat timing reads
+# worse than a block alone, stay inside the margin.
+set setup_margin 5
+set hold_margin 12
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING
+# M2 carries the cells' own pins and the rails' vias, so it gets less of its capacity.
+set route_adjustment 0.20
+set route_adjustment_m2 0.40
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+# Each threshold flavour has its own fillers, since implants must not change inside a gap.
+set fill_cells {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

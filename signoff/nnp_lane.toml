@@ -3,6 +3,8 @@ design = "designs/nnp_lane.json"
 
 [files]
 synth = "build/nnp_lane/synth.v"
+def = "build/nnp_lane/11_repair.def"
+gds = "build/nnp_lane/nnp_lane.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,17 @@
+source flow/common.tcl
+load_corners 9_groute 1
+set_thread_count $route_threads
+
+# FILL
+# Fillers and decaps go in ahead of the router, so that it sees their metal.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+global_route -congestion_report_file $build/10_droute.congestion.rpt
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $build/10_droute.drc.rpt -droute_end_iter 64 -verbose 1
+
+save_stage 10_droute
