@@ -351,8 +351,17 @@ module nnp_desc_deriv (
   end
 
   // CHECKS
+  // A simulation may start from any state, so the checks wait until a reset has been seen.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(pair_begin && !pair_slot_ready));
       assert (!(sc_free && free_slots[sc_free_slot]));
       assert (!(ang_take && ang_index[0] && !hold_valid));

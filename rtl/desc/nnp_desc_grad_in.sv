@@ -64,8 +64,17 @@ module nnp_desc_grad_in (
   assign idle = &empty;
 
   // CHECKS
+  // A simulation may start from any state, so the checks wait until a reset has been seen.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (int n = 0; n < 4; n++) begin
         assert (!(grad_valid[n] && full[n]));
       end

@@ -262,8 +262,17 @@ module nnp_desc_output (
   assign idle = !info_valid && !converting && !word_full && book_empty;
 
   // CHECKS
+  // A simulation may start from any state, so the checks wait until a reset has been seen.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       if (take) begin
         assert (info_valid && tri_valid);
         assert (info_book[28:26] == tri_slot);

@@ -32,7 +32,17 @@ module nnp_desc_pair_queue #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> !out_valid);
+  // CHECKS
+  // A simulation may start from any state, so the checks wait until a reset has been seen.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) push |-> !out_valid);
 
   assign full = out_valid;
   assign empty = !out_valid;

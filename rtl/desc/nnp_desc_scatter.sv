@@ -834,8 +834,17 @@ module nnp_desc_scatter (
                 && (credit == 2'd2) && !grad_full && (beat_count == 3'd0);
 
   // CHECKS
+  // A simulation may start from any state, so the checks wait until a reset has been seen.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(sc_rsp_valid && tag_empty));
       assert (!(word_push && word_full));
       assert (!(force_out_valid && out_full));

@@ -463,8 +463,17 @@ module nnp_desc_triplet (
   end
 
   // CHECKS
+  // A simulation may start from any state, so the checks wait until a reset has been seen.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(k_read && k_write && stage[READ_STAGE].k[1:0] == stage[WRITE_STAGE].k[1:0]));
       assert (!(k_read && j_write && stage[READ_STAGE].k[1:0] == stage[ROW_STAGE].j[1:0]));
       assert (!(k_write && j_write && stage[WRITE_STAGE].k[1:0] == stage[ROW_STAGE].j[1:0]));

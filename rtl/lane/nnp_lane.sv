@@ -333,13 +333,22 @@ module nnp_lane #(
   );
 
   // CHECKS
+  // A simulation may start from any state, so the checks wait until a reset has been seen.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   property no_write_in_atom;
-    @(posedge clk) disable iff (!reset_n) wt_wr_valid_q |-> !word_valid;
+    @(posedge clk) disable iff (!reset_n || !checks_armed) wt_wr_valid_q |-> !word_valid;
   endproperty
   assert property (no_write_in_atom);
 
   property one_descriptor_credit;
-    @(posedge clk) disable iff (!reset_n) desc_valid_q |-> !desc_full;
+    @(posedge clk) disable iff (!reset_n || !checks_armed) desc_valid_q |-> !desc_full;
   endproperty
   assert property (one_descriptor_credit);
 

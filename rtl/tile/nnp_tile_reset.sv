@@ -73,13 +73,22 @@ module nnp_tile_reset (
 
   // CHECKS
   // The multicycle paths from the gates to the AXI outputs rest on these.
+  // A simulation may start from any state, so the checks wait until a reset has been seen.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   property valid_opens_on_axi_edge;
-    @(posedge clk) !axi_valid_open && open_next |-> axi_clk_en;
+    @(posedge clk) disable iff (!checks_armed) !axi_valid_open && open_next |-> axi_clk_en;
   endproperty
   assert property (valid_opens_on_axi_edge);
 
   property ready_opens_on_axi_edge;
-    @(posedge clk) !axi_ready_open && ready_next |-> axi_clk_en;
+    @(posedge clk) disable iff (!checks_armed) !axi_ready_open && ready_next |-> axi_clk_en;
   endproperty
   assert property (ready_opens_on_axi_edge);
 
