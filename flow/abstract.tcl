@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 read_sdc $build/abstract.$corner.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $build/abstract.$corner.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
 if {$corner eq "SS"} {

@@ -36,8 +36,9 @@ proc load_stage {stage} {
 # typical only and stand in both. A partition's view is the one written for the corner.
 proc load_corners {stage {tree_built 0}} {
     global build level platform dont_use_cells macro_libs
-    define_corners SS FF
-    foreach corner {SS FF} {
+    set ::corners {SS FF}
+    define_corners {*}$::corners
+    foreach corner $::corners {
         foreach file [cell_libraries $corner] {
             read_liberty -corner $corner $file
         }
@@ -53,6 +54,27 @@ proc load_corners {stage {tree_built 0}} {
     }
     source $platform/setRC.tcl
     set_dont_use $dont_use_cells
+}
+
+# Extraction on routed wires. The rules file carries no via resistance, so the cut layers take the
+# kit's values, the same that the estimates use (setRC.tcl gives them in kilohms). The timer reads the
+# result back from SPEF, for every corner that is loaded.
+proc extract_routed {spef} {
+    global platform
+    set tech [ord::get_db_tech]
+    foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [$tech findLayer $cut] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    if {[info exists ::corners]} {
+        foreach corner $::corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
 }
 
 proc save_stage {stage} {

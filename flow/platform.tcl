@@ -54,7 +54,10 @@ set sram_clock_lead 40
 # Hold is kept 12 ps clear at FF so that the B0 step of 5 ps, and the 4 to 6 ps that flat timing reads
 # worse than a block alone, stay inside the margin.
 set setup_margin 5
+set routed_setup_margin 10
 set hold_margin 12
+# Slew is repaired to within 25% of the 150 ps limit, which leaves few nets above the B0 limit of 110 ps.
+set slew_margin 25
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING

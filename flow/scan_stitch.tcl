@@ -195,7 +195,8 @@ foreach hop $hops {
         set iterms [$old getITerms]
         if {[llength $iterms] == 1} {
             set driver [[lindex $iterms 0] getInst]
-            if {[string match TIE* [[$driver getMaster] getName]]} {
+            # Synthesis may drive the tied output through a buffer of its own, which goes too.
+            if {[regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
                 odb::dbInst_destroy $driver
             }
         }

@@ -3,6 +3,8 @@ design = "designs/nnp_desc.json"
 
 [files]
 synth = "build/nnp_desc/synth.v"
+def = "build/nnp_desc/11_repair.def"
+gds = "build/nnp_desc/nnp_desc.gds"
 
 [[mode]]
 name = "func"
@@ -47,3 +49,12 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# SCAN
+# Chains are stitched by the layout flow. The RTL ties scan_out low, so equivalence is judged in
+# functional mode and the chains are flushed by the project's own scan shift simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

@@ -49,3 +49,12 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# SCAN
+# Chains are stitched by the layout flow. The RTL ties scan_out low, so equivalence is judged in
+# functional mode and the chains are flushed by the project's own scan shift simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/nnp_tile/synth.v"
+def = "build/nnp_tile/11_repair.def"
+gds = "build/nnp_tile/nnp_tile.gds"
 
 [[mode]]
 name = "func"
@@ -46,14 +48,25 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # HARDENED PARTITIONS
-# Views written by the layout flow from each partition's placed database, one
+# Views written by the layout flow from each partition's routed database, one
 # corner a session.
 [[macro]]
 name = "nnp_desc"
 lef = "build/nnp_desc/nnp_desc.lef"
+gds = "build/nnp_desc/nnp_desc.gds"
 lib = { slow = "build/nnp_desc/nnp_desc.SS.lib", typical = "build/nnp_desc/nnp_desc.TT.lib", fast = "build/nnp_desc/nnp_desc.FF.lib" }
 
 [[macro]]
 name = "nnp_lane"
 lef = "build/nnp_lane/nnp_lane.lef"
+gds = "build/nnp_lane/nnp_lane.gds"
 lib = { slow = "build/nnp_lane/nnp_lane.SS.lib", typical = "build/nnp_lane/nnp_lane.TT.lib", fast = "build/nnp_lane/nnp_lane.FF.lib" }
+
+# SCAN
+# Chains are stitched by the layout flow. The RTL ties scan_out low, so equivalence is judged in
+# functional mode and the chains are flushed by the project's own scan shift simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
