@@ -8,7 +8,10 @@ foreach file [cell_libraries $corner] {
 foreach file $macro_libs {
     read_liberty $file
 }
-read_db $build/11_repair.odb
+# The views come from the routed database. A partition that has not routed yet can give early views
+# from its clock tree stage, with estimated wires.
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "11_repair"}]
+read_db $build/$stage.odb
 
 # The view is written without the ports' driving cells, which would otherwise be counted into every arc,
 # and without derates and uncertainty, which the top applies to the partition's arcs itself.
@@ -25,7 +28,11 @@ set ::clock_tree_built 1
 read_sdc $build/abstract.$corner.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_routed $build/abstract.$corner.spef
+if {$stage in {10_droute 11_repair}} {
+    extract_routed $build/abstract.$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/$level.$corner.lib
 if {$corner eq "SS"} {
