@@ -1,0 +1,2 @@
+read_db build/$::env(LEVEL)/$::env(STAGE).odb
+write_verilog $::env(NETLIST)
