@@ -312,3 +312,52 @@ flop nearest its scan output. In the tile each chain runs through the
 partitions as the RTL connects them, and every top flop joins the hop between
 two scan ports that it lengthens least. No chain ends on a synchronizer's first
 stage. SDFH has only QN, so the chains invert.
+
+Checks after routing
+--------------------
+
+The sign-off run times the top with the partitions as their Liberty views, so
+it never sees a partition's own paths as the top drives them. We therefore also
+time the tile flat. The top is linked with the final netlists of ``nnp_desc``
+and of the four lane copies, each level's extracted parasitics are read under
+its instance, and the top's functional constraints are applied with the clocks
+propagated through the built trees. Setup is timed at SS and hold at FF, one
+corner in each session. Each run reports WNS and TNS, the worst paths, and the
+worst path between each pair of regions, where a region is the top or one
+partition instance. A level can be timed alone in the same way, with its ports
+as the boundary. ``make flat-timing`` fails on a negative slack unless
+``signoff/pending`` holds a row ``LEVEL/flat_timing`` with its reason.
+
+``make targets-check`` holds each level's final DEF to the targets below. The
+DEF must be the one that the level's sign-off report was made from, and the
+flat runs must be newer than that report. Fill, decap and tap cells are left
+out of every count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measured
+     - limit
+   * - SLVT share
+     - ``*_ASAP7_75t_SL`` cells over all standard cells of the level
+     - at most 28%
+   * - hold buffers
+     - area of the HB cells and of the buffers that hold repair inserts
+       (``hold`` and a number), over the standard-cell area
+     - at most 7% after B0 (printed at A0)
+   * - channels
+     - gap between the facing edges of two partitions with nothing between
+       them, in the top's DEF
+     - at most 12 um
+   * - B0 step
+     - hold endpoints within 10 ps at FF and data nets above 110 ps at SS, from
+       the flat runs
+     - at most 3% of the level's instances
+
+The hold endpoints are counted within 10 ps because B0 adds 5 ps of hold
+uncertainty and flat timing reads up to 5 ps worse than a block alone. An
+endpoint counts in the level that holds it. A net's transition is the worst at
+any of its loads off the clock network, and the net counts in the level of its
+driver. A partition counts an item once for all its copies, from its own flat
+run and from the top's.

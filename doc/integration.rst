@@ -26,6 +26,47 @@ Resets
 * ``axi_clk_en`` may be low during an AXI reset. The AXI outputs stay low until
   two ``axi_clk`` edges have passed after the release.
 
+Scan chains
+-----------
+
+Every level has eight chains, each from ``scan_in[c]`` to ``scan_out[c]``. They
+shift on the rising edge of ``clk`` while ``scan_en`` is high. No flop resets
+asynchronously, so the resets may stay released during shift. At the tile
+``scan_en`` also holds the AXI clock gate open, so ``axi_clk_en`` has no effect in
+shift.
+
+The scan flop has only an inverting output, so every flop passes its bit on
+inverted. A chain of odd length returns its load inverted at ``scan_out``, and
+a chain of even length returns it unchanged. Buffers and inverters between the
+flops come in pairs and do not change this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chain lengths
+     - inverted at ``scan_out``
+   * - ``nnp_lane``
+     - 9,472
+     - 1,184 on every chain
+     - none
+   * - ``nnp_desc``
+     - 39,086
+     - 4,885 on chains 0 and 4, 4,886 on the others
+     - chains 0 and 4
+   * - ``nnp_tile``
+     - 79,951
+     - 9,994 on chain 0, 9,995 on chains 1 to 3, 9,993 on chains 4 to 7
+     - chains 1 to 7
+
+At the tile, chain ``c`` runs through about 73 of the top's own flops, then
+chain ``c`` of ``u_desc`` and ``u_lane0``, one top flop, ``u_lane1``, about 156
+top flops, ``u_lane2`` and ``u_lane3``, and about 143 top flops before
+``scan_out[c]``. The top's own flops are shared out by placement, so the tile's
+lengths can move by a few flops between layouts. The lengths above are those of
+the placed databases, and ``make scan-check`` reports them for any stage.
+
 Software
 --------
 
