@@ -16,18 +16,33 @@ foreach lane {0 1 2 3} {
 }
 
 # ATOM AND FORCE (WEST, MIDDLE)
-# They come from the top's west strip through the channel between the two west lanes.
+# They come from the top's west strip straight through the channel between the two west lanes, so
+# every pin stands within the channel's height, on every M4 and M6 track, and no wire has to turn in
+# the vertical channel, where the lanes' crossings and the multicast wires run.
 set middle {atom_valid atom_first atom_ready force_valid force_first force_ready}
 foreach pattern {atom_data[*] force_data[*]} {
     foreach port [lsort -dictionary [get_ports $pattern]] {
         lappend middle [get_name $port]
     }
 }
-set y [expr {$die_height / 2 + ([llength $middle] - 1) * $crossing_pitch / 2}]
+set band_low [expr {$die_height / 2 - $channel / 2 + 0.5}]
+set band_high [expr {$die_height / 2 + $channel / 2 - 0.5}]
+set slots {}
+foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
+    for {set y [expr {$offset + ceil(($band_low - $offset) / $pitch) * $pitch}]} {$y <= $band_high} {set y [expr {$y + $pitch}]} {
+        lappend slots [list $y $layer]
+    }
+}
+if {[llength $slots] < [llength $middle]} {
+    error "[llength $middle] atom and force pins, but only [llength $slots] tracks within the channel"
+}
+set slots [lsort -real -decreasing -index 0 $slots]
+set step [expr {double([llength $slots]) / [llength $middle]}]
+set i 0
 foreach name $middle {
-    set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
-    place_pin -pin_name $name -layer $crossing_layer -location [list 0.0 $y] -force_to_die_boundary
-    set y [expr {$y - $crossing_pitch}]
+    lassign [lindex $slots [expr {int($i * $step)}]] y layer
+    place_pin -pin_name $name -layer $layer -location [list 0.0 $y] -force_to_die_boundary
+    incr i
 }
 
 # PARAMETERS, STATUS, RESET, CLOCK AND SCAN (SOUTH)

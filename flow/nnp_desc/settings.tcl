@@ -17,4 +17,5 @@ set scan_chains 8
 set async_inputs {}
 
 # PLACEMENT
+set place_routability 1
 set place_density 0.70

@@ -18,4 +18,5 @@ set scan_chains 8
 set async_inputs {}
 
 # PLACEMENT
+set place_routability 0
 set place_density 0.70

@@ -30,12 +30,24 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -co
 source $platform/openRoad/make_tracks.tcl
 
 # PLACEMENT
-# Every lane's pin edge faces nnp_desc, with its descriptor pins at the tile's middle row.
-set west $strip
-set middle [expr {$strip + $lane_width + $channel}]
-set east [expr {$middle + $desc_width + $channel}]
+# Every lane's pin edge faces nnp_desc, with its descriptor pins at the tile's middle row. Blocks are
+# placed on the 48 nm grid that place_macro keeps, each rounded down so that no channel comes out wider
+# than specified.
+set grid 0.048
+set west [expr {floor($strip / $grid) * $grid}]
+set middle [expr {floor(($west + $lane_width + $channel) / $grid) * $grid}]
+set east [expr {floor(($middle + $desc_width + $channel) / $grid) * $grid}]
 set upper [expr {$strip + $lane_height + $channel}]
 place_macro -macro_name [get_full_name $partition] -location [list $middle $strip] -orientation R0
 foreach lane $lanes x [list $west $west $east $east] y [list $strip $upper $strip $upper] orient {R0 MX MY R180} {
     place_macro -macro_name $lane -location [list $x $y] -orientation $orient
+}
+
+# CHANNEL BLOCKAGES
+# The channels between the two lanes of a side carry the atom and force streams straight across on M4
+# and M6. No cell stands there, so no buffer takes tracks from them.
+set dbu [$block getDbUnitsPerMicron]
+foreach x0 [list $west [expr {$east}]] x1 [list [expr {$west + $lane_width}] [expr {$east + $lane_width}]] {
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($strip + $lane_height) * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($upper * $dbu)}]
 }

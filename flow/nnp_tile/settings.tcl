@@ -21,4 +21,5 @@ set scan_chains 8
 set async_inputs {rst_n axi_rst_n}
 
 # PLACEMENT
+set place_routability 0
 set place_density 0.60
