@@ -99,6 +99,19 @@ Serious
        finite-difference and continuity tests of the model as its cases.
      - model tests (forces against finite differences), ``test=workload``,
        synthesis run record
+   * - A2
+     - ``nnp_desc`` synthesized to about 253,000 cells, and sign-off of one
+       level fits about 110,000 on this machine. The pair stage alone came to
+       65,966 cells, although its three radial lanes and its angular unit took
+       records in only 128 of every 200 cycles.
+     - The pair stage takes a record every five cycles. Its three lanes compute
+       the radial functions in phases 0 to 3 and the angular factors in phase
+       4, the root and reciprocal use two units each, and the squares and cubes
+       of the cutoff share one multiplier. The stage comes to 49,786 cells and
+       190 cycles for 32 records.
+     - unit bench ``tests/unit/pair`` (every word bit-exact against the
+       model), ``test=workload`` at 200 cycles an atom, run record "Pair stage
+       at five cycles a record"
    * - W4
      - A reset synchronizer that asserts at once reaches running synchronous
        logic inside its setup window.

@@ -18,11 +18,12 @@ An atom moves through the tile in this order:
 
 #. The header and the record beats arrive on the west edge. The atom writer
    stores up to 32 records in the neighbor-record SRAM.
-#. The pair stage reads one record a cycle. It computes the distance, the unit
-   vector, the cutoff function, the 12 radial functions of the neighbor's element
-   with their derivatives, and the two angular radial factors. It writes one
-   radial derivative word a record to the derivative buffer and one per-pair term
-   for each neighbor inside the angular cutoff to the per-pair SRAM.
+#. The pair stage reads one record every five cycles. It computes the distance,
+   the unit vector, the cutoff function, the 12 radial functions of the
+   neighbor's element with their derivatives, and the two angular radial
+   factors. It writes one radial derivative word a record to the derivative
+   buffer and one per-pair term for each neighbor inside the angular cutoff to
+   the per-pair SRAM.
 #. The triplet stage walks the pairs of the angular set, one triplet a cycle, and
    accumulates the 16 angular functions and their derivative rows.
 #. The 64 descriptors leave ``nnp_desc`` as one 1,024-bit BF16 word, on the port
@@ -123,7 +124,7 @@ rows use five addresses and a row is read and written in one cycle. Of the 96
 words of a slot, 32 radial and 60 angular are used.
 
 An atom holds its slot from the start of its pair stage to the end of its force
-scatter, about 157 + 200 + 750 + 150 cycles plus the waits for dispatch, so at
+scatter, about 190 + 200 + 750 + 150 cycles plus the waits for dispatch, so at
 one atom per 200 cycles about seven atoms hold slots at once. The 64 addresses of
 a macro give eight slots of eight addresses. Six slots of ten addresses, as first
 planned, held the tile to one atom per 266 cycles in the workload run.
@@ -175,9 +176,16 @@ A lane needs 10,848 multiply-accumulates an atom, forward and reverse, so at
 ``C`` columns about 10,850 / C cycles plus about 70 cycles of fill between layers.
 At 16 columns that is about 750 cycles, and four lanes give one atom every 188
 cycles. The triplet stage needs 190 cycles for 20 angular neighbors and the pair
-stage needs about 130 for 32 records, overlapped with the triplet stage of the
+stage needs 190 for 32 records, overlapped with the triplet stage of the
 previous atom. The tile therefore sustains one atom per 200 cycles at 16 columns,
 and the figure scales as 16 / C for smaller counts (267 at 12, 400 at 8).
+
+Three lanes of the pair stage compute the 12 radial functions in phases 0 to 3
+of a record and the two angular factors in phase 4. The squares, the cutoff
+chain, the root, the reciprocal and the unit vector run on shared units in the
+turns of a record. An atom of 32 records takes 160 cycles of issue and about 30
+of pipeline. The workload run holds 200 cycles an atom while the pair stage
+takes up to about 195, so a sixth cycle a record (about 222) does not fit.
 
 The workload run of the testbench measures the figure. It prints
 ``FIGURE cycles_per_atom`` and ``FIGURE lane_columns``.

@@ -117,3 +117,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      -
      -
      - 29 of 30, 19 of 20 caught
+   * - :doc:`pair-rate`
+     - (this change)
+     - ``nnp_desc`` pair stage
+     - synthesis, testbench
+     - about +4 (estimate)
+     -
+     -
+     -
+     -
+     - 65,966 to 49,786 cells

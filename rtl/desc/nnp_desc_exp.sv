@@ -1,9 +1,11 @@
 // Table exponential exp(-a) with linear interpolation, three stages.
-module nnp_desc_exp (
+module nnp_desc_exp #(
+  parameter int COPIES = 1               // result registers, to share out a wide fan-out
+) (
   input  logic        clk,
   input  logic        enable,
-  input  logic [16:0] arg,     // a, LSB 2^-12; callers saturate a >= 65536 to 65536
-  output logic [16:0] result   // exp(-a), LSB 2^-16, three enabled cycles after arg
+  input  logic [16:0] arg,               // a, LSB 2^-12; callers saturate a >= 65536 to 65536
+  output logic [COPIES-1:0][16:0] result  // exp(-a), LSB 2^-16, three enabled cycles after arg
 );
 
   // LOOKUP
@@ -49,7 +51,9 @@ module nnp_desc_exp (
   // A saturated argument leaves base 0 and its fraction 0, so no drop either.
   always_ff @(posedge clk) begin
     if (enable) begin
-      result <= base_q - {5'd0, drop_q};
+      for (int c = 0; c < COPIES; c++) begin
+        result[c] <= base_q - {5'd0, drop_q};
+      end
     end
   end
 

@@ -57,13 +57,13 @@ module nnp_desc_pair (
 
   localparam int CONTEXTS = 8;       // records in flight stay under 8
   localparam int ANGULAR_MAX = 20;
-  localparam int FLOW_STAGES = 17;
+  localparam int TURNS = 5;
+  localparam int FLOW_STAGES = 15;
   localparam int LANE_STAGES = 12;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     WAIT_ATOM,
-    RUN,
-    FINISH
+    RUN
   } state_t;
 
   state_t state;
@@ -90,17 +90,21 @@ module nnp_desc_pair (
   endfunction
 
   // STALL
-  // The pipeline holds only while a record is about to leave the lanes and an
-  // output register still has the word before it. Words are four cycles
-  // apart, so one register for each output is enough.
+  // The pipeline holds while a record is about to leave the lanes and an
+  // output register still has the word before it. Words are five cycles
+  // apart, so one register for each output is enough. The radial sums are the
+  // atom info of the atom before, so the first record of an atom also waits
+  // at the lane output until that info has been taken.
   logic rad_full;
   logic ang_full;
   logic ang_empty;
   logic rad_empty;
-  logic word_due;
+  logic radial_due;
+  logic term_due;
+  logic sums_held;
   logic advance;
 
-  assign advance = !(word_due && (rad_full || ang_full));
+  assign advance = !((radial_due && rad_full) || (term_due && ang_full) || sums_held);
 
   // ATOM CONTROL
   logic [1:0]  atom_buffer;
@@ -109,19 +113,22 @@ module nnp_desc_pair (
   logic [1:0]  atom_element;
   logic        atom_overflow_total;
   logic [5:0]  issue_next;
-  logic [1:0]  issue_phase;
+  logic [2:0]  issue_phase;
   logic        released;
   logic [5:0]  words_taken;
   logic [4:0]  angular_count;
   logic        overflow_angular;
-  logic        atom_done;
+  logic        lane_valid [LANE_STAGES];
+  logic [2:0]  lane_phase [LANE_STAGES];   // phase of lane stage s+1
+  logic [4:0]  lane_index [LANE_STAGES];
+  logic        first_read;
+  logic        reread;
+  logic [5:0]  rereads;
 
   assign pair_begin = (state == WAIT_ATOM) && stored_valid && pair_slot_ready;
-  assign store_rd_en = (state == RUN) && advance && (issue_phase == 2'd0) && (issue_next != atom_count);
-  assign store_rd_addr = {atom_buffer, issue_next[4:0]};
-  assign stored_ready = (state == RUN) && !released && (issue_next == atom_count);
-  assign atom_done = (state == RUN) && released && (words_taken == atom_count) && rad_empty && ang_empty;
-  assign pair_end = (atom_done || state == FINISH) && !atom_info_valid;
+  assign stored_ready = (state == RUN) && !released && (issue_next == atom_count) && (rereads == atom_count);
+  assign pair_end = (state == RUN) && released && (words_taken == atom_count) && rad_empty && ang_empty
+                    && !lane_valid[LANE_STAGES-1] && !atom_info_valid;
   assign pair_ang_count = angular_count;
   assign idle = (state == WAIT_ATOM) && !atom_info_valid;
 
@@ -129,41 +136,32 @@ module nnp_desc_pair (
     if (!rst_n) begin
       state <= WAIT_ATOM;
       issue_next <= '0;
+      rereads <= '0;
       issue_phase <= '0;
       released <= 1'b0;
       words_taken <= '0;
     end else begin
-      case (state)
-        WAIT_ATOM: begin
-          if (pair_begin) begin
-            state <= RUN;
-          end
-        end
-        RUN: begin
-          if (pair_end) begin
-            state <= WAIT_ATOM;
-          end else if (atom_done) begin
-            state <= FINISH;
-          end
-        end
-        default: begin
-          if (pair_end) begin
-            state <= WAIT_ATOM;
-          end
-        end
-      endcase
+      if (pair_begin) begin
+        state <= RUN;
+      end else if (pair_end) begin
+        state <= WAIT_ATOM;
+      end
 
       if (pair_begin) begin
         issue_next <= '0;
+        rereads <= '0;
         issue_phase <= '0;
         released <= 1'b0;
         words_taken <= '0;
       end else begin
         if (state == RUN && advance) begin
-          issue_phase <= issue_phase + 2'd1;
+          issue_phase <= (issue_phase == 3'(TURNS - 1)) ? 3'd0 : issue_phase + 3'd1;
         end
-        if (store_rd_en) begin
+        if (first_read) begin
           issue_next <= issue_next + 6'd1;
+        end
+        if (reread) begin
+          rereads <= rereads + 6'd1;
         end
         if (stored_ready) begin
           released <= 1'b1;
@@ -185,31 +183,42 @@ module nnp_desc_pair (
     end
   end
 
-  // RECORD CAPTURE
+  // RECORD READS
+  // A record is read at issue phase 0 for the squares and read again at lane
+  // stage 8, in issue phase 4, for the unit vector, so its position is not
+  // kept in flight. The buffer is released after the last second read.
   logic        read_pending;
+  logic        reread_pending;
+  logic [53:0] held_position;
   logic [4:0]  read_index;
   logic        record_valid;
   logic [4:0]  record_index;
   logic [53:0] record_position;
   logic [53:0] square_operand;   // the component to square at bits 17:0
 
-  logic [55:0] context_record [CONTEXTS];   // dx, dy, dz, element
+  logic [1:0]  context_element [CONTEXTS];
   logic        context_in_rad [CONTEXTS];
   logic        context_member [CONTEXTS];
   logic [4:0]  context_angular [CONTEXTS];
 
-  // A record enters the pipeline in the fourth advancing cycle after its read,
-  // whenever the read data came, so records stay four advancing cycles apart.
+  // A record enters the pipeline in the fifth advancing cycle after its read,
+  // whenever the read data came, so records stay five advancing cycles apart.
   logic record_take;
 
-  assign record_take = advance && record_valid && (issue_phase == 2'd0);
+  assign record_take = advance && record_valid && (issue_phase == 3'd0);
+  assign first_read = (state == RUN) && advance && (issue_phase == 3'd0) && (issue_next != atom_count);
+  assign reread = advance && lane_valid[7] && (lane_phase[7] == 3'd0);
+  assign store_rd_en = first_read || reread;
+  assign store_rd_addr = {atom_buffer, reread ? lane_index[7] : issue_next[4:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      reread_pending <= 1'b0;
       record_valid <= 1'b0;
     end else begin
-      read_pending <= store_rd_en;
+      read_pending <= first_read;
+      reread_pending <= reread;
       if (read_pending) begin
         record_valid <= 1'b1;
       end else if (record_take) begin
@@ -219,23 +228,26 @@ module nnp_desc_pair (
   end
 
   always_ff @(posedge clk) begin
-    if (store_rd_en) begin
+    if (first_read) begin
       read_index <= issue_next[4:0];
     end
     if (read_pending) begin
       record_index <= read_index;
       record_position <= store_rd_data[53:0];
-      context_record[read_index[2:0]] <= store_rd_data[55:0];
+      context_element[read_index[2:0]] <= store_rd_data[55:54];
+    end
+    if (reread_pending) begin
+      held_position <= store_rd_data[53:0];
     end
   end
 
-  // The squares take x, y and z in the three turns after the load, also when
-  // the read data arrives in a stalled cycle, so the operand has its own
-  // register that moves only with the pipeline.
+  // The squares take x, y and z in the three turns after the load. The read
+  // data is in record_position by then, also when it arrived in a stalled
+  // cycle, and the operand moves only with the pipeline.
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (issue_phase == 2'd1) begin
-        square_operand <= read_pending ? store_rd_data[53:0] : record_position;
+      if (issue_phase == 3'd2) begin
+        square_operand <= record_position;
       end else begin
         square_operand <= {18'd0, square_operand[53:18]};
       end
@@ -244,7 +256,7 @@ module nnp_desc_pair (
 
   // FLOW CONTROL OF THE RECORD PIPELINE
   // A record is in stage s of the flow with flow_valid[s]. Its operands stay
-  // four cycles, and a stage that works on several values of the record takes
+  // five cycles, and a stage that works on several values of the record takes
   // them in turns: turn k of stage s comes with flow_valid[s+k].
   logic       flow_valid [1:FLOW_STAGES];
   logic [4:0] flow_index [1:FLOW_STAGES];
@@ -272,10 +284,10 @@ module nnp_desc_pair (
   end
 
   // Turn of the value held by stage s. Records enter with issue_phase 1.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [1:0] turn(input int s);
-  /* verilator lint_on UNUSEDSIGNAL */
-    return 2'(issue_phase - 2'(s));
+  function automatic logic [2:0] turn_of(input logic [2:0] phase, input int s);
+    logic [3:0] ahead;
+    ahead = {1'b0, phase} + 4'((TURNS - s % TURNS) % TURNS);
+    return (ahead >= 4'(TURNS)) ? 3'(ahead - 4'(TURNS)) : ahead[2:0];
   endfunction
 
   // SQUARES
@@ -304,9 +316,9 @@ module nnp_desc_pair (
   always_ff @(posedge clk) begin
     if (advance) begin
       case (issue_phase)
-        2'd3: square_total <= square[35:0];
-        2'd0: square_total <= square_total + square[35:0];
-        2'd1: r2_2 <= square_total + square[35:0];
+        3'd4: square_total <= square[35:0];
+        3'd0: square_total <= square_total + square[35:0];
+        3'd1: r2_2 <= square_total + square[35:0];
         default: begin
         end
       endcase
@@ -317,21 +329,19 @@ module nnp_desc_pair (
   // Turn 0 forms x with INV_RC2 and turn 1 forms xa with INV_RCA2 on the same
   // multiplier, and both then share the cutoff chain a cycle apart. Turns 2
   // and 3 form the EXP arguments of the angular factors, with ANG_ETA[a]
-  // shifted up by 4 so that the same bits of the product are kept.
+  // shifted up by 4 so that the same bits of the product are kept. Turn 4
+  // repeats turn 3, and its product is not used.
   logic [17:0] inverse_digits [2][2];   // parameter half b for r2 half h at [h][b]
   logic [35:0] r2_product [2];          // a copy of r2 for each parameter half
   logic [27:0] scaled_part_3 [4];   // r2 half h times parameter half b at [2h+b]
-  logic        too_near_3;
-  logic        too_near_4;
-  logic        too_near_5;
 
   logic [19:0] inverse_square;
 
   always_comb begin
-    case (turn(1))
-      2'd0: inverse_square = {4'd0, inv_rc2};
-      2'd1: inverse_square = inv_rca2;
-      2'd2: inverse_square = {ang_eta[15:0], 4'd0};
+    case (turn_of(issue_phase, 1))
+      3'd0: inverse_square = {4'd0, inv_rc2};
+      3'd1: inverse_square = inv_rca2;
+      3'd2: inverse_square = {ang_eta[15:0], 4'd0};
       default: inverse_square = {ang_eta[31:16], 4'd0};
     endcase
   end
@@ -348,7 +358,7 @@ module nnp_desc_pair (
   // r2 is written once a record, in the cycle of turn 1 when the next value
   // of the square sum is complete, so its copies follow the same rule.
   always_ff @(posedge clk) begin
-    if (advance && issue_phase == 2'd1) begin
+    if (advance && issue_phase == 3'd1) begin
       for (int b = 0; b < 2; b++) begin
         r2_product[b] <= square_total + square[35:0];
       end
@@ -374,9 +384,6 @@ module nnp_desc_pair (
       for (int p = 0; p < 4; p++) begin
         scaled_part_3[p] <= scaled_product[p][27:0];
       end
-      too_near_3 <= (r2_2[35:22] == '0);
-      too_near_4 <= too_near_3;
-      too_near_5 <= too_near_4;
     end
   end
 
@@ -400,8 +407,9 @@ module nnp_desc_pair (
   logic [16:0] angular_argument [4][2];   // by record index modulo 4 and factor
   logic [16:0] argument_4;
 
-  // An entry is read twelve cycles after it is written, and the record four
-  // places later writes it sixteen cycles after, so four entries suffice.
+  // An entry is read fourteen and thirteen cycles after it is written, and the
+  // record four places later writes it twenty cycles after, so four entries
+  // suffice.
   assign argument_4 = (scaled_4[27:16] != '0) ? 17'h10000 : {1'b0, scaled_4[15:0]};
 
   always_ff @(posedge clk) begin
@@ -413,13 +421,13 @@ module nnp_desc_pair (
     end
   end
 
-  logic [16:0] y_pipe [5:10];
+  logic [16:0] y_pipe [5:9];
 
   always_ff @(posedge clk) begin
     if (advance) begin
       inside_5 <= (scaled_4[27:16] == '0);
       y_pipe[5] <= 17'h10000 - {1'b0, scaled_4[15:0]};
-      for (int s = 6; s <= 10; s++) begin
+      for (int s = 6; s <= 9; s++) begin
         y_pipe[s] <= y_pipe[s-1];
       end
     end
@@ -435,7 +443,7 @@ module nnp_desc_pair (
 
   always_ff @(posedge clk) begin
     if (advance && flow_valid[5]) begin
-      in_rad_6 <= !too_near_5 && inside_5;
+      in_rad_6 <= (r2_2[35:22] != '0) && inside_5;
     end
   end
 
@@ -465,32 +473,35 @@ module nnp_desc_pair (
   end
 
   // CUTOFF FUNCTION
-  // y2 and fc of turn 0, ya2 and fca of turn 1. The chain runs late, so y2 is
-  // ready when the root is.
-  logic [25:0] y_squared_low_9;
-  logic [24:0] y_squared_high_9;
-  logic [16:0] y2_10;
-  logic [25:0] y_cubed_low_11;
-  logic [24:0] y_cubed_high_11;
+  // y2 and fc of turn 0, ya2 and fca of turn 1. One multiplier forms the
+  // squares in the cycles of stages 8 and 9 and the cubes in those of stages
+  // 10 and 11, with its operands loaded a cycle ahead. The chain runs late,
+  // so y2 is ready when the root is.
+  logic [16:0] power_base;      // y, then y2
+  logic [16:0] power_y;         // y of the same turn
+  logic [25:0] power_low;
+  logic [24:0] power_high;
   logic [16:0] y2_11;
   logic [16:0] fc_12;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [33:0] y_squared;
-  logic [33:0] y_cubed;
+  logic [33:0] power;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign y_squared = {8'd0, y_squared_low_9} + {y_squared_high_9, 9'd0};
-  assign y_cubed = {8'd0, y_cubed_low_11} + {y_cubed_high_11, 9'd0};
+  assign power = {8'd0, power_low} + {power_high, 9'd0};
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      y_squared_low_9 <= y_pipe[8] * y_pipe[8][8:0];
-      y_squared_high_9 <= y_pipe[8] * y_pipe[8][16:9];
-      y2_10 <= y_squared[32:16];
-      y_cubed_low_11 <= y2_10 * y_pipe[10][8:0];
-      y_cubed_high_11 <= y2_10 * y_pipe[10][16:9];
-      y2_11 <= y2_10;
-      fc_12 <= y_cubed[32:16];
+      if (turn_of(issue_phase, 7) < 3'd2) begin
+        power_base <= y_pipe[7];
+        power_y <= y_pipe[7];
+      end else begin
+        power_base <= power[32:16];
+        power_y <= y_pipe[9];
+      end
+      power_low <= power_base * power_y[8:0];
+      power_high <= power_base * power_y[16:9];
+      y2_11 <= power_base;
+      fc_12 <= power[32:16];
     end
   end
 
@@ -498,11 +509,11 @@ module nnp_desc_pair (
   logic [17:0] root_11;
 
   nnp_desc_pair_isqrt u_isqrt (
-    .clk      (clk),
-    .enable   (advance),
-    .turn_ahead (turn(1)),
-    .radicand (r2_2),
-    .root     (root_11)
+    .clk        (clk),
+    .enable     (advance),
+    .turn_ahead (turn_of(issue_phase, 1)),
+    .radicand   (r2_2),
+    .root       (root_11)
   );
 
   // FC SLOPE
@@ -520,7 +531,7 @@ module nnp_desc_pair (
     six_inv_rca2 <= 23'({inv_rca2, 2'b00} + {1'b0, inv_rca2, 1'b0});
   end
 
-  assign six_inverse = turn(12)[0] ? six_inv_rca2 : {4'd0, six_inv_rc2};
+  assign six_inverse = (turn_of(issue_phase, 12) == 3'd1) ? six_inv_rca2 : {4'd0, six_inv_rc2};
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -569,76 +580,77 @@ module nnp_desc_pair (
   end
 
   // LANE FEED
-  // The lanes take the record from the root stage, phase k with turn k. fc
-  // and fcp reach them later, as they leave the chain. The angular factors
-  // take fca and fcap, held meanwhile.
+  // The lanes take the record from the root stage, phase k with turn k. fc,
+  // fcp and the angular EXP arguments reach each lane stage with the phase
+  // that stage holds, fc and fcp for phases 0 to 3 and fca and fcap for
+  // phase 4. Each value is held as long as the stages that read it need it.
   logic [4:0]  feed_index;
-  logic [16:0] hold_fca;
-  logic [21:0] hold_fcap;
-  logic [16:0] lane_fc;
-  logic [21:0] lane_fcp;
+  logic [2:0]  feed_phase;       // turn of stage 11, decoded a cycle ahead for the fan-out into the lanes
+  logic [16:0] hold_fc;          // in the cycles of stages 13 to 17
+  logic [16:0] hold_fca;         // stages 14 to 18
+  logic [16:0] late_fc;          // stages 18 to 22
+  logic [16:0] late_fca;         // stages 19 to 23
+  logic [21:0] hold_fcp;         // stages 17 to 21
+  logic [21:0] hold_fcap;        // stages 18 to 22
   logic        feed_busy;
 
-  assign feed_busy = flow_valid[11] || flow_valid[12] || flow_valid[13] || flow_valid[14];
-
-  always_ff @(posedge clk) begin
-    if (advance && flow_valid[11]) begin
-      feed_index <= flow_index[11];
-    end
-    if (advance && flow_valid[13]) begin
-      hold_fca <= fc_12;
-    end
-    if (advance && flow_valid[17]) begin
-      hold_fcap <= fcp_16;
-    end
-  end
+  assign feed_busy = flow_valid[11] || flow_valid[12] || flow_valid[13] || flow_valid[14] || flow_valid[15];
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (turn(12) == 2'd0) begin
-        lane_fc <= fc_12;
+      if (flow_valid[11]) begin
+        feed_index <= flow_index[11];
       end
-      if (turn(16) == 2'd0) begin
-        lane_fcp <= fcp_16;
+      feed_phase <= turn_of(issue_phase, 10);
+      if (turn_of(issue_phase, 12) == 3'd0) begin
+        hold_fc <= fc_12;
+      end
+      if (turn_of(issue_phase, 13) == 3'd0) begin
+        hold_fca <= fc_12;
+      end
+      if (turn_of(issue_phase, 16) == 3'd0) begin
+        hold_fcp <= fcp_16;
+      end
+      if (turn_of(issue_phase, 17) == 3'd0) begin
+        hold_fcap <= fcp_16;
+        late_fc <= hold_fc;
+      end
+      if (turn_of(issue_phase, 18) == 3'd0) begin
+        late_fca <= hold_fca;
       end
     end
   end
+
+  logic [16:0] lane_fc_slope;
+  logic [33:0] lane_argument;
+  logic [21:0] lane_fcp;
+  logic [16:0] lane_fc_value;
+
+  assign lane_fc_slope = (lane_phase[1] == 3'd4) ? hold_fca : hold_fc;
+  assign lane_argument = {angular_argument[lane_index[4][1:0]][1], angular_argument[lane_index[4][1:0]][0]};
+  assign lane_fcp = (lane_phase[5] == 3'd4) ? hold_fcap : hold_fcp;
+  assign lane_fc_value = (lane_phase[7] == 3'd4) ? late_fca : late_fc;
 
   // LANES
   logic [50:0] lane_g;
   logic [47:0] lane_dv;
-  logic [16:0] angular_g;
-  logic [15:0] angular_dv;
 
   nnp_desc_pair_lanes u_lanes (
-    .clk     (clk),
-    .enable  (advance),
-    .phase   (turn(11)),
-    .r       (root_11),
-    .fc      (lane_fc),
-    .fcp     (lane_fcp),
-    .rad_eta (rad_eta),
-    .rad_rs  (rad_rs),
-    .g       (lane_g),
-    .dv      (lane_dv)
+    .clk             (clk),
+    .enable          (advance),
+    .phase           (feed_phase),
+    .r               (root_11),
+    .fc_slope        (lane_fc_slope),
+    .argument_select (lane_phase[4] == 3'd4),
+    .argument        (lane_argument),
+    .fcp             (lane_fcp),
+    .fc_value        (lane_fc_value),
+    .rad_eta         (rad_eta),
+    .rad_rs          (rad_rs),
+    .ang_eta         (ang_eta),
+    .g               (lane_g),
+    .dv              (lane_dv)
   );
-
-  nnp_desc_pair_angular u_angular (
-    .clk      (clk),
-    .enable   (advance),
-    .phase    (turn(11)),
-    .r        (root_11),
-    .fc       (hold_fca),
-    .fcp      (hold_fcap),
-    .argument (angular_argument[lane_index[4][1:0]][lane_phase[4][0]]),
-    .ang_eta  (ang_eta),
-    .g        (angular_g),
-    .dv       (angular_dv)
-  );
-
-  logic       lane_valid [LANE_STAGES];
-  logic [1:0] lane_phase [LANE_STAGES];
-  logic [4:0] lane_index [LANE_STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -655,7 +667,7 @@ module nnp_desc_pair (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      lane_phase[0] <= turn(11);
+      lane_phase[0] <= feed_phase;
       lane_index[0] <= flow_valid[11] ? flow_index[11] : feed_index;
       for (int s = 1; s < LANE_STAGES; s++) begin
         lane_phase[s] <= lane_phase[s-1];
@@ -669,20 +681,24 @@ module nnp_desc_pair (
   logic [2:0] next_context;
   logic [1:0] next_element;
   logic       out_valid;
-  logic [1:0] out_phase;
+  logic [2:0] out_phase;
   logic [4:0] out_index;
   logic [1:0] out_element;
   logic       out_in_rad;
   logic       out_member;
   logic [4:0] out_angular;
-  logic [3:0] out_group;       // 4 element + phase, three radial sums each
+  logic [3:0] next_group;      // 4 element + phase, three radial sums each
+  logic [15:0] out_group;      // one-hot, none for phase 4 or a record without in_rad
 
   assign next_context = lane_index[LANE_STAGES-2][2:0];
-  assign next_element = context_record[next_context][55:54];
+  assign next_element = context_element[next_context];
+  assign next_group = {next_element, lane_phase[LANE_STAGES-2][1:0]};
   assign out_valid = advance && lane_valid[LANE_STAGES-1];
-  assign word_due = lane_valid[LANE_STAGES-1] && (lane_phase[LANE_STAGES-1] == 2'd3);
   assign out_phase = lane_phase[LANE_STAGES-1];
   assign out_index = lane_index[LANE_STAGES-1];
+  assign radial_due = lane_valid[LANE_STAGES-1] && (out_phase == 3'd3);
+  assign sums_held = lane_valid[LANE_STAGES-1] && atom_info_valid;
+  assign term_due = lane_valid[LANE_STAGES-1] && (out_phase == 3'd4) && out_member;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -690,7 +706,9 @@ module nnp_desc_pair (
       out_in_rad <= context_in_rad[next_context];
       out_member <= context_member[next_context];
       out_angular <= context_angular[next_context];
-      out_group <= {next_element, lane_phase[LANE_STAGES-2]};
+      for (int n = 0; n < 16; n++) begin
+        out_group[n] <= context_in_rad[next_context] && (lane_phase[LANE_STAGES-2] != 3'd4) && (next_group == 4'(n));
+      end
     end
   end
 
@@ -698,9 +716,9 @@ module nnp_desc_pair (
   // The reciprocal is fed from the root stage with the lanes and has their
   // latency, so its result belongs to the record that the lanes return. One multiplier
   // takes x, y and z in phases 0 to 2, with the operand picked a cycle ahead,
-  // and its halves are added a phase later. z is added as the word is built.
+  // and its halves are added a phase later. z is added as the radial word is
+  // built and kept for the per-pair term of phase 4.
   logic [17:0]        inverse_r;
-  logic [53:0]        next_position;
   logic [17:0]        component;
   logic signed [27:0] unit_low;
   logic signed [27:0] unit_high;
@@ -710,24 +728,22 @@ module nnp_desc_pair (
   logic [15:0]        unit_x;
   logic [15:0]        unit_y;
   logic [15:0]        unit_z;
-  logic [13:0]        inverse_r_scaled;
+  logic [15:0]        held_z;
 
   nnp_desc_pair_recip u_recip (
-    .clk      (clk),
-    .enable   (advance),
-    .turn_ahead (turn(10)),
-    .divisor  (root_11),
-    .quotient (inverse_r)
+    .clk        (clk),
+    .enable     (advance),
+    .turn_ahead (turn_of(issue_phase, 10)),
+    .divisor    (root_11),
+    .quotient   (inverse_r)
   );
-
-  assign next_position = context_record[next_context][53:0];
 
   always_ff @(posedge clk) begin
     if (advance) begin
       case (lane_phase[LANE_STAGES-2])
-        2'd0: component <= next_position[17:0];
-        2'd1: component <= next_position[35:18];
-        default: component <= next_position[53:36];
+        3'd0: component <= held_position[17:0];
+        3'd1: component <= held_position[35:18];
+        default: component <= held_position[53:36];
       endcase
     end
   end
@@ -740,9 +756,9 @@ module nnp_desc_pair (
       unit_low <= $signed(component) * $signed({1'b0, inverse_r[8:0]});
       unit_high <= $signed(component) * $signed({1'b0, inverse_r[17:9]});
       case (out_phase)
-        2'd0: inverse_r_scaled <= inverse_r[17:4];
-        2'd1: unit_x <= unit_product[29:14];
-        2'd2: unit_y <= unit_product[29:14];
+        3'd1: unit_x <= unit_product[29:14];
+        3'd2: unit_y <= unit_product[29:14];
+        3'd3: held_z <= unit_z;
         default: begin
         end
       endcase
@@ -750,57 +766,71 @@ module nnp_desc_pair (
   end
 
   // VALUES OF PHASES 0 TO 2
-  // Phase 3 goes into the words as it leaves the lanes.
+  // Phase 3 goes into the radial word and phase 4 into the per-pair term as
+  // they leave the lanes.
   logic [15:0] collected_dg [9];
-  logic [15:0] held_r;
-  logic [15:0] held_rp;
-  logic [15:0] angular_value;
-
-  assign angular_value = angular_g[16] ? 16'hFFFF : angular_g[15:0];
+  logic [15:0] angular_value [2];
 
   always_ff @(posedge clk) begin
     if (out_valid) begin
       for (int j = 0; j < 3; j++) begin
         case (out_phase)
-          2'd0: collected_dg[j] <= lane_dv[16*j +: 16];
-          2'd1: collected_dg[3+j] <= lane_dv[16*j +: 16];
-          2'd2: collected_dg[6+j] <= lane_dv[16*j +: 16];
+          3'd0: collected_dg[j] <= lane_dv[16*j +: 16];
+          3'd1: collected_dg[3+j] <= lane_dv[16*j +: 16];
+          3'd2: collected_dg[6+j] <= lane_dv[16*j +: 16];
           default: begin
           end
         endcase
       end
-      if (out_phase == 2'd2) begin
-        held_r <= angular_value;
-        held_rp <= angular_dv;
-      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      angular_value[a] = lane_g[17*a+16] ? 16'hFFFF : lane_g[17*a +: 16];
     end
   end
 
   // RADIAL SUMS
+  // The sums to add to are picked a cycle ahead. The cycle before writes the
+  // record's previous phase, which is another group, so the pick is current.
+  // The sums are cleared when the atom info takes them, and a pick made before
+  // is cleared with them.
+  logic        info_take;
   logic [21:0] radial_sum [16][3];   // GR[12 e + 3 p + j] at [4 e + p][j]
+  logic [21:0] sum_picked [3];
   logic [21:0] sum_next [3];
 
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      sum_next[j] = {5'd0, lane_g[17*j +: 17]};
-      for (int n = 0; n < 16; n++) begin
-        if (out_group == 4'(n)) begin
-          sum_next[j] = radial_sum[n][j] + {5'd0, lane_g[17*j +: 17]};
-        end
+  assign info_take = atom_info_valid && atom_info_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || info_take) begin
+      for (int j = 0; j < 3; j++) begin
+        sum_picked[j] <= '0;
+      end
+    end else if (advance) begin
+      for (int j = 0; j < 3; j++) begin
+        sum_picked[j] <= radial_sum[next_group][j];
       end
     end
   end
 
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      sum_next[j] = sum_picked[j] + {5'd0, lane_g[17*j +: 17]};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (pair_begin) begin
+    if (!rst_n || info_take) begin
       for (int n = 0; n < 16; n++) begin
         for (int j = 0; j < 3; j++) begin
           radial_sum[n][j] <= '0;
         end
       end
-    end else if (out_valid && out_in_rad) begin
+    end else if (out_valid) begin
       for (int n = 0; n < 16; n++) begin
-        if (out_group == 4'(n)) begin
+        if (out_group[n]) begin
           for (int j = 0; j < 3; j++) begin
             radial_sum[n][j] <= sum_next[j];
           end
@@ -810,11 +840,13 @@ module nnp_desc_pair (
   end
 
   // OUTPUT WORDS
-  logic         record_done;
+  logic         radial_done;
+  logic         term_done;
   logic [255:0] radial_word;
   logic [127:0] pair_term;
 
-  assign record_done = out_valid && out_phase == 2'd3;
+  assign radial_done = out_valid && out_phase == 3'd3;
+  assign term_done = out_valid && out_phase == 3'd4 && out_member;
 
   always_comb begin
     radial_word = '0;
@@ -833,15 +865,15 @@ module nnp_desc_pair (
     radial_word[248:244] = out_member ? out_angular : 5'd0;
   end
 
-  assign pair_term = {angular_dv, held_rp, angular_value, held_r,
-                      2'b00, inverse_r_scaled, unit_z, unit_y, unit_x};
+  assign pair_term = {lane_dv[31:16], lane_dv[15:0], angular_value[1], angular_value[0],
+                      2'b00, inverse_r[17:4], held_z, unit_y, unit_x};
 
   nnp_desc_pair_queue #(
     .WIDTH (261)
   ) u_radial_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (record_done),
+    .push      (radial_done),
     .push_data ({out_index, radial_word}),
     .out_valid (rad_valid),
     .out_data  ({rad_record, rad_data}),
@@ -855,7 +887,7 @@ module nnp_desc_pair (
   ) u_angular_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (record_done && out_member),
+    .push      (term_done),
     .push_data ({out_angular, pair_term}),
     .out_valid (ang_valid),
     .out_data  ({ang_index, ang_data}),
@@ -875,19 +907,29 @@ module nnp_desc_pair (
     end
   end
 
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      for (int j = 0; j < 3; j++) begin
+        atom_info_radial[22*(3*n+j) +: 22] = radial_sum[n][j];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pair_end) begin
-      for (int n = 0; n < 16; n++) begin
-        for (int j = 0; j < 3; j++) begin
-          atom_info_radial[22*(3*n+j) +: 22] <= radial_sum[n][j];
-        end
-      end
       atom_info_tag <= atom_tag;
       atom_info_count <= atom_count;
       atom_info_element <= atom_element;
       atom_info_overflow_total <= atom_overflow_total;
       atom_info_overflow_angular <= overflow_angular;
       atom_info_slot <= pair_slot;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(first_read && reread));
     end
   end
 

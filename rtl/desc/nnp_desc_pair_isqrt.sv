@@ -1,10 +1,10 @@
-// Integer square root floor(sqrt(radicand)) by three iterative units, two root bits a cycle each.
+// Integer square root floor(sqrt(radicand)) by two iterative units, two root bits a cycle each.
 module nnp_desc_pair_isqrt (
   input  logic        clk,
   input  logic        enable,
-  input  logic [1:0]  turn_ahead,  // 0 to 3 while the radicand is held, one enabled cycle ahead
+  input  logic [2:0]  turn_ahead,  // 0 to 4 while the radicand is held, one enabled cycle ahead
   input  logic [35:0] radicand,
-  output logic [17:0] root         // from nine enabled cycles after turn 0, for four cycles
+  output logic [17:0] root         // from nine enabled cycles after turn 0, for five cycles
 );
 
   // One root bit from the next two radicand bits. The remainder never exceeds
@@ -30,71 +30,57 @@ module nnp_desc_pair_isqrt (
   endfunction
 
   // TURN
-  // The turn is registered to keep the phase counter off the step paths.
-  logic [1:0] turn;
+  // The turn is registered one-hot to keep the phase counter off the step paths.
+  logic [4:0] turn;
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      turn <= turn_ahead;
+      for (int k = 0; k < 5; k++) begin
+        turn[k] <= (turn_ahead == 3'(k));
+      end
     end
   end
 
   // UNITS
-  // Unit 0 takes radicand bits 35:24 in turns 0 to 2, unit 1 bits 23:12 in
-  // turns 3, 0 and 1, unit 2 bits 11:0 in turns 2, 3 and 0. The low bits are
-  // kept, because the radicand of the next record arrives in turn 0.
+  // Unit 0 takes radicand bits 35:16 in turns 0 to 4, unit 1 bits 15:0 in
+  // turns 0 to 3 of the next record. The low bits are kept, because the
+  // radicand of the next record arrives in turn 0. The last step of unit 0
+  // writes unit 1's state and clears its own, so no step starts behind a
+  // select.
   logic [37:0] state_0;          // remainder and partial root
   logic [37:0] state_1;
-  logic [37:0] state_2;
-  logic [19:0] low;
-  logic [3:0]  last;
+  logic [15:0] low;
   logic [3:0]  bits_0;
   logic [3:0]  bits_1;
-  logic [3:0]  bits_2;
   logic [37:0] next_0;
   logic [37:0] next_1;
-  logic [37:0] next_2;
 
   always_comb begin
-    case (turn)
-      2'd0: begin
-        bits_0 = radicand[35:32];
-        bits_1 = low[19:16];
-        bits_2 = last;
-      end
-      2'd1: begin
-        bits_0 = radicand[31:28];
-        bits_1 = low[15:12];
-        bits_2 = low[11:8];
-      end
-      2'd2: begin
-        bits_0 = radicand[27:24];
-        bits_1 = low[15:12];
-        bits_2 = low[11:8];
-      end
-      default: begin
-        bits_0 = radicand[27:24];
-        bits_1 = radicand[23:20];
-        bits_2 = low[7:4];
-      end
-    endcase
+    bits_0 = '0;
+    bits_1 = '0;
+    for (int k = 0; k < 5; k++) begin
+      bits_0 |= radicand[32-4*k +: 4] & {4{turn[k]}};
+    end
+    for (int k = 0; k < 4; k++) begin
+      bits_1 |= low[12-4*k +: 4] & {4{turn[k]}};
+    end
   end
 
-  assign next_0 = double_step((turn == 2'd0) ? '0 : state_0, bits_0);
-  assign next_1 = double_step((turn == 2'd3) ? state_0 : state_1, bits_1);
-  assign next_2 = double_step((turn == 2'd2) ? state_1 : state_2, bits_2);
+  assign next_0 = double_step(state_0, bits_0);
+  assign next_1 = double_step(state_1, bits_1);
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      state_0 <= next_0;
-      state_1 <= next_1;
-      state_2 <= next_2;
-      if (turn == 2'd3) begin
-        low <= radicand[19:0];
-        last <= low[3:0];
+      if (turn[4]) begin
+        state_0 <= '0;
+        state_1 <= next_0;
+        low <= radicand[15:0];
+      end else begin
+        state_0 <= next_0;
+        state_1 <= next_1;
       end
-      if (turn == 2'd0) begin
-        root <= next_2[17:0];
+      if (turn[3]) begin
+        root <= next_1[17:0];
       end
     end
   end

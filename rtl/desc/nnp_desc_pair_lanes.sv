@@ -1,21 +1,26 @@
-// Three radial symmetry-function lanes of the pair stage, one function each a cycle.
+// Three symmetry-function lanes of the pair stage, one radial or angular factor each a cycle.
 module nnp_desc_pair_lanes (
   input  logic         clk,
   input  logic         enable,
 
-  input  logic [1:0]   phase,     // radial function 3 phase + lane
+  input  logic [2:0]   phase,            // radial function 3 phase + lane in phases 0 to 3, angular factor lane in phase 4
   input  logic [17:0]  r,
-  input  logic [16:0]  fc,        // fc of the record, from two enabled cycles after phase 0 to five after phase 3
-  input  logic [21:0]  fcp,       // fcp of the record, signed, from six enabled cycles after phase 0 to nine after phase 3
+  input  logic [16:0]  fc_slope,         // fc or fca of the phase two enabled cycles before
+  input  logic         argument_select,  // the phase five enabled cycles before is phase 4
+  input  logic [33:0]  argument,         // EXP arguments of the angular factors for that phase, lane j at [17j+16:17j]
+  input  logic [21:0]  fcp,              // fcp or fcap, signed, of the phase six enabled cycles before
+  input  logic [16:0]  fc_value,         // fc or fca of the phase eight enabled cycles before
 
   input  logic [191:0] rad_eta,
   input  logic [191:0] rad_rs,
+  input  logic [31:0]  ang_eta,
 
-  output logic [50:0]  g,         // g of lane j at [17j+16:17j]
-  output logic [47:0]  dv         // dg of lane j at [16j+15:16j], twelve enabled cycles after phase
+  output logic [50:0]  g,                // g of lane j at [17j+16:17j], R unlimited in phase 4
+  output logic [47:0]  dv                // dg or Rp of lane j at [16j+15:16j], twelve enabled cycles after phase
 );
 
   localparam int LANES = 3;
+  localparam int ANGULAR = 2;
 
   // Multipliers enter the multiply stages as radix-4 digits, coded a stage ahead.
   function automatic logic [14:0] digits_of_9(input logic [8:0] value);
@@ -48,58 +53,48 @@ module nnp_desc_pair_lanes (
     end
   endfunction
 
-  // SHARED CUTOFF VALUE
-  // fc is the same for the four phases of a record, so it is taken once
-  // after phase 3 and again when phase 0 reaches the products.
-  logic        last_a;
-  logic        last_b;
-  logic        last_s;
-  logic        last_c;
-  logic        last_m;
-  logic [16:0] fc_hold;
-  logic [29:0] fc_value_digits;   // fc half n as digits at [15n+14:15n]
-
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      last_a <= (phase == 2'd3);
-      last_b <= last_a;
-      last_s <= last_b;
-      last_c <= last_s;
-      last_m <= last_c;
-      if (last_b) begin
-        fc_hold <= fc;
-      end
-      if (last_m) begin
-        fc_value_digits <= {digits_of_9({1'b0, fc_hold[16:9]}), digits_of_9(fc_hold[8:0])};
-      end
-    end
-  end
-
   for (genvar j = 0; j < LANES; j++) begin : g_lane
 
     // PARAMETER SELECT AND DISTANCE
+    // An angular factor is the radial function of RS 0 and ETA = ANG_ETA[j],
+    // with fca and fcap for fc and fcp and its EXP argument taken from r2.
+    // The third lane idles in phase 4.
+    logic [15:0] angular_eta;
+    logic [16:0] angular_argument;
     logic [15:0] eta;
     logic [15:0] shift;
     logic [18:0] t;
     logic [17:0] magnitude;
 
+    if (j < ANGULAR) begin : g_angular
+      assign angular_eta = ang_eta[16*j +: 16];
+      assign angular_argument = argument[17*j +: 17];
+    end else begin : g_idle
+      assign angular_eta = '0;
+      assign angular_argument = '0;
+    end
+
     always_comb begin
       case (phase)
-        2'd0: begin
+        3'd0: begin
           eta = rad_eta[16*j +: 16];
           shift = rad_rs[16*j +: 16];
         end
-        2'd1: begin
+        3'd1: begin
           eta = rad_eta[16*(3+j) +: 16];
           shift = rad_rs[16*(3+j) +: 16];
         end
-        2'd2: begin
+        3'd2: begin
           eta = rad_eta[16*(6+j) +: 16];
           shift = rad_rs[16*(6+j) +: 16];
         end
-        default: begin
+        3'd3: begin
           eta = rad_eta[16*(9+j) +: 16];
           shift = rad_rs[16*(9+j) +: 16];
+        end
+        default: begin
+          eta = angular_eta;
+          shift = '0;
         end
       endcase
     end
@@ -153,10 +148,9 @@ module nnp_desc_pair_lanes (
 
     // OPERAND SELECT
     // Once ETA |t| reaches 2^28 the exponent ETA t t is at least 2^40 and EXP
-    // gives 0, whatever the slope, so 28 bits of ETA |t| are kept. Each lane
-    // takes its own copy of fc where it feeds multipliers, to keep that
-    // fan-out within the lane. ETA |t| has a copy for each multiplier
-    // pair, and the other operands are coded into digits here.
+    // gives 0, whatever the slope, so 28 bits of ETA |t| are kept. ETA |t|
+    // has a copy for each multiplier pair, and the other operands are coded
+    // into digits here.
     logic [14:0] magnitude_digits_s [4];   // |t| half n for exponent part 2w+n
     logic [14:0] fc_digits_s [4];          // fc half n for slope part 2w+n
     logic [27:0] scaled_s [4];             // exponent half 0, 1, slope half 0, 1
@@ -168,8 +162,8 @@ module nnp_desc_pair_lanes (
         for (int w = 0; w < 2; w++) begin
           magnitude_digits_s[2*w] <= digits_of_9(magnitude_b[8:0]);
           magnitude_digits_s[2*w+1] <= digits_of_9(magnitude_b[17:9]);
-          fc_digits_s[2*w] <= digits_of_9(fc[8:0]);
-          fc_digits_s[2*w+1] <= digits_of_9({1'b0, fc[16:9]});
+          fc_digits_s[2*w] <= digits_of_9(fc_slope[8:0]);
+          fc_digits_s[2*w+1] <= digits_of_9({1'b0, fc_slope[16:9]});
         end
         for (int c = 0; c < 4; c++) begin
           scaled_s[c] <= scaled_b[27:0];
@@ -246,6 +240,8 @@ module nnp_desc_pair_lanes (
     end
 
     // ARGUMENT
+    // The angular factors take ETA r2, not ETA r r, so their argument comes in
+    // from the cutoff multiplier.
     logic [16:0] argument_d;
     logic [21:0] slope_d;
     logic        inexact_d;
@@ -253,7 +249,11 @@ module nnp_desc_pair_lanes (
 
     always_ff @(posedge clk) begin
       if (enable) begin
-        argument_d <= (beyond_m || exponent_m[21:16] != '0) ? 17'h10000 : {1'b0, exponent_m[15:0]};
+        if (argument_select) begin
+          argument_d <= angular_argument;
+        end else begin
+          argument_d <= (beyond_m || exponent_m[21:16] != '0) ? 17'h10000 : {1'b0, exponent_m[15:0]};
+        end
         slope_d <= slope_m;
         inexact_d <= inexact_m;
         negative_d <= negative_m;
@@ -267,7 +267,8 @@ module nnp_desc_pair_lanes (
     logic [23:0] h_e;
     logic [23:0] h_f;
     logic [41:0] h_digits_x;   // h bytes 0, 1 unsigned and byte 2 signed, as digits
-    logic [16:0] exponential;
+    logic [29:0] fc_digits_x;  // fc half n as digits at [15n+14:15n]
+    logic [1:0][16:0] exponential;   // for the value and for the derivative
 
     assign fcp_wide = {{2{fcp[21]}}, fcp};
 
@@ -280,10 +281,11 @@ module nnp_desc_pair_lanes (
         end
         h_f <= h_e;
         h_digits_x <= {digits_of_signed_8(h_f[23:16]), digits_of_9({1'b0, h_f[15:8]}), digits_of_9({1'b0, h_f[7:0]})};
+        fc_digits_x <= {digits_of_9({1'b0, fc_value[16:9]}), digits_of_9(fc_value[8:0])};
       end
     end
 
-    nnp_desc_exp u_exp (
+    nnp_desc_exp #(.COPIES(2)) u_exp (
       .clk    (clk),
       .enable (enable),
       .arg    (argument_d),
@@ -304,19 +306,19 @@ module nnp_desc_pair_lanes (
 
     for (genvar q = 0; q < 2; q++) begin : g_value
       nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(5)) u_value (
-        .multiplicand ({1'b0, exponential}),
-        .digits       (fc_value_digits[15*q +: 15]),
+        .multiplicand ({1'b0, exponential[0]}),
+        .digits       (fc_digits_x[15*q +: 15]),
         .product      (exponential_product[q])
       );
       nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(5)) u_derivative (
-        .multiplicand ({1'b0, exponential}),
+        .multiplicand ({1'b0, exponential[1]}),
         .digits       (h_digits_x[15*q +: 15]),
         .product      (exponential_product[2+q])
       );
     end
 
     nnp_desc_triplet_booth #(.WIDTH(18), .DIGITS(4)) u_derivative_high (
-      .multiplicand ({1'b0, exponential}),
+      .multiplicand ({1'b0, exponential[1]}),
       .digits       (h_digits_x[41:30]),
       .product      (exponential_high)
     );

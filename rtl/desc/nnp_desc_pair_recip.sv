@@ -1,10 +1,10 @@
-// Reciprocal 2^28 // r for r from 2048 up, by three iterative units, two quotient bits a cycle each.
+// Reciprocal 2^28 // r for r from 2048 up, by two iterative units, two quotient bits a cycle each.
 module nnp_desc_pair_recip (
   input  logic        clk,
   input  logic        enable,
-  input  logic [1:0]  turn_ahead,  // 0 to 3 while the divisor is held, one enabled cycle ahead
+  input  logic [2:0]  turn_ahead,  // 0 to 4 while the divisor is held, one enabled cycle ahead
   input  logic [17:0] divisor,
-  output logic [17:0] quotient     // from twelve enabled cycles after turn 0, for four cycles
+  output logic [17:0] quotient     // from twelve enabled cycles after turn 0, for five cycles
 );
 
   // Quotient bits 28 to 18 are zero for divisors of 2048 and more, which
@@ -31,48 +31,46 @@ module nnp_desc_pair_recip (
   endfunction
 
   // TURN
-  // The turn is registered to keep the phase counter off the step paths.
-  logic [1:0] turn;
+  // The turns that matter are decoded a cycle ahead to keep the phase counter
+  // off the step paths.
+  logic turn_1;
+  logic turn_2;
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      turn <= turn_ahead;
+      turn_1 <= (turn_ahead == 3'd1);
+      turn_2 <= (turn_ahead == 3'd2);
     end
   end
 
   // UNITS
-  // Unit 0 works in turns 3, 0 and 1, unit 1 in turns 2, 3 and 0, unit 2 in
-  // turns 1, 2 and 3. Each keeps its own copy of the divisor.
+  // Unit 0 works in turns 3, 4, 0, 1 and 2, unit 1 in turns 3, 4, 0 and 1 of
+  // the next record. Each keeps its own copy of the divisor. The last step of
+  // unit 0 writes unit 1's state and starts its own again, so no step starts
+  // behind a select.
   logic [17:0] divisor_0;
   logic [17:0] divisor_1;
-  logic [17:0] divisor_2;
   logic [36:0] state_0;          // remainder and partial quotient
   logic [36:0] state_1;
-  logic [36:0] state_2;
   logic [36:0] next_0;
   logic [36:0] next_1;
-  logic [36:0] next_2;
 
-  assign next_0 = double_step((turn == 2'd3) ? {19'd1024, 18'd0} : state_0, divisor_0);
-  assign next_1 = double_step((turn == 2'd2) ? state_0 : state_1, divisor_1);
-  assign next_2 = double_step((turn == 2'd1) ? state_1 : state_2, divisor_2);
+  assign next_0 = double_step(state_0, divisor_0);
+  assign next_1 = double_step(state_1, divisor_1);
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      state_0 <= next_0;
-      state_1 <= next_1;
-      state_2 <= next_2;
-      if (turn == 2'd2) begin
+      if (turn_2) begin
+        state_0 <= {19'd1024, 18'd0};
+        state_1 <= next_0;
         divisor_0 <= divisor;
-      end
-      if (turn == 2'd1) begin
         divisor_1 <= divisor_0;
+      end else begin
+        state_0 <= next_0;
+        state_1 <= next_1;
       end
-      if (turn == 2'd0) begin
-        divisor_2 <= divisor_1;
-      end
-      if (turn == 2'd3) begin
-        quotient <= next_2[17:0];
+      if (turn_1) begin
+        quotient <= next_1[17:0];
       end
     end
   end

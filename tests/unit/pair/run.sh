@@ -27,7 +27,6 @@ verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-sty
   "$root/rtl/desc/nnp_desc_pair_recip.sv" \
   "$root/rtl/desc/nnp_desc_triplet_booth.sv" \
   "$root/rtl/desc/nnp_desc_pair_lanes.sv" \
-  "$root/rtl/desc/nnp_desc_pair_angular.sv" \
   "$root/rtl/desc/nnp_desc_pair.sv" \
   "$here/tb_pair.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 

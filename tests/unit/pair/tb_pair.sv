@@ -164,7 +164,7 @@ module tb_pair;
       pair_slot_ready <= (stress == 0) || ($urandom_range(0, 3) != 0);
       rad_ready <= (stress == 0) || ($urandom_range(0, 4) >= 2 * stress - 1);
       ang_ready <= (stress == 0) || ($urandom_range(0, 4) >= 2 * stress - 1);
-      atom_info_ready <= (stress == 0) || ($urandom_range(0, 7) == 0);
+      atom_info_ready <= (stress == 0) || ($urandom_range(0, (stress == 2) ? 63 : 7) == 0);
 
       if (pair_begin) begin
         if (!pair_slot_ready || in_atom) begin
@@ -218,14 +218,14 @@ module tb_pair;
   int header_waits = 0;        // a header waits for a free record buffer
   int writes_deferred = 0;     // a record write waits for a pair-stage read
   int pair_stalls = 0;         // the pair pipeline holds for a full output queue
-  int info_waits = 0;          // the end of an atom waits for atom_info to be taken
+  int info_waits = 0;          // a record waits at the lane output for atom_info to be taken
 
   always @(posedge clk) begin
     if (rst_n) begin
       header_waits <= header_waits + int'(u_writer.header_seen && !u_writer.take_header);
       writes_deferred <= writes_deferred + int'(u_writer.record_beat && u_writer.keep_record && store_rd_en);
       pair_stalls <= pair_stalls + int'(!u_pair.advance);
-      info_waits <= info_waits + int'(u_pair.state == u_pair.FINISH && atom_info_valid);
+      info_waits <= info_waits + int'(u_pair.sums_held);
     end
   end
 
