@@ -118,7 +118,7 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      -
      - 29 of 30, 19 of 20 caught
    * - :doc:`pair-rate`
-     - (this change)
+     - 018ef02
      - ``nnp_desc`` pair stage
      - synthesis, testbench
      - about +4 (estimate)
