@@ -17,5 +17,6 @@ set scan_chains 8
 set async_inputs {}
 
 # PLACEMENT
+set port_registers {}
 set place_routability 1
 set place_density 0.70

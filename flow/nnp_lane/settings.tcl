@@ -18,5 +18,6 @@ set scan_chains 8
 set async_inputs {}
 
 # PLACEMENT
+set port_registers {}
 set place_routability 0
 set place_density 0.70

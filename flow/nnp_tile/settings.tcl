@@ -21,5 +21,11 @@ set scan_chains 8
 set async_inputs {rst_n axi_rst_n}
 
 # PLACEMENT
+# Registers on the west edge's data ports, each with the port whose bit it carries.
+set port_registers {
+    u_atom_in.in_data* atom_data
+    u_force_out.force_data* force_data
+    u_force_out.skid_data* force_data
+}
 set place_routability 0
 set place_density 0.60
