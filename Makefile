@@ -26,6 +26,15 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
 
+# nnp_desc does not route clean yet and the extractor refuses its routed database, so its views come
+# from the clock tree stage, with estimated wires, and its GDS from the detailed route.
+VIEW_STAGE = 11_repair
+GDS_STAGE = 11_repair
+ifeq ($(LEVEL),nnp_desc)
+VIEW_STAGE = 8_cts
+GDS_STAGE = 10_droute
+endif
+
 .PHONY: synth floorplan pins pdn scan place cts groute route gds report picture abstract check check-cases all clean ci
 .DELETE_ON_ERROR:
 
@@ -79,8 +88,8 @@ GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT)/lef/as
 GDS_CELLS = $(foreach vt,L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_nnp_tile = build/nnp_lane/nnp_lane.lef build/nnp_desc/nnp_desc.lef
 GDS_CELLS_nnp_tile = build/nnp_lane/nnp_lane.gds build/nnp_desc/nnp_desc.gds
-$(B)/$(LEVEL).gds: $(B)/11_repair.odb flow/gds_merge.py
-	klayout -zz -r flow/gds_merge.py -rd def_path=$(B)/11_repair.def -rd out=$@ \
+$(B)/$(LEVEL).gds: $(B)/$(GDS_STAGE).odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_path=$(B)/$(GDS_STAGE).def -rd out=$@ \
 		-rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))" -rd gds="$(GDS_CELLS) $(GDS_CELLS_$(LEVEL))" \
 		-rd empty='fake.*' > $(B)/gds.log 2>&1
 
@@ -91,10 +100,10 @@ $(B)/7_dplace.png: $(B)/7_dplace.odb flow/picture.tcl
 
 # PARTITION VIEWS
 # One session for each corner, so a view never takes another corner's delays. The LEF comes with SS.
-$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib: $(B)/11_repair.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
-	CORNER=SS $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.SS.log)
-$(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/11_repair.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
-	CORNER=$* $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.$*.log)
+$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+	ABSTRACT_STAGE=$(VIEW_STAGE) CORNER=SS $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.SS.log)
+$(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+	ABSTRACT_STAGE=$(VIEW_STAGE) CORNER=$* $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.$*.log)
 
 # The outline of the lane sets the height of nnp_desc, and both partitions' views set the tile.
 ifeq ($(LEVEL),nnp_desc)
