@@ -150,3 +150,18 @@ clean:
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
+
+# ROUTE CHECKS
+# The last stage that a level reached, timed on extracted wires at SS for setup and FF for hold, with
+# the counts that must be zero. Router markers and negative slack may stay open under sign-off's own
+# pending rows LEVEL:routing and LEVEL:slack. ROUTE_STOPPED=1 tells the check that the level's build
+# stopped, which fails it.
+ROUTE_REPORT_DIR ?= $(B)
+ROUTE_STOPPED ?= 0
+.PHONY: route-report route-check
+route-report:
+	mkdir -p $(ROUTE_REPORT_DIR)
+	rm -f $(ROUTE_REPORT_DIR)/route_report.txt
+	ROUTE_REPORT_DIR=$(ROUTE_REPORT_DIR) $(call layout,$(LEVEL),flow/route_report.tcl,$(ROUTE_REPORT_DIR)/route_report.log)
+route-check:
+	python3 scripts/route_check.py --level $(LEVEL) --report $(ROUTE_REPORT_DIR)/route_report.txt $(if $(filter 1,$(ROUTE_STOPPED)),--stopped)

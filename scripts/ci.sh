@@ -15,9 +15,31 @@ done
 # FOUR-STATE RESET CHECK
 tools/fourstate/ci.sh
 
-# LAYOUT AT FULL SIZE, AS FAR AS IT GOES
-make all
+# LAYOUT AT FULL SIZE THROUGH DETAILED ROUTING
+# Each level is built through the repair on routed wires and checked on the last stage it reached. A
+# level whose build stops fails, and its placement check is left out, since make would build the failed
+# stage again. The tile is not started after a partition stopped, for the same reason. A report that
+# fails leaves none, which the route check then fails. Every level is checked before CI stops.
+failed=0
+partition_stopped=0
+for level in nnp_lane nnp_desc nnp_tile; do
+  stopped=0
+  if [ $level = nnp_tile ] && [ $partition_stopped = 1 ]; then
+    stopped=1
+  else
+    make route LEVEL=$level || stopped=1
+  fi
+  if [ $stopped = 0 ]; then
+    make picture check LEVEL=$level || failed=1
+  elif [ $level != nnp_tile ]; then
+    partition_stopped=1
+  fi
+  make route-report LEVEL=$level || true
+  make route-check LEVEL=$level ROUTE_STOPPED=$stopped || failed=1
+done
 make check-cases
+scripts/route_ci.sh
+[ $failed = 0 ]
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
 for level in nnp_lane nnp_desc nnp_tile; do
