@@ -13,3 +13,14 @@ layout = LEVEL=$(1) /usr/bin/time -f '%e s %M KB' -o $(basename $(3)).time laypn
 # $(call picture,LEVEL,STAGE)
 picture = LEVEL=$(1) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 	> build/$(1)/picture.log 2>&1
+
+# EQUIVALENCE
+# $(call equivalence,LEVEL,NETLIST,SDC,LIBRARIES,BLACKBOXES,SOURCES); the summary and the exit status of
+# the checker go to build/equivalence/LEVEL. $(call equivalence_ci,LEVELS) proves each level and then
+# requires the broken case to be found unequal.
+EQUIVALENCE_DIR ?= build/equivalence
+EQUIVALENCE_WALL ?= 1200
+equivalence = BUILD_DIR=$(EQUIVALENCE_DIR) THREADS=$(SYNTH_THREADS) TIME_LIMIT=$(EQUIVALENCE_WALL) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_NETLIST=build/$(1)/synth.v \
+	tools/equivalence/run.sh $(1) $(2) $(3) "$(4)" "$(5)" $(6)
+equivalence_ci = BUILD_DIR=$(EQUIVALENCE_DIR) tools/equivalence/ci.sh $(1)
