@@ -165,3 +165,21 @@ route-report:
 	ROUTE_REPORT_DIR=$(ROUTE_REPORT_DIR) $(call layout,$(LEVEL),flow/route_report.tcl,$(ROUTE_REPORT_DIR)/route_report.log)
 route-check:
 	python3 scripts/route_check.py --level $(LEVEL) --report $(ROUTE_REPORT_DIR)/route_report.txt $(if $(filter 1,$(ROUTE_STOPPED)),--stopped)
+
+# EQUIVALENCE
+# The final netlist is written from the routed database and proved equal to the RTL of its level. It is
+# written on every call, and the routed database is never rebuilt from here: a level without one fails.
+# EQUIVALENCE_NETLIST names another netlist of the level, such as a broken case.
+EQUIVALENCE_FINAL = $(EQUIVALENCE_DIR)/$(LEVEL).final.v
+EQUIVALENCE_NETLIST ?= $(EQUIVALENCE_FINAL)
+EQUIVALENCE_LEVELS ?= nnp_lane nnp_desc nnp_tile
+.PHONY: equivalence equivalence-ci
+$(EQUIVALENCE_FINAL): FORCE
+	@test -f $(B)/11_repair.odb || { echo "$(B)/11_repair.odb not found: $(LEVEL) is not routed" >&2; exit 1; }
+	mkdir -p $(EQUIVALENCE_DIR)
+	NETLIST=$@ $(call layout,$(LEVEL),flow/write_netlist.tcl,$(EQUIVALENCE_DIR)/$(LEVEL).final.log)
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(call equivalence,$(LEVEL),$(EQUIVALENCE_NETLIST),constraints/$(LEVEL).func.sdc,$(LIBS_$(LEVEL)),$(BLACKBOXES_$(LEVEL)),$(SOURCES_$(LEVEL)))
+# Each level named, then the broken case, which must be found unequal.
+equivalence-ci:
+	$(call equivalence_ci,$(EQUIVALENCE_LEVELS))
