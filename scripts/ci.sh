@@ -18,25 +18,23 @@ tools/fourstate/ci.sh
 # LAYOUT AT FULL SIZE THROUGH DETAILED ROUTING
 # Each level is built through the repair on routed wires and checked on the last stage it reached. A
 # level whose build stops fails, and its placement check is left out, since make would build the failed
-# stage again. The tile is not started after a partition stopped, for the same reason. A report that
-# fails leaves none, which the route check then fails. Every level is checked before CI stops.
+# stage again. The tile reads nnp_desc's views from its clock tree stage, so it is built even where
+# nnp_desc stops. A report that fails leaves none, which the route check then fails. Every level is
+# checked before CI stops, and each routed level's final netlist is proved equal to its RTL.
 failed=0
-partition_stopped=0
 for level in nnp_lane nnp_desc nnp_tile; do
   stopped=0
-  if [ $level = nnp_tile ] && [ $partition_stopped = 1 ]; then
-    stopped=1
-  else
-    make route LEVEL=$level || stopped=1
-  fi
+  make route LEVEL=$level || stopped=1
   if [ $stopped = 0 ]; then
     make picture check LEVEL=$level || failed=1
-  elif [ $level != nnp_tile ]; then
-    partition_stopped=1
   fi
   make route-report LEVEL=$level || true
   make route-check LEVEL=$level ROUTE_STOPPED=$stopped || failed=1
+  if [ $stopped = 0 ]; then
+    make equivalence LEVEL=$level || failed=1
+  fi
 done
+make equivalence-ci EQUIVALENCE_LEVELS=
 make check-cases
 scripts/route_ci.sh
 [ $failed = 0 ]
