@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it. A second reading added cases
 on weight updates and resets. Each finding below held for the plan as first
-written, and the fix is now in the specification. The last column names the test
+written, and the fix is now in the specification, except for A3 to A5. Those
+came from the same kind of review of the pair-stage change (A2), and are open. The last column names the test
 or run that covers it. Test runs are the top-level testbench's plusargs
 (``test=NAME``), unit benches are under ``tests/unit``, and runs are recorded in
 ``runs/``.
@@ -117,6 +118,38 @@ Serious
        logic inside its setup window.
      - Assertion passes through the same two flops as release.
      - crossings check at sign-off (not yet run), ``test=core_reset``
+   * - A3
+     - After the pair-stage change (A2), ``nnp_desc`` is still about 237,000
+       cells, 2.1 times the 110,000 that one level's sign-off fits and 3.1
+       times the plan. It left 6,178 router violations.
+     - Open. The triplet stage (about 90,000 cells) and the force scatter
+       (about 60,000) need narrower products or time multiplexing, or
+       ``nnp_desc`` must be split into more hardened levels. The floorplan
+       figures are redrawn from the next synthesis.
+     - ``signoff/pending`` (``nnp_desc:size``), run record "First routing of
+       every level"
+   * - A4
+     - With the pair stage at 190 of 200 cycles, its writes to the derivative
+       buffer and the per-pair SRAM meet the triplet stage's reads on the same
+       macro about 8 to 18 times an atom of 32 records (20 angular). The plan
+       only says that a read meeting a write waits, which takes the triplet
+       stage to about 203 to 213 cycles, or the pair stage to about 206.
+     - Open. Give the triplet stage priority on both memories, hold the pair
+       stage's radial and per-pair words in one-entry registers that retry
+       (the worst wait, about 3 cycles, is under the 5-cycle record spacing),
+       and count the triplet stage's own waits in its budget.
+     - to be covered by a workload run of 32-record, 20-angular atoms only,
+       with an assertion that the pair stage never stalls (not yet written)
+   * - A5
+     - A core reset released with ``atom_valid`` held high: the top takes a
+       beat in the first cycle of ``atom_ready``, but ``nnp_desc`` leaves reset
+       two cycles later and its pin register clears the beat. The atom is
+       lost and the top keeps one of its two credits from then on.
+     - Open. The top's atom credit count resets to 0, and ``nnp_desc`` returns
+       its two credits after its own release. The interface notes give the
+       first cycle in which ``atom_ready`` can be high.
+     - to be covered by ``test=core_reset`` with ``atom_valid`` held through
+       the release (not yet written)
 
 Minor
 -----

@@ -85,7 +85,7 @@ Memories
    * - derivative buffer
      - ``fakeram7_64x256``
      - 12
-     - six atom slots of ten addresses in every macro
+     - eight atom slots of eight addresses in every macro
    * - per-pair terms
      - ``fakeram7_64x256``
      - 1
@@ -133,7 +133,7 @@ Derivative rows
 ~~~~~~~~~~~~~~~
 
 The triplet stage loops over ``j`` and, inside, over ``k > j``. Row ``k`` is a
-read-modify-write of four words every cycle. Row ``j``'s terms are summed in
+read-modify-write of three words every cycle. Row ``j``'s terms are summed in
 registers and added once after its loop. A row can come back before its own
 write-back has landed, as triplets (17, 19) and (18, 19) do, so the write-back is
 forwarded to the read when the rows match. A read that meets a write on the same
