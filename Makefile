@@ -26,12 +26,16 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
 
-# nnp_desc does not route clean yet and the extractor refuses its routed database, so its views come
-# from the clock tree stage, with estimated wires, and its GDS from the detailed route.
+# nnp_desc and the top do not route clean yet and the extractor refuses their routed databases, so
+# nnp_desc's views come from the clock tree stage, with estimated wires, and both GDS from the
+# detailed route.
 VIEW_STAGE = 11_repair
 GDS_STAGE = 11_repair
 ifeq ($(LEVEL),nnp_desc)
 VIEW_STAGE = 8_cts
+GDS_STAGE = 10_droute
+endif
+ifeq ($(LEVEL),nnp_tile)
 GDS_STAGE = 10_droute
 endif
 
@@ -151,20 +155,22 @@ clean:
 ci:
 	scripts/ci.sh
 
-# ROUTE CHECKS
-# The last stage that a level reached, timed on extracted wires at SS for setup and FF for hold, with
-# the counts that must be zero. Router markers and negative slack may stay open under sign-off's own
-# pending rows LEVEL:routing and LEVEL:slack. ROUTE_STOPPED=1 tells the check that the level's build
-# stopped, which fails it.
-ROUTE_REPORT_DIR ?= $(B)
-ROUTE_STOPPED ?= 0
-.PHONY: route-report route-check
-route-report:
-	mkdir -p $(ROUTE_REPORT_DIR)
-	rm -f $(ROUTE_REPORT_DIR)/route_report.txt
-	ROUTE_REPORT_DIR=$(ROUTE_REPORT_DIR) $(call layout,$(LEVEL),flow/route_report.tcl,$(ROUTE_REPORT_DIR)/route_report.log)
-route-check:
-	python3 scripts/route_check.py --level $(LEVEL) --report $(ROUTE_REPORT_DIR)/route_report.txt $(if $(filter 1,$(ROUTE_STOPPED)),--stopped)
+# FLAT TIMING
+# Setup at SS and hold at FF, one corner a session, from every level's sign-off outputs. Both sessions
+# run before the verdict, so a setup miss still leaves the hold report.
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(B)/flat
+	CORNER=SS $(call layout,$(LEVEL),flow/flat_timing.tcl,$(B)/flat/SS.log); setup=$$?; \
+	CORNER=FF $(call layout,$(LEVEL),flow/flat_timing.tcl,$(B)/flat/FF.log); hold=$$?; \
+	grep -h '^flat ' $(B)/flat/SS.log $(B)/flat/FF.log; test $$setup = 0 -a $$hold = 0
+
+# TARGET CHECKS
+# The hold buffer share binds from the B0 stepping on: make targets-check STEPPING=B0.
+STEPPING ?= A0
+.PHONY: targets-check
+targets-check:
+	python3 scripts/targets_check.py --level $(LEVEL) --stepping $(STEPPING)
 
 # EQUIVALENCE
 # The final netlist is written from the routed database and proved equal to the RTL of its level. It is
@@ -183,3 +189,27 @@ equivalence: $(EQUIVALENCE_NETLIST)
 # Each level named, then the broken case, which must be found unequal.
 equivalence-ci:
 	$(call equivalence_ci,$(EQUIVALENCE_LEVELS))
+
+# SCAN SHIFT
+# A pattern is shifted through every chain of each level's netlist in simulation, the partitions inside
+# the tile included. SCAN_STAGE names the database, such as the routed one.
+SCAN_STAGE ?= 7_dplace
+.PHONY: scan-check
+scan-check:
+	$(foreach level,nnp_lane nnp_desc nnp_tile,$(call scan_netlist,$(level),$(SCAN_STAGE)) && ) true
+	$(call scanshift,$(SCAN_STAGE))
+
+# ROUTE CHECKS
+# The last stage that a level reached, timed on extracted wires at SS for setup and FF for hold, with
+# the counts that must be zero. Router markers and negative slack may stay open under sign-off's own
+# pending rows LEVEL:routing and LEVEL:slack. ROUTE_STOPPED=1 tells the check that the level's build
+# stopped, which fails it.
+ROUTE_REPORT_DIR ?= $(B)
+ROUTE_STOPPED ?= 0
+.PHONY: route-report route-check
+route-report:
+	mkdir -p $(ROUTE_REPORT_DIR)
+	rm -f $(ROUTE_REPORT_DIR)/route_report.txt
+	ROUTE_REPORT_DIR=$(ROUTE_REPORT_DIR) $(call layout,$(LEVEL),flow/route_report.tcl,$(ROUTE_REPORT_DIR)/route_report.log)
+route-check:
+	python3 scripts/route_check.py --level $(LEVEL) --report $(ROUTE_REPORT_DIR)/route_report.txt $(if $(filter 1,$(ROUTE_STOPPED)),--stopped)
