@@ -24,3 +24,12 @@ equivalence = BUILD_DIR=$(EQUIVALENCE_DIR) THREADS=$(SYNTH_THREADS) TIME_LIMIT=$
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_NETLIST=build/$(1)/synth.v \
 	tools/equivalence/run.sh $(1) $(2) $(3) "$(4)" "$(5)" $(6)
 equivalence_ci = BUILD_DIR=$(EQUIVALENCE_DIR) tools/equivalence/ci.sh $(1)
+
+# SCAN SHIFT
+# $(call scan_netlist,LEVEL,STAGE) writes the stitched netlist of a stage; $(call scanshift,STAGE) shifts
+# a pattern through every chain of the three levels and requires the broken case to fail
+SCAN_DIR ?= build/scanshift
+SCAN_THREADS ?= 4
+scan_netlist = mkdir -p $(SCAN_DIR) && STAGE=$(2) NETLIST=$(SCAN_DIR)/$(1).$(2).v \
+	$(call layout,$(1),tools/scanshift/netlist.tcl,$(SCAN_DIR)/$(1).$(2).log)
+scanshift = BUILD_DIR=$(SCAN_DIR) STAGE=$(1) THREADS=$(SCAN_THREADS) tools/scanshift/ci.sh
