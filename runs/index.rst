@@ -127,3 +127,43 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      -
      -
      - 65,966 to 49,786 cells
+   * - :doc:`routing-first`
+     - 5dadb44
+     - ``nnp_lane``
+     - routed repair on extracted wires
+     - +20.8
+     - 0
+     - +13.6
+     - 372 tracks, none short
+     - 0
+     - 7,606
+   * - :doc:`routing-first`
+     - 5dadb44
+     - ``nnp_desc``
+     - detailed route
+     - -261.5 (global route)
+     -
+     - -0.6 (global route)
+     - 101,088 tracks, 790 edges short
+     - 6,178
+     - 237,928 cells
+   * - :doc:`routing-first`
+     - 5dadb44
+     - ``nnp_tile``
+     - detailed route
+     - -243.8 (global route)
+     -
+     - +2.7 (global route)
+     - 8,673 tracks, 1,034 edges short
+     - 14,533
+     -
+   * - :doc:`signoff-lane`
+     - 5dadb44
+     - ``nnp_lane``
+     - full sign-off
+     - +26.9
+     - 0
+     - +13.3
+     -
+     - 0
+     - 7,606
