@@ -44,7 +44,8 @@
       "+test=axi +seed=4",
       "+test=core_reset +seed=5",
       "+test=axi_reset +seed=6",
-      "+test=param_change +seed=7"
+      "+test=param_change +seed=7",
+      "+test=lane_edge +seed=8"
     ],
     "instance": "dut.u_desc"
   },

@@ -11,6 +11,10 @@ from model.pack import apply_writes, network_to_float, params_from_registers, un
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 CASE_NAMES = ("workload", "mixed", "overflow", "reset", "param_change", "edge")
 
+# The lane_edge network cancels the BF16 descriptors of its atom exactly, which the float
+# descriptors do not, so that case is checked bit for bit but not against the float reference.
+VECTOR_CASE_NAMES = CASE_NAMES + ("lane_edge",)
+
 # Limits enforced by the tests, in eV and eV/A.
 DESCRIPTOR_RELATIVE = 2.0 ** -7 + 2.0 ** -10
 DESCRIPTOR_ABSOLUTE = 5e-4

@@ -368,8 +368,8 @@ def test_vectors_match_generator(tmp_path):
                    check=True, capture_output=True)
     generated = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*") if p.is_file())
     cases = ROOT / "tests" / "cases"
-    committed = sorted(p.relative_to(cases) for name in accuracy.CASE_NAMES for p in (cases / name).rglob("*")
-                       if p.is_file())
+    committed = sorted(p.relative_to(cases) for name in accuracy.VECTOR_CASE_NAMES
+                       for p in (cases / name).rglob("*") if p.is_file())
     assert generated == committed
     for path in generated:
         assert (tmp_path / path).read_bytes() == (ROOT / "tests" / "cases" / path).read_bytes(), path
@@ -381,7 +381,7 @@ def expected_beats(path):
     return [(int(line, 16) >> 128, int(line, 16) & ((1 << 128) - 1)) for line in lines[:-1]]
 
 
-@pytest.mark.parametrize("name", accuracy.CASE_NAMES)
+@pytest.mark.parametrize("name", accuracy.VECTOR_CASE_NAMES)
 def test_vectors_replay_at_every_column_count(name):
     folder = ROOT / "tests" / "cases" / name
     atoms = parse_atom_beats(read_stream(folder / "atoms.hex", 256))

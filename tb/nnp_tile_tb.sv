@@ -1873,6 +1873,22 @@ module nnp_tile_tb;
     check_atoms_exact();
   endtask
 
+  // The lane_edge case brings a network of its own, so it is loaded alone. Its atoms
+  // are copies of one, and the first pass gives each lane one of them.
+  task automatic test_lane_edge();
+    add_writes("lane_edge");
+    use_case("lane_edge");
+    load_network();
+    ready_mode = 1;
+    ready_percent = 85;
+    gap_percent = 10;
+    send_all();
+    send_all(5, 5);
+    traffic_reads(1000000);
+    wait_drain();
+    check_atoms_exact();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1900,6 +1916,7 @@ module nnp_tile_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "param_change": test_param_change();
+      "lane_edge": test_lane_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps(20);

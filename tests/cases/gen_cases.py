@@ -7,8 +7,9 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.nnp_model import Atom, atom_beats, mul_align, run_atom  # noqa: E402
-from model.pack import SUPPORTED_COLUMNS, build_image, load_writes  # noqa: E402
+from model.nnp_model import (DESCRIPTOR_COUNT, HIDDEN, ONE_BF16, Atom, Network, atom_beats,  # noqa: E402
+                             bf16_to_float, descriptors, mul_align, pair_stage, run_atom, triplet_stage)
+from model.pack import SUPPORTED_COLUMNS, build_image, float_to_bf16, load_writes  # noqa: E402
 from model.stimulus import (alternate_params, random_atom, random_records, record_at,  # noqa: E402
                             standard_networks, standard_params)
 
@@ -273,6 +274,77 @@ def edge_case(params, networks):
     write_case("edge", atoms, params, networks, note)
 
 
+def bf16(value):
+    return int(float_to_bf16([value])[0])
+
+
+# Each chain takes one descriptor through one layer-1 and one layer-2 neuron, with weights
+# of powers of two. The layer-1 bias is the input times the weight, negated, so z1 = 0,
+# h1 = 0 and fp1 = 1.0, and a small reverse-pass value reaches the gradient unrounded.
+def lane_edge_network(x):
+    w1 = [[0] * HIDDEN for _ in range(DESCRIPTOR_COUNT)]
+    b1 = [0] * HIDDEN
+    w2 = [[0] * HIDDEN for _ in range(HIDDEN)]
+    b2 = [0] * HIDDEN
+    w3 = [0] * HIDDEN
+
+    def chain(descriptor, neuron_1, neuron_2, power, weight_2):
+        w1[descriptor][neuron_1] = bf16(2.0 ** power)
+        b1[neuron_1] = (x[descriptor] + (power << 7)) ^ 0x8000
+        w2[neuron_1][neuron_2] = bf16(weight_2)
+
+    # g1[7] of 5 LSB
+    chain(2, 7, 9, 12, 1.25 * 2.0 ** -12)
+    w3[9] = bf16(2.0 ** -10)
+
+    # d2[16] and d2[32], both in column 0, leading at bits 7 and 6 with the last two mantissa bits set
+    chain(4, 30, 16, 8, 2.0 ** 10)
+    w3[16] = bf16(2.0 ** -17 * (1 + 91 / 128))
+    chain(5, 44, 32, 8, 2.0 ** 10)
+    w3[32] = bf16(2.0 ** -18 * (1 + 79 / 128))
+
+    # fp2[5] of 53 LSB
+    # Layer-1 neuron 12 is a constant 0.4375. Its weight moves z2[5] between the steps of the
+    # BF16 bias, which alone would only give fp2 of 32 or 64 LSB there.
+    chain(3, 21, 5, 8, 1.0)
+    w3[5] = ONE_BF16
+    b1[12] = bf16(0.5)
+    b2[5] = 0x3FF1
+    w2[12][5] = 0x3E74
+    return Network(w1, b1, w2, b2, w3, bf16(0.25))
+
+
+def lane_edge_case(params):
+    rng = np.random.default_rng(1009)
+    records = [record_at(rng, distance, 0) for distance in (1.2, 1.7, 2.3, 2.9, 3.6, 4.4)]
+    pairs = pair_stage(records, params)
+    networks = {0: lane_edge_network(descriptors(pairs, triplet_stage(pairs)))}
+    network = networks[0]
+    atoms = [Atom(0x700 + n, 0, records) for n in range(4)]
+
+    lane_result = run_atom(atoms[0], params, networks).lane
+    if any(lane_result.z1[n] != 0 for n in (7, 21, 30, 44)):
+        raise SystemExit("lane_edge: a chain's layer-1 bias no longer cancels its input")
+    g1_sum = sum(mul_align(network.w2[7][n], lane_result.d2[n]) for n in range(HIDDEN))
+    if not 0 < abs(g1_sum) < 16:
+        raise SystemExit(f"lane_edge: g1[7] sums to {g1_sum} LSB, not 1 to 15")
+    fp = round(bf16_to_float(lane_result.fp2[5]) * 8192)
+    if not 0 < fp < 64 or fp & (fp - 1) == 0:
+        raise SystemExit(f"lane_edge: fp2[5] is {fp} LSB, not 1 to 63 without being a power of two")
+    for neuron, bit in ((16, 7), (32, 6)):
+        product = mul_align(network.w3[neuron], lane_result.fp2[neuron])
+        if (product.bit_length() != bit + 1 or lane_result.fp2[neuron] != ONE_BF16
+                or network.w3[neuron] & 3 != 3):
+            raise SystemExit(f"lane_edge: d2[{neuron}] does not lead at bit {bit} with its last two mantissa bits set")
+
+    note = ("A sparse element 0 network built on the descriptors of one atom, which is sent four "
+            "times, once for each lane. It drives the reverse pass to its smallest values: a layer-1 "
+            "gradient sum g1[7] of 5 LSB of 2^-24, a layer-2 derivative fp2[5] of 53 LSB of 2^-13, and "
+            "the column 0 deltas d2[16] and d2[32], whose products lead at bits 7 and 6 of 2^-24 with the "
+            "last two mantissa bits set. Each reaches the force unrounded.")
+    write_case("lane_edge", atoms, params, networks, note)
+
+
 def main():
     global OUTPUT
     arguments = sys.argv[1:]
@@ -289,6 +361,8 @@ def main():
     for name, builder in builders:
         if not requested or name in requested:
             builder(params, networks)
+    if not requested or "lane_edge" in requested:
+        lane_edge_case(params)
 
 
 if __name__ == "__main__":
