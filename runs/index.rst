@@ -167,3 +167,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      -
      - 0
      - 7,606
+   * - :doc:`lane-mutants-2`
+     - 08d2011
+     - ``nnp_lane``, RTL
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30, 20 of 20 caught
