@@ -66,5 +66,5 @@ Result
      - 20 of 20
 
 The ``lane_edge`` run takes about 4 s in Verilator and passes in the four-state
-simulator as well. The twelve bench runs take 56 s together, above the 40 s
+simulator as well. The nine bench runs take 56 s together, above the 40 s
 that keeps the gate-level and mutation checks quick. The model's tests pass.
