@@ -48,11 +48,18 @@ module nnp_desc_scatter_fifo #(
   end
 
   // CHECKS
-  // A simulation may start from any state, so the checks wait until a reset has been seen.
-  logic checks_armed = 1'b0;
+  // A random start state can hold a registered reset low for up to four cycles, which
+  // resets this module but not its neighbours, so the checks arm only after a reset
+  // of eight cycles or more.
+  logic [2:0] reset_low_cycles = '0;  // saturates at seven
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_low_cycles <= '0;
+    end else if (reset_low_cycles != 3'd7) begin
+      reset_low_cycles <= reset_low_cycles + 3'd1;
+    end else begin
       checks_armed <= 1'b1;
     end
   end

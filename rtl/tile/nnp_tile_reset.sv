@@ -73,11 +73,18 @@ module nnp_tile_reset (
 
   // CHECKS
   // The multicycle paths from the gates to the AXI outputs rest on these.
-  // A simulation may start from any state, so the checks wait until a reset has been seen.
-  logic checks_armed = 1'b0;
+  // A random start state can hold the synchronized AXI reset low for up to two cycles,
+  // which is not a full AXI reset sequence, so the checks arm only after an AXI reset
+  // of eight cycles or more.
+  logic [2:0] reset_low_cycles = '0;  // saturates at seven
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (axi_sync_n) begin
+      reset_low_cycles <= '0;
+    end else if (reset_low_cycles != 3'd7) begin
+      reset_low_cycles <= reset_low_cycles + 3'd1;
+    end else begin
       checks_armed <= 1'b1;
     end
   end
