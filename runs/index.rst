@@ -177,3 +177,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      -
      -
      - 27 of 30, 20 of 20 caught
+   * - :doc:`gatesim-reset-guard`
+     - e366155
+     - ``nnp_lane``, netlists in the tile
+     - gate-level simulation
+     -
+     -
+     -
+     -
+     -
+     - 72 of 72 runs pass (before: seed 2 failed on both netlists)
