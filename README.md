@@ -38,7 +38,7 @@ own commit.
 | cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,093, `nnp_desc` 237,928, top own cells about 20,000 | [routing](runs/routing-first.rst) |
 | static IR drop | 2.5% a rail, shared between levels (lane 0.7%) | lane 1.76% VDD, 1.64% VSS at the 64x64 register file (fails) | sign-off |
 | hold buffers after the ECO | under 7% of cell area | lane 4.9% at A0; B0 not started | open |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL: 25 checks pass, ir and record fail; gatesim failed and passes 18 of 18 runs after the reset guard fix (e366155); `nnp_desc` and the top: no full run | [lane sign-off](runs/signoff-lane.rst) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL: 25 checks pass, ir and record fail; gatesim failed, and after the reset guard fix (e366155) passes all 18 of its items in a gatesim-only run; `nnp_desc` and the top: no full run | [lane sign-off](runs/signoff-lane.rst) |
 
 Closed:
 
