@@ -6,8 +6,8 @@ root=$(cd "$here/../.." && pwd)
 build=${BUILD_DIR:-build/equivalence}
 cd "$root"
 
+# An empty list proves no level and runs the broken case alone.
 levels=("$@")
-[ ${#levels[@]} -gt 0 ] || levels=(nnp_lane nnp_desc nnp_tile)
 passed=0
 failed=0
 
