@@ -175,15 +175,17 @@ targets-check:
 # EQUIVALENCE
 # The final netlist is written from the routed database and proved equal to the RTL of its level. It is
 # written on every call, and the routed database is never rebuilt from here: a level without one fails.
-# EQUIVALENCE_NETLIST names another netlist of the level, such as a broken case.
+# EQUIVALENCE_STAGE names the last routed stage that a stopped build reached (10_droute), and
+# EQUIVALENCE_NETLIST another netlist of the level, such as a broken case.
+EQUIVALENCE_STAGE ?= 11_repair
 EQUIVALENCE_FINAL = $(EQUIVALENCE_DIR)/$(LEVEL).final.v
 EQUIVALENCE_NETLIST ?= $(EQUIVALENCE_FINAL)
 EQUIVALENCE_LEVELS ?= nnp_lane nnp_desc nnp_tile
 .PHONY: equivalence equivalence-ci
 $(EQUIVALENCE_FINAL): FORCE
-	@test -f $(B)/11_repair.odb || { echo "$(B)/11_repair.odb not found: $(LEVEL) is not routed" >&2; exit 1; }
+	@test -f $(B)/$(EQUIVALENCE_STAGE).odb || { echo "$(B)/$(EQUIVALENCE_STAGE).odb not found: $(LEVEL) is not routed" >&2; exit 1; }
 	mkdir -p $(EQUIVALENCE_DIR)
-	NETLIST=$@ $(call layout,$(LEVEL),flow/write_netlist.tcl,$(EQUIVALENCE_DIR)/$(LEVEL).final.log)
+	STAGE=$(EQUIVALENCE_STAGE) NETLIST=$@ $(call layout,$(LEVEL),flow/write_netlist.tcl,$(EQUIVALENCE_DIR)/$(LEVEL).final.log)
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call equivalence,$(LEVEL),$(EQUIVALENCE_NETLIST),constraints/$(LEVEL).func.sdc,$(LIBS_$(LEVEL)),$(BLACKBOXES_$(LEVEL)),$(SOURCES_$(LEVEL)))
 # Each level named, then the broken case, which must be found unequal.
@@ -203,7 +205,7 @@ scan-check:
 # The last stage that a level reached, timed on extracted wires at SS for setup and FF for hold, with
 # the counts that must be zero. Router markers and negative slack may stay open under sign-off's own
 # pending rows LEVEL:routing and LEVEL:slack. ROUTE_STOPPED=1 tells the check that the level's build
-# stopped, which fails it.
+# stopped, which fails it unless the detailed route left markers that the routing row lists.
 ROUTE_REPORT_DIR ?= $(B)
 ROUTE_STOPPED ?= 0
 .PHONY: route-report route-check

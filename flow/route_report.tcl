@@ -31,14 +31,21 @@ set block [ord::get_db_block]
 set counts [dict create]
 
 # TIMING ON EXTRACTED WIRES
-# Extraction refuses a layout whose wires short or stop open, and the slacks are then unknown. A corner
-# without a constrained path gives no slack at all, which is a fault of the report.
+# Extraction refuses a layout whose wires short or stop open. Its slacks are then taken on wires
+# estimated from the placement, and the report says so. A corner without a constrained path gives no
+# slack at all, which is a fault of the report.
 set timing [dict create setup_wns unknown setup_tns unknown hold_wns unknown]
+set parasitics none
 if {!$routed} {
     puts "no timing on extracted wires: $stage is not routed"
 } elseif {[catch {extract_routed $out/route_report.spef} message]} {
     puts "no timing on extracted wires: $message"
+    estimate_parasitics -placement
+    set parasitics estimated
 } else {
+    set parasitics extracted
+}
+if {$parasitics ne "none"} {
     set setup [worst_slack -max -corner SS]
     set hold [worst_slack -min -corner FF]
     if {abs($setup) > 1e6 || abs($hold) > 1e6} {
@@ -275,7 +282,7 @@ foreach line [split $text \n] {
 dict set counts unmatched_constraints $count
 
 # REPORT
-set lines [list "level $level" "stage $stage"]
+set lines [list "level $level" "stage $stage" "parasitics $parasitics"]
 foreach key {unconstrained unmatched_constraints illegal_macros unconnected_supply unrouted_nets router_violations} {
     lappend lines "$key [dict get $counts $key]"
 }

@@ -20,7 +20,8 @@ tools/fourstate/ci.sh
 # level whose build stops fails, and its placement check is left out, since make would build the failed
 # stage again. The tile reads nnp_desc's views from its clock tree stage, so it is built even where
 # nnp_desc stops. A report that fails leaves none, which the route check then fails. Every level is
-# checked before CI stops, and each routed level's final netlist is proved equal to its RTL.
+# checked before CI stops. Each level's last routed netlist is proved equal to its RTL: the repaired one,
+# or the detailed route's where the repair stopped.
 failed=0
 for level in nnp_lane nnp_desc nnp_tile; do
   stopped=0
@@ -32,6 +33,8 @@ for level in nnp_lane nnp_desc nnp_tile; do
   make route-check LEVEL=$level ROUTE_STOPPED=$stopped || failed=1
   if [ $stopped = 0 ]; then
     make equivalence LEVEL=$level || failed=1
+  elif [ -f build/$level/10_droute.odb ]; then
+    make equivalence LEVEL=$level EQUIVALENCE_STAGE=10_droute || failed=1
   fi
 done
 make equivalence-ci EQUIVALENCE_LEVELS=

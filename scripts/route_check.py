@@ -9,7 +9,8 @@ LEVELS = ("nnp_lane", "nnp_desc", "nnp_tile")
 ROUTED = ("10_droute", "11_repair")
 COUNTS = ("unconstrained", "unmatched_constraints", "illegal_macros", "unconnected_supply", "unrouted_nets")
 SLACKS = ("setup_wns", "setup_tns", "hold_wns")
-KEYS = ("level", "stage") + COUNTS + ("router_violations",) + SLACKS
+PARASITICS = ("extracted", "estimated", "none")
+KEYS = ("level", "stage", "parasitics") + COUNTS + ("router_violations",) + SLACKS
 
 # Router markers and negative slack may stay open under sign-off's own row for the same fault, so that
 # one row covers both. The other counts have no row.
@@ -71,9 +72,10 @@ class Check:
         self.show(key, text, "FAIL")
         self.failures.append(f"{self.level} {key}: {text}")
 
-    def judge(self, key, text, passed):
+    def judge(self, key, text, passed, row=None):
         """A miss of a key that sign-off also checks passes while its row is pending."""
-        reason = pending_reason(self.rows, self.level, PENDING_CHECK[key]) if key in PENDING_CHECK else None
+        row = row or PENDING_CHECK.get(key)
+        reason = pending_reason(self.rows, self.level, row) if row else None
         if passed:
             self.show(key, text, "pass")
         elif reason:
@@ -85,11 +87,9 @@ class Check:
 def check_level(level, report, rows, stopped):
     check = Check(level, rows)
 
-    # STOPPED BUILD
-    # The report is then of the stage the build reached, and the level fails whatever it shows.
-    if stopped:
-        check.fail("stopped", "the layout flow stopped before the routed repair")
     if not Path(report).is_file():
+        if stopped:
+            check.fail("stopped", "the layout flow stopped before the routed repair")
         check.fail("report", f"{report} is missing")
         return check
 
@@ -108,6 +108,21 @@ def check_level(level, report, rows, stopped):
     stage = values.get("stage", "an unknown stage")
     if "stage" in values and stage not in ROUTED:
         check.fail("stage", f"{stage} is not a routed stage")
+    parasitics = values.get("parasitics", "none")
+    if parasitics not in PARASITICS:
+        check.fail("parasitics", f"{parasitics} is not one of {', '.join(PARASITICS)}")
+
+    # STOPPED BUILD
+    # The repair on routed wires needs an extracted layout, which router markers prevent. A build that
+    # stopped there, with markers left by the detailed route, is open while its routing row is pending.
+    # A build that stopped anywhere else, or with a clean route, fails.
+    if stopped:
+        violations = values.get("router_violations", "")
+        if stage == "10_droute" and violations.isdigit() and int(violations) > 0:
+            check.judge("stopped", f"the repair on routed wires cannot extract {violations} markers' layout",
+                        False, "routing")
+        else:
+            check.fail("stopped", "the layout flow stopped before the routed repair")
 
     # COUNTS
     for key in COUNTS + ("router_violations",):
@@ -122,7 +137,8 @@ def check_level(level, report, rows, stopped):
             check.judge(key, f"{text} on {stage}", int(text) == 0)
 
     # SLACK
-    # An unknown slack means that the wires were not extracted, and no row excuses it.
+    # An unknown slack means that no wires were extracted or estimated, and no row excuses it. A slack on
+    # wires estimated from the placement is never a pass, and stays open only under the slack row.
     for key in SLACKS:
         if key not in values:
             continue
@@ -135,7 +151,10 @@ def check_level(level, report, rows, stopped):
         except ValueError:
             check.fail(key, f"{text} is not a number")
             continue
-        check.judge(key, f"{slack:.2f} ps on {stage}", slack >= 0)
+        if parasitics == "estimated":
+            check.judge(key, f"{slack:.2f} ps on {stage}, on estimated wires", False)
+        else:
+            check.judge(key, f"{slack:.2f} ps on {stage}", slack >= 0)
     return check
 
 

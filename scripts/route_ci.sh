@@ -61,7 +61,9 @@ bad_case malformed
 bad_case missing
 bad_case stopped --stopped
 bad_case stopped_routed --stopped
+bad_case estimated --stopped
 listed_case listed
+listed_case stopped_listed --stopped
 
 # PLANTED FAULTS
 # The lane's routed layout is reported with faults of each kind planted in it. The check must fail on
