@@ -84,6 +84,19 @@ $(B)/10_droute.odb: $(B)/9_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
 $(B)/11_repair.odb: $(B)/10_droute.odb flow/routed_repair.tcl $(FLOW_COMMON)
 	$(call layout,$(LEVEL),flow/routed_repair.tcl,$(B)/routed_repair.log)
 
+# B0 ECO
+# The B0 stepping is a scripted change of the routed A0 database, which stays as make builds it. The
+# ECO stage writes its own database, and the B0 GDS is streamed from it.
+.PHONY: eco eco-gds
+eco: $(B)/12_b0.odb
+eco-gds: $(B)/$(LEVEL).b0.gds
+$(B)/12_b0.odb: $(B)/11_repair.odb eco/b0.tcl constraints/b0.sdc $(FLOW_COMMON)
+	$(call layout,$(LEVEL),eco/b0.tcl,$(B)/eco_b0.log)
+$(B)/$(LEVEL).b0.gds: $(B)/12_b0.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_path=$(B)/12_b0.def -rd out=$@ \
+		-rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))" -rd gds="$(GDS_CELLS) $(GDS_CELLS_$(LEVEL))" \
+		-rd empty='fake.*' > $(B)/gds.b0.log 2>&1
+
 # GDS
 # The cells' layouts are merged by KLayout. The SRAMs have none in the kit and stay as their abstracts.
 KIT = $(FLOW_HOME)/platforms/asap7

@@ -1,0 +1,214 @@
+source flow/common.tcl
+load_corners 11_repair 1
+read_sdc constraints/b0.sdc
+set_thread_count $route_threads
+set block [ord::get_db_block]
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# START
+# Every instance with its cell and place, so that the change can be counted against the 3% allowed.
+# Fill and taps are left out of both sides of the count.
+set physical [concat $fill_cells $tap_cell]
+set start [dict create]
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {$cell in $physical} continue
+    dict set start [$inst getName] [list $cell [$inst getLocation]]
+}
+extract_routed $build/12_b0.start.spef
+puts [format "start: setup %.1f ps, hold %.1f ps at B0, slew misses %d" \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
+report_check_types -max_slew -violators
+
+# FROZEN
+# The clock tree, the macros and the pins stay as A0 built them.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match "clkbuf_*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# REPAIR
+# Each net above B0's transition limit gets a stronger driver of the same kind, which takes no new
+# cell and no wire. Inserted buffers, as repair_design gives them, lost up to 50 ps of setup on the
+# lane's column paths that these nets lie on. Hold is repaired at the fast corner with B0's
+# uncertainty only where it is short of a small margin, since the repair also pads paths that meet
+# hold, and every instance that it reaches counts against the 3%. Rerouted nets can come out
+# longer, so a round follows while a miss is left.
+set b0_hold_margin 3
+set start_setup [worst_slack -max]
+
+proc slew_drivers {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set found [get_ports -quiet $name]
+            if {$found eq ""} {
+                error "no pin or port $name"
+            }
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
+proc next_size {cell} {
+    global dont_use_cells
+    if {![regexp {^(.*)x(\d+)(p\d+)?(_ASAP7_75t_.*)$} $cell -> kind whole fraction suffix]} {
+        return ""
+    }
+    set drive [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+    set best ""
+    set best_drive 1e9
+    foreach master [get_lib_cells -quiet */${kind}x*${suffix}] {
+        set name [get_name $master]
+        if {![regexp {^.*x(\d+)(p\d+)?_ASAP7} $name -> other_whole other_fraction]} continue
+        set other [expr {$other_whole + ($other_fraction eq "" ? 0 : "0.[string range $other_fraction 1 end]")}]
+        set barred 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && $other > $drive && $other < $best_drive} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
+proc eco_round {round} {
+    global block build fill_cells hold_cells max_layer min_layer start b0_hold_margin
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    set largest 0
+    foreach name [slew_drivers] {
+        set inst [$block findInst $name]
+        set cell [[$inst getMaster] getName]
+        set bigger [next_size $cell]
+        if {$bigger eq ""} {
+            puts "round $round: $name ($cell) has no stronger size"
+            incr largest
+            continue
+        }
+        puts "round $round: $name $cell -> $bigger"
+        replace_cell $name $bigger
+    }
+
+    # A driver at its largest size, or a delay cell, gets a buffer from repair_design.
+    if {$largest > 0} {
+        repair_design -slew_margin 0
+    }
+    if {[worst_slack -min] < $b0_hold_margin} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $b0_hold_margin
+        set_dont_use $hold_cells
+    }
+
+    # Only new and resized cells move in legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets of every new, resized or moved cell lose their wires and are routed again.
+    set dirty [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $dirty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "round $round: nets routed again: [dict size $dirty]"
+    global_route -end_incremental -congestion_report_file $build/12_b0.congestion.rpt
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -output_drc $build/12_b0.drc.rpt -droute_end_iter 64 -verbose 1
+    extract_routed $build/12_b0.spef
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    eco_round $round
+    set misses [sta::max_slew_violation_count]
+    puts [format "round %d: setup %.1f ps, hold %.1f ps, slew misses %d" $round [worst_slack -max] [worst_slack -min] $misses]
+    if {$misses == 0 && [worst_slack -min] >= 0} break
+}
+
+# CHANGED INSTANCES
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [[$inst getMaster] getName]
+    if {$cell in $physical} continue
+    if {![dict exists $start $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $start $name] old_cell old_location
+    if {$old_cell ne $cell} {
+        incr resized
+    } elseif {$old_location ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set changed [expr {$added + $resized + $moved}]
+set share [expr {100.0 * $changed / [dict size $start]}]
+puts [format "changed instances: %d added, %d resized, %d moved, %d of %d (%.2f%%)" \
+    $added $resized $moved $changed [dict size $start] $share]
+
+# RESULT
+extract_routed $build/12_b0.spef
+puts [format "b0: setup %.1f ps, hold %.1f ps, slew misses %d, changed %.2f%% of instances" \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] $share]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -corner SS -group_path_count 3 -format end
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
+puts [format "setup against the A0 database: %.1f ps, then %.1f ps" $start_setup [worst_slack -max]]
+if {$share > 3.0} {
+    error "the ECO changed $changed instances, more than 3% of [dict size $start]"
+}
+save_stage 12_b0
