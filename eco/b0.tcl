@@ -16,9 +16,13 @@ foreach inst [$block getInsts] {
     dict set start [$inst getName] [list $cell [$inst getLocation]]
 }
 extract_routed $build/12_b0.start.spef
+# Sign-off checks slew on the scan enable's tree too, which the functional mode holds constant, so
+# each count and repair of slew sets it free.
+unset_case_analysis [get_ports scan_en]
 puts [format "start: setup %.1f ps, hold %.1f ps at B0, slew misses %d" \
     [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
 report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports scan_en]
 
 # FROZEN
 # The clock tree, the macros and the pins stay as A0 built them.
@@ -44,9 +48,11 @@ set b0_hold_margin 3
 set start_setup [worst_slack -max]
 
 proc slew_drivers {} {
+    unset_case_analysis [get_ports scan_en]
     with_output_to_variable text {
         report_check_types -max_slew -violators
     }
+    set_case_analysis 0 [get_ports scan_en]
     set drivers {}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
@@ -117,7 +123,9 @@ proc eco_round {round} {
 
     # A driver at its largest size, or a delay cell, gets a buffer from repair_design.
     if {$largest > 0} {
+        unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin 0
+        set_case_analysis 0 [get_ports scan_en]
     }
     if {[worst_slack -min] < $b0_hold_margin} {
         unset_dont_use $hold_cells
@@ -169,7 +177,9 @@ proc eco_round {round} {
 
 for {set round 1} {$round <= 3} {incr round} {
     eco_round $round
+    unset_case_analysis [get_ports scan_en]
     set misses [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
     puts [format "round %d: setup %.1f ps, hold %.1f ps, slew misses %d" $round [worst_slack -max] [worst_slack -min] $misses]
     if {$misses == 0 && [worst_slack -min] >= 0} break
 }
@@ -200,11 +210,16 @@ puts [format "changed instances: %d added, %d resized, %d moved, %d of %d (%.2f%
 
 # RESULT
 extract_routed $build/12_b0.spef
+unset_case_analysis [get_ports scan_en]
+set misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
 puts [format "b0: setup %.1f ps, hold %.1f ps, slew misses %d, changed %.2f%% of instances" \
-    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] $share]
+    [worst_slack -max] [worst_slack -min] $misses $share]
 report_worst_slack -max
 report_worst_slack -min
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner SS -group_path_count 3 -format end
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
 puts [format "setup against the A0 database: %.1f ps, then %.1f ps" $start_setup [worst_slack -max]]

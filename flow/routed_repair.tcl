@@ -18,7 +18,10 @@ proc repair_round {round} {
 
     remove_fillers
     global_route -start_incremental
+    # Sign-off checks slew on the scan enable's tree too, which the functional mode holds constant.
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $routed_setup_margin
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
@@ -60,7 +63,9 @@ report_worst_slack -max
 report_worst_slack -min
 for {set round 1} {$round <= 2} {incr round} {
     repair_round $round
+    unset_case_analysis [get_ports scan_en]
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 [get_ports scan_en]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "round %d: setup %.1f ps, hold %.1f ps, slew and capacitance misses %d" $round $setup $hold $misses]
@@ -69,6 +74,8 @@ for {set round 1} {$round <= 2} {incr round} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports scan_en]
 
 save_stage 11_repair
