@@ -68,15 +68,29 @@ if {[info exists ::env(ROUTE_PLANT)]} {
 
 # UNCONSTRAINED
 # Every group that check_setup flags counts with its size: endpoints, ports, clocks and loops alike. Its
-# lists are indented, and any other line fails the report.
+# lists are indented, and any other line fails the report. Once the tree is built, the timer lists an
+# input port that drives nothing among the unconstrained endpoints (the AXI byte offsets at the top),
+# although no path ends there. Such a port is named and not counted.
 with_output_to_variable text {
     check_setup -verbose
 }
 puts -nonewline $text
 set count 0
+set group ""
 foreach line [split $text \n] {
-    if {[regexp {^Warning: There (?:is|are) (\d+) } $line -> found]} {
-        incr count $found
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> found group]} {
+        if {$group ne "unconstrained endpoints"} {
+            incr count $found
+        }
+    } elseif {$group eq "unconstrained endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+        set port [get_ports -quiet $name]
+        set net [expr {$port eq "" ? "" : [get_nets -quiet -of_objects $port]}]
+        set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net]}]
+        if {$port ne "" && [get_property $port direction] eq "input" && [llength $loads] == 0} {
+            puts "not counted: $name is an input that drives nothing"
+        } else {
+            incr count
+        }
     } elseif {$line ne "" && ![string match " *" $line]} {
         error "check_setup gave a line that is not counted: $line"
     }

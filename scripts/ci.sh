@@ -22,6 +22,19 @@ tools/fourstate/ci.sh
 # nnp_desc stops. A report that fails leaves none, which the route check then fails. Every level is
 # checked before CI stops. Each level's last routed netlist is proved equal to its RTL: the repaired one,
 # or the detailed route's where the repair stopped.
+# A proof that ends undecided (exit status 2, never 1) stays open while the pending list holds the
+# level's rtl row, with its reason.
+equivalence_open() {
+  local status
+  status=$(cat build/equivalence/$1/status 2> /dev/null || echo none)
+  if [ "$status" = 2 ] && grep -qE "^$1:rtl[[:space:]]+[^[:space:]]" signoff/pending; then
+    echo "$1 equivalence: undecided, open under $1:rtl in signoff/pending"
+    return 0
+  fi
+  echo "$1 equivalence: failed with exit status $status" >&2
+  return 1
+}
+
 failed=0
 for level in nnp_lane nnp_desc nnp_tile; do
   stopped=0
@@ -31,10 +44,10 @@ for level in nnp_lane nnp_desc nnp_tile; do
   fi
   make route-report LEVEL=$level || true
   make route-check LEVEL=$level ROUTE_STOPPED=$stopped || failed=1
-  if [ $stopped = 0 ]; then
-    make equivalence LEVEL=$level || failed=1
-  elif [ -f build/$level/10_droute.odb ]; then
-    make equivalence LEVEL=$level EQUIVALENCE_STAGE=10_droute || failed=1
+  stage=11_repair
+  [ $stopped = 0 ] || stage=10_droute
+  if [ -f build/$level/$stage.odb ] && ! make equivalence LEVEL=$level EQUIVALENCE_STAGE=$stage; then
+    equivalence_open $level || failed=1
   fi
 done
 make equivalence-ci EQUIVALENCE_LEVELS=
