@@ -296,6 +296,17 @@ pins frozen and at most 3% of each level's instances touched. So A0 repairs hold
 to about 12 ps at FF in each block and slew with margin below 110 ps, and the
 paths and nets inside the B0 step are counted before A0 is frozen.
 
+The B0 change is a script on each level's routed A0 database (``eco/b0.tcl``,
+``make eco``), with B0's two figures added to every mode's constraints
+(``constraints/b0.sdc``). A net above 110 ps first gets its driver one size
+up, which needs no new cell. Only a driver that is already at its largest gets
+a buffer, because inserted buffers on the lane's column paths cost up to 50 ps
+of setup in a trial. Hold is repaired only below a 3 ps margin at FF. New and
+resized cells alone move in legalization, their nets are routed again, and the
+stage stops if more than 3% of the level's instances changed. Each level's B0
+sign-off configuration (``signoff/NAME_b0.toml``) compares the result with the
+A0 database in its ``[frozen]`` table.
+
 Test
 ----
 
