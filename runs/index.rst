@@ -187,3 +187,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      -
      -
      - 72 of 72 runs pass (before: seed 2 failed on both netlists)
+   * - :doc:`signoff-lane-pass`
+     - 29c8530
+     - ``nnp_lane``
+     - full sign-off, SIGNOFF PASS
+     - +35.1
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 7,586

@@ -1,0 +1,79 @@
+Lane sign-off passes
+====================
+
+The lane's first full sign-off (``runs/signoff-lane.rst``) failed on static IR
+drop at the 64x64 register file, on gate-level simulation and on the missing
+record. The reset guard fix (e366155) took care of gate-level simulation. This
+record covers the IR drop, a transition miss that the next run found, and the
+recorded run.
+
+IR drop
+-------
+
+The register file is 8.4 um wide, and the core's M5 straps, a pair every
+4.32 um, crossed it once a net. Its 1.5 mW came through that one strap::
+
+   fail drop/VDD: 1.7647 % (at most 0.7), 12.4 mV at u_store.u_ram (129.676, 86.256)
+
+A macro grid of its own with M5 pairs every 0.86 um over the register file took
+the drop to 0.86% on VDD and 0.95% on VSS (run ``--only power,ir``). The worst
+nodes were then the clock tree's largest buffers, at 6 mV, about 2 um from the
+nearest M5 pair. The core's M5 pitch was halved to 2.16 um (55cf100).
+
+Transition on the scan enable
+-----------------------------
+
+The next full run (at 55cf100) passed everything but the electrical check::
+
+   fail slew/func/SS: 23 pins over; worst rebuffer112/A 0.2256 ns (at most 0.15)
+
+All 23 pins lie on the scan enable's buffer tree. The functional constraints
+hold ``scan_en`` at 0, so the routed repair never saw those nets, while sign-off
+checks transition on every net in both modes. The routed repair now sets
+``scan_en`` free for the electrical repair and its counts (29c8530); it mended
+7 nets with 8 buffers and 7 resized cells.
+
+Result
+------
+
+``signoff run signoff/nnp_lane.toml -j 4 --record`` on the build of 29c8530 took
+36 minutes::
+
+   SIGNOFF PASS nnp_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (5dadb44)
+     - this run (29c8530)
+   * - setup WNS, SS
+     - +26.9 ps
+     - +35.1 ps
+   * - hold WNS, FF
+     - +13.3 ps
+     - +14.8 ps
+   * - IR drop VDD / VSS
+     - 1.76% / 1.64%
+     - 0.52% / 0.62%
+   * - worst data transition, SS
+     - under 150 ps
+     - 122.9 ps
+   * - power at TT, workload
+     - 133.7 mW
+     - 134.2 mW
+   * - cell area
+     - 7,605.8 um2
+     - 7,585.9 um2
+
+The figures went to ``runs/signoff.csv``. The bench and the mutants ran the
+testbench of that commit, whose workload run measured the rate over every
+energy beat after the eighth (200 cycles an atom). The drop is an estimate,
+since the SRAM and register file power is only what the specification states.
+Three mutants survive in the lane, as before (6, 16 and 17).

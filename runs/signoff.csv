@@ -1,0 +1,15 @@
+name,figure,value
+nnp_lane,bench_cycles_per_atom,200
+nnp_lane,bench_lane_columns,16
+nnp_lane,cell_area_um2,7585.9
+nnp_lane,core_area_um2,26307
+nnp_lane,die_area_um2,30073.5
+nnp_lane,excepted_endpoints,0
+nnp_lane,exceptions,2
+nnp_lane,hold_slack_ns,0.014794
+nnp_lane,period_ns,0.678
+nnp_lane,power_mw,134.241
+nnp_lane,setup_slack_ns,0.035084
+nnp_lane,synth_cells,40291
+nnp_lane,timed_endpoints,41814
+nnp_lane,wire_length_um,386649
