@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it. A second reading added cases
 on weight updates and resets. Each finding below held for the plan as first
-written, and the fix is now in the specification, except for A3 to A5. Those
-came from the same kind of review of the pair-stage change (A2), and are open. The last column names the test
+written, and the fix is now in the specification, except for A3 and A4. Those
+came, with A5, from the same kind of review of the pair-stage change (A2), and
+are open. The last column names the test
 or run that covers it. Test runs are the top-level testbench's plusargs
 (``test=NAME``), unit benches are under ``tests/unit``, and runs are recorded in
 ``runs/``.
@@ -145,11 +146,13 @@ Serious
        beat in the first cycle of ``atom_ready``, but ``nnp_desc`` leaves reset
        two cycles later and its pin register clears the beat. The atom is
        lost and the top keeps one of its two credits from then on.
-     - Open. The top's atom credit count resets to 0, and ``nnp_desc`` returns
-       its two credits after its own release. The interface notes give the
-       first cycle in which ``atom_ready`` can be high.
-     - to be covered by ``test=core_reset`` with ``atom_valid`` held through
-       the release (not yet written)
+     - The top's atom credit count resets to 0, and ``nnp_desc`` returns its
+       two credits as two pulses after its own release. The top drops credit
+       pulses in the two cycles after each cycle of its own reset, which also
+       covers core resets of one or two cycles that leaked a credit before.
+       :doc:`interface` gives the first cycle in which ``atom_ready`` can be
+       high.
+     - ``test=core_reset`` with ``atom_valid`` held through the release
 
 Minor
 -----

@@ -113,8 +113,9 @@ Framing rules:
   dropped. After a core reset the tile therefore waits for the next header.
 * A beat with ``atom_first`` that arrives while records are still expected ends
   the unfinished atom, which is dropped without output, and starts a new one.
-* ``atom_ready`` is low while the core reset is asserted and during the cycles
-  after its release given above.
+* ``atom_ready`` is low while the core reset is asserted. After the release it
+  can first be high in the cycle that starts with the third rising edge of
+  ``clk`` at which ``rst_n`` is high.
 * ``CTRL.HOLD`` takes effect at an atom boundary. While it is 1, the tile still
   takes the record beats of an atom whose header it has taken, as the header's
   count gives them, and then holds ``atom_ready`` low until ``HOLD`` is cleared.
@@ -348,9 +349,16 @@ Partition ports
 
 The top connects the partitions as below. Every partition port is registered next
 to its pin on both sides, so each crossing is one register-to-register path.
-The crossings between ``nnp_desc`` and the lanes use credits. A sender starts with
-the receiver's buffer depth in credits, spends one for each beat, and gets one
-back for each one-cycle pulse on the ready port.
+The atom, force, descriptor and gradient crossings use credits. A sender spends one credit for each beat and gets
+one back for each one-cycle pulse on the ready port. A sender starts with the
+receiver's buffer depth in credits, except on the atom crossing.
+
+The top leaves a core reset two cycles before ``nnp_desc`` does, so on the atom
+crossing the top starts with no credits. ``nnp_desc`` sends two pulses on
+``atom_ready`` once its own reset is released, and the top never sends a beat into
+a partition that is still in reset. The top ignores ``atom_ready`` in the two
+cycles after each cycle of its own reset, because a pulse in those cycles was sent
+before the reset reached ``nnp_desc`` and its beat has been dropped.
 
 ``nnp_lane``:
 
@@ -402,7 +410,8 @@ back for each one-cycle pulse on the ready port.
      - atom beats from the top's input register
    * - ``atom_ready``
      - out
-     - credit return; ``nnp_desc`` buffers two beats
+     - credit return; ``nnp_desc`` buffers two beats and returns both credits
+       after its own reset
    * - ``force_valid``, ``force_first``, ``force_data[127:0]``
      - out
      - force beats to the top's output register

@@ -398,6 +398,19 @@ module nnp_desc (
     .idle                  (scatter_idle)
   );
 
+  // ATOM CREDITS AFTER RESET
+  // The top starts with no atom credits, so both beat buffers are announced
+  // once this partition is out of reset.
+  logic [1:0] credits_owed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits_owed <= 2'd2;
+    end else if (credits_owed != 2'd0) begin
+      credits_owed <= credits_owed - 2'd1;
+    end
+  end
+
   // OUTPUT PORT REGISTERS
   logic [3:0] desc_valid_q;
   logic [1023:0] desc_data_q [4];
@@ -415,7 +428,7 @@ module nnp_desc (
       grad3_ready <= 1'b0;
       idle <= 1'b0;
     end else begin
-      atom_ready <= writer_atom_ready;
+      atom_ready <= writer_atom_ready || (credits_owed != 2'd0);
       force_valid <= scatter_valid;
       force_first <= scatter_valid && scatter_first;
       desc_valid_q <= desc_send;
@@ -454,5 +467,28 @@ module nnp_desc (
   assign desc1_element = desc_element_q[1];
   assign desc2_element = desc_element_q[2];
   assign desc3_element = desc_element_q[3];
+
+  // CHECKS
+  // A random start state can hold the pin register of the reset low for a cycle or two,
+  // which is not a full reset of the partition, so the checks arm only after a reset of
+  // eight cycles or more.
+  logic [2:0] reset_low_cycles = '0;  // saturates at seven
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      reset_low_cycles <= '0;
+    end else if (reset_low_cycles != 3'd7) begin
+      reset_low_cycles <= reset_low_cycles + 3'd1;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
+      assert (!(writer_atom_ready && credits_owed != 2'd0));
+    end
+  end
 
 endmodule

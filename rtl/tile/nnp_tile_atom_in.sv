@@ -31,6 +31,7 @@ module nnp_tile_atom_in (
   logic [2:0]   load;
   logic [1:0]   credits;
   logic         credit_return;
+  logic [1:0]   reset_history;      // core_rst_n of the last two cycles
   logic         take;
   logic         send;
   logic         room;
@@ -97,14 +98,22 @@ module nnp_tile_atom_in (
   end
 
   // DELIVERY UNDER CREDITS
+  // nnp_desc leaves reset two cycles after this block and then returns its
+  // credits, so the count starts at zero and no beat is sent into a partition
+  // that is still in reset. Pulses in the two cycles after any reset cycle
+  // were sent before nnp_desc saw the reset, and are dropped.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], core_rst_n};
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       desc_valid    <= 1'b0;
       credit_return <= 1'b0;
-      credits       <= DESC_DEPTH;
+      credits       <= 2'd0;
     end else begin
       desc_valid    <= send;
-      credit_return <= desc_ready;
+      credit_return <= desc_ready & (&reset_history);
       credits       <= credits - {1'b0, send} + {1'b0, credit_return};
     end
     if (send) begin

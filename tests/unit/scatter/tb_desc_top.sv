@@ -150,7 +150,8 @@ module tb_desc_top;
   endtask
 
   // ATOM SENDER
-  // The sender holds two credits, one for each beat that the partition buffers.
+  // The sender starts without credits. The partition returns one for each beat that it
+  // buffers once it is out of reset.
   int atom_credits_back = 0;
 
   always @(posedge clk) begin
@@ -202,7 +203,7 @@ module tb_desc_top;
       beat[21:16] = 6'(n);
       beat[23:22] = element[a];
       for (int b = 0; b <= (n + 3) / 4; b++) begin
-        while (2 + atom_credits_back - spent == 0) begin
+        while (atom_credits_back - spent == 0) begin
           @(negedge clk);
         end
         atom_valid = 1'b1;

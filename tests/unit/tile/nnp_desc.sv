@@ -134,6 +134,7 @@ module nnp_desc (
   int           lane;
   int           lane_credits [4];
   int           force_credits;
+  int           atom_credits_owed;
   int           emitted;
   logic [31:0]  energy;
   logic         overflow;
@@ -170,6 +171,7 @@ module nnp_desc (
       state           <= HEADER;
       lane            <= 0;
       force_credits   <= 2;
+      atom_credits_owed <= 2;
       atom_ready      <= 1'b0;
       force_valid     <= 1'b0;
       lane_valid      <= 4'h0;
@@ -180,6 +182,12 @@ module nnp_desc (
       force_valid     <= 1'b0;
       lane_valid      <= 4'h0;
       lane_grad_ready <= 4'h0;
+
+      // both beat buffers are announced after the reset
+      if (atom_credits_owed != 0) begin
+        atom_ready        <= 1'b1;
+        atom_credits_owed <= atom_credits_owed - 1;
+      end
 
       if (in_valid) begin
         if (beats.size() >= 2 && reset_seen) begin
@@ -201,6 +209,9 @@ module nnp_desc (
         HEADER, RECORDS: begin
           if (beats.size() != 0) begin
             {head_first, head_data} = beats.pop_front();
+            if (atom_credits_owed != 0 && reset_seen) begin
+              $error("desc beat freed before the credits after reset were returned");
+            end
             atom_ready <= 1'b1;
             if (head_first) begin
               tag         <= head_data[15:0];
