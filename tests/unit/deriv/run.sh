@@ -12,7 +12,7 @@ sources="$root/rtl/macros/fakeram7_64x256.sv $root/rtl/common/nnp_sram_64x256.sv
   $root/rtl/desc/nnp_desc_triplet_math.sv $root/rtl/desc/nnp_desc_triplet.sv $root/rtl/desc/nnp_desc_deriv.sv"
 
 mkdir -p "$build"
-verilator --lint-only -Wall --top-module nnp_desc_deriv $sources
+verilator --lint-only -Wall --top-module nnp_desc_deriv "$here/waivers.vlt" $sources
 python3 "$here/deriv_vectors.py" --out "$build/data" --seed "$seed"
 
 verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
