@@ -4,9 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it. A second reading added cases
 on weight updates and resets. Each finding below held for the plan as first
-written, and the fix is now in the specification, except for A3 and A4. Those
-came, with A5, from the same kind of review of the pair-stage change (A2), and
-are open. The last column names the test
+written, and the fix is now in the specification, except for A3, which is open.
+A3 to A5 came from the same kind of review of the pair-stage change (A2). The last column names the test
 or run that covers it. Test runs are the top-level testbench's plusargs
 (``test=NAME``), unit benches are under ``tests/unit``, and runs are recorded in
 ``runs/``.
@@ -135,12 +134,16 @@ Serious
        macro about 8 to 18 times an atom of 32 records (20 angular). The plan
        only says that a read meeting a write waits, which takes the triplet
        stage to about 203 to 213 cycles, or the pair stage to about 206.
-     - Open. Give the triplet stage priority on both memories, hold the pair
-       stage's radial and per-pair words in one-entry registers that retry
-       (the worst wait, about 3 cycles, is under the 5-cycle record spacing),
-       and count the triplet stage's own waits in its budget.
-     - to be covered by a workload run of 32-record, 20-angular atoms only,
-       with an assertion that the pair stage never stalls (not yet written)
+     - The triplet stage has priority on both memories, and the radial word
+       now also goes ahead of the force scatter, with which it used to take
+       turns. The pair stage's radial and per-pair words wait in one-word
+       registers that retry, at most 3 cycles in every testbench run, so the
+       pair stage never holds (before, it held 11 cycles over the 32 atoms of
+       the workload run). The triplet stage's own 10 waits for 20 members are
+       counted in its 200 cycles. An assertion in ``nnp_desc`` fires if the
+       pair stage holds for a full register.
+     - ``test=workload`` (32-record, 20-angular atoms only) with the assertion
+       in ``nnp_desc``
    * - A5
      - A core reset released with ``atom_valid`` held high: the top takes a
        beat in the first cycle of ``atom_ready``, but ``nnp_desc`` leaves reset

@@ -136,8 +136,8 @@ The triplet stage loops over ``j`` and, inside, over ``k > j``. Row ``k`` is a
 read-modify-write of three words every cycle. Row ``j``'s terms are summed in
 registers and added once after its loop. A row can come back before its own
 write-back has landed, as triplets (17, 19) and (18, 19) do, so the write-back is
-forwarded to the read when the rows match. A read that meets a write on the same
-macro waits a cycle.
+forwarded to the read when the rows match. A row read that meets one of the
+stage's own writes on the same macros waits a cycle.
 
 Each row holds angular moments rather than the 16 functions' derivatives. The
 functions are polynomials of degree 1 to 4 in the cosine, so for each of the two
@@ -147,6 +147,25 @@ other member's unit vector. The force scatter applies the polynomial
 coefficients, the gradients and the member's own factors once per record. A
 triplet costs about 80 multiplies, where evaluating the 16 functions and their
 derivatives directly costs about 230, and a row is 34 values instead of 64.
+
+Arbitration
+~~~~~~~~~~~
+
+The pair stage and the triplet stage share the derivative buffer and the
+per-pair SRAM, and the triplet stage has priority on both. On the derivative
+buffer it holds a group of three macros in every cycle in which it reads or
+writes a row there. The pair stage's radial word comes next, and the force
+scatter's reads take the macros that are left. On the per-pair SRAM the pair
+stage writes in the cycles in which the triplet stage does not read.
+
+The pair stage does not wait for either memory. Its radial word and its
+per-pair word each stay in a one-word register that retries in every cycle until
+the macro is free. The pair stage makes a word at most every five cycles, and the
+triplet stage frees a macro well within that, so the register is empty again
+before the next word is due. An assertion in ``nnp_desc`` fires if the pair stage
+ever holds because one of these registers is still full. In every testbench run a
+radial word waits at most 3 cycles and a per-pair word at most 2. The radial
+waits come to about 21 cycles an atom in the workload run.
 
 Weights
 ~~~~~~~
@@ -175,17 +194,20 @@ Throughput
 A lane needs 10,848 multiply-accumulates an atom, forward and reverse, so at
 ``C`` columns about 10,850 / C cycles plus about 70 cycles of fill between layers.
 At 16 columns that is about 750 cycles, and four lanes give one atom every 188
-cycles. The triplet stage needs 190 cycles for 20 angular neighbors and the pair
-stage needs 190 for 32 records, overlapped with the triplet stage of the
-previous atom. The tile therefore sustains one atom per 200 cycles at 16 columns,
-and the figure scales as 16 / C for smaller counts (267 at 12, 400 at 8).
+cycles. The triplet stage issues 190 triplets for 20 angular neighbors and waits
+10 cycles where a row read meets its own write, so it takes 200 cycles an atom
+and sets the pace. The pair stage needs about 190 cycles for 32 records,
+overlapped with the triplet stage of the previous atom, and never waits for the
+triplet stage (see Arbitration above). The tile therefore sustains one atom per
+200 cycles at 16 columns, and the figure scales as 16 / C for smaller counts
+(267 at 12, 400 at 8).
 
 Three lanes of the pair stage compute the 12 radial functions in phases 0 to 3
 of a record and the two angular factors in phase 4. The squares, the cutoff
 chain, the root, the reciprocal and the unit vector run on shared units in the
 turns of a record. An atom of 32 records takes 160 cycles of issue and about 30
 of pipeline. The workload run holds 200 cycles an atom while the pair stage
-takes up to about 195, so a sixth cycle a record (about 222) does not fit.
+takes up to 191, so a sixth cycle a record (about 222) does not fit.
 
 The workload run of the testbench measures the figure. It prints
 ``FIGURE cycles_per_atom`` and ``FIGURE lane_columns``.

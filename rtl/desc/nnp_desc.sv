@@ -144,6 +144,7 @@ module nnp_desc (
   logic          ang_ready;
   logic          pair_end;
   logic [4:0]    pair_ang_count;
+  logic          pair_retry_stall;
 
   logic          atom_info_valid;
   logic [1055:0] atom_info_radial;
@@ -281,6 +282,7 @@ module nnp_desc (
     .atom_info_overflow_angular (atom_info_overflow_angular),
     .atom_info_slot             (atom_info_slot),
     .atom_info_ready            (atom_info_ready),
+    .retry_stall                (pair_retry_stall),
     .idle                       (pair_idle)
   );
 
@@ -488,6 +490,14 @@ module nnp_desc (
   always_ff @(posedge clk) begin
     if (reset_n && checks_armed) begin
       assert (!(writer_atom_ready && credits_owed != 2'd0));
+    end
+  end
+
+  // The arbitration of the derivative buffer and the per-pair store lets a radial or per-pair word
+  // wait only a few cycles, so in the partition the pair stage never holds for a full output register.
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
+      assert (!pair_retry_stall);
     end
   end
 

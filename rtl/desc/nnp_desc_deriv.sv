@@ -120,6 +120,7 @@ module nnp_desc_deriv (
 
   // PER-PAIR TERM WRITES
   // Terms come one at a time and words are written whole, so an even term waits for its partner or the atom's end.
+  // A full word waits in its register while the triplet stage reads the store.
   logic         hold_valid;
   logic         hold_buffer;
   logic [3:0]   hold_word;
@@ -230,8 +231,9 @@ module nnp_desc_deriv (
   );
 
   // SCATTER AND RADIAL ARBITRATION
-  // The triplet stage owns a group of three macros in any cycle it uses it, the scatter and the radial writes
-  // share what is left.
+  // The triplet stage owns a group of three macros in any cycle it uses it, then the radial word
+  // waiting in the pair stage's output register, then the scatter. The radial word must land within
+  // the five cycles before the next one, so it never waits for the scatter, which has slack.
   logic [11:0] scatter_hit;               // one-hot macro of the request
   logic [11:0] radial_hit;
   logic [11:0] macro_busy;
@@ -239,8 +241,6 @@ module nnp_desc_deriv (
   logic [5:0]  radial_address;
   logic        scatter_open;
   logic        radial_open;
-  logic        clash;
-  logic        radial_turn;
   logic        scatter_fire;
   logic        radial_fire;
 
@@ -262,21 +262,12 @@ module nnp_desc_deriv (
     radial_address = slot_base(pair_slot) + 6'(rad_record / 5'd12);
   end
 
-  assign scatter_open = !(|(scatter_hit & macro_busy));
   assign radial_open = !(|(radial_hit & macro_busy));
-  assign clash = sc_req_valid && rad_valid && scatter_open && radial_open && (|(scatter_hit & radial_hit));
-  assign sc_req_ready = scatter_open && !(clash && radial_turn);
-  assign rad_ready = radial_open && !(clash && !radial_turn);
+  assign scatter_open = !(|(scatter_hit & macro_busy)) && !(rad_valid && radial_open && (|(scatter_hit & radial_hit)));
+  assign sc_req_ready = scatter_open;
+  assign rad_ready = radial_open;
   assign scatter_fire = sc_req_valid && sc_req_ready;
   assign radial_fire = rad_valid && rad_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      radial_turn <= 1'b0;
-    end else if (clash) begin
-      radial_turn <= !radial_turn;
-    end
-  end
 
   // DERIVATIVE BUFFER
   logic [11:0]  ram_enable;

@@ -52,6 +52,7 @@ module nnp_desc_pair (
   output logic [2:0]    atom_info_slot,
   input  logic          atom_info_ready,
 
+  output logic          retry_stall,          // a word is due while its output register is still full
   output logic          idle
 );
 
@@ -92,9 +93,10 @@ module nnp_desc_pair (
   // STALL
   // The pipeline holds while a record is about to leave the lanes and an
   // output register still has the word before it. Words are five cycles
-  // apart, so one register for each output is enough. The radial sums are the
-  // atom info of the atom before, so the first record of an atom also waits
-  // at the lane output until that info has been taken.
+  // apart and wait at most about three for their memory, so one register for
+  // each output is enough. The radial sums are the atom info of the atom
+  // before, so the first record of an atom also waits at the lane output
+  // until that info has been taken.
   logic rad_full;
   logic ang_full;
   logic ang_empty;
@@ -104,7 +106,8 @@ module nnp_desc_pair (
   logic sums_held;
   logic advance;
 
-  assign advance = !((radial_due && rad_full) || (term_due && ang_full) || sums_held);
+  assign retry_stall = (radial_due && rad_full) || (term_due && ang_full);
+  assign advance = !(retry_stall || sums_held);
 
   // ATOM CONTROL
   logic [1:0]  atom_buffer;
