@@ -63,6 +63,9 @@ module nnp_desc_scatter (
   localparam logic [2:0] KIND_DY = 3'd4;
   localparam logic [2:0] KIND_DZ = 3'd5;
 
+  // 2^11 as a radix-4 digit of two at 4^5
+  localparam logic [26:0] SCALE_DIGITS = 27'h0010000;
+
   // scan engine
   logic        scan_busy;
   logic        scan_issuing;
@@ -100,14 +103,14 @@ module nnp_desc_scatter (
   logic        run_atom_last;
   logic        run_budget;
 
-  // Multipliers enter the product as radix-4 digits, coded as the word lands.
-  function automatic logic [26:0] inverse_digits(input logic [15:0] value);
+  // Multipliers enter the product as radix-4 digits, coded a stage or more ahead.
+  function automatic logic [26:0] radix4_digits(input logic [15:0] value, input logic signed_value);
     logic [18:0] bits;
-    bits = {2'b00, value, 1'b0};
+    bits = {{2{signed_value & value[15]}}, value, 1'b0};
     for (int d = 0; d < 9; d++) begin
-      inverse_digits[3*d] = bits[2*d] ^ bits[2*d+1];
-      inverse_digits[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
-      inverse_digits[3*d+2] = bits[2*d+2];
+      radix4_digits[3*d] = bits[2*d] ^ bits[2*d+1];
+      radix4_digits[3*d+1] = (bits[2*d+2] & !bits[2*d+1] & !bits[2*d]) | (!bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+      radix4_digits[3*d+2] = bits[2*d+2];
     end
   endfunction
 
@@ -142,11 +145,13 @@ module nnp_desc_scatter (
   logic [255:0]          head;
   logic [1:0][111:0]     factor_word;     // angular word 2, bits 111:0, of two members
   logic [1:0][31:0]      factor_ratio;    // Rr[1], Rr[0] of the same members
-  logic                  ratio_pending;
+  logic                  ratio_pending;   // Rr[0] in the multiplier
+  logic                  ratio_second;    // Rr[1] in the multiplier
   logic                  ratio_slot;
-  logic [15:0]           ratio_radial [2];           // R[a] of the word that just landed
-  logic [26:0]           ratio_inverse_digits [2];   // its ir as digits, a copy for each R[a]
-  logic signed [34:0]    ratio_product [2];
+  logic [15:0]           ratio_radial;           // R[a] in the multiplier
+  logic [15:0]           ratio_radial_next;      // R[1], a cycle later
+  logic [26:0]           ratio_inverse_digits;   // ir of the same word, as digits
+  logic signed [34:0]    ratio_product;
   logic                  factor_write;
   logic                  factor_read;
   logic [95:0]           carry;           // Y[0][0] and Y[0][1] of the X word
@@ -192,7 +197,7 @@ module nnp_desc_scatter (
   logic signed [15:0] y_moment [2][4][3];
   logic signed [20:0] lane_value [16];
   logic [15:0]        lane_grad [16];
-  logic [1:0][15:0]   rr;
+  logic [15:0]        rr;
   logic [31:0]        factor;
 
   logic [15:0][43:0] gm_magnitude;
@@ -205,9 +210,9 @@ module nnp_desc_scatter (
   logic [2:0]  side_kind        [SIDE];
   logic        side_record_last [SIDE];
   logic [4:0]  side_record      [SIDE];
-  logic [47:0] side_unit        [SIDE];
+  logic [53:0] side_operand     [SIDE];  // unit vector of a radial pass, else the factors as digits
+  logic [53:0] side_digits;               // the factors at the last stage, 2^11 for a radial pass
   logic        side_radial      [SIDE];
-  logic [31:0] side_factor      [SIDE];
 
   logic         force_out_valid;
   logic         force_out_energy;
@@ -426,43 +431,45 @@ module nnp_desc_scatter (
     if (rsp_run && (rsp_type == TYPE_FACTOR)) begin
       factor_word[factor_write] <= sc_rsp_data[111:0];
       ratio_slot <= factor_write;
-      for (int a = 0; a < 2; a++) begin
-        ratio_radial[a] <= sc_rsp_data[64 + 16*a +: 16];
-        ratio_inverse_digits[a] <= inverse_digits(sc_rsp_data[111:96]);
-      end
+      ratio_radial <= sc_rsp_data[79:64];
+      ratio_radial_next <= sc_rsp_data[95:80];
+      ratio_inverse_digits <= radix4_digits(sc_rsp_data[111:96], 1'b0);
+    end else if (ratio_pending) begin
+      ratio_radial <= ratio_radial_next;
     end
   end
 
-  // Rr = min((R * ir) >> 13, 65535) is formed the cycle after the factor word lands, which
-  // is still ahead of the member's first pass because the X word follows it. Its operands
-  // are taken straight from the response, so the slot select stays out of the product.
-  for (genvar a = 0; a < 2; a++) begin : g_ratio
-    nnp_desc_triplet_booth #(.WIDTH(17), .DIGITS(9)) u_ratio (
-      .multiplicand ({1'b0, ratio_radial[a]}),
-      .digits       (ratio_inverse_digits[a]),
-      .product      (ratio_product[a])
-    );
-  end
+  // Rr[a] = min((R[a] * ir) >> 13, 65535) takes one multiplier in the two cycles after the
+  // factor word lands. Rr[1] is written at the end of the second, just in time for the
+  // earliest Q pass, which follows the P pass of an X word that lands right behind.
+  nnp_desc_triplet_booth #(.WIDTH(17), .DIGITS(9)) u_ratio (
+    .multiplicand ({1'b0, ratio_radial}),
+    .digits       (ratio_inverse_digits),
+    .product      (ratio_product)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ratio_pending <= 1'b0;
+      ratio_second <= 1'b0;
     end else begin
       ratio_pending <= rsp_run && (rsp_type == TYPE_FACTOR);
+      ratio_second <= ratio_pending;
     end
   end
 
   always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      logic [18:0] ratio;
-      ratio = ratio_product[a][31:13];
-      rr[a] = (ratio[18:16] != 3'b000) ? 16'hffff : ratio[15:0];
-    end
+    logic [18:0] ratio;
+    ratio = ratio_product[31:13];
+    rr = (ratio[18:16] != 3'b000) ? 16'hffff : ratio[15:0];
   end
 
   always_ff @(posedge clk) begin
     if (ratio_pending) begin
-      factor_ratio[ratio_slot] <= {rr[1], rr[0]};
+      factor_ratio[ratio_slot][15:0] <= rr;
+    end
+    if (ratio_second) begin
+      factor_ratio[ratio_slot][31:16] <= rr;
     end
   end
 
@@ -763,17 +770,31 @@ module nnp_desc_scatter (
     side_kind[0] <= kind;
     side_record_last[0] <= pass_record_last;
     side_record[0] <= op_record;
-    side_unit[0] <= head[239:192];
+    if (kind == KIND_RADIAL) begin
+      side_operand[0] <= {6'h00, head[239:192]};
+    end else begin
+      for (int a = 0; a < 2; a++) begin
+        side_operand[0][27*a +: 27] <= radix4_digits(factor[16*a +: 16], kind == KIND_P);
+      end
+    end
     side_radial[0] <= head[242];
-    side_factor[0] <= factor;
     for (int k = 1; k < SIDE; k++) begin
       side_energy[k] <= side_energy[k-1];
       side_kind[k] <= side_kind[k-1];
       side_record_last[k] <= side_record_last[k-1];
       side_record[k] <= side_record[k-1];
-      side_unit[k] <= side_unit[k-1];
+      side_operand[k] <= side_operand[k-1];
       side_radial[k] <= side_radial[k-1];
-      side_factor[k] <= side_factor[k-1];
+    end
+  end
+
+  // The digits take their own register at the last stage, so no select stands between
+  // them and the products.
+  always_ff @(posedge clk) begin
+    if (side_kind[SIDE-2] == KIND_RADIAL) begin
+      side_digits <= {2{SCALE_DIGITS}};
+    end else begin
+      side_digits <= side_operand[SIDE-2];
     end
   end
 
@@ -786,9 +807,9 @@ module nnp_desc_scatter (
     .in_kind        (side_kind[SIDE-1]),
     .in_record_last (side_record_last[SIDE-1]),
     .in_record      (side_record[SIDE-1]),
-    .in_unit        (side_unit[SIDE-1]),
+    .in_unit        (side_operand[SIDE-1][47:0]),
+    .in_digits      (side_digits),
     .in_radial      (side_radial[SIDE-1]),
-    .in_factor      (side_factor[SIDE-1]),
     .in_sum         (tree_sum),
     .out_valid      (force_out_valid),
     .out_energy     (force_out_energy),
@@ -857,6 +878,9 @@ module nnp_desc_scatter (
       assert (!(force_out_valid && out_full));
       assert (!(force_credit && (credit == 2'd2) && !out_pop));
       assert (!((rsp_run && rsp_atom_last) && (inject && (run_count == 6'd0))));
+      assert (!(ratio_pending && rsp_run && (rsp_type == TYPE_FACTOR)));
+      assert (!(go && (kind != KIND_P) && (kind != KIND_RADIAL) && (ratio_pending || ratio_second)
+                && (ratio_slot == factor_read)));
       if (beat_valid && beat_ready) begin
         assert (beat_last == (beat_count == 3'd4));
       end

@@ -9,9 +9,9 @@ module nnp_desc_scatter_force (
   input  logic [2:0]       in_kind,         // radial word, P, Q or D.x, D.y, D.z
   input  logic             in_record_last,
   input  logic [4:0]       in_record,
-  input  logic [47:0]      in_unit,         // uz, uy, ux of the radial word
+  input  logic [47:0]      in_unit,         // uz, uy, ux of a radial word
+  input  logic [53:0]      in_digits,       // factors as radix-4 digits, a = 1 in bits 53:27
   input  logic             in_radial,       // in_rad of the radial word
-  input  logic [31:0]      in_factor,       // Rp or Rr, a = 1 in the upper half
   input  logic [1:0][47:0] in_sum,          // sums over the functions of a = 0 and a = 1
 
   // RESULTS
@@ -23,8 +23,10 @@ module nnp_desc_scatter_force (
   localparam logic [2:0] KIND_RADIAL = 3'd0;
   localparam logic [2:0] KIND_P = 3'd1;
   localparam logic [2:0] KIND_Q = 3'd2;
+  localparam logic [2:0] KIND_DX = 3'd3;
+  localparam logic [2:0] KIND_DY = 3'd4;
 
-  logic signed [16:0] factor [2];
+  logic signed [65:0] product [2];
 
   logic               h_valid;
   logic               h_energy;
@@ -33,9 +35,7 @@ module nnp_desc_scatter_force (
   logic [4:0]         h_record;
   logic [47:0]        h_unit;
   logic               h_radial;
-  logic signed [56:0] h_low [2];
-  logic signed [56:0] h_high [2];
-  logic signed [64:0] product [2];
+  logic signed [65:0] h_product [2];
 
   logic               m_valid;
   logic               m_energy;
@@ -47,6 +47,9 @@ module nnp_desc_scatter_force (
   logic signed [53:0] m_term [2];
 
   logic signed [53:0] m_pair;
+  logic               subtract;
+  logic signed [53:0] acc_base;
+  logic signed [53:0] acc_sum;
   logic signed [53:0] s_acc;
   logic signed [49:0] v_acc [3];
   logic [47:0]        unit_acc;
@@ -81,24 +84,18 @@ module nnp_desc_scatter_force (
   logic [31:0]        force_c [3];
 
   // RADIAL FACTORS
-  // A radial word passes through as its sum times 2^11, shifted back by 11. The product is
-  // taken in two cycles, as the low byte and the signed upper nine bits of the factor.
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      if (in_kind == KIND_RADIAL) begin
-        factor[a] = 17'sd2048;
-      end else if (in_kind == KIND_P) begin
-        factor[a] = 17'($signed(in_factor[16*a +: 16]));
-      end else begin
-        factor[a] = $signed({1'b0, in_factor[16*a +: 16]});
-      end
-    end
+  // A radial word passes through as its sum times 2^11, shifted back by 11.
+  for (genvar a = 0; a < 2; a++) begin : g_factor
+    nnp_desc_triplet_booth #(.WIDTH(48), .DIGITS(9)) u_factor (
+      .multiplicand (in_sum[a]),
+      .digits       (in_digits[27*a +: 27]),
+      .product      (product[a])
+    );
   end
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      h_low[a] <= 57'($signed(in_sum[a])) * 57'($signed({1'b0, factor[a][7:0]}));
-      h_high[a] <= 57'($signed(in_sum[a])) * 57'($signed(factor[a][16:8]));
+      h_product[a] <= product[a];
     end
     h_kind <= in_kind;
     h_record_last <= in_record_last;
@@ -107,18 +104,12 @@ module nnp_desc_scatter_force (
     h_radial <= in_radial;
   end
 
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      product[a] = (65'(h_high[a]) <<< 8) + 65'(h_low[a]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       if ((h_kind == KIND_RADIAL) || (h_kind == KIND_P)) begin
-        m_term[a] <= 54'(product[a] >>> 11);
+        m_term[a] <= 54'(h_product[a] >>> 11);
       end else begin
-        m_term[a] <= 54'(product[a] >>> 15);
+        m_term[a] <= 54'(h_product[a] >>> 15);
       end
     end
     m_kind <= h_kind;
@@ -130,8 +121,21 @@ module nnp_desc_scatter_force (
 
   // RECORD ACCUMULATION
   // The radial word opens a record and clears V, so a record outside the angular set
-  // closes on its radial word with V = 0.
+  // closes on its radial word with V = 0. A pass adds to one sum only, so S and the three
+  // components of V share one adder. V keeps the low 50 bits of the sum.
   assign m_pair = m_term[0] + m_term[1];
+  assign subtract = (m_kind == KIND_Q);
+
+  always_comb begin
+    case (m_kind)
+      KIND_DX: acc_base = 54'(v_acc[0]);
+      KIND_DY: acc_base = 54'(v_acc[1]);
+      KIND_P, KIND_Q: acc_base = s_acc;
+      default: acc_base = 54'(v_acc[2]);
+    endcase
+  end
+
+  assign acc_sum = acc_base + (m_pair ^ {54{subtract}}) + 54'(subtract);
 
   always_ff @(posedge clk) begin
     if (m_valid && !m_energy) begin
@@ -145,11 +149,11 @@ module nnp_desc_scatter_force (
           radial_acc <= m_radial;
           record_acc <= m_record;
         end
-        KIND_P: s_acc <= s_acc + m_pair;
-        KIND_Q: s_acc <= s_acc - m_pair;
-        3'd3: v_acc[0] <= v_acc[0] + 50'(m_pair);
-        3'd4: v_acc[1] <= v_acc[1] + 50'(m_pair);
-        default: v_acc[2] <= v_acc[2] + 50'(m_pair);
+        KIND_P: s_acc <= acc_sum;
+        KIND_Q: s_acc <= acc_sum;
+        KIND_DX: v_acc[0] <= acc_sum[49:0];
+        KIND_DY: v_acc[1] <= acc_sum[49:0];
+        default: v_acc[2] <= acc_sum[49:0];
       endcase
     end
   end
