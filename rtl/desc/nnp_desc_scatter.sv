@@ -151,7 +151,9 @@ module nnp_desc_scatter (
   logic [15:0]           ratio_radial;           // R[a] in the multiplier
   logic [15:0]           ratio_radial_next;      // R[1], a cycle later
   logic [26:0]           ratio_inverse_digits;   // ir of the same word, as digits
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [34:0]    ratio_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  factor_write;
   logic                  factor_read;
   logic [95:0]           carry;           // Y[0][0] and Y[0][1] of the X word
