@@ -170,7 +170,8 @@ module tb_desc_top;
       param_check[a] = 1'b0;
       param_value[a] = '0;
     end
-    repeat (6) @(negedge clk);
+    // The design's checks arm after a reset of eight cycles or more.
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
 

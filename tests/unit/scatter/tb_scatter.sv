@@ -566,7 +566,8 @@ module tb_scatter;
     $readmemh({vec, "/grad_beats.hex"}, grad_beats);
     $readmemh({vec, "/beats.hex"}, beats);
 
-    repeat (5) @(negedge clk);
+    // The design's checks arm after a reset of eight cycles or more.
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
 
     timeout = 0;
