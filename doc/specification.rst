@@ -187,6 +187,17 @@ turns of a record. An atom of 32 records takes 160 cycles of issue and about 30
 of pipeline. The workload run holds 200 cycles an atom while the pair stage
 takes up to about 195, so a sixth cycle a record (about 222) does not fit.
 
+The force scatter makes one pass of its 16 GM units a cycle. Every record takes a
+radial pass, and a member of the angular set takes five more (P, Q and the three
+components of D), so an atom of 32 records and 20 members takes 132 passes, and
+about 150 cycles with the loading of the next atom's gradients. A member's two ``Rr`` values share one
+multiplier in the two cycles after its factor word lands, and ``S`` and the three
+components of ``V`` share one adder, because a pass adds to one of them only. The
+factor products take radix-4 digits coded when the pass starts. The final force
+stage takes one record a cycle, since records outside the angular set close one
+a cycle. A final stage of three cycles a record added 24 cycles to such an atom
+and took the workload run to 205 cycles an atom.
+
 The workload run of the testbench measures the figure. It prints
 ``FIGURE cycles_per_atom`` and ``FIGURE lane_columns``.
 
