@@ -19,6 +19,7 @@ module nnp_tile_tb;
   localparam logic [19:0] AtomsAddr = 20'h0000C;
   localparam logic [19:0] ParamBase = 20'h00100;
   localparam logic [19:0] WeightBase = 20'h10000;
+  localparam int AtomCycles = 200;         // at 16 columns, 16 / C times that below
 
   // RUN SETTINGS
   real period_ns = 0.678;
@@ -1143,14 +1144,14 @@ module nnp_tile_tb;
     return send_queue.size() == 0 && !atom_valid && expect_queue.size() == 0;
   endfunction
 
-  task automatic wait_drain();
+  task automatic wait_drain(int limit = DrainTimeout);
     int waited;
     waited = 0;
     while (!drained()) begin
       step();
-      if (++waited > DrainTimeout) begin
-        fail($sformatf("traffic did not drain: %0d beats to send, %0d atoms expected",
-                       send_queue.size(), expect_queue.size()));
+      if (++waited > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d beats to send, %0d atoms expected",
+                       limit, send_queue.size(), expect_queue.size()));
         finish_run();
       end
     end
@@ -1221,18 +1222,29 @@ module nnp_tile_tb;
     $display("FIGURE lane_columns %0d", data[15:8]);
   endtask
 
+  // The first eight atoms fill the tile. Once the input stops, the atoms still inside
+  // leave faster than the tile runs at full load (about 150 cycles apart instead of
+  // over 200), so the last eight are left out as well.
   task automatic report_cycles_per_atom();
     int count;
-    int skip;
+    int first;
+    int last;
+    int cycles;
     longint span;
     count = energy_edges.size();
-    skip = count >= 16 ? 8 : count / 2;
-    if (count - skip < 2) begin
+    first = count >= 16 ? 8 : count / 2;
+    last = count >= 24 ? count - 9 : count - 1;
+    if (last - first < 2) begin
       fail("too few atoms to measure cycles per atom");
       return;
     end
-    span = energy_edges[count - 1] - energy_edges[skip];
-    $display("FIGURE cycles_per_atom %0d", (span + (count - 1 - skip) / 2) / (count - 1 - skip));
+    span = energy_edges[last] - energy_edges[first];
+    cycles = (span + (last - first) / 2) / (last - first);
+    $display("FIGURE cycles_per_atom %0d", cycles);
+    if (cycles * min_int(lane_columns, 16) > AtomCycles * 16) begin
+      fail($sformatf("%0d cycles an atom at %0d columns between energy beats %0d and %0d, above %0d at 16 columns",
+                     cycles, lane_columns, first, last, AtomCycles));
+    end
   endtask
 
   // TESTS
@@ -1249,6 +1261,7 @@ module nnp_tile_tb;
     load_network();
     energy_edges.delete();
     ready_mode = 0;
+    send_all();
     send_all();
     send_all();
     wait_drain();
@@ -1525,6 +1538,33 @@ module nnp_tile_tb;
     core_release = cycle;
   endtask
 
+  // The header goes on the bus in the fourth cycle of the reset, when atom_ready must
+  // already be low, and stays there through the release. A beat still offered then is
+  // withdrawn with the rest of the queue.
+  task automatic reset_under_header(int atom, int length);
+    int waited;
+    rst_n = 1'b0;
+    core_assert = cycle;
+    core_release = Never;
+    steps(4);
+    atom_valid = 1'b0;
+    send_queue.delete();
+    gap_loaded = 1'b0;
+    send_atom(atom, 0, 1'b1);
+    steps(length - 4);
+    rst_n = 1'b1;
+    core_release = cycle;
+    waited = 0;
+    while (send_queue.size() > 0 || atom_valid) begin
+      step();
+      if (++waited > 1000) begin
+        fail("header held through the core reset not taken 1,000 cycles after the release");
+        finish_run();
+      end
+    end
+    note($sformatf("header held through the core reset taken %0d cycles after the release", waited));
+  endtask
+
   task automatic test_core_reset();
     int empty_atom;
     int first;
@@ -1618,6 +1658,28 @@ module nnp_tile_tb;
     send_all();
     wait_drain();
     check_atoms_exact();
+
+    // header held through the reset and its release, idle and in mid-traffic
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass > 0) begin
+        send_all();
+        steps($urandom_range(300, 900));
+      end
+      note(pass == 0 ? "core reset under a header, idle" : "core reset under a header, in mid-traffic");
+      ready_block = pass == 2;
+      send_pause = 1'b1;
+      reset_under_header(empty_atom, $urandom_range(6, 20));
+      ready_block = 1'b0;
+      restore_params();
+      send_pause = 1'b0;
+      send_all();
+      wait_drain(40000);
+      if (energy_taken != 1 + traffic.size()) begin
+        fail($sformatf("%0d energy beats after the reset under a header, %0d atoms offered", energy_taken,
+                       1 + traffic.size()));
+      end
+      check_atoms_exact();
+    end
   endtask
 
   // Leave the longest atom of the case in mid-output with the receiver stalled and
