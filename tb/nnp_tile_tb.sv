@@ -1538,20 +1538,25 @@ module nnp_tile_tb;
     core_release = cycle;
   endtask
 
-  // The header goes on the bus in the fourth cycle of the reset, when atom_ready must
-  // already be low, and stays there through the release. A beat still offered then is
-  // withdrawn with the rest of the queue.
+  // The header replaces whatever the sender offers as rst_n falls and stays on the bus
+  // through the release. The tile may still take it in the two or three cycles before
+  // its reset acts, and that atom is lost, so the header is then offered again.
   task automatic reset_under_header(int atom, int length);
     int waited;
     rst_n = 1'b0;
     core_assert = cycle;
     core_release = Never;
-    steps(4);
     atom_valid = 1'b0;
     send_queue.delete();
     gap_loaded = 1'b0;
     send_atom(atom, 0, 1'b1);
-    steps(length - 4);
+    repeat (length) begin
+      step();
+      if (send_queue.size() == 0) begin
+        note("header taken before the reset acted, offered again");
+        send_atom(atom, 0, 1'b1);
+      end
+    end
     rst_n = 1'b1;
     core_release = cycle;
     waited = 0;
