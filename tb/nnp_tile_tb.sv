@@ -1143,14 +1143,14 @@ module nnp_tile_tb;
     return send_queue.size() == 0 && !atom_valid && expect_queue.size() == 0;
   endfunction
 
-  task automatic wait_drain();
+  task automatic wait_drain(int limit = DrainTimeout);
     int waited;
     waited = 0;
     while (!drained()) begin
       step();
-      if (++waited > DrainTimeout) begin
-        fail($sformatf("traffic did not drain: %0d beats to send, %0d atoms expected",
-                       send_queue.size(), expect_queue.size()));
+      if (++waited > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d beats to send, %0d atoms expected",
+                       limit, send_queue.size(), expect_queue.size()));
         finish_run();
       end
     end
@@ -1221,18 +1221,26 @@ module nnp_tile_tb;
     $display("FIGURE lane_columns %0d", data[15:8]);
   endtask
 
+  // The first eight atoms fill the tile. Once the input stops, the atoms still inside
+  // leave faster than the tile runs at full load (about 150 cycles apart instead of
+  // over 200), so the last eight are left out as well. The figure is held to the rate
+  // by the sign-off goal on cycles per atom, which needs the run itself to pass.
   task automatic report_cycles_per_atom();
     int count;
-    int skip;
+    int first;
+    int last;
+    int cycles;
     longint span;
     count = energy_edges.size();
-    skip = count >= 16 ? 8 : count / 2;
-    if (count - skip < 2) begin
+    first = count >= 16 ? 8 : count / 2;
+    last = count >= 24 ? count - 9 : count - 1;
+    if (last - first < 2) begin
       fail("too few atoms to measure cycles per atom");
       return;
     end
-    span = energy_edges[count - 1] - energy_edges[skip];
-    $display("FIGURE cycles_per_atom %0d", (span + (count - 1 - skip) / 2) / (count - 1 - skip));
+    span = energy_edges[last] - energy_edges[first];
+    cycles = (span + (last - first) / 2) / (last - first);
+    $display("FIGURE cycles_per_atom %0d", cycles);
   endtask
 
   // TESTS
@@ -1249,6 +1257,7 @@ module nnp_tile_tb;
     load_network();
     energy_edges.delete();
     ready_mode = 0;
+    send_all();
     send_all();
     send_all();
     wait_drain();
@@ -1525,6 +1534,38 @@ module nnp_tile_tb;
     core_release = cycle;
   endtask
 
+  // The header replaces whatever the sender offers as rst_n falls and stays on the bus
+  // through the release. The tile may still take it in the two or three cycles before
+  // its reset acts, and that atom is lost, so the header is then offered again.
+  task automatic reset_under_header(int atom, int length);
+    int waited;
+    rst_n = 1'b0;
+    core_assert = cycle;
+    core_release = Never;
+    atom_valid = 1'b0;
+    send_queue.delete();
+    gap_loaded = 1'b0;
+    send_atom(atom, 0, 1'b1);
+    repeat (length) begin
+      step();
+      if (send_queue.size() == 0) begin
+        note("header taken before the reset acted, offered again");
+        send_atom(atom, 0, 1'b1);
+      end
+    end
+    rst_n = 1'b1;
+    core_release = cycle;
+    waited = 0;
+    while (send_queue.size() > 0 || atom_valid) begin
+      step();
+      if (++waited > 1000) begin
+        fail("header held through the core reset not taken 1,000 cycles after the release");
+        finish_run();
+      end
+    end
+    note($sformatf("header held through the core reset taken %0d cycles after the release", waited));
+  endtask
+
   task automatic test_core_reset();
     int empty_atom;
     int first;
@@ -1618,6 +1659,28 @@ module nnp_tile_tb;
     send_all();
     wait_drain();
     check_atoms_exact();
+
+    // header held through the reset and its release, idle and in mid-traffic
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass > 0) begin
+        send_all();
+        steps($urandom_range(300, 900));
+      end
+      note(pass == 0 ? "core reset under a header, idle" : "core reset under a header, in mid-traffic");
+      ready_block = pass == 2;
+      send_pause = 1'b1;
+      reset_under_header(empty_atom, $urandom_range(6, 20));
+      ready_block = 1'b0;
+      restore_params();
+      send_pause = 1'b0;
+      send_all();
+      wait_drain(40000);
+      if (energy_taken != 1 + traffic.size()) begin
+        fail($sformatf("%0d energy beats after the reset under a header, %0d atoms offered", energy_taken,
+                       1 + traffic.size()));
+      end
+      check_atoms_exact();
+    end
   endtask
 
   // Leave the longest atom of the case in mid-output with the receiver stalled and
