@@ -1,5 +1,5 @@
 name,figure,value
-nnp_lane,bench_cycles_per_atom,200
+nnp_lane,bench_cycles_per_atom,215
 nnp_lane,bench_lane_columns,16
 nnp_lane,cell_area_um2,7585.9
 nnp_lane,core_area_um2,26307
