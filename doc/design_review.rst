@@ -122,10 +122,14 @@ Serious
      - After the pair-stage change (A2), ``nnp_desc`` is still about 237,000
        cells, 2.1 times the 110,000 that one level's sign-off fits and 3.1
        times the plan. It left 6,178 router violations.
-     - Open. The triplet stage (about 90,000 cells) and the force scatter
-       (about 60,000) need narrower products or time multiplexing, or
-       ``nnp_desc`` must be split into more hardened levels. The floorplan
-       figures are redrawn from the next synthesis.
+     - Open. The force scatter now shares its ``Rr`` multiplier, its
+       accumulator adder and its factor coding, which took ``nnp_desc`` to
+       233,603 cells. Sharing its GM units or its final stage does not fit,
+       since the scatter has no spare cycle at 200 cycles an atom (run record
+       "Force scatter units shared over passes"). The triplet stage (about 90,000 cells)
+       needs narrower products, or ``nnp_desc`` must be split into more
+       hardened levels. The floorplan figures are redrawn from the next
+       synthesis.
      - ``signoff/pending`` (``nnp_desc:size``), run record "First routing of
        every level"
    * - A4
@@ -143,7 +147,9 @@ Serious
        counted in its 200 cycles. An assertion in ``nnp_desc`` fires if the
        pair stage holds for a full register.
      - ``test=workload`` (32-record, 20-angular atoms only) with the assertion
-       in ``nnp_desc``
+       in ``nnp_desc``. Measured over full load only, that run gives 215
+       cycles an atom, so the rate target is still missed for another cause
+       (``signoff/pending``).
    * - A5
      - A core reset released with ``atom_valid`` held high: the top takes a
        beat in the first cycle of ``atom_ready``, but ``nnp_desc`` leaves reset
