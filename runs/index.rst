@@ -197,3 +197,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 0
      - 0
      - 7,586
+   * - :doc:`eco-b0-lane`
+     - 288cb30
+     - ``nnp_lane`` B0
+     - ECO and full sign-off, SIGNOFF PASS
+     - +35.0
+     - 0
+     - +9.8 (10 ps uncertainty)
+     - 0
+     - 0
+     - 7,586

@@ -13,3 +13,17 @@ nnp_lane,setup_slack_ns,0.035084
 nnp_lane,synth_cells,40291
 nnp_lane,timed_endpoints,41814
 nnp_lane,wire_length_um,386649
+nnp_lane_b0,bench_cycles_per_atom,215
+nnp_lane_b0,bench_lane_columns,16
+nnp_lane_b0,cell_area_um2,7585.71
+nnp_lane_b0,core_area_um2,26307
+nnp_lane_b0,die_area_um2,30073.5
+nnp_lane_b0,excepted_endpoints,0
+nnp_lane_b0,exceptions,2
+nnp_lane_b0,hold_slack_ns,0.009794
+nnp_lane_b0,period_ns,0.678
+nnp_lane_b0,power_mw,135.027
+nnp_lane_b0,setup_slack_ns,0.035035
+nnp_lane_b0,synth_cells,40291
+nnp_lane_b0,timed_endpoints,41814
+nnp_lane_b0,wire_length_um,386526

@@ -1,0 +1,75 @@
+B0 ECO of the lane
+==================
+
+The B0 stepping raises hold uncertainty to 10 ps and lowers the data
+transition limit to 110 ps, on the routed A0 database with its clock tree,
+macros, outline and pins frozen. ``make eco LEVEL=nnp_lane`` runs
+``eco/b0.tcl`` on ``11_repair`` with ``constraints/b0.sdc`` read after the
+lane's own constraints.
+
+First try
+---------
+
+The first version repaired transition with ``repair_design`` at a 5% margin
+and hold at a 3 ps margin. It inserted 87 cells and resized 78, 81 of them
+hold buffers that padded endpoints which already met hold (7.4 ps at FF), and
+setup fell from +25.6 to +2.8 ps. Each later round, rerouting the buffered
+nets, lost more, down to -25.5 ps. The worst path ran through a chain of three
+slew buffers that ``repair_design`` had put on one column net::
+
+   load_slew18817/Y (BUFx2_ASAP7_75t_SL)   23.7
+   load_slew18818/Y (BUFx10_ASAP7_75t_L)   31.7
+   load_slew18814/Y (BUFx2_ASAP7_75t_L)    77.9
+   -25.5   slack (VIOLATED)
+
+Fix
+---
+
+Each net above 110 ps now gets its driver one size up, which adds no cell and
+no wire. Only a driver already at its largest size, or a delay cell, goes to
+``repair_design``. Hold is repaired only where an endpoint is below the 3 ps
+margin. The scan enable's tree is set free for every transition count and
+repair, since sign-off checks it in both modes (see "Lane sign-off passes").
+
+Result
+------
+
+On the A0 build of 29c8530 the ECO changed 7 of 52,744 instances (2 added, 5
+resized, 0.01%) and rerouted 12 nets with no router violation.
+``signoff run signoff/nnp_lane_b0.toml -j 4 --record`` took 36 minutes::
+
+   SIGNOFF PASS nnp_lane_b0: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - B0
+   * - setup WNS, SS
+     - +35.1 ps
+     - +35.0 ps
+   * - hold WNS, FF
+     - +14.8 ps at 5 ps uncertainty
+     - +9.8 ps at 10 ps uncertainty
+   * - worst data transition, SS
+     - 122.9 ps
+     - 105.7 ps (limit 110)
+   * - instances changed
+     -
+     - 7 (0.01%)
+   * - hold buffer share of cell area
+     - 4.6%
+     - 4.60% (limit 7%)
+   * - frozen clock tree, logic, pins, outline
+     -
+     - 0 changes
+
+The hold buffer share is from ``make targets-check`` (``scripts/targets_check.py
+--stepping B0`` on ``12_b0.def``). That check's B0 step count fails, because
+it needs the flat timing of the whole tile, which has not run: the top does not
+route clean yet. The bench of this run measured 215 cycles an atom, the
+figure of the testbench and RTL of 288cb30.
