@@ -171,6 +171,7 @@ module nnp_desc (
   logic [255:0]  sc_rsp_data;
   logic          sc_free;
   logic [2:0]    sc_free_slot;
+  logic [31:0]   sc_members;
 
   logic [3:0]    desc_send;
   logic [1023:0] desc_word;
@@ -317,6 +318,8 @@ module nnp_desc (
     .sc_rsp_data     (sc_rsp_data),
     .sc_free         (sc_free),
     .sc_free_slot    (sc_free_slot),
+    .sc_member_slot  (book_slot),
+    .sc_members      (sc_members),
     .idle            (deriv_idle)
   );
 
@@ -378,6 +381,7 @@ module nnp_desc (
     .atom_overflow_total   (book_overflow_total),
     .atom_overflow_angular (book_overflow_angular),
     .atom_slot             (book_slot),
+    .atom_members          (sc_members),
     .atom_ready            (book_ready),
     .beat_valid            (beat_valid),
     .beat_data             (beat_data),

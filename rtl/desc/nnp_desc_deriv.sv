@@ -35,6 +35,8 @@ module nnp_desc_deriv (
   output logic [255:0] sc_rsp_data,
   input  logic         sc_free,
   input  logic [2:0]   sc_free_slot,
+  input  logic [2:0]   sc_member_slot,
+  output logic [31:0]  sc_members,
 
   output logic         idle
 );
@@ -313,6 +315,19 @@ module nnp_desc_deriv (
       );
     end
   endgenerate
+
+  // ANGULAR MEMBER BITS
+  // The member bit of each radial word is kept beside the buffer for the scatter, which would
+  // otherwise read all radial words of an atom once more to order its reads.
+  logic [31:0] members [8];
+
+  always_ff @(posedge clk) begin
+    if (radial_fire) begin
+      members[pair_slot][rad_record] <= rad_data[243];
+    end
+  end
+
+  assign sc_members = members[sc_member_slot];
 
   // SCATTER RESPONSES
   logic         scatter_pending;

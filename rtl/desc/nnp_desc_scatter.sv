@@ -11,6 +11,7 @@ module nnp_desc_scatter (
   input  logic         atom_overflow_total,
   input  logic         atom_overflow_angular,
   input  logic [2:0]   atom_slot,
+  input  logic [31:0]  atom_members,        // angular member bit of every record
   output logic         atom_ready,
 
   // GRADIENT BEATS IN DISPATCH ORDER
@@ -40,7 +41,7 @@ module nnp_desc_scatter (
   output logic         idle
 );
 
-  localparam int TAG_WIDTH = 13;
+  localparam int TAG_WIDTH = 6;
   localparam int TAG_DEPTH = 8;
   localparam int WORD_DEPTH = 5;
   localparam int WORD_WIDTH = 259;
@@ -66,27 +67,21 @@ module nnp_desc_scatter (
   // 2^11 as a radix-4 digit of two at 4^5
   localparam logic [26:0] SCALE_DIGITS = 27'h0010000;
 
-  // scan engine
-  logic        scan_busy;
-  logic        scan_issuing;
-  logic        scan_bank;
-  logic [4:0]  scan_record;
-  logic [3:0]  scan_pending;
-  logic [15:0] scan_tag;
-  logic [5:0]  scan_count;
-  logic [1:0]  scan_element;
-  logic        scan_overflow_total;
-  logic        scan_overflow_angular;
-  logic [2:0]  scan_slot;
-  logic        scan_done;
-  logic        scan_last;
-  logic [1:0][31:0] member;               // angular member bits, one bank for each engine
+  // next atom
+  logic        next_busy;
+  logic [15:0] next_tag;
+  logic [5:0]  next_count;
+  logic [1:0]  next_element;
+  logic        next_overflow_total;
+  logic        next_overflow_angular;
+  logic [2:0]  next_slot;
+  logic [31:0] next_members;
 
   // run engine
   logic        run_busy;
   logic        run_issuing;
   logic        run_injected;
-  logic        run_bank;
+  logic [31:0] run_members;
   logic [15:0] run_tag;
   logic [5:0]  run_count;
   logic [1:0]  run_element;
@@ -117,8 +112,6 @@ module nnp_desc_scatter (
   // request port
   logic        port_free;
   logic        run_load;
-  logic        scan_load;
-  logic        load;
   logic [CW-1:0] word_credit;             // radial, X and Y words requested and not yet used
   logic [1:0]  factor_count;              // factor words requested and not yet used
 
@@ -126,10 +119,7 @@ module nnp_desc_scatter (
   logic                 tag_full;
   logic [TAG_WIDTH-1:0] tag_push;
   logic [TAG_WIDTH-1:0] tag_head;
-  logic                 rsp_scan;
   logic [1:0]           rsp_type;
-  logic                 rsp_bank;
-  logic [4:0]           rsp_record;
   logic                 rsp_atom_last;
   logic [2:0]           rsp_slot;
   logic                 rsp_run;
@@ -220,60 +210,39 @@ module nnp_desc_scatter (
   logic         force_out_energy;
   logic [101:0] force_out;
 
-  // SCAN ENGINE
-  // Every radial word of an atom is read once ahead for its angular member bit, so the run
-  // engine can issue in record order without waiting on its own responses. Scan requests
-  // take the port whenever the run engine does not.
-  assign atom_ready = !scan_busy;
-  assign scan_last = ({1'b0, scan_record} == scan_count - 6'd1);
-  assign scan_done = scan_busy && !scan_issuing && (scan_pending == 4'd0);
-  assign handoff = scan_done && !run_busy;
+  // NEXT ATOM
+  // The atom after the running one waits here. Its member bits come with it from the
+  // derivative buffer, which keeps them as the radial words are written, so the run
+  // engine issues in record order without reading the radial words ahead.
+  assign atom_ready = !next_busy;
+  assign handoff = next_busy && !run_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_busy <= 1'b0;
-      scan_issuing <= 1'b0;
-      scan_bank <= 1'b0;
-      scan_record <= '0;
-    end else begin
-      if (atom_valid && atom_ready) begin
-        scan_busy <= 1'b1;
-        scan_issuing <= (atom_count != 6'd0);
-        scan_record <= '0;
-      end else if (handoff) begin
-        scan_busy <= 1'b0;
-        scan_bank <= !scan_bank;
-      end
-      if (scan_load) begin
-        scan_record <= scan_record + 5'd1;
-        if (scan_last) begin
-          scan_issuing <= 1'b0;
-        end
-      end
+      next_busy <= 1'b0;
+    end else if (atom_valid && atom_ready) begin
+      next_busy <= 1'b1;
+    end else if (handoff) begin
+      next_busy <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (atom_valid && atom_ready) begin
-      scan_tag <= atom_tag;
-      scan_count <= atom_count;
-      scan_element <= atom_element;
-      scan_overflow_total <= atom_overflow_total;
-      scan_overflow_angular <= atom_overflow_angular;
-      scan_slot <= atom_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sc_rsp_valid && rsp_scan) begin
-      member[rsp_bank][rsp_record] <= sc_rsp_data[243];
+      next_tag <= atom_tag;
+      next_count <= atom_count;
+      next_element <= atom_element;
+      next_overflow_total <= atom_overflow_total;
+      next_overflow_angular <= atom_overflow_angular;
+      next_slot <= atom_slot;
+      next_members <= atom_members;
     end
   end
 
   // RUN ENGINE
   // A member is read as radial word, word 2, word 0, word 1, so its factors are in place
   // before its first angular pass.
-  assign run_member = member[run_bank][record];
+  assign run_member = run_members[record];
   assign run_last = ({1'b0, record} == run_count - 6'd1);
   assign run_record_last = (step == TYPE_Y) || ((step == TYPE_RADIAL) && !run_member);
   assign run_atom_last = run_record_last && run_last;
@@ -284,16 +253,14 @@ module nnp_desc_scatter (
       run_busy <= 1'b0;
       run_issuing <= 1'b0;
       run_injected <= 1'b0;
-      run_bank <= 1'b0;
       record <= '0;
       step <= '0;
       row <= '0;
     end else begin
       if (handoff) begin
         run_busy <= 1'b1;
-        run_issuing <= (scan_count != 6'd0);
+        run_issuing <= (next_count != 6'd0);
         run_injected <= 1'b0;
-        run_bank <= scan_bank;
         record <= '0;
         step <= '0;
         row <= '0;
@@ -324,29 +291,25 @@ module nnp_desc_scatter (
 
   always_ff @(posedge clk) begin
     if (handoff) begin
-      run_tag <= scan_tag;
-      run_count <= scan_count;
-      run_element <= scan_element;
-      run_overflow_total <= scan_overflow_total;
-      run_overflow_angular <= scan_overflow_angular;
-      run_slot <= scan_slot;
+      run_tag <= next_tag;
+      run_count <= next_count;
+      run_element <= next_element;
+      run_overflow_total <= next_overflow_total;
+      run_overflow_angular <= next_overflow_angular;
+      run_slot <= next_slot;
+      run_members <= next_members;
     end
   end
 
   // REQUEST PORT
   assign port_free = (!sc_req_valid || sc_req_ready) && !tag_full;
   assign run_load = run_issuing && run_budget && port_free;
-  assign scan_load = scan_issuing && !run_load && port_free;
-  assign load = run_load || scan_load;
-
-  assign tag_push = run_load
-                    ? {1'b0, step, run_bank, record, run_atom_last, run_slot}
-                    : {1'b1, TYPE_RADIAL, scan_bank, scan_record, 1'b0, scan_slot};
+  assign tag_push = {step, run_atom_last, run_slot};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sc_req_valid <= 1'b0;
-    end else if (load) begin
+    end else if (run_load) begin
       sc_req_valid <= 1'b1;
     end else if (sc_req_ready) begin
       sc_req_valid <= 1'b0;
@@ -363,11 +326,6 @@ module nnp_desc_scatter (
         TYPE_X: sc_req_word <= 2'd0;
         default: sc_req_word <= 2'd1;
       endcase
-    end else if (scan_load) begin
-      sc_req_slot <= scan_slot;
-      sc_req_angular <= 1'b0;
-      sc_req_index <= scan_record;
-      sc_req_word <= '0;
     end
   end
 
@@ -379,7 +337,7 @@ module nnp_desc_scatter (
   ) u_tags (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (load),
+    .push      (run_load),
     .push_data (tag_push),
     .pop       (sc_rsp_valid),
     .head      (tag_head),
@@ -387,16 +345,8 @@ module nnp_desc_scatter (
     .full      (tag_full)
   );
 
-  assign {rsp_scan, rsp_type, rsp_bank, rsp_record, rsp_atom_last, rsp_slot} = tag_head;
-  assign rsp_run = sc_rsp_valid && !rsp_scan;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scan_pending <= '0;
-    end else begin
-      scan_pending <= scan_pending + 4'(scan_load) - 4'(sc_rsp_valid && rsp_scan);
-    end
-  end
+  assign {rsp_type, rsp_atom_last, rsp_slot} = tag_head;
+  assign rsp_run = sc_rsp_valid;
 
   // The last response of an atom frees its slot, since every word is held here from then on.
   assign sc_free = (rsp_run && rsp_atom_last) || (inject && (run_count == 6'd0));
@@ -853,7 +803,7 @@ module nnp_desc_scatter (
     end
   end
 
-  assign idle = !scan_busy && !run_busy && tag_empty && word_empty && (reserved == '0)
+  assign idle = !next_busy && !run_busy && tag_empty && word_empty && (reserved == '0)
                 && (credit == 2'd2) && !grad_full && (beat_count == 3'd0);
 
   // CHECKS

@@ -39,6 +39,8 @@ module deriv_tb;
   logic [255:0] sc_rsp_data;
   logic         sc_free = 1'b0;
   logic [2:0]   sc_free_slot = '0;
+  logic [2:0]   sc_member_slot = '0;
+  logic [31:0]  sc_members;
   logic         idle;
 
   nnp_desc_deriv dut (.*);
@@ -186,6 +188,17 @@ module deriv_tb;
       atom = scatter_queue.pop_front();
       if (atom % 7 == 3) begin
         repeat (300) @(negedge clk);
+      end
+      // member bits of the atom, as the scatter takes them
+      @(negedge clk);
+      sc_member_slot = 3'(atom_slot[atom]);
+      #4;
+      for (int r = 0; r < records_of(atom); r++) begin
+        automatic int record = int'(radial_index[radial_offset[atom] + r]);
+        checks++;
+        if (sc_members[record] !== radial[radial_offset[atom] + r][243]) begin
+          fail($sformatf("member bit of record %0d of atom %0d is %b", record, atom, sc_members[record]));
+        end
       end
       for (int i = 0; i < 3 * count_of(atom); i++) requests.push_back(i);
       for (int r = 0; r < records_of(atom); r++) requests.push_back(1000 + r);

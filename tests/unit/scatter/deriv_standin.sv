@@ -32,6 +32,8 @@ module nnp_desc_deriv (
   output logic [255:0] sc_rsp_data,
   input  logic         sc_free,
   input  logic [2:0]   sc_free_slot,
+  input  logic [2:0]   sc_member_slot,
+  output logic [31:0]  sc_members,
 
   output logic         idle
 );
@@ -53,6 +55,15 @@ module nnp_desc_deriv (
   assign ang_ready = 1'b1;
   assign pair_slot_ready = (busy != 6'b111111);
   assign idle = !in_pair && (tri_queue.size() == 0);
+
+  always_comb begin
+    sc_members = '0;
+    for (int r = 0; r < 32; r++) begin
+      if (sc_member_slot < 3'd6) begin
+        sc_members[r] = radial[sc_member_slot][r][243];
+      end
+    end
+  end
 
   function automatic int free_slot();
     for (int s = 0; s < 6; s++) begin

@@ -68,6 +68,7 @@ module tb_scatter;
   logic          book_overflow_total;
   logic          book_overflow_angular;
   logic [2:0]    book_slot;
+  logic [31:0]   book_members;
   logic          book_ready;
 
   logic [3:0]        grad_valid;
@@ -155,6 +156,7 @@ module tb_scatter;
     .atom_overflow_total   (book_overflow_total),
     .atom_overflow_angular (book_overflow_angular),
     .atom_slot             (book_slot),
+    .atom_members          (book_members),
     .atom_ready            (book_ready),
     .beat_valid            (beat_valid),
     .beat_data             (beat_data),
@@ -269,6 +271,16 @@ module tb_scatter;
         end
       end while (!(info_taken && sums_taken));
       info_sent++;
+    end
+  end
+
+  // member bits of the atom at the head of the book, as the derivative buffer keeps them
+  always_comb begin
+    book_members = '0;
+    if (book_slot < 3'd6) begin
+      for (int r = 0; r < 32; r++) begin
+        book_members[r] = radial_words[slot_atom[book_slot]*32 + r][243];
+      end
     end
   end
 
