@@ -220,6 +220,16 @@ stage takes one record a cycle, since records outside the angular set close one
 a cycle. A final stage of three cycles a record added 24 cycles to such an atom
 and took the workload run to 205 cycles an atom.
 
+The scatter reads 92 words of the derivative buffer for such an atom, the radial
+word of every record and three words of every member, one request a cycle in
+record order. A request waits while the triplet stage holds its group of macros.
+In the workload run that is about 75 cycles an atom, so the reads take about 170
+of the 200 cycles. The member bits that set the order are kept beside the buffer
+as the radial words are written, and they reach the scatter with the atom. A
+first version read all 32 radial words of the next atom ahead for these bits.
+That made 124 requests and about 90 cycles of waits an atom, more than the 200
+cycles, and held the tile to 215 cycles an atom.
+
 The workload run of the testbench measures the figure. It prints
 ``FIGURE cycles_per_atom`` and ``FIGURE lane_columns``.
 
