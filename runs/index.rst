@@ -207,3 +207,23 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 0
      - 0
      - 7,586
+   * - :doc:`scatter-rate`
+     - 584a7e7
+     - force scatter, RTL
+     - synthesis and testbench
+     -
+     -
+     -
+     -
+     -
+     - scatter 56,260 to 54,158 cells, ``nnp_desc`` 232,222
+   * - :doc:`rate`
+     - c480e8b
+     - tile, RTL
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     - 215 to 200 cycles an atom
