@@ -1,5 +1,5 @@
 name,figure,value
-nnp_lane,bench_cycles_per_atom,215
+nnp_lane,bench_cycles_per_atom,200
 nnp_lane,bench_lane_columns,16
 nnp_lane,cell_area_um2,7585.9
 nnp_lane,core_area_um2,26307
@@ -13,7 +13,7 @@ nnp_lane,setup_slack_ns,0.035084
 nnp_lane,synth_cells,40291
 nnp_lane,timed_endpoints,41814
 nnp_lane,wire_length_um,386649
-nnp_lane_b0,bench_cycles_per_atom,215
+nnp_lane_b0,bench_cycles_per_atom,200
 nnp_lane_b0,bench_lane_columns,16
 nnp_lane_b0,cell_area_um2,7585.71
 nnp_lane_b0,core_area_um2,26307
