@@ -11,65 +11,73 @@ the I/O registers, the AXI4-Lite register block and the multicast stages.
 
 ![The routed lane](doc/images/nnp_lane_routed.png)
 
-The picture is `nnp_lane` after routing and the repair on extracted wires. The
-specification is in [doc/](doc/): `specification.rst`, `interface.rst` (ports
-and registers), `numerics.rst` (the exact arithmetic), `floorplan.rst`,
-`integration.rst`, `model.rst` and `design_review.rst`. Runs are recorded in
-[runs/](runs/), with the tile and `nnp_desc` placements in `doc/images/`.
+The picture is `nnp_lane` after routing, the repair on extracted wires and the
+B0 ECO. The specification is in [doc/](doc/): `specification.rst`,
+`interface.rst` (ports and registers), `numerics.rst` (the exact arithmetic),
+`floorplan.rst`, `integration.rst`, `model.rst` and `design_review.rst`. Runs
+are recorded in [runs/](runs/), with pictures of the other levels in
+`doc/images/`.
 
 ## Status
 
-**The design is not signed off.** Figures are from builds of commit 5dadb44
-(layout) and the sign-off run named in each row; earlier figures name their
-own commit.
+**The design is not signed off.** `nnp_lane` signs off at A0 and at B0; the
+descriptor partition and the top do not route clean. Lane figures come from
+the sign-off runs on the build of 29c8530 (A0) and its ECO (B0, recorded at
+541d52d); `nnp_desc` and top figures from the builds of 29c8530, before the
+RTL merges of 288cb30 and 09c7a1e; the rate from 09c7a1e.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +20.8 ps routed and extracted (sign-off: +26.9 ps); `nnp_desc` -42.9 ps after the tree, -261 ps at global route; top -147.7 ps after the tree, -243.8 ps at global route | [routing](runs/routing-first.rst) |
-| hold (FF, 5 ps, A0 margin 12 ps) | WNS >= 0 | lane +13.6 ps routed (sign-off: +13.3 ps); top +2.7 ps at global route | [routing](runs/routing-first.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). `nnp_desc`, top: no full run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst) |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); `nnp_desc` -205 ps and top -429 ps after detailed routing, on estimated wires | sign-off; [routing](runs/routing-first.rst) |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; `nnp_desc` +6.7 ps, top -3.2 ps on estimated wires | sign-off |
+| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0, no miss | sign-off |
+| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged | [lane B0](runs/eco-b0-lane.rst) |
+| hold buffers after the ECO | under 7% of cell area | lane 4.60% at B0 | `make targets-check STEPPING=B0` |
+| static IR drop | 2.5% a rail, shared between levels (lane 0.7%) | lane 0.52% VDD, 0.62% VSS; the top's share not analysed | sign-off |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
-| scan shift | 100 MHz, 8 chains a level | 8 chains at every level; shift simulation flushes every chain of the three levels at placement (eb8974c) | `make scan-check` |
-| max transition | 150 ps data, 90 ps clock | lane: no slew or capacitance miss after the routed repair (sign-off: electrical passes) | [routing](runs/routing-first.rst) |
-| port budgets | atom 300, force 340, multicast 240, AXI 610 ps | in the constraints at these values | early sign-off |
-| SLVT share | at most 28% of cells | lane 4.8% routed; `nnp_desc` 23.7%, top 8.3% at placement | [placement](runs/placement-first.rst) |
+| scan shift | 100 MHz, 8 chains a level | 8 chains at every level; the shift simulation flushes every chain of the three levels at placement (eb8974c) | `make scan-check` |
+| port budgets | atom 300, force 340, multicast 240, AXI 610 ps | in the constraints at these values; lane port budgets pass at sign-off | sign-off |
+| SLVT share | at most 28% of cells | lane 6.2% (B0); `nnp_desc` 23.7%, top 8.3% at placement | targets check, [placement](runs/placement-first.rst) |
 | utilization | 62% lane, 60% `nnp_desc` | 62.3%, 60.0% | floorplan check |
 | channels between partitions | at most 12 um | 12 um or less (blocks on the 48 nm grid, rounded down) | floorplan check |
-| throughput | 200 cycles an atom at 16 columns | 200 cycles (018ef02); the review finds the arbitration of A4 open | [pair rate](runs/pair-rate.rst) |
-| cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,093, `nnp_desc` 237,928, top own cells about 20,000 | [routing](runs/routing-first.rst) |
-| static IR drop | 2.5% a rail, shared between levels (lane 0.7%) | lane 1.76% VDD, 1.64% VSS at the 64x64 register file (fails) | sign-off |
-| hold buffers after the ECO | under 7% of cell area | lane 4.9% at A0; B0 not started | open |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL: 25 checks pass, ir and record fail; gatesim failed, and after the reset guard fix (e366155) passes all 18 of its items in a gatesim-only run; `nnp_desc` and the top: no full run | [lane sign-off](runs/signoff-lane.rst) |
+| throughput | 200 cycles an atom at 16 columns | 200 cycles, measured over full load (215 before the scatter's read fix) | [rate](runs/rate.rst) |
+| cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,291, `nnp_desc` 233,603 (288cb30), top own cells about 20,000 | synthesis |
 
 Closed:
 
 - The specification, the review table, the reference model, the RTL of every
-  unit at full size, and the top-level testbench with coverage of 99.2% of
-  lines and 98.3% of branches.
-- `nnp_lane` from synthesis through clock tree, routing, repair on extracted
-  wires, GDS, LEF and Liberty views at SS, TT and FF. Its final netlist is
-  proved equal to the RTL (`make equivalence LEVEL=nnp_lane`).
-- Constraints for both modes at every level, scan chains at every level, and
-  CI checks on each routed level (route report, equivalence and their failing
-  cases).
+  unit at full size, and the top-level testbench. At the lane's sign-off it
+  covered 99.2% of the lane's lines and 98.3% of its branches.
+- `nnp_lane` through synthesis, scan, clock tree, routing, the repair on
+  extracted wires, GDS, LEF and Liberty views at SS, TT and FF, its full
+  sign-off, and the B0 ECO with its own sign-off (`signoff/nnp_lane_b0.toml`,
+  with a `[frozen]` table against the A0 database).
+- Review findings A4 (memory arbitration) and A5 (atom credits after a core
+  reset), with the tests in `test=workload` and `test=core_reset`. A5's loss
+  was not seen at the ports; the fix also closes a credit leak of one- and
+  two-cycle core resets that was seen.
+- CI checks on every level as far as it routes (route report, equivalence of
+  the last routed netlist, and their failing cases).
 
 Open:
 
-- `nnp_desc` is 3.2 times its planned size (A3 in the review). Global routing
-  is short of tracks on 790 edges over the whole core, detailed routing leaves
-  6,178 violations, and the extractor refuses that layout, so the routed repair
-  and the full sign-off cannot run. Its views for the top come from the clock
-  tree stage and are estimates, and its GDS from the unfinished route.
-- The top misses setup by 244 ps at global route. Its clock reaches the
-  partitions' registers through their own trees (about 460 ps into
-  `nnp_desc`), and the channel junctions overflow (8,673 tracks at global
-  route). Its detailed route and full sign-off are not done (14,533 router violations left).
-- Review findings A4 (memory arbitration against the 200-cycle target) and A5
-  (an atom beat lost in the first ready cycle after a core reset) are open
-  faults of the RTL, with no test yet.
-- The B0 ECO, flat timing on final views, the IR split at the top, and the
-  release run of `make signoff`.
-- RTL freeze is not declared, since A4 and A5 call for RTL changes.
+- `nnp_desc` is 3.1 times its planned size (A3 in the review). Global routing
+  is 790 edges short over the whole core, detailed routing leaves 6,178
+  violations, and the extractor refuses that layout, so the repair on routed
+  wires and the full sign-off cannot run. The equivalence checker gives no
+  answer at this size. Its views for the top come from the clock tree stage and
+  are estimates, and its GDS from the unfinished route.
+- The top leaves 1,947 router violations at the channel junctions and misses
+  setup by 429 ps on estimated wires. Its own registers are clocked 428 to
+  851 ps after the clock port, against partition pins at 200 to 430 ps, and
+  the weight writes to the east lanes cross the whole tile in one cycle.
+- Flat timing on final views, the IR split at the top, the B0 ECO of
+  `nnp_desc` and the top, and the release run of `make signoff`.
+- RTL freeze is not declared, since A3 calls for RTL changes in `nnp_desc`.
 - The Makefile decides a rebuild by file dates, not by content.
+
+Every open item with a figure stands in `signoff/pending`.
 
 ## Building and testing
 
@@ -79,12 +87,14 @@ The test command, which CI runs, is:
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` on the
 top and `--only lock,design,bench` on the partitions, the four-state reset check,
-the layout flow at full size through placement at every level, the floorplan
-check (and its failing case), and `signoff run --early` on each placed level.
-`make place LEVEL=nnp_lane` (or `nnp_desc`, `nnp_tile`) runs one level through
-placement, and `make all` all three. On this 15-core machine `make ci` takes
-about 40 minutes, most of it the mutation check and the placement of
-`nnp_desc`.
+the layout flow at full size through detailed routing and the repair on routed
+wires at every level, as far as each level goes, the route check of each level
+against `signoff/pending`, the equivalence of each level's last routed netlist
+to its RTL, the failing cases of these checks and of the floorplan check, and
+`signoff run --early` on each placed level. `make route LEVEL=nnp_lane` (or
+`nnp_desc`, `nnp_tile`) builds one level through routing, `make eco` its B0
+database, and `make gds abstract` its hand-off views. On this 15-core machine
+`make ci` takes about two hours, most of it the routing of `nnp_desc`.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
