@@ -179,11 +179,36 @@ flat-timing:
 	grep -h '^flat ' $(B)/flat/SS.log $(B)/flat/FF.log; test $$setup = 0 -a $$hold = 0
 
 # TARGET CHECKS
-# The hold buffer share binds from the B0 stepping on: make targets-check STEPPING=B0.
+# The hold buffer share binds from the B0 stepping on: make targets-check STEPPING=B0, which judges the
+# ECO's database and its own sign-off report.
 STEPPING ?= A0
+TARGETS_ARGS_B0 = --def $(B)/12_b0.def --report build/signoff/$(LEVEL)_b0/report.json
 .PHONY: targets-check
 targets-check:
-	python3 scripts/targets_check.py --level $(LEVEL) --stepping $(STEPPING)
+	python3 scripts/targets_check.py --level $(LEVEL) --stepping $(STEPPING) $(TARGETS_ARGS_$(STEPPING))
+
+# RELEASE SIGN-OFF
+# Every level to GDS and its views, the B0 ECO of each level that has a B0 configuration, the sign-off
+# command on every configuration one at a time, then the project's own checks. Every step runs even
+# where one before failed, and the target fails if any did.
+SIGNOFF_JOBS ?= 4
+B0_LEVELS = $(patsubst signoff/%_b0.toml,%,$(wildcard signoff/*_b0.toml))
+.PHONY: signoff
+signoff:
+	failed=0; \
+	for level in nnp_lane nnp_desc nnp_tile; do \
+		$(MAKE) route LEVEL=$$level; $(MAKE) gds abstract LEVEL=$$level || failed=1; \
+	done; \
+	for level in $(B0_LEVELS); do $(MAKE) eco eco-gds LEVEL=$$level || failed=1; done; \
+	for level in nnp_lane nnp_desc nnp_tile; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	done; \
+	for level in $(B0_LEVELS); do signoff run signoff/$${level}_b0.toml -j $(SIGNOFF_JOBS) || failed=1; done; \
+	$(MAKE) scan-check SCAN_STAGE=11_repair || failed=1; \
+	$(MAKE) flat-timing LEVEL=nnp_tile || failed=1; \
+	for level in nnp_lane nnp_desc nnp_tile; do $(MAKE) targets-check LEVEL=$$level || failed=1; done; \
+	for level in $(B0_LEVELS); do $(MAKE) targets-check LEVEL=$$level STEPPING=B0 || failed=1; done; \
+	test $$failed = 0
 
 # EQUIVALENCE
 # The final netlist is written from the routed database and proved equal to the RTL of its level. It is
