@@ -313,6 +313,45 @@ partitions as the RTL connects them, and every top flop joins the hop between
 two scan ports that it lengthens least. No chain ends on a synchronizer's first
 stage. SDFH has only QN, so the chains invert.
 
+Clock trees
+-----------
+
+Every level has one tree from its ``clk`` pin, built after placement from
+BUFx4 to BUFx12 cells with a BUFx12 root, its wires estimated on M5 and a
+transition of at most 60 ps at the registers. The SRAM and register file clock
+pins are set 40 ps ahead of the flops, which the builder realizes as skew. The
+AXI clock gate hangs on the same tree, so both domains share its trunk. The
+top's tree reaches the partitions' ``clk`` pins and balances its own registers
+against the partitions' insertion delays, which their Liberty views give as
+clock tree path arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register latency at SS
+     - skew
+     - build
+   * - ``nnp_lane``
+     - 269 to 321 ps
+     - 52 ps
+     - 29c8530
+   * - ``nnp_desc``
+     - 423 to 465 ps
+     - 42 ps
+     - 09c7a1e
+   * - ``nnp_tile``, own registers
+     - 428 to 851 ps
+     - 423 ps
+     - 29c8530
+
+The partitions' trees meet their targets. The top's does not: the partition
+pins are reached at 200 to 430 ps, the lanes' insertion delay is 200 to 290 ps
+and ``nnp_desc``'s 357 to 474 ps, and the builder spreads the top's own
+registers over 423 ps to meet them. The plan is a tree of its own for the port
+and multicast registers, balanced to the mean arrival at the partitions' port
+registers, and a partition clock trunk with less insertion.
+
 Checks after routing
 --------------------
 
