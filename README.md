@@ -47,8 +47,10 @@ RTL merges of 288cb30 and 09c7a1e; the rate from 09c7a1e.
 Closed:
 
 - The specification, the review table, the reference model, the RTL of every
-  unit at full size, and the top-level testbench. At the lane's sign-off it
-  covered 99.2% of the lane's lines and 98.3% of its branches.
+  unit at full size, and the top-level testbench. Over all its runs it covers
+  99.3% of the tile's RTL lines and 96.0% of its branches (`signoff run
+  signoff/nnp_tile.toml --only coverage` at 3a13b93; `nnp_desc` alone 99.5% and
+  95.4%, the lane 99.2% and 98.3% at its sign-off).
 - `nnp_lane` through synthesis, scan, clock tree, routing, the repair on
   extracted wires, GDS, LEF and Liberty views at SS, TT and FF, its full
   sign-off, and the B0 ECO with its own sign-off (`signoff/nnp_lane_b0.toml`,
