@@ -20,7 +20,7 @@ picture = LEVEL=$(1) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_ini
 # requires the broken case to be found unequal.
 EQUIVALENCE_DIR ?= build/equivalence
 EQUIVALENCE_WALL ?= 1200
-equivalence = BUILD_DIR=$(EQUIVALENCE_DIR) THREADS=$(SYNTH_THREADS) TIME_LIMIT=$(EQUIVALENCE_WALL) \
+equivalence = BUILD_DIR=$(EQUIVALENCE_DIR) THREADS=$(SYNTH_THREADS) TIME_LIMIT=$(EQUIVALENCE_WALL) RESETS="$(RESETS_$(1))" \
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_NETLIST=build/$(1)/synth.v \
 	tools/equivalence/run.sh $(1) $(2) $(3) "$(4)" "$(5)" $(6)
 equivalence_ci = BUILD_DIR=$(EQUIVALENCE_DIR) tools/equivalence/ci.sh $(1)
