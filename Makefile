@@ -216,6 +216,9 @@ signoff:
 # EQUIVALENCE_STAGE names the last routed stage that a stopped build reached (10_droute), and
 # EQUIVALENCE_NETLIST another netlist of the level, such as a broken case.
 EQUIVALENCE_STAGE ?= 11_repair
+RESETS_nnp_lane = rst_n
+RESETS_nnp_desc = rst_n
+RESETS_nnp_tile = rst_n axi_rst_n
 EQUIVALENCE_FINAL = $(EQUIVALENCE_DIR)/$(LEVEL).final.v
 EQUIVALENCE_NETLIST ?= $(EQUIVALENCE_FINAL)
 EQUIVALENCE_LEVELS ?= nnp_lane nnp_desc nnp_tile
