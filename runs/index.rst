@@ -227,3 +227,23 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      -
      -
      - 215 to 200 cycles an atom
+   * - :doc:`routing-second`
+     - 09c7a1e
+     - ``nnp_desc``
+     - detailed route, stopped at the routed repair
+     - -160.2 (estimated)
+     - -213,087
+     - +5.2
+     - 96,273 tracks
+     - 31,372
+     - 233,603 cells
+   * - :doc:`routing-second`
+     - 09c7a1e
+     - ``nnp_tile``
+     - detailed route, stopped at the routed repair
+     - -237.0 (estimated)
+     - -82,411
+     - -19.4
+     - 14,156 tracks
+     - 9,919
+     - own cells about 20,000
