@@ -23,14 +23,14 @@ are recorded in [runs/](runs/), with pictures of the other levels in
 **The design is not signed off.** `nnp_lane` signs off at A0 and at B0; the
 descriptor partition and the top do not route clean. Lane figures come from
 the sign-off runs on the build of 29c8530 (A0) and its ECO (B0, recorded at
-541d52d); `nnp_desc` and top figures from the builds of 29c8530, before the
-RTL merges of 288cb30 and 09c7a1e; the rate from 09c7a1e.
+541d52d); `nnp_desc` and top figures from the builds of 09c7a1e, whose RTL
+merges left the lane unchanged; the rate from 09c7a1e.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). `nnp_desc`, top: no full run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst) |
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); `nnp_desc` -205 ps and top -429 ps after detailed routing, on estimated wires | sign-off; [routing](runs/routing-first.rst) |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; `nnp_desc` +6.7 ps, top -3.2 ps on estimated wires | sign-off |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); `nnp_desc` -160 ps and top -237 ps after detailed routing, on estimated wires | sign-off; [routing](runs/routing-second.rst) |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; `nnp_desc` +5.2 ps, top -19.4 ps on estimated wires | sign-off |
 | max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0, no miss | sign-off |
 | B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged | [lane B0](runs/eco-b0-lane.rst) |
 | hold buffers after the ECO | under 7% of cell area | lane 4.60% at B0 | `make targets-check STEPPING=B0` |
@@ -65,15 +65,16 @@ Closed:
 Open:
 
 - `nnp_desc` is 3.1 times its planned size (A3 in the review). Global routing
-  is 790 edges short over the whole core, detailed routing leaves 6,178
+  is 1,819 edges short over the whole core, detailed routing leaves 31,372
   violations, and the extractor refuses that layout, so the repair on routed
   wires and the full sign-off cannot run. The equivalence checker gives no
   answer at this size. Its views for the top come from the clock tree stage and
   are estimates, and its GDS from the unfinished route.
-- The top leaves 1,947 router violations at the channel junctions and misses
-  setup by 429 ps on estimated wires. Its own registers are clocked 428 to
-  851 ps after the clock port, against partition pins at 200 to 430 ps, and
-  the weight writes to the east lanes cross the whole tile in one cycle.
+- The top leaves 9,919 router violations at the channel junctions (1,947
+  against the earlier partition views) and misses setup by 237 ps on
+  estimated wires. Its own registers are clocked 427 to 849 ps after the clock
+  port, against partition pins at 200 to 430 ps, and the weight writes to the
+  east lanes cross the whole tile in one cycle.
 - Flat timing on final views, the IR split at the top, the B0 ECO of
   `nnp_desc` and the top, and the release run of `make signoff`.
 - RTL freeze is not declared, since A3 calls for RTL changes in `nnp_desc`.
