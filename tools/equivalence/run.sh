@@ -113,12 +113,14 @@ sed -e "s|@TOP@|$level|" -e "s|@LIBRARIES@|${library_list%, }|" -e "s|@CLOCKS@|$
   -e "s|@WALL@|$wall|" -e "s|@MEMORY@|$memory|" -e "s|@THREADS@|$threads|" \
   "$here/job.yaml.in" > "$work/job.yaml"
 [ -z "$hint_line" ] || echo "$hint_line" >> "$work/job.yaml"
-# Both designs start from the level's resets, held low for eight cycles. Without them the checker
-# found no relation between the top's registers and gave no answer.
+# Both designs start from the level's resets, held low for eight cycles. Registers that no reset
+# sets, such as the multicast stages, may start at any value the run chooses. Without these lines the
+# checker found no relation between the top's registers and gave no answer.
 if [ -n "${RESETS:-}" ]; then
   reset_list=$(for reset in $RESETS; do printf "%s: 0, " "$reset"; done)
   echo "reset: {${reset_list%, }}" >> "$work/job.yaml"
   echo "reset_cycles: 8" >> "$work/job.yaml"
+  echo "unset_registers: chosen_after_reset" >> "$work/job.yaml"
 fi
 # Glitches and crossings between clock inputs are left to timing, which the checker cannot judge.
 if [ "$(echo "$clocks" | wc -w)" -gt 1 ]; then
