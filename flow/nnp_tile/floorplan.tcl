@@ -51,3 +51,31 @@ foreach x0 [list $west [expr {$east}]] x1 [list [expr {$west + $lane_width}] [ex
     odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($strip + $lane_height) * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($upper * $dbu)}]
 }
+
+# Rows are cut where the channel blockages stand, so that tap insertion leaves no row there without
+# taps. The parts on either side keep their sites.
+foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [$area yMax] || [$box yMax] <= [$area yMin]} continue
+        if {[$box xMin] >= [$area xMax] || [$box xMax] <= [$area xMin]} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set origin_x [$box xMin]
+        set y [$box yMin]
+        set end_x [$box xMax]
+        odb::dbRow_destroy $row
+        set left_sites [expr {([$area xMin] - $origin_x) / $spacing}]
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $y $orient HORIZONTAL $left_sites $spacing
+        }
+        set right_x [expr {$origin_x + int(ceil(double([$area xMax] - $origin_x) / $spacing)) * $spacing}]
+        set right_sites [expr {($end_x - $right_x) / $spacing}]
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right_sites $spacing
+        }
+    }
+}
