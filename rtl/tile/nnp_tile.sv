@@ -283,6 +283,25 @@ module nnp_tile (
     .grad3_ready   (lane_grad_ready[3])
   );
 
+  // LANE WEIGHT STAGES
+  // One register stage for each lane, to be placed beside it, so that no weight
+  // word crosses the tile in one cycle. Writes come only while the tile is idle.
+  logic [3:0]         lane_wt_valid;
+  logic [3:0][11:0]   lane_wt_addr;
+  logic [3:0][127:0]  lane_wt_data;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!core_rst_n) begin
+        lane_wt_valid[lane] <= 1'b0;
+      end else begin
+        lane_wt_valid[lane] <= wt_wr_valid;
+      end
+      lane_wt_addr[lane] <= wt_wr_addr;
+      lane_wt_data[lane] <= wt_wr_data;
+    end
+  end
+
   // NETWORK LANES
   nnp_lane u_lane0 (
     .clk          (clk),
@@ -298,9 +317,9 @@ module nnp_tile (
     .grad_data    (lane_grad_data[0]),
     .grad_last    (lane_grad_last[0]),
     .grad_ready   (lane_grad_ready[0]),
-    .wt_wr_valid  (wt_wr_valid),
-    .wt_wr_addr   (wt_wr_addr),
-    .wt_wr_data   (wt_wr_data)
+    .wt_wr_valid  (lane_wt_valid[0]),
+    .wt_wr_addr   (lane_wt_addr[0]),
+    .wt_wr_data   (lane_wt_data[0])
   );
 
   nnp_lane u_lane1 (
@@ -317,9 +336,9 @@ module nnp_tile (
     .grad_data    (lane_grad_data[1]),
     .grad_last    (lane_grad_last[1]),
     .grad_ready   (lane_grad_ready[1]),
-    .wt_wr_valid  (wt_wr_valid),
-    .wt_wr_addr   (wt_wr_addr),
-    .wt_wr_data   (wt_wr_data)
+    .wt_wr_valid  (lane_wt_valid[1]),
+    .wt_wr_addr   (lane_wt_addr[1]),
+    .wt_wr_data   (lane_wt_data[1])
   );
 
   nnp_lane u_lane2 (
@@ -336,9 +355,9 @@ module nnp_tile (
     .grad_data    (lane_grad_data[2]),
     .grad_last    (lane_grad_last[2]),
     .grad_ready   (lane_grad_ready[2]),
-    .wt_wr_valid  (wt_wr_valid),
-    .wt_wr_addr   (wt_wr_addr),
-    .wt_wr_data   (wt_wr_data)
+    .wt_wr_valid  (lane_wt_valid[2]),
+    .wt_wr_addr   (lane_wt_addr[2]),
+    .wt_wr_data   (lane_wt_data[2])
   );
 
   nnp_lane u_lane3 (
@@ -355,9 +374,9 @@ module nnp_tile (
     .grad_data    (lane_grad_data[3]),
     .grad_last    (lane_grad_last[3]),
     .grad_ready   (lane_grad_ready[3]),
-    .wt_wr_valid  (wt_wr_valid),
-    .wt_wr_addr   (wt_wr_addr),
-    .wt_wr_data   (wt_wr_data)
+    .wt_wr_valid  (lane_wt_valid[3]),
+    .wt_wr_addr   (lane_wt_addr[3]),
+    .wt_wr_data   (lane_wt_data[3])
   );
 
   assign scan_out = lane_scan_out[3];
