@@ -11,6 +11,11 @@ set macro_clock_pins [get_pins -quiet {*u_ram/clk *u_ram/wclk *u_ram/rclk}]
 if {[llength $macro_clock_pins]} {
     set_clock_latency [expr {-$sram_clock_lead}] $macro_clock_pins
 }
+foreach pattern $held_clock_cells {
+    foreach cell [get_cells $pattern] {
+        [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
+    }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_leaf_slew \
     -latency_as_skew
 

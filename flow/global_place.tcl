@@ -30,6 +30,11 @@ foreach {pattern port} $port_registers {
 }
 puts "port registers anchored in the west strip: [llength $anchored]"
 
+# A level may hold other registers beside their pins in the same way.
+if {[file exists flow/$level/anchors.tcl]} {
+    source flow/$level/anchors.tcl
+}
+
 # GLOBAL PLACEMENT
 # A level whose wires outgrow its tracks spreads its cells where global routing finds them crowded.
 set options [list -timing_driven -density $place_density]

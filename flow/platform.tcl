@@ -49,6 +49,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_leaf_slew 60
 set sram_clock_lead 40
+set held_clock_cells {}                 ;# clock gates that the tree builder must leave in place
 
 # REPAIR MARGINS
 # Hold is kept 12 ps clear at FF so that the B0 step of 5 ps, and the 4 to 6 ps that flat timing reads

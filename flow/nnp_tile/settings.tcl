@@ -28,4 +28,8 @@ set port_registers {
     u_force_out.skid_data* force_data
 }
 set place_routability 0
+
+# CLOCK TREE
+# The AXI clock gate stays beside its enable's pin, where global placement put it.
+set held_clock_cells {u_axi_clock_gate.u_icg}
 set place_density 0.60
