@@ -22,6 +22,15 @@ SOURCES_nnp_desc = $(wildcard rtl/desc/*.sv) $(COMMON)
 SOURCES_nnp_tile = $(wildcard rtl/tile/*.sv) rtl/lane/nnp_lane.sv rtl/desc/nnp_desc.sv $(COMMON)
 BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 
+# INPUT STAMPS
+# A built file depends on the stamp of its inputs, which holds a checksum of each input and the
+# STAMP_WORDS of its command, and which is rewritten only when they change. The stamp is updated as its
+# recipe is expanded, after the inputs are made. The + keeps make -n from taking it as changed, and a
+# failed update turns the recipe into false. STAMP_WORDS is private, since a target variable would pass
+# to the stamps of the stages before.
+%.inputs: FORCE
+	+$(shell python3 scripts/stamp.py $@ '$(STAMP_WORDS)' $(filter-out FORCE,$^) || echo false)
+
 # STAGES
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
@@ -56,32 +65,45 @@ report: $(B)/7_dplace.summary.rpt
 picture: $(B)/7_dplace.png
 abstract: $(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib $(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib
 
-$(B)/synth.v: tools/synth.tcl constraints/$(LEVEL).func.sdc $(SOURCES_$(LEVEL))
+$(B)/synth.v.inputs: tools/synth.tcl constraints/$(LEVEL).func.sdc $(SOURCES_$(LEVEL))
+$(B)/synth.v.inputs: private STAMP_WORDS = $(LIBS_$(LEVEL)) $(BLACKBOXES_$(LEVEL)) $(SYNTH_LEAK_PRICE)
+$(B)/synth.v: $(B)/synth.v.inputs
 	mkdir -p $(B)
 	$(call synthesize,$(LEVEL),constraints/$(LEVEL).func.sdc,$(LIBS_$(LEVEL)),$(BLACKBOXES_$(LEVEL)),$(SOURCES_$(LEVEL)))
 
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
-$(B)/1_floorplan.odb: $(B)/synth.v flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(FLOW_COMMON)
+$(B)/1_floorplan.odb.inputs: $(B)/synth.v flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl $(FLOW_COMMON)
+$(B)/1_floorplan.odb: $(B)/1_floorplan.odb.inputs
 	$(call layout,$(LEVEL),flow/floorplan.tcl,$(B)/floorplan.log)
-$(B)/2_pins.odb: $(B)/1_floorplan.odb flow/pins.tcl flow/crossing.tcl flow/$(LEVEL)/pins.tcl $(FLOW_COMMON)
+$(B)/2_pins.odb.inputs: $(B)/1_floorplan.odb flow/pins.tcl flow/crossing.tcl flow/$(LEVEL)/pins.tcl $(FLOW_COMMON)
+$(B)/2_pins.odb: $(B)/2_pins.odb.inputs
 	$(call layout,$(LEVEL),flow/pins.tcl,$(B)/pins.log)
-$(B)/3_pdn.odb: $(B)/2_pins.odb flow/pdn.tcl flow/$(LEVEL)/pdn.tcl $(FLOW_COMMON)
+$(B)/3_pdn.odb.inputs: $(B)/2_pins.odb flow/pdn.tcl flow/$(LEVEL)/pdn.tcl $(FLOW_COMMON)
+$(B)/3_pdn.odb: $(B)/3_pdn.odb.inputs
 	$(call layout,$(LEVEL),flow/pdn.tcl,$(B)/pdn.log)
-$(B)/4_scan.odb: $(B)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(B)/4_scan.odb.inputs: $(B)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(B)/4_scan.odb: $(B)/4_scan.odb.inputs
 	$(call layout,$(LEVEL),flow/scan_swap.tcl,$(B)/scan_swap.log)
-$(B)/5_gplace.odb: $(B)/4_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(B)/5_gplace.odb.inputs: $(B)/4_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(B)/5_gplace.odb: $(B)/5_gplace.odb.inputs
 	$(call layout,$(LEVEL),flow/global_place.tcl,$(B)/global_place.log)
-$(B)/6_stitch.odb: $(B)/5_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(B)/6_stitch.odb.inputs: $(B)/5_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(B)/6_stitch.odb: $(B)/6_stitch.odb.inputs
 	$(call layout,$(LEVEL),flow/scan_stitch.tcl,$(B)/scan_stitch.log)
-$(B)/7_dplace.odb: $(B)/6_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(B)/7_dplace.odb.inputs: $(B)/6_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(B)/7_dplace.odb: $(B)/7_dplace.odb.inputs
 	$(call layout,$(LEVEL),flow/detail_place.tcl,$(B)/detail_place.log)
-$(B)/8_cts.odb: $(B)/7_dplace.odb flow/cts.tcl $(FLOW_COMMON)
+$(B)/8_cts.odb.inputs: $(B)/7_dplace.odb flow/cts.tcl $(FLOW_COMMON)
+$(B)/8_cts.odb: $(B)/8_cts.odb.inputs
 	$(call layout,$(LEVEL),flow/cts.tcl,$(B)/cts.log)
-$(B)/9_groute.odb: $(B)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(B)/9_groute.odb.inputs: $(B)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(B)/9_groute.odb: $(B)/9_groute.odb.inputs
 	$(call layout,$(LEVEL),flow/global_route.tcl,$(B)/global_route.log)
-$(B)/10_droute.odb: $(B)/9_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(B)/10_droute.odb.inputs: $(B)/9_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(B)/10_droute.odb: $(B)/10_droute.odb.inputs
 	$(call layout,$(LEVEL),flow/detail_route.tcl,$(B)/detail_route.log)
-$(B)/11_repair.odb: $(B)/10_droute.odb flow/routed_repair.tcl $(FLOW_COMMON)
+$(B)/11_repair.odb.inputs: $(B)/10_droute.odb flow/routed_repair.tcl $(FLOW_COMMON)
+$(B)/11_repair.odb: $(B)/11_repair.odb.inputs
 	$(call layout,$(LEVEL),flow/routed_repair.tcl,$(B)/routed_repair.log)
 
 # B0 ECO
@@ -90,9 +112,12 @@ $(B)/11_repair.odb: $(B)/10_droute.odb flow/routed_repair.tcl $(FLOW_COMMON)
 .PHONY: eco eco-gds
 eco: $(B)/12_b0.odb
 eco-gds: $(B)/$(LEVEL).b0.gds
-$(B)/12_b0.odb: $(B)/11_repair.odb eco/b0.tcl constraints/b0.sdc $(FLOW_COMMON)
+$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl constraints/b0.sdc $(FLOW_COMMON)
+$(B)/12_b0.odb: $(B)/12_b0.odb.inputs
 	$(call layout,$(LEVEL),eco/b0.tcl,$(B)/eco_b0.log)
-$(B)/$(LEVEL).b0.gds: $(B)/12_b0.odb flow/gds_merge.py
+$(B)/$(LEVEL).b0.gds.inputs: $(B)/12_b0.odb flow/gds_merge.py
+$(B)/$(LEVEL).b0.gds.inputs: private STAMP_WORDS = $(GDS_LEFS) $(GDS_LEFS_$(LEVEL)) $(GDS_CELLS) $(GDS_CELLS_$(LEVEL))
+$(B)/$(LEVEL).b0.gds: $(B)/$(LEVEL).b0.gds.inputs
 	klayout -zz -r flow/gds_merge.py -rd def_path=$(B)/12_b0.def -rd out=$@ \
 		-rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))" -rd gds="$(GDS_CELLS) $(GDS_CELLS_$(LEVEL))" \
 		-rd empty='fake.*' > $(B)/gds.b0.log 2>&1
@@ -105,36 +130,42 @@ GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT)/lef/as
 GDS_CELLS = $(foreach vt,L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_nnp_tile = build/nnp_lane/nnp_lane.lef build/nnp_desc/nnp_desc.lef
 GDS_CELLS_nnp_tile = build/nnp_lane/nnp_lane.gds build/nnp_desc/nnp_desc.gds
-$(B)/$(LEVEL).gds: $(B)/$(GDS_STAGE).odb flow/gds_merge.py
+$(B)/$(LEVEL).gds.inputs: $(B)/$(GDS_STAGE).odb flow/gds_merge.py
+$(B)/$(LEVEL).gds.inputs: private STAMP_WORDS = $(GDS_LEFS) $(GDS_LEFS_$(LEVEL)) $(GDS_CELLS) $(GDS_CELLS_$(LEVEL))
+$(B)/$(LEVEL).gds: $(B)/$(LEVEL).gds.inputs
 	klayout -zz -r flow/gds_merge.py -rd def_path=$(B)/$(GDS_STAGE).def -rd out=$@ \
 		-rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))" -rd gds="$(GDS_CELLS) $(GDS_CELLS_$(LEVEL))" \
 		-rd empty='fake.*' > $(B)/gds.log 2>&1
 
-$(B)/7_dplace.summary.rpt: $(B)/7_dplace.odb flow/report.tcl
+$(B)/7_dplace.summary.rpt.inputs: $(B)/7_dplace.odb flow/report.tcl
+$(B)/7_dplace.summary.rpt: $(B)/7_dplace.summary.rpt.inputs
 	$(call layout,$(LEVEL),flow/report.tcl,$(B)/report.log)
-$(B)/7_dplace.png: $(B)/7_dplace.odb flow/picture.tcl
+$(B)/7_dplace.png.inputs: $(B)/7_dplace.odb flow/picture.tcl
+$(B)/7_dplace.png: $(B)/7_dplace.png.inputs
 	$(call picture,$(LEVEL),7_dplace)
 
 # PARTITION VIEWS
 # One session for each corner, so a view never takes another corner's delays. The LEF comes with SS.
-$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+$(B)/$(LEVEL).SS.lib.inputs: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib: $(B)/$(LEVEL).SS.lib.inputs
 	ABSTRACT_STAGE=$(VIEW_STAGE) CORNER=SS $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.SS.log)
-$(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+$(B)/$(LEVEL).TT.lib.inputs $(B)/$(LEVEL).FF.lib.inputs: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+$(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/$(LEVEL).%.lib.inputs
 	ABSTRACT_STAGE=$(VIEW_STAGE) CORNER=$* $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.$*.log)
 
 # The outline of the lane sets the height of nnp_desc, and both partitions' views set the tile.
 ifeq ($(LEVEL),nnp_desc)
-$(B)/1_floorplan.odb $(B)/2_pins.odb: build/nnp_lane/outline.tcl
+$(B)/1_floorplan.odb.inputs $(B)/2_pins.odb.inputs: build/nnp_lane/outline.tcl
 build/nnp_lane/outline.tcl: FORCE
 	$(MAKE) floorplan LEVEL=nnp_lane
 endif
 ifeq ($(LEVEL),nnp_tile)
-$(B)/1_floorplan.odb: build/nnp_lane/nnp_lane.SS.lib build/nnp_desc/nnp_desc.SS.lib
+$(B)/1_floorplan.odb.inputs: build/nnp_lane/nnp_lane.SS.lib build/nnp_desc/nnp_desc.SS.lib
 build/nnp_lane/nnp_lane.lef build/nnp_lane/nnp_lane.SS.lib &: FORCE
 	$(MAKE) abstract LEVEL=nnp_lane
 build/nnp_desc/nnp_desc.lef build/nnp_desc/nnp_desc.SS.lib &: FORCE
 	$(MAKE) abstract LEVEL=nnp_desc
-$(B)/$(LEVEL).gds: $(GDS_CELLS_nnp_tile)
+$(B)/$(LEVEL).gds.inputs: $(GDS_CELLS_nnp_tile)
 build/nnp_lane/nnp_lane.gds: FORCE
 	$(MAKE) gds LEVEL=nnp_lane
 build/nnp_desc/nnp_desc.gds: FORCE
