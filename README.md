@@ -78,7 +78,6 @@ Open:
 - Flat timing on final views, the IR split at the top, the B0 ECO of
   `nnp_desc` and the top, and the release run of `make signoff`.
 - RTL freeze is not declared, since A3 calls for RTL changes in `nnp_desc`.
-- The Makefile decides a rebuild by file dates, not by content.
 
 Every open item with a figure stands in `signoff/pending`.
 
@@ -96,7 +95,9 @@ against `signoff/pending`, the equivalence of each level's last routed netlist
 to its RTL, the failing cases of these checks and of the floorplan check, and
 `signoff run --early` on each placed level. `make route LEVEL=nnp_lane` (or
 `nnp_desc`, `nnp_tile`) builds one level through routing, `make eco` its B0
-database, and `make gds abstract` its hand-off views. On this 15-core machine
+database, and `make gds abstract` its hand-off views. A stage is redone only
+when the content of its inputs changes, not their dates
+([Rebuilds by content](runs/make-content.rst)). On this 15-core machine
 `make ci` takes about two hours, most of it the routing of `nnp_desc`.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
