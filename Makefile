@@ -84,7 +84,7 @@ $(B)/3_pdn.odb: $(B)/3_pdn.odb.inputs
 $(B)/4_scan.odb.inputs: $(B)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(B)/4_scan.odb: $(B)/4_scan.odb.inputs
 	$(call layout,$(LEVEL),flow/scan_swap.tcl,$(B)/scan_swap.log)
-$(B)/5_gplace.odb.inputs: $(B)/4_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(B)/5_gplace.odb.inputs: $(B)/4_scan.odb flow/global_place.tcl $(wildcard flow/$(LEVEL)/anchors.tcl) $(FLOW_COMMON)
 $(B)/5_gplace.odb: $(B)/5_gplace.odb.inputs
 	$(call layout,$(LEVEL),flow/global_place.tcl,$(B)/global_place.log)
 $(B)/6_stitch.odb.inputs: $(B)/5_gplace.odb flow/scan_stitch.tcl $(FLOW_COMMON)
