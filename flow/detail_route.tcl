@@ -9,7 +9,7 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 global_route -congestion_report_file $build/10_droute.congestion.rpt -allow_congestion
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $build/10_droute.drc.rpt -droute_end_iter 64 -verbose 1

@@ -2,8 +2,8 @@ source flow/common.tcl
 load_corners 8_cts 1
 
 # LAYERS
-# Clock nets stay on M4 and up, where the wires are wider than on M2 and M3.
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+# Clock nets stay on clock_min_layer and up, where the wires are wider than on M2 and M3.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
 

@@ -49,6 +49,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_leaf_slew 60
 set sram_clock_lead 40
+set clock_min_layer M4                   ;# clock nets route from here up
 set held_clock_cells {}                 ;# clock gates that the tree builder must leave in place
 
 # REPAIR MARGINS

@@ -2,7 +2,7 @@ source flow/common.tcl
 load_corners 10_droute 1
 set_thread_count $route_threads
 set block [ord::get_db_block]
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # TIMING ON EXTRACTED WIRES
 # The earlier repairs were judged on estimated wires. Each round repairs on the routed design and

@@ -1,8 +1,7 @@
 # STAGES BESIDE THEIR PINS
 # The first multicast stage starts at the north pins and the second at the south pins, so that the
 # hop between them runs down the vertical channel as a repeated wire and no stage stands in the
-# channel. Each lane's weight stage starts beside that lane's weight pins in the strip. Global
-# placement holds them there, and detailed placement then legalizes them.
+# channel. Global placement holds them there and the lane weight stages below, and detailed placement then legalizes them.
 proc anchor_beside {inst box outline slot {away 1}} {
     global anchored dbu
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -49,7 +48,9 @@ foreach {pattern port} {u_mcast.north_ mcast_in_ u_mcast.out_ mcast_out_} {
     }
 }
 
-# Lane weight stages: bit i of a flattened stage belongs to lane i / width.
+# Lane weight stages: each starts in its lane's strip halfway between the west edge, where the
+# register block stands, and the lane's weight pins, so that neither hop crosses the whole tile. Bit i
+# of a flattened stage belongs to lane i / width.
 foreach {name width} {valid 1 addr 12 data 128} {
     set slot 0
     foreach cell [get_cells "lane_wt_$name*"] {
@@ -59,15 +60,22 @@ foreach {name width} {valid 1 addr 12 data 128} {
         }
         set lane [expr {$bit / $width}]
         set pin_name [expr {$width == 1 ? "wt_wr_valid" : "wt_wr_$name\[[expr {$bit % $width}]\]"}]
-        set lane_inst [$block findInst u_lane$lane]
-        set iterm [$lane_inst findITerm $pin_name]
+        set iterm [[$block findInst u_lane$lane] findITerm $pin_name]
         if {$iterm eq "NULL"} {
             error "no pin $pin_name on u_lane$lane for $cell_name"
         }
-        anchor_beside [sta::sta_to_db_inst $cell] [$iterm getBBox] [$lane_inst getBBox] $slot
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 4}]
+        set step [expr {round((1.0 + 1.5 * ($slot % 4)) * $dbu)}]
+        set y [expr {[$box yMin] > [$die yMax] / 2 ? [$die yMax] - $step : [$die yMin] + $step}]
+        set inst [sta::sta_to_db_inst $cell]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
         incr slot
     }
 }
+
 # AXI clock gate: its enable arrives with the port budget spent, and the gate is clocked ahead of the
 # registers by its own branch, so it stands at the enable's pin.
 set gate [get_cells -filter "ref_name =~ ICG*" u_axi_clock_gate*]

@@ -30,6 +30,9 @@ set port_registers {
 set place_routability 0
 
 # CLOCK TREE
+# The top's clock runs on M6 and M7, which its crossings leave nearly free, so that congestion at the
+# channel junctions does not stretch one branch of the balanced tree.
+set clock_min_layer M6
 # The AXI clock gate stays beside its enable's pin, where global placement put it.
 set held_clock_cells {u_axi_clock_gate.u_icg}
 set place_density 0.60
