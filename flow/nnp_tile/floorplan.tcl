@@ -22,7 +22,7 @@ set desc_height [expr {[$desc_master getHeight] / double($dbu)}]
 
 # OUTLINE
 # West strip, two lanes, nnp_desc, two lanes; north and south strips around nnp_desc's full height.
-set die_width [expr {$strip + 2 * $lane_width + 2 * $channel + $desc_width}]
+set die_width [expr {$west_strip + 2 * $lane_width + 2 * $channel + $desc_width}]
 set die_height [expr {2 * $strip + $desc_height}]
 set die_width [snap $die_width $site_width]
 set die_height [snap $die_height $row_height]
@@ -34,7 +34,7 @@ source $platform/openRoad/make_tracks.tcl
 # placed on the 48 nm grid that place_macro keeps, each rounded down so that no channel comes out wider
 # than specified.
 set grid 0.048
-set west [expr {floor($strip / $grid) * $grid}]
+set west [expr {floor($west_strip / $grid) * $grid}]
 set middle [expr {floor(($west + $lane_width + $channel) / $grid) * $grid}]
 set east [expr {floor(($middle + $desc_width + $channel) / $grid) * $grid}]
 set upper [expr {$strip + $lane_height + $channel}]

@@ -42,7 +42,7 @@ west_column $control [expr {$die_height / 2 - ([llength $streams] + 1) * $crossi
 # Each vertical channel carries half of the bus between its two pipeline stages.
 set lane_master [[ord::get_db] findMaster nnp_lane]
 set desc_master [[ord::get_db] findMaster nnp_desc]
-set west_channel [expr {$strip + [$lane_master getWidth] / double($dbu) + $channel / 2}]
+set west_channel [expr {$west_strip + [$lane_master getWidth] / double($dbu) + $channel / 2}]
 set east_channel [expr {$west_channel + [$desc_master getWidth] / double($dbu) + $channel}]
 set low {}
 set high {}
