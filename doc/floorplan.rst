@@ -3,8 +3,8 @@ Floorplan
 
 The tile is built from three hardened levels. ``nnp_desc`` stands in the middle
 at full height, two copies of ``nnp_lane`` stand west of it and two east, and
-the top's own cells live in 12 um strips along the west, north and south edges
-and in the channels between the partitions. Every outline is drawn from the
+the top's own cells live in strips along the west (20 um), north and south
+(12 um) edges and in the 12 um channels between the partitions. Every outline is drawn from the
 first synthesis of its level, and every macro and pin is placed by a script
 that finds it by query.
 
@@ -139,14 +139,20 @@ Tile
 
 The tile's outline is the sum of its parts:
 
-* width: west strip 12 + lane + channel 12 + ``nnp_desc`` + channel 12 + lane,
+* width: west strip 20 + lane + channel 12 + ``nnp_desc`` + channel 12 + lane,
 * height: south strip 12 + ``nnp_desc`` + north strip 12, rounded up to a row.
 
 The lane's height is fixed by its SRAMs and its width by its cell area. At the
 planned 75,000 cells ``nnp_desc`` would be about 114 um wide and the tile about
 500 by 381 um, or 1.31:1, and 1.4:1 would need the lanes below their specified
-utilization. With ``nnp_desc`` as synthesized (238.842 um) the tile is 624.0 by
+utilization. With ``nnp_desc`` as synthesized (238.842 um) the tile is 626.0 by
 380.7 um, or 1.64:1.
+
+The west strip was first 12 um wide like the others. Every port but the
+multicast bus enters there with its port register, and at 12 um the router left
+thousands of markers in it and at the junction beside ``nnp_desc``'s stream
+pins (run record "Top congestion and the west strip"). It is an edge strip, not
+a channel between partitions, so it takes the 8 um more.
 
 .. list-table:: Partitions in the tile
    :header-rows: 1
@@ -233,7 +239,8 @@ crossing cannot drift apart.
 Channels
 --------
 
-Every channel and strip is 12 um wide.
+Every channel and the north and south strips are 12 um wide, the west strip
+20 um.
 
 .. list-table:: Tracks across 12 um
    :header-rows: 1
@@ -260,8 +267,17 @@ Every channel and strip is 12 um wide.
      - about 230 (weight write, parameters, reset, scan)
 
 The multicast bus has its first stage in the north strip and its second in the
-south strip, with the bus split between the two vertical channels. No top wire
-is to run over ``nnp_desc``, because the top has no cells there to repeat it.
+south strip, with the bus split between the two vertical channels. The flow
+holds each stage at its pins through global placement, because the placer
+otherwise spreads both stages down the vertical channels, where the lanes'
+crossings run. No top wire is to run over ``nnp_desc``, because the top has no
+cells there to repeat it.
+
+Each lane takes its weight write from a register stage of its own, held through
+global placement in the lane's strip halfway between the west edge, where the
+register block stands, and the lane's weight pins. The AXI clock gate is held
+beside the ``axi_clk_en`` pin, which the tree builder must leave in place,
+because the enable arrives with its 300 ps port budget spent.
 
 Crossing budgets
 ----------------
@@ -341,16 +357,16 @@ clock tree path arcs.
      - 42 ps
      - 09c7a1e
    * - ``nnp_tile``, own registers
-     - 428 to 851 ps
-     - 423 ps
-     - 29c8530
+     - spread over 36 ps
+     - 406 ps with the partition pins
+     - e4c88bd
 
-The partitions' trees meet their targets. The top's does not: the partition
-pins are reached at 200 to 430 ps, the lanes' insertion delay is 200 to 290 ps
-and ``nnp_desc``'s 357 to 474 ps, and the builder spreads the top's own
-registers over 423 ps to meet them. The plan is a tree of its own for the port
-and multicast registers, balanced to the mean arrival at the partitions' port
-registers, and a partition clock trunk with less insertion.
+The top's tree reaches the partitions' ``clk`` pins early, by their insertion
+delay (the lanes' 200 to 290 ps and ``nnp_desc``'s 357 to 474 ps), so the
+builder's own skew figure, which counts those pins, is large by design. The
+top's own registers lie within 36 ps of one another on the routed layout of the
+west strip change. The AXI clock gate is held at its enable's pin, and the
+top's clock routes on M6 and M7, clear of the crossings' congestion.
 
 Checks after routing
 --------------------

@@ -247,3 +247,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 14,156 tracks
      - 9,919
      - own cells about 20,000
+   * - :doc:`top-congestion`
+     - e4c88bd
+     - ``nnp_tile``
+     - repair on routed wires
+     - -4.8
+     - -4.8
+     - -3.5
+     - 3 tracks
+     - 0
+     - 25,602 own cells (fill and taps aside)
