@@ -273,6 +273,12 @@ otherwise spreads both stages down the vertical channels, where the lanes'
 crossings run. No top wire is to run over ``nnp_desc``, because the top has no
 cells there to repeat it.
 
+The atom and force wires cross the west channel between two lanes, about
+180 um with no cell site on the way. A column of 16 um in the middle of that
+channel is blocked to global placement only, so that the repairs can put one
+repeater on each wire there and no logic moves in. Unbroken, the wires reached
+transitions of 255 ps against 150 ps.
+
 Each lane takes its weight write from a register stage of its own, held through
 global placement in the lane's strip halfway between the west edge, where the
 register block stands, and the lane's weight pins. The AXI clock gate is held

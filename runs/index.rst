@@ -251,9 +251,9 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - e4c88bd
      - ``nnp_tile``
      - repair on routed wires
-     - -4.8
-     - -4.8
-     - -3.5
-     - 3 tracks
+     - +1.9
+     - 0
+     - +11.8
+     - 36 tracks
      - 0
      - 25,602 own cells (fill and taps aside)

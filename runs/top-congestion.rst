@@ -3,7 +3,8 @@ Top congestion and the west strip
 
 The top had never routed clean. At the last landing its detailed route left
 9,919 markers and its setup on estimated wires was -237 ps. This session took
-it to a clean route with -4.8 ps setup and -3.5 ps hold on extracted wires.
+it to a clean route that meets setup (+1.9 ps) and hold (+11.8 ps) on extracted
+wires.
 Every run below used the partition views of 09c7a1e (``nnp_desc`` from its
 clock tree stage, so the figures through it are estimates) and was judged at
 global route, with a detailed route only on the last one.
@@ -112,9 +113,37 @@ repair on routed wires extracts the layout::
    setup_tns -4.80
    hold_wns -3.45
 
-The setup miss is one endpoint (``u_force_out.force_data[110]``) and the hold
-miss is ``u_force_out.skid_valid``, both on the force output's port registers.
-Both stay in ``signoff/pending`` under ``nnp_tile:slack``.
+That repair still left 292 transition and capacitance misses, up to 255.7 ps
+against 150 ps, all on the atom and force wires that cross the west channel
+unbroken, about 180 um from the west strip to the junction. The channel's
+middle 16 um are now blocked to global placement only (a soft blockage), so the
+repairs can put one repeater on each wire there while no logic moves in. A first
+try with that column fully open drew logic into it and overflowed (12,570
+tracks at global route), and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - router markers
+     - setup (ps)
+     - hold (ps)
+     - transition and capacitance misses
+   * - west strip 20 um
+     - 0
+     - -4.8
+     - -3.5
+     - 292
+   * - and a repeater column in the west channel
+     - 0
+     - +1.9
+     - +11.8
+     - 0
+
+The last row is the route report on extracted wires after the repair on routed
+wires (two rounds, setup -2.4 ps after the first). Its global route had 36
+tracks over and no edge short. The top now has no open item of its own in
+``signoff/pending``.
 
 Not run: a full sign-off of the top (its partition views for ``nnp_desc`` are
 estimates from the clock tree stage, and ``nnp_desc`` does not route clean),

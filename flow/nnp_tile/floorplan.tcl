@@ -45,16 +45,25 @@ foreach lane $lanes x [list $west $west $east $east] y [list $strip $upper $stri
 
 # CHANNEL BLOCKAGES
 # The channels between the two lanes of a side carry the atom and force streams straight across on M4
-# and M6. No cell stands there, so no buffer takes tracks from them.
+# and M6. No cell stands there, so no buffer takes tracks from them, except in a column at the middle
+# of the west channel. Unbroken, the 180 um stream wires had transitions of 210 to 255 ps. The column
+# is blocked to global placement alone, so only the repeaters that the repairs insert stand there.
 set dbu [$block getDbUnitsPerMicron]
-foreach x0 [list $west [expr {$east}]] x1 [list [expr {$west + $lane_width}] [expr {$east + $lane_width}]] {
-    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($strip + $lane_height) * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($upper * $dbu)}]
+set band_low [expr {round(($strip + $lane_height) * $dbu)}]
+set band_high [expr {round($upper * $dbu)}]
+set repeater_start [expr {$west + ($lane_width - $repeater_column) / 2}]
+set repeater_end [expr {$repeater_start + $repeater_column}]
+foreach x0 [list $west $repeater_end $east] x1 [list $repeater_start [expr {$west + $lane_width}] [expr {$east + $lane_width}]] {
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $band_low [expr {round($x1 * $dbu)}] $band_high
 }
+set column [odb::dbBlockage_create $block [expr {round($repeater_start * $dbu)}] $band_low \
+    [expr {round($repeater_end * $dbu)}] $band_high]
+$column setSoft
 
 # Rows are cut where the channel blockages stand, so that tap insertion leaves no row there without
 # taps. The parts on either side keep their sites.
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
     set area [$blockage getBBox]
     foreach row [$block getRows] {
         set box [$row getBBox]

@@ -10,6 +10,7 @@ foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256 fakeram7_128x64
 set strip 12.0                         ;# north and south edges
 set west_strip 20.0                    ;# west edge: I/O registers, AXI slave and the pins of every port but the multicast
 set channel 12.0                       ;# between partitions
+set repeater_column 16.0               ;# open column in the middle of the west channel
 set core_margin 0.0
 set macro_halo 0.54                     ;# two rows, so rails beside a partition still reach a strap
 
