@@ -35,16 +35,12 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
 
-# nnp_desc and the top do not route clean yet and the extractor refuses their routed databases, so
-# nnp_desc's views come from the clock tree stage, with estimated wires, and both GDS from the
-# detailed route.
+# nnp_desc does not route clean yet and the extractor refuses its routed database, so its views come
+# from the clock tree stage, with estimated wires, and its GDS from the detailed route.
 VIEW_STAGE = 11_repair
 GDS_STAGE = 11_repair
 ifeq ($(LEVEL),nnp_desc)
 VIEW_STAGE = 8_cts
-GDS_STAGE = 10_droute
-endif
-ifeq ($(LEVEL),nnp_tile)
 GDS_STAGE = 10_droute
 endif
 
