@@ -303,6 +303,10 @@ def lane_edge_network(x):
     chain(5, 44, 32, 8, 2.0 ** 10)
     w3[32] = bf16(2.0 ** -18 * (1 + 79 / 128))
 
+    # d2[27] in column 11, 17 LSB, so the lowest fraction bit that FIX2BF keeps at bit 4 is set
+    chain(6, 38, 27, 8, 2.0 ** 10)
+    w3[27] = bf16(2.0 ** -20 * (1 + 8 / 128))
+
     # fp2[5] of 53 LSB
     # Layer-1 neuron 12 is a constant 0.4375. Its weight moves z2[5] between the steps of the
     # BF16 bias, which alone would only give fp2 of 32 or 64 LSB there.
@@ -323,7 +327,7 @@ def lane_edge_case(params):
     atoms = [Atom(0x700 + n, 0, records) for n in range(4)]
 
     lane_result = run_atom(atoms[0], params, networks).lane
-    if any(lane_result.z1[n] != 0 for n in (7, 21, 30, 44)):
+    if any(lane_result.z1[n] != 0 for n in (7, 21, 30, 38, 44)):
         raise SystemExit("lane_edge: a chain's layer-1 bias no longer cancels its input")
     g1_sum = sum(mul_align(network.w2[7][n], lane_result.d2[n]) for n in range(HIDDEN))
     if not 0 < abs(g1_sum) < 16:
@@ -336,12 +340,16 @@ def lane_edge_case(params):
         if (product.bit_length() != bit + 1 or lane_result.fp2[neuron] != ONE_BF16
                 or network.w3[neuron] & 3 != 3):
             raise SystemExit(f"lane_edge: d2[{neuron}] does not lead at bit {bit} with its last two mantissa bits set")
+    product = mul_align(network.w3[27], lane_result.fp2[27])
+    if product != 17 or lane_result.fp2[27] != ONE_BF16:
+        raise SystemExit(f"lane_edge: d2[27] is {product} LSB, not 17")
 
     note = ("A sparse element 0 network built on the descriptors of one atom, which is sent four "
             "times, once for each lane. It drives the reverse pass to its smallest values: a layer-1 "
             "gradient sum g1[7] of 5 LSB of 2^-24, a layer-2 derivative fp2[5] of 53 LSB of 2^-13, and "
             "the column 0 deltas d2[16] and d2[32], whose products lead at bits 7 and 6 of 2^-24 with the "
-            "last two mantissa bits set. Each reaches the force unrounded.")
+            "last two mantissa bits set, and the column 11 delta d2[27] of 17 LSB, whose last bit is the "
+            "lowest that FIX2BF keeps at bit 4. Each reaches the force unrounded.")
     write_case("lane_edge", atoms, params, networks, note)
 
 
