@@ -566,6 +566,7 @@ module nnp_tile_tb;
   longint axi_release = Never;
   int axi_release_edges = 0;
   bit axi_window = 1'b1;
+  bit axi_ready_window = 1'b1;  // readies also low on the slave's first edge out of reset
 
   int aw_count = 0;
   int w_count = 0;
@@ -756,6 +757,15 @@ module nnp_tile_tb;
         end
         b_held = 1'b0;
         r_held = 1'b0;
+      end else if (axi_ready_window && k > axi_assert) begin
+        // The slave is held in reset on the two counted edges and raises a ready only on
+        // an edge of its own, so a ready is first seen after the third counted edge.
+        if (slave_edge) axi_release_edges++;
+        if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+          fail($sformatf("AXI ready high before the slave's first edge out of the AXI reset: aw %b w %b ar %b",
+                         s_axi_awready, s_axi_wready, s_axi_arready));
+        end
+        if (axi_release_edges >= 3) axi_ready_window = 1'b0;
       end
     end
   end
@@ -1717,6 +1727,7 @@ module nnp_tile_tb;
     axi_release = Never;
     axi_release_edges = 0;
     axi_window = 1'b1;
+    axi_ready_window = 1'b1;
     if (clock_low) en_hold_low = 1'b1;
     steps(length);
     axi_rst_n = 1'b1;
