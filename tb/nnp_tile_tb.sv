@@ -1290,6 +1290,34 @@ module nnp_tile_tb;
       wait_drain();
       check_atoms_exact();
     end
+    empty_bursts();
+  endtask
+
+  // Empty atoms back to back into an idle tile, then an atom of three records or more.
+  // The lanes take the first four, the descriptor output holds the next ones, and the
+  // pair stage then holds the longer atom's first record for the sums of the atom
+  // before it, with its later records still in flight.
+  task automatic empty_bursts();
+    int empty;
+    int longer;
+    empty = find_empty_atom();
+    longer = -1;
+    foreach (traffic[i]) begin
+      if (longer < 0 && atom_count_n[traffic[i]] >= 3 && atom_count_n[traffic[i]] <= 32) longer = traffic[i];
+    end
+    if (empty < 0 || longer < 0) begin
+      fail("the bursts need an empty atom and one of 3 to 32 records");
+      return;
+    end
+    ready_mode = 0;
+    gap_percent = 0;
+    for (int count = 5; count <= 11; count++) begin
+      steps(20);
+      repeat (count) send_atom(empty);
+      send_atom(longer);
+      wait_drain(20000);
+    end
+    check_atoms_exact();
   endtask
 
   // Atoms of 32 records and more are offered again with up to 63 records. The records
