@@ -566,6 +566,7 @@ module nnp_tile_tb;
   longint axi_release = Never;
   int axi_release_edges = 0;
   bit axi_window = 1'b1;
+  bit axi_ready_window = 1'b1;  // readies also low on the slave's first edge out of reset
 
   int aw_count = 0;
   int w_count = 0;
@@ -756,6 +757,15 @@ module nnp_tile_tb;
         end
         b_held = 1'b0;
         r_held = 1'b0;
+      end else if (axi_ready_window && k > axi_assert) begin
+        // The slave is held in reset on the two counted edges and raises a ready only on
+        // an edge of its own, so a ready is first seen after the third counted edge.
+        if (slave_edge) axi_release_edges++;
+        if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+          fail($sformatf("AXI ready high before the slave's first edge out of the AXI reset: aw %b w %b ar %b",
+                         s_axi_awready, s_axi_wready, s_axi_arready));
+        end
+        if (axi_release_edges >= 3) axi_ready_window = 1'b0;
       end
     end
   end
@@ -1280,6 +1290,34 @@ module nnp_tile_tb;
       wait_drain();
       check_atoms_exact();
     end
+    empty_bursts();
+  endtask
+
+  // Empty atoms back to back into an idle tile, then an atom of three records or more.
+  // The lanes take the first four, the descriptor output holds the next ones, and the
+  // pair stage then holds the longer atom's first record for the sums of the atom
+  // before it, with its later records still in flight.
+  task automatic empty_bursts();
+    int empty;
+    int longer;
+    empty = find_empty_atom();
+    longer = -1;
+    foreach (traffic[i]) begin
+      if (longer < 0 && atom_count_n[traffic[i]] >= 3 && atom_count_n[traffic[i]] <= 32) longer = traffic[i];
+    end
+    if (empty < 0 || longer < 0) begin
+      fail("the bursts need an empty atom and one of 3 to 32 records");
+      return;
+    end
+    ready_mode = 0;
+    gap_percent = 0;
+    for (int count = 5; count <= 11; count++) begin
+      steps(20);
+      repeat (count) send_atom(empty);
+      send_atom(longer);
+      wait_drain(20000);
+    end
+    check_atoms_exact();
   endtask
 
   // Atoms of 32 records and more are offered again with up to 63 records. The records
@@ -1717,6 +1755,7 @@ module nnp_tile_tb;
     axi_release = Never;
     axi_release_edges = 0;
     axi_window = 1'b1;
+    axi_ready_window = 1'b1;
     if (clock_low) en_hold_low = 1'b1;
     steps(length);
     axi_rst_n = 1'b1;
