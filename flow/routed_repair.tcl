@@ -9,7 +9,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # routes the changes. Its setup margin covers the few picoseconds by which sign-off's extraction of the
 # final layout reads worse.
 proc repair_round {round} {
-    global block build fill_cells hold_cells hold_margin max_layer min_layer routed_setup_margin slew_margin
+    global block slew_margin routed_setup_margin hold_cells hold_margin
 
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -27,9 +27,83 @@ proc repair_round {round} {
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells
     detailed_placement
+    route_changes $round $before {}
+}
 
-    # Nets of every new or moved cell lose their wires and are routed again.
+# Hold repair can leave more delay on a path than hold needs once the wires are final, and at a port
+# with its budget spent that delay costs setup. On each path that misses the setup margin, one hold
+# buffer is removed where the hold slack through it stays above the hold margin with its delay at FF
+# taken off. A path without such a buffer is left to the report.
+proc buffer_delay_ff {name} {
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set path [find_timing_paths -path_delay min -corner FF -through $output]
+    set arrivals [dict create]
+    foreach point [get_property $path points] {
+        dict set arrivals [get_property [get_property $point pin] direction] [get_property $point arrival]
+        if {[get_full_name [get_property $point pin]] eq [get_full_name $output]} break
+    }
+    return [expr {[dict get $arrivals output] - [dict get $arrivals input]}]
+}
+
+proc trim_hold_buffers {round} {
+    global block hold_margin routed_setup_margin
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    set chosen [dict create]
+    set nets {}
+    foreach end [find_timing_paths -path_delay max -corner SS -slack_max $routed_setup_margin \
+            -group_path_count 10000 -endpoint_path_count 1] {
+        set arrival_in ""
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {![regexp {^(hold[0-9]+)/(.*)$} [get_full_name $pin] -> name port]} continue
+            if {[get_property $pin direction] eq "input"} {
+                set arrival_in [get_property $point arrival]
+                continue
+            }
+            if {[dict exists $chosen $name] || $arrival_in eq ""} continue
+            set delay [buffer_delay_ff $name]
+            if {[get_property $pin slack_min] - $delay >= $hold_margin} {
+                dict set chosen $name $delay
+                foreach buffer_pin [get_pins -of_objects [get_cells $name]] {
+                    lappend nets [get_full_name [get_nets -of_objects $buffer_pin]]
+                }
+                break
+            }
+        }
+    }
+    puts "round $round: hold buffers removed on paths within the setup margin: [dict size $chosen]"
+    if {[dict size $chosen] == 0} {
+        return 0
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    # remove_buffers with no argument would strip every buffer, so it is only called with names.
+    remove_buffers {*}[dict keys $chosen]
+    detailed_placement
+    # Of the two nets at a removed buffer, the one that is left is routed again.
+    set kept {}
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend kept $net
+        }
+    }
+    route_changes $round $before $kept
+    return [dict size $chosen]
+}
+
+# Nets of every new or moved cell, and the nets named, lose their wires and are routed again.
+proc route_changes {round before nets} {
+    global block build fill_cells max_layer min_layer
     set dirty [dict create]
+    foreach net $nets {
+        dict set dirty [$net getName] $net
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
@@ -61,15 +135,24 @@ proc repair_round {round} {
 extract_routed $build/10_droute.spef
 report_worst_slack -max
 report_worst_slack -min
-for {set round 1} {$round <= 2} {incr round} {
-    repair_round $round
+proc report_round {round} {
     unset_case_analysis [get_ports scan_en]
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set_case_analysis 0 [get_ports scan_en]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "round %d: setup %.1f ps, hold %.1f ps, slew and capacitance misses %d" $round $setup $hold $misses]
-    if {$misses == 0 && $setup >= 0 && $hold >= 0} break
+    return [expr {$misses == 0 && $setup >= 0 && $hold >= 0}]
+}
+for {set round 1} {$round <= 2} {incr round} {
+    repair_round $round
+    if {[report_round $round]} break
+}
+
+# Rounds of hold buffer trimming follow while setup is still within its margin.
+for {set round 3} {$round <= 4} {incr round} {
+    if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_hold_buffers $round]} break
+    report_round $round
 }
 report_worst_slack -max
 report_worst_slack -min
