@@ -37,22 +37,45 @@ set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 
 # SRAM COLUMNS
-# West column: derivative SRAMs 0 to 5 with the neighbor records in the middle, where the atom
-# stream enters. East column: derivative SRAMs 6 to 11 with the per-pair SRAM in the middle. Both face
-# their pins to the logic between them.
-set west [concat [lrange $derivatives 0 2] $records [lrange $derivatives 3 5]]
-set east [concat [lrange $derivatives 6 8] $pair [lrange $derivatives 9 11]]
+# Port nets can cross an SRAM on M6 only, so each column is a bottom stack and a top stack flush with
+# the core's edges, and the height left over opens the edge where the pins need it. The west opening
+# takes the atom and force band and the first pins of lane 0, with the neighbor records just above it.
+# The per-pair SRAM stands in the middle of the east column, where no lane has pins, and splits the
+# east opening in two, one beside the first pins of each east lane.
+set bottom(west) [lrange $derivatives 0 2]
+set middle(west) {}
+set top(west) [concat $records [lrange $derivatives 3 5]]
+set bottom(east) [lrange $derivatives 6 8]
+set middle(east) $pair
+set top(east) [lrange $derivatives 9 11]
 set step [expr {2 * $macro_halo}]
+set grid 0.048
+proc size_of {name} {
+    global records records_height records_width wide_height wide_width
+    expr {$name in $records ? [list $records_width $records_height] : [list $wide_width $wide_height]}
+}
+
+# Heights are core coordinates, snapped so that the die coordinate lies on the M4 grid.
 set plan {}
 foreach side {west east} {
-    set names [set $side]
-    set heights [lmap name $names { expr {$name in $records ? $records_height : $wide_height} }]
-    set total [expr {[tcl::mathop::+ {*}$heights] + $step * ([llength $names] - 1)}]
-    set y [expr {($core_height - $total) / 2}]
-    foreach name $names height $heights {
-        set width [expr {$name in $records ? $records_width : $wide_width}]
+    set y 0.0
+    foreach name $bottom($side) {
+        lassign [size_of $name] width height
+        set y [expr {ceil(($core_margin + $y) / $grid - 1e-6) * $grid - $core_margin}]
         lappend plan [list $name $side $y $height $width]
         set y [expr {$y + $height + $step}]
+    }
+    set y $core_height
+    foreach name [lreverse $top($side)] {
+        lassign [size_of $name] width height
+        set y [expr {floor(($core_margin + $y - $height) / $grid + 1e-6) * $grid - $core_margin}]
+        lappend plan [list $name $side $y $height $width]
+        set y [expr {$y - $step}]
+    }
+    foreach name $middle($side) {
+        lassign [size_of $name] width height
+        set y [expr {round(($core_margin + ($core_height - $height) / 2) / $grid) * $grid - $core_margin}]
+        lappend plan [list $name $side $y $height $width]
     }
 }
 
@@ -78,10 +101,31 @@ source $platform/openRoad/make_tracks.tcl
 foreach entry $plan {
     lassign $entry name side y height width
     set x [expr {$core_margin + ($side eq "west" ? 0.0 : $core_width - $width)}]
-    set y [expr {round(($core_margin + $y) / 0.048) * 0.048}]
+    set y [expr {round(($core_margin + $y) / $grid) * $grid}]
     set orient [expr {$side eq "west" ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
+
+# ROOM FOR WIRES WHERE PORT NETS ENTER
+# Crossing nets come down from M6 among each SRAM's own pins, and 390 atom and force pins stand on
+# every M4 and M6 track of the band. Global placement keeps these areas at half density, and detailed
+# placement, which takes a partial blockage as a full one, leaves them empty.
+foreach entry $plan {
+    lassign $entry name side y height width
+    set low [expr {$core_margin + $y}]
+    set high [expr {$low + $height}]
+    if {$side eq "west"} {
+        set x0 [expr {$core_margin + $width + $macro_halo}]
+        set x1 [expr {$x0 + $pin_edge_room}]
+    } else {
+        set x1 [expr {$core_margin + $core_width - $width - $macro_halo}]
+        set x0 [expr {$x1 - $pin_edge_room}]
+    }
+    create_blockage -region [list $x0 $low $x1 $high] -max_density 50
+}
+set band_low [expr {$die_height / 2 - $channel / 2 - $band_room}]
+set band_high [expr {$die_height / 2 + $channel / 2 + $band_room}]
+create_blockage -region [list $core_margin $band_low [expr {$core_margin + $band_depth}] $band_high] -max_density 50
 
 set file [open $build/outline.tcl w]
 puts $file [format "set outline(%s) {%.3f %.3f}" $level $die_width $die_height]

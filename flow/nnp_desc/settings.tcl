@@ -7,6 +7,9 @@ set utilization 0.60
 set core_margin 1.08
 set macro_halo 1.0
 set channel 12.0                       ;# between partitions in the tile
+set pin_edge_room 3.0                  ;# blocked strip in front of each SRAM's pins
+set band_room 3.0                      ;# blocked margin above and below the atom and force band
+set band_depth 10.0                    ;# reach of that area from the west edge
 
 # ROUTING
 set min_layer M2
@@ -19,4 +22,6 @@ set async_inputs {}
 # PLACEMENT
 set port_registers {}
 set place_routability 1
-set place_density 0.70
+# The target is the level's own utilization rather than 0.70, so the spare room in the rows is spread
+# over the whole core instead of being left where the wires do not need it.
+set place_density uniform
