@@ -10,6 +10,10 @@ global_connect
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+# A level may cut capacity in regions of its own.
+if {[info exists route_region_script]} {
+    source $route_region_script
+}
 global_route -congestion_report_file $build/10_droute.congestion.rpt -allow_congestion
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $build/10_droute.drc.rpt -droute_end_iter 64 -verbose 1

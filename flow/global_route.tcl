@@ -7,6 +7,11 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
 
+# A level may cut capacity in regions of its own.
+if {[info exists route_region_script]} {
+    source $route_region_script
+}
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $build/9_groute.congestion.rpt -allow_congestion -verbose
 

@@ -14,6 +14,10 @@ set band_depth 10.0                    ;# reach of that area from the west edge
 # ROUTING
 set min_layer M2
 set max_layer M6
+set route_region_script flow/nnp_desc/route_regions.tcl
+set climb_width 10.0                   ;# M5 cut beside each opening, from the die edge
+set climb_height 20.0
+set climb_adjustment 0.8
 
 # SCAN
 set scan_chains 8
