@@ -162,6 +162,20 @@ Serious
        :doc:`interface` gives the first cycle in which ``atom_ready`` can be
        high.
      - ``test=core_reset`` with ``atom_valid`` held through the release
+   * - A6
+     - ``nnp_desc``'s SRAMs stood in two unbroken columns along its pin edges,
+       with the neighbor records across the 12 um atom and force band, so every
+       port net crossed an SRAM on M6 alone. At 09c7a1e global routing was
+       1,819 edges short (96,273 tracks over), 204% at the middle of the west
+       edge, and detailed routing left 31,372 violations.
+     - Each column is a bottom and a top stack flush with the core's edges. The
+       west edge opens from 145.5 to 187.2 um over the band and the first pins
+       of lane 0, with the records just above, and the east edge opens beside
+       the per-pair SRAM. Keep-outs stand in front of each SRAM's pins and of
+       the band, placement aims at uniform density, and global routing leaves
+       M5 beside the openings to the pins' vias.
+     - run record "Routing congestion of nnp_desc": 261 edges short, worst
+       146%, and 462 router violations left, so the route is not yet clean
 
 Minor
 -----

@@ -122,14 +122,68 @@ Descriptor partition
 ``nnp_desc`` is as tall as the two lanes and the channel between them
 (2 x 172.260 + 12 = 356.52 um), so its width follows from its cell area at 60%.
 At the first synthesis that needs 61,701 um2 of free area, a core of 236.682 by
-354.240 um and a die of 238.842 by 356.520 um.
+354.240 um and a die of 238.842 by 356.520 um. On the netlist of 09c7a1e
+(35,728 um2 after scan) the same rule gives a core of 230.256 um and a die of
+232.416 um.
+
 Its 64x256 SRAMs (33.25 by 46.8 um) stand in one column along the west edge and
 one along the east edge, mirrored so that their pins face the logic between
-them: the west column is MY and the east column R0. The neighbor-record SRAM
-(128x64) stands at the middle of the west column, where the atom stream enters,
-with three derivative-buffer SRAMs above and three below. The east column holds
-the other six derivative-buffer SRAMs with the per-pair SRAM in its middle. Each
-column is stacked with a halo pair between macros and centred on the core.
+them: the west column is MY and the east column R0. Every port pin stands on
+those two edges, and the SRAMs block M1 to M4, so a port net that meets an SRAM
+crosses it on M6 alone. Each column is therefore not one stack but a bottom
+stack flush with the core's bottom edge and a top stack flush with its top
+edge, with a halo pair (2 um) between macros. The height left over opens the
+pin edge at its middle, where the atom and force band and the first gradient
+pins of the lanes stand.
+
+.. list-table:: SRAM columns (heights above the die's bottom edge)
+   :header-rows: 1
+
+   * - column
+     - bottom stack
+     - middle
+     - top stack
+     - opening
+   * - west
+     - derivative SRAMs 0 to 2, 1.104 to 145.536 um
+     - none
+     - neighbor records (128x64) and derivative SRAMs 3 to 5, 187.248 to
+       355.296 um
+     - 145.536 to 187.248 um
+   * - east
+     - derivative SRAMs 6 to 8, 1.104 to 145.536 um
+     - per-pair SRAM, 154.800 to 201.600 um
+     - derivative SRAMs 9 to 11, 210.864 to 355.296 um
+     - 145.536 to 154.800 and 201.600 to 210.864 um
+
+Each macro stands on the 48 nm grid, so that its pins lie on M4 tracks. A
+bottom stack is 3 x 46.8 + 2 x 2 = 144.4 um tall and starts at the first grid
+point in the core, 1.104 um. The west top stack is 21.6 + 3 x 46.8 + 3 x 2 =
+168.0 um and ends at the last grid point below the core's top edge, 355.296 um,
+so with each macro snapped down it starts at 187.248 um. That leaves the west
+edge a 41.712 um opening, 39.7 um between the halos. It holds the band of the
+390 atom and force pins (172.76 to 183.76 um) and the first pins of lane 0,
+from its first at 158.22 um down to the halo, about 120 of its 1,287. The
+neighbor records stand just above the opening, next to the atom pins. The
+per-pair SRAM is centred on the core, where no lane has pins (158.22 to 198.30
+um), so the east edge opens 9.264 um above and below it, beside about 75
+gradient pins of each east lane.
+
+A 3 um strip in front of each SRAM's pin edge, where the crossing nets come
+down from M6 among the SRAM's own pins, carries a placement blockage of 50%
+density, and so does the area in front of the atom and force band, 10 um in
+from the west edge and from 3 um below the channel's height to 3 um above it
+(169.26 to 187.26 um). Global placement keeps these areas at half density.
+Detailed placement takes a partial blockage as a full one and leaves them
+empty, so they take 2,060 um2 of rows. Utilization as defined above stays at
+60.0%, and the rows that are left are filled to 62.1% after scan.
+
+The nets of the pins just below or above an opening tend to climb the die edge
+on M5 to reach it, where every pin needs M5 for its via stack from M4 to M6.
+Global routing therefore takes 80% of M5's capacity within 10 um of the die
+edge, over the 20 um of SRAM on either side of each opening, so that those nets
+cross the SRAM on M6 instead. The same cut is made for the global route that
+guides the detailed router.
 
 The derivative buffer's twelve SRAMs are found as the 64x256 instances that
 share one name pattern, and the per-pair SRAM as the one that differs.
