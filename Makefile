@@ -105,18 +105,27 @@ $(B)/11_repair.odb: $(B)/11_repair.odb.inputs
 # B0 ECO
 # The B0 stepping is a scripted change of the routed A0 database, which stays as make builds it. The
 # ECO stage writes its own database, and the B0 GDS is streamed from it.
-.PHONY: eco eco-gds
+.PHONY: eco eco-gds eco-abstract
 eco: $(B)/12_b0.odb
 eco-gds: $(B)/$(LEVEL).b0.gds
+eco-abstract: $(B)/$(LEVEL).b0.lef $(B)/$(LEVEL).b0.SS.lib $(B)/$(LEVEL).b0.TT.lib $(B)/$(LEVEL).b0.FF.lib
 $(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl constraints/b0.sdc $(FLOW_COMMON)
 $(B)/12_b0.odb: $(B)/12_b0.odb.inputs
 	$(call layout,$(LEVEL),eco/b0.tcl,$(B)/eco_b0.log)
 $(B)/$(LEVEL).b0.gds.inputs: $(B)/12_b0.odb flow/gds_merge.py
-$(B)/$(LEVEL).b0.gds.inputs: private STAMP_WORDS = $(GDS_LEFS) $(GDS_LEFS_$(LEVEL)) $(GDS_CELLS) $(GDS_CELLS_$(LEVEL))
+$(B)/$(LEVEL).b0.gds.inputs: private STAMP_WORDS = $(GDS_LEFS) $(GDS_LEFS_$(LEVEL)) $(GDS_CELLS) $(GDS_CELLS_B0_$(LEVEL))
 $(B)/$(LEVEL).b0.gds: $(B)/$(LEVEL).b0.gds.inputs
 	klayout -zz -r flow/gds_merge.py -rd def_path=$(B)/12_b0.def -rd out=$@ \
-		-rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))" -rd gds="$(GDS_CELLS) $(GDS_CELLS_$(LEVEL))" \
+		-rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(LEVEL))" -rd gds="$(GDS_CELLS) $(GDS_CELLS_B0_$(LEVEL))" \
 		-rd empty='fake.*' > $(B)/gds.b0.log 2>&1
+
+# B0 views of a partition, one corner a session as for A0, from the ECO's database.
+$(B)/$(LEVEL).b0.SS.lib.inputs: $(B)/12_b0.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+$(B)/$(LEVEL).b0.lef $(B)/$(LEVEL).b0.SS.lib: $(B)/$(LEVEL).b0.SS.lib.inputs
+	ABSTRACT_STAGE=12_b0 CORNER=SS $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.b0.SS.log)
+$(B)/$(LEVEL).b0.TT.lib.inputs $(B)/$(LEVEL).b0.FF.lib.inputs: $(B)/12_b0.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
+$(B)/$(LEVEL).b0.TT.lib $(B)/$(LEVEL).b0.FF.lib: $(B)/$(LEVEL).b0.%.lib: $(B)/$(LEVEL).b0.%.lib.inputs
+	ABSTRACT_STAGE=12_b0 CORNER=$* $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.b0.$*.log)
 
 # GDS
 # The cells' layouts are merged by KLayout. The SRAMs have none in the kit and stay as their abstracts.
@@ -126,6 +135,9 @@ GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT)/lef/as
 GDS_CELLS = $(foreach vt,L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_nnp_tile = build/nnp_lane/nnp_lane.lef build/nnp_desc/nnp_desc.lef
 GDS_CELLS_nnp_tile = build/nnp_lane/nnp_lane.gds build/nnp_desc/nnp_desc.gds
+# The top's B0 holds the B0 lane. nnp_desc has no B0 database while it does not route clean.
+GDS_CELLS_B0_nnp_lane = $(GDS_CELLS_nnp_lane)
+GDS_CELLS_B0_nnp_tile = build/nnp_lane/nnp_lane.b0.gds build/nnp_desc/nnp_desc.gds
 $(B)/$(LEVEL).gds.inputs: $(B)/$(GDS_STAGE).odb flow/gds_merge.py
 $(B)/$(LEVEL).gds.inputs: private STAMP_WORDS = $(GDS_LEFS) $(GDS_LEFS_$(LEVEL)) $(GDS_CELLS) $(GDS_CELLS_$(LEVEL))
 $(B)/$(LEVEL).gds: $(B)/$(LEVEL).gds.inputs
@@ -166,6 +178,12 @@ build/nnp_lane/nnp_lane.gds: FORCE
 	$(MAKE) gds LEVEL=nnp_lane
 build/nnp_desc/nnp_desc.gds: FORCE
 	$(MAKE) gds LEVEL=nnp_desc
+$(B)/12_b0.odb.inputs: build/nnp_lane/nnp_lane.b0.SS.lib build/nnp_lane/nnp_lane.b0.FF.lib
+build/nnp_lane/nnp_lane.b0.SS.lib build/nnp_lane/nnp_lane.b0.FF.lib &: FORCE
+	$(MAKE) eco-abstract LEVEL=nnp_lane
+$(B)/$(LEVEL).b0.gds.inputs: build/nnp_lane/nnp_lane.b0.gds build/nnp_desc/nnp_desc.gds
+build/nnp_lane/nnp_lane.b0.gds: FORCE
+	$(MAKE) eco-gds LEVEL=nnp_lane
 endif
 FORCE:
 

@@ -1,9 +1,14 @@
 source flow/common.tcl
+# A top's B0 is timed with its partitions' B0 views where they have them.
+set macro_libs [lmap file $macro_libs {
+    set b0 [regsub {\.SS\.lib$} $file .b0.SS.lib]
+    expr {$b0 ne $file && [file exists $b0] ? $b0 : $file}
+}]
 load_corners 11_repair 1
 read_sdc constraints/b0.sdc
 set_thread_count $route_threads
 set block [ord::get_db_block]
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # START
 # Every instance with its cell and place, so that the change can be counted against the 3% allowed.
