@@ -1,14 +1,14 @@
 # CORE GRID
 # Rails and M5/M6 straps feed the top's cells in the strips and channels. M7 joins the partitions' M6
-# straps to the M8 and M9 mesh.
+# straps to the M8 and M9 mesh, whose straps are wide because no signal runs there.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 21.6 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
