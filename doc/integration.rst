@@ -26,6 +26,20 @@ Resets
 * ``axi_clk_en`` may be low during an AXI reset. The AXI outputs stay low until
   two ``axi_clk`` edges have passed after the release.
 
+Power
+-----
+
+The tile's grid ends in M8 and M9 straps of 1.6 um at a 21.6 um pitch, VDD and
+VSS side by side. We assume the chip feeds it through bumps on the M9 straps:
+each rail has a bump on every other one of its straps every 43.2 um up the
+strap, the two rails' rows are offset by 21.6 um, and a bump pad covers 16 um
+of its strap. The top's IR analysis is fed at those sites, three points along
+each pad, as ``scripts/bump_sources.py`` writes them from the top's DEF into
+the top's sign-off configuration. A chip with other bump sites must run the
+analysis again at its own. The partitions are fed over their M6 straps, which
+the top's M7 straps join, and the drop budget is 0.7% in a partition and 1.8%
+in the top grid.
+
 Scan chains
 -----------
 
