@@ -6,6 +6,9 @@ set macro_libs [lmap file $macro_libs {
 }]
 load_corners 11_repair 1
 read_sdc constraints/b0.sdc
+# A level may repair to a transition below B0's limit, where sign-off's extraction reads its long
+# nets slower than the flow's.
+set_max_transition $b0_repair_transition [current_design]
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer

@@ -74,3 +74,6 @@ foreach vt {L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# B0 ECO
+set b0_repair_transition 110           ;# aim for data nets, at most the B0 limit

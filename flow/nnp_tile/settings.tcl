@@ -38,3 +38,8 @@ set clock_min_layer M6
 # The AXI clock gate stays beside its enable's pin, where global placement put it.
 set held_clock_cells {u_axi_clock_gate.u_icg}
 set place_density 0.60
+
+# B0 ECO
+# Sign-off read the top's repeated channel wires up to 19 ps slower than the ECO did, so the ECO aims
+# below the 110 ps limit.
+set b0_repair_transition 88
