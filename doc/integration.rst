@@ -66,17 +66,17 @@ flops come in pairs and do not change this.
      - 1,184 on every chain
      - none
    * - ``nnp_desc``
-     - 39,086
-     - 4,885 on chains 0 and 4, 4,886 on the others
-     - chains 0 and 4
+     - 36,877
+     - 4,609 on chains 0, 2 and 5, 4,610 on the others
+     - chains 0, 2 and 5
    * - ``nnp_tile``
-     - 79,951
-     - 9,994 on chain 0, 9,995 on chains 1 to 3, 9,993 on chains 4 to 7
-     - chains 1 to 7
+     - 78,308
+     - 9,787 to 9,790
+     - chains 1, 3, 4 and 7
 
-At the tile, chain ``c`` runs through about 73 of the top's own flops, then
-chain ``c`` of ``u_desc`` and ``u_lane0``, one top flop, ``u_lane1``, about 156
-top flops, ``u_lane2`` and ``u_lane3``, and about 143 top flops before
+At the tile, chain ``c`` runs through about 105 of the top's own flops, then
+chain ``c`` of ``u_desc``, about 51 top flops, ``u_lane0`` and ``u_lane1``,
+about 129 top flops, ``u_lane2`` and ``u_lane3``, and about 160 top flops before
 ``scan_out[c]``. The top's own flops are shared out by placement, so the tile's
 lengths can move by a few flops between layouts. The lengths above are those of
 the placed databases, and ``make scan-check`` reports them for any stage.

@@ -6,8 +6,8 @@ mkdir -p build
 # MODEL
 python3 -m pytest -q model
 
-# SPECIFICATION LOCK, DESIGN DESCRIPTION, TESTBENCH AND MUTANTS
-signoff run signoff/nnp_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_nnp_tile
+# SPECIFICATION LOCK, DESIGN DESCRIPTION, TESTBENCH, MUTANTS AND COVERAGE (RTL FREEZE ON)
+signoff run signoff/nnp_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_nnp_tile
 for level in nnp_lane nnp_desc; do
   signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/ci_$level
 done
