@@ -6,8 +6,13 @@ synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
 	/usr/bin/time -f '%e s %M KB' -o build/$(1)/synth.time gatesyn tools/synth.tcl $(1) $(2) build/$(1) "$(3)" "$(4)" $(5) > build/$(1)/synth.log 2>&1
 
 # LAYOUT
-# $(call layout,LEVEL,SCRIPT,LOG); wall time and peak memory go beside the log
-layout = LEVEL=$(1) /usr/bin/time -f '%e s %M KB' -o $(basename $(3)).time laypnr -exit $(2) > $(3) 2>&1
+# $(call layout,LEVEL,SCRIPT,LOG); wall time and peak memory go beside the log. Each level's stages run
+# at a fixed thread count, since placement and the tree come out differently at another: one thread,
+# and six for nnp_desc for its size. The routing stages set their own from ROUTE_THREADS.
+LAYOUT_THREADS ?= 1
+LAYOUT_THREADS_nnp_desc ?= 6
+layout = LEVEL=$(1) /usr/bin/time -f '%e s %M KB' -o $(basename $(3)).time \
+	laypnr -threads $(or $(LAYOUT_THREADS_$(1)),$(LAYOUT_THREADS)) -exit $(2) > $(3) 2>&1
 
 # PICTURE
 # $(call picture,LEVEL,STAGE)
