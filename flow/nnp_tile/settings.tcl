@@ -40,6 +40,7 @@ set held_clock_cells {u_axi_clock_gate.u_icg}
 set place_density 0.60
 
 # B0 ECO
-# Sign-off read the top's repeated channel wires up to 19 ps slower than the ECO did, so the ECO aims
-# below the 110 ps limit.
-set b0_repair_transition 88
+# Sign-off reads the top's long channel wires up to a third slower than the ECO does (110.7 ps for
+# 83.1 ps), so the ECO aims below the 110 ps limit. At 80 ps it changed 3.35% of the instances and lost
+# setup.
+set b0_repair_transition 85

@@ -1,0 +1,115 @@
+First sign-off runs of the top
+==============================
+
+Once the top routed clean (run record "Top congestion and the west strip") we
+ran sign-off on it. Every run here used ``nnp_desc``'s views from its clock
+tree stage, so figures through ``nnp_desc`` are estimates, and its GDS from its
+unfinished detailed route.
+
+Slack and electrical
+--------------------
+
+``signoff run signoff/nnp_tile.toml --only slack,electrical`` on the layout of
+88345ea read setup worse than the flow did::
+
+   fail setup/func/SS: -0.007324 ns (at least 0), scan_in[4] to u_force_out.in_data[56]$_DFFE_PP_/SI;
+        28 of 13142 endpoints miss, by 0.06596 ns in all
+
+All 28 were input port paths into port registers, each with up to six hold
+cells that the earlier hold repair had left. Once the wires were final their
+hold slack at FF was 40 to 55 ps. The repair on routed wires now ends, where
+setup is still within its margin, with up to two rounds that remove one hold
+buffer on each such path if the hold slack through it can give up the buffer's
+FF delay and stay above the hold margin. The lane, whose setup clears the
+margin, is not touched. On the top this removed 65 buffers, and the same check
+then passed (slack 36 of 36, electrical 13 of 13).
+
+First full run
+--------------
+
+The first ``signoff run signoff/nnp_tile.toml`` (layout of ff5d1d6) passed
+lock, placement, size, design, grid, macros, bench, parasitics, routing,
+electrical, slack, power, corners, gatesim, coverage, exceptions, clocks,
+constrained, sdc and mutants, and failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - report line
+     - cause and fix
+   * - structure
+     - ``4 unread inputs not listed under [[allow]]: s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]``
+     - Every register is a 32-bit word, so the byte offset is not read. Listed
+       with that reason.
+   * - crossings
+     - ``2 crossings with no [[crossing]] entry: axi_rst_n (asynchronous) to u_reset.u_axi_sync.meta (clk), rst_n ...``
+     - Listed as scheme ``reset``.
+   * - equiv, rtl
+     - ``24 of 6065 macro inputs differ from the synthesised netlist: u_lane2/scan_in[0] ...``
+     - The layout threads each chain through the top's flops between the
+       partitions, so their scan inputs come from top flops. They are held in
+       the functional-mode comparison, where each partition holds its scan
+       enable low. Moving every top flop to the chains' last hop instead left
+       11,380 router markers and was undone.
+   * - lvs
+     - ``u_lane1 (nnp_lane) is not at its place in the GDS``
+     - The GDS merge placed mirrored partitions by their origin. It now moves
+       each partition to the place its DEF orientation gives.
+   * - ir
+     - ``drop/VDD: 5.676 % (at most 1.8), 39.7 mV at clkbuf_leaf_87_clk (201.906, 378.27)``
+     - The grid was fed only at the M8 ends on the die edge. The top is now fed
+       at bump sites on its M9 straps (integration notes, Power). With 1.6 um
+       straps VSS then read 1.90%, and with 2.0 um straps 1.42% VDD and 1.61%
+       VSS.
+
+The run was stopped in DRC, since the layout had changed under it.
+
+B0
+--
+
+The first ECO on the top's A0 layout, with the B0 lane's views, changed 2 of
+27,322 instances and saw no transition miss, but sign-off's electrical check
+then read 27 pins over 110 ps at SS (worst ``load_slew16407/A`` at 128.7 ps),
+all on the wires that cross the west channel. Sign-off reads those long wires
+up to a third slower than the ECO's own extraction (110.7 ps for 83.1 ps). The
+ECO now aims at a transition of its own where a level needs it
+(``b0_repair_transition``, the 110 ps limit for the lane):
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim
+     - instances changed
+     - setup (flow)
+     - hold at B0 (flow)
+     - sign-off transition at SS
+   * - 110 ps
+     - 2 (0.01%)
+     - +1.3 ps
+     - +6.9 ps
+     - 27 pins over, worst 128.7 ps
+   * - 88 ps
+     - 306 (1.12%)
+     - +1.5 ps
+     - +5.5 ps
+     - 2 pins over, worst 110.7 ps
+   * - 80 ps
+     - 916 (3.35%), refused by the ECO's 3% limit
+     - -14.6 ps
+     - +5.1 ps
+     - not run
+   * - 85 ps (kept)
+     - 502 (1.84%)
+     - +1.4 ps
+     - +5.1 ps
+     - 3 pins over, worst 111.8 ps
+
+With the aim at 85 ps sign-off's frozen (5 of 5) and slack (36 of 36) checks
+pass on the B0 database, and electrical fails on three pins by at most 1.8 ps.
+These nets are the atom and force wires between the repeater column and the
+junction, about 90 um long. Their next fix is a second repeater on each, which
+changes the A0 floorplan, so it was not made in this ECO. The miss stands in
+``signoff/pending``.
+
+Not run: flat timing, and any sign-off of ``nnp_desc``.
