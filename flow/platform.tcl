@@ -66,7 +66,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # M2 carries the cells' own pins and the rails' vias, so it gets less of its capacity.
 set route_adjustment 0.20
 set route_adjustment_m2 0.40
-set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+# The router's result depends on its thread count. Six is the count at which the lane was signed off
+# and nnp_desc laid out.
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 6}]
+
 # Each threshold flavour has its own fillers, since implants must not change inside a gap.
 set fill_cells {}
 foreach vt {L SL} {
