@@ -199,8 +199,8 @@ The tile's outline is the sum of its parts:
 The lane's height is fixed by its SRAMs and its width by its cell area. At the
 planned 75,000 cells ``nnp_desc`` would be about 114 um wide and the tile about
 500 by 381 um, or 1.31:1, and 1.4:1 would need the lanes below their specified
-utilization. With ``nnp_desc`` as synthesized (238.842 um) the tile is 626.0 by
-380.7 um, or 1.64:1.
+utilization. With ``nnp_desc`` as synthesized (232.416 um since its SRAM
+columns were split) the tile is 625.6 by 380.7 um, or 1.64:1.
 
 The west strip was first 12 um wide like the others. Every port but the
 multicast bus enters there with its port register, and at 12 um the router left

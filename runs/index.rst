@@ -248,12 +248,32 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 9,919
      - own cells about 20,000
    * - :doc:`top-congestion`
-     - e4c88bd
+     - 88345ea
      - ``nnp_tile``
      - repair on routed wires
      - +1.9
      - 0
      - +11.8
      - 36 tracks
+     - 0
+     - 25,602 own cells (fill and taps aside)
+   * - :doc:`desc-congestion`
+     - a9927cd
+     - ``nnp_desc``
+     - detailed route, stopped at the routed repair
+     - -111.5 (estimated)
+     - -99,239
+     - +6.7
+     - 59,562 tracks
+     - 462
+     - 233,603 cells
+   * - :doc:`top-signoff`
+     - aa0314a
+     - ``nnp_tile``
+     - sign-off, A0
+     - +1.3 (flow; sign-off passes)
+     - 0
+     - +11.9
+     - 
      - 0
      - 25,602 own cells (fill and taps aside)

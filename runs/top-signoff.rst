@@ -65,6 +65,33 @@ constrained, sdc and mutants, and failed these:
 
 The run was stopped in DRC, since the layout had changed under it.
 
+Second full run
+---------------
+
+The second ``signoff run signoff/nnp_tile.toml -j 4`` ran on the layout of
+aa0314a, which holds ``nnp_desc`` after its floorplan change (run record
+"Routing congestion of nnp_desc"), the 2.0 um M8 and M9 straps and the fixes above. 25
+checks passed, and lvs failed on one of its seven items::
+
+   PASS  equiv        6 of 6 items passed, 78 s
+   PASS  rtl          6 of 6 items passed, 884 s
+   PASS  electrical   13 of 13 items passed, 1163 s
+   PASS  slack        36 of 36 items passed, 1165 s
+   PASS  ir           2 of 2 items passed, 1583 s
+   FAIL  lvs          6 of 7 items passed, 1942 s
+           fail shorts: 37 shorts: _07687_ to _07732_ to _08748_, _07707_ to _07752_, ...
+
+The shorts join crossing nets that end on ``nnp_desc``'s pins, the first
+``u_desc/desc0_data[789]`` to ``u_lane0/desc_data[789]``. The trace reaches
+into ``nnp_desc``'s GDS, which comes from its unfinished detailed route, whose
+markers lie mostly beside the openings of its SRAM columns where lane 0's pins
+enter. We did not locate each short. DRC had done 50 of its 492 windows after
+15 minutes and was stopped, so that the lane could be built again at a fixed
+thread count, which gave the same views and the same top. Mutants, goals and
+levels were not reached. A separate run of levels fails on ``nnp_desc``, which
+has no passing run of its own, and on the lane, whose GDS had been streamed
+again since its sign-off run.
+
 B0
 --
 

@@ -20,29 +20,36 @@ are recorded in [runs/](runs/), with pictures of the other levels in
 
 ## Status
 
-**The design is not signed off.** `nnp_lane` signs off at A0 and at B0; the
-descriptor partition and the top do not route clean. Lane figures come from
-the sign-off runs on the build of 29c8530 (A0) and its ECO (B0, recorded at
-541d52d); `nnp_desc` and top figures from the builds of 09c7a1e, whose RTL
-merges left the lane unchanged; the rate from 09c7a1e.
+**The design is not signed off.** `nnp_lane` signs off at A0 and at B0. The top
+routes clean and meets timing at sign-off at A0 and after its B0 ECO, and
+transition and its IR share at A0. After the ECO three pins stay up to 1.8 ps
+over the 110 ps limit, and its full sign-off fails where it reads `nnp_desc`,
+whose detailed route still leaves markers. `nnp_desc` is three times its
+planned size and does not route clean. RTL freeze is declared at abbae2c.
+
+Lane figures come from the sign-off runs on the build of 29c8530 (A0) and its
+ECO (B0, recorded at 541d52d). Top figures come from the sign-off runs on the
+layout of aa0314a (A0) and its ECO at 321ce7e (B0), with `nnp_desc`'s views from
+its clock tree stage, which are estimates. `nnp_desc` figures come from its route at
+a9927cd.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). `nnp_desc`, top: no full run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst) |
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); `nnp_desc` -160 ps and top -237 ps after detailed routing, on estimated wires | sign-off; [routing](runs/routing-second.rst) |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; `nnp_desc` +5.2 ps, top -19.4 ps on estimated wires | sign-off |
-| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0, no miss | sign-off |
-| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged | [lane B0](runs/eco-b0-lane.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass in the full run, lvs fails on 37 shorts at `nnp_desc`'s pins, drc was stopped unfinished, and levels needs a passing run of `nnp_desc`; top at B0: frozen and slack pass, electrical misses on 3 pins. `nnp_desc`: no full run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst) |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); top passes at A0 and B0 (flow +1.3 and +1.5 ps); `nnp_desc` -111.5 ps on estimated wires | sign-off; [routing](runs/desc-congestion.rst) |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top passes at A0 and B0 (flow +11.9 ps and +5.5 ps at B0); `nnp_desc` +6.7 ps on estimated wires | sign-off |
+| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0; top: no miss at A0, 3 pins at B0 up to 111.8 ps | sign-off |
+| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged; top: 306 of 27,322 (1.12%), setup +1.3 to +1.5 ps | [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst) |
 | hold buffers after the ECO | under 7% of cell area | lane 4.60% at B0 | `make targets-check STEPPING=B0` |
-| static IR drop | 2.5% a rail, shared between levels (lane 0.7%) | lane 0.52% VDD, 0.62% VSS; the top's share not analysed | sign-off |
+| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.52% VDD, 0.62% VSS; top 1.42% VDD, 1.61% VSS, fed at bump sites on M9 | sign-off |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
-| scan shift | 100 MHz, 8 chains a level | 8 chains at every level; the shift simulation flushes every chain of the three levels at placement (eb8974c) | `make scan-check` |
-| port budgets | atom 300, force 340, multicast 240, AXI 610 ps | in the constraints at these values; lane port budgets pass at sign-off | sign-off |
+| scan shift | 100 MHz, 8 chains a level | 8 chains at every level; the shift simulation flushes every chain of the three levels at placement | `make scan-check` |
+| port budgets | atom 300, force 340, multicast 240, AXI 610 ps | lane and top port budgets pass at sign-off | sign-off |
 | SLVT share | at most 28% of cells | lane 6.2% (B0); `nnp_desc` 23.7%, top 8.3% at placement | targets check, [placement](runs/placement-first.rst) |
 | utilization | 62% lane, 60% `nnp_desc` | 62.3%, 60.0% | floorplan check |
 | channels between partitions | at most 12 um | 12 um or less (blocks on the 48 nm grid, rounded down) | floorplan check |
-| throughput | 200 cycles an atom at 16 columns | 200 cycles, measured over full load (215 before the scatter's read fix) | [rate](runs/rate.rst) |
-| cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,291, `nnp_desc` 233,603 (288cb30), top own cells about 20,000 | synthesis |
+| throughput | 200 cycles an atom at 16 columns | 200 cycles, measured over full load | [rate](runs/rate.rst) |
+| cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,291, `nnp_desc` 233,603, top 25,602 own cells after routing | synthesis, [top](runs/top-congestion.rst) |
 
 Closed:
 
@@ -50,34 +57,41 @@ Closed:
   unit at full size, and the top-level testbench. Over all its runs it covers
   99.3% of the tile's RTL lines and 96.0% of its branches (`signoff run
   signoff/nnp_tile.toml --only coverage` at 3a13b93; `nnp_desc` alone 99.5% and
-  95.4%, the lane 99.2% and 98.3% at its sign-off).
+  95.4%, the lane 99.2% and 98.3% at its sign-off). The tile's mutation run
+  leaves one survivor, which cannot change the tile's ports (`tb/README.rst`).
 - `nnp_lane` through synthesis, scan, clock tree, routing, the repair on
   extracted wires, GDS, LEF and Liberty views at SS, TT and FF, its full
   sign-off, and the B0 ECO with its own sign-off (`signoff/nnp_lane_b0.toml`,
   with a `[frozen]` table against the A0 database).
-- Review findings A4 (memory arbitration) and A5 (atom credits after a core
-  reset), with the tests in `test=workload` and `test=core_reset`. A5's loss
-  was not seen at the ports; the fix also closes a credit leak of one- and
-  two-cycle core resets that was seen.
+- The top through routing with no router marker, the repair on extracted
+  wires, GDS, and its B0 ECO. Sign-off's slack, electrical, ir, equiv, rtl,
+  crossings and structure checks pass on it ([top congestion](runs/top-congestion.rst),
+  [top sign-off](runs/top-signoff.rst)).
+- RTL freeze at abbae2c: the RTL of every level as of that commit. From here on
+  the RTL changes only for a report, a review finding or a failing test, and
+  CI runs coverage.
+- Review findings A4, A5 and A6 (nnp_desc's SRAM columns at its pin edges).
 - CI checks on every level as far as it routes (route report, equivalence of
   the last routed netlist, and their failing cases).
 
 Open:
 
-- `nnp_desc` is 3.1 times its planned size (A3 in the review). Global routing
-  is 1,819 edges short over the whole core, detailed routing leaves 31,372
-  violations, and the extractor refuses that layout, so the repair on routed
-  wires and the full sign-off cannot run. The equivalence checker gives no
-  answer at this size. Its views for the top come from the clock tree stage and
-  are estimates, and its GDS from the unfinished route.
-- The top leaves 9,919 router violations at the channel junctions (1,947
-  against the earlier partition views) and misses setup by 237 ps on
-  estimated wires. Its own registers are clocked 427 to 849 ps after the clock
-  port, against partition pins at 200 to 430 ps, and the weight writes to the
-  east lanes cross the whole tile in one cycle.
-- Flat timing on final views, the IR split at the top, the B0 ECO of
-  `nnp_desc` and the top, and the release run of `make signoff`.
-- RTL freeze is not declared, since A3 calls for RTL changes in `nnp_desc`.
+- `nnp_desc` is 3.1 times its planned size (A3 in the review). Three changes
+  of the arithmetic took it from about 365,000 cells to 233,603, and at one
+  triplet a cycle no unit has a cycle to spare. Its detailed route leaves 462
+  markers after the SRAM columns were opened at the pin edges (31,372 before),
+  and the extractor refuses that layout, so the repair on routed wires and its
+  sign-off cannot run; this machine's sign-off also fits only about 110,000
+  cells in one level. The equivalence checker gives no answer at this size.
+  Its views for the top come from the clock tree stage and are estimates, and
+  its GDS from the unfinished route, whose shorts reach the top's LVS.
+- The top's B0 transition: three pins on the atom and force wires across the
+  west channel stay up to 1.8 ps over 110 ps at SS. A second repeater on each
+  of those wires is the fix, which changes the A0 floorplan.
+- The top's full sign-off: drc was stopped unfinished (492 windows, about two
+  and a half hours at four jobs), and lvs and levels fail on `nnp_desc`.
+- Flat timing on final views, the B0 of `nnp_desc`, and the release run of
+  `make signoff`.
 
 Every open item with a figure stands in `signoff/pending`.
 
@@ -87,17 +101,20 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` on the
-top and `--only lock,design,bench` on the partitions, the four-state reset check,
+It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage`
+on the top and `--only lock,design,bench` on the partitions, the four-state reset check,
 the layout flow at full size through detailed routing and the repair on routed
 wires at every level, as far as each level goes, the route check of each level
 against `signoff/pending`, the equivalence of each level's last routed netlist
 to its RTL, the failing cases of these checks and of the floorplan check, and
 `signoff run --early` on each placed level. `make route LEVEL=nnp_lane` (or
 `nnp_desc`, `nnp_tile`) builds one level through routing, `make eco` its B0
-database, and `make gds abstract` its hand-off views. A stage is redone only
+database, `make gds abstract` its hand-off views and `make eco-abstract` the
+views of its B0 database. A stage is redone only
 when the content of its inputs changes, not their dates
-([Rebuilds by content](runs/make-content.rst)). On this 15-core machine
+([Rebuilds by content](runs/make-content.rst)). Placement, the clock tree and the
+router depend on their thread counts, so these are fixed: one thread, six for
+`nnp_desc`, and six for the router. On this 15-core machine
 `make ci` takes about two hours, most of it the routing of `nnp_desc`.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
