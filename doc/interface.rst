@@ -392,7 +392,8 @@ before the reset reached ``nnp_desc`` and its beat has been dropped.
    * - ``wt_wr_valid``, ``wt_wr_addr[11:0]``, ``wt_wr_data[127:0]``
      - in
      - weight write: bits 11:8 the SRAM (``2 * bank + half``), bits 7:0 the row.
-       The top sends writes only while the tile is idle.
+       The top sends writes only while the tile is idle, through one register
+       stage of its own for each lane.
 
 ``nnp_desc``:
 
