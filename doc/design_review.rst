@@ -176,6 +176,25 @@ Serious
        M5 beside the openings to the pins' vias.
      - run record "Routing congestion of nnp_desc": 261 edges short, worst
        146%, and 462 router violations left, so the route is not yet clean
+   * - A7
+     - The weight write ran from the register block in the west strip to the
+       east lanes' pin registers in one cycle, about 450 um, and missed setup
+       by 64 ps after the clock tree.
+     - One register stage for each lane in the top, held through global
+       placement halfway along the lane's strip. Writes come only while the
+       tile is idle, so the extra cycle changes no result.
+     - the tile testbench (12 of 12 runs), run record "Top congestion and the
+       west strip"
+   * - A8
+     - The 12 um west strip holds the pins of every port but the multicast bus
+       with their port registers. The top's detailed route left 8,247
+       violations, 3,004 beside the control pins and 4,567 at the junction by
+       ``nnp_desc``'s stream pins.
+     - The west strip is 20 um wide. It is an edge strip, not a channel between
+       partitions, whose 12 um limit stands. A 16 um column in the middle of the
+       west channel is open to repeaters only.
+     - run record "Top congestion and the west strip": no router violation,
+       setup and hold met on extracted wires
 
 Minor
 -----
