@@ -92,10 +92,10 @@ $(B)/7_dplace.odb: $(B)/7_dplace.odb.inputs
 $(B)/8_cts.odb.inputs: $(B)/7_dplace.odb flow/cts.tcl $(FLOW_COMMON)
 $(B)/8_cts.odb: $(B)/8_cts.odb.inputs
 	$(call layout,$(LEVEL),flow/cts.tcl,$(B)/cts.log)
-$(B)/9_groute.odb.inputs: $(B)/8_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(B)/9_groute.odb.inputs: $(B)/8_cts.odb flow/global_route.tcl $(wildcard flow/$(LEVEL)/route_regions.tcl) $(FLOW_COMMON)
 $(B)/9_groute.odb: $(B)/9_groute.odb.inputs
 	$(call layout,$(LEVEL),flow/global_route.tcl,$(B)/global_route.log)
-$(B)/10_droute.odb.inputs: $(B)/9_groute.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(B)/10_droute.odb.inputs: $(B)/9_groute.odb flow/detail_route.tcl $(wildcard flow/$(LEVEL)/route_regions.tcl) $(FLOW_COMMON)
 $(B)/10_droute.odb: $(B)/10_droute.odb.inputs
 	$(call layout,$(LEVEL),flow/detail_route.tcl,$(B)/detail_route.log)
 $(B)/11_repair.odb.inputs: $(B)/10_droute.odb flow/routed_repair.tcl $(FLOW_COMMON)
