@@ -36,10 +36,10 @@ a9927cd.
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass in the full run, lvs fails on 37 shorts at `nnp_desc`'s pins, drc was stopped unfinished, and levels needs a passing run of `nnp_desc`; top at B0: frozen and slack pass, electrical misses on 3 pins. `nnp_desc`: no full run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst) |
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); top passes at A0 and B0 (flow +1.3 and +1.5 ps); `nnp_desc` -111.5 ps on estimated wires | sign-off; [routing](runs/desc-congestion.rst) |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top passes at A0 and B0 (flow +11.9 ps and +5.5 ps at B0); `nnp_desc` +6.7 ps on estimated wires | sign-off |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); top passes at A0 and B0 (flow +1.3 and +1.4 ps); `nnp_desc` -111.5 ps on estimated wires | sign-off; [routing](runs/desc-congestion.rst) |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top passes at A0 and B0 (flow +11.9 ps, and +5.1 ps at B0); `nnp_desc` +6.7 ps on estimated wires | sign-off |
 | max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0; top: no miss at A0, 3 pins at B0 up to 111.8 ps | sign-off |
-| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged; top: 306 of 27,322 (1.12%), setup +1.3 to +1.5 ps | [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst) |
+| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged; top: 502 of 27,322 (1.84%), setup +1.3 to +1.4 ps | [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst) |
 | hold buffers after the ECO | under 7% of cell area | lane 4.60% at B0 | `make targets-check STEPPING=B0` |
 | static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.52% VDD, 0.62% VSS; top 1.42% VDD, 1.61% VSS, fed at bump sites on M9 | sign-off |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
