@@ -77,3 +77,17 @@ testbench of that commit, whose workload run measured the rate over every
 energy beat after the eighth (200 cycles an atom). The drop is an estimate,
 since the SRAM and register file power is only what the specification states.
 Three mutants survive in the lane, as before (6, 16 and 17).
+
+Sign-off of the rebuild
+-----------------------
+
+The lane was built again with the flow of bb71268 (content-based rebuilds, fixed
+thread counts, and the repair and ECO changes made for the top, which leave the
+lane alone), and its views came out identical to those of the signed-off
+database. ``signoff run signoff/nnp_lane.toml -j 4 --record`` on that build::
+
+   SIGNOFF PASS nnp_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup (+35.1 ps) and hold (+14.8 ps) are as before. Power at TT rose from 134.2
+to 135.1 mW, since the testbench's mixed run now ends with bursts of empty
+atoms. The B0 database was not built again and its sign-off was not run again.

@@ -27,8 +27,8 @@ over the 110 ps limit, and its full sign-off fails where it reads `nnp_desc`,
 whose detailed route still leaves markers. `nnp_desc` is three times its
 planned size and does not route clean. RTL freeze is declared at abbae2c.
 
-Lane figures come from the sign-off runs on the build of 29c8530 (A0) and its
-ECO (B0, recorded at 541d52d). Top figures come from the sign-off runs on the
+Lane figures come from the sign-off runs on the build of bb71268 (A0, the same
+layout as that of 29c8530) and on its ECO (B0, recorded at 541d52d). Top figures come from the sign-off runs on the
 layout of aa0314a (A0) and its ECO at 321ce7e (B0), with `nnp_desc`'s views from
 its clock tree stage, which are estimates. `nnp_desc` figures come from its route at
 a9927cd.
