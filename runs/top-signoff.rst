@@ -88,9 +88,13 @@ markers lie mostly beside the openings of its SRAM columns where lane 0's pins
 enter. We did not locate each short. DRC had done 50 of its 492 windows after
 15 minutes and was stopped, so that the lane could be built again at a fixed
 thread count, which gave the same views and the same top. Mutants, goals and
-levels were not reached. A separate run of levels fails on ``nnp_desc``, which
+levels were not reached. A separate run of levels failed on ``nnp_desc``, which
 has no passing run of its own, and on the lane, whose GDS had been streamed
-again since its sign-off run.
+again since its sign-off run. After the lane signed off again on its rebuild,
+levels passes for the lane and still fails for ``nnp_desc``::
+
+   FAIL  levels       1 of 2 items passed, 6 s
+           fail nnp_desc: no run of its own has judged this GDS
 
 B0
 --
