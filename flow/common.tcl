@@ -59,14 +59,19 @@ proc load_corners {stage {tree_built 0}} {
 # Extraction on routed wires. The rules file carries no via resistance, so the cut layers take the
 # kit's values, the same that the estimates use (setRC.tcl gives them in kilohms). The timer reads the
 # result back from SPEF, for every corner that is loaded.
-proc extract_routed {spef} {
+# With faults set, a route that still has shorts is extracted as it stands.
+proc extract_routed {spef {faults 0}} {
     global platform
     set tech [ord::get_db_tech]
     foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
         [$tech findLayer $cut] setResistance $ohms
     }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set options [list -ext_model_file $platform/rcx_patterns.rules]
+    if {$faults} {
+        lappend options -allow_connection_faults
+    }
+    extract_parasitics {*}$options
     write_spef $spef
     if {[info exists ::corners]} {
         foreach corner $::corners {
@@ -75,6 +80,14 @@ proc extract_routed {spef} {
     } else {
         read_spef $spef
     }
+}
+
+# Markers in a router report.
+proc marker_count {report} {
+    set source [open $report]
+    set count [regexp -all -line {^violation type: } [read $source]]
+    close $source
+    return $count
 }
 
 proc save_stage {stage} {

@@ -18,4 +18,12 @@ global_route -congestion_report_file $build/10_droute.congestion.rpt -allow_cong
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $build/10_droute.drc.rpt -droute_end_iter 64 -verbose 1
 
+# LAST MARKERS
+# Where the router stops with markers left, a local search on them mends some (462 to 388 on
+# nnp_desc). A second router call from the routed wires left more (677). A clean route is left as it is.
+if {[marker_count $build/10_droute.drc.rpt] > 0} {
+    puts "markers left after finish_route: [finish_route]"
+    drt::check_drc -output_file $build/10_droute.drc.rpt
+}
+
 save_stage 10_droute

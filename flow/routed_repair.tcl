@@ -131,6 +131,25 @@ proc route_changes {round before nets} {
     extract_routed $build/11_repair.spef
 }
 
+# ROUTE WITH MARKERS
+# A route that the router left with markers is extracted with its faults and saved as it is, for its
+# views and sign-off. It gets no repair, because each round routes the changes again with the whole
+# level's markers, and its figures would rest on faulty wires.
+set markers [marker_count $build/10_droute.drc.rpt]
+if {$markers > 0} {
+    puts "route with $markers markers: extracted with its faults, not repaired"
+    extract_routed $build/11_repair.spef 1
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    unset_case_analysis [get_ports scan_en]
+    report_check_types -max_slew -max_capacitance -violators
+    set_case_analysis 0 [get_ports scan_en]
+    drt::check_drc -output_file $build/11_repair.drc.rpt
+    save_stage 11_repair
+    exit
+}
+
 # A second round follows only where the first left a miss: rerouted nets can come out longer.
 extract_routed $build/10_droute.spef
 report_worst_slack -max
