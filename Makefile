@@ -35,13 +35,12 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
 
-# nnp_desc does not route clean yet and the extractor refuses its routed database, so its views come
-# from the clock tree stage, with estimated wires, and its GDS from the detailed route.
+# nnp_desc does not route clean yet. Its routed database is extracted with its faults and not repaired,
+# so the top still reads its views from the clock tree stage, with estimated wires.
 VIEW_STAGE = 11_repair
 GDS_STAGE = 11_repair
 ifeq ($(LEVEL),nnp_desc)
 VIEW_STAGE = 8_cts
-GDS_STAGE = 10_droute
 endif
 
 .PHONY: synth floorplan pins pdn scan place cts groute route gds report picture abstract check check-cases all clean ci
@@ -109,7 +108,7 @@ $(B)/11_repair.odb: $(B)/11_repair.odb.inputs
 eco: $(B)/12_b0.odb
 eco-gds: $(B)/$(LEVEL).b0.gds
 eco-abstract: $(B)/$(LEVEL).b0.lef $(B)/$(LEVEL).b0.SS.lib $(B)/$(LEVEL).b0.TT.lib $(B)/$(LEVEL).b0.FF.lib
-$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl constraints/b0.sdc $(FLOW_COMMON)
+$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl $(wildcard eco/$(LEVEL).b0_long_nets.txt) constraints/b0.sdc $(FLOW_COMMON)
 $(B)/12_b0.odb: $(B)/12_b0.odb.inputs
 	$(call layout,$(LEVEL),eco/b0.tcl,$(B)/eco_b0.log)
 $(B)/$(LEVEL).b0.gds.inputs: $(B)/12_b0.odb flow/gds_merge.py

@@ -106,6 +106,35 @@ proc next_size {cell} {
     return $best
 }
 
+# Sign-off reads some long nets slower than the flow's extraction does, since it lumps each straight
+# run. The load pins that it read above its limit on the A0 layout stand in eco/LEVEL.b0_long_nets.txt,
+# written by scripts/b0_long_nets.tcl. Their nets are routed again on M6 and above, whose resistance
+# is about 60% of M4's. A buffer halfway along would serve as well, but the top's channels have no
+# rows between the repeater column and the junctions, where these nets run.
+set long_net_file eco/$level.b0_long_nets.txt
+set long_net_layers M6-$max_layer
+proc long_nets {} {
+    global block long_net_file long_net_layers
+    set nets [dict create]
+    if {![file exists $long_net_file]} {
+        return $nets
+    }
+    set in [open $long_net_file]
+    foreach line [split [read $in] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        set name [lindex $line 0]
+        set load [$block findITerm $name]
+        if {$load eq "NULL"} {
+            error "long net list: no pin $name"
+        }
+        set net [$load getNet]
+        dict set nets [$net getName] $net
+        set_net_routing -layers $long_net_layers [get_nets -of_objects [get_pins $name]]
+    }
+    close $in
+    return $nets
+}
+
 proc eco_round {round} {
     global block build fill_cells hold_cells max_layer min_layer start b0_hold_margin
 
@@ -155,8 +184,14 @@ proc eco_round {round} {
         $inst setPlacementStatus PLACED
     }
 
-    # Nets of every new, resized or moved cell lose their wires and are routed again.
+    # Nets of every new, resized or moved cell lose their wires and are routed again, and in the first
+    # round the long nets too, on their layers.
     set dirty [dict create]
+    if {$round == 1} {
+        global long_net_layers
+        set dirty [long_nets]
+        puts "round $round: long nets on $long_net_layers: [dict size $dirty]"
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue

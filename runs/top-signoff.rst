@@ -139,8 +139,57 @@ ECO now aims at a transition of its own where a level needs it
 With the aim at 85 ps sign-off's frozen (5 of 5) and slack (36 of 36) checks
 pass on the B0 database, and electrical fails on three pins by at most 1.8 ps.
 These nets are the atom and force wires between the repeater column and the
-junction, about 90 um long. Their next fix is a second repeater on each, which
-changes the A0 floorplan, so it was not made in this ECO. The miss stands in
-``signoff/pending``.
+junction, about 90 um long.
 
-Not run: flat timing, and any sign-off of ``nnp_desc``.
+Long nets on the upper layers
+-----------------------------
+
+Timing the B0 database in the layout tool on sign-off's own SS parasitics gives
+sign-off's figure (111.3 ps at ``load_slew14111/A``, against 83.0 ps on the
+flow's), with the same total capacitance (22.4 against 22.0 fF) and resistance
+(1,712 against 1,708 ohms). Sign-off's extraction keeps the 81 um run on M4 as
+one 1,445 ohm resistor with the run's coupling at its far end, where the flow's
+spreads it along the wire. The flow's reading therefore cannot pick these nets.
+``scripts/b0_long_nets.tcl`` lists the load pins that sign-off's parasitics of
+the A0 layout read above 100 ps at the end of a net longer than 40 um: 70 pins
+on 69 nets, in ``eco/nnp_tile.b0_long_nets.txt``.
+
+A first try gave each listed pin a buffer halfway along its net. The channels
+have no rows between the repeater column and the junctions, so most buffers
+were legalized next to a driver or a load, and sign-off then read 6 pins over
+110 ps (worst 127.7 ps at ``load_slew27387/A``) with setup at +0.5 ps. The ECO
+instead routes the listed nets again in its first round on M6 and M7
+(``set_net_routing``), where M6 has about 60% of M4's resistance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - instances changed
+     - sign-off setup
+     - sign-off hold
+     - sign-off transition at SS
+   * - 85 ps aim
+     - 502 (1.84%)
+     - +3.8 ps
+     - +2.3 ps
+     - 3 pins over, worst 111.8 ps
+   * - and a buffer on each long net
+     - 664 (2.43%)
+     - +0.5 ps
+     - +2.1 ps
+     - 6 pins over, worst 127.7 ps
+   * - and the long nets on M6 and M7 (kept)
+     - 533 (1.95%)
+     - +4.0 ps
+     - +1.9 ps
+     - none over, worst 103.1 ps at ``load_slew17169/A``
+
+``signoff run signoff/nnp_tile_b0.toml --only frozen,slack,electrical`` passes
+frozen (5 of 5) and slack (36 of 36) and every slew and capacitance item of
+electrical on the kept database. The pending row for the B0 transition is
+removed. The lane's B0 database comes out identical with the changed ECO
+script, since the lane has no list.
+
+Not run on the kept B0 database: the rest of the B0 sign-off (lvs and levels
+fail on ``nnp_desc`` as at A0, and drc has not finished a run), and flat timing.
