@@ -56,17 +56,51 @@ read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 # SLACK
-set wns [worst_slack -$side]
-set tns [total_negative_slack -$side]
+# The port budgets count from the mean clock arrival at the registers, which in the flat netlist lies
+# inside the partitions' trees and later than at the top. Paths from and to ports are judged by
+# sign-off at each level, so they are only counted here, and WNS and TNS are those between registers.
+set registers [all_registers]
+set wns [get_property [lindex [find_timing_paths -path_delay $side -from $registers -to $registers -sort_by_slack] 0] slack]
+set tns 0.0
 set failing 0
-foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
-    incr failing [expr {[get_property $end slack] < 0}]
+set failing_in [dict create]
+set worst_in [dict create]
+foreach end [find_timing_paths -path_delay $side -from $registers -to $registers -slack_max 0 \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$slack >= 0} continue
+    incr failing
+    set tns [expr {$tns + $slack}]
+    set head [lindex [split [get_full_name [get_property $end endpoint]] /] 0]
+    set where [expr {[dict exists $partitions $head] ? $head : $level}]
+    dict incr failing_in $where
+    if {![dict exists $worst_in $where] || $slack < [dict get $worst_in $where]} {
+        dict set worst_in $where $slack
+    }
 }
-puts [format "flat %s %s at %s: WNS %.1f ps, TNS %.1f ps, %d endpoints failing" \
+puts [format "flat %s %s at %s between registers: WNS %.1f ps, TNS %.1f ps, %d endpoints failing" \
     $level $check $corner $wns $tns $failing]
+foreach where [lsort [dict keys $failing_in]] {
+    puts [format "flat   endpoints failing in %-9s %6d, worst %.1f ps" $where [dict get $failing_in $where] \
+        [dict get $worst_in $where]]
+}
+set port_ends [concat \
+    [find_timing_paths -path_delay $side -from [all_inputs] -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay $side -to [all_outputs] -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
+set port_failing 0
+set port_worst 0.0
+foreach end $port_ends {
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+        incr port_failing
+        set port_worst [expr {min($port_worst, $slack)}]
+    }
+}
+puts [format "flat %s %s at %s on port paths, judged by sign-off: %d endpoints under 0, worst %.1f ps" \
+    $level $check $corner $port_failing $port_worst]
 
-report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 1 > $out/$corner.paths.rpt
+report_checks -path_delay $side -from $registers -to $registers -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/$corner.paths.rpt
 
 # PATHS ACROSS THE BOUNDARIES
 # The boundary is the pins of the partitions, or for a level alone its own ports. A pin's region is
@@ -112,9 +146,10 @@ foreach end [dict values $worst] {
 }
 
 # B0 STEP
-# Rows for the target check, each under the level that would be changed: hold endpoints at FF
-# within 10 ps (the 5 ps of the B0 uncertainty step and the 5 ps that flat timing reads worse than
-# a block alone), and data nets at SS whose transition exceeds the 110 ps of B0, by their driver.
+# Rows for the target check, each under the level that would be changed: hold endpoints between
+# registers at FF within 10 ps (the 5 ps of the B0 uncertainty step and the 5 ps that flat timing reads
+# worse than a block alone), and data nets at SS whose transition exceeds the 110 ps of B0, by their
+# driver.
 proc owner {pin} {
     global partitions level
     set name [get_full_name $pin]
@@ -127,7 +162,8 @@ proc owner {pin} {
 
 set rows {}
 if {$corner eq "FF"} {
-    foreach end [find_timing_paths -path_delay min -slack_max 10 -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay min -from $registers -to $registers -slack_max 10 \
+            -group_path_count 1000000 -endpoint_path_count 1] {
         set pin [get_property $end endpoint]
         set slack [get_property $end slack]
         set key [get_full_name $pin]

@@ -277,3 +277,23 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 0
      - 25,602 own cells (fill and taps aside)
+   * - :doc:`top-signoff`
+     - cfc3e48
+     - ``nnp_tile``
+     - B0 ECO, frozen, slack and electrical
+     - +4.0 (sign-off)
+     - 0
+     - +1.9 (sign-off, B0)
+     - 
+     - 0
+     - 533 of 27,322 instances changed
+   * - :doc:`flat-timing`
+     - 4f227c9
+     - tile, flat
+     - flat timing on sign-off parasitics
+     - -181.7 (in ``nnp_desc``)
+     - -57,712
+     - +1.6
+     - 
+     - 318 in ``nnp_desc``
+     - 
