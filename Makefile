@@ -134,9 +134,10 @@ GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT)/lef/as
 GDS_CELLS = $(foreach vt,L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_nnp_tile = build/nnp_lane/nnp_lane.lef build/nnp_desc/nnp_desc.lef
 GDS_CELLS_nnp_tile = build/nnp_lane/nnp_lane.gds build/nnp_desc/nnp_desc.gds
-# The top's B0 holds the B0 lane. nnp_desc has no B0 database while it does not route clean.
+# The top's B0 holds the B0 partitions. It is timed with nnp_desc's A0 views, which come from the clock
+# tree stage while nnp_desc does not route clean.
 GDS_CELLS_B0_nnp_lane = $(GDS_CELLS_nnp_lane)
-GDS_CELLS_B0_nnp_tile = build/nnp_lane/nnp_lane.b0.gds build/nnp_desc/nnp_desc.gds
+GDS_CELLS_B0_nnp_tile = build/nnp_lane/nnp_lane.b0.gds build/nnp_desc/nnp_desc.b0.gds
 $(B)/$(LEVEL).gds.inputs: $(B)/$(GDS_STAGE).odb flow/gds_merge.py
 $(B)/$(LEVEL).gds.inputs: private STAMP_WORDS = $(GDS_LEFS) $(GDS_LEFS_$(LEVEL)) $(GDS_CELLS) $(GDS_CELLS_$(LEVEL))
 $(B)/$(LEVEL).gds: $(B)/$(LEVEL).gds.inputs
@@ -180,9 +181,11 @@ build/nnp_desc/nnp_desc.gds: FORCE
 $(B)/12_b0.odb.inputs: build/nnp_lane/nnp_lane.b0.SS.lib build/nnp_lane/nnp_lane.b0.FF.lib
 build/nnp_lane/nnp_lane.b0.SS.lib build/nnp_lane/nnp_lane.b0.FF.lib &: FORCE
 	$(MAKE) eco-abstract LEVEL=nnp_lane
-$(B)/$(LEVEL).b0.gds.inputs: build/nnp_lane/nnp_lane.b0.gds build/nnp_desc/nnp_desc.gds
+$(B)/$(LEVEL).b0.gds.inputs: build/nnp_lane/nnp_lane.b0.gds build/nnp_desc/nnp_desc.b0.gds
 build/nnp_lane/nnp_lane.b0.gds: FORCE
 	$(MAKE) eco-gds LEVEL=nnp_lane
+build/nnp_desc/nnp_desc.b0.gds: FORCE
+	$(MAKE) eco-gds LEVEL=nnp_desc
 endif
 FORCE:
 

@@ -23,7 +23,11 @@ foreach inst [$block getInsts] {
     if {$cell in $physical} continue
     dict set start [$inst getName] [list $cell [$inst getLocation]]
 }
-extract_routed $build/12_b0.start.spef
+# A route that the router left with markers is extracted with its faults, and gets one round, since
+# each round routes the whole level's markers again.
+set faults [expr {[marker_count $build/11_repair.drc.rpt] > 0}]
+set rounds [expr {$faults ? 1 : 3}]
+extract_routed $build/12_b0.start.spef $faults
 # Sign-off checks slew on the scan enable's tree too, which the functional mode holds constant, so
 # each count and repair of slew sets it free.
 unset_case_analysis [get_ports scan_en]
@@ -215,10 +219,15 @@ proc eco_round {round} {
     global_connect
     detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
         -output_drc $build/12_b0.drc.rpt -droute_end_iter 64 -verbose 1
-    extract_routed $build/12_b0.spef
+    if {[marker_count $build/12_b0.drc.rpt] > 0} {
+        puts "round $round: markers left after finish_route: [finish_route]"
+        drt::check_drc -output_file $build/12_b0.drc.rpt
+    }
+    global faults
+    extract_routed $build/12_b0.spef $faults
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
     eco_round $round
     unset_case_analysis [get_ports scan_en]
     set misses [sta::max_slew_violation_count]
@@ -252,7 +261,7 @@ puts [format "changed instances: %d added, %d resized, %d moved, %d of %d (%.2f%
     $added $resized $moved $changed [dict size $start] $share]
 
 # RESULT
-extract_routed $build/12_b0.spef
+extract_routed $build/12_b0.spef $faults
 unset_case_analysis [get_ports scan_en]
 set misses [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
