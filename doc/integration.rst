@@ -114,3 +114,9 @@ Hand-off views
 views by corner, the netlist, the SPEF by corner and the SDC by mode, under
 ``build/views``. The figures in the README say which run they come from and
 whether that run is signed off.
+
+``nnp_desc`` does not route clean yet. Its GDS, netlist and SPEF come from its
+routed database, whose SPEF is extracted with the route's faults, and its LEF
+and Liberty views from its clock tree stage, on estimated wires. The top is
+laid out and timed on those views. The B0 databases of the lane, ``nnp_desc``
+and the top are built by ``make eco`` on each level's routed A0 database.
