@@ -23,12 +23,12 @@ tools/fourstate/ci.sh
 # checked before CI stops. Each level's last routed netlist is proved equal to its RTL: the repaired one,
 # or the detailed route's where the repair stopped.
 # A proof that ends undecided (exit status 2, never 1) stays open while the pending list holds the
-# level's rtl row, with its reason.
+# level's equivalence row, with its reason.
 equivalence_open() {
   local status
   status=$(cat build/equivalence/$1/status 2> /dev/null || echo none)
-  if [ "$status" = 2 ] && grep -qE "^$1:rtl[[:space:]]+[^[:space:]]" signoff/pending; then
-    echo "$1 equivalence: undecided, open under $1:rtl in signoff/pending"
+  if [ "$status" = 2 ] && grep -qE "^$1/equivalence[[:space:]]+[^[:space:]]" signoff/pending; then
+    echo "$1 equivalence: undecided, open under $1/equivalence in signoff/pending"
     return 0
   fi
   echo "$1 equivalence: failed with exit status $status" >&2
