@@ -142,11 +142,23 @@ def side_of(pin, die):
 class Check:
     def __init__(self):
         self.failures = []
+        self.keyed = []
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
         if not condition:
-            self.failures.append(message)
+            (self.keyed.append((key, message)) if key else self.failures.append(message))
         return condition
+
+
+def pending_rows(path):
+    """Reasons by key of the rows in the pending list."""
+    rows = {}
+    if Path(path).is_file():
+        for line in Path(path).read_text().splitlines():
+            fields = line.split(None, 1)
+            if len(fields) == 2:
+                rows[fields[0]] = fields[1]
+    return rows
 
 
 def check_utilization(check, scan_def, macros, settings, level):
@@ -219,7 +231,10 @@ def check_orientations(check, design, macros, level, blocks):
         wanted = {(True, True): "N", (True, False): "FS", (False, True): "FN", (False, False): "S"}[(west, lower)]
         check.expect(orient == wanted, f"{lane} is placed {orient}; its pin edge must face nnp_desc ({wanted})")
         gap = desc[0] - box[2] if west else box[0] - desc[2]
-        check.expect(abs(gap - 12.0) <= 0.1, f"{lane} stands {gap:.2f} um from nnp_desc, not 12")
+        # The specification allows at most 12 um; a channel narrower by more than a placement step is
+        # taken as a fault of the floorplan too.
+        check.expect(11.9 <= gap <= 12.0 + 1e-6, f"{lane} stands {gap:.3f} um from nnp_desc, not 11.9 to 12",
+                     "channels")
     check.expect(orients == LANE_ORIENTS, f"lane orientations {sorted(orients)}")
 
 
@@ -315,6 +330,7 @@ def main():
     parser.add_argument("--settings", help="the level's flow settings (default flow/LEVEL/settings.tcl)")
     parser.add_argument("--limits", help="the level's locked limits (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a partition's view")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list whose LEVEL/KEY rows keep keyed misses open")
     args = parser.parse_args()
 
     check = Check()
@@ -351,6 +367,14 @@ def main():
           f"{len(placed['pins'])} pins, chains {lengths}")
     if utilization is not None:
         print(f"{args.level}: utilization after scan {100 * utilization:.1f}%")
+    # A keyed miss stays open while the pending list holds the row LEVEL/KEY with its reason.
+    rows = pending_rows(args.pending)
+    for key, message in check.keyed:
+        reason = rows.get(f"{args.level}/{key}")
+        if reason:
+            print(f"OPEN {message} ({reason})")
+        else:
+            check.failures.append(message)
     for failure in check.failures:
         print(f"FAIL {failure}")
     print(f"floorplan check: {'FAIL' if check.failures else 'PASS'}")

@@ -58,11 +58,12 @@ load_ff = 10
 
 # HARDENED PARTITIONS
 # Views written by the layout flow, one corner a session: the lane's from its B0 database, and
-# nnp_desc's A0 views, since nnp_desc has no B0 database while it does not route clean.
+# nnp_desc's B0 GDS with its A0 views, which come from its clock tree stage while it does not route
+# clean.
 [[macro]]
 name = "nnp_desc"
 lef = "build/nnp_desc/nnp_desc.lef"
-gds = "build/nnp_desc/nnp_desc.gds"
+gds = "build/nnp_desc/nnp_desc.b0.gds"
 lib = { slow = "build/nnp_desc/nnp_desc.SS.lib", typical = "build/nnp_desc/nnp_desc.TT.lib", fast = "build/nnp_desc/nnp_desc.FF.lib" }
 
 [[macro]]
