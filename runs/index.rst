@@ -297,3 +297,23 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 318 in ``nnp_desc``
      - 
+   * - :doc:`desc-signoff`
+     - 4f227c9
+     - ``nnp_desc``
+     - sign-off, A0
+     - -185.1
+     - -69,350
+     - passes
+     - 
+     - 318 (10 at DRC)
+     - 233,603 cells
+   * - :doc:`desc-signoff`
+     - b32b783
+     - ``nnp_desc``
+     - B0 ECO (flow)
+     - -369.5
+     - 
+     - +4.2 (B0)
+     - 
+     - 3,482
+     - 3,901 of 300,995 instances changed

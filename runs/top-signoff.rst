@@ -191,5 +191,45 @@ electrical on the kept database. The pending row for the B0 transition is
 removed. The lane's B0 database comes out identical with the changed ECO
 script, since the lane has no list.
 
-Not run on the kept B0 database: the rest of the B0 sign-off (lvs and levels
-fail on ``nnp_desc`` as at A0, and drc has not finished a run), and flat timing.
+B0 sign-off run
+---------------
+
+``signoff run signoff/nnp_tile_b0.toml`` with every check but mutants and drc
+(the mutants are those of the A0 RTL, which CI runs on every landing) passed 26
+checks on the kept database, among them bench, coverage (99.3% of lines, 98.9%
+of branches), equiv, rtl, crossings, frozen, slack, electrical and ir (1.65%).
+Lvs first failed because the configuration still named ``nnp_desc``'s A0 GDS
+while the top's B0 GDS holds its B0 GDS. With that mended, lvs alone fails on
+34 shorts between crossing nets at ``nnp_desc``'s pins, as at A0, and levels
+fails because neither partition's GDS has a passing run of its own at B0.
+
+Targets
+-------
+
+``make targets-check LEVEL=nnp_tile STEPPING=B0`` ran for the first time on the
+top::
+
+   nnp_tile  slvt          6106 of 27509 cells, 22.2% (at most 28%)  pass
+   nnp_tile  hold_buffers  423.51 of 3563.92 um2 of cells, 11.88% at B0 (at most 7% from B0)  FAIL
+   nnp_tile  channels      u_desc to u_lane3 12.018 um (at most 12 um)  FAIL
+   nnp_tile  channels      u_desc to u_lane2 12.018 um (at most 12 um)  FAIL
+   nnp_tile  b0_step       0 hold endpoints and 24 nets, 24 of 27514 instances, 0.09% (at most 3% or 825)  pass
+
+Of the 5,633 hold cells, 2,714 stand in the north strip on the multicast
+inputs and 2,205 in the west strip on the other port inputs. The inputs arrive
+at the mean clock arrival with no minimum delay, and the port registers are
+clocked late on a tree that is balanced to the partitions.
+
+The east channels come out 12.018 um because ``place_macro`` keeps a mirrored
+block's origin on its grid, which moved the MY and R180 lanes 18 nm east of the
+place that the floorplan gave. The floorplan check, which allowed 0.1 um either
+way, passed them. It now fails a channel over 12 um, and fails on this layout.
+A floorplan that placed such a lane again one 48 nm step nearer gave 11.970 um,
+and the top, built again from its floorplan in four minutes, then missed
+sign-off's setup by 0.1 ps and hold by 4.1 ps on ``force_ready`` into the force
+output register (38 endpoints). Those endpoints had setup slack to spare
+(28 to 81 ps), but they share ``force_ready``'s tree with setup-critical ones, so
+hold repair left them. A delay cell or a buffer in front of each endpoint's
+pin alone, in three tries within the routed repair, left hold at -3.4 to -4.7
+ps in the flow. That layout was not kept, and both misses stand in
+``signoff/pending``.

@@ -1,0 +1,93 @@
+First sign-off of nnp_desc
+==========================
+
+``signoff run signoff/nnp_desc.toml -j 3`` ran once on ``nnp_desc``'s routed
+database of 4f227c9: 233,603 cells, 318 router markers left after the detailed
+route and ``finish_route``, extracted with its faults and not repaired. The
+machine was expected to run out of memory at this size. It did not: the command's own
+process held about 15 GB, the machine kept at least 9 GB free with other runs
+beside it, and the run took over three hours, most of it in drc, lvs and the
+constraint audits.
+
+Results
+-------
+
+::
+
+   PASS  placement    4 of 4 items passed, 138 s
+   PASS  design       14 of 14 items passed, 151 s
+   PASS  structure    6 of 6 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 372 s
+   PASS  bench        12 of 12 items passed, 666 s
+   PASS  crossings    2 of 2 items passed, 678 s
+   PASS  grid         7 of 7 items passed, 751 s
+   PASS  coverage     3 of 3 items passed, 877 s
+   FAIL  rtl          7 of 8 items passed, 2856 s
+           fail pending/*: nothing fails under the pending row nnp_desc:rtl: remove the row
+   PASS  macros       11 of 11 items passed, 3010 s
+   PASS  power        3 of 3 items passed, 3500 s
+   FAIL  electrical   7 of 13 items passed, 3618 s
+           fail slew/func/SS: 192 pins over; worst desc2_data[1020] 0.6782 ns (at most 0.15)
+   FAIL  parasitics   0 of 3 items passed, 3623 s
+           fail SS: 3 of 320762 loaded nets have no or partial parasitics (unrouted or open?)
+   OPEN  slack        30 of 36 items passed, 3634 s
+           fail setup/func/SS: -0.18512 ns (at least 0), grad0_data[59] to grad_data_q[59]$_DFF_P_/D; 3080 of 77156 endpoints miss
+           fail output_setup/func/SS: -0.17386 ns (at least 0), desc_data_q[0][921]$_DFF_P_/QN to desc0_data[921]
+   PASS  corners      11 of 11 items passed, 3634 s
+   PASS  gatesim      18 of 18 items passed, 3742 s
+   FAIL  ir           0 of 2 items passed, 3933 s
+           fail drop/VDD: 0.714 % (at most 0.7), 5 mV at u_atom_writer.u_store.u_ram (9.44, 198.048)
+   FAIL  drc          3 of 8 items passed, 6924 s
+           fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (217.91, 154.72) in nnp_desc
+   PASS  mutants      2 of 2 items passed, 7011 s
+   ERROR sdc          0 of 1 items passed, 11001 s
+           error run: openroad had not finished after 60 minutes
+   FAIL  lvs          5 of 7 items passed, 11137 s
+           fail shorts: 76 shorts: desc0_data[789] to desc0_data[834] to grad0_data[125], ...
+           fail opens: 3 of 320901 nets open
+
+Size stays open at 230,460 cells against 225,000. Hold passes at every corner,
+and setup misses by 185.1 ps at SS, 138.0 at TT and 124.3 at FF, all on
+paths that no repair on routed wires has seen.
+
+Causes
+------
+
+* Routing. The markers, the 76 shorts and the 3 opens lie where the nets of
+  lane 0's and lane 2's pins behind the lower SRAM stacks climb the die edge and
+  turn into the logic at the stacks' top edges (x 0 to 20 and 221 to 232 um, y
+  142 to 146 um), and east of the middle. The global route of that place asks
+  for 24 tracks a gcell where 35 nets pass (``capacity:24 usage:35`` at (18.8,
+  145.9) um). DRC counts 10 spacing faults there, all the deck finds.
+* Electrical and output setup. The 192 slew misses are mostly the descriptor
+  output nets of those pins, whose wires the unfinished route leaves up to
+  678 ps slow.
+* Setup. The worst path is ``grad0_data[59]`` into its pin register, which
+  stands on the far side of the lower SRAM stack from its pin, with a
+  repair chain of buffers across the stack.
+* IR. The 128x64 neighbor-record SRAM at the top of the west opening reads
+  0.014 points over the 0.7% partition share. A strap beside it is the next
+  fix, with the next layout of the level.
+* The audits of the constraints (sdc, exceptions, constrained and clocks) did
+  not finish within sign-off's 60 minutes at this size, which leaves them
+  undecided. They pass at the top, which reads the same SDC style.
+
+Global routes of three region settings were compared on the routed stage's
+placement, judged by the overflow in those two spots: the present one, one
+that cuts M5 along the whole stack height so that the nets cross the SRAM on
+M6, and one that bars M5 there. The second gave 4 to 14% more overflow in the
+spots, and the third 27,065 tracks over 115% in the die against 9,617 (922
+gcell edges short against 20), so the route regions stay as they are. A second router call from the routed wires left 677 markers where
+``finish_route`` left 318. The lane pins behind the SRAM stacks are the cause,
+and only a floorplan that moves them, or a smaller ``nnp_desc``, removes it.
+
+B0
+--
+
+The B0 ECO on this database (one round, since the route has markers) changed
+3,901 of 300,995 instances (1.30%). Its own reading was setup -369.5 ps, hold
++4.2 ps with B0's uncertainty, 873 slew misses over 110 ps and 3,482 router
+markers. The worst path is again ``grad0_data[59]``, now behind seven buffers
+that repair_design strung along the net across the SRAM stack, so the ECO
+loses setup where the specification allows none. No B0 sign-off of
+``nnp_desc`` was run.

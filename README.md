@@ -21,33 +21,36 @@ are recorded in [runs/](runs/), with pictures of the other levels in
 ## Status
 
 **The design is not signed off.** `nnp_lane` signs off at A0 and at B0. The top
-routes clean and meets timing at sign-off at A0 and after its B0 ECO, and
-transition and its IR share at A0. After the ECO three pins stay up to 1.8 ps
-over the 110 ps limit, and its full sign-off fails where it reads `nnp_desc`,
-whose detailed route still leaves markers. `nnp_desc` is three times its
-planned size and does not route clean. RTL freeze is declared at abbae2c.
+routes clean and meets timing, transition and its IR share at sign-off at A0
+and after its B0 ECO, whose whole sign-off run passes 26 checks; lvs and levels
+fail where they read `nnp_desc`. `nnp_desc` is three times its planned size and
+does not route clean (318 router markers), so its first full sign-off fails on
+setup, transition, IR, drc and lvs. The top's hold buffers at B0 and its two
+east channels, 18 nm over 12 um, miss their targets. RTL freeze is declared at
+abbae2c.
 
 Lane figures come from the sign-off runs on the build of bb71268 (A0, the same
-layout as that of 29c8530) and on its ECO (B0, recorded at 541d52d). Top figures come from the sign-off runs on the
-layout of aa0314a (A0) and its ECO at 321ce7e (B0), with `nnp_desc`'s views from
-its clock tree stage, which are estimates. `nnp_desc` figures come from its route at
-a9927cd.
+layout as that of 29c8530) and on its ECO (B0, recorded at 541d52d). Top figures
+come from the sign-off runs on the layout of aa0314a (A0) and on its ECO at
+cfc3e48 (B0), with `nnp_desc`'s views from its clock tree stage, which are
+estimates. `nnp_desc` figures come from its sign-off run on the routed database
+of 4f227c9, and flat timing from the run of 06a7c5b.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass in the full run, lvs fails on 37 shorts at `nnp_desc`'s pins, drc was stopped unfinished, and levels needs a passing run of `nnp_desc`; top at B0: frozen and slack pass, electrical misses on 3 pins. `nnp_desc`: no full run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst) |
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); top passes at A0 and B0 (flow +1.3 and +1.4 ps); `nnp_desc` -111.5 ps on estimated wires | sign-off; [routing](runs/desc-congestion.rst) |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top passes at A0 and B0 (flow +11.9 ps, and +5.1 ps at B0); `nnp_desc` +6.7 ps on estimated wires | sign-off |
-| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0; top: no miss at A0, 3 pins at B0 up to 111.8 ps | sign-off |
-| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged; top: 502 of 27,322 (1.84%), setup +1.3 to +1.4 ps | [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst) |
-| hold buffers after the ECO | under 7% of cell area | lane 4.60% at B0 | `make targets-check STEPPING=B0` |
-| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.52% VDD, 0.62% VSS; top 1.42% VDD, 1.61% VSS, fed at bump sites on M9 | sign-off |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass, lvs fails on 37 shorts at `nnp_desc`'s pins, drc was stopped unfinished, levels needs a passing run of `nnp_desc`. Top at B0: 26 checks pass, lvs fails on 34 shorts at `nnp_desc`'s pins, levels as at A0, mutants and drc not run. `nnp_desc` at A0: 14 checks pass; size, rtl (a stale pending row), electrical, parasitics, slack, ir, drc and lvs fail, and four constraint audits did not finish within sign-off's hour. `nnp_desc` at B0: not run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); top +4.3 ps (A0), +4.0 ps (B0); `nnp_desc` -185.1 ps; flat -181.7 ps between registers, all in `nnp_desc` or at its outputs | sign-off, [flat timing](runs/flat-timing.rst) |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top passes at A0, +1.9 ps at B0; `nnp_desc` passes at A0; flat +1.6 ps between registers | sign-off, [flat timing](runs/flat-timing.rst) |
+| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0; top: no miss at A0, worst 103.1 ps at B0; `nnp_desc`: 192 pins over 150 ps, worst 678 ps | sign-off |
+| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged; top: 533 of 27,322 (1.95%), setup +4.3 to +4.0 ps at sign-off; `nnp_desc`: 3,901 of 300,995 (1.30%), setup -218.3 to -369.5 ps in the flow | [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
+| hold buffers after the ECO | under 7% of cell area | lane 4.60%, top 11.88% at B0 | `make targets-check STEPPING=B0` |
+| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.52% VDD, 0.62% VSS; `nnp_desc` 0.714% VDD, 0.712% VSS; top 1.42% VDD, 1.61% VSS at A0 and 1.65% at B0, fed at bump sites on M9 | sign-off |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
 | scan shift | 100 MHz, 8 chains a level | 8 chains at every level; the shift simulation flushes every chain of the three levels at placement | `make scan-check` |
-| port budgets | atom 300, force 340, multicast 240, AXI 610 ps | lane and top port budgets pass at sign-off | sign-off |
-| SLVT share | at most 28% of cells | lane 6.2% (B0); `nnp_desc` 23.7%, top 8.3% at placement | targets check, [placement](runs/placement-first.rst) |
+| port budgets | atom 300, force 340, multicast 240, AXI 610 ps | lane and top port budgets pass at sign-off; `nnp_desc`'s descriptor outputs miss by up to 173.9 ps | sign-off |
+| SLVT share | at most 28% of cells | lane 6.2% (B0), top 22.2% (B0); `nnp_desc` 23.7% at placement | targets check, [placement](runs/placement-first.rst) |
 | utilization | 62% lane, 60% `nnp_desc` | 62.3%, 60.0% | floorplan check |
-| channels between partitions | at most 12 um | 12 um or less (blocks on the 48 nm grid, rounded down) | floorplan check |
+| channels between partitions | at most 12 um | 11.994 and 12.000 um west, 12.018 um east of `nnp_desc` | targets check, floorplan check |
 | throughput | 200 cycles an atom at 16 columns | 200 cycles, measured over full load | [rate](runs/rate.rst) |
 | cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,291, `nnp_desc` 233,603, top 25,602 own cells after routing | synthesis, [top](runs/top-congestion.rst) |
 
@@ -55,43 +58,47 @@ Closed:
 
 - The specification, the review table, the reference model, the RTL of every
   unit at full size, and the top-level testbench. Over all its runs it covers
-  99.3% of the tile's RTL lines and 96.0% of its branches (`signoff run
-  signoff/nnp_tile.toml --only coverage` at 3a13b93; `nnp_desc` alone 99.5% and
-  95.4%, the lane 99.2% and 98.3% at its sign-off). The tile's mutation run
-  leaves one survivor, which cannot change the tile's ports (`tb/README.rst`).
+  99.3% of the tile's RTL lines and 98.9% of its branches (the top's B0
+  sign-off run at cfc3e48; `nnp_desc` alone 99.5% and 95.4%, the lane 99.2% and
+  98.3% at its sign-off). The tile's mutation run leaves one survivor, which
+  cannot change the tile's ports (`tb/README.rst`), and `nnp_desc`'s mutation
+  run at its sign-off passes.
 - `nnp_lane` through synthesis, scan, clock tree, routing, the repair on
   extracted wires, GDS, LEF and Liberty views at SS, TT and FF, its full
   sign-off, and the B0 ECO with its own sign-off (`signoff/nnp_lane_b0.toml`,
   with a `[frozen]` table against the A0 database).
 - The top through routing with no router marker, the repair on extracted
-  wires, GDS, and its B0 ECO. Sign-off's slack, electrical, ir, equiv, rtl,
-  crossings and structure checks pass on it ([top congestion](runs/top-congestion.rst),
-  [top sign-off](runs/top-signoff.rst)).
+  wires, GDS, and its B0 ECO. At B0, the nets that sign-off reads slow at A0
+  are routed again on M6 and M7, and frozen, slack and electrical pass with 26
+  checks in all ([top sign-off](runs/top-signoff.rst)).
+- Flat timing of the tile on every level's sign-off outputs, one corner a
+  session ([flat timing](runs/flat-timing.rst)).
 - RTL freeze at abbae2c: the RTL of every level as of that commit. From here on
   the RTL changes only for a report, a review finding or a failing test, and
   CI runs coverage.
 - Review findings A4, A5 and A6 (nnp_desc's SRAM columns at its pin edges).
-- CI checks on every level as far as it routes (route report, equivalence of
-  the last routed netlist, and their failing cases).
+- CI checks on every level (route report, equivalence of the last routed
+  netlist, and their failing cases).
 
 Open:
 
 - `nnp_desc` is 3.1 times its planned size (A3 in the review). Three changes
   of the arithmetic took it from about 365,000 cells to 233,603, and at one
-  triplet a cycle no unit has a cycle to spare. Its detailed route leaves 462
-  markers after the SRAM columns were opened at the pin edges (31,372 before),
-  and the extractor refuses that layout, so the repair on routed wires and its
-  sign-off cannot run; this machine's sign-off also fits only about 110,000
-  cells in one level. The equivalence checker gives no answer at this size.
-  Its views for the top come from the clock tree stage and are estimates, and
-  its GDS from the unfinished route, whose shorts reach the top's LVS.
-- The top's B0 transition: three pins on the atom and force wires across the
-  west channel stay up to 1.8 ps over 110 ps at SS. A second repeater on each
-  of those wires is the fix, which changes the A0 floorplan.
-- The top's full sign-off: drc was stopped unfinished (492 windows, about two
-  and a half hours at four jobs), and lvs and levels fail on `nnp_desc`.
-- Flat timing on final views, the B0 of `nnp_desc`, and the release run of
-  `make signoff`.
+  triplet a cycle no unit has a cycle to spare. Its route leaves 318 markers
+  where the nets of the lane pins behind its lower SRAM stacks turn into the
+  logic. That route is extracted with its faults and not repaired, so its setup
+  (-185.1 ps), transition, drc (10 spacing faults), lvs (76 shorts, 3 opens)
+  and IR (0.714%) miss at sign-off. Its views for the top come from the clock
+  tree stage and are estimates. The flow's equivalence checker gives no answer
+  at this size, where sign-off's own rtl check proves the netlist. Its B0 ECO
+  loses setup (-369.5 ps in the flow), and no B0 sign-off of it was run.
+- The top's hold buffers at B0 (11.88% of cell area, most on the multicast
+  and west-strip input paths) and its east channels (12.018 um). Placing the
+  east lanes a grid step nearer broke setup and hold at the force-ready
+  register, so that layout was not kept.
+- The top's lvs and levels fail on `nnp_desc`, and its drc has not finished a
+  run (492 windows, about two and a half hours at four jobs).
+- The release run of `make signoff`.
 
 Every open item with a figure stands in `signoff/pending`.
 
