@@ -6,8 +6,8 @@ database of 4f227c9: 233,603 cells, 318 router markers left after the detailed
 route and ``finish_route``, extracted with its faults and not repaired. The
 machine was expected to run out of memory at this size. It did not: the command's own
 process held about 15 GB, the machine kept at least 9 GB free with other runs
-beside it, and the run took over three hours, most of it in drc, lvs and the
-constraint audits.
+beside it, and the run took 3 h 50 min, most of it in drc, lvs, the constraint audits
+and the routing check.
 
 Results
 -------
@@ -45,6 +45,13 @@ Results
    FAIL  lvs          5 of 7 items passed, 11137 s
            fail shorts: 76 shorts: desc0_data[789] to desc0_data[834] to grad0_data[125], ...
            fail opens: 3 of 320901 nets open
+   OPEN  routing      2 of 29 items passed, 13841 s
+           fail opens: 3 of 320899 signal nets open
+           fail rules/Cut_Short/V5: 3 in .../routing/violations.txt: _036986_ and net161006 at 198.492 156.112 um, ...
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for nnp_desc: run once with --record, and commit it
+   SIGNOFF FAIL nnp_desc (not signed off): 14 passed; failed: rtl, ir, drc, lvs, parasitics, clocks,
+     electrical, sdc, constrained, exceptions, record; open: size, routing, slack
 
 Size stays open at 230,460 cells against 225,000. Hold passes at every corner,
 and setup misses by 185.1 ps at SS, 138.0 at TT and 124.3 at FF, all on
@@ -68,6 +75,8 @@ Causes
 * IR. The 128x64 neighbor-record SRAM at the top of the west opening reads
   0.014 points over the 0.7% partition share. A strap beside it is the next
   fix, with the next layout of the level.
+* Record. The run was not made with ``--record``, whose figures of a failing
+  run would only stand for this unrepaired route; it took nearly four hours.
 * The audits of the constraints (sdc, exceptions, constrained and clocks) did
   not finish within sign-off's 60 minutes at this size, which leaves them
   undecided. They pass at the top, which reads the same SDC style.

@@ -38,7 +38,7 @@ of 4f227c9, and flat timing from the run of 06a7c5b.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass, lvs fails on 37 shorts at `nnp_desc`'s pins, drc was stopped unfinished, levels needs a passing run of `nnp_desc`. Top at B0: 26 checks pass, lvs fails on 34 shorts at `nnp_desc`'s pins, levels as at A0, mutants and drc not run. `nnp_desc` at A0: 14 checks pass; size, rtl (a stale pending row), electrical, parasitics, slack, ir, drc and lvs fail, and four constraint audits did not finish within sign-off's hour. `nnp_desc` at B0: not run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass, lvs fails on 37 shorts at `nnp_desc`'s pins, drc was stopped unfinished, levels needs a passing run of `nnp_desc`. Top at B0: 26 checks pass, lvs fails on 34 shorts at `nnp_desc`'s pins, levels as at A0, mutants and drc not run. `nnp_desc` at A0: 14 checks pass; size, routing, rtl (a stale pending row), electrical, parasitics, slack, ir, drc and lvs fail, four constraint audits did not finish within sign-off's hour, and the run was not recorded. `nnp_desc` at B0: not run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
 | core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); top +4.3 ps (A0), +4.0 ps (B0); `nnp_desc` -185.1 ps; flat -181.7 ps between registers, all in `nnp_desc` or at its outputs | sign-off, [flat timing](runs/flat-timing.rst) |
 | hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top passes at A0, +1.9 ps at B0; `nnp_desc` passes at A0; flat +1.6 ps between registers | sign-off, [flat timing](runs/flat-timing.rst) |
 | max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0; top: no miss at A0, worst 103.1 ps at B0; `nnp_desc`: 192 pins over 150 ps, worst 678 ps | sign-off |
