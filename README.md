@@ -117,7 +117,9 @@ to its RTL, the failing cases of these checks and of the floorplan check, and
 `signoff run --early` on each placed level. `make route LEVEL=nnp_lane` (or
 `nnp_desc`, `nnp_tile`) builds one level through routing, `make eco` its B0
 database, `make gds abstract` its hand-off views and `make eco-abstract` the
-views of its B0 database. A stage is redone only
+views of its B0 database. `make flat-timing LEVEL=nnp_tile` times the tile flat
+from every level's sign-off outputs, and `make targets-check` holds a level to
+the targets that sign-off does not measure. A stage is redone only
 when the content of its inputs changes, not their dates
 ([Rebuilds by content](runs/make-content.rst)). Placement, the clock tree and the
 router depend on their thread counts, so these are fixed: one thread, six for
