@@ -98,5 +98,20 @@ The B0 ECO on this database (one round, since the route has markers) changed
 +4.2 ps with B0's uncertainty, 873 slew misses over 110 ps and 3,482 router
 markers. The worst path is again ``grad0_data[59]``, now behind seven buffers
 that repair_design strung along the net across the SRAM stack, so the ECO
-loses setup where the specification allows none. No B0 sign-off of
-``nnp_desc`` was run.
+loses setup where the specification allows none.
+
+``signoff run signoff/nnp_desc_b0.toml --only frozen,slack,electrical`` on the
+B0 database::
+
+   FAIL  frozen       4 of 5 items passed, 367 s
+           fail clock_tree: 6 changes: clkbuf_leaf_401_clk (... at 195.048 150.12 R0, is ... at 194.832 150.12 R0), ...
+   FAIL  electrical   7 of 13 items passed, 1561 s
+           fail slew/func/SS: 626 pins over; worst load_slew200923/A 0.5684 ns (at most 0.11)
+   OPEN  slack        30 of 36 items passed, 1565 s
+           fail setup/func/SS: -0.3447 ns (at least 0), grad0_data[59] to grad_data_q[59]$_DFF_P_/D; 3220 of 77156 endpoints miss
+   figures: period_ns=0.678 setup_slack_ns=-0.3447 hold_slack_ns=0.002225
+
+Hold meets B0's uncertainty. The six leaf clock buffers moved although the ECO
+holds clock cells dont_touch and locks every unchanged cell around
+legalization; the lane's and the top's ECOs move none, and the cause was not
+traced. The rest of the B0 sign-off of ``nnp_desc`` was not run.

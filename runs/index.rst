@@ -316,4 +316,4 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - +4.2 (B0)
      - 
      - 3,482
-     - 3,901 of 300,995 instances changed
+     - 3,901 of 300,995 instances changed; sign-off -344.7

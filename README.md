@@ -38,11 +38,11 @@ of 4f227c9, and flat timing from the run of 06a7c5b.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass, lvs fails on 37 shorts at `nnp_desc`'s pins, drc was stopped unfinished, levels needs a passing run of `nnp_desc`. Top at B0: 26 checks pass, lvs fails on 34 shorts at `nnp_desc`'s pins, levels as at A0, mutants and drc not run. `nnp_desc` at A0: 14 checks pass; size, routing, rtl (a stale pending row), electrical, parasitics, slack, ir, drc and lvs fail, four constraint audits did not finish within sign-off's hour, and the run was not recorded. `nnp_desc` at B0: not run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass, lvs fails on 37 shorts at `nnp_desc`'s pins, drc was stopped unfinished, levels needs a passing run of `nnp_desc`. Top at B0: 26 checks pass, lvs fails on 34 shorts at `nnp_desc`'s pins, levels as at A0, mutants and drc not run. `nnp_desc` at A0: 14 checks pass; size, routing, rtl (a stale pending row), electrical, parasitics, slack, ir, drc and lvs fail, four constraint audits did not finish within sign-off's hour, and the run was not recorded. `nnp_desc` at B0: frozen (6 clock buffers moved) and electrical fail and slack misses; the rest not run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
 | core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); top +4.3 ps (A0), +4.0 ps (B0); `nnp_desc` -185.1 ps; flat -181.7 ps between registers, all in `nnp_desc` or at its outputs | sign-off, [flat timing](runs/flat-timing.rst) |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top passes at A0, +1.9 ps at B0; `nnp_desc` passes at A0; flat +1.6 ps between registers | sign-off, [flat timing](runs/flat-timing.rst) |
-| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0; top: no miss at A0, worst 103.1 ps at B0; `nnp_desc`: 192 pins over 150 ps, worst 678 ps | sign-off |
-| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged; top: 533 of 27,322 (1.95%), setup +4.3 to +4.0 ps at sign-off; `nnp_desc`: 3,901 of 300,995 (1.30%), setup -218.3 to -369.5 ps in the flow | [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top passes at A0, +1.9 ps at B0; `nnp_desc` passes at A0, +2.2 ps at B0; flat +1.6 ps between registers | sign-off, [flat timing](runs/flat-timing.rst) |
+| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0; top: no miss at A0, worst 103.1 ps at B0; `nnp_desc`: 192 pins over 150 ps at A0 (worst 678 ps), 626 over 110 ps at B0 | sign-off |
+| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged; top: 533 of 27,322 (1.95%), setup +4.3 to +4.0 ps at sign-off; `nnp_desc`: 3,901 of 300,995 (1.30%), setup -185.1 to -344.7 ps at sign-off | [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
 | hold buffers after the ECO | under 7% of cell area | lane 4.60%, top 11.88% at B0 | `make targets-check STEPPING=B0` |
 | static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.52% VDD, 0.62% VSS; `nnp_desc` 0.714% VDD, 0.712% VSS; top 1.42% VDD, 1.61% VSS at A0 and 1.65% at B0, fed at bump sites on M9 | sign-off |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
@@ -91,7 +91,7 @@ Open:
   and IR (0.714%) miss at sign-off. Its views for the top come from the clock
   tree stage and are estimates. The flow's equivalence checker gives no answer
   at this size, where sign-off's own rtl check proves the netlist. Its B0 ECO
-  loses setup (-369.5 ps in the flow), and no B0 sign-off of it was run.
+  loses setup, and its B0 sign-off fails frozen, electrical and slack (-344.7 ps).
 - The top's hold buffers at B0 (11.88% of cell area, most on the multicast
   and west-strip input paths) and its east channels (12.018 um). Placing the
   east lanes a grid step nearer broke setup and hold at the force-ready
