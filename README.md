@@ -33,8 +33,8 @@ Lane figures come from the sign-off runs on the build of bb71268 (A0, the same
 layout as that of 29c8530) and on its ECO (B0, recorded at 541d52d). Top figures
 come from the sign-off runs on the layout of aa0314a (A0) and on its ECO at
 cfc3e48 (B0), with `nnp_desc`'s views from its clock tree stage, which are
-estimates. `nnp_desc` figures come from its sign-off run on the routed database
-of 4f227c9, and flat timing from the run of 06a7c5b.
+estimates. `nnp_desc` figures come from its sign-off runs on the routed database
+of 4f227c9 (A0) and on its ECO at b32b783 (B0), and flat timing from the run of 06a7c5b.
 
 | target | specification | measured | run |
 |---|---|---|---|
