@@ -108,7 +108,7 @@ $(B)/11_repair.odb: $(B)/11_repair.odb.inputs
 eco: $(B)/12_b0.odb
 eco-gds: $(B)/$(LEVEL).b0.gds
 eco-abstract: $(B)/$(LEVEL).b0.lef $(B)/$(LEVEL).b0.SS.lib $(B)/$(LEVEL).b0.TT.lib $(B)/$(LEVEL).b0.FF.lib
-$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl $(wildcard eco/$(LEVEL).b0_long_nets.txt) constraints/b0.sdc $(FLOW_COMMON)
+$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl constraints/b0.sdc $(FLOW_COMMON)
 $(B)/12_b0.odb: $(B)/12_b0.odb.inputs
 	$(call layout,$(LEVEL),eco/b0.tcl,$(B)/eco_b0.log)
 $(B)/$(LEVEL).b0.gds.inputs: $(B)/12_b0.odb flow/gds_merge.py

@@ -6,8 +6,7 @@ set macro_libs [lmap file $macro_libs {
 }]
 load_corners 11_repair 1
 read_sdc constraints/b0.sdc
-# A level may repair to a transition below B0's limit, where sign-off's extraction reads its long
-# nets slower than the flow's.
+# A level may repair to a transition a little below B0's limit, as a margin for the rerouted nets.
 set_max_transition $b0_repair_transition [current_design]
 set_thread_count $route_threads
 set block [ord::get_db_block]
@@ -110,37 +109,8 @@ proc next_size {cell} {
     return $best
 }
 
-# Sign-off reads some long nets slower than the flow's extraction does, since it lumps each straight
-# run. The load pins that it read above its limit on the A0 layout stand in eco/LEVEL.b0_long_nets.txt,
-# written by scripts/b0_long_nets.tcl. Their nets are routed again on M6 and above, whose resistance
-# is about 60% of M4's. A buffer halfway along would serve as well, but the top's channels have no
-# rows between the repeater column and the junctions, where these nets run.
-set long_net_file eco/$level.b0_long_nets.txt
-set long_net_layers M6-$max_layer
-proc long_nets {} {
-    global block long_net_file long_net_layers
-    set nets [dict create]
-    if {![file exists $long_net_file]} {
-        return $nets
-    }
-    set in [open $long_net_file]
-    foreach line [split [read $in] \n] {
-        if {[string match "#*" $line] || [string trim $line] eq ""} continue
-        set name [lindex $line 0]
-        set load [$block findITerm $name]
-        if {$load eq "NULL"} {
-            error "long net list: no pin $name"
-        }
-        set net [$load getNet]
-        dict set nets [$net getName] $net
-        set_net_routing -layers $long_net_layers [get_nets -of_objects [get_pins $name]]
-    }
-    close $in
-    return $nets
-}
-
 proc eco_round {round} {
-    global block build fill_cells hold_cells max_layer min_layer start b0_hold_margin
+    global block build fill_cells hold_cells max_layer min_layer start b0_hold_margin trim_surplus_hold b0_upper_layers
 
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -148,14 +118,19 @@ proc eco_round {round} {
     }
     remove_fillers
     global_route -start_incremental
-    set largest 0
+    set largest {}
     foreach name [slew_drivers] {
         set inst [$block findInst $name]
         set cell [[$inst getMaster] getName]
+        # The clock tree is frozen: a clock net over its limit is left to the report.
+        if {[$inst isDoNotTouch]} {
+            puts "round $round: $name ($cell) is frozen"
+            continue
+        }
         set bigger [next_size $cell]
         if {$bigger eq ""} {
             puts "round $round: $name ($cell) has no stronger size"
-            incr largest
+            lappend largest $name
             continue
         }
         puts "round $round: $name $cell -> $bigger"
@@ -163,14 +138,35 @@ proc eco_round {round} {
     }
 
     # A driver at its largest size, or a delay cell, gets a buffer from repair_design.
-    if {$largest > 0} {
+    if {[llength $largest] > 0} {
         unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin 0
         set_case_analysis 0 [get_ports scan_en]
     }
+
+    # A level with upper layers for them routes there each net that still misses behind a driver at its
+    # largest size.
+    set upper [dict create]
+    if {$b0_upper_layers ne ""} {
+        set still [slew_drivers]
+        foreach name $largest {
+            if {$name ni $still} continue
+            set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+            set net [get_nets -of_objects $output]
+            set_net_routing -layers $b0_upper_layers $net
+            dict set upper [get_full_name $net] [$block findNet [get_full_name $net]]
+        }
+        puts "round $round: nets routed on $b0_upper_layers: [dict size $upper]"
+    }
     if {[worst_slack -min] < $b0_hold_margin} {
         unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin $b0_hold_margin
+        # Where A0's surplus hold delay was trimmed, many ends sit at the A0 margin, and padding every
+        # end near the margin would undo that: only the ends that miss get buffers.
+        if {$trim_surplus_hold} {
+            repair_timing -hold -hold_margin $b0_hold_margin -hold_missed_only
+        } else {
+            repair_timing -hold -hold_margin $b0_hold_margin
+        }
         set_dont_use $hold_cells
     }
 
@@ -188,14 +184,8 @@ proc eco_round {round} {
         $inst setPlacementStatus PLACED
     }
 
-    # Nets of every new, resized or moved cell lose their wires and are routed again, and in the first
-    # round the long nets too, on their layers.
-    set dirty [dict create]
-    if {$round == 1} {
-        global long_net_layers
-        set dirty [long_nets]
-        puts "round $round: long nets on $long_net_layers: [dict size $dirty]"
-    }
+    # Nets of every new, resized or moved cell lose their wires and are routed again.
+    set dirty $upper
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue

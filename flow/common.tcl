@@ -61,18 +61,23 @@ proc load_corners {stage {tree_built 0}} {
 # result back from SPEF, for every corner that is loaded.
 # With faults set, a route that still has shorts is extracted as it stands.
 proc extract_routed {spef {faults 0}} {
-    global platform
-    set tech [ord::get_db_tech]
-    foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-        [$tech findLayer $cut] setResistance $ohms
+    global platform open_extraction
+    set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+    if {$open_extraction && !$faults} {
+        extract_in_openroad $spef $cuts
+    } else {
+        set tech [ord::get_db_tech]
+        foreach {cut ohms} $cuts {
+            [$tech findLayer $cut] setResistance $ohms
+        }
+        define_process_corner -ext_model_index 0 X
+        set options [list -ext_model_file $platform/rcx_patterns.rules]
+        if {$faults} {
+            lappend options -allow_connection_faults
+        }
+        extract_parasitics {*}$options
+        write_spef $spef
     }
-    define_process_corner -ext_model_index 0 X
-    set options [list -ext_model_file $platform/rcx_patterns.rules]
-    if {$faults} {
-        lappend options -allow_connection_faults
-    }
-    extract_parasitics {*}$options
-    write_spef $spef
     if {[info exists ::corners]} {
         foreach corner $::corners {
             read_spef -corner $corner $spef
@@ -80,6 +85,28 @@ proc extract_routed {spef {faults 0}} {
     } else {
         read_spef $spef
     }
+}
+
+# The same extraction in OpenROAD, from the layout written as DEF. OpenROAD's extractor reads a long
+# straight run as one resistor with its coupling at the far end, as sign-off does, and so reads the top's
+# long channel wires slower than the layout tool's own (-7.8 ps against +5.5 ps on one path).
+proc extract_in_openroad {spef cuts} {
+    global platform tech_lef cell_lefs macro_lefs
+    set def [file rootname $spef].extract.def
+    write_def $def
+    set script [open [file rootname $spef].extract.tcl w]
+    puts $script "read_lef $tech_lef"
+    foreach file [concat $cell_lefs $macro_lefs] {
+        puts $script "read_lef $file"
+    }
+    puts $script "read_def $def"
+    puts $script "foreach {cut ohms} {$cuts} { \[\[ord::get_db_tech\] findLayer \$cut\] setResistance \$ohms }"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+    puts $script "write_spef $spef"
+    close $script
+    exec openroad -no_splash -no_init -threads 4 -exit [file rootname $spef].extract.tcl > [file rootname $spef].extract.log 2>@1
+    file delete $def
 }
 
 # Markers in a router report.

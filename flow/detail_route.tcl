@@ -26,4 +26,32 @@ if {[marker_count $build/10_droute.drc.rpt] > 0} {
     drt::check_drc -output_file $build/10_droute.drc.rpt
 }
 
+# A few markers left at one spot are mended by routing their nets again from scratch. With hundreds
+# left, as on nnp_desc, the cause is congestion, and the router is not called again.
+set block [ord::get_db_block]
+set markers [marker_count $build/10_droute.drc.rpt]
+if {$markers > 0 && $markers <= 20} {
+    set source [open $build/10_droute.drc.rpt]
+    set names [lsort -unique [regexp -all -inline -line {net:\S+} [read $source]]]
+    close $source
+    set nets {}
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    puts "markers: $markers, nets routed again: [llength $nets]"
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build/10_droute.congestion.rpt
+    detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -output_drc $build/10_droute.drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 save_stage 10_droute

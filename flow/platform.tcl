@@ -61,6 +61,11 @@ set hold_margin 12
 # Slew is repaired to within 25% of the 150 ps limit, which leaves few nets above the B0 limit of 110 ps.
 set slew_margin 25
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold buffers beyond the margin on the routed wires are taken out where a level's share of them is
+# high (see the level's settings).
+set trim_surplus_hold 0
+# Routed wires are extracted by the layout tool unless a level asks for OpenROAD's extraction.
+set open_extraction 0
 
 # ROUTING
 # M2 carries the cells' own pins and the rails' vias, so it gets less of its capacity.
@@ -80,3 +85,4 @@ foreach vt {L SL} {
 
 # B0 ECO
 set b0_repair_transition 110           ;# aim for data nets, at most the B0 limit
+set b0_upper_layers ""                  ;# layers for nets that miss behind a driver at its largest size

@@ -30,21 +30,27 @@ proc repair_round {round} {
     route_changes $round $before {}
 }
 
+# The larger of the rise and fall delays, since the path's worst edge can change once a buffer is gone.
+proc buffer_delay_ff {name} {
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set delay 0.0
+    foreach edge {-rise_through -fall_through} {
+        set path [find_timing_paths -path_delay min -corner FF $edge $output]
+        if {$path eq ""} continue
+        set arrivals [dict create]
+        foreach point [get_property $path points] {
+            dict set arrivals [get_property [get_property $point pin] direction] [get_property $point arrival]
+            if {[get_full_name [get_property $point pin]] eq [get_full_name $output]} break
+        }
+        set delay [expr {max($delay, [dict get $arrivals output] - [dict get $arrivals input])}]
+    }
+    return $delay
+}
+
 # Hold repair can leave more delay on a path than hold needs once the wires are final, and at a port
 # with its budget spent that delay costs setup. On each path that misses the setup margin, one hold
 # buffer is removed where the hold slack through it stays above the hold margin with its delay at FF
 # taken off. A path without such a buffer is left to the report.
-proc buffer_delay_ff {name} {
-    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    set path [find_timing_paths -path_delay min -corner FF -through $output]
-    set arrivals [dict create]
-    foreach point [get_property $path points] {
-        dict set arrivals [get_property [get_property $point pin] direction] [get_property $point arrival]
-        if {[get_full_name [get_property $point pin]] eq [get_full_name $output]} break
-    }
-    return [expr {[dict get $arrivals output] - [dict get $arrivals input]}]
-}
-
 proc trim_hold_buffers {round} {
     global block hold_margin routed_setup_margin
 
@@ -88,6 +94,130 @@ proc trim_hold_buffers {round} {
     # Of the two nets at a removed buffer, the one that is left is routed again.
     set kept {}
     foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend kept $net
+        }
+    }
+    route_changes $round $before $kept
+    return [dict size $chosen]
+}
+
+# Each stage's hold repair buffers to the margin on that stage's wires and clock, and none takes back
+# what an earlier stage added, so once the wires are final many paths hold far more delay than hold
+# needs. A hold buffer whose fanout ends at one endpoint is removed where the endpoint's hold slack
+# at FF, less the delay of every buffer removed in front of it, stays above the hold margin.
+proc trim_surplus_hold {round} {
+    global block hold_margin
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    set buffers [dict create]
+    set endpoints [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^hold[0-9]+$} $name]} continue
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set ends [get_fanout -from $output -endpoints_only]
+        if {[llength $ends] != 1} continue
+        set end [get_full_name [lindex $ends 0]]
+        dict lappend buffers $end $name
+        dict set endpoints $end [lindex $ends 0]
+    }
+
+    set chosen {}
+    set nets {}
+    dict for {end names} $buffers {
+        set budget [expr {[get_property [dict get $endpoints $end] slack_min] - $hold_margin}]
+        set delays {}
+        foreach name $names {
+            lappend delays [list $name [buffer_delay_ff $name]]
+        }
+        foreach entry [lsort -real -decreasing -index 1 $delays] {
+            lassign $entry name delay
+            if {$delay > $budget} continue
+            set budget [expr {$budget - $delay}]
+            lappend chosen $name
+            foreach buffer_pin [get_pins -of_objects [get_cells $name]] {
+                lappend nets [get_full_name [get_nets -of_objects $buffer_pin]]
+            }
+        }
+    }
+    puts "round $round: hold buffers beyond the hold margin removed: [llength $chosen] of [llength [concat {*}[dict values $buffers]]] on single endpoints"
+    if {[llength $chosen] == 0} {
+        return 0
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    remove_buffers {*}$chosen
+    detailed_placement
+    set kept {}
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend kept $net
+        }
+    }
+    route_changes $round $before $kept
+    return [llength $chosen]
+}
+
+# Slew and setup repairs on earlier wires can leave buffers in series on nets that routed short, and
+# the repair on routed wires only resizes. On each path that misses the setup margin, a buffer that is
+# the only load of another buffer, and no stronger than it, is taken out.
+proc trim_chained_buffers {round} {
+    global block routed_setup_margin
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    set chosen [dict create]
+    set nets {}
+    foreach end [find_timing_paths -path_delay max -corner SS -slack_max $routed_setup_margin \
+            -group_path_count 10000 -endpoint_path_count 1] {
+        set previous ""
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                set previous ""
+                continue
+            }
+            set master [get_property $cell ref_name]
+            if {![regexp {^BUFx(\d+)} $master -> strength] || [get_property $cell is_macro]} {
+                set previous ""
+                continue
+            }
+            set name [get_full_name $cell]
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set net [get_nets -of_objects $input]
+            if {$previous ne "" && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1
+                    && $strength <= [lindex $previous 1] && ![dict exists $chosen [lindex $previous 0]]} {
+                dict set chosen $name 1
+                foreach buffer_pin [get_pins -of_objects $cell] {
+                    lappend nets [get_full_name [get_nets -of_objects $buffer_pin]]
+                }
+                set previous ""
+                continue
+            }
+            set previous [list $name $strength]
+        }
+    }
+    puts "round $round: buffers in series removed on paths within the setup margin: [dict size $chosen]"
+    if {[dict size $chosen] == 0} {
+        return 0
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    remove_buffers {*}[dict keys $chosen]
+    detailed_placement
+    set kept {}
+    foreach name [lsort -unique $nets] {
         set net [$block findNet $name]
         if {$net ne "NULL"} {
             lappend kept $net
@@ -168,9 +298,18 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[report_round $round]} break
 }
 
+if {$trim_surplus_hold} {
+    trim_surplus_hold 3
+    report_round 3
+}
+
 # Rounds of hold buffer trimming follow while setup is still within its margin.
-for {set round 3} {$round <= 4} {incr round} {
+for {set round 4} {$round <= 5} {incr round} {
     if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_hold_buffers $round]} break
+    report_round $round
+}
+for {set round 6} {$round <= 7} {incr round} {
+    if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_chained_buffers $round]} break
     report_round $round
 }
 report_worst_slack -max

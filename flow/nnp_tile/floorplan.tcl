@@ -43,6 +43,20 @@ foreach lane $lanes x [list $west $west $east $east] y [list $strip $upper $stri
     place_macro -macro_name $lane -location [list $x $y] -orientation $orient
 }
 
+# place_macro keeps a mirrored block's origin on its grid, which can leave an east lane a fraction of a
+# step further out than asked. Such a lane goes one step nearer, so that its channel stays within limit.
+set desc_east [[[$block findInst [get_full_name $partition]] getBBox] xMax]
+set nearer [expr {$east - $grid}]
+foreach lane [lrange $lanes 2 3] y [list $strip $upper] orient {MY R180} {
+    set inst [$block findInst $lane]
+    set gap [expr {([[$inst getBBox] xMin] - $desc_east) / double($dbu)}]
+    if {$gap > $channel + 1e-6} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $lane -location [list $nearer $y] -orientation $orient
+        set east $nearer
+    }
+}
+
 # CHANNEL BLOCKAGES
 # The channels between the two lanes of a side carry the atom and force streams straight across on M4
 # and M6. No cell stands there, so no buffer takes tracks from them, except in a column at the middle

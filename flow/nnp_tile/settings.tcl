@@ -39,8 +39,20 @@ set clock_min_layer M6
 set held_clock_cells {u_axi_clock_gate.u_icg}
 set place_density 0.60
 
+# ROUTED REPAIR
+# The port inputs need about 60 ps of hold delay each at FF (the 10% derate spread on 430 ps of clock
+# latency, with no common path to credit), and the stages' repairs add it up to twice over.
+set trim_surplus_hold 1
+# The repairs on routed wires read OpenROAD's extraction, which sign-off uses, because the top's long
+# channel wires read slower there.
+set open_extraction 1
+
 # B0 ECO
-# Sign-off reads the top's long channel wires up to a third slower than the ECO does (110.7 ps for
-# 83.1 ps), so the ECO aims below the 110 ps limit. At 80 ps it changed 3.35% of the instances and lost
-# setup.
-set b0_repair_transition 85
+# The ECO reads OpenROAD's extraction, as sign-off does, so it repairs to just under B0's 110 ps limit.
+# Aiming at 85 ps, as it had to while it read the layout tool's extraction, it changed 2.83% of the
+# instances and lost 50 ps of setup.
+set b0_repair_transition 105
+# A channel net that still misses behind a driver at its largest size runs where the channels have no
+# rows for a buffer, between the repeater column and the junctions. It is routed again on M6 and M7,
+# where M6 has about 60% of M4's resistance.
+set b0_upper_layers M6-M7
