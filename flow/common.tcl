@@ -119,6 +119,16 @@ proc marker_count {report} {
 
 proc save_stage {stage} {
     global build
+    # A buffer inserted at a port's old driver can keep the port's name for an inner net. In a netlist
+    # written from the database that net would then be the port, with a second driver.
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$bterm getNet] eq $net} continue
+        $net rename "[string map {[ _ ] _} $name]inner"
+        puts "net $name renamed [$net getName], since it does not carry the port"
+    }
     write_db $build/$stage.odb
     write_def $build/$stage.def
 }
