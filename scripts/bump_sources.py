@@ -1,8 +1,9 @@
 """Write the tile's supply feed points, one group for each bump site, into its sign-off configuration.
 
-The chip feeds the tile through bumps on its M9 straps. Each rail has a bump on every other one of its
-straps, every BUMP_PITCH um up the strap from the strap's end, so that VDD and VSS bumps alternate
-along each row. A bump is a pad of PAD um over the strap, which is fed at three points along it.
+The chip feeds the tile through bumps on its M9 straps. Each rail has a column of bumps every
+BUMP_PITCH um across the tile, on its strap nearest the column, and a bump every BUMP_PITCH um up the
+strap from the strap's end, so that VDD and VSS bumps alternate along each row. A bump is a pad of PAD
+um over the strap, which is fed at three points along it.
 """
 import argparse
 import re
@@ -44,6 +45,20 @@ def straps(def_path):
     return {rail: sorted(xs) for rail, xs in found.items()}, low, high
 
 
+def bump_columns(xs, offset):
+    """The strap of the rail nearest each bump column, BUMP_PITCH apart from the first VDD strap."""
+    first = xs["VDD"][0] + offset * BUMP_PITCH / 2
+    columns = []
+    column = first
+    while column <= max(xs["VDD"][-1], xs["VSS"][-1]) + BUMP_PITCH / 4:
+        rail = xs[("VDD", "VSS")[offset]]
+        x = min(rail, key=lambda strap: (abs(strap - column), -strap))
+        if abs(x - column) <= BUMP_PITCH / 4 and x not in columns:
+            columns.append(x)
+        column += BUMP_PITCH
+    return columns
+
+
 def feed_points(def_path):
     xs, low, high = straps(def_path)
     points = {}
@@ -51,7 +66,7 @@ def feed_points(def_path):
         points[rail] = []
         y = low[rail] + PAD / 2
         while y + PAD / 2 <= high[rail]:
-            for x in xs[rail][offset % 2::2]:
+            for x in bump_columns(xs, offset):
                 for along in (-PAD / 3, 0.0, PAD / 3):
                     points[rail].append(("M9", round(x, 3), round(y + along, 3)))
             y += BUMP_PITCH
