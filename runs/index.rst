@@ -317,3 +317,23 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 3,482
      - 3,901 of 300,995 instances changed; sign-off -344.7
+   * - :doc:`top-hold-trim`
+     - f01637f
+     - ``nnp_tile``
+     - A0 routed repair, slack and electrical
+     - -7.6 (sign-off, first layout), then +10.9 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 
+     - 3, then 0
+     - hold cells 6.81% of cell area
+   * - :doc:`top-hold-trim`
+     - f01637f
+     - ``nnp_tile``
+     - B0 ECO, frozen, slack and electrical
+     - +10.9 (sign-off)
+     - 0
+     - +6.5 (sign-off, B0)
+     - 
+     - 0
+     - 0.26% of instances changed, hold cells 6.81%

@@ -27,3 +27,20 @@ nnp_lane_b0,setup_slack_ns,0.035035
 nnp_lane_b0,synth_cells,40291
 nnp_lane_b0,timed_endpoints,41814
 nnp_lane_b0,wire_length_um,386526
+nnp_tile_b0,atom_cycles_at_16_columns,200
+nnp_tile_b0,bench_cycles_per_atom,200
+nnp_tile_b0,bench_lane_columns,16
+nnp_tile_b0,cell_area_um2,3388.38
+nnp_tile_b0,core_area_um2,238162
+nnp_tile_b0,die_area_um2,238162
+nnp_tile_b0,excepted_endpoints,18
+nnp_tile_b0,exceptions,8
+nnp_tile_b0,hold_slack_ns,0.006454
+nnp_tile_b0,max_delays_ns,0.3
+nnp_tile_b0,multicycles,3
+nnp_tile_b0,period_ns,0.678
+nnp_tile_b0,power_mw,23.3169
+nnp_tile_b0,setup_slack_ns,0.010898
+nnp_tile_b0,synth_cells,8994
+nnp_tile_b0,timed_endpoints,27670
+nnp_tile_b0,wire_length_um,714663

@@ -233,3 +233,55 @@ hold repair left them. A delay cell or a buffer in front of each endpoint's
 pin alone, in three tries within the routed repair, left hold at -3.4 to -4.7
 ps in the flow. That layout was not kept, and both misses stand in
 ``signoff/pending``.
+
+Whole run on the layout of f01637f
+----------------------------------
+
+With the hold trim and the extraction of "Top hold cells, routed extraction and
+the east channels", ``signoff run signoff/nnp_tile.toml -j 12`` ran to its end
+for the first time, in 37 minutes. 24 checks passed (slack, electrical,
+clocks, sdc, constrained, exceptions, mutants and coverage among them). These
+did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - report line
+     - cause
+   * - structure
+     - ``1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[7]``
+     - A buffer left an inner net named ``scan_out[7]`` beside the port's own
+       net. Each stage now renames such a net before it is saved (f5f6e33).
+   * - ir
+     - ``drop/VDD: 9.8737 % (at most 1.8), 69.1 mV at u_lane1``, ``drop/VSS: 8.8226 %``
+     - See below.
+   * - drc
+     - ``rule/M4.S.2: 100``, ``rule/M5.S.2: 14``, ``rule/V4.S.1-2-3: 5``, ``rule/V5.S.1-2-3: 4``
+     - 96 of the M4 markers lie inside the lanes' cells, in columns at lane
+       x 58.7 um, 2.3 um apart (top x 78.7 and 567 um). The lane's own run
+       judged 65 of its 324 windows and saw none of them. The other 27 lie in
+       ``nnp_desc``'s cell where its route left markers.
+   * - lvs (open)
+     - ``37 shorts: _07687_ to _07732_ to _08748_ ...``
+     - ``nnp_desc``'s GDS, as before.
+   * - record
+     - ``runs/signoff.csv has no row for nnp_tile``
+     - The run was made without ``--record``.
+
+IR drop with the partitions' power
+----------------------------------
+
+The earlier top runs read 1.40 to 1.65% of drop. Their IR analysis drew 24 mW,
+the top's own cells alone, because sign-off takes a hardened block's power from
+that block's own report and none was in the build then. With the lane's and
+``nnp_desc``'s reports in place the top draws 785 mW (135 mW in each lane, 221
+mW in ``nnp_desc``), all of it through the top's M8 and M9 mesh and its M7
+straps into the partitions' M6 straps, and the drop is 9.87% on VDD and 8.82%
+on VSS. Of the lane's 135 mW, 107 mW are its SRAMs: the Liberty power plus the
+4 mW that the limits add to each.
+
+A mesh three times as dense on M8 and M9 (straps every 7.2 um, with the bump
+columns where they were) read 6.79% and 6.44%, so most of the drop lies below
+M8. That layout also missed hold in the flow (-4.0 ps on ``force_ready``'s
+window), and it was not kept. The top's IR stays open.
