@@ -72,3 +72,13 @@ now sorts the paths by slack, and that bad reading is what showed the fault.
 
 The miss stands in ``signoff/pending`` under ``nnp_tile/flat_timing``. It
 closes only with ``nnp_desc``.
+
+Run on the top of f01637f
+-------------------------
+
+On the recorded sign-off outputs of the top's layout of f01637f (see "First
+sign-off runs of the top"), setup between registers is again -181.7 ps, with
+2,384 endpoints failing: 2,375 in ``nnp_desc``, 4 in the lanes and 5 in the
+top, worst -23.6 ps at ``u_force_out.in_data[65]`` from ``nnp_desc``'s force
+outputs. Hold between registers is +1.6 ps, and the B0 step counts 8 hold
+endpoints under 10 ps at FF.

@@ -27,6 +27,23 @@ nnp_lane_b0,setup_slack_ns,0.035035
 nnp_lane_b0,synth_cells,40291
 nnp_lane_b0,timed_endpoints,41814
 nnp_lane_b0,wire_length_um,386526
+nnp_tile,atom_cycles_at_16_columns,200
+nnp_tile,bench_cycles_per_atom,200
+nnp_tile,bench_lane_columns,16
+nnp_tile,cell_area_um2,3386.26
+nnp_tile,core_area_um2,238162
+nnp_tile,die_area_um2,238162
+nnp_tile,excepted_endpoints,18
+nnp_tile,exceptions,8
+nnp_tile,hold_slack_ns,0.011399
+nnp_tile,max_delays_ns,0.3
+nnp_tile,multicycles,3
+nnp_tile,period_ns,0.678
+nnp_tile,power_mw,784.626
+nnp_tile,setup_slack_ns,0.010856
+nnp_tile,synth_cells,8994
+nnp_tile,timed_endpoints,27670
+nnp_tile,wire_length_um,714601
 nnp_tile_b0,atom_cycles_at_16_columns,200
 nnp_tile_b0,bench_cycles_per_atom,200
 nnp_tile_b0,bench_lane_columns,16

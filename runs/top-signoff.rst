@@ -285,3 +285,29 @@ A mesh three times as dense on M8 and M9 (straps every 7.2 um, with the bump
 columns where they were) read 6.79% and 6.44%, so most of the drop lies below
 M8. That layout also missed hold in the flow (-4.0 ps on ``force_ready``'s
 window), and it was not kept. The top's IR stays open.
+
+Recorded runs
+-------------
+
+With the net renamed (f5f6e33), ``signoff run signoff/nnp_tile.toml -j 12
+--record`` on the same layout gave SIGNOFF OPEN in 35 minutes: 25 checks pass,
+structure among them, and ir, drc, lvs and levels stay open under their pending
+rows. ``signoff run signoff/nnp_tile_b0.toml -j 12 --record`` on its ECO gave
+SIGNOFF FAIL: 27 checks pass, frozen, slack (+10.9 ps, hold +6.5 ps) and
+electrical among them; drc fails with the A0 run's 96 lane markers and more in
+``nnp_desc``'s B0 cell (listed as ``nnp_tile_b0:drc``), and lvs and levels stay
+open. Its ir check passes at 1.56% only because no B0 report of either
+partition is in the build, so sign-off counts their power as 0 W, as its note
+says.
+
+``make targets-check LEVEL=nnp_tile`` passes at A0 and with ``STEPPING=B0``::
+
+   nnp_tile  slvt          5950 of 24694 cells, 24.1% (at most 28%)  pass
+   nnp_tile  hold_buffers  230.66 of 3388.38 um2 of cells, 6.81% at B0 (at most 7% from B0)  pass
+   nnp_tile  channels      u_desc to u_lane2 11.970 um (at most 12 um)  pass
+   nnp_tile  b0_step       0 hold endpoints and 12 nets, 12 of 24699 instances, 0.05% (at most 3% or 741)  pass
+
+Flat timing on these outputs (``make flat-timing LEVEL=nnp_tile``) still reads
+-181.7 ps between registers, now with 5 top endpoints at ``nnp_desc``'s force
+outputs (worst -23.6 ps at ``u_force_out.in_data[65]``): the flat netlist times
+``nnp_desc``'s routed output paths, which its estimated views read faster.
