@@ -373,9 +373,12 @@ supply pins. The SRAMs' M4 rails are joined to the M5 straps that cross them.
 
 The top adds M5 and M6 straps in its strips and channels, M7 straps of 0.544 um
 at a 10.8 um pitch over the whole tile, which join the partitions' M6 pins, and
-a mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch. Vias between M6 and M7
-use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the
-grid generator's default cuts stand closer than the rules allow.
+a mesh of 2.0 um straps on M8 and M9, VDD and VSS 1.6 um apart, at a 21.6 um
+pitch. Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 0.114 um, because the grid generator's default cuts stand closer than the
+rules allow. This mesh was sized for the top's own cells. With the partitions'
+785 mW drawn through it the drop is 9.87%, against the top's 1.8% share, and the
+grid is to be reworked below M8, where most of that drop lies.
 
 Scan
 ----
