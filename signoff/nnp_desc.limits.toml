@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 150000
+cells = 470000
 
 [timing]
 max_slew_ns = 0.150
@@ -23,6 +23,8 @@ top_layer = "M6"
 [limits]
 ir_drop_pct = 0.7
 
-[power]
-macro_mw.fakeram7_64x256 = 2.5
-macro_mw.fakeram7_128x64 = 1.5
+# Outline at the starting utilization of 60%, from the netlist at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 81200
+max = 85400

@@ -23,6 +23,8 @@ top_layer = "M6"
 [limits]
 ir_drop_pct = 0.7
 
-[power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeregfile_64x64 = 1.5
+# Outline at the starting utilization of 62%, from the netlist at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 29500
+max = 31000

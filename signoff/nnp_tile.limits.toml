@@ -62,3 +62,14 @@ ir_drop_pct = 1.8
 figure = "atom_cycles_at_16_columns"
 value = "bench_cycles_per_atom * min(bench_lane_columns, 16) / 16"
 max = 200
+
+# Tile outline: about 1.4:1, wider east-west, from the partitions' outlines
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.35
+max = 1.45
+
+[[goal]]
+figure = "die_area_um2"
+max = 246000
