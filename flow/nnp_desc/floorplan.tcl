@@ -36,55 +36,79 @@ set die_height [expr {2 * $lane_height + $channel}]
 set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 
-# SRAM COLUMNS
-# Port nets can cross an SRAM on M6 only, so each column is a bottom stack and a top stack flush with
-# the core's edges, and the height left over opens the edge where the pins need it. The west opening
-# takes the atom and force band and the first pins of lane 0, with the neighbor records just above it.
-# The per-pair SRAM stands in the middle of the east column, where no lane has pins, and splits the
-# east opening in two, one beside the first pins of each east lane.
-set bottom(west) [lrange $derivatives 0 2]
-set middle(west) {}
-set top(west) [concat $records [lrange $derivatives 3 5]]
-set bottom(east) [lrange $derivatives 6 8]
-set middle(east) $pair
-set top(east) [lrange $derivatives 9 11]
-set step [expr {2 * $macro_halo}]
+# SRAM ARRANGEMENT
+# Both port edges face the lanes over their whole pin spans, so no SRAM stands near them. In rows, the
+# derivative SRAMs form three rows of two mirrored pairs, each pair facing one pin channel: two rows
+# along the north edge and one along the south, centred so that logic stands between every row end and
+# the port edges. The per-pair SRAM and the neighbor records stand west of the middle, their pins facing
+# the atom writer and the pair stage. In a spine, the SRAMs form two columns back to back down the
+# middle of the die, every pin edge facing the logic of its own side.
 set grid 0.048
+set step [expr {2 * $macro_halo}]
+set plan {}
 proc size_of {name} {
     global records records_height records_width wide_height wide_width
     expr {$name in $records ? [list $records_width $records_height] : [list $wide_width $wide_height]}
 }
 
-# Heights are core coordinates, snapped so that the die coordinate lies on the M4 grid.
-set plan {}
-foreach side {west east} {
-    set y 0.0
-    foreach name $bottom($side) {
-        lassign [size_of $name] width height
-        set y [expr {ceil(($core_margin + $y) / $grid - 1e-6) * $grid - $core_margin}]
-        lappend plan [list $name $side $y $height $width]
-        set y [expr {$y + $height + $step}]
+switch $sram_arrangement {
+    rows {
+        set row_length [expr {4 * $wide_width + 2 * $pin_channel + $macro_gap}]
+        set row_heights [list 0.0 [expr {$core_height - $wide_height}] [expr {$core_height - 2 * $wide_height - $step}]]
+        set offsets [list 0.0 [expr {$wide_width + $pin_channel}] [expr {2 * $wide_width + $pin_channel + $macro_gap}] \
+            [expr {3 * $wide_width + 2 * $pin_channel + $macro_gap}]]
+        foreach y $row_heights row {0 1 2} {
+            foreach offset $offsets orient {MY R0 MY R0} column {0 1 2 3} {
+                set name [lindex $derivatives [expr {4 * $row + $column}]]
+                lappend plan [list $name row $offset $y $orient $wide_width $wide_height]
+            }
+        }
+        set middle [expr {$core_height / 2}]
+        set records_y [expr {$middle + $channel / 2 + $step}]
+        set pair_y [expr {$middle - $channel / 2 - $step - $wide_height}]
+        lappend plan [list $records west 0.0 $records_y R0 $records_width $records_height]
+        lappend plan [list $pair west 0.0 $pair_y R0 $wide_width $wide_height]
     }
-    set y $core_height
-    foreach name [lreverse $top($side)] {
-        lassign [size_of $name] width height
-        set y [expr {floor(($core_margin + $y - $height) / $grid + 1e-6) * $grid - $core_margin}]
-        lappend plan [list $name $side $y $height $width]
-        set y [expr {$y - $step}]
+    spine {
+        set west_stack [concat [lrange $derivatives 0 2] [list $pair] [lrange $derivatives 3 5]]
+        set east_stack [concat [lrange $derivatives 6 8] [list $records] [lrange $derivatives 9 11]]
+        foreach stack [list $west_stack $east_stack] side {west east} orient {R0 MY} {
+            set total [expr {-$step}]
+            foreach name $stack {
+                set total [expr {$total + [lindex [size_of $name] 1] + $step}]
+            }
+            set y [expr {($core_height - $total) / 2}]
+            foreach name $stack {
+                lassign [size_of $name] width height
+                set offset [expr {$side eq "west" ? -$width - $macro_gap / 2 : $macro_gap / 2}]
+                lappend plan [list $name spine $offset $y $orient $width $height]
+                set y [expr {$y + $height + $step}]
+            }
+        }
     }
-    foreach name $middle($side) {
-        lassign [size_of $name] width height
-        set y [expr {round(($core_margin + ($core_height - $height) / 2) / $grid) * $grid - $core_margin}]
-        lappend plan [list $name $side $y $height $width]
+    default {
+        error "unknown SRAM arrangement $sram_arrangement"
     }
+}
+
+# Position of a plan entry in core coordinates, for a core of the given width.
+proc place_of {entry core_width} {
+    global row_length wide_width
+    lassign $entry name anchor offset y orient width height
+    switch $anchor {
+        row { set x [expr {($core_width - $row_length) / 2 + $offset}] }
+        west { set x [expr {($core_width - $row_length) / 2}] }
+        spine { set x [expr {$core_width / 2 + $offset}] }
+    }
+    list $x $y
 }
 
 # WIDTH FROM UTILIZATION
 proc keepouts {plan core_width} {
     global macro_halo
     lmap entry $plan {
-        lassign $entry name side y height width
-        set x [expr {$side eq "west" ? 0.0 : $core_width - $width}]
+        lassign [place_of $entry $core_width] x y
+        lassign $entry name anchor offset - orient width height
         list [expr {$x - $macro_halo}] [expr {$y - $macro_halo}] [expr {$x + $width + $macro_halo}] [expr {$y + $height + $macro_halo}]
     }
 }
@@ -98,28 +122,30 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 
 # SRAM pins lie on M4 tracks when the macro's y is a multiple of the track pitch.
+set pin_edges {}
 foreach entry $plan {
-    lassign $entry name side y height width
-    set x [expr {$core_margin + ($side eq "west" ? 0.0 : $core_width - $width)}]
+    lassign $entry name anchor offset y orient width height
+    lassign [place_of $entry $core_width] x y
+    set x [expr {$core_margin + round($x / $site_width) * $site_width}]
     set y [expr {round(($core_margin + $y) / $grid) * $grid}]
-    set orient [expr {$side eq "west" ? "MY" : "R0"}]
+    if {$y + $height > $core_margin + $core_height} {
+        set y [expr {$y - $grid}]
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    lappend pin_edges [list [expr {$orient eq "R0" ? $x : $x + $width}] $y [expr {$y + $height}] $orient]
 }
 
-# ROOM FOR WIRES WHERE PORT NETS ENTER
-# Crossing nets come down from M6 among each SRAM's own pins, and 390 atom and force pins stand on
-# every M4 and M6 track of the band. Global placement keeps these areas at half density, and detailed
-# placement, which takes a partial blockage as a full one, leaves them empty.
-foreach entry $plan {
-    lassign $entry name side y height width
-    set low [expr {$core_margin + $y}]
-    set high [expr {$low + $height}]
-    if {$side eq "west"} {
-        set x0 [expr {$core_margin + $width + $macro_halo}]
-        set x1 [expr {$x0 + $pin_edge_room}]
-    } else {
-        set x1 [expr {$core_margin + $core_width - $width - $macro_halo}]
+# ROOM FOR WIRES AT SRAM PINS
+# A strip in front of each SRAM's pin edge is kept at half density by global placement, and detailed
+# placement, which takes a partial blockage as a full one, leaves it empty for the pin wires.
+foreach edge $pin_edges {
+    lassign $edge x low high orient
+    if {$orient eq "R0"} {
+        set x1 [expr {$x - $macro_halo}]
         set x0 [expr {$x1 - $pin_edge_room}]
+    } else {
+        set x0 [expr {$x + $macro_halo}]
+        set x1 [expr {$x0 + $pin_edge_room}]
     }
     create_blockage -region [list $x0 $low $x1 $high] -max_density 50
 }

@@ -7,6 +7,9 @@ set utilization 0.60
 set core_margin 1.08
 set macro_halo 1.0
 set channel 12.0                       ;# between partitions in the tile
+set sram_arrangement rows              ;# rows or spine
+set pin_channel 10.0                   ;# between two SRAMs whose pins face each other
+set macro_gap 2.0                      ;# between two SRAMs back to back
 set pin_edge_room 3.0                  ;# blocked strip in front of each SRAM's pins
 set band_room 3.0                      ;# blocked margin above and below the atom and force band
 set band_depth 10.0                    ;# reach of that area from the west edge
@@ -14,10 +17,6 @@ set band_depth 10.0                    ;# reach of that area from the west edge
 # ROUTING
 set min_layer M2
 set max_layer M6
-set route_region_script flow/nnp_desc/route_regions.tcl
-set climb_width 10.0                   ;# M5 cut beside each opening, from the die edge
-set climb_height 20.0
-set climb_adjustment 0.8
 
 # SCAN
 set scan_chains 8

@@ -12,9 +12,15 @@ set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
 
 # HEIGHT
-# Two weight SRAMs stand one above the other, flush with the core's edges, a halo pair apart.
-set rows [expr {int(ceil((2 * $sram_height + 2 * $macro_halo) / $row_height))}]
+# The lane's height comes from the tile's aspect ratio. Two weight SRAMs stand one above the other,
+# a halo pair apart, in the middle of that height, and the rows left over lie above and below them.
+set rows [expr {int(floor(($lane_height - 2 * $core_margin) / $row_height + 1e-6))}]
 set core_height [expr {$rows * $row_height}]
+set stack_height [expr {2 * $sram_height + 2 * $macro_halo}]
+if {$stack_height + 2 * $macro_halo > $core_height} {
+    error "two weight SRAMs need [expr {$stack_height + 2 * $macro_halo}] um, the core is $core_height um tall"
+}
+set stack_low [expr {($core_height - $stack_height) / 2}]
 
 # SRAM COLUMNS
 # Six columns on the west side, far from the pin edge. Columns 2k (MY) and 2k+1 (R0) face each other
@@ -24,9 +30,9 @@ set x 0.0
 for {set column 0} {$column < 6} {incr column} {
     set bank [expr {2 * ($column / 2) + $column % 2}]
     set orient [expr {$column % 2 ? "R0" : "MY"}]
-    lappend plan [list [lindex $weights [expr {2 * $bank}]] $x 0.0 $orient $sram_width $sram_height]
-    lappend plan [list [lindex $weights [expr {2 * $bank + 1}]] $x [expr {$core_height - $sram_height}] $orient \
-        $sram_width $sram_height]
+    lappend plan [list [lindex $weights [expr {2 * $bank}]] $x $stack_low $orient $sram_width $sram_height]
+    lappend plan [list [lindex $weights [expr {2 * $bank + 1}]] $x [expr {$stack_low + $stack_height - $sram_height}] \
+        $orient $sram_width $sram_height]
     set x [expr {$x + $sram_width + ($column % 2 ? $macro_gap : $pin_channel)}]
 }
 set sram_block_end [expr {$x - $macro_gap}]
@@ -50,15 +56,16 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# SRAM pins lie on M4 tracks when the macro's y is a multiple of the track pitch, counted inward.
+# SRAM pins lie on M4 tracks when the macro's y is a multiple of the track pitch. Each SRAM of a stack
+# is snapped away from the stack's middle, so that the pair stays a halo pair apart.
 foreach entry $plan {
     lassign $entry name x y orient width height
     set x [expr {$core_margin + $x}]
     set y [expr {$core_margin + $y}]
     if {$y + $height > $core_margin + $core_height / 2} {
-        set y [expr {floor($y / 0.048 + 1e-9) * 0.048}]
-    } else {
         set y [expr {ceil($y / 0.048 - 1e-9) * 0.048}]
+    } else {
+        set y [expr {floor($y / 0.048 + 1e-9) * 0.048}]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }

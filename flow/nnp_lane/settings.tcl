@@ -4,6 +4,7 @@ set macro_libs [list $libdir/fakeram_256x128.lib $libdir/fakeregfile_64x64.lib]
 
 # FLOORPLAN
 set utilization 0.62
+set lane_height 188.0                  ;# die height, set by the tile's aspect ratio
 set core_margin 1.08
 set macro_halo 1.0
 set pin_channel 7.0                    ;# between two SRAM columns whose pins face each other
