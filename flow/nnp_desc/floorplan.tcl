@@ -42,7 +42,8 @@ set core_height [expr {$rows * $row_height}]
 # along the north edge and one along the south, centred so that logic stands between every row end and
 # the port edges. The per-pair SRAM and the neighbor records stand west of the middle, their pins facing
 # the atom writer and the pair stage. In a spine, the SRAMs form two columns back to back down the
-# middle of the die, every pin edge facing the logic of its own side.
+# middle of the die, every pin edge facing the logic of its own side, with the per-pair SRAM and the
+# neighbor records in the west column beside the atom band.
 set grid 0.048
 set step [expr {2 * $macro_halo}]
 set plan {}
@@ -70,8 +71,8 @@ switch $sram_arrangement {
         lappend plan [list $pair west 0.0 $pair_y R0 $wide_width $wide_height]
     }
     spine {
-        set west_stack [concat [lrange $derivatives 0 2] [list $pair] [lrange $derivatives 3 5]]
-        set east_stack [concat [lrange $derivatives 6 8] [list $records] [lrange $derivatives 9 11]]
+        set west_stack [concat [lrange $derivatives 0 2] [list $pair $records] [lrange $derivatives 3 5]]
+        set east_stack [lrange $derivatives 6 11]
         foreach stack [list $west_stack $east_stack] side {west east} orient {R0 MY} {
             set total [expr {-$step}]
             foreach name $stack {
