@@ -1,6 +1,10 @@
 include = "signoff/nnp_desc.limits.toml"
 design = "designs/nnp_desc.json"
 
+# At 233,000 cells the constraint audits (sdc, exceptions, constrained, clocks) ran past the
+# command's 60-minute time-out, so every time-out is raised fourfold.
+patience = 4
+
 [files]
 synth = "build/nnp_desc/synth.v"
 def = "build/nnp_desc/11_repair.def"

@@ -138,21 +138,25 @@ foreach entry $plan {
 
 # ROOM FOR WIRES AT SRAM PINS
 # A strip in front of each SRAM's pin edge is kept at half density by global placement, and detailed
-# placement, which takes a partial blockage as a full one, leaves it empty for the pin wires.
+# placement, which takes a partial blockage as a full one, leaves it empty for the pin wires. Each strip
+# starts beyond the tap cell that ends the rows at the halo, since a fixed cell under it stops detailed
+# placement.
+set tap_room 0.5
 foreach edge $pin_edges {
     lassign $edge x low high orient
     if {$orient eq "R0"} {
-        set x1 [expr {$x - $macro_halo}]
+        set x1 [expr {$x - $macro_halo - $tap_room}]
         set x0 [expr {$x1 - $pin_edge_room}]
     } else {
-        set x0 [expr {$x + $macro_halo}]
+        set x0 [expr {$x + $macro_halo + $tap_room}]
         set x1 [expr {$x0 + $pin_edge_room}]
     }
     create_blockage -region [list $x0 $low $x1 $high] -max_density 50
 }
 set band_low [expr {$die_height / 2 - $channel / 2 - $band_room}]
 set band_high [expr {$die_height / 2 + $channel / 2 + $band_room}]
-create_blockage -region [list $core_margin $band_low [expr {$core_margin + $band_depth}] $band_high] -max_density 50
+create_blockage -region [list [expr {$core_margin + $tap_room}] $band_low [expr {$core_margin + $tap_room + $band_depth}] $band_high] \
+    -max_density 50
 
 set file [open $build/outline.tcl w]
 puts $file [format "set outline(%s) {%.3f %.3f}" $level $die_width $die_height]
