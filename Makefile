@@ -202,6 +202,12 @@ check-cases:
 	! python3 scripts/floorplan_check.py --level nnp_lane --def tests/cases/floorplan/lane_bad.def \
 		--settings tests/cases/floorplan/lane_bad.settings.tcl > build/floorplan_case.log
 	! grep -vxF -f build/floorplan_case.log tests/cases/floorplan/lane_bad.expected
+	! python3 scripts/floorplan_check.py --level nnp_desc --def tests/cases/floorplan/desc_bad.def \
+		--settings tests/cases/floorplan/desc_bad.settings.tcl > build/floorplan_desc_case.log
+	! grep -vxF -f build/floorplan_desc_case.log tests/cases/floorplan/desc_bad.expected
+	! python3 scripts/targets_check.py --level nnp_lane --instances tests/cases/targets/instances_low.tsv \
+		--config tests/cases/targets/instances_low.toml > build/targets_case.log
+	! grep -vxF -f build/targets_case.log tests/cases/targets/instances_low.expected
 
 all:
 	$(MAKE) place picture check LEVEL=nnp_lane

@@ -29,6 +29,15 @@ PIN_SIDES = {
 # Crossing pins of a lane sit near its middle-facing edge: the first within this distance of it.
 CROSSING_REACH = 20.0
 
+# A partition's port register and its first logic stand within this reach of the pin, so no macro or
+# its halo may enter the strip that runs this deep from a pin straight into the die.
+PORT_LOGIC_DEPTH = 20.0
+PORT_LOGIC_LEVELS = ("nnp_lane", "nnp_desc")
+
+# (x, y) to (a x + b y, c x + d y) for each DEF orientation
+TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+         "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+
 SRAM_ORIENTS = {"N", "FN"}
 LANE_ORIENTS = {"N", "FS", "FN", "S"}
 SCAN_CELL = re.compile(r"^SDF[HL]x")
@@ -101,13 +110,16 @@ def read_def(path):
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for entry in section.split(";"):
         name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if name:
             design["pins"][name.group(1)] = {
                 "x": int(place.group(1)) / units if place else None,
                 "y": int(place.group(2)) / units if place else None,
-                "layer": layer.group(1) if layer else None}
+                "orient": place.group(3) if place else None,
+                "layer": layer.group(1) if layer else None,
+                "shape": tuple(int(value) / units for value in shape.groups()) if shape else None}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     for entry in section.split(";"):
         found = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
@@ -131,6 +143,18 @@ def box_of(component, macros):
 
 def overlap(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def pin_box(pin):
+    """The pin's shape on the die, or its point where the DEF gives no shape."""
+    if not pin["shape"]:
+        return (pin["x"], pin["y"], pin["x"], pin["y"])
+    a, b, c, d = TURNS[pin["orient"]]
+    low_x, low_y, high_x, high_y = pin["shape"]
+    corners = [(a * x + b * y, c * x + d * y) for x in (low_x, high_x) for y in (low_y, high_y)]
+    xs = [pin["x"] + x for x, y in corners]
+    ys = [pin["y"] + y for x, y in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
 
 
 def side_of(pin, die):
@@ -260,6 +284,33 @@ def check_pins(check, design, level, max_layer):
                      f"the lane's first crossing pin stands {reach:.1f} um from its middle-facing edge")
 
 
+def check_port_logic(check, design, blocks, halo):
+    """Each pin's strip, PORT_LOGIC_DEPTH straight in from its edge, against the macros' halos."""
+    x0, y0, x1, y1 = design["die"]
+    keepouts = {name: (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for name, b in blocks.items()}
+    blocked = {}
+    for name, pin in design["pins"].items():
+        if name in ("VDD", "VSS") or pin["x"] is None:
+            continue
+        side = side_of(pin, design["die"])
+        low_x, low_y, high_x, high_y = pin_box(pin)
+        strip = {"west": (x0, low_y, x0 + PORT_LOGIC_DEPTH, high_y),
+                 "east": (x1 - PORT_LOGIC_DEPTH, low_y, x1, high_y),
+                 "south": (low_x, y0, high_x, y0 + PORT_LOGIC_DEPTH),
+                 "north": (low_x, y1 - PORT_LOGIC_DEPTH, high_x, y1)}[side]
+        along = (low_y, high_y) if side in ("west", "east") else (low_x, high_x)
+        for block, keepout in keepouts.items():
+            if overlap(strip, keepout):
+                blocked.setdefault((block, side), []).append(along)
+
+    for (block, side), spans in sorted(blocked.items()):
+        axis = "y" if side in ("west", "east") else "x"
+        low = min(low for low, high in spans)
+        high = max(high for low, high in spans)
+        check.expect(False, f"{block} stands in front of {len(spans)} {side} pins, within {PORT_LOGIC_DEPTH:g} um "
+                            f"with its halo, {axis} {low:.1f} to {high:.1f}")
+
+
 def trace_chains(check, design, macros, chains, async_inputs):
     """Follows each scan input through scan flops, buffers and partitions to its scan output."""
     by_component = {}
@@ -357,6 +408,8 @@ def main():
     blocks = check_keepouts(check, placed, macros, halo)
     check_orientations(check, placed, macros, args.level, blocks)
     check_pins(check, placed, args.level, settings.get("max_layer", "M1"))
+    if args.level in PORT_LOGIC_LEVELS:
+        check_port_logic(check, placed, blocks, halo)
     chains = int(settings.get("scan_chains", "0"))
     check.expect(chains == 8, f"{chains} scan chains in the settings, not 8")
     async_inputs = settings.get("async_inputs", "").split()

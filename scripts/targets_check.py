@@ -5,6 +5,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 LEVELS = ("nnp_lane", "nnp_desc", "nnp_tile")
@@ -15,6 +16,9 @@ SLVT_SHARE = 0.28
 HOLD_BUFFER_SHARE = 0.07                 # binds from the B0 stepping on
 CHANNEL_UM = 12.0
 B0_STEP_SHARE = 0.03
+# Each macro's power in mW (Tile specification, Power); any other macro counts at MACRO_MW_OTHER
+MACRO_MW = {"fakeram_256x128": 4.0, "fakeram7_64x256": 2.5}
+MACRO_MW_OTHER = 1.5
 
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 HOLD_CELL = re.compile(r"^HB\d+xp67_")
@@ -22,6 +26,7 @@ HOLD_NAME = re.compile(r"(^|[./])hold\d+$")
 BUFFER = re.compile(r"^(BUF|HB)")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 B0_COLUMNS = {"FF": ("level", "endpoint", "flat_name", "slack_ps"), "SS": ("level", "driver", "flat_name", "slew_ps")}
+INSTANCE_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 
 
 class Check:
@@ -125,6 +130,72 @@ def read_b0_rows(path, corner):
     return rows
 
 
+def read_instance_power(path):
+    """Power {instance: (cell, mW)} of a sign-off run's instances.tsv."""
+    rows = {}
+    header = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = tuple(line.split("\t"))
+        if header is None:
+            header = fields
+            if header != INSTANCE_COLUMNS:
+                raise ValueError(f"{path} has the columns {' '.join(header)}, not {' '.join(INSTANCE_COLUMNS)}")
+            continue
+        try:
+            if len(fields) != len(header):
+                raise ValueError
+            watts = float(fields[5])
+        except ValueError:
+            raise ValueError(f"{path} line {number} is not a row of {len(header)} fields with a figure in total_w: "
+                             f"{line}") from None
+        rows[fields[0]] = (fields[1], 1e3 * watts)
+    if not rows:
+        raise ValueError(f"{path} holds no instance")
+    return rows
+
+
+def read_macro_adders(path):
+    """power.macro_mw {master: mW} of a sign-off configuration and the files that it includes."""
+    config = tomllib.loads(Path(path).read_text())
+    adders = {}
+    included = config.get("include", [])
+    for other in [included] if isinstance(included, str) else included:
+        adders.update(read_macro_adders(other))
+    adders.update(config.get("power", {}).get("macro_mw", {}))
+    return adders
+
+
+def check_macro_power(check, instances, config, macros):
+    """Each macro row of instances.tsv against its figure; returns the rows judged, or None."""
+    for path in (instances, config):
+        if not Path(path).is_file():
+            check.fail("macro_power", f"{path} is missing")
+            return None
+    try:
+        rows = read_instance_power(instances)
+        adders = read_macro_adders(config)
+    except (ValueError, OSError) as error:
+        check.fail("macro_power", str(error))
+        return None
+    unknown = sorted({cell for cell, _ in rows.values()} - macros.keys())
+    if unknown:
+        check.fail("macro_power", f"no LEF for {', '.join(unknown[:5])} in {instances}")
+        return None
+
+    # The timer writes instances.tsv, and sign-off adds macro_mw to its own totals only after reading
+    # it. So a row holds the macro's Liberty power alone, and the adder is counted here.
+    judged = {name: row for name, row in rows.items()
+              if macros[row[0]]["class"].startswith("BLOCK") and row[0] not in PARTITIONS}
+    for name, (master, power) in sorted(judged.items()):
+        figure = MACRO_MW.get(master, MACRO_MW_OTHER)
+        adder = float(adders.get(master, 0.0))
+        text = f"{name} {master} {power:.3f} mW"
+        if adder:
+            text += f" and {adder:g} mW added by {config}"
+        check.line("macro_power", f"{text} (at least {figure:g} mW)", power + adder >= figure - 1e-9)
+    return judged
+
+
 def box_of(component, macros):
     master, x, y, orient = component
     width, height = macros[master]["size"]
@@ -171,6 +242,12 @@ def check_level(args, level, macros):
     flats = args.flat or [f"build/{level}/flat"]
     if not args.flat and level in PARTITIONS and Path("build/nnp_tile/flat").is_dir():
         flats.append("build/nnp_tile/flat")
+    instances = args.instances or str(Path(report).parent / "power" / "instances.tsv")
+    config = args.config or f"signoff/{level}{'_b0' if args.stepping == 'B0' else ''}.toml"
+
+    # MACRO POWER
+    # Judged before the inputs, whose faults end the check.
+    powered = check_macro_power(check, instances, config, macros)
 
     # INPUTS
     # The DEF must be the one that the sign-off run judged, and the flat timing newer than that run.
@@ -200,7 +277,21 @@ def check_level(args, level, macros):
             blocks[name] = component
         else:
             cells[name] = master
-    instances = len(cells) + len(blocks)
+    count = len(cells) + len(blocks)
+
+    # MACRO ROWS
+    sram = sorted(name for name, component in blocks.items() if component[0] not in PARTITIONS)
+    if powered is not None:
+        missing = [name for name in sram if name not in powered]
+        foreign = sorted(powered.keys() - set(sram))
+        if missing:
+            check.fail("macro_power",
+                       f"{len(missing)} of {len(sram)} macros have no row in {instances}, such as {missing[0]}")
+        if foreign:
+            check.fail("macro_power",
+                       f"{instances} has rows of macros that {final_def} does not hold, such as {foreign[0]}")
+        if not sram:
+            check.note("macro_power", f"{final_def} holds no macro to judge")
 
     # SLVT SHARE
     slvt = sum(1 for master in cells.values() if SLVT.search(master))
@@ -253,9 +344,9 @@ def check_level(args, level, macros):
                 return check
             items[corner] |= read_b0_rows(path, corner).get(level, set())
     steps = len(items["FF"]) + len(items["SS"])
-    bar = B0_STEP_SHARE * instances
-    check.line("b0_step", f"{len(items['FF'])} hold endpoints and {len(items['SS'])} nets, {steps} of {instances} "
-               f"instances, {100 * steps / max(instances, 1):.2f}% (at most {100 * B0_STEP_SHARE:.0f}% or {bar:.0f})",
+    bar = B0_STEP_SHARE * count
+    check.line("b0_step", f"{len(items['FF'])} hold endpoints and {len(items['SS'])} nets, {steps} of {count} "
+               f"instances, {100 * steps / max(count, 1):.2f}% (at most {100 * B0_STEP_SHARE:.0f}% or {bar:.0f})",
                steps <= bar)
     return check
 
@@ -269,11 +360,15 @@ def main():
                         help="folder of a flat timing run (default build/LEVEL/flat, and the top's for a partition)")
     parser.add_argument("--lef", action="append", default=[], help="a partition's LEF (default build/LEVEL/LEVEL.lef)")
     parser.add_argument("--stepping", choices=("A0", "B0"), default="A0")
+    parser.add_argument("--instances",
+                        help="sign-off power of each instance (default power/instances.tsv beside the report)")
+    parser.add_argument("--config", help="sign-off configuration with the macro power adders "
+                                         "(default signoff/LEVEL.toml, signoff/LEVEL_b0.toml at B0)")
     args = parser.parse_args()
 
     levels = args.level or list(LEVELS)
-    if len(levels) > 1 and (args.final_def or args.report or args.flat):
-        parser.error("--def, --report and --flat name the files of one level")
+    if len(levels) > 1 and (args.final_def or args.report or args.flat or args.instances or args.config):
+        parser.error("--def, --report, --flat, --instances and --config name the files of one level")
     kit = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
     lefs = sorted(kit.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + sorted(kit.glob("fake*.lef"))
     if "nnp_tile" in levels:
