@@ -52,8 +52,8 @@ foreach pattern {par_addr[*] par_wr_data[*] par_rd_data[*] scan_in[*] scan_out[*
         lappend south [get_name $port]
     }
 }
-set master [[ord::get_db] findMaster fakeram7_64x256]
-set x [expr {$core_margin + [$master getWidth] / double($dbu) + 2 * $macro_halo + 2.0}]
+# They stand near the west corner, where the south strip brings them from the west strip, ahead of any SRAM.
+set x [expr {$core_margin + 4.0}]
 foreach name $south {
     set x [expr {0.024 + ceil(($x - 0.024) / 0.048) * 0.048}]
     place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
