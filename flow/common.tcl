@@ -85,6 +85,13 @@ proc extract_routed {spef {faults 0}} {
     } else {
         read_spef $spef
     }
+
+    # Port budgets count from the mean clock arrival, which the constraints take when they are read.
+    # Read on estimated wires, it was 46 ps off at a lane's port registers, so they are read again.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        read_sdc constraints/$::level.func.sdc
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # The same extraction in OpenROAD, from the layout written as DEF. OpenROAD's extractor reads a long

@@ -61,11 +61,12 @@ set hold_margin 12
 # Slew is repaired to within 25% of the 150 ps limit, which leaves few nets above the B0 limit of 110 ps.
 set slew_margin 25
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# Hold buffers beyond the margin on the routed wires are taken out where a level's share of them is
-# high (see the level's settings).
-set trim_surplus_hold 0
-# Routed wires are extracted by the layout tool unless a level asks for OpenROAD's extraction.
-set open_extraction 0
+# Hold buffers beyond the margin on the routed wires are taken out. The earlier stages pad hold on
+# estimated clock latencies, and a lane's port inputs kept four hold cells each that cost setup.
+set trim_surplus_hold 1
+# Routed wires are extracted in OpenROAD, as sign-off does: the layout tool's own extractor reads long
+# wires faster, and the lane's flow read +14.0 ps where sign-off read -14.4 ps.
+set open_extraction 1
 
 # ROUTING
 # M2 carries the cells' own pins and the rails' vias, so it gets less of its capacity.

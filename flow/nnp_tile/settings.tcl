@@ -39,14 +39,6 @@ set clock_min_layer M6
 set held_clock_cells {u_axi_clock_gate.u_icg}
 set place_density 0.60
 
-# ROUTED REPAIR
-# The port inputs need about 60 ps of hold delay each at FF (the 10% derate spread on 430 ps of clock
-# latency, with no common path to credit), and the stages' repairs add it up to twice over.
-set trim_surplus_hold 1
-# The repairs on routed wires read OpenROAD's extraction, which sign-off uses, because the top's long
-# channel wires read slower there.
-set open_extraction 1
-
 # B0 ECO
 # The ECO reads OpenROAD's extraction, as sign-off does, so it repairs to just under B0's 110 ps limit.
 # Aiming at 85 ps, as it had to while it read the layout tool's extraction, it changed 2.83% of the
