@@ -153,6 +153,24 @@ foreach edge $pin_edges {
     }
     create_blockage -region [list $x0 $low $x1 $high] -max_density 50
 }
+# PIN CHANNELS
+# A channel between two rows' SRAMs is a slot open at one end, and global placement filled it with
+# logic of far units (a scatter multiplier split between the slot and the row's end missed setup by
+# 633 ps). It is closed to global placement, so that only the cells that detailed placement and the
+# repairs put there stand in it.
+if {$sram_arrangement eq "rows"} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach y [lsort -real -unique [lmap edge $pin_edges { lindex $edge 1 }]] {
+        set edges [lsort -real -index 0 [lsearch -all -inline -index 1 -real $pin_edges $y]]
+        foreach {left right} $edges {
+            if {[lindex $left 3] ne "MY" || [lindex $right 3] ne "R0"} continue
+            set box [list [expr {[lindex $left 0] + $macro_halo}] $y [expr {[lindex $right 0] - $macro_halo}] [lindex $left 2]]
+            set slot [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $box { expr {round($value * $dbu)} }]]
+            $slot setSoft
+        }
+    }
+}
+
 set band_low [expr {$die_height / 2 - $channel / 2 - $band_room}]
 set band_high [expr {$die_height / 2 + $channel / 2 + $band_room}]
 create_blockage -region [list [expr {$core_margin + $tap_room}] $band_low [expr {$core_margin + $tap_room + $band_depth}] $band_high] \
