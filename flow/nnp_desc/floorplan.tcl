@@ -38,12 +38,13 @@ set core_height [expr {$rows * $row_height}]
 
 # SRAM ARRANGEMENT
 # Both port edges face the lanes over their whole pin spans, so no SRAM stands near them. In rows, the
-# derivative SRAMs form three rows of two mirrored pairs, each pair facing one pin channel: two rows
-# along the north edge and one along the south, centred so that logic stands between every row end and
-# the port edges. The per-pair SRAM and the neighbor records stand west of the middle, their pins facing
-# the atom writer and the pair stage. In a spine, the SRAMs form two columns back to back down the
-# middle of the die, every pin edge facing the logic of its own side, with the per-pair SRAM and the
-# neighbor records in the west column beside the atom band.
+# derivative SRAMs form three rows of two pairs, two rows along the north edge and one along the
+# south. The SRAMs of a pair stand back to back, so that every pin edge faces logic: the gap between
+# the pairs or the logic between a row's end and the port edge. A pin channel shared by two SRAMs
+# holds over 1,000 nets and filled with far logic. The per-pair SRAM and the neighbor records stand
+# west of the middle, their pins facing the atom writer and the pair stage. In a spine, the SRAMs form
+# two columns back to back down the middle of the die, every pin edge facing the logic of its own side,
+# with the per-pair SRAM and the neighbor records in the west column beside the atom band.
 set grid 0.048
 set step [expr {2 * $macro_halo}]
 set plan {}
@@ -54,12 +55,12 @@ proc size_of {name} {
 
 switch $sram_arrangement {
     rows {
-        set row_length [expr {4 * $wide_width + 2 * $pin_channel + $macro_gap}]
+        set row_length [expr {4 * $wide_width + 2 * $macro_gap + $pair_gap}]
         set row_heights [list 0.0 [expr {$core_height - $wide_height}] [expr {$core_height - 2 * $wide_height - $step}]]
-        set offsets [list 0.0 [expr {$wide_width + $pin_channel}] [expr {2 * $wide_width + $pin_channel + $macro_gap}] \
-            [expr {3 * $wide_width + 2 * $pin_channel + $macro_gap}]]
+        set offsets [list 0.0 [expr {$wide_width + $macro_gap}] [expr {2 * $wide_width + $macro_gap + $pair_gap}] \
+            [expr {3 * $wide_width + 2 * $macro_gap + $pair_gap}]]
         foreach y $row_heights row {0 1 2} {
-            foreach offset $offsets orient {MY R0 MY R0} column {0 1 2 3} {
+            foreach offset $offsets orient {R0 MY R0 MY} column {0 1 2 3} {
                 set name [lindex $derivatives [expr {4 * $row + $column}]]
                 lappend plan [list $name row $offset $y $orient $wide_width $wide_height]
             }
@@ -153,24 +154,6 @@ foreach edge $pin_edges {
     }
     create_blockage -region [list $x0 $low $x1 $high] -max_density 50
 }
-# PIN CHANNELS
-# A channel between two rows' SRAMs is a slot open at one end, and global placement filled it with
-# logic of far units (a scatter multiplier split between the slot and the row's end missed setup by
-# 633 ps). It is closed to global placement, so that only the cells that detailed placement and the
-# repairs put there stand in it.
-if {$sram_arrangement eq "rows"} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach y [lsort -real -unique [lmap edge $pin_edges { lindex $edge 1 }]] {
-        set edges [lsort -real -index 0 [lsearch -all -inline -index 1 -real $pin_edges $y]]
-        foreach {left right} $edges {
-            if {[lindex $left 3] ne "MY" || [lindex $right 3] ne "R0"} continue
-            set box [list [expr {[lindex $left 0] + $macro_halo}] $y [expr {[lindex $right 0] - $macro_halo}] [lindex $left 2]]
-            set slot [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $box { expr {round($value * $dbu)} }]]
-            $slot setSoft
-        }
-    }
-}
-
 set band_low [expr {$die_height / 2 - $channel / 2 - $band_room}]
 set band_high [expr {$die_height / 2 + $channel / 2 + $band_room}]
 create_blockage -region [list [expr {$core_margin + $tap_room}] $band_low [expr {$core_margin + $tap_room + $band_depth}] $band_high] \

@@ -8,7 +8,7 @@ set core_margin 1.08
 set macro_halo 1.0
 set channel 12.0                       ;# between partitions in the tile
 set sram_arrangement rows              ;# rows or spine
-set pin_channel 10.0                   ;# between two SRAMs whose pins face each other
+set pair_gap 30.0                      ;# logic between the two pairs of a row
 set macro_gap 2.0                      ;# between two SRAMs back to back
 set pin_edge_room 3.0                  ;# blocked strip in front of each SRAM's pins
 set band_room 3.0                      ;# blocked margin above and below the atom and force band
