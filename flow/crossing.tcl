@@ -7,6 +7,7 @@ set crossing_pitch 0.096
 set crossing_start 14.0
 set track_offset 0.012
 set track_pitch 0.048
+set crossing_layers {M4 0.012 0.096 M6 0.016 0.128}
 
 # The crossing ports of one lane, or of one lane's port set on nnp_desc (prefix desc0_ to desc3_), in
 # pin order from the middle-facing edge: handshakes, element, gradients, then descriptor bits, high first.
@@ -22,14 +23,19 @@ proc crossing_ports {{lane ""}} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 -decreasing $ranked]]] { lindex $entry 3 }
 }
 
-# Height of each pin above the lane's bottom edge in R0, where the middle-facing edge is the top.
-proc crossing_heights {lane_height count} {
-    global crossing_pitch crossing_start track_offset track_pitch
+# Place of each pin above the lane's bottom edge in R0, where the middle-facing edge is the top: {height
+# layer} from the top down. Pins stand on every other M4 track and every other M6 track, merged in
+# height order, so that a lane's span is about 70 um and the port edges keep room for SRAMs.
+proc crossing_places {lane_height count} {
+    global crossing_start crossing_layers
     set top [expr {$lane_height - $crossing_start}]
-    set first [expr {$track_offset + floor(($top - $track_offset) / $track_pitch) * $track_pitch}]
-    set heights {}
-    for {set i 0} {$i < $count} {incr i} {
-        lappend heights [expr {$first - $i * $crossing_pitch}]
+    set places {}
+    foreach {layer offset pitch} $crossing_layers {
+        set first [expr {$offset + floor(($top - $offset) / $pitch) * $pitch}]
+        set reach [expr {$pitch * $count}]
+        for {set y $first} {$y > $top - $reach} {set y [expr {$y - $pitch}]} {
+            lappend places [list $y $layer]
+        }
     }
-    return $heights
+    lrange [lsort -real -decreasing -index 0 $places] 0 [expr {$count - 1}]
 }

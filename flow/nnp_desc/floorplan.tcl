@@ -68,8 +68,8 @@ switch $sram_arrangement {
         set middle [expr {$core_height / 2}]
         set records_y [expr {$middle + $channel / 2 + $step}]
         set pair_y [expr {$middle - $channel / 2 - $step - $wide_height}]
-        lappend plan [list $records west 0.0 $records_y R0 $records_width $records_height]
-        lappend plan [list $pair west 0.0 $pair_y R0 $wide_width $wide_height]
+        lappend plan [list $records pair_west 0.0 $records_y R0 $records_width $records_height]
+        lappend plan [list $pair pair_west 0.0 $pair_y R0 $wide_width $wide_height]
     }
     spine {
         set west_stack [concat [lrange $derivatives 0 2] [list $pair $records] [lrange $derivatives 3 5]]
@@ -88,6 +88,36 @@ switch $sram_arrangement {
             }
         }
     }
+    corners {
+        # Two derivative SRAMs in each corner on the port edges, beyond the lanes' pin spans, pins
+        # toward the middle; a back-to-back pair in the middle of the north and of the south edge; the
+        # per-pair SRAM and the neighbor records in the middle of the die.
+        foreach side {west east} orient {MY R0} first {0 4} {
+            set low [lrange $derivatives $first [expr {$first + 1}]]
+            set high [lrange $derivatives [expr {$first + 2}] [expr {$first + 3}]]
+            set y 0.0
+            foreach name $low {
+                lappend plan [list $name $side 0.0 $y $orient $wide_width $wide_height]
+                set y [expr {$y + $wide_height + $step}]
+            }
+            set y [expr {$core_height - $wide_height}]
+            foreach name $high {
+                lappend plan [list $name $side 0.0 $y $orient $wide_width $wide_height]
+                set y [expr {$y - $wide_height - $step}]
+            }
+        }
+        foreach y [list 0.0 [expr {$core_height - $wide_height}]] first {8 10} {
+            lappend plan [list [lindex $derivatives $first] centre [expr {-$wide_width - $macro_gap / 2}] $y R0 \
+                $wide_width $wide_height]
+            lappend plan [list [lindex $derivatives [expr {$first + 1}]] centre [expr {$macro_gap / 2}] $y MY \
+                $wide_width $wide_height]
+        }
+        set middle [expr {$core_height / 2}]
+        lappend plan [list $pair centre [expr {-$wide_width / 2}] [expr {$middle - $step - $wide_height}] R0 \
+            $wide_width $wide_height]
+        lappend plan [list $records centre [expr {-$wide_width / 2}] [expr {$middle + $step}] R0 \
+            $records_width $records_height]
+    }
     default {
         error "unknown SRAM arrangement $sram_arrangement"
     }
@@ -99,8 +129,11 @@ proc place_of {entry core_width} {
     lassign $entry name anchor offset y orient width height
     switch $anchor {
         row { set x [expr {($core_width - $row_length) / 2 + $offset}] }
-        west { set x [expr {($core_width - $row_length) / 2}] }
+        pair_west { set x [expr {($core_width - $row_length) / 2}] }
         spine { set x [expr {$core_width / 2 + $offset}] }
+        centre { set x [expr {$core_width / 2 + $offset}] }
+        west { set x $offset }
+        east { set x [expr {$core_width - $width - $offset}] }
     }
     list $x $y
 }

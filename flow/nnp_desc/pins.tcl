@@ -5,13 +5,14 @@ source build/nnp_lane/outline.tcl
 lassign $outline(nnp_lane) lane_width lane_height
 foreach lane {0 1 2 3} {
     set names [crossing_ports $lane]
-    set heights [crossing_heights $lane_height [llength $names]]
+    set places [crossing_places $lane_height [llength $names]]
     set x [expr {$lane < 2 ? 0.0 : $die_width}]
-    foreach port $names y $heights {
+    foreach port $names place $places {
+        lassign $place y layer
         if {$lane % 2} {
             set y [expr {$die_height - $y}]
         }
-        place_pin -pin_name $port -layer $crossing_layer -location [list $x $y] -force_to_die_boundary
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
     }
 }
 
@@ -52,8 +53,15 @@ foreach pattern {par_addr[*] par_wr_data[*] par_rd_data[*] scan_in[*] scan_out[*
         lappend south [get_name $port]
     }
 }
-# They stand near the west corner, where the south strip brings them from the west strip, ahead of any SRAM.
+# They stand near the west corner, where the south strip brings them from the west strip, 4 um past any
+# SRAM that stands in that corner on the south edge.
 set x [expr {$core_margin + 4.0}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] / double($dbu) > $core_margin + 2.0 || [$box xMin] / double($dbu) > $x} continue
+    set x [expr {max($x, [$box xMax] / double($dbu) + $macro_halo + 4.0)}]
+}
 foreach name $south {
     set x [expr {0.024 + ceil(($x - 0.024) / 0.048) * 0.048}]
     place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary

@@ -1,7 +1,8 @@
 # DESCRIPTOR AND GRADIENT (EAST)
 set names [crossing_ports]
-foreach name $names y [crossing_heights $die_height [llength $names]] {
-    place_pin -pin_name $name -layer $crossing_layer -location [list $die_width $y] -force_to_die_boundary
+foreach name $names place [crossing_places $die_height [llength $names]] {
+    lassign $place y layer
+    place_pin -pin_name $name -layer $layer -location [list $die_width $y] -force_to_die_boundary
 }
 
 # WEIGHT WRITE, RESET, CLOCK AND SCAN (SOUTH)
