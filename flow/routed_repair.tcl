@@ -227,6 +227,44 @@ proc trim_chained_buffers {round} {
     return [dict size $chosen]
 }
 
+# Hold repair can leave an end short when the paths it shares with other ends have no setup to give
+# (a stream port's ready, 15 ps short at FF). Such an end gets one delay cell at its own pin where its
+# setup slack allows, in rounds of its own.
+set hold_end_cell HB2xp67_ASAP7_75t_L
+proc mend_hold_ends {round} {
+    global block routed_setup_margin hold_margin hold_end_cell
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner FF -slack_max 0 -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        set setup [find_timing_paths -path_delay max -corner SS -to $pin]
+        if {$setup ne "" && [get_property $setup slack] < $routed_setup_margin + 3 * $hold_margin} continue
+        lappend ends [get_full_name $pin]
+    }
+    puts "round $round: hold ends given a delay cell: [llength $ends]"
+    if {[llength $ends] == 0} {
+        return 0
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    set count 0
+    foreach pin $ends {
+        insert_buffer -load_pins [list $pin] -buffer_cell $hold_end_cell \
+            -buffer_name hold_end_${round}_$count -net_name hold_end_net_${round}_$count
+        incr count
+    }
+    detailed_placement
+    route_changes $round $before {}
+    return $count
+}
+
 # Nets of every new or moved cell, and the nets named, lose their wires and are routed again.
 proc route_changes {round before nets} {
     global block build fill_cells max_layer min_layer
@@ -310,6 +348,10 @@ for {set round 4} {$round <= 5} {incr round} {
 }
 for {set round 6} {$round <= 7} {incr round} {
     if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_chained_buffers $round]} break
+    report_round $round
+}
+for {set round 8} {$round <= 10} {incr round} {
+    if {[worst_slack -min -corner FF] >= 0 || ![mend_hold_ends $round]} break
     report_round $round
 }
 report_worst_slack -max
