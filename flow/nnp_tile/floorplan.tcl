@@ -43,8 +43,8 @@ foreach lane $lanes x [list $west $west $east $east] y [list $strip $upper $stri
     place_macro -macro_name $lane -location [list $x $y] -orientation $orient
 }
 
-# place_macro keeps a mirrored block's origin on its grid, which can leave an east lane a fraction of a
-# step further out than asked. Such a lane goes one step nearer, so that its channel stays within limit.
+# place_macro keeps a mirrored block's origin on its grid, which can leave a lane a fraction of a step
+# further out than asked. Such a lane goes one step nearer, so that its channel stays within limit.
 set desc_east [[[$block findInst [get_full_name $partition]] getBBox] xMax]
 set nearer [expr {$east - $grid}]
 foreach lane [lrange $lanes 2 3] y [list $strip $upper] orient {MY R180} {
@@ -54,6 +54,18 @@ foreach lane [lrange $lanes 2 3] y [list $strip $upper] orient {MY R180} {
         $inst setPlacementStatus PLACED
         place_macro -macro_name $lane -location [list $nearer $y] -orientation $orient
         set east $nearer
+    }
+}
+
+set lower_top [[[$block findInst [lindex $lanes 0]] getBBox] yMax]
+foreach lane [list [lindex $lanes 1] [lindex $lanes 3]] x [list $west $east] orient {MX R180} {
+    set inst [$block findInst $lane]
+    set gap [expr {([[$inst getBBox] yMin] - $lower_top) / double($dbu)}]
+    if {$gap > $channel + 1e-6} {
+        set y [expr {[[$inst getBBox] yMin] / double($dbu) - $grid}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $lane -location [list $x $y] -orientation $orient
+        set upper $y
     }
 }
 
