@@ -196,6 +196,79 @@ Serious
      - run record "Top congestion and the west strip": no router violation,
        setup and hold met on extracted wires
 
+Review of the first full pass
+-----------------------------
+
+The first full layout of every level and the revised floorplan were read
+against the budgets in the same way. These rows hold for the plan before the
+revision, and the fixes are in :doc:`floorplan` and the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 18
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - ``nnp_desc``'s 64x256 columns stood on its west and east port edges, so
+       a port net behind a stack climbed the die edge on M5 or crossed 33 um of
+       SRAM on M6. The layout kept 318 router markers and -185 ps of setup
+       (``grad0_data[59]`` behind seven buffers), with shorts at the pins.
+     - No SRAM stands within 20 um of a port pin. The crossing pins take 62 um
+       a lane on every M4 track, so eight derivative SRAMs stand in the corners
+       of the port edges beyond the pin spans, with two back-to-back pairs in
+       the middle of the north and south edges and the per-pair SRAM and the
+       records in the middle.
+     - floorplan check (port pins against macro halos, and the old floorplan
+       as a failing case), run record "Floorplan revision of nnp_desc"
+   * - F2
+     - The first limits added ``macro_mw`` to a macro's own Liberty power,
+       which already holds 1.345 pJ a clock edge, so a lane read 107 mW of
+       macro power against the 49.5 mW specified.
+     - The adders are gone from the limits. A level adds only the difference
+       for a macro that draws less than its figure.
+     - targets check (macro power, with a low case), every level's power run
+   * - F3
+     - With ``nnp_desc`` at its real size and lanes two SRAMs tall, the tile
+       was 1.64:1 against about 1.4:1.
+     - Lanes 188 um tall and ``nnp_desc`` as tall as two lanes and a channel:
+       581.5 by 412.0 um, 1.41:1. The aspect ratio is a locked goal of 1.35 to 1.45.
+     - sign-off goal ``die_aspect`` on the tile
+   * - F4
+     - A row of six 64x256 with halos takes 211.5 of the 212 um core and
+       blocks the pin spans of two lanes.
+     - Rows were drawn and compared at global route, and did not route: a 10
+       um channel shared by two SRAMs holds 1,042 pin nets. The corner
+       arrangement above replaced them.
+     - run record "Floorplan revision of nnp_desc"
+   * - F5
+     - Outline goals 2% either side of today's area leave no room for another
+       macro arrangement.
+     - The die-area goals run from 2% below to 3% above the outline at RTL
+       freeze.
+     - sign-off goal ``die_area_um2`` at each level
+   * - F6
+     - Leftover lane rows could be read as moving the logic band off the pin
+       edge, which would repeat R5.
+     - The SRAM block stays on the far side and the leftover rows lie above
+       and below it.
+     - floorplan check on the lane (port pins against macro halos)
+   * - F7
+     - The 256x128's clock power is 3.97 mW, under its 4 mW figure.
+     - A level adds the difference where the comparison finds a macro below
+       its figure. With its leakage each 256x128 reads 4.10 mW, so no level
+       adds anything.
+     - targets check (macro power), lane power run
+   * - F8
+     - ``nnp_desc`` is twice the 110,000 cells that one sign-off run is said to
+       fit.
+     - It stays one level with the sign-off time-outs raised. If a whole run
+       does not finish within five hours or runs out of memory, it is split
+       along the data flow.
+     - ``nnp_desc``'s whole sign-off run, with its time and memory
+
 Minor
 -----
 

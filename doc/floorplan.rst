@@ -78,9 +78,17 @@ to the target within 1.5 points.
 Network lane
 ------------
 
-The lane's height is set by two weight SRAMs (fakeram_256x128, 16.72 by 84 um)
-stacked one above the other, flush with the core's top and bottom edges and a
-halo pair apart. That gives 630 rows of 0.27 um, a core of 170.10 um.
+The lane's height comes from the tile's shape. With the lane at about 30,100
+um2 and ``nnp_desc`` at about 83,000 um2, a lane 188 um tall makes ``nnp_desc``
+388 um tall (two lanes and a channel) and the tile about 582 by 412 um, or
+1.41:1. The lane therefore takes 188 um as its die height, 688 rows of 0.27 um
+in a core of 185.76 um.
+
+Two weight SRAMs (fakeram_256x128, 16.72 by 84 um) stand one above the other a
+halo pair apart, 170 um in all, in the middle of that height. The 7.9 um of
+rows left over lie above and below the SRAM block, and the logic band keeps the
+pin edge. Each SRAM is snapped to the 48 nm grid away from the stack's middle,
+so that its pins lie on M4 tracks and the pair stays 2 um apart.
 
 The twelve weight SRAMs stand as six columns on the west side, away from the pin
 edge. Columns 2k (MY) and 2k+1 (R0) face each other across pin channel k, and
@@ -92,25 +100,23 @@ SRAM block at mid height, with its pins toward the logic (MY). The logic band
 fills the rest of the width and meets the pin edge, so the port registers sit
 next to their pins and no port wire crosses a macro.
 
-.. list-table:: Lane outline from the first synthesis
+.. list-table:: Lane outline from the netlist at RTL freeze
    :header-rows: 1
 
    * - item
      - value
-   * - cells, of which registers
-     - 40,304, 9,472
-   * - cell area after scan
-     - 6,565 um2
+   * - cells
+     - 40,304
    * - free area at 62%
-     - 10,586 um2
+     - 10,596 um2
    * - SRAM block width (6 x 16.72 + 3 x 7.0 + 2 x 0.54)
      - 122.40 um
    * - logic band width
-     - about 39 um
+     - about 25 um
    * - core
-     - 172.422 x 170.100 um
+     - 159.084 x 185.760 um
    * - die
-     - 174.582 x 172.260 um
+     - 161.244 x 187.920 um (30,301 um2)
 
 A pin channel is 7 um wide, 5 um of rows between the halos. That is sized for
 the pre-mux and the SRAM input buffers, and a wider channel would draw other
@@ -120,73 +126,53 @@ Descriptor partition
 --------------------
 
 ``nnp_desc`` is as tall as the two lanes and the channel between them
-(2 x 172.260 + 12 = 356.52 um), so its width follows from its cell area at 60%.
-At the first synthesis that needs 61,701 um2 of free area, a core of 236.682 by
-354.240 um and a die of 238.842 by 356.520 um. On the netlist of 09c7a1e
-(35,728 um2 after scan) the same rule gives a core of 230.256 um and a die of
-232.416 um.
+(2 x 187.920 + 12 = 387.840 um, a core of 385.56 um), so its width follows from
+its cell area at 60%. On the netlist at RTL freeze (35,728 um2 after scan) that
+gives a core of 211.896 um and a die of 214.056 by 387.840 um (83,020 um2).
 
-Its 64x256 SRAMs (33.25 by 46.8 um) stand in one column along the west edge and
-one along the east edge, mirrored so that their pins face the logic between
-them: the west column is MY and the east column R0. Every port pin stands on
-those two edges, and the SRAMs block M1 to M4, so a port net that meets an SRAM
-crosses it on M6 alone. Each column is therefore not one stack but a bottom
-stack flush with the core's bottom edge and a top stack flush with its top
-edge, with a halo pair (2 um) between macros. The height left over opens the
-pin edge at its middle, where the atom and force band and the first gradient
-pins of the lanes stand.
+Its west and east edges are port edges. Each lane's 1,287 crossing pins stand
+in a span of 62 um next to the middle row, and the 390 atom and force pins in
+the 12 um band at the middle of the west edge. No SRAM stands in front of these
+spans, so every port register sits next to its pin and every port net reaches
+the logic without crossing a macro. The SRAMs (64x256, 33.25 by 46.8 um) stand
+where the port edges have no pins and in the middle:
 
-.. list-table:: SRAM columns (heights above the die's bottom edge)
+.. list-table:: SRAMs of ``nnp_desc`` (die coordinates, um)
    :header-rows: 1
 
-   * - column
-     - bottom stack
-     - middle
-     - top stack
-     - opening
-   * - west
-     - derivative SRAMs 0 to 2, 1.104 to 145.536 um
-     - none
-     - neighbor records (128x64) and derivative SRAMs 3 to 5, 187.248 to
-       355.296 um
-     - 145.536 to 187.248 um
-   * - east
-     - derivative SRAMs 6 to 8, 1.104 to 145.536 um
-     - per-pair SRAM, 154.800 to 201.600 um
-     - derivative SRAMs 9 to 11, 210.864 to 355.296 um
-     - 145.536 to 154.800 and 201.600 to 210.864 um
+   * - place
+     - SRAMs
+     - orientation, pins toward
+   * - west edge, south and north corners
+     - derivative SRAMs 0 and 1 (y 1.1 to 96.7), 2 and 3 (y 291.0 to 386.6)
+     - MY, east
+   * - east edge, south and north corners
+     - derivative SRAMs 4 to 7, at the same heights
+     - R0, west
+   * - middle of the south edge
+     - derivative SRAMs 8 (R0) and 9 (MY), back to back
+     - west and east
+   * - middle of the north edge
+     - derivative SRAMs 10 (R0) and 11 (MY), back to back
+     - west and east
+   * - middle of the die
+     - per-pair SRAM, with the neighbor records (128x64) above it
+     - R0, west
 
-Each macro stands on the 48 nm grid, so that its pins lie on M4 tracks. A
-bottom stack is 3 x 46.8 + 2 x 2 = 144.4 um tall and starts at the first grid
-point in the core, 1.104 um. The west top stack is 21.6 + 3 x 46.8 + 3 x 2 =
-168.0 um and ends at the last grid point below the core's top edge, 355.296 um,
-so with each macro snapped down it starts at 187.248 um. That leaves the west
-edge a 41.712 um opening, 39.7 um between the halos. It holds the band of the
-390 atom and force pins (172.76 to 183.76 um) and the first pins of lane 0,
-from its first at 158.22 um down to the halo, about 120 of its 1,287. The
-neighbor records stand just above the opening, next to the atom pins. The
-per-pair SRAM is centred on the core, where no lane has pins (158.22 to 198.30
-um), so the east edge opens 9.264 um above and below it, beside about 75
-gradient pins of each east lane.
+A corner stack is two SRAMs a halo pair apart, 95.6 um tall, and ends 15 um
+short of the nearest crossing pin. The back-to-back pairs leave about 38 um of
+logic between them and the corner stacks, so every SRAM's pin edge faces open
+logic. A 3 um strip in front of each pin edge is kept at half density by global
+placement, and detailed placement leaves it to the pin wires. The strips and
+the keep-out in front of the atom and force band are cut where a tap column
+crosses them.
 
-A 3 um strip in front of each SRAM's pin edge, where the crossing nets come
-down from M6 among the SRAM's own pins, carries a placement blockage of 50%
-density, and so does the area in front of the atom and force band, 10 um in
-from the west edge and from 3 um below the channel's height to 3 um above it
-(169.26 to 187.26 um). Global placement keeps these areas at half density.
-Detailed placement takes a partial blockage as a full one and leaves them
-empty, so they take 2,060 um2 of rows. Utilization as defined above stays at
-60.0%, and the rows that are left are filled to 62.1% after scan.
-
-The nets of the pins just below or above an opening tend to climb the die edge
-on M5 to reach it, where every pin needs M5 for its via stack from M4 to M6.
-Global routing therefore takes 80% of M5's capacity within 10 um of the die
-edge, over the 20 um of SRAM on either side of each opening, so that those nets
-cross the SRAM on M6 instead. The same cut is made for the global route that
-guides the detailed router.
-
-The derivative buffer's twelve SRAMs are found as the 64x256 instances that
-share one name pattern, and the per-pair SRAM as the one that differs.
+This arrangement was chosen at global route against a spine of SRAMs down the
+middle and three rows along the north and south edges (run record "Floorplan
+revision of nnp_desc"). Rows put up to 1,042 pin nets into each 10 um pin
+channel, and a spine cuts the logic in two. The derivative buffer's twelve
+SRAMs are found as the 64x256 instances that share one name pattern, and the
+per-pair SRAM as the one that differs.
 
 Tile
 ----
@@ -196,11 +182,9 @@ The tile's outline is the sum of its parts:
 * width: west strip 20 + lane + channel 12 + ``nnp_desc`` + channel 12 + lane,
 * height: south strip 12 + ``nnp_desc`` + north strip 12, rounded up to a row.
 
-The lane's height is fixed by its SRAMs and its width by its cell area. At the
-planned 75,000 cells ``nnp_desc`` would be about 114 um wide and the tile about
-500 by 381 um, or 1.31:1, and 1.4:1 would need the lanes below their specified
-utilization. With ``nnp_desc`` as synthesized (232.416 um since its SRAM
-columns were split) the tile is 625.6 by 380.7 um, or 1.64:1.
+With the lane at 161.244 by 187.920 um and ``nnp_desc`` at 214.056 um wide,
+the tile is 580.554 by 412.020 um (239,200 um2), or 1.41:1. The locked goals
+are 1.35 to 1.45:1 and at most 246,000 um2.
 
 The west strip was first 12 um wide like the others. Every port but the
 multicast bus enters there with its port register, and at 12 um the router left
@@ -278,12 +262,14 @@ Pins
      - ``mcast_out_*``, half over each vertical channel
      - M5
 
-The lane's crossing pins stand one every other M4 track (0.096 um), starting
-14 um from its middle-facing edge, and run 123.5 um along it. ``nnp_desc``
-repeats the same heights for lanes 0 and 2 and mirrors them about its middle for
-lanes 1 and 3, so every bit runs straight across its channel. The 14 um leave
-the middle 37 um of ``nnp_desc``'s west edge to the 390 atom and force pins,
-which face the channel between the two west lanes.
+The lane's crossing pins stand on every M4 track (0.048 um), starting 14 um
+from its middle-facing edge, and run 61.8 um along it. ``nnp_desc`` repeats the
+same heights for lanes 0 and 2 and mirrors them about its middle for lanes 1
+and 3, so every bit runs straight across its channel. The 14 um leave the middle
+40 um of ``nnp_desc``'s west edge to the 390 atom and force pins, which face the
+channel between the two west lanes. The pins stay on M4 alone, because under
+the mirror of lanes 1 and 3 the tracks of M4 and M6 cannot both land on the
+top's grid.
 
 The weight-write, reset, clock and scan pins of a lane face the north or south
 strip, which carries the top's east-west wiring. The pins of each level are
@@ -309,8 +295,8 @@ Every channel and the north and south strips are 12 um wide, the west strip
      - 257 multicast
    * - vertical, lane to ``nnp_desc``
      - east-west
-     - M4 250, of which every other one at the pins
-     - 1,287 a lane, over 123.5 um
+     - M4 250, every one at the pins
+     - 1,287 a lane, over 61.8 um
    * - horizontal, between the west lanes
      - east-west
      - M2 333, M4 250, M6 187: 770

@@ -1,0 +1,109 @@
+Floorplan revision of nnp_desc
+==============================
+
+``nnp_desc``'s 64x256 columns stood on its west and east port edges, so port
+nets behind a stack had to climb the die edge on M5 or cross an SRAM on M6.
+That layout kept 318 router markers, missed setup by 185 ps and shorted at its
+pins (design review F1). The revision takes the SRAMs off the lanes' pin spans
+and the atom and force band. With the lanes 188 um tall, ``nnp_desc`` is 387.840
+um tall, and its width follows from 60.0% utilization in each arrangement below
+(214.056 to 215.784 um, inside the 81,200 to 85,400 um2 goal).
+
+Each arrangement was built from the netlist at RTL freeze (232,583 cells) with
+6 threads through the clock tree and global routing, and judged on the global
+route's first report, before its repair. The old floorplan was built again with
+the same tools as the baseline. The spine was built with the south pins where
+the old floorplan had them and without the tap gaps in the pin-edge keep-outs,
+which changes nothing that the table compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - commit
+     - setup after the tree (ps)
+     - die over capacity
+     - gcell edges short
+     - worst spot
+     - wirelength (m)
+   * - old: columns on the port edges
+     - 3b5f96d
+     - -30.3
+     - 36%
+     - 25
+     - 146% at (228.0, 141.4)
+     - 4.09
+   * - spine: two columns back to back in the middle
+     - 692f0b5
+     - -124.5
+     - 68%
+     - 29,401
+     - 279% at (139.1, 226.9)
+     - 4.97
+   * - rows of two pairs sharing a pin channel, as planned
+     - 7df7233
+     - -633.2
+     - 63%
+     - 47,553
+     - 407% at (30.8, 330.6)
+     - 4.95
+   * - the same, channels closed to global placement
+     - fcb7a04
+     - -138.4
+     - 51%
+     - 604
+     - 169% at (151.6, 290.7)
+     - 4.57
+   * - rows of back-to-back pairs
+     - fb42002
+     - -91.8
+     - 54%
+     - 10,457
+     - 400% at (23.9, 149.3)
+     - 4.67
+   * - **corners, crossing pins on M4 and M6 (kept)**
+     - d880ab5
+     - -77.1
+     - 50%
+     - 21
+     - 149% at (90.1, 149.3)
+     - 4.40
+
+Findings
+--------
+
+* The spine splits the logic in two, and the derivative buffer's logic talks
+  to all twelve SRAMs, so east-west traffic crosses 68 um of SRAM on M6. It
+  gave the longest wires and the most overflow.
+* In the planned rows each pin channel holds two SRAMs' 1,042 pin nets in 10
+  um. Global placement filled the channels with logic of far units: a scatter
+  multiplier split between the north channel and the row's end missed setup by
+  633 ps after the tree. Closing the channels to global placement took that to
+  -138 ps, but 1,042 nets still leave a slot 10 um wide at one end.
+* Back-to-back pairs give every pin edge its own logic, but the per-pair SRAM
+  then stood 23 um from the west edge with its pins toward the band of lane 0
+  and the atom stream, and that spot read 400%.
+* The old columns had the shortest wires because every SRAM pin edge faced the
+  one large logic area. The kept arrangement keeps that where the port edges
+  have no pins. The lane's 1,287 crossing pins now stand on every other M4 and
+  every other M6 track, which takes a lane's span from 124 to about 70 um, so
+  each corner of both port edges holds two derivative SRAMs with their pins
+  toward the middle. A back-to-back pair stands in the middle of the north and
+  of the south edge, and the per-pair SRAM and the neighbor records in the
+  middle of the die.
+
+After the repair at global route the old floorplan read -246.4 ps with 31
+edges short, and the corners -407.3 ps with 56 edges short (158% at (12.5,
+184.7), the atom and force band). Neither meets the goal of no overflow and
+placed setup within about 5% of the period, so the revision is not closed at
+global route. The worst placed paths of the corners run inside the triplet
+stage's arithmetic (``u_deriv.u_triplet.u_math``, -68 ps), not across an
+SRAM. The mirrored lanes could not keep crossing pins on M6 (their M4 and M6 tracks
+cannot both land on the top's grid), so the kept arrangement was built again
+with the pins on every M4 track (62 um a lane, 1a48882). Its global route read
+49% of the die over capacity and 19 edges short before the repair, -413.5 ps
+and 239 edges short after it, and the die is 214.056 um wide.
+
+The floorplan check now fails where a macro and its halo stand within 20 um of
+a partition's port pin, and it fails on the old floorplan with all 14 SRAMs
+(``tests/cases/floorplan/desc_bad.def``).
