@@ -354,6 +354,34 @@ for {set round 8} {$round <= 10} {incr round} {
     if {[worst_slack -min -corner FF] >= 0 || ![mend_hold_ends $round]} break
     report_round $round
 }
+
+# HOLD IN SCAN SHIFT
+# Shift mode takes the port budgets from the mean arrival of the ungated clock, and the AXI registers
+# behind their clock gate read up to 4 ps short at FF there. The shift constraints replace the
+# functional ones for these rounds, generated clocks first removed, since shift mode has none.
+proc read_shift_constraints {} {
+    global level
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            delete_generated_clock $clock
+        }
+    }
+    read_sdc constraints/$level.shift.sdc
+    set_propagated_clock [all_clocks]
+}
+if {[file exists constraints/$level.shift.sdc]} {
+    for {set round 11} {$round <= 12} {incr round} {
+        read_shift_constraints
+        set shift_hold [worst_slack -min -corner FF]
+        puts [format "round %d: shift hold %.1f ps" $round $shift_hold]
+        if {$shift_hold >= 0 || ![mend_hold_ends $round]} break
+    }
+    read_shift_constraints
+    puts [format "shift hold %.1f ps" [worst_slack -min -corner FF]]
+    read_sdc constraints/$level.func.sdc
+    set_propagated_clock [all_clocks]
+    report_round 12
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
