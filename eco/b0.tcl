@@ -5,9 +5,19 @@ set macro_libs [lmap file $macro_libs {
     expr {$b0 ne $file && [file exists $b0] ? $b0 : $file}
 }]
 load_corners 11_repair 1
-read_sdc constraints/b0.sdc
 # A level may repair to a transition a little below B0's limit, as a margin for the rerouted nets.
-set_max_transition $b0_repair_transition [current_design]
+proc read_b0_constraints {} {
+    read_sdc constraints/b0.sdc
+    set_max_transition $::b0_repair_transition [current_design]
+}
+read_b0_constraints
+
+# Each extraction reads the level's constraints again for the port budgets, so B0's follow them.
+rename extract_routed extract_routed_a0
+proc extract_routed {spef {faults 0}} {
+    extract_routed_a0 $spef $faults
+    read_b0_constraints
+}
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -168,6 +178,25 @@ proc eco_round {round} {
             repair_timing -hold -hold_margin $b0_hold_margin
         }
         set_dont_use $hold_cells
+
+        # An end that the repair leaves short, because the paths it shares have no setup to give, gets
+        # the smallest delay cell at its own pin where its own setup has some room, and setup repair
+        # then sizes up that end's slow path to win the delay back (the top's force_ready end: hold
+        # -3.2 ps, setup +16.2 ps).
+        set count 0
+        foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+            set setup [find_timing_paths -path_delay max -to $pin]
+            if {$setup ne "" && [get_property $setup slack] < $::routed_setup_margin} continue
+            insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell HB1xp67_ASAP7_75t_L \
+                -buffer_name b0_hold_end_${round}_$count -net_name b0_hold_end_net_${round}_$count
+            incr count
+        }
+        puts "round $round: hold ends given a delay cell: $count"
+        if {$count > 0} {
+            repair_timing -setup -setup_margin $::routed_setup_margin
+        }
     }
 
     # Only new and resized cells move in legalization.
