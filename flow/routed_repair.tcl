@@ -231,27 +231,39 @@ proc trim_chained_buffers {round} {
 # (a stream port's ready, 15 ps short at FF). Such an end gets one delay cell at its own pin where its
 # setup slack allows, in rounds of its own.
 set hold_end_cell HB2xp67_ASAP7_75t_L
-proc mend_hold_ends {round} {
-    global block routed_setup_margin hold_margin hold_end_cell
 
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [$inst getLocation]
-    }
+# Register pins whose hold slack at FF is under the target, under the constraints in force.
+proc hold_short_ends {target} {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -corner FF -slack_max 0 -group_path_count 1000 \
+    foreach path [find_timing_paths -path_delay min -corner FF -slack_max $target -group_path_count 1000 \
             -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-        set setup [find_timing_paths -path_delay max -corner SS -to $pin]
-        if {$setup ne "" && [get_property $setup slack] < $routed_setup_margin + 3 * $hold_margin} continue
         lappend ends [get_full_name $pin]
     }
+    return $ends
+}
+
+# The ends whose functional setup at SS leaves room for a delay cell, under the functional constraints.
+proc setup_room {ends} {
+    global routed_setup_margin hold_margin
+    lmap pin $ends {
+        set setup [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]]
+        if {$setup ne "" && [get_property $setup slack] < $routed_setup_margin + 3 * $hold_margin} continue
+        set pin
+    }
+}
+
+proc mend_hold_ends {round ends} {
+    global block hold_end_cell
     puts "round $round: hold ends given a delay cell: [llength $ends]"
     if {[llength $ends] == 0} {
         return 0
     }
-
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
     remove_fillers
     global_route -start_incremental
     set count 0
@@ -351,14 +363,15 @@ for {set round 6} {$round <= 7} {incr round} {
     report_round $round
 }
 for {set round 8} {$round <= 10} {incr round} {
-    if {[worst_slack -min -corner FF] >= 0 || ![mend_hold_ends $round]} break
+    if {[worst_slack -min -corner FF] >= 0 || ![mend_hold_ends $round [setup_room [hold_short_ends 0]]]} break
     report_round $round
 }
 
 # HOLD IN SCAN SHIFT
 # Shift mode takes the port budgets from the mean arrival of the ungated clock, and the AXI registers
 # behind their clock gate read up to 4 ps short at FF there. The shift constraints replace the
-# functional ones for these rounds, generated clocks first removed, since shift mode has none.
+# functional ones for these rounds, generated clocks first removed, since shift mode has none. The
+# rounds aim 3 ps clear, since sign-off read 1 ps less than the flow there.
 proc read_shift_constraints {} {
     global level
     foreach clock [all_clocks] {
@@ -374,7 +387,10 @@ if {[file exists constraints/$level.shift.sdc]} {
         read_shift_constraints
         set shift_hold [worst_slack -min -corner FF]
         puts [format "round %d: shift hold %.1f ps" $round $shift_hold]
-        if {$shift_hold >= 0 || ![mend_hold_ends $round]} break
+        set ends [hold_short_ends 3]
+        read_sdc constraints/$level.func.sdc
+        set_propagated_clock [all_clocks]
+        if {$shift_hold >= 3 || ![mend_hold_ends $round [setup_room $ends]]} break
     }
     read_shift_constraints
     puts [format "shift hold %.1f ps" [worst_slack -min -corner FF]]
