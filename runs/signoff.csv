@@ -1,32 +1,32 @@
 name,figure,value
 nnp_lane,bench_cycles_per_atom,200
 nnp_lane,bench_lane_columns,16
-nnp_lane,cell_area_um2,7585.9
-nnp_lane,core_area_um2,26307
-nnp_lane,die_area_um2,30073.5
+nnp_lane,cell_area_um2,7477.48
+nnp_lane,core_area_um2,29551.4
+nnp_lane,die_area_um2,30301
 nnp_lane,excepted_endpoints,0
 nnp_lane,exceptions,2
-nnp_lane,hold_slack_ns,0.014794
+nnp_lane,hold_slack_ns,0.011631
 nnp_lane,period_ns,0.678
-nnp_lane,power_mw,135.07
-nnp_lane,setup_slack_ns,0.035084
+nnp_lane,power_mw,86.104
+nnp_lane,setup_slack_ns,0.020075
 nnp_lane,synth_cells,40291
 nnp_lane,timed_endpoints,41814
-nnp_lane,wire_length_um,386649
+nnp_lane,wire_length_um,389485
 nnp_lane_b0,bench_cycles_per_atom,200
 nnp_lane_b0,bench_lane_columns,16
-nnp_lane_b0,cell_area_um2,7585.71
-nnp_lane_b0,core_area_um2,26307
-nnp_lane_b0,die_area_um2,30073.5
+nnp_lane_b0,cell_area_um2,7478.27
+nnp_lane_b0,core_area_um2,29551.4
+nnp_lane_b0,die_area_um2,30301
 nnp_lane_b0,excepted_endpoints,0
 nnp_lane_b0,exceptions,2
-nnp_lane_b0,hold_slack_ns,0.009794
+nnp_lane_b0,hold_slack_ns,0.004079
 nnp_lane_b0,period_ns,0.678
-nnp_lane_b0,power_mw,135.027
-nnp_lane_b0,setup_slack_ns,0.035035
+nnp_lane_b0,power_mw,86.1047
+nnp_lane_b0,setup_slack_ns,0.020076
 nnp_lane_b0,synth_cells,40291
 nnp_lane_b0,timed_endpoints,41814
-nnp_lane_b0,wire_length_um,386526
+nnp_lane_b0,wire_length_um,389499
 nnp_tile,atom_cycles_at_16_columns,200
 nnp_tile,bench_cycles_per_atom,200
 nnp_tile,bench_lane_columns,16
