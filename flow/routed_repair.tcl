@@ -230,7 +230,6 @@ proc trim_chained_buffers {round} {
 # Hold repair can leave an end short when the paths it shares with other ends have no setup to give
 # (a stream port's ready, 15 ps short at FF). Such an end gets one delay cell at its own pin where its
 # setup slack allows, in rounds of its own.
-set hold_end_cell HB2xp67_ASAP7_75t_L
 
 # Register pins whose hold slack at FF is under the target, under the constraints in force.
 proc hold_short_ends {target} {
@@ -244,18 +243,23 @@ proc hold_short_ends {target} {
     return $ends
 }
 
-# The ends whose functional setup at SS leaves room for a delay cell, under the functional constraints.
+# The ends whose functional setup at SS leaves room for a delay cell, under the functional constraints,
+# each with its cell.
 proc setup_room {ends} {
     global routed_setup_margin hold_margin
-    lmap pin $ends {
+    set chosen {}
+    foreach pin $ends {
         set setup [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]]
-        if {$setup ne "" && [get_property $setup slack] < $routed_setup_margin + 3 * $hold_margin} continue
-        set pin
+        set slack [expr {$setup eq "" ? 1e6 : [get_property $setup slack]}]
+        if {$slack >= $routed_setup_margin + 3 * $hold_margin} {
+            lappend chosen [list $pin HB2xp67_ASAP7_75t_L]
+        }
     }
+    return $chosen
 }
 
 proc mend_hold_ends {round ends} {
-    global block hold_end_cell
+    global block routed_setup_margin
     puts "round $round: hold ends given a delay cell: [llength $ends]"
     if {[llength $ends] == 0} {
         return 0
@@ -267,10 +271,18 @@ proc mend_hold_ends {round ends} {
     remove_fillers
     global_route -start_incremental
     set count 0
-    foreach pin $ends {
-        insert_buffer -load_pins [list $pin] -buffer_cell $hold_end_cell \
+    set small 0
+    foreach end $ends {
+        lassign $end pin cell
+        insert_buffer -load_pins [list $pin] -buffer_cell $cell \
             -buffer_name hold_end_${round}_$count -net_name hold_end_net_${round}_$count
         incr count
+        if {$cell eq "HB1xp67_ASAP7_75t_L"} {
+            incr small
+        }
+    }
+    if {$small > 0} {
+        repair_timing -setup -setup_margin $routed_setup_margin
     }
     detailed_placement
     route_changes $round $before {}
@@ -362,6 +374,12 @@ for {set round 6} {$round <= 7} {incr round} {
     if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_chained_buffers $round]} break
     report_round $round
 }
+# Nets routed again after the trims can come out longer, so a miss they leave gets one more repair.
+if {![report_round 7]} {
+    repair_round 7
+    report_round 7
+}
+
 for {set round 8} {$round <= 10} {incr round} {
     if {[worst_slack -min -corner FF] >= 0 || ![mend_hold_ends $round [setup_room [hold_short_ends 0]]]} break
     report_round $round
