@@ -104,6 +104,31 @@ with the pins on every M4 track (62 um a lane, 1a48882). Its global route read
 49% of the die over capacity and 19 edges short before the repair, -413.5 ps
 and 239 edges short after it, and the die is 214.056 um wide.
 
+Detailed route
+--------------
+
+The detailed router started from 589,876 violations and stopped at 140,780
+after its fifth pass, when the count no longer fell (6 threads, 32 minutes).
+The route was extracted with its faults and not repaired: setup -346.2 ps and
+hold -12.1 ps on those wires. The markers by place, in 40 um squares (x across,
+y up, the die is 214 by 388 um)::
+
+        y    x: 0      40     80    120    160    200
+      200   25,026  4,510     11     57    728  11,348
+      160   51,395 14,779  1,036    425  1,717   6,458
+      120   11,337  3,124  1,424    611  4,208    446
+
+Of the 140,780, 87% lie within 80 um of the west edge or 14 um of the east
+edge between 120 and 240 um, where the crossing pins of all four lanes now
+stand on every M4 track (20 pins a micron) and the atom and force pins on every
+M4 and M6 track. M3 (48,453) and M5 (34,794) hold most of them, the layers that
+take each pin's net up from M4. The old floorplan put those pins on every other
+M4 track and routed to 318 markers, so the pin density, not the SRAMs, is now
+the cause. The next layout puts the crossing pins back on every other M4 track,
+which the mirrored lanes can keep on the top's grid, and gives back the corner
+room that the longer spans need, or stops mirroring the upper lanes so that M4
+and M6 pins can share the span.
+
 The floorplan check now fails where a macro and its halo stand within 20 um of
 a partition's port pin, and it fails on the old floorplan with all 14 SRAMs
 (``tests/cases/floorplan/desc_bad.def``).

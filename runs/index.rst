@@ -337,3 +337,33 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 0
      - 0.26% of instances changed, hold cells 6.81%
+   * - :doc:`desc-floorplan-revision`
+     - 3b5f96d to d880ab5
+     - ``nnp_desc``
+     - global route, six arrangements
+     - -30.3 to -633.2 (after the tree)
+     - 
+     - 
+     - 19 to 47,553 gcell edges short
+     - 
+     - 83,020 to 83,690 um2 of die
+   * - :doc:`desc-floorplan-revision`
+     - 1a48882
+     - ``nnp_desc``
+     - detailed route (stopped)
+     - -346.2 (faulty wires)
+     - 
+     - -12.1
+     - 239 edges short after repair
+     - 140,780
+     - corner floorplan, pins on every M4 track
+   * - :doc:`top-ir`
+     - 5f33101 and after
+     - ``nnp_tile``
+     - power and ir, three grids
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - VDD 4.77% to 1.65%, VSS 4.35% to 2.01%

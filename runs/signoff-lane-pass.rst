@@ -91,3 +91,43 @@ database. ``signoff run signoff/nnp_lane.toml -j 4 --record`` on that build::
 Setup (+35.1 ps) and hold (+14.8 ps) are as before. Power at TT rose from 134.2
 to 135.1 mW, since the testbench's mixed run now ends with bursts of empty
 atoms. The B0 database was not built again and its sign-off was not run again.
+
+Lane on the 188 um outline
+--------------------------
+
+The lane was laid out again on its new outline (161.244 by 187.920 um, rows
+above and below the SRAM block) with its crossing pins on every M4 track. Its
+first routed repair read +14.0 ps where sign-off read -14.4 ps on 419 port
+inputs: the flow had taken the port budgets' mean clock arrival on estimated
+wires, and the inputs carried four hold cells each. With OpenROAD's extraction,
+the constraints read again after it and the surplus hold cells trimmed, the
+whole run on the build of 5f33101 (recorded) reads::
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS nnp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 174.6 by 172.3 um lane
+     - 161.2 by 187.9 um lane
+   * - setup, hold (ps)
+     - +35.1, +14.8
+     - +20.1, +11.6
+   * - power at TT (mW)
+     - 135.1 (with the macro adders)
+     - 86.1 (macros 57.3)
+   * - IR drop, VDD
+     - 0.52%
+     - 0.44%
+
+The drc draws of seeds 1 to 5 (65 windows each, ``--only drc --seed N``) pass
+as well and cover the pin edges of the SRAM columns, where the top's drc had
+found M4.S.2 markers in the old lane. A search of the new lane's and of the old
+lane's rebuilt GDS found no M4 shape within 40 nm of a 256x128 edge that does
+not touch it, so those markers are not traced to the lane's route.

@@ -11,8 +11,7 @@ the I/O registers, the AXI4-Lite register block and the multicast stages.
 
 ![The routed lane](doc/images/nnp_lane_routed.png)
 
-The picture is `nnp_lane` after routing, the repair on extracted wires and the
-B0 ECO. The specification is in [doc/](doc/): `specification.rst`,
+The picture is `nnp_lane` after routing and the repair on extracted wires. The specification is in [doc/](doc/): `specification.rst`,
 `interface.rst` (ports and registers), `numerics.rst` (the exact arithmetic),
 `floorplan.rst`, `integration.rst`, `model.rst` and `design_review.rst`. Runs
 are recorded in [runs/](runs/), with pictures of the other levels in
@@ -20,41 +19,41 @@ are recorded in [runs/](runs/), with pictures of the other levels in
 
 ## Status
 
-**The design is not signed off.** `nnp_lane` signs off at A0 and at B0. The top
-routes clean and meets setup, hold, transition, its hold-buffer share and its
-channel widths at A0 and after its B0 ECO. Its whole sign-off runs miss on drc
-(markers inside the lane and `nnp_desc` cells) and on IR drop once the
-partitions' power is counted (9.87%), and lvs and levels stay open where they
-read `nnp_desc`. `nnp_desc` is three times its planned size and does not route
-clean (318 router markers), so its first full sign-off fails on setup,
-transition, IR, drc and lvs. RTL freeze is declared at abbae2c.
+**The design is not signed off.** The outlines were redrawn for the corrected
+plan: lanes of 161.2 by 187.9 um, `nnp_desc` 214.1 by 387.8 um with no SRAM in
+front of its port pins, and a tile of 580.6 by 412.0 um (1.41:1). `nnp_lane`
+signs off on the new outline at A0 and at B0. The top routes clean and meets
+setup, hold and transition at A0 on `nnp_desc`'s estimated views, with its grid
+drawn again from its voltage map. `nnp_desc`'s new floorplan does not route
+(140,780 router markers, at the crossing pins that now stand on every M4
+track), so `nnp_desc`, the top's views of it, and every top check that reads
+its layout (IR with its power, drc, lvs, levels) stay open.
 
-Lane figures come from the sign-off runs on the build of bb71268 (A0, the same
-layout as that of 29c8530) and on its ECO (B0, recorded at 541d52d). Top figures
-come from the recorded whole sign-off runs on the layout of f01637f, with its
-nets renamed at f5f6e33 (A0), and on its ECO built at 904230d (B0), with
-`nnp_desc`'s views from its clock tree stage, which are estimates. `nnp_desc`
-figures come from its sign-off runs on the routed database of 4f227c9 (A0) and
-on its ECO at b32b783 (B0), and flat timing from the run on those sign-off
-outputs at 2618f8c.
+Lane figures come from the recorded sign-off runs on the build of 5f33101 (A0)
+and of bbff756 (B0). Top figures come from `signoff run --only` runs on the
+layout of 4c11d08, with `nnp_desc`'s views from its clock tree stage, which are
+estimates; its IR runs count `nnp_desc` with its SRAMs' Liberty power alone.
+`nnp_desc` figures come from its build of 1a48882 (see the run record on its
+floorplan). RTL freeze is declared at abbae2c.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (27 checks) and at B0 (28 checks). Top at A0: 25 checks pass, and ir, drc, lvs (37 shorts at `nnp_desc`'s pins) and levels stay open under their pending rows (SIGNOFF OPEN). Top at B0: 27 checks pass; drc fails, lvs (34 shorts) and levels open. `nnp_desc` at A0: 14 checks pass; size, routing, electrical, parasitics, slack, ir, drc and lvs fail, four constraint audits did not finish within sign-off's hour, and the run was not recorded. `nnp_desc` at B0: frozen (6 clock buffers moved) and electrical fail and slack misses; the rest not run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [top](runs/top-signoff.rst), [`nnp_desc`](runs/desc-signoff.rst) |
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +35.1 ps (A0), +35.0 ps (B0); top +10.9 ps (A0 and B0); `nnp_desc` -185.1 ps; flat -181.7 ps between registers, all in `nnp_desc` or at its outputs | sign-off, [flat timing](runs/flat-timing.rst) |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +14.8 ps at A0, +9.8 ps at B0; top +11.4 ps at A0, +6.5 ps at B0; `nnp_desc` passes at A0, +2.2 ps at B0; flat +1.6 ps between registers | sign-off, [flat timing](runs/flat-timing.rst) |
-| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: worst 122.9 ps at A0, 105.7 ps at B0; top: no miss at A0 or B0; `nnp_desc`: 192 pins over 150 ps at A0 (worst 678 ps), 626 over 110 ps at B0 | sign-off |
-| B0 change | at most 3% of instances, no loss of setup | lane: 7 of 52,744 instances (0.01%), setup unchanged; top: 63 of 24,688 (0.26%), setup +10.9 ps at A0 and B0; `nnp_desc`: 3,901 of 300,995 (1.30%), setup -185.1 to -344.7 ps at sign-off | [lane B0](runs/eco-b0-lane.rst), [top](runs/top-hold-trim.rst), [`nnp_desc`](runs/desc-signoff.rst) |
-| hold buffers after the ECO | under 7% of cell area | lane 4.60%, top 6.81% at B0 | `make targets-check STEPPING=B0`, [top](runs/top-hold-trim.rst) |
-| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.52% VDD, 0.62% VSS; `nnp_desc` 0.714% VDD, 0.712% VSS; top 9.87% VDD, 8.82% VSS at A0 with the partitions' 785 mW, fed at bump sites on M9 (the B0 run reads 1.56% because it finds no B0 partition report and counts them at 0 W) | sign-off, [top](runs/top-signoff.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and at B0. Top: slack and electrical at A0 pass but for the min period of `nnp_desc`'s view (-28.5 ps, its own paths); no whole run on this layout. `nnp_desc`: not run on its new layout | [lane A0](runs/signoff-lane-pass.rst), [`nnp_desc`](runs/desc-floorplan-revision.rst) |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +20.1 ps (A0 and B0); top +7.3 ps (A0); `nnp_desc` -96.1 ps after the clock tree, -346.2 ps on its faulty route | sign-off, flow |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +11.6 ps at A0, +4.0 ps at B0; top +5.9 ps at A0, -3.8 ps at B0 in the flow; `nnp_desc` -12.1 ps on its faulty route | sign-off, flow |
+| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane and top: no miss at A0; lane none at B0 | sign-off |
+| B0 change | at most 3% of instances, no loss of setup | lane: 43 of 50,236 instances (0.09%), setup unchanged; top: 0.31% of instances, setup +8.2 to +6.7 ps in the flow, one hold end -3.8 ps short | ECO log |
+| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top 1.65% VDD and 2.01% VSS with `nnp_desc` at its SRAMs' power only (4.77% and 4.35% on the first grid) | sign-off, [top grid](runs/top-ir.rst) |
+| macro power | each 256x128 at 4 mW, 64x256 at 2.5 mW, others 1.5 mW | every 256x128 4.097 to 4.104 mW with its leakage, the register file 8.07 mW; no level adds any | `make targets-check` |
+| outlines | lane 29,500 to 31,000 um2, `nnp_desc` 81,200 to 85,400 um2, tile at most 246,000 um2 and 1.35 to 1.45:1 | 30,301, 83,020 and 239,200 um2, 1.41:1 | floorplan |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
-| scan shift | 100 MHz, 8 chains a level | 8 chains at every level; the shift simulation flushes every chain of the three levels at placement | `make scan-check` |
-| port budgets | atom 300, force 340, multicast 240, AXI 610 ps | lane and top port budgets pass at sign-off; `nnp_desc`'s descriptor outputs miss by up to 173.9 ps | sign-off |
-| SLVT share | at most 28% of cells | lane 6.2% (B0), top 24.1% (B0); `nnp_desc` 23.7% at placement | targets check, [placement](runs/placement-first.rst) |
-| utilization | 62% lane, 60% `nnp_desc` | 62.3%, 60.0% | floorplan check |
-| channels between partitions | at most 12 um | 11.994 um west and 11.970 um east of `nnp_desc`, 12.000 um between the lanes of a side | targets check, floorplan check |
+| scan shift | 100 MHz, 8 chains a level | 8 chains at every level; shift hold at the top mended in the routed repair | `make scan-check`, sign-off |
+| port budgets | atom 300, force 340, multicast 240, AXI 610 ps | lane and top port budgets pass at sign-off | sign-off |
+| SLVT share | at most 28% of cells | lane 2.4% | targets check |
+| utilization | 62% lane, 60% `nnp_desc` | 62.4%, 60.0% | floorplan check |
+| channels between partitions | at most 12 um | 11.988 um west and east of `nnp_desc`, 11.976 um between the lanes of a side | floorplan check |
 | throughput | 200 cycles an atom at 16 columns | 200 cycles, measured over full load | [rate](runs/rate.rst) |
-| cells | lane 48,000, `nnp_desc` 75,000, top 25,000 | lane 40,291, `nnp_desc` 233,603, top 25,602 own cells after routing | synthesis, [top](runs/top-congestion.rst) |
+| cells | lane 48,000, `nnp_desc` 235,000, top 25,000 | lane 40,291, `nnp_desc` 232,583 at synthesis | synthesis |
 
 Closed:
 
@@ -65,44 +64,48 @@ Closed:
   98.3% at its sign-off). The tile's mutation run leaves one survivor, which
   cannot change the tile's ports (`tb/README.rst`), and `nnp_desc`'s mutation
   run at its sign-off passes.
-- `nnp_lane` through synthesis, scan, clock tree, routing, the repair on
-  extracted wires, GDS, LEF and Liberty views at SS, TT and FF, its full
-  sign-off, and the B0 ECO with its own sign-off (`signoff/nnp_lane_b0.toml`,
-  with a `[frozen]` table against the A0 database).
-- The top through routing with no router marker, the repair on extracted
-  wires, GDS, and its B0 ECO. The routed repair reads OpenROAD's extraction,
-  as sign-off does, and takes out the hold delay that the earlier stages added
-  beyond the margin, so hold cells fell from 11.88% to 6.81% of cell area. The
-  east lanes stand one grid step nearer, and every channel is within 12 um
-  ([top hold cells](runs/top-hold-trim.rst)).
-- Flat timing of the tile on every level's sign-off outputs, one corner a
-  session ([flat timing](runs/flat-timing.rst)).
+- `nnp_lane` on its 188 um outline through synthesis, scan, clock tree,
+  routing, the repair on extracted wires, GDS, LEF and Liberty views at SS, TT
+  and FF, its full sign-off, and the B0 ECO with its own sign-off
+  (`signoff/nnp_lane_b0.toml`, with a `[frozen]` table against the A0
+  database).
+- The top on the 580.6 by 412.0 um outline through routing with no router
+  marker, the repair on extracted wires, which now also mends hold in scan
+  shift, and its B0 ECO. Every level's routed repair reads OpenROAD's
+  extraction, as sign-off does, and reads its port budgets again on it.
+- The floorplan check fails where a macro stands in front of a partition's
+  port pins, and the targets check compares every macro's power with its
+  specified figure; both are seen to fail on cases in `tests/cases/`.
+- Flat timing of the lane on its sign-off outputs, one corner a session. The
+  tile's flat run waits for `nnp_desc`'s ([flat timing](runs/flat-timing.rst)).
 - RTL freeze at abbae2c: the RTL of every level as of that commit. From here on
   the RTL changes only for a report, a review finding or a failing test, and
   CI runs coverage.
-- Review findings A4, A5 and A6 (nnp_desc's SRAM columns at its pin edges).
+- Review findings A4 to A6 and F1 to F8 in `doc/design_review.rst`.
 - CI checks on every level (route report, equivalence of the last routed
   netlist, and their failing cases).
 
 Open:
 
-- `nnp_desc` is 3.1 times its planned size (A3 in the review). Three changes
-  of the arithmetic took it from about 365,000 cells to 233,603, and at one
-  triplet a cycle no unit has a cycle to spare. Its route leaves 318 markers
-  where the nets of the lane pins behind its lower SRAM stacks turn into the
-  logic. That route is extracted with its faults and not repaired, so its setup
-  (-185.1 ps), transition, drc (10 spacing faults), lvs (76 shorts, 3 opens)
-  and IR (0.714%) miss at sign-off. Its views for the top come from the clock
-  tree stage and are estimates. The flow's equivalence checker gives no answer
-  at this size, where sign-off's own rtl check proves the netlist. Its B0 ECO
-  loses setup, and its B0 sign-off fails frozen, electrical and slack (-344.7 ps).
-- The top's IR drop: 9.87% against its 1.8% share, once the partitions'
-  785 mW are counted. A mesh three times as dense on M8 and M9 read 6.79%, so
-  most of the drop lies below M8 ([top sign-off](runs/top-signoff.rst)).
-- The top's drc: 96 M4 spacing markers at an SRAM column's pin edge inside the
-  lane cells, which the lane's own runs take as black boxes, and the rest
-  inside `nnp_desc`'s cell. Its lvs and levels fail on `nnp_desc`.
-- The release run of `make signoff`.
+- `nnp_desc`'s route. Of six SRAM arrangements compared at global route, the
+  corners of the port edges beyond the lanes' pin spans came nearest the old
+  columns ([floorplan revision](runs/desc-floorplan-revision.rst)). They need
+  the lanes' crossing pins in a span of about 62 um, on every M4 track, since
+  M6 pins of the mirrored upper lanes can't land on the top's grid. At that pin
+  density the router stops at 140,780 markers around the port edges, so its
+  timing, drc, lvs and IR are not judged, and its B0 ECO and its whole sign-off
+  (now with four times the time-outs) have not run.
+- The top's IR drop: VSS 2.01% against 1.8% on the new grid, most of it on the
+  partitions' M6 straps between the top's joins, and `nnp_desc`'s own power
+  is not yet in the analysis.
+- The top's B0 ECO leaves one hold end (`force_ready` into the force output's
+  skid register) 3.8 ps short and loses 1.5 ps of setup in the flow.
+- The top's drc, lvs and levels, which read `nnp_desc`'s layout. The lane's
+  drc is clean on its default draw and on five more draws (seeds 1 to 5) that
+  cover the pin edges of its SRAM columns; the M4 markers that the top found
+  there on the old layout are not seen in the lane's route or its GDS.
+- The release run of `make signoff`, and CI's time with the lane and
+  `nnp_desc` built side by side (it last took 6,198 s with the levels in turn).
 
 Every open item with a figure stands in `signoff/pending`.
 
@@ -128,7 +131,9 @@ when the content of its inputs changes, not their dates
 ([Rebuilds by content](runs/make-content.rst)). Placement, the clock tree and the
 router depend on their thread counts, so these are fixed: one thread, six for
 `nnp_desc`, and six for the router. On this 15-core machine
-`make ci` takes about two hours, most of it the routing of `nnp_desc`.
+`make ci` took 6,198 s in its last measured run, with the levels built in turn
+and most of it in the routing of `nnp_desc`. The lane and `nnp_desc` now build
+side by side, and CI's time that way has not been measured yet.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
