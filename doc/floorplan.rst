@@ -357,14 +357,22 @@ The partitions carry M1 and M2 rails, M5 straps of 0.12 um at a 4.32 um pitch
 and M6 straps of 0.288 um at an 8.64 um pitch. The M6 straps are the partition's
 supply pins. The SRAMs' M4 rails are joined to the M5 straps that cross them.
 
-The top adds M5 and M6 straps in its strips and channels, M7 straps of 0.544 um
-at a 10.8 um pitch over the whole tile, which join the partitions' M6 pins, and
-a mesh of 2.0 um straps on M8 and M9, VDD and VSS 1.6 um apart, at a 21.6 um
-pitch. Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
-and M9 0.114 um, because the grid generator's default cuts stand closer than the
-rules allow. This mesh was sized for the top's own cells. With the partitions'
-785 mW drawn through it the drop is 9.87%, against the top's 1.8% share, and the
-grid is to be reworked below M8, where most of that drop lies.
+The top adds M5 and M6 straps in its strips and channels and M7 straps of
+0.544 um at a 10.8 um pitch there. Over the partitions M7 is 0.9 um at a 2.7 um
+pitch, and these straps join the partitions' M6 pins. M8 carries 2.0 um straps
+at a 7.2 um pitch and M9 2.0 um straps at a 21.6 um pitch, VDD and VSS 1.6 um
+apart, fed at the bump sites. Vias between M6 and M7 use a cut pitch of 0.078
+um and those between M8 and M9 0.114 um, because the grid generator's default
+cuts stand closer than the rules allow.
+
+These pitches come from the top's voltage map (run record "Top grid from the
+voltage map"). Sign-off draws each partition's current at the middle of each of
+its M6 supply pins, so a lane's 123 mA reach the top's grid along one column.
+On the first grid, M7 at 10.8 um and M8 at 21.6 um, the worst drop was 4.77%,
+half of it on M7. On the present grid it is 1.65% on VDD and 2.01% on VSS, most
+of it along the partitions' M6 straps between the top's joins, with
+``nnp_desc`` counted at its SRAMs' power alone. The 2.5% a rail is shared as
+0.7% in a partition and 1.8% in the top.
 
 Scan
 ----
