@@ -73,3 +73,23 @@ The hold buffer share is from ``make targets-check`` (``scripts/targets_check.py
 it needs the flat timing of the whole tile, which has not run: the top does not
 route clean yet. The bench of this run measured 215 cycles an atom, the
 figure of the testbench and RTL of 288cb30.
+
+B0 on the 188 um lane
+---------------------
+
+On the lane's new outline the ECO first changed nothing, because each
+extraction read the level's constraints again and with them A0's hold
+uncertainty and transition limit. With B0's constraints read after each
+extraction, it resized 39 cells and added 4 (43 of 50,236 instances, 0.09%).
+The first B0 run then failed drc on a GDS streamed before the ECO's last
+change (1,468 wires and 138 cells differed from the database); streamed again,
+the recorded run on the build of bbff756 reads::
+
+   PASS  frozen
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS nnp_lane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup stays at +20.1 ps and hold is +4.1 ps with B0's 10 ps uncertainty. Hold
+cells are 2.94% of cell area, SLVT 2.5% of cells, and the flat B0 step finds
+no hold end under 10 ps (``make targets-check STEPPING=B0``).

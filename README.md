@@ -38,9 +38,9 @@ floorplan). RTL freeze is declared at abbae2c.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and at B0. Top: slack and electrical at A0 pass but for the min period of `nnp_desc`'s view (-28.5 ps, its own paths); no whole run on this layout. `nnp_desc`: not run on its new layout | [lane A0](runs/signoff-lane-pass.rst), [`nnp_desc`](runs/desc-floorplan-revision.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and at B0 (29 checks). Top: slack and electrical at A0 pass but for the min period of `nnp_desc`'s view (-28.5 ps, its own paths); no whole run on this layout. `nnp_desc`: not run on its new layout | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-floorplan-revision.rst) |
 | core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +20.1 ps (A0 and B0); top +7.3 ps (A0); `nnp_desc` -96.1 ps after the clock tree, -346.2 ps on its faulty route | sign-off, flow |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +11.6 ps at A0, +4.0 ps at B0; top +5.9 ps at A0, -3.8 ps at B0 in the flow; `nnp_desc` -12.1 ps on its faulty route | sign-off, flow |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +11.6 ps at A0, +4.1 ps at B0; top +5.9 ps at A0, -3.8 ps at B0 in the flow; `nnp_desc` -12.1 ps on its faulty route | sign-off, flow |
 | max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane and top: no miss at A0; lane none at B0 | sign-off |
 | B0 change | at most 3% of instances, no loss of setup | lane: 43 of 50,236 instances (0.09%), setup unchanged; top: 0.31% of instances, setup +8.2 to +6.7 ps in the flow, one hold end -3.8 ps short | ECO log |
 | static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top 1.65% VDD and 2.01% VSS with `nnp_desc` at its SRAMs' power only (4.77% and 4.35% on the first grid) | sign-off, [top grid](runs/top-ir.rst) |
