@@ -234,7 +234,7 @@ revision, and the fixes are in :doc:`floorplan` and the locked limits.
      - With ``nnp_desc`` at its real size and lanes two SRAMs tall, the tile
        was 1.64:1 against about 1.4:1.
      - Lanes 188 um tall and ``nnp_desc`` as tall as two lanes and a channel:
-       581.5 by 412.0 um, 1.41:1. The aspect ratio is a locked goal of 1.35 to 1.45.
+       580.6 by 412.0 um, 1.41:1. The aspect ratio is a locked goal of 1.35 to 1.45.
      - sign-off goal ``die_aspect`` on the tile
    * - F4
      - A row of six 64x256 with halos takes 211.5 of the 212 um core and
