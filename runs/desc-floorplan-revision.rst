@@ -132,3 +132,12 @@ and M6 pins can share the span.
 The floorplan check now fails where a macro and its halo stand within 20 um of
 a partition's port pin, and it fails on the old floorplan with all 14 SRAMs
 (``tests/cases/floorplan/desc_bad.def``).
+
+One more arrangement was judged at global route on the same netlist, without a
+commit of its own: the upper lanes unmirrored (R0 and MY), so that their
+crossing pins can stand on every other M4 and every other M6 track (about 70 um
+a lane), with the west and east corner stacks at 1.1 to 96.7 um and 201.8 to
+297.5 um, between the atom and force band and the upper lanes' pins. Setup after
+the tree was -46.7 ps, but global routing read 51% of the die over capacity and
+199 gcell edges short (170% at (13.7, 201.8) um, where the upper stack meets
+the band), and 7,125 edges short and -473.5 ps after its repair. It is not kept.
