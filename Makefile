@@ -196,7 +196,9 @@ CHECK_ARGS_nnp_tile = --lef build/nnp_lane/nnp_lane.lef --lef build/nnp_desc/nnp
 check: $(B)/7_dplace.odb
 	python3 scripts/floorplan_check.py --level $(LEVEL) --def $(B)/7_dplace.def $(CHECK_ARGS_$(LEVEL))
 
-# The check must fail on a bad input and name each fault planted in it.
+# The check must fail on a bad input and name each fault planted in it. The tile cases read a DEF of
+# each level from their folder, and the low one must pass.
+tile_case = $(foreach level,nnp_tile nnp_desc nnp_lane,--tile-def $(level)=tests/cases/targets/$(1)/$(level).def)
 check-cases:
 	mkdir -p build
 	! python3 scripts/floorplan_check.py --level nnp_lane --def tests/cases/floorplan/lane_bad.def \
@@ -208,6 +210,12 @@ check-cases:
 	! python3 scripts/targets_check.py --level nnp_lane --instances tests/cases/targets/instances_low.tsv \
 		--config tests/cases/targets/instances_low.toml > build/targets_case.log
 	! grep -vxF -f build/targets_case.log tests/cases/targets/instances_low.expected
+	! python3 scripts/targets_check.py --tile --stepping B0 $(call tile_case,tile_high) > build/targets_tile_case.log
+	! grep -vxF -f build/targets_tile_case.log tests/cases/targets/tile_high.expected
+	! python3 scripts/targets_check.py --tile $(call tile_case,tile_low) \
+		--tile-def nnp_desc=tests/cases/targets/tile_absent.def > build/targets_tile_missing_case.log
+	! grep -vxF -f build/targets_tile_missing_case.log tests/cases/targets/tile_missing.expected
+	python3 scripts/targets_check.py --tile --stepping B0 $(call tile_case,tile_low) > build/targets_tile_low_case.log
 
 all:
 	$(MAKE) place picture check LEVEL=nnp_lane
@@ -236,9 +244,14 @@ flat-timing:
 # ECO's database and its own sign-off report.
 STEPPING ?= A0
 TARGETS_ARGS_B0 = --def $(B)/12_b0.def --report build/signoff/$(LEVEL)_b0/report.json
-.PHONY: targets-check
+.PHONY: targets-check targets-check-tile
 targets-check:
 	python3 scripts/targets_check.py --level $(LEVEL) --stepping $(STEPPING) $(TARGETS_ARGS_$(STEPPING))
+
+# The whole tile's SLVT and hold buffer shares, each partition's cells counted once for each of its
+# instances in the top. Every level's DEF of the stepping is read, 11_repair at A0 and 12_b0 at B0.
+targets-check-tile:
+	python3 scripts/targets_check.py --tile --stepping $(STEPPING)
 
 # RELEASE SIGN-OFF
 # Every level to GDS and its views, the B0 ECO of each level that has a B0 configuration, the sign-off
@@ -261,6 +274,8 @@ signoff:
 	$(MAKE) flat-timing LEVEL=nnp_tile || failed=1; \
 	for level in nnp_lane nnp_desc nnp_tile; do $(MAKE) targets-check LEVEL=$$level || failed=1; done; \
 	for level in $(B0_LEVELS); do $(MAKE) targets-check LEVEL=$$level STEPPING=B0 || failed=1; done; \
+	$(MAKE) targets-check-tile || failed=1; \
+	$(MAKE) targets-check-tile STEPPING=B0 || failed=1; \
 	test $$failed = 0
 
 # EQUIVALENCE

@@ -196,6 +196,49 @@ def check_macro_power(check, instances, config, macros):
     return judged
 
 
+def split_components(components, macros):
+    """Standard cells {name: master} and blocks {name: component} of a DEF, physical cells left out."""
+    cells = {}
+    blocks = {}
+    for name, component in components.items():
+        master = component[0]
+        kind = "BLOCK" if master in PARTITIONS else macros[master]["class"]
+        if kind.startswith(PHYSICAL_CLASSES):
+            continue
+        if kind.startswith("BLOCK"):
+            blocks[name] = component
+        else:
+            cells[name] = master
+    return cells, blocks
+
+
+def cell_totals(cells, macros):
+    """SLVT count, hold buffer area and area of standard cells {name: master}."""
+    def area(master):
+        width, height = macros[master]["size"]
+        return width * height
+
+    slvt = sum(1 for master in cells.values() if SLVT.search(master))
+    total = sum(area(master) for master in cells.values())
+    hold = sum(area(master) for name, master in cells.items()
+               if HOLD_CELL.match(master) or (HOLD_NAME.search(name) and BUFFER.match(master)))
+    return slvt, hold, total
+
+
+def judge_cells(check, stepping, count, slvt, hold, total):
+    share = slvt / count if count else 0.0
+    check.line("slvt", f"{slvt} of {count} cells, {100 * share:.1f}% (at most {100 * SLVT_SHARE:.0f}%)",
+               share <= SLVT_SHARE)
+
+    share = hold / total if total else 0.0
+    text = (f"{hold:.2f} of {total:.2f} um2 of cells, {100 * share:.2f}% at {stepping} "
+            f"(at most {100 * HOLD_BUFFER_SHARE:.0f}% from B0)")
+    if stepping == "B0":
+        check.line("hold_buffers", text, share <= HOLD_BUFFER_SHARE)
+    else:
+        check.note("hold_buffers", text)
+
+
 def box_of(component, macros):
     master, x, y, orient = component
     width, height = macros[master]["size"]
@@ -266,17 +309,7 @@ def check_level(args, level, macros):
         check.fail("inputs", f"no LEF for {', '.join(unknown[:5])}")
         return check
 
-    cells = {}
-    blocks = {}
-    for name, component in components.items():
-        master = component[0]
-        kind = macros[master]["class"]
-        if kind.startswith(PHYSICAL_CLASSES):
-            continue
-        if kind.startswith("BLOCK"):
-            blocks[name] = component
-        else:
-            cells[name] = master
+    cells, blocks = split_components(components, macros)
     count = len(cells) + len(blocks)
 
     # MACRO ROWS
@@ -293,27 +326,8 @@ def check_level(args, level, macros):
         if not sram:
             check.note("macro_power", f"{final_def} holds no macro to judge")
 
-    # SLVT SHARE
-    slvt = sum(1 for master in cells.values() if SLVT.search(master))
-    share = slvt / len(cells) if cells else 0.0
-    check.line("slvt", f"{slvt} of {len(cells)} cells, {100 * share:.1f}% (at most {100 * SLVT_SHARE:.0f}%)",
-               share <= SLVT_SHARE)
-
-    # HOLD BUFFERS
-    def area(master):
-        width, height = macros[master]["size"]
-        return width * height
-
-    total = sum(area(master) for master in cells.values())
-    hold = sum(area(master) for name, master in cells.items()
-               if HOLD_CELL.match(master) or (HOLD_NAME.search(name) and BUFFER.match(master)))
-    share = hold / total if total else 0.0
-    text = (f"{hold:.2f} of {total:.2f} um2 of cells, {100 * share:.2f}% at {args.stepping} "
-            f"(at most {100 * HOLD_BUFFER_SHARE:.0f}% from B0)")
-    if args.stepping == "B0":
-        check.line("hold_buffers", text, share <= HOLD_BUFFER_SHARE)
-    else:
-        check.note("hold_buffers", text)
+    # SLVT SHARE AND HOLD BUFFERS
+    judge_cells(check, args.stepping, len(cells), *cell_totals(cells, macros))
 
     # CHANNELS
     partitions = {name: component for name, component in blocks.items() if component[0] in PARTITIONS}
@@ -351,9 +365,65 @@ def check_level(args, level, macros):
     return check
 
 
+def check_tile(args, macros):
+    check = Check("tile")
+    stage = "12_b0" if args.stepping == "B0" else "11_repair"
+    paths = {level: f"build/{level}/{stage}.def" for level in LEVELS}
+    paths.update(args.tile_def)
+
+    # INPUTS
+    # A level that can't be read fails both lines, as the shares would be of part of the tile.
+    problems = []
+    components = {}
+    for level in LEVELS:
+        path = paths[level]
+        if not Path(path).is_file():
+            problems.append(f"{path} is missing")
+            continue
+        try:
+            components[level] = read_components(path)
+        except (ValueError, OSError) as error:
+            problems.append(str(error))
+            continue
+        masters = {master for master, *_ in components[level].values()}
+        unknown = sorted(masters - macros.keys() - set(PARTITIONS))
+        if unknown:
+            problems.append(f"no LEF for {', '.join(unknown[:5])} in {path}")
+        if level in PARTITIONS and masters & set(PARTITIONS):
+            problems.append(f"{path} holds a partition, whose cells the tile count would leave out")
+
+    # PARTITION COPIES
+    copies = {"nnp_tile": 1}
+    if "nnp_tile" in components:
+        for part in PARTITIONS:
+            copies[part] = sum(1 for master, *_ in components["nnp_tile"].values() if master == part)
+            if not copies[part]:
+                problems.append(f"{paths['nnp_tile']} holds no {part}")
+    if problems:
+        for problem in problems:
+            check.fail("slvt", problem)
+            check.fail("hold_buffers", problem)
+        return check
+    check.note("partitions", f"{copies['nnp_desc']} nnp_desc and {copies['nnp_lane']} nnp_lane in {paths['nnp_tile']}")
+
+    # SLVT SHARE AND HOLD BUFFERS
+    count = slvt = 0
+    hold = total = 0.0
+    for level in LEVELS:
+        cells, _ = split_components(components[level], macros)
+        level_slvt, level_hold, level_total = cell_totals(cells, macros)
+        count += copies[level] * len(cells)
+        slvt += copies[level] * level_slvt
+        hold += copies[level] * level_hold
+        total += copies[level] * level_total
+    judge_cells(check, args.stepping, count, slvt, hold, total)
+    return check
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds each level's final layout to the project's own targets.")
-    parser.add_argument("--level", action="append", choices=LEVELS, help="level to check; default all three")
+    parser.add_argument("--level", action="append", choices=LEVELS,
+                        help="level to check; default all three, or none with --tile")
     parser.add_argument("--def", dest="final_def", help="final DEF (default build/LEVEL/11_repair.def)")
     parser.add_argument("--report", help="sign-off report (default build/signoff/LEVEL/report.json)")
     parser.add_argument("--flat", action="append",
@@ -364,9 +434,25 @@ def main():
                         help="sign-off power of each instance (default power/instances.tsv beside the report)")
     parser.add_argument("--config", help="sign-off configuration with the macro power adders "
                                          "(default signoff/LEVEL.toml, signoff/LEVEL_b0.toml at B0)")
+    parser.add_argument("--tile", action="store_true",
+                        help="also judge the SLVT and hold buffer shares of the whole tile, each partition "
+                             "counted once for each of its instances in the top")
+    parser.add_argument("--tile-def", action="append", default=[], metavar="LEVEL=DEF",
+                        help="a level's DEF for the whole tile (default build/LEVEL/11_repair.def, "
+                             "build/LEVEL/12_b0.def at B0)")
     args = parser.parse_args()
 
-    levels = args.level or list(LEVELS)
+    tile_defs = {}
+    for pair in args.tile_def:
+        level, _, path = pair.partition("=")
+        if level not in LEVELS or not path:
+            parser.error(f"--tile-def takes LEVEL=DEF with LEVEL one of {', '.join(LEVELS)}, not {pair}")
+        tile_defs[level] = path
+    if tile_defs and not args.tile:
+        parser.error("--tile-def names the files of --tile")
+    args.tile_def = tile_defs
+
+    levels = args.level or ([] if args.tile else list(LEVELS))
     if len(levels) > 1 and (args.final_def or args.report or args.flat or args.instances or args.config):
         parser.error("--def, --report, --flat, --instances and --config name the files of one level")
     kit = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
@@ -382,9 +468,12 @@ def main():
     failures = []
     for level in levels:
         failures += check_level(args, level, macros).failures
+    if args.tile:
+        failures += check_tile(args, macros).failures
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"targets check {' '.join(levels)}: {'FAIL' if failures else 'PASS'}")
+    names = levels + (["tile"] if args.tile else [])
+    print(f"targets check {' '.join(names)}: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
 
