@@ -163,7 +163,7 @@ $(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/$(LEVEL).%.
 
 # The outline of the lane sets the height of nnp_desc, and both partitions' views set the tile.
 ifeq ($(LEVEL),nnp_desc)
-$(B)/1_floorplan.odb.inputs $(B)/2_pins.odb.inputs: build/nnp_lane/outline.tcl
+$(B)/1_floorplan.odb.inputs $(B)/2_pins.odb.inputs: build/nnp_lane/outline.tcl flow/crossing.tcl
 build/nnp_lane/outline.tcl: FORCE
 	$(MAKE) floorplan LEVEL=nnp_lane
 endif

@@ -7,7 +7,7 @@ set crossing_pitch 0.096
 set crossing_start 14.0
 set track_offset 0.012
 set track_pitch 0.048
-set crossing_layers {M4 0.012 0.048}
+set crossing_layers {M4 0.012 0.096}
 
 # The crossing ports of one lane, or of one lane's port set on nnp_desc (prefix desc0_ to desc3_), in
 # pin order from the middle-facing edge: handshakes, element, gradients, then descriptor bits, high first.
@@ -24,9 +24,9 @@ proc crossing_ports {{lane ""}} {
 }
 
 # Place of each pin above the lane's bottom edge in R0, where the middle-facing edge is the top: {height
-# layer} from the top down. Pins stand on every M4 track, so that a lane's span is about 62 um and the
-# port edges keep room for SRAMs. M6 pins can't share the span: a mirrored lane can't put both M4's and
-# M6's tracks on the top's grid, which place_macro requires.
+# layer} from the top down. Pins stand on every other M4 track, about 124 um a lane. On every track the
+# pins of nnp_desc's port edges left its detailed route at 140,780 markers. M6 pins can't share the
+# span: a mirrored lane can't put both M4's and M6's tracks on the top's grid, which place_macro requires.
 proc crossing_places {lane_height count} {
     global crossing_start crossing_layers
     set top [expr {$lane_height - $crossing_start}]

@@ -141,3 +141,58 @@ a lane), with the west and east corner stacks at 1.1 to 96.7 um and 201.8 to
 the tree was -46.7 ps, but global routing read 51% of the die over capacity and
 199 gcell edges short (170% at (13.7, 201.8) um, where the upper stack meets
 the band), and 7,125 edges short and -473.5 ps after its repair. It is not kept.
+
+Pins on every other M4 track
+----------------------------
+
+The lanes' crossing pins went back to every other M4 track (123.6 um a lane,
+from 14 um below the middle-facing edge), which the lane and the top had
+routed before. That leaves 49 um at each corner of the port edges, room for
+one 64x256 with its halo, and 38 um between the two lanes' spans on the west
+edge, over which the 390 atom and force pins now spread on every M4 and M6
+track. The lane was rebuilt with these pins and routed with no marker (setup
++29.0 ps, hold +11.3 ps in the flow).
+
+Two arrangements were built from the netlist at RTL freeze with 6 threads to
+global routing, in parallel:
+
+* stacks: one derivative SRAM in each corner of the port edges, two
+  back-to-back pairs one above the other in the middle of the north and of the
+  south edge, the per-pair SRAM and the neighbor records in the middle;
+* corner rows: two derivative SRAMs in a row along the north or south edge in
+  each corner, 20 um of logic between them, and two back-to-back pairs with the
+  per-pair SRAM and the neighbor records between them in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - die (um)
+     - setup after the tree (ps)
+     - die over capacity
+     - gcell edges short
+     - worst spot
+   * - stacks (kept)
+     - 214.542 x 387.840
+     - -60.0
+     - 60%
+     - 52
+     - 147% at (134.5, 288.4)
+   * - corner rows
+     - 214.542 x 387.840
+     - -82.3
+     - 55%
+     - 1,923
+     - 219% at (103.7, 209.8)
+
+The corner rows put the middle column of six SRAMs 144 um tall across the
+die's east-west traffic, and it was stopped after the first report. The
+stacks' worst spot is the east-west passage under the north stack. Before its
+repair the global route read -552.9 ps, at the write data of the derivative
+SRAM in the south stack's lower west place (``u_deriv.g_ram[4]``, ``wd_in[70]``),
+with 12,154 ends short. After the repair it read -479.9 ps and hold -30.4 ps
+on global-route estimates, 65% of the die over capacity and 106 edges short,
+the worst at the atom and force band (159% at (12.5, 176.7)). The jump from
+-60 ps after the tree to -553 ps at global route was seen on every
+arrangement (the old columns went from -30 to -246 ps), so the stacks went on
+to the detailed route to see what the wires give.

@@ -118,6 +118,55 @@ switch $sram_arrangement {
         lappend plan [list $records centre [expr {-$wide_width / 2}] [expr {$middle + $step}] R0 \
             $records_width $records_height]
     }
+    stacks {
+        # One derivative SRAM in each corner of the port edges, below and above the lanes' pin spans,
+        # pins toward the middle. Two back-to-back pairs stand one above the other in the middle of the
+        # north and of the south edge, and the per-pair SRAM and the neighbor records in the middle of
+        # the die.
+        foreach side {west east} orient {MY R0} first {0 1} {
+            lappend plan [list [lindex $derivatives $first] $side 0.0 0.0 $orient $wide_width $wide_height]
+            lappend plan [list [lindex $derivatives [expr {$first + 2}]] $side 0.0 [expr {$core_height - $wide_height}] \
+                $orient $wide_width $wide_height]
+        }
+        set level_heights [list 0.0 [expr {$wide_height + $step}] [expr {$core_height - $wide_height}] \
+            [expr {$core_height - 2 * $wide_height - $step}]]
+        foreach y $level_heights first {4 6 8 10} {
+            lappend plan [list [lindex $derivatives $first] centre [expr {-$wide_width - $macro_gap / 2}] $y R0 \
+                $wide_width $wide_height]
+            lappend plan [list [lindex $derivatives [expr {$first + 1}]] centre [expr {$macro_gap / 2}] $y MY \
+                $wide_width $wide_height]
+        }
+        set middle [expr {$core_height / 2}]
+        lappend plan [list $pair centre [expr {-$wide_width / 2}] [expr {$middle - $step - $wide_height}] R0 \
+            $wide_width $wide_height]
+        lappend plan [list $records centre [expr {-$wide_width / 2}] [expr {$middle + $step}] R0 \
+            $records_width $records_height]
+    }
+    corner_rows {
+        # Two derivative SRAMs in a row along the north or south edge in each corner, pins toward the
+        # middle, with room for the outer one's logic between them. The other four form two back-to-back
+        # pairs in the middle of the die, with the per-pair SRAM and the neighbor records back to back
+        # between them.
+        foreach side {west west east east} y [list 0.0 [expr {$core_height - $wide_height}] 0.0 [expr {$core_height - $wide_height}]] \
+            orient {MY MY R0 R0} first {0 2 4 6} {
+            lappend plan [list [lindex $derivatives $first] $side 0.0 $y $orient $wide_width $wide_height]
+            lappend plan [list [lindex $derivatives [expr {$first + 1}]] $side [expr {$wide_width + $corner_gap}] $y \
+                $orient $wide_width $wide_height]
+        }
+        set middle [expr {$core_height / 2}]
+        set low [expr {$middle - 1.5 * $wide_height - $step}]
+        set high [expr {$middle + 0.5 * $wide_height + $step}]
+        foreach y [list $low $high] first {8 10} {
+            lappend plan [list [lindex $derivatives $first] centre [expr {-$wide_width - $macro_gap / 2}] $y R0 \
+                $wide_width $wide_height]
+            lappend plan [list [lindex $derivatives [expr {$first + 1}]] centre [expr {$macro_gap / 2}] $y MY \
+                $wide_width $wide_height]
+        }
+        lappend plan [list $pair centre [expr {-$wide_width - $macro_gap / 2}] [expr {$middle - $wide_height / 2}] R0 \
+            $wide_width $wide_height]
+        lappend plan [list $records centre [expr {$macro_gap / 2}] [expr {$middle - $records_height / 2}] MY \
+            $records_width $records_height]
+    }
     default {
         error "unknown SRAM arrangement $sram_arrangement"
     }
@@ -187,8 +236,9 @@ foreach edge $pin_edges {
     }
     create_blockage -region [list $x0 $low $x1 $high] -max_density 50
 }
-set band_low [expr {$die_height / 2 - $channel / 2 - $band_room}]
-set band_high [expr {$die_height / 2 + $channel / 2 + $band_room}]
+source flow/crossing.tcl
+set band_low [expr {$lane_height - $crossing_start - $band_room}]
+set band_high [expr {$die_height - $lane_height + $crossing_start + $band_room}]
 create_blockage -region [list [expr {$core_margin + $tap_room}] $band_low [expr {$core_margin + $tap_room + $band_depth}] $band_high] \
     -max_density 50
 

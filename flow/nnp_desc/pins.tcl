@@ -17,17 +17,17 @@ foreach lane {0 1 2 3} {
 }
 
 # ATOM AND FORCE (WEST, MIDDLE)
-# They come from the top's west strip straight through the channel between the two west lanes, so
-# every pin stands within the channel's height, on every M4 and M6 track, and no wire has to turn in
-# the vertical channel, where the lanes' crossings and the multicast wires run.
+# They come from the top's west strip through the channel between the two west lanes, and stand between
+# the two lanes' pin spans, spread over every M4 and M6 track there, so that no wire has to turn in the
+# vertical channel where the lanes' crossings run.
 set middle {atom_valid atom_first atom_ready force_valid force_first force_ready}
 foreach pattern {atom_data[*] force_data[*]} {
     foreach port [lsort -dictionary [get_ports $pattern]] {
         lappend middle [get_name $port]
     }
 }
-set band_low [expr {$die_height / 2 - $channel / 2 + 0.5}]
-set band_high [expr {$die_height / 2 + $channel / 2 - 0.5}]
+set band_low [expr {$lane_height - $crossing_start + 1.0}]
+set band_high [expr {$die_height - $lane_height + $crossing_start - 1.0}]
 set slots {}
 foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
     for {set y [expr {$offset + ceil(($band_low - $offset) / $pitch) * $pitch}]} {$y <= $band_high} {set y [expr {$y + $pitch}]} {
@@ -35,7 +35,7 @@ foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
     }
 }
 if {[llength $slots] < [llength $middle]} {
-    error "[llength $middle] atom and force pins, but only [llength $slots] tracks within the channel"
+    error "[llength $middle] atom and force pins, but only [llength $slots] tracks between the lanes' spans"
 }
 set slots [lsort -real -decreasing -index 0 $slots]
 set step [expr {double([llength $slots]) / [llength $middle]}]
@@ -55,12 +55,21 @@ foreach pattern {par_addr[*] par_wr_data[*] par_rd_data[*] scan_in[*] scan_out[*
 }
 # They stand near the west corner, where the south strip brings them from the west strip, 4 um past any
 # SRAM that stands in that corner on the south edge.
+# A macro found past the start moves it on, and the search repeats until no macro stands there.
 set x [expr {$core_margin + 4.0}]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] / double($dbu) > $core_margin + 2.0 || [$box xMin] / double($dbu) > $x} continue
-    set x [expr {max($x, [$box xMax] / double($dbu) + $macro_halo + 4.0)}]
+set moved 1
+while {$moved} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] / double($dbu) > $core_margin + 2.0 || [$box xMin] / double($dbu) - $macro_halo > $x} continue
+        set past [expr {[$box xMax] / double($dbu) + $macro_halo + 4.0}]
+        if {$past > $x} {
+            set x $past
+            set moved 1
+        }
+    }
 }
 foreach name $south {
     set x [expr {0.024 + ceil(($x - 0.024) / 0.048) * 0.048}]
