@@ -203,7 +203,7 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
+source flow/tracks.tcl
 
 # SRAM pins lie on M4 tracks when the macro's y is a multiple of the track pitch.
 set pin_edges {}

@@ -29,7 +29,7 @@ foreach pattern {atom_data[*] force_data[*]} {
 set band_low [expr {$lane_height - $crossing_start + 1.0}]
 set band_high [expr {$die_height - $lane_height + $crossing_start - 1.0}]
 set slots {}
-foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
+foreach {layer offset pitch} {M4 0.012 0.048 M6 0.020 0.064} {
     for {set y [expr {$offset + ceil(($band_low - $offset) / $pitch) * $pitch}]} {$y <= $band_high} {set y [expr {$y + $pitch}]} {
         lappend slots [list $y $layer]
     }

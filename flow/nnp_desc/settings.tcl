@@ -7,7 +7,7 @@ set utilization 0.60
 set core_margin 1.08
 set macro_halo 1.0
 set channel 12.0                       ;# between partitions in the tile
-set sram_arrangement stacks            ;# rows, spine, corners, stacks or corner_rows
+set sram_arrangement corners           ;# rows, spine, corners, stacks or corner_rows
 set pair_gap 30.0                      ;# logic between the two pairs of a row
 set macro_gap 2.0                      ;# between two SRAMs back to back
 set corner_gap 20.0                    ;# logic between the two SRAMs of a corner row

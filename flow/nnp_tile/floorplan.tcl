@@ -27,7 +27,7 @@ set die_height [expr {2 * $strip + $desc_height}]
 set die_width [snap $die_width $site_width]
 set die_height [snap $die_height $row_height]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
-source $platform/openRoad/make_tracks.tcl
+source flow/tracks.tcl
 
 # PLACEMENT
 # Every lane's pin edge faces nnp_desc, with its descriptor pins at the tile's middle row. Blocks are
