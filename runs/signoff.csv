@@ -1,18 +1,18 @@
 name,figure,value
 nnp_lane,bench_cycles_per_atom,200
 nnp_lane,bench_lane_columns,16
-nnp_lane,cell_area_um2,7477.48
+nnp_lane,cell_area_um2,7458.52
 nnp_lane,core_area_um2,29551.4
 nnp_lane,die_area_um2,30301
 nnp_lane,excepted_endpoints,0
 nnp_lane,exceptions,2
-nnp_lane,hold_slack_ns,0.011631
+nnp_lane,hold_slack_ns,0.009739
 nnp_lane,period_ns,0.678
-nnp_lane,power_mw,86.104
-nnp_lane,setup_slack_ns,0.020075
+nnp_lane,power_mw,85.2544
+nnp_lane,setup_slack_ns,0.036973
 nnp_lane,synth_cells,40291
 nnp_lane,timed_endpoints,41814
-nnp_lane,wire_length_um,389485
+nnp_lane,wire_length_um,390395
 nnp_lane_b0,bench_cycles_per_atom,200
 nnp_lane_b0,bench_lane_columns,16
 nnp_lane_b0,cell_area_um2,7478.27
