@@ -93,3 +93,13 @@ the recorded run on the build of bbff756 reads::
 Setup stays at +20.1 ps and hold is +4.1 ps with B0's 10 ps uncertainty. Hold
 cells are 2.94% of cell area, SLVT 2.5% of cells, and the flat B0 step finds
 no hold end under 10 ps (``make targets-check STEPPING=B0``).
+
+On the lane with M4 and M6 crossing pins (4db5fbc) the ECO resized 3 cells and
+moved one (4 of 50,705 instances, 0.01%), and the recorded B0 run reads::
+
+   PASS  frozen       5 of 5 items passed, 130 s
+   PASS  slack        36 of 36 items passed, 872 s
+   PASS  drc          3 of 3 items passed, 2247 s
+   SIGNOFF PASS nnp_lane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup stays at +37.0 ps and hold is +5.2 ps with B0's 10 ps uncertainty.

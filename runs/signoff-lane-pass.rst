@@ -131,3 +131,21 @@ as well and cover the pin edges of the SRAM columns, where the top's drc had
 found M4.S.2 markers in the old lane. A search of the new lane's and of the old
 lane's rebuilt GDS found no M4 shape within 40 nm of a 256x128 edge that does
 not touch it, so those markers are not traced to the lane's route.
+
+Crossing pins on M4 and M6
+--------------------------
+
+The lane was built again with its crossing pins on every other M4 and every
+other M6 track (70.6 um a lane) and with M6 tracks laid from 0.020 um, for
+``nnp_desc``'s floorplan (run record "Floorplan revision of nnp_desc"). Its
+route has no marker. The recorded run on the build of 4db5fbc reads::
+
+   PASS  slack        36 of 36 items passed, 1338 s
+   PASS  ir           2 of 2 items passed, 1358 s
+   PASS  drc          3 of 3 items passed, 2448 s
+   SIGNOFF PASS nnp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +37.0 ps, hold +9.7 ps, power 85.25 mW at TT and the IR drop 0.44%
+on VDD. A run on every other M4 track alone (2134bd4, 123.6 um a lane) had
+passed as well, with setup +29.4 ps and hold +11.0 ps; that lane is not kept.
+The drc draws of seeds 1 to 5 were not repeated on this build.

@@ -15,18 +15,18 @@ nnp_lane,timed_endpoints,41814
 nnp_lane,wire_length_um,390395
 nnp_lane_b0,bench_cycles_per_atom,200
 nnp_lane_b0,bench_lane_columns,16
-nnp_lane_b0,cell_area_um2,7478.27
+nnp_lane_b0,cell_area_um2,7458.6
 nnp_lane_b0,core_area_um2,29551.4
 nnp_lane_b0,die_area_um2,30301
 nnp_lane_b0,excepted_endpoints,0
 nnp_lane_b0,exceptions,2
-nnp_lane_b0,hold_slack_ns,0.004079
+nnp_lane_b0,hold_slack_ns,0.005232
 nnp_lane_b0,period_ns,0.678
-nnp_lane_b0,power_mw,86.1047
-nnp_lane_b0,setup_slack_ns,0.020076
+nnp_lane_b0,power_mw,85.2548
+nnp_lane_b0,setup_slack_ns,0.036973
 nnp_lane_b0,synth_cells,40291
 nnp_lane_b0,timed_endpoints,41814
-nnp_lane_b0,wire_length_um,389499
+nnp_lane_b0,wire_length_um,390393
 nnp_tile,atom_cycles_at_16_columns,200
 nnp_tile,bench_cycles_per_atom,200
 nnp_tile,bench_lane_columns,16
