@@ -216,11 +216,10 @@ revision, and the fixes are in :doc:`floorplan` and the locked limits.
        a port net behind a stack climbed the die edge on M5 or crossed 33 um of
        SRAM on M6. The layout kept 318 router markers and -185 ps of setup
        (``grad0_data[59]`` behind seven buffers), with shorts at the pins.
-     - No SRAM stands within 20 um of a port pin. The crossing pins take 62 um
-       a lane on every M4 track, so eight derivative SRAMs stand in the corners
-       of the port edges beyond the pin spans, with two back-to-back pairs in
-       the middle of the north and south edges and the per-pair SRAM and the
-       records in the middle.
+     - No SRAM stands within 20 um of a port pin. Eight derivative SRAMs
+       stand in the corners of the port edges beyond the pin spans, with two
+       back-to-back pairs in the middle of the north and south edges and the
+       per-pair SRAM and the records in the middle.
      - floorplan check (port pins against macro halos, and the old floorplan
        as a failing case), run record "Floorplan revision of nnp_desc"
    * - F2
@@ -268,6 +267,18 @@ revision, and the fixes are in :doc:`floorplan` and the locked limits.
        does not finish within five hours or runs out of memory, it is split
        along the data flow.
      - ``nnp_desc``'s whole sign-off run, with its time and memory
+   * - F9
+     - With eight derivative SRAMs in the corners, the crossing pins had to
+       stand on every M4 track, 20 pins a micron over 62 um a lane, and the
+       atom and force pins on every M4 and M6 track of a 12 um band.
+       ``nnp_desc``'s detailed route stopped at 140,780 markers, 87% of them
+       at those pins.
+     - Crossing pins on every other M4 and every other M6 track (70.6 um a
+       lane), with every level's M6 tracks moved 4 nm so that the mirrored
+       lanes keep both layers on the top's grid, and the atom and force pins
+       spread over the 38 um between the west lanes' spans.
+     - run record "Floorplan revision of nnp_desc", section "Pins on M4 and
+       M6"
 
 Minor
 -----

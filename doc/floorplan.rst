@@ -131,11 +131,11 @@ its cell area at 60%. On the netlist at RTL freeze (35,728 um2 after scan) that
 gives a core of 211.896 um and a die of 214.056 by 387.840 um (83,020 um2).
 
 Its west and east edges are port edges. Each lane's 1,287 crossing pins stand
-in a span of 62 um next to the middle row, and the 390 atom and force pins in
-the 12 um band at the middle of the west edge. No SRAM stands in front of these
-spans, so every port register sits next to its pin and every port net reaches
-the logic without crossing a macro. The SRAMs (64x256, 33.25 by 46.8 um) stand
-where the port edges have no pins and in the middle:
+in a span of 70.6 um next to the middle row, and the 390 atom and force pins
+spread over the 38 um between the two west lanes' spans. No SRAM stands in
+front of these spans, so every port register sits next to its pin and every
+port net reaches the logic without crossing a macro. The SRAMs (64x256, 33.25
+by 46.8 um) stand where the port edges have no pins and in the middle:
 
 .. list-table:: SRAMs of ``nnp_desc`` (die coordinates, um)
    :header-rows: 1
@@ -159,7 +159,7 @@ where the port edges have no pins and in the middle:
      - per-pair SRAM, with the neighbor records (128x64) above it
      - R0, west
 
-A corner stack is two SRAMs a halo pair apart, 95.6 um tall, and ends 15 um
+A corner stack is two SRAMs a halo pair apart, 95.6 um tall, and ends 5.6 um
 short of the nearest crossing pin. The back-to-back pairs leave about 38 um of
 logic between them and the corner stacks, so every SRAM's pin edge faces open
 logic. A 3 um strip in front of each pin edge is kept at half density by global
@@ -167,9 +167,16 @@ placement, and detailed placement leaves it to the pin wires. The strips and
 the keep-out in front of the atom and force band are cut where a tap column
 crosses them.
 
+Every bit of the output word feeds all four lanes' port registers, so its net
+runs along each port edge from one lane's pins to the other's. On the west
+edge those 1,026 runs cross the atom and force band, whose pins need M3 and M5
+for their vias, so global routing takes 70% of M3 and M5 from a 30 um strip in
+front of the band (``flow/nnp_desc/route_regions.tcl``).
+
 This arrangement was chosen at global route against a spine of SRAMs down the
-middle and three rows along the north and south edges (run record "Floorplan
-revision of nnp_desc"). Rows put up to 1,042 pin nets into each 10 um pin
+middle, three rows along the north and south edges, two SRAMs in each corner
+and two in a row along the north and south edges in each corner (run record
+"Floorplan revision of nnp_desc"). Rows put up to 1,042 pin nets into each 10 um pin
 channel, and a spine cuts the logic in two. The derivative buffer's twelve
 SRAMs are found as the 64x256 instances that share one name pattern, and the
 per-pair SRAM as the one that differs.
@@ -262,14 +269,23 @@ Pins
      - ``mcast_out_*``, half over each vertical channel
      - M5
 
-The lane's crossing pins stand on every M4 track (0.048 um), starting 14 um
-from its middle-facing edge, and run 61.8 um along it. ``nnp_desc`` repeats the
-same heights for lanes 0 and 2 and mirrors them about its middle for lanes 1
-and 3, so every bit runs straight across its channel. The 14 um leave the middle
-40 um of ``nnp_desc``'s west edge to the 390 atom and force pins, which face the
-channel between the two west lanes. The pins stay on M4 alone, because under
-the mirror of lanes 1 and 3 the tracks of M4 and M6 cannot both land on the
-top's grid.
+The lane's crossing pins stand on every other M4 track and every other M6
+track (0.096 and 0.128 um), starting 14 um from its middle-facing edge, and run
+70.6 um along it. ``nnp_desc`` repeats the same heights for lanes 0 and 2 and
+mirrors them about its middle for lanes 1 and 3, so every bit runs straight
+across its channel. The 14 um leave the middle 40 um of ``nnp_desc``'s west
+edge to the 390 atom and force pins, which come through the channel between the
+two west lanes.
+
+Every level lays its M6 tracks from 0.020 um rather than the kit's 0.016 um.
+Under the mirror of lanes 1 and 3, a pin's height becomes the lane's height
+less its own, so M4 (offset 0.012, pitch 0.048) and M6 (pitch 0.064) pins can
+both land on the top's tracks only if the two offsets agree modulo 8 nm. With
+the kit's offset the mirrored lanes could keep M4 pins alone, on every M4
+track (61.8 um a lane), and those pins left ``nnp_desc``'s detailed route at
+140,780 markers. The top places the lower lanes and ``nnp_desc`` at y 12.096
+um and the upper lanes at 211.992 um, where all 5,120 crossing pins of the
+four lanes stand on its tracks.
 
 The weight-write, reset, clock and scan pins of a lane face the north or south
 strip, which carries the top's east-west wiring. The pins of each level are
@@ -295,8 +311,8 @@ Every channel and the north and south strips are 12 um wide, the west strip
      - 257 multicast
    * - vertical, lane to ``nnp_desc``
      - east-west
-     - M4 250, every one at the pins
-     - 1,287 a lane, over 61.8 um
+     - M4 250 and M6 187, every other one at the pins
+     - 1,287 a lane, over 70.6 um
    * - horizontal, between the west lanes
      - east-west
      - M2 333, M4 250, M6 187: 770

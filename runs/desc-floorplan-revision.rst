@@ -196,3 +196,107 @@ the worst at the atom and force band (159% at (12.5, 176.7)). The jump from
 -60 ps after the tree to -553 ps at global route was seen on every
 arrangement (the old columns went from -30 to -246 ps), so the stacks went on
 to the detailed route to see what the wires give.
+
+The stacks' detailed route (6 threads) started from 1,397,868 violations, more
+than twice the corners' 589,876, and fell to 213,997 after its sixth pass
+(1,073,783, 646,206, 478,949, 342,666, 228,013 before it), when it was stopped.
+By place, in 40 um squares::
+
+        y    x: 0      40      80     120     160     200
+      280       65  1,586    210 18,020    128      0
+      240      331      6      0  6,968     19  2,436
+      200   34,804  6,176  1,371 10,552    788  9,680
+      160   54,829  8,922  3,588  4,941  3,006  8,038
+      120    5,738    641  2,552  8,827  1,015  1,797
+       80      193    806     60 11,081    735      0
+
+Most lie on M3 (71,521) and M5 (55,256), as end-of-line keep-outs (73,453) and
+shorts (67,757). The atom and force band and the west lanes' pins next to it
+(x 0 to 40, y 160 to 240 um) hold 90,000, and the column east of the middle
+stacks (x 120 to 160) another 60,000, where the stacks' east pin edges and the
+east-west wires meet.
+
+Pins on M4 and M6
+-----------------
+
+Under the mirror of lanes 1 and 3 a pin's height becomes the lane's height
+less its own, so M4 and M6 pins can both land on the top's tracks only when
+the two layers' track offsets agree modulo 8 nm. The kit lays M4 from 0.012
+um and M6 from 0.016 um. Every level now lays M6 from 0.020 um
+(``flow/tracks.tcl``), and the crossing pins stand on every other M4 and every
+other M6 track again (70.6 um a lane), with two derivative SRAMs in each corner
+(4db5fbc). The top then places the lanes at y 12.096 and 211.992 um, and a
+check of the floorplan found all 5,120 crossing pins of the four lanes and
+``nnp_desc`` on the top's tracks. The lane routes with no marker (setup +36.4
+ps, hold +10.3 ps in the flow).
+
+For ``nnp_desc`` setup read -117.1 ps after the tree. At global route, before
+its repair, 43% of the die was over capacity with 5 gcell edges short (144% at
+(90.1, 166.4)), and setup read -378.0 ps. After the repair: 48%, 35 edges
+short (152% at (11.4, 215.5), the atom and force band), -370.6 ps and hold
+-15.1 ps on global-route estimates. The detailed route fell from 273,484
+violations after its first pass to 62,200 after the seventh (317,583, 184,718,
+116,368, 86,627 and 75,060 between), rose to 69,397 after the eighth, and was
+stopped. Its markers lie at the west edge's middle (x 0 to 60, y 120 to 240
+um), on M3 and M5, with a few hundred at the east edge's middle.
+
+Every bit of the output word feeds the port registers of all four lanes, so
+its net runs along each port edge from one lane's pin to the other's, and on
+the west edge those 1,026 runs cross the atom and force band, whose pins need
+the same M3 and M5 tracks for their vias. The east edge, with the same runs and
+no band, holds few markers.
+
+Three changes were then tried on the same placement or netlist, each judged
+at its route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - setup after the tree (ps)
+     - global route before repair
+     - detailed route
+   * - none (4db5fbc)
+     - -117.1
+     - 43%, 5 edges short, -378.0 ps
+     - 62,200 after the 7th pass, stopped after the 8th (30 min)
+   * - M3 and M5 cut by 70% in a 30 um strip in front of the band (kept, 84ee5e1)
+     - -117.1
+     - 43%, 6 edges short
+     - 48,147 after the 7th pass, ended at 53,154 markers (18 min)
+   * - a buffer for each lane's port register, held in columns 20 to 52 um
+       behind the port edges, so that the runs between the lanes lie there
+     - -44.8
+     - 46%, 28 edges short, -678.4 ps
+     - 196,153 after the 3rd pass, stopped
+   * - the force scatter's registers held in a region over the middle
+       of the die (with the M3 and M5 cut)
+     - -87.9
+     - 59%, 44,640 edges short
+     - not run
+
+The buffers did not take the crowding away from the west middle, and the
+global route's worst spot stayed at the band (150% at (12.5, 167.6)). The
+region was made because 40% of the scatter's registers stood in the west
+middle (x 0 to 60, y 120 to 280 um), which held 7,500 um2 of cells in 9,600
+um2. Held in the middle, the scatter's place was taken by the derivative
+logic (7,974 um2 there), and the whole die crowded. A region also has to be
+dropped after global placement, since the repairs' buffers of its own nets
+filled it and detailed placement could not legalize it.
+
+The kept route ends with 53,154 markers: 20,135 end-of-line keep-outs, 14,091
+shorts, mostly on M3 (20,015) and M5 (12,137). By place, in 40 um squares::
+
+        y    x: 0      40     80    120    160    200
+      200   16,920  2,599     16      3      0     76
+      160   20,262  3,235    217    250    344  2,009
+      120    4,090  2,333    116     49    217    417
+
+91% lie at the west edge's middle. There the cells fill 78% of the area
+after the repairs, against about 74% over the die, and the two west lanes'
+port registers, the atom and force band, the atom writer and part of the
+scatter meet. The east middle, with the same lanes' pins and no band, holds
+2,500. What is left to try is a band away from the lanes' runs (split between
+the south and north corners of the west edge, which takes its wires down the
+vertical channel at the top), and less repair growth: the repairs before the
+route add 26,000 to 38,000 buffers, about 6% of the cell area.

@@ -115,3 +115,32 @@ Hold meets B0's uncertainty. The six leaf clock buffers moved although the ECO
 holds clock cells dont_touch and locks every unchanged cell around
 legalization; the lane's and the top's ECOs move none, and the cause was not
 traced. The rest of the B0 sign-off of ``nnp_desc`` was not run.
+
+Constraint audits with patience
+-------------------------------
+
+With ``patience = 4`` in ``signoff/nnp_desc.toml`` the four constraint audits
+were run alone, at two parallel checks, on the routed database of the corner
+floorplan (the build of 1a48882, 140,780 router markers), while other layout
+runs shared the machine:
+``signoff run signoff/nnp_desc.toml --only sdc,exceptions,constrained,clocks -j 2``.
+The audits do not depend on the route, except the port skew. All four
+finished, the last after 13,559 s (3 h 46 min)::
+
+   FAIL  exceptions   3 of 4 items passed, 13554 s
+           fail pending/*: nothing fails under the pending row nnp_desc:exceptions: remove the row
+   OPEN  clocks       9 of 10 items passed, 13557 s
+           fail port_skew/func/SS/clk: 0.035619 ns (at most 0.0339), grad_data_q[127]$_DFF_P_/CLK at 0.5335, mean 0.4979; 4 of 6042 port registers over
+   FAIL  constrained  19 of 20 items passed, 13557 s
+   FAIL  sdc          22 of 23 items passed, 13559 s
+
+The three failures are the pending rows that this run closed: sdc,
+exceptions and constrained pass on ``nnp_desc`` at its full size, and their
+rows are removed. The clocks audit misses only the port skew, 35.6 ps against
+33.9 ps at four of 6,042 port registers, on a layout that is not kept; it stays
+pending with that figure. The audits alone took 3 h 46 min, almost as long as
+the whole first run, whose audits stopped at the 60-minute time-out. A whole
+run with patience was not started: there is no routed layout of ``nnp_desc``
+worth judging, and at this pace it would not finish within the five hours
+that the plan allows, which would call for splitting ``nnp_desc``. Memory was
+not measured.

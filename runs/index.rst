@@ -367,3 +367,53 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 0
      - VDD 4.77% to 1.65%, VSS 4.35% to 2.01%
+   * - :doc:`desc-floorplan-revision`
+     - 2134bd4
+     - ``nnp_desc``
+     - detailed route (stopped)
+     - -552.9 (global route, before repair)
+     - 
+     - 
+     - 52 edges short
+     - 213,997
+     - stacks, pins on every other M4 track
+   * - :doc:`desc-floorplan-revision`
+     - 84ee5e1
+     - ``nnp_desc``
+     - detailed route, extracted with faults
+     - -312.8 (faulty wires)
+     - 
+     - -2.2
+     - 6 edges short before repair
+     - 53,154
+     - corners, pins on M4 and M6, M3 and M5 cut at the band
+   * - :doc:`desc-signoff`
+     - 1a48882 (layout), d4ff146 (configuration)
+     - ``nnp_desc``
+     - sign-off, constraint audits alone with patience 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sdc, exceptions, constrained pass; port skew 35.6 ps; 3 h 46 min
+   * - :doc:`signoff-lane-pass`
+     - 4db5fbc
+     - ``nnp_lane``
+     - sign-off, A0 and B0
+     - +37.0 (sign-off)
+     - 0
+     - +9.7 (A0), +5.2 (B0)
+     - 
+     - 0
+     - SIGNOFF PASS, 4 of 50,705 instances changed at B0
+   * - :doc:`top-signoff`
+     - 84ee5e1
+     - ``nnp_tile``
+     - routed repair, sign-off --only slack,electrical, B0 ECO in the flow
+     - -11.8 (sign-off)
+     - -53.0
+     - +5.6 (A0), +2.5 (B0, flow)
+     - 
+     - 0
+     - ``nnp_desc``'s view from its clock tree stage; 0.14% changed at B0

@@ -311,3 +311,25 @@ Flat timing on these outputs (``make flat-timing LEVEL=nnp_tile``) still reads
 -181.7 ps between registers, now with 5 top endpoints at ``nnp_desc``'s force
 outputs (worst -23.6 ps at ``u_force_out.in_data[65]``): the flat netlist times
 ``nnp_desc``'s routed output paths, which its estimated views read faster.
+
+Lanes with M4 and M6 crossing pins
+----------------------------------
+
+The top was built again on the lanes of 4db5fbc and on ``nnp_desc``'s views
+of its clock tree stage (84ee5e1). place_macro put every crossing pin on the
+top's tracks, and the route has no marker. ``signoff run --only
+slack,electrical`` reads::
+
+   PASS  electrical   13 of 13 items passed, 139 s
+   OPEN  slack        34 of 36 items passed, 139 s
+           fail setup/func/SS: -0.011828 ns (at least 0), force_ready to u_force_out.skid_valid$_DFFE_PP_/D; 18 of 13142 endpoints miss, by 0.05302 ns in all
+           fail min_period/func/SS: -0.048464 ns (at least 0), u_desc/clk; 1 of 1 endpoints miss
+
+Hold is +5.6 ps. The setup miss runs from the ``force_ready`` input (340 ps
+budget) through eight levels of the skid buffer's enable logic and a fan-out
+of 128 registers, which the tree clocks 83 ps before the mean arrival that the
+port budget counts from. On the layout of 4c11d08 the same end had +7.7 ps.
+The enable logic is RTL, and the skew cannot move, because the same end is
+short of hold at B0, so it stays open. The min period belongs to
+``nnp_desc``'s view (its own -117.1 ps after the tree). The B0 ECO in the flow
+changes 0.14% of instances and reads setup -12.4 ps and hold +2.5 ps.

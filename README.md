@@ -19,37 +19,39 @@ are recorded in [runs/](runs/), with pictures of the other levels in
 
 ## Status
 
-**The design is not signed off.** The outlines were redrawn for the corrected
-plan: lanes of 161.2 by 187.9 um, `nnp_desc` 214.1 by 387.8 um with no SRAM in
-front of its port pins, and a tile of 580.6 by 412.0 um (1.41:1). `nnp_lane`
-signs off on the new outline at A0 and at B0. The top routes clean and meets
-setup, hold and transition at A0 on `nnp_desc`'s estimated views, with its grid
-drawn again from its voltage map. `nnp_desc`'s new floorplan does not route
-(140,780 router markers, at the crossing pins that now stand on every M4
-track), so `nnp_desc`, the top's views of it, and every top check that reads
-its layout (IR with its power, drc, lvs, levels) stay open.
+**The design is not signed off.** The outlines follow the corrected plan:
+lanes of 161.2 by 187.9 um, `nnp_desc` 214.1 by 387.8 um with no SRAM in front
+of its port pins, and a tile of 580.6 by 412.0 um (1.41:1). The lanes' crossing
+pins now stand on every other M4 and every other M6 track, which needs every
+level's M6 tracks moved by 4 nm. `nnp_lane` signs off on these pins at A0 and
+at B0. The top routes clean and passes transition, but misses setup by 11.8 ps
+at one input (`force_ready` into the force output's skid registers), and it
+reads `nnp_desc` from that level's clock tree stage. `nnp_desc` still does not
+route: 53,154 router markers, 91% of them at its west edge's middle, so its
+timing, drc, lvs and IR, and every top check that reads its layout, stay open.
 
-Lane figures come from the recorded sign-off runs on the build of 5f33101 (A0)
-and of bbff756 (B0). Top figures come from `signoff run --only` runs on the
-layout of 4c11d08, with `nnp_desc`'s views from its clock tree stage, which are
-estimates; its IR runs count `nnp_desc` with its SRAMs' Liberty power alone.
-`nnp_desc` figures come from its build of 1a48882 (see the run record on its
-floorplan). RTL freeze is declared at abbae2c.
+Lane figures come from the recorded sign-off runs on the build of 4db5fbc (A0
+and B0). Top figures come from `signoff run --only slack,electrical` on the
+layout of 84ee5e1, with `nnp_desc`'s views from its clock tree stage, which
+are estimates. The top's IR figures are from the layout of 4c11d08 and count
+`nnp_desc` with its SRAMs' Liberty power alone. `nnp_desc` figures come from
+its build of 84ee5e1 (see the run record on its floorplan). RTL freeze is
+declared at abbae2c.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and at B0 (29 checks). Top: slack and electrical at A0 pass but for the min period of `nnp_desc`'s view (-28.5 ps, its own paths); no whole run on this layout. `nnp_desc`: not run on its new layout | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-floorplan-revision.rst) |
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +20.1 ps (A0 and B0); top +7.3 ps (A0); `nnp_desc` -96.1 ps after the clock tree, -346.2 ps on its faulty route | sign-off, flow |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +11.6 ps at A0, +4.1 ps at B0; top +5.9 ps at A0, -3.8 ps at B0 in the flow; `nnp_desc` -12.1 ps on its faulty route | sign-off, flow |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and at B0 (29 checks). Top: electrical passes; slack misses at one input (-11.8 ps) and at the min period of `nnp_desc`'s view (-48.5 ps); no whole run on this layout. `nnp_desc`: constraint audits alone pass but for port skew (35.6 ps against 33.9); no whole run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-floorplan-revision.rst) |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.0 ps (A0 and B0); top -11.8 ps (A0); `nnp_desc` -117.1 ps after the clock tree, -312.8 ps on its faulty route | sign-off, flow |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +9.7 ps at A0, +5.2 ps at B0; top +5.6 ps at A0, +2.5 ps at B0 in the flow; `nnp_desc` -2.2 ps on its faulty route | sign-off, flow |
 | max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane and top: no miss at A0; lane none at B0 | sign-off |
-| B0 change | at most 3% of instances, no loss of setup | lane: 43 of 50,236 instances (0.09%), setup unchanged; top: 0.31% of instances, setup +8.2 to +6.7 ps in the flow, one hold end -3.8 ps short | ECO log |
-| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top 1.65% VDD and 2.01% VSS with `nnp_desc` at its SRAMs' power only (4.77% and 4.35% on the first grid) | sign-off, [top grid](runs/top-ir.rst) |
+| B0 change | at most 3% of instances, no loss of setup | lane: 4 of 50,705 instances (0.01%), setup unchanged; top: 0.14% of instances, setup -12.5 to -12.4 ps in the flow | ECO log |
+| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top 1.65% VDD and 2.01% VSS on the layout of 4c11d08 with `nnp_desc` at its SRAMs' power only (4.77% and 4.35% on the first grid) | sign-off, [top grid](runs/top-ir.rst) |
 | macro power | each 256x128 at 4 mW, 64x256 at 2.5 mW, others 1.5 mW | every 256x128 4.097 to 4.104 mW with its leakage, the register file 8.07 mW; no level adds any | `make targets-check` |
 | outlines | lane 29,500 to 31,000 um2, `nnp_desc` 81,200 to 85,400 um2, tile at most 246,000 um2 and 1.35 to 1.45:1 | 30,301, 83,020 and 239,200 um2, 1.41:1 | floorplan |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
 | scan shift | 100 MHz, 8 chains a level | 8 chains at every level; shift hold at the top mended in the routed repair | `make scan-check`, sign-off |
 | port budgets | atom 300, force 340, multicast 240, AXI 610 ps | lane and top port budgets pass at sign-off | sign-off |
-| SLVT share | at most 28% of cells | lane 2.4% | targets check |
+| SLVT share | at most 28% of cells | lane 4.4%; whole tile 14.0% at A0 (`nnp_desc` from its faulty route); lane hold cells 3.21% of cell area at B0 | `make targets-check`, `make targets-check-tile` |
 | utilization | 62% lane, 60% `nnp_desc` | 62.4%, 60.0% | floorplan check |
 | channels between partitions | at most 12 um | 11.988 um west and east of `nnp_desc`, 11.976 um between the lanes of a side | floorplan check |
 | throughput | 200 cycles an atom at 16 columns | 200 cycles, measured over full load | [rate](runs/rate.rst) |
@@ -64,14 +66,15 @@ Closed:
   98.3% at its sign-off). The tile's mutation run leaves one survivor, which
   cannot change the tile's ports (`tb/README.rst`), and `nnp_desc`'s mutation
   run at its sign-off passes.
-- `nnp_lane` on its 188 um outline through synthesis, scan, clock tree,
+- `nnp_lane` on its 188 um outline, with its crossing pins on M4 and M6,
+  through synthesis, scan, clock tree,
   routing, the repair on extracted wires, GDS, LEF and Liberty views at SS, TT
   and FF, its full sign-off, and the B0 ECO with its own sign-off
   (`signoff/nnp_lane_b0.toml`, with a `[frozen]` table against the A0
   database).
 - The top on the 580.6 by 412.0 um outline through routing with no router
-  marker, the repair on extracted wires, which now also mends hold in scan
-  shift, and its B0 ECO. Every level's routed repair reads OpenROAD's
+  marker (every crossing pin on its tracks), the repair on extracted wires,
+  which also mends hold in scan shift, and its B0 ECO. Every level's routed repair reads OpenROAD's
   extraction, as sign-off does, and reads its port budgets again on it.
 - The floorplan check fails where a macro stands in front of a partition's
   port pins, and the targets check compares every macro's power with its
@@ -81,31 +84,37 @@ Closed:
 - RTL freeze at abbae2c: the RTL of every level as of that commit. From here on
   the RTL changes only for a report, a review finding or a failing test, and
   CI runs coverage.
-- Review findings A4 to A6 and F1 to F8 in `doc/design_review.rst`.
+- Review findings A4 to A6 and F1 to F9 in `doc/design_review.rst`.
+- `nnp_desc`'s constraint audits (sdc, exceptions, constrained) at its full
+  size, with the time-outs raised fourfold (3 h 46 min for the four audits).
+- The targets check also judges the whole tile's SLVT and hold-buffer shares
+  (`make targets-check-tile`), and fails on a case over both limits.
 - CI checks on every level (route report, equivalence of the last routed
   netlist, and their failing cases).
 
 Open:
 
-- `nnp_desc`'s route. Of six SRAM arrangements compared at global route, the
-  corners of the port edges beyond the lanes' pin spans came nearest the old
-  columns ([floorplan revision](runs/desc-floorplan-revision.rst)). They need
-  the lanes' crossing pins in a span of about 62 um, on every M4 track, since
-  M6 pins of the mirrored upper lanes can't land on the top's grid. At that pin
-  density the router stops at 140,780 markers around the port edges, so its
-  timing, drc, lvs and IR are not judged, and its B0 ECO and its whole sign-off
-  (now with four times the time-outs) have not run.
-- The top's IR drop: VSS 2.01% against 1.8% on the new grid, most of it on the
-  partitions' M6 straps between the top's joins, and `nnp_desc`'s own power
-  is not yet in the analysis.
-- The top's B0 ECO leaves one hold end (`force_ready` into the force output's
-  skid register) 3.8 ps short and loses 1.5 ps of setup in the flow.
-- The top's drc, lvs and levels, which read `nnp_desc`'s layout. The lane's
-  drc is clean on its default draw and on five more draws (seeds 1 to 5) that
-  cover the pin edges of its SRAM columns; the M4 markers that the top found
-  there on the old layout are not seen in the lane's route or its GDS.
-- The release run of `make signoff`, and CI's time with the lane and
-  `nnp_desc` built side by side (it last took 6,198 s with the levels in turn).
+- `nnp_desc`'s route. With the lanes' pins on M4 and M6 and two SRAMs in each
+  corner of its port edges, the router ends at 53,154 markers, 91% at the west
+  edge's middle, where the west lanes' port registers, the atom and force band
+  and the descriptor word's runs between the two lanes meet
+  ([floorplan revision](runs/desc-floorplan-revision.rst)). Buffers for each
+  lane's registers and a region for the force scatter made it worse. Its
+  timing, drc, lvs, IR and port skew, its B0 ECO and its whole sign-off stay
+  open. The audits alone took 3 h 46 min, so a whole run would likely pass the
+  five hours after which the plan splits `nnp_desc`.
+- The top's setup at `force_ready`: -11.8 ps into the force output's skid
+  registers, whose enable logic is eight levels deep and whose clock arrives
+  83 ps before the mean; the same end is short of hold at B0, so skew cannot
+  mend it.
+- The top's IR drop: VSS 2.01% against 1.8% on the layout of 4c11d08, most of
+  it on the partitions' M6 straps between the top's joins, with `nnp_desc`'s
+  own power not yet in the analysis. Not rerun on the current layout.
+- The top's drc, lvs, levels and flat timing, which read `nnp_desc`'s layout.
+  The lane's drc draws of seeds 1 to 5 were not repeated on its current build.
+- The release run of `make signoff`. CI last took 5,873 s with the lane and
+  `nnp_desc` built side by side; `nnp_desc`'s detailed route now ends in about
+  18 minutes.
 
 Every open item with a figure stands in `signoff/pending`.
 
@@ -131,9 +140,10 @@ when the content of its inputs changes, not their dates
 ([Rebuilds by content](runs/make-content.rst)). Placement, the clock tree and the
 router depend on their thread counts, so these are fixed: one thread, six for
 `nnp_desc`, and six for the router. On this 15-core machine
-`make ci` took 6,198 s in its last measured run, with the levels built in turn
-and most of it in the routing of `nnp_desc`. The lane and `nnp_desc` now build
-side by side, and CI's time that way has not been measured yet.
+`make ci` took 5,873 s (98 minutes) in its last measured run, on the CI
+machine at d4ff146, with the lane and `nnp_desc` built side by side and most of
+it in the routing of `nnp_desc`. That is inside CI's 180 minutes but over the
+30 minutes aimed at.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
