@@ -174,7 +174,7 @@ module nnp_desc (
   logic [31:0]   sc_members;
 
   logic [3:0]    desc_send;
-  logic [1023:0] desc_word;
+  logic [1023:0] desc_word [4];
   logic [1:0]    desc_word_element;
 
   logic          book_valid;
@@ -419,8 +419,7 @@ module nnp_desc (
 
   // OUTPUT PORT REGISTERS
   logic [3:0] desc_valid_q;
-  logic [1023:0] desc_data_q [4];
-  logic [1:0]    desc_element_q [4];
+  logic [1:0] desc_element_q [4];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -451,12 +450,11 @@ module nnp_desc (
     force_data <= scatter_data;
   end
 
-  // The four descriptor registers follow the output word without an enable, because a lane reads
-  // its port only with its valid. Synthesis keeps registers by name, so each set stays a set of
-  // its own next to its lane's pins.
+  // The element registers follow the output stage without an enable, because a lane reads its
+  // port only with its valid. The data ports come straight from the output stage's word registers,
+  // one set a lane next to its pins.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      desc_data_q[n] <= desc_word;
       desc_element_q[n] <= desc_word_element;
     end
   end
@@ -465,10 +463,10 @@ module nnp_desc (
   assign desc1_valid = desc_valid_q[1];
   assign desc2_valid = desc_valid_q[2];
   assign desc3_valid = desc_valid_q[3];
-  assign desc0_data = desc_data_q[0];
-  assign desc1_data = desc_data_q[1];
-  assign desc2_data = desc_data_q[2];
-  assign desc3_data = desc_data_q[3];
+  assign desc0_data = desc_word[0];
+  assign desc1_data = desc_word[1];
+  assign desc2_data = desc_word[2];
+  assign desc3_data = desc_word[3];
   assign desc0_element = desc_element_q[0];
   assign desc1_element = desc_element_q[1];
   assign desc2_element = desc_element_q[2];

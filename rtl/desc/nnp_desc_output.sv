@@ -22,7 +22,7 @@ module nnp_desc_output (
 
   // LANES
   output logic [3:0]    desc_send,          // one cycle a word, one-hot by lane
-  output logic [1023:0] desc_data,
+  output logic [1023:0] desc_data [4],      // one word register a lane, beside its pins
   output logic [1:0]    desc_element,
   input  logic [3:0]    desc_credit,        // one pulse per word a lane has taken
 
@@ -56,7 +56,11 @@ module nnp_desc_output (
   logic [2:0]  b_group;
   logic [15:0] bf16    [8];
 
-  logic [1023:0] word;
+  logic        c_valid;
+  logic [2:0]  c_group;
+  logic [15:0] c_value [8];
+
+  logic [1023:0] word [4];
   logic          word_full;
   logic [BOOK_WIDTH-1:0] word_book;
   logic [1:0]    lane;
@@ -119,7 +123,7 @@ module nnp_desc_output (
             issuing <= 1'b0;
           end
         end
-        if (b_valid && (b_group == 3'd7)) begin
+        if (c_valid && (c_group == 3'd7)) begin
           converting <= 1'b0;
         end
       end
@@ -155,9 +159,11 @@ module nnp_desc_output (
     if (!rst_n) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
+      c_valid <= 1'b0;
     end else begin
       a_valid <= issuing;
       b_valid <= a_valid;
+      c_valid <= b_valid;
     end
   end
 
@@ -182,15 +188,29 @@ module nnp_desc_output (
     );
   end
 
-  // WORD REGISTER
+  // GROUP BROADCAST
+  // The converted group is registered before it crosses the die to the four lanes' word registers.
+  always_ff @(posedge clk) begin
+    c_group <= b_group;
+    c_value <= bf16;
+  end
+
+  // WORD REGISTERS
+  // The word is built in the register of the lane that receives it, which is
+  // that lane's port register. Only the 128-bit group then crosses the die,
+  // instead of every word bit running to all four lanes' pins. The register
+  // stays unchanged from the send to the lane's valid cycle, since the next
+  // word starts converting only after the send.
   // Each group is written by a constant part-select, because synthesis front
   // ends differ on a part-select whose base is a signal on the left of an
   // assignment: one of them wrote only the first value.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      if (b_valid && (b_group == 3'(g))) begin
-        for (int n = 0; n < 8; n++) begin
-          word[128*g + 16*n +: 16] <= bf16[n];
+    for (int l = 0; l < 4; l++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (c_valid && (c_group == 3'(g)) && (lane == 2'(l))) begin
+          for (int n = 0; n < 8; n++) begin
+            word[l][128*g + 16*n +: 16] <= c_value[n];
+          end
         end
       end
     end
@@ -199,7 +219,7 @@ module nnp_desc_output (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_full <= 1'b0;
-    end else if (b_valid && (b_group == 3'd7)) begin
+    end else if (c_valid && (c_group == 3'd7)) begin
       word_full <= 1'b1;
     end else if (send) begin
       word_full <= 1'b0;

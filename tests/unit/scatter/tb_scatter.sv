@@ -57,7 +57,7 @@ module tb_scatter;
   logic          tri_ready;
 
   logic [3:0]    desc_send;
-  logic [1023:0] desc_data;
+  logic [1023:0] desc_data [4];
   logic [1:0]    desc_element;
   logic [3:0]    desc_credit;
 
@@ -366,9 +366,16 @@ module tb_scatter;
   int          latest_finished = -1;
   int          finished_out_of_order = 0;
 
+  // A lane reads its word register in the cycle after the send, so the word is checked there.
+  logic [3:0] desc_sent;
+
+  always @(posedge clk) begin
+    desc_sent <= rst_n ? desc_send : 4'b0000;
+  end
+
   always @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      if (rst_n && desc_send[n]) begin
+      if (rst_n && desc_sent[n]) begin
         int atom;
         atom = 4*lane_received[n] + n;
         lane_received[n]++;
@@ -379,8 +386,8 @@ module tb_scatter;
           fail($sformatf("lane %0d got an extra word", n));
         end else begin
           checks++;
-          if (desc_data !== descriptor[atom]) begin
-            fail($sformatf("descriptor word of atom %0d differs\n  got %h\n  exp %h", atom, desc_data, descriptor[atom]));
+          if (desc_data[n] !== descriptor[atom]) begin
+            fail($sformatf("descriptor word of atom %0d differs\n  got %h\n  exp %h", atom, desc_data[n], descriptor[atom]));
           end
           if (desc_element !== header[atom][23:22]) begin
             fail($sformatf("element of atom %0d differs", atom));
