@@ -43,7 +43,6 @@ module nnp_tile_force_out (
   end
 
   // OUTPUT AND SKID
-  // force_ready reaches only these two registers and the credit return, and
   // nnp_desc never has more than two beats outstanding, so the skid never
   // overflows.
   always_ff @(posedge clk) begin
@@ -75,7 +74,10 @@ module nnp_tile_force_out (
       end
     end
 
-    if (in_valid && (skid_valid || !advance)) begin
+    // The skid takes every incoming beat. Where the beat goes straight to the
+    // output the skid stays marked empty, so force_ready reaches only the
+    // output registers and the valid flags.
+    if (in_valid) begin
       skid_first <= in_first;
       skid_data  <= in_data;
     end
