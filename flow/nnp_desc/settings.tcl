@@ -18,9 +18,6 @@ set band_depth 10.0                    ;# reach of that area from the west edge
 # ROUTING
 set min_layer M2
 set max_layer M6
-set route_region_script flow/nnp_desc/route_regions.tcl
-set band_trunk_depth 30.0              ;# strip in front of the atom and force band with M3 and M5 cut
-set band_trunk_adjustment 0.7
 
 # SCAN
 set scan_chains 8
