@@ -225,9 +225,9 @@ module nnp_desc (
   );
 
   // PARAMETERS
-  // The parameter block takes the pins as they come. Its read address and read data registers
-  // are the port registers, which gives the two cycles from par_addr to par_rd_data, and a
-  // write lands in the parameter register itself.
+  // The parameter block's address, write and read data registers are the port registers, which
+  // gives the two cycles from par_addr to par_rd_data. A write reaches its parameter register a
+  // cycle after the pins, and parameters are written only while the tile is idle.
   nnp_desc_params u_params (
     .clk          (clk),
     .rst_n        (reset_n),
