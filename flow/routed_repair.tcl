@@ -312,8 +312,23 @@ proc route_changes {round before nets} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "round $round: nets routed again: [dict size $dirty]"
-    global_route -end_incremental -congestion_report_file $build/11_repair.congestion.rpt
+    # Where a round changes most of a level, the router mends its old wires more slowly than it routes
+    # anew, so every signal net is then routed again from a new global route.
+    if {[info exists ::reroute_all_above] && [dict size $dirty] > $::reroute_all_above} {
+        puts "round $round: nets changed: [dict size $dirty], every signal net routed again"
+        global_route -end_incremental
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -congestion_report_file $build/11_repair.congestion.rpt -allow_congestion
+    } else {
+        puts "round $round: nets routed again: [dict size $dirty]"
+        global_route -end_incremental -congestion_report_file $build/11_repair.congestion.rpt
+    }
 
     filler_placement $fill_cells
     check_placement -verbose

@@ -29,3 +29,8 @@ set place_routability 1
 # The target is the level's own utilization rather than 0.70, so the spare room in the rows is spread
 # over the whole core instead of being left where the wires do not need it.
 set place_density uniform
+
+# ROUTED REPAIR
+# The first repair on routed wires resized about 17,000 cells, and the router then took over 20 minutes
+# to mend the old wires where a new route takes five.
+set reroute_all_above 10000
