@@ -149,3 +149,15 @@ Setup is +37.0 ps, hold +9.7 ps, power 85.25 mW at TT and the IR drop 0.44%
 on VDD. A run on every other M4 track alone (2134bd4, 123.6 um a lane) had
 passed as well, with setup +29.4 ps and hold +11.0 ps; that lane is not kept.
 The drc draws of seeds 1 to 5 were not repeated on this build.
+
+The lane was rebuilt on a new machine, with the same thread counts, on the
+build of 728a8eb, whose changes since 4db5fbc do not reach the lane. The
+recorded run on that build reads::
+
+   PASS  slack        36 of 36 items passed, 634 s
+   PASS  ir           2 of 2 items passed, 979 s
+   PASS  drc          3 of 3 items passed, 2232 s
+   SIGNOFF PASS nnp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup (+36.97 ps), hold (+9.74 ps) and the cell count are the same as on the
+build of 4db5fbc, and power differs by 0.001 mW.

@@ -8,7 +8,7 @@ nnp_lane,excepted_endpoints,0
 nnp_lane,exceptions,2
 nnp_lane,hold_slack_ns,0.009739
 nnp_lane,period_ns,0.678
-nnp_lane,power_mw,85.2544
+nnp_lane,power_mw,85.2537
 nnp_lane,setup_slack_ns,0.036973
 nnp_lane,synth_cells,40291
 nnp_lane,timed_endpoints,41814
