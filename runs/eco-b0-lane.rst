@@ -103,3 +103,13 @@ moved one (4 of 50,705 instances, 0.01%), and the recorded B0 run reads::
    SIGNOFF PASS nnp_lane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Setup stays at +37.0 ps and hold is +5.2 ps with B0's 10 ps uncertainty.
+
+Rebuilt on a new machine (build of 728a8eb, whose changes do not reach the
+lane), the ECO again changes 0.01% of instances, and the recorded run reads::
+
+   PASS  frozen       5 of 5 items passed, 164 s
+   PASS  slack        36 of 36 items passed, 403 s
+   PASS  drc          3 of 3 items passed, 2115 s
+   SIGNOFF PASS nnp_lane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +37.0 ps and hold +5.2 ps, as before.

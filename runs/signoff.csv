@@ -22,7 +22,7 @@ nnp_lane_b0,excepted_endpoints,0
 nnp_lane_b0,exceptions,2
 nnp_lane_b0,hold_slack_ns,0.005232
 nnp_lane_b0,period_ns,0.678
-nnp_lane_b0,power_mw,85.2548
+nnp_lane_b0,power_mw,85.2541
 nnp_lane_b0,setup_slack_ns,0.036973
 nnp_lane_b0,synth_cells,40291
 nnp_lane_b0,timed_endpoints,41814
