@@ -22,7 +22,9 @@ proc repair_round {round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $routed_setup_margin
+    if {![info exists ::routed_setup_rounds] || $round <= $::routed_setup_rounds} {
+        repair_timing -setup -setup_margin $routed_setup_margin
+    }
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells
