@@ -22,9 +22,7 @@ proc repair_round {round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
-    if {![info exists ::routed_setup_rounds] || $round <= $::routed_setup_rounds} {
-        repair_timing -setup -setup_margin $routed_setup_margin
-    }
+    repair_timing -setup -setup_margin $routed_setup_margin
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells
@@ -372,66 +370,69 @@ proc report_round {round} {
     puts [format "round %d: setup %.1f ps, hold %.1f ps, slew and capacitance misses %d" $round $setup $hold $misses]
     return [expr {$misses == 0 && $setup >= 0 && $hold >= 0}]
 }
+# A level may stop after its first round.
+set last_round [expr {[info exists routed_repair_rounds] ? $routed_repair_rounds : 12}]
 for {set round 1} {$round <= 2} {incr round} {
     repair_round $round
-    if {[report_round $round]} break
+    if {[report_round $round] || $round >= $last_round} break
 }
-
-if {$trim_surplus_hold} {
-    trim_surplus_hold 3
-    report_round 3
-}
-
-# Rounds of hold buffer trimming follow while setup is still within its margin.
-for {set round 4} {$round <= 5} {incr round} {
-    if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_hold_buffers $round]} break
-    report_round $round
-}
-for {set round 6} {$round <= 7} {incr round} {
-    if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_chained_buffers $round]} break
-    report_round $round
-}
-# Nets routed again after the trims can come out longer, so a miss they leave gets one more repair.
-if {![report_round 7]} {
-    repair_round 7
-    report_round 7
-}
-
-for {set round 8} {$round <= 10} {incr round} {
-    if {[worst_slack -min -corner FF] >= 0 || ![mend_hold_ends $round [setup_room [hold_short_ends 0]]]} break
-    report_round $round
-}
-
-# HOLD IN SCAN SHIFT
-# Shift mode takes the port budgets from the mean arrival of the ungated clock, and the AXI registers
-# behind their clock gate read up to 4 ps short at FF there. The shift constraints replace the
-# functional ones for these rounds, generated clocks first removed, since shift mode has none. The
-# rounds aim 3 ps clear, since sign-off read 1 ps less than the flow there.
-proc read_shift_constraints {} {
-    global level
-    foreach clock [all_clocks] {
-        if {[get_property $clock is_generated]} {
-            delete_generated_clock $clock
-        }
+if {$last_round > 1} {
+    if {$trim_surplus_hold} {
+        trim_surplus_hold 3
+        report_round 3
     }
-    read_sdc constraints/$level.shift.sdc
-    set_propagated_clock [all_clocks]
-}
-if {[file exists constraints/$level.shift.sdc]} {
-    for {set round 11} {$round <= 12} {incr round} {
+
+    # Rounds of hold buffer trimming follow while setup is still within its margin.
+    for {set round 4} {$round <= 5} {incr round} {
+        if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_hold_buffers $round]} break
+        report_round $round
+    }
+    for {set round 6} {$round <= 7} {incr round} {
+        if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_chained_buffers $round]} break
+        report_round $round
+    }
+    # Nets routed again after the trims can come out longer, so a miss they leave gets one more repair.
+    if {![report_round 7]} {
+        repair_round 7
+        report_round 7
+    }
+
+    for {set round 8} {$round <= 10} {incr round} {
+        if {[worst_slack -min -corner FF] >= 0 || ![mend_hold_ends $round [setup_room [hold_short_ends 0]]]} break
+        report_round $round
+    }
+
+    # HOLD IN SCAN SHIFT
+    # Shift mode takes the port budgets from the mean arrival of the ungated clock, and the AXI registers
+    # behind their clock gate read up to 4 ps short at FF there. The shift constraints replace the
+    # functional ones for these rounds, generated clocks first removed, since shift mode has none. The
+    # rounds aim 3 ps clear, since sign-off read 1 ps less than the flow there.
+    proc read_shift_constraints {} {
+        global level
+        foreach clock [all_clocks] {
+            if {[get_property $clock is_generated]} {
+                delete_generated_clock $clock
+            }
+        }
+        read_sdc constraints/$level.shift.sdc
+        set_propagated_clock [all_clocks]
+    }
+    if {[file exists constraints/$level.shift.sdc]} {
+        for {set round 11} {$round <= 12} {incr round} {
+            read_shift_constraints
+            set shift_hold [worst_slack -min -corner FF]
+            puts [format "round %d: shift hold %.1f ps" $round $shift_hold]
+            set ends [hold_short_ends 3]
+            read_sdc constraints/$level.func.sdc
+            set_propagated_clock [all_clocks]
+            if {$shift_hold >= 3 || ![mend_hold_ends $round [setup_room $ends]]} break
+        }
         read_shift_constraints
-        set shift_hold [worst_slack -min -corner FF]
-        puts [format "round %d: shift hold %.1f ps" $round $shift_hold]
-        set ends [hold_short_ends 3]
+        puts [format "shift hold %.1f ps" [worst_slack -min -corner FF]]
         read_sdc constraints/$level.func.sdc
         set_propagated_clock [all_clocks]
-        if {$shift_hold >= 3 || ![mend_hold_ends $round [setup_room $ends]]} break
+        report_round 12
     }
-    read_shift_constraints
-    puts [format "shift hold %.1f ps" [worst_slack -min -corner FF]]
-    read_sdc constraints/$level.func.sdc
-    set_propagated_clock [all_clocks]
-    report_round 12
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -32,8 +32,8 @@ set place_density uniform
 
 # ROUTED REPAIR
 # The first repair on routed wires resized about 17,000 cells, and the router then took over 20 minutes
-# to mend the old wires where a new route takes five. Setup misses by far more than sizing can mend, so
-# only the first round repairs it: after a second, the route of the whole level stayed at about 1,300
-# violations.
+# to mend the old wires where a new route takes five. Setup misses by far more than sizing can mend,
+# and after any second round the route stayed at 1,300 to 2,200 violations, so the repair ends after
+# its first round.
 set reroute_all_above 10000
-set routed_setup_rounds 1
+set routed_repair_rounds 1
