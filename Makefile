@@ -35,13 +35,9 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
 
-# nnp_desc does not route clean yet. Its routed database is extracted with its faults and not repaired,
-# so the top still reads its views from the clock tree stage, with estimated wires.
+# Views and GDS come from the repaired, routed database of each level.
 VIEW_STAGE = 11_repair
 GDS_STAGE = 11_repair
-ifeq ($(LEVEL),nnp_desc)
-VIEW_STAGE = 8_cts
-endif
 
 .PHONY: synth floorplan pins pdn scan place cts groute route gds report picture abstract check check-cases all clean ci
 .DELETE_ON_ERROR:
@@ -134,8 +130,7 @@ GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT)/lef/as
 GDS_CELLS = $(foreach vt,L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS_nnp_tile = build/nnp_lane/nnp_lane.lef build/nnp_desc/nnp_desc.lef
 GDS_CELLS_nnp_tile = build/nnp_lane/nnp_lane.gds build/nnp_desc/nnp_desc.gds
-# The top's B0 holds the B0 partitions. It is timed with nnp_desc's A0 views, which come from the clock
-# tree stage while nnp_desc does not route clean.
+# The top's B0 holds the B0 partitions.
 GDS_CELLS_B0_nnp_lane = $(GDS_CELLS_nnp_lane)
 GDS_CELLS_B0_nnp_tile = build/nnp_lane/nnp_lane.b0.gds build/nnp_desc/nnp_desc.b0.gds
 $(B)/$(LEVEL).gds.inputs: $(B)/$(GDS_STAGE).odb flow/gds_merge.py

@@ -167,11 +167,12 @@ placement, and detailed placement leaves it to the pin wires. The strips and
 the keep-out in front of the atom and force band are cut where a tap column
 crosses them.
 
-Every bit of the output word feeds all four lanes' port registers, so its net
-runs along each port edge from one lane's pins to the other's. On the west
-edge those 1,026 runs cross the atom and force band, whose pins need M3 and M5
-for their vias, so global routing takes 70% of M3 and M5 from a 30 um strip in
-front of the band (``flow/nnp_desc/route_regions.tcl``).
+The descriptor word is built in the port register of the lane that receives it,
+eight BF16 values a cycle, so only the registered 128-bit group and its write
+enables cross the die to the four port sets. With one output word copied into
+four port registers, each of its 1,024 bits ran along both port edges from one
+lane's pins to the other's and crossed the atom and force band, and the west
+edge's middle did not route.
 
 This arrangement was chosen at global route against a spine of SRAMs down the
 middle, three rows along the north and south edges, two SRAMs in each corner
