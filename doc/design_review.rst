@@ -279,6 +279,16 @@ revision, and the fixes are in :doc:`floorplan` and the locked limits.
        spread over the 38 um between the west lanes' spans.
      - run record "Floorplan revision of nnp_desc", section "Pins on M4 and
        M6"
+   * - F10
+     - One descriptor word register fed four port registers, so each of its
+       1,024 bits ran along both port edges between two lanes' pin spans and
+       crossed the atom and force band. ``nnp_desc``'s detailed route ended at
+       53,154 markers, 91% of them at the west edge's middle.
+     - The word is built in the receiving lane's port registers from a
+       registered 128-bit group, so only the group crosses the die. The lane's
+       view of its port in the valid cycle is unchanged.
+     - output stage bench (word checked in the lane's valid cycle), tile
+       testbench, run record "nnp_desc routes clean"
 
 Minor
 -----

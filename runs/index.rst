@@ -417,3 +417,33 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 0
      - ``nnp_desc``'s view from its clock tree stage; 0.14% changed at B0
+   * - :doc:`desc-route-clean`
+     - 03c02a1
+     - ``nnp_desc``
+     - detailed route, first repair round stopped
+     - -310.4 (routed, before repair)
+     - -450,151
+     - +6.2
+     - none short after the global route's repair
+     - 0 (detailed route)
+     - descriptor word in the port registers, no M3 and M5 cut
+   * - :doc:`desc-route-clean`
+     - 93f044c
+     - ``nnp_desc``
+     - routed repair, one round
+     - -434.6 (flow)
+     - -514,540
+     - +9.9
+     - 6 edges short after the global route's repair
+     - 0
+     - parameter writes registered; 190 slew and capacitance misses
+   * - :doc:`signoff-lane-pass`
+     - 728a8eb
+     - ``nnp_lane``
+     - sign-off, A0 and B0, on a rebuild
+     - +37.0 (sign-off)
+     - 0
+     - +9.7 (A0), +5.2 (B0)
+     - 
+     - 0
+     - SIGNOFF PASS at A0 and B0, the same figures as 4db5fbc
