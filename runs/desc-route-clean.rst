@@ -102,6 +102,18 @@ misses, and hold in scan shift is not mended there.
      - no marker
      - -434.6, +9.9 (after one round)
 
+Sign-off with ``--only slack,electrical`` on the routed layout of 93f044c
+(65 minutes at ``-j 4``) reads::
+
+   OPEN  electrical   7 of 13 items passed, 3875 s
+           fail slew/func/SS: 190 pins over; worst rebuffer123421/A 0.8875 ns (at most 0.15)
+   OPEN  slack        32 of 36 items passed, 3878 s
+           fail setup/func/SS: -0.43434 ns (at least 0), grad2_data[169] to grad_data_q[681]$_DFF_P_/D; 7772 of 75438 endpoints miss
+           fail output_setup/func/SS: -0.052898 ns (at least 0), grad0_ready$_DFF_P_/QN to grad0_ready; 10 of 4284 endpoints miss
+
+Hold is +10.1 ps. The worst end is an east lane's gradient port register,
+which placement drew far inside the die toward the gradient buffers.
+
 Where setup is lost
 -------------------
 
