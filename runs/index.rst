@@ -447,3 +447,13 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 0
      - SIGNOFF PASS at A0 and B0, the same figures as 4db5fbc
+   * - :doc:`top-signoff`
+     - c9d6f6f
+     - ``nnp_tile``
+     - routed repair, whole sign-off stopped in drc
+     - -70.7 (sign-off)
+     - -1,629
+     - passes (A0)
+     - 
+     - 0
+     - on ``nnp_desc``'s routed views; VSS 2.18%; 1,050 wells without a tap

@@ -333,3 +333,35 @@ The enable logic is RTL, and the skew cannot move, because the same end is
 short of hold at B0, so it stays open. The min period belongs to
 ``nnp_desc``'s view (its own -117.1 ps after the tree). The B0 ECO in the flow
 changes 0.14% of instances and reads setup -12.4 ps and hold +2.5 ps.
+
+On nnp_desc's routed views
+--------------------------
+
+The skid registers of the force output now take every incoming beat, so
+``force_ready`` reaches only the output registers and the valid flags
+(1f7386d). ``nnp_desc`` then routed clean (run record "nnp_desc routes
+clean"), and the top was built again on its views from the repaired, routed
+database (c9d6f6f). The top routes with no marker and reads setup -70.8 ps
+and hold +2.9 ps in its flow. A whole run with ``--record`` on that build read::
+
+   OPEN  slack        32 of 36 items passed, 267 s
+           fail setup/func/SS: -0.070677 ns (at least 0), u_lane2/grad_data[169] to u_desc/grad2_data[169]; 78 of 13142 endpoints miss, by 1.629 ns in all
+           fail min_period/func/SS: -0.23842 ns (at least 0), u_desc/clk; 1 of 1 endpoints miss, by 0.2384 ns in all
+           fail min_period/func/TT: -0.037454 ns (at least 0), u_desc/clk; 1 of 1 endpoints miss, by 0.03745 ns in all
+           fail min_period/func/FF: -0.016522 ns (at least 0), u_desc/clk; 1 of 1 endpoints miss, by 0.01652 ns in all
+   OPEN  ir           1 of 2 items passed, 1713 s
+           fail drop/VSS: 2.1787 % (at most 1.8), 15.3 mV at _14187_ (413.451, 0)
+   OPEN  lvs          6 of 7 items passed, 2036 s
+           fail wells: 1050 n-wells reach no tap (fill every row): 194.523,205.686 um, 372.75,363.906 um, 372.75,370.386 um, 372.75,394.686 um, 372.75,397.386 um and 1045 more
+
+Of its other checks, 23 passed, among them electrical, routing, gatesim and
+mutants (one survivor in ``nnp_desc``'s pair stage, ``retry_stall``'s
+``term_due && ang_full`` term, which needs a better test). The drc had drawn
+335 of its 496 windows after about 65 minutes when the run was stopped at the
+end of the session, so the run wrote no record and the top's drc stays open.
+
+The setup miss is ``nnp_desc``'s own: its port registers for the east lanes'
+gradients stand far inside it, and its view carries that path. The min period
+is ``nnp_desc``'s setup miss. The VSS drop peaks at a cell on the south edge,
+and the wells without a tap lie mostly inside ``nnp_desc``'s area; neither was
+traced further.

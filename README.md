@@ -20,42 +20,39 @@ are recorded in [runs/](runs/), with pictures of the other levels in
 ## Status
 
 **The design is not signed off.** The outlines follow the corrected plan:
-lanes of 161.2 by 187.9 um, `nnp_desc` 214.1 by 387.8 um with no SRAM in front
-of its port pins, and a tile of 580.6 by 412.0 um (1.41:1). The lanes' crossing
-pins now stand on every other M4 and every other M6 track, which needs every
-level's M6 tracks moved by 4 nm. `nnp_lane` signs off on these pins at A0 and
-at B0. The top routes clean and passes transition, but misses setup by 11.8 ps
-at one input (`force_ready` into the force output's skid registers), and it
-reads `nnp_desc` from that level's clock tree stage. `nnp_desc` still does not
-route: 53,154 router markers, 91% of them at its west edge's middle, so its
-timing, drc, lvs and IR, and every top check that reads its layout, stay open.
+lanes of 161.2 by 187.9 um, `nnp_desc` 215.1 by 387.8 um with no SRAM in front
+of its port pins, and a tile of 581.6 by 412.0 um (1.41:1). `nnp_lane` signs
+off at A0 and at B0. `nnp_desc` now routes with no router marker, since each
+descriptor word is built in its lane's port registers, but it misses setup by
+434.6 ps in the flow on paths that cross the die between the triplet stage,
+the derivative SRAMs and the force scatter. The top routes clean on
+`nnp_desc`'s routed views and misses setup by 70.7 ps, at the east lanes'
+gradient inputs of `nnp_desc`.
 
-Lane figures come from the recorded sign-off runs on the build of 4db5fbc (A0
-and B0). Top figures come from `signoff run --only slack,electrical` on the
-layout of 84ee5e1, with `nnp_desc`'s views from its clock tree stage, which
-are estimates. The top's IR figures are from the layout of 4c11d08 and count
-`nnp_desc` with its SRAMs' Liberty power alone. `nnp_desc` figures come from
-its build of 84ee5e1 (see the run record on its floorplan). RTL freeze is
-declared at abbae2c.
+Lane figures come from the recorded sign-off runs on a rebuild at 728a8eb,
+which match those of 4db5fbc (A0 and B0). `nnp_desc` figures come from its
+flow on the build of 93f044c (run record "nnp_desc routes clean"). `nnp_desc`'s sign-off figures come from `signoff run --only slack,electrical`
+on that build. Top figures come from a whole sign-off run on the build of
+c9d6f6f, stopped in its drc and not recorded. RTL freeze is declared at abbae2c.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and at B0 (29 checks). Top: electrical passes; slack misses at one input (-11.8 ps) and at the min period of `nnp_desc`'s view (-48.5 ps); no whole run on this layout. `nnp_desc`: constraint audits alone pass but for port skew (35.6 ps against 33.9); no whole run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-floorplan-revision.rst) |
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.0 ps (A0 and B0); top -11.8 ps (A0); `nnp_desc` -117.1 ps after the clock tree, -312.8 ps on its faulty route | sign-off, flow |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +9.7 ps at A0, +5.2 ps at B0; top +5.6 ps at A0, +2.5 ps at B0 in the flow; `nnp_desc` -2.2 ps on its faulty route | sign-off, flow |
-| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane and top: no miss at A0; lane none at B0 | sign-off |
-| B0 change | at most 3% of instances, no loss of setup | lane: 4 of 50,705 instances (0.01%), setup unchanged; top: 0.14% of instances, setup -12.5 to -12.4 ps in the flow | ECO log |
-| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top 1.65% VDD and 2.01% VSS on the layout of 4c11d08 with `nnp_desc` at its SRAMs' power only (4.77% and 4.35% on the first grid) | sign-off, [top grid](runs/top-ir.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and at B0 (29 checks). Top: a whole run on the build of c9d6f6f passed 23 checks and left slack, IR and lvs open; its drc had not finished after 65 minutes when the session's time ran out, so that run was stopped and is not recorded. `nnp_desc`: no whole run; its constraint audits on an older layout pass but for port skew (35.6 ps against 33.9) | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-route-clean.rst), [top](runs/top-signoff.rst) |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.0 ps (A0 and B0); top -70.7 ps at the east lanes' gradient inputs of `nnp_desc`, and -238.4 ps at `nnp_desc`'s min period; `nnp_desc` -434.3 ps on its clean route (sign-off --only slack) | sign-off, flow |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +9.7 ps at A0, +5.2 ps at B0; top passes at A0; `nnp_desc` +10.1 ps; no B0 run of `nnp_desc` or of the top on these layouts | sign-off, flow |
+| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: no miss at A0 or B0; top: no miss at A0; `nnp_desc`: 190 pins over, the worst at 887.5 ps | sign-off, flow |
+| B0 change | at most 3% of instances, no loss of setup | lane: 0.01% of instances, setup unchanged; `nnp_desc` and the top: not run on these layouts | ECO log |
+| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top 2.18% VSS against 1.8% (VDD passes) on the layout of c9d6f6f | sign-off, [top grid](runs/top-ir.rst) |
 | macro power | each 256x128 at 4 mW, 64x256 at 2.5 mW, others 1.5 mW | every 256x128 4.097 to 4.104 mW with its leakage, the register file 8.07 mW; no level adds any | `make targets-check` |
-| outlines | lane 29,500 to 31,000 um2, `nnp_desc` 81,200 to 85,400 um2, tile at most 246,000 um2 and 1.35 to 1.45:1 | 30,301, 83,020 and 239,200 um2, 1.41:1 | floorplan |
+| outlines | lane 29,500 to 31,000 um2, `nnp_desc` 81,200 to 85,400 um2, tile at most 246,000 um2 and 1.35 to 1.45:1 | 30,301, 83,437 and 239,645 um2, 1.41:1 | floorplan |
 | AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
 | scan shift | 100 MHz, 8 chains a level | 8 chains at every level; shift hold at the top mended in the routed repair | `make scan-check`, sign-off |
 | port budgets | atom 300, force 340, multicast 240, AXI 610 ps | lane and top port budgets pass at sign-off | sign-off |
-| SLVT share | at most 28% of cells | lane 4.4%; whole tile 14.0% at A0 (`nnp_desc` from its faulty route); lane hold cells 3.21% of cell area at B0 | `make targets-check`, `make targets-check-tile` |
+| SLVT share | at most 28% of cells | lane 4.4%; whole tile 16.0% at A0; lane hold cells 3.21% of cell area at B0, whole tile 2.93% at A0 | `make targets-check`, `make targets-check-tile` |
 | utilization | 62% lane, 60% `nnp_desc` | 62.4%, 60.0% | floorplan check |
-| channels between partitions | at most 12 um | 11.988 um west and east of `nnp_desc`, 11.976 um between the lanes of a side | floorplan check |
+| channels between partitions | at most 12 um | every channel within 12 um | floorplan check |
 | throughput | 200 cycles an atom at 16 columns | 200 cycles, measured over full load | [rate](runs/rate.rst) |
-| cells | lane 48,000, `nnp_desc` 235,000, top 25,000 | lane 40,291, `nnp_desc` 232,583 at synthesis | synthesis |
+| cells | lane 48,000, `nnp_desc` 235,000, top 25,000 | lane 40,291, `nnp_desc` 235,675 at synthesis | synthesis |
 
 Closed:
 
@@ -72,10 +69,15 @@ Closed:
   and FF, its full sign-off, and the B0 ECO with its own sign-off
   (`signoff/nnp_lane_b0.toml`, with a `[frozen]` table against the A0
   database).
-- The top on the 580.6 by 412.0 um outline through routing with no router
-  marker (every crossing pin on its tracks), the repair on extracted wires,
-  which also mends hold in scan shift, and its B0 ECO. Every level's routed repair reads OpenROAD's
-  extraction, as sign-off does, and reads its port budgets again on it.
+- `nnp_desc` through routing with no router marker, after its descriptor word
+  moved into the lanes' port registers, and one round of repair on extracted
+  wires, with GDS and views from its routed database
+  ([`nnp_desc` routes clean](runs/desc-route-clean.rst)).
+- The top on the 581.6 by 412.0 um outline, on every partition's routed
+  views, through routing with no router marker (every crossing pin on its
+  tracks) and the repair on extracted wires, which also mends hold in scan
+  shift. Every level's routed repair reads OpenROAD's extraction, as sign-off
+  does, and reads its port budgets again on it.
 - The floorplan check fails where a macro stands in front of a partition's
   port pins, and the targets check compares every macro's power with its
   specified figure; both are seen to fail on cases in `tests/cases/`.
@@ -84,7 +86,7 @@ Closed:
 - RTL freeze at abbae2c: the RTL of every level as of that commit. From here on
   the RTL changes only for a report, a review finding or a failing test, and
   CI runs coverage.
-- Review findings A4 to A6 and F1 to F9 in `doc/design_review.rst`.
+- Review findings A4 to A6 and F1 to F10 in `doc/design_review.rst`.
 - `nnp_desc`'s constraint audits (sdc, exceptions, constrained) at its full
   size, with the time-outs raised fourfold (3 h 46 min for the four audits).
 - The targets check also judges the whole tile's SLVT and hold-buffer shares
@@ -94,27 +96,27 @@ Closed:
 
 Open:
 
-- `nnp_desc`'s route. With the lanes' pins on M4 and M6 and two SRAMs in each
-  corner of its port edges, the router ends at 53,154 markers, 91% at the west
-  edge's middle, where the west lanes' port registers, the atom and force band
-  and the descriptor word's runs between the two lanes meet
-  ([floorplan revision](runs/desc-floorplan-revision.rst)). Buffers for each
-  lane's registers and a region for the force scatter made it worse. Its
-  timing, drc, lvs, IR and port skew, its B0 ECO and its whole sign-off stay
-  open. The audits alone took 3 h 46 min, so a whole run would likely pass the
-  five hours after which the plan splits `nnp_desc`.
-- The top's setup at `force_ready`: -11.8 ps into the force output's skid
-  registers, whose enable logic is eight levels deep and whose clock arrives
-  83 ps before the mean; the same end is short of hold at B0, so skew cannot
-  mend it.
-- The top's IR drop: VSS 2.01% against 1.8% on the layout of 4c11d08, most of
-  it on the partitions' M6 straps between the top's joins, with `nnp_desc`'s
-  own power not yet in the analysis. Not rerun on the current layout.
-- The top's drc, lvs, levels and flat timing, which read `nnp_desc`'s layout.
-  The lane's drc draws of seeds 1 to 5 were not repeated on its current build.
-- The release run of `make signoff`. CI last took 5,873 s with the lane and
-  `nnp_desc` built side by side; `nnp_desc`'s detailed route now ends in about
-  18 minutes.
+- `nnp_desc`'s setup: -434.6 ps in the flow on its clean route, over about
+  8,000 ends. The twelve derivative SRAMs stand in the corners and at the north
+  and south edges, up to 230 um from the triplet stage that reads and writes
+  all of them, and the scatter's read register takes the data of all twelve.
+  Sizing and buffers do not close such paths. The next change is a register
+  stage at each group of derivative SRAMs, with the triplet stage's forwarding
+  moved by the same cycle. Its 190 slew and capacitance misses stay too,
+  because a second repair round left the router short of a clean route.
+  `nnp_desc`'s drc, lvs, IR, port skew, B0 ECO and whole sign-off were not run
+  on this layout.
+- The top's setup: -70.7 ps at SS from the east lanes' gradient outputs into
+  `nnp_desc`, whose own port registers for them stand far inside it (its
+  worst path, -434.3 ps), and `nnp_desc`'s min period. The `force_ready` miss
+  is gone. Holding those registers beside their pins during placement was
+  tried and broke hold (-94.9 ps at global route), so it is not kept.
+- The top's IR drop (VSS 2.18% against its 1.8% share, at the south edge),
+  its lvs (1,050 n-wells reach no tap, most inside `nnp_desc`'s area, cause
+  not traced), drc, levels, B0 ECO and flat timing on these layouts.
+- The release run of `make signoff`. CI last took 5,873 s, at d4ff146, before
+  `nnp_desc` routed; its routed repair now routes the whole level again once,
+  in about 25 minutes.
 
 Every open item with a figure stands in `signoff/pending`.
 
