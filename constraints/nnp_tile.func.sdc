@@ -62,9 +62,10 @@ set_input_delay {*}$axi -max 610 $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 610 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
-# The AXI port gates are clk flops that open only on clk edges that are also axi_clk edges, as the
-# assertions in nnp_tile_reset check, and close on other edges only while a reset is asserted. Their
-# paths to the outputs that they gate are timed from the axi_clk edge before the capture.
+# The AXI port gates are clk flops that open and close only on clk edges that are also axi_clk edges,
+# as the assertions in nnp_tile_reset check for both edges. Only an AXI reset closes them on another
+# edge, and the master is then in reset and samples nothing. Their paths to the outputs that they gate
+# are timed from the axi_clk edge before the capture.
 set axi_gates [get_cells {u_reset.axi_ready_open* u_reset.axi_valid_open*}]
 set gated_outputs [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 set_multicycle_path -setup 2 -start -from $axi_gates -to $gated_outputs

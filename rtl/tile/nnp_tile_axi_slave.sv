@@ -65,7 +65,9 @@ module nnp_tile_axi_slave (
 
   // ACCESS SEQUENCE
   // Readies rise only after the valids are seen, so the write can win when
-  // both channels are waiting and only one access is ever open.
+  // both channels are waiting and only one access is ever open. No choice is
+  // made or kept while a reset holds the readies low, because a write that
+  // arrives then must still be served ahead of a read chosen earlier.
   always_ff @(posedge axi_clk) begin
     if (axi_hold) begin
       state     <= IDLE;
@@ -79,12 +81,12 @@ module nnp_tile_axi_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (s_axi_awvalid && s_axi_wvalid) begin
+          if (ready_open && s_axi_awvalid && s_axi_wvalid) begin
             aw_ready  <= 1'b1;
             w_ready   <= 1'b1;
             req_write <= 1'b1;
             state     <= ACCEPT;
-          end else if (s_axi_arvalid) begin
+          end else if (ready_open && s_axi_arvalid) begin
             ar_ready  <= 1'b1;
             req_write <= 1'b0;
             state     <= ACCEPT;
@@ -98,6 +100,11 @@ module nnp_tile_axi_slave (
             ar_ready  <= 1'b0;
             req_valid <= 1'b1;
             state     <= WAIT;
+          end else if (!ready_open) begin
+            aw_ready <= 1'b0;
+            w_ready  <= 1'b0;
+            ar_ready <= 1'b0;
+            state    <= IDLE;
           end
         end
 

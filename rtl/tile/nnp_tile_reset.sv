@@ -59,10 +59,12 @@ module nnp_tile_reset (
     end
   end
 
-  // The gates open only on clk edges that are also axi_clk edges, so the AXI
-  // outputs that they drive can be timed over a whole axi_clk cycle. They close
-  // on any edge, because the outputs must be low whatever axi_clk_en does.
-  assign ready_next = open_next & core_rst_n & (axi_ready_open | axi_clk_en);
+  // The ready gate opens and closes only on clk edges that are also axi_clk
+  // edges, so the AXI outputs that it drives can be timed over a whole axi_clk
+  // cycle. A core reset therefore reaches the readies on the next axi_clk edge.
+  // Only an AXI reset closes the gates on any edge, since the master is then in
+  // reset too and the outputs must fall whatever axi_clk_en does.
+  assign ready_next = axi_clk_en ? (open_next & core_rst_n) : (open_next & axi_ready_open);
 
   always_ff @(posedge clk) begin
     axi_valid_open <= open_next;
@@ -72,7 +74,8 @@ module nnp_tile_reset (
   end
 
   // CHECKS
-  // The multicycle paths from the gates to the AXI outputs rest on these.
+  // The multicycle paths from the gates to the AXI outputs rest on these. Outside
+  // an AXI reset the gates change only on axi_clk edges.
   // A random start state can hold the synchronized AXI reset low for up to two cycles,
   // which is not a full AXI reset sequence, so the checks arm only after an AXI reset
   // of eight cycles or more.
@@ -98,5 +101,15 @@ module nnp_tile_reset (
     @(posedge clk) disable iff (!checks_armed) !axi_ready_open && ready_next |-> axi_clk_en;
   endproperty
   assert property (ready_opens_on_axi_edge);
+
+  property ready_closes_on_axi_edge;
+    @(posedge clk) disable iff (!checks_armed) axi_ready_open && !ready_next && axi_sync_n |-> axi_clk_en;
+  endproperty
+  assert property (ready_closes_on_axi_edge);
+
+  property valid_closes_in_axi_reset;
+    @(posedge clk) disable iff (!checks_armed) axi_valid_open && !open_next |-> !axi_sync_n;
+  endproperty
+  assert property (valid_closes_in_axi_reset);
 
 endmodule

@@ -439,6 +439,7 @@ module tb_nnp_tile;
 
   // MONITORS
   logic        core_reset_seen;     // core flops were cleared on the last edge
+  logic        axi_core_reset_seen = 1'b0;  // the core reset was seen on an axi_clk edge
   logic        hold_seen;
   int          beats_left_model = 0;  // record beats due after the last header taken
   logic [1:0]  axi_sync_model;
@@ -451,6 +452,7 @@ module tb_nnp_tile;
 
   always @(posedge clk) begin
     core_reset_seen <= ~dut.core_rst_n;
+    axi_core_reset_seen <= ~dut.core_rst_n & (axi_clk_en | axi_core_reset_seen);
     hold_seen       <= dut.u_regs.hold;
     if (!dut.core_rst_n) begin
       beats_left_model <= 0;
@@ -474,7 +476,9 @@ module tb_nnp_tile;
   // Both resets are asserted from time zero and take a few cycles to arrive.
   always @(negedge clk) begin
     if (cycle >= 4) begin
-      if (core_reset_seen && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      // The AXI readies change only on axi_clk edges, so they close on the first one that sees the
+      // core reset.
+      if (axi_core_reset_seen && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
         monitor_error("AXI ready high while the core is in reset");
       end
       if (core_reset_seen && (atom_ready || force_valid)) begin
@@ -805,13 +809,17 @@ module tb_nnp_tile;
     outcome_before = 0;
     outcome_error = 0;
     outcome_after = 0;
-    for (int delay = 0; delay < 16; delay++) begin
+    // A negative delay offers the write after the reset has begun.
+    for (int delay = -4; delay < 16; delay++) begin
       longint release_cycle;
       write_expect(CTRL_ADDR, 32'h0, OKAY);
       fork
-        axi_write(CTRL_ADDR, 32'h1, 4'hF, resp, done);
         begin
-          step(delay);
+          step(delay < 0 ? -delay : 0);
+          axi_write(CTRL_ADDR, 32'h1, 4'hF, resp, done);
+        end
+        begin
+          step(delay > 0 ? delay : 0);
           core_reset(8);
           release_cycle = cycle;
         end
