@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold_ends.tcl
 # A top's B0 is timed with its partitions' B0 views where they have them.
 set macro_libs [lmap file $macro_libs {
     set b0 [regsub {\.SS\.lib$} $file .b0.SS.lib]
@@ -11,6 +12,16 @@ proc read_b0_constraints {} {
     set_max_transition $::b0_repair_transition [current_design]
 }
 read_b0_constraints
+
+# Sign-off times shift mode with B0's figures too. Its hold is read with them and the functional
+# constraints are put back.
+proc shift_hold {} {
+    read_mode_constraints shift constraints/b0.sdc
+    set hold [worst_slack -min -corner FF]
+    read_mode_constraints func
+    read_b0_constraints
+    return $hold
+}
 
 # Each extraction reads the level's constraints again for the port budgets, so B0's follow them.
 rename extract_routed extract_routed_a0
@@ -42,6 +53,9 @@ extract_routed $build/12_b0.start.spef $faults
 unset_case_analysis [get_ports scan_en]
 puts [format "start: setup %.1f ps, hold %.1f ps at B0, slew misses %d" \
     [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "start: shift hold %.1f ps at B0" [shift_hold]]
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -violators
 set_case_analysis 0 [get_ports scan_en]
 
@@ -199,6 +213,21 @@ proc eco_round {round} {
         }
     }
 
+    # Shift mode's ends short of the margin at B0 get a delay cell at their own pin where functional
+    # setup has room for it.
+    read_mode_constraints shift constraints/b0.sdc
+    set shift_ends [hold_short_ends $b0_hold_margin]
+    read_mode_constraints func
+    read_b0_constraints
+    set count 0
+    foreach end [setup_room $shift_ends] {
+        lassign $end pin cell
+        insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+            -buffer_name b0_shift_end_${round}_$count -net_name b0_shift_end_net_${round}_$count
+        incr count
+    }
+    puts "round $round: shift hold ends given a delay cell: $count of [llength $shift_ends]"
+
     # Only new and resized cells move in legalization.
     set locked {}
     foreach inst [$block getInsts] {
@@ -251,8 +280,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     unset_case_analysis [get_ports scan_en]
     set misses [sta::max_slew_violation_count]
     set_case_analysis 0 [get_ports scan_en]
-    puts [format "round %d: setup %.1f ps, hold %.1f ps, slew misses %d" $round [worst_slack -max] [worst_slack -min] $misses]
-    if {$misses == 0 && [worst_slack -min] >= 0} break
+    set shift [shift_hold]
+    puts [format "round %d: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, slew misses %d" $round [worst_slack -max] \
+        [worst_slack -min] $shift $misses]
+    if {$misses == 0 && [worst_slack -min] >= 0 && $shift >= 0} break
 }
 
 # CHANGED INSTANCES
@@ -284,8 +315,8 @@ extract_routed $build/12_b0.spef $faults
 unset_case_analysis [get_ports scan_en]
 set misses [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
-puts [format "b0: setup %.1f ps, hold %.1f ps, slew misses %d, changed %.2f%% of instances" \
-    [worst_slack -max] [worst_slack -min] $misses $share]
+puts [format "b0: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, slew misses %d, changed %.2f%% of instances" \
+    [worst_slack -max] [worst_slack -min] [shift_hold] $misses $share]
 report_worst_slack -max
 report_worst_slack -min
 unset_case_analysis [get_ports scan_en]

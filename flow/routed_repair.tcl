@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold_ends.tcl
 load_corners 10_droute 1
 set_thread_count $route_threads
 set block [ord::get_db_block]
@@ -227,37 +228,6 @@ proc trim_chained_buffers {round} {
     return [dict size $chosen]
 }
 
-# Hold repair can leave an end short when the paths it shares with other ends have no setup to give
-# (a stream port's ready, 15 ps short at FF). Such an end gets one delay cell at its own pin where its
-# setup slack allows, in rounds of its own.
-
-# Register pins whose hold slack at FF is under the target, under the constraints in force.
-proc hold_short_ends {target} {
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -corner FF -slack_max $target -group_path_count 1000 \
-            -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
-        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-        lappend ends [get_full_name $pin]
-    }
-    return $ends
-}
-
-# The ends whose functional setup at SS leaves room for a delay cell, under the functional constraints,
-# each with its cell.
-proc setup_room {ends} {
-    global routed_setup_margin hold_margin
-    set chosen {}
-    foreach pin $ends {
-        set setup [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]]
-        set slack [expr {$setup eq "" ? 1e6 : [get_property $setup slack]}]
-        if {$slack >= $routed_setup_margin + 3 * $hold_margin} {
-            lappend chosen [list $pin HB2xp67_ASAP7_75t_L]
-        }
-    }
-    return $chosen
-}
-
 proc mend_hold_ends {round ends} {
     global block routed_setup_margin
     puts "round $round: hold ends given a delay cell: [llength $ends]"
@@ -401,38 +371,24 @@ if {$last_round > 1} {
         if {[worst_slack -min -corner FF] >= 0 || ![mend_hold_ends $round [setup_room [hold_short_ends 0]]]} break
         report_round $round
     }
+}
 
-    # HOLD IN SCAN SHIFT
-    # Shift mode takes the port budgets from the mean arrival of the ungated clock, and the AXI registers
-    # behind their clock gate read up to 4 ps short at FF there. The shift constraints replace the
-    # functional ones for these rounds, generated clocks first removed, since shift mode has none. The
-    # rounds aim 3 ps clear, since sign-off read 1 ps less than the flow there.
-    proc read_shift_constraints {} {
-        global level
-        foreach clock [all_clocks] {
-            if {[get_property $clock is_generated]} {
-                delete_generated_clock $clock
-            }
-        }
-        read_sdc constraints/$level.shift.sdc
-        set_propagated_clock [all_clocks]
+# HOLD IN SCAN SHIFT
+# Shift hold is left the same margin as functional hold, so that B0's larger uncertainty finds the
+# same room in both modes.
+if {[file exists constraints/$level.shift.sdc]} {
+    for {set round 11} {$round <= 12} {incr round} {
+        read_mode_constraints shift
+        set shift_hold [worst_slack -min -corner FF]
+        puts [format "round %d: shift hold %.1f ps" $round $shift_hold]
+        set ends [hold_short_ends $hold_margin]
+        read_mode_constraints func
+        if {$shift_hold >= $hold_margin || ![mend_hold_ends $round [setup_room $ends]]} break
     }
-    if {[file exists constraints/$level.shift.sdc]} {
-        for {set round 11} {$round <= 12} {incr round} {
-            read_shift_constraints
-            set shift_hold [worst_slack -min -corner FF]
-            puts [format "round %d: shift hold %.1f ps" $round $shift_hold]
-            set ends [hold_short_ends 3]
-            read_sdc constraints/$level.func.sdc
-            set_propagated_clock [all_clocks]
-            if {$shift_hold >= 3 || ![mend_hold_ends $round [setup_room $ends]]} break
-        }
-        read_shift_constraints
-        puts [format "shift hold %.1f ps" [worst_slack -min -corner FF]]
-        read_sdc constraints/$level.func.sdc
-        set_propagated_clock [all_clocks]
-        report_round 12
-    }
+    read_mode_constraints shift
+    puts [format "shift hold %.1f ps" [worst_slack -min -corner FF]]
+    read_mode_constraints func
+    report_round 12
 }
 report_worst_slack -max
 report_worst_slack -min
