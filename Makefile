@@ -173,9 +173,12 @@ build/nnp_lane/nnp_lane.gds: FORCE
 	$(MAKE) gds LEVEL=nnp_lane
 build/nnp_desc/nnp_desc.gds: FORCE
 	$(MAKE) gds LEVEL=nnp_desc
-$(B)/12_b0.odb.inputs: build/nnp_lane/nnp_lane.b0.SS.lib build/nnp_lane/nnp_lane.b0.FF.lib
+$(B)/12_b0.odb.inputs: build/nnp_lane/nnp_lane.b0.SS.lib build/nnp_lane/nnp_lane.b0.FF.lib \
+	build/nnp_desc/nnp_desc.b0.SS.lib build/nnp_desc/nnp_desc.b0.FF.lib
 build/nnp_lane/nnp_lane.b0.SS.lib build/nnp_lane/nnp_lane.b0.FF.lib &: FORCE
 	$(MAKE) eco-abstract LEVEL=nnp_lane
+build/nnp_desc/nnp_desc.b0.SS.lib build/nnp_desc/nnp_desc.b0.FF.lib &: FORCE
+	$(MAKE) eco-abstract LEVEL=nnp_desc
 $(B)/$(LEVEL).b0.gds.inputs: build/nnp_lane/nnp_lane.b0.gds build/nnp_desc/nnp_desc.b0.gds
 build/nnp_lane/nnp_lane.b0.gds: FORCE
 	$(MAKE) eco-gds LEVEL=nnp_lane
@@ -249,8 +252,8 @@ targets-check-tile:
 	python3 scripts/targets_check.py --tile --stepping $(STEPPING)
 
 # RELEASE SIGN-OFF
-# Every level to GDS and its views, the B0 ECO of each level that has a B0 configuration, the sign-off
-# command on every configuration one at a time, then the project's own checks. Every step runs even
+# Every level to GDS and its views, the B0 ECO of every level with the partitions' B0 views, the
+# sign-off command on every configuration one at a time, then the project's own checks. Every step runs even
 # where one before failed, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 B0_LEVELS = $(patsubst signoff/%_b0.toml,%,$(wildcard signoff/*_b0.toml))
@@ -260,7 +263,8 @@ signoff:
 	for level in nnp_lane nnp_desc nnp_tile; do \
 		$(MAKE) route LEVEL=$$level; $(MAKE) gds abstract LEVEL=$$level || failed=1; \
 	done; \
-	for level in $(B0_LEVELS); do $(MAKE) eco eco-gds LEVEL=$$level || failed=1; done; \
+	for level in nnp_lane nnp_desc; do $(MAKE) eco eco-gds eco-abstract LEVEL=$$level || failed=1; done; \
+	$(MAKE) eco eco-gds LEVEL=nnp_tile || failed=1; \
 	for level in nnp_lane nnp_desc nnp_tile; do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
 	done; \

@@ -57,14 +57,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # HARDENED PARTITIONS
-# Views written by the layout flow, one corner a session: the lane's from its B0 database, and
-# nnp_desc's B0 GDS with its A0 views, which come from its clock tree stage while it does not route
-# clean.
+# Views written by the layout flow from each partition's B0 database, one corner a session.
 [[macro]]
 name = "nnp_desc"
-lef = "build/nnp_desc/nnp_desc.lef"
+lef = "build/nnp_desc/nnp_desc.b0.lef"
 gds = "build/nnp_desc/nnp_desc.b0.gds"
-lib = { slow = "build/nnp_desc/nnp_desc.SS.lib", typical = "build/nnp_desc/nnp_desc.TT.lib", fast = "build/nnp_desc/nnp_desc.FF.lib" }
+lib = { slow = "build/nnp_desc/nnp_desc.b0.SS.lib", typical = "build/nnp_desc/nnp_desc.b0.TT.lib", fast = "build/nnp_desc/nnp_desc.b0.FF.lib" }
 
 [[macro]]
 name = "nnp_lane"
