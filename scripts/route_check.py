@@ -13,8 +13,14 @@ PARASITICS = ("extracted", "estimated", "none")
 KEYS = ("level", "stage", "parasitics") + COUNTS + ("router_violations",) + SLACKS
 
 # Router markers and negative slack may stay open under sign-off's own row for the same fault, so that
-# one row covers both. The other counts have no row.
-PENDING_CHECK = {"router_violations": "routing", "setup_wns": "slack", "setup_tns": "slack", "hold_wns": "slack"}
+# one row covers both. A slack stays open under a row of its check, or of a sign-off item that it
+# stands for: setup at SS and hold at FF, both in functional mode. The other counts have no row.
+PENDING_CHECK = {
+    "router_violations": ("routing", None),
+    "setup_wns": ("slack", "setup/func/SS"),
+    "setup_tns": ("slack", "setup/func/SS"),
+    "hold_wns": ("slack", "hold/func/FF"),
+}
 
 
 def read_pending(path):
@@ -29,13 +35,14 @@ def read_pending(path):
     return rows
 
 
-def pending_reason(rows, level, check):
-    """Reason of the row NAME:CHECK, or NAME:CHECK:*, whose name matches the level."""
+def pending_reason(rows, level, check, item=None):
+    """Reason of the row NAME:CHECK, or NAME:CHECK:ITEM whose item pattern matches the item (only * where
+    there is none), whose name matches the level."""
     for key, reason in rows:
         parts = key.split(":")
         if len(parts) not in (2, 3) or parts[1] != check:
             continue
-        if len(parts) == 3 and parts[2] != "*":
+        if len(parts) == 3 and not fnmatch.fnmatchcase(item or "", parts[2]) and parts[2] != "*":
             continue
         if fnmatch.fnmatchcase(level, parts[0]) and reason:
             return f"{key}: {reason}"
@@ -74,8 +81,8 @@ class Check:
 
     def judge(self, key, text, passed, row=None):
         """A miss of a key that sign-off also checks passes while its row is pending."""
-        row = row or PENDING_CHECK.get(key)
-        reason = pending_reason(self.rows, self.level, row) if row else None
+        row, item = (row, None) if row else PENDING_CHECK.get(key, (None, None))
+        reason = pending_reason(self.rows, self.level, row, item) if row else None
         if passed:
             self.show(key, text, "pass")
         elif reason:

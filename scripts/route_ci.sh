@@ -62,7 +62,10 @@ bad_case missing
 bad_case stopped --stopped
 bad_case stopped_routed --stopped
 bad_case estimated --stopped
+bad_case narrow
+bad_case narrow_hold
 listed_case listed
+listed_case narrow_listed
 listed_case stopped_listed --stopped
 
 # PLANTED FAULTS

@@ -110,12 +110,24 @@ write_case("estimated", dict(CLEAN, stage="10_droute", parasitics="estimated", r
                      "FAIL nnp_lane setup_tns: 0.00 ps on 10_droute, on estimated wires",
                      "FAIL nnp_lane hold_wns: -2.00 ps on 10_droute, on estimated wires"])
 
+# NARROW SLACK ROWS
+# A row of sign-off's setup items leaves hold to a row of its own, and a hold row leaves setup.
+write_case("narrow", dict(CLEAN, setup_wns="-8.25", setup_tns="-40.10", hold_wns="-1.50"),
+           pending=["nnp_lane:slack:setup/*  setup only", "nnp_lane:slack:hold/shift/*  shift mode only"],
+           expected=["FAIL nnp_lane hold_wns: -1.50 ps on 11_repair"])
+write_case("narrow_hold", dict(CLEAN, setup_wns="-8.25", setup_tns="-40.10", hold_wns="-1.50"),
+           pending=["nnp_lane:slack:hold/func/FF  hold only", "nnp_lane:slack:min_period/*  another item"],
+           expected=["FAIL nnp_lane setup_wns: -8.25 ps on 11_repair",
+                     "FAIL nnp_lane setup_tns: -40.10 ps on 11_repair"])
+
 # LISTED MISSES
 # Router markers and negative slack under their rows, one of them for every level and one for every
 # item, must pass. So must a build that stopped at the repair because the route left markers, with its
 # slack on estimated wires, while both rows are pending.
 write_case("listed", dict(CLEAN, router_violations="17", setup_wns="-8.25", setup_tns="-40.10", hold_wns="-1.50"),
            pending=["nnp_*:routing  listed for the case", "nnp_lane:slack:*  listed for the case"])
+write_case("narrow_listed", dict(CLEAN, setup_wns="-8.25", setup_tns="-40.10", hold_wns="-1.50"),
+           pending=["nnp_lane:slack:setup/func/*  listed for the case", "nnp_*:slack:hold/*  listed for the case"])
 write_case("stopped_listed", dict(CLEAN, stage="10_droute", parasitics="estimated", router_violations="6178",
                                   setup_wns="-261.00", setup_tns="-9000.00", hold_wns="1.00"),
            pending=["nnp_lane:routing  markers left by the detailed route", "nnp_lane:slack  listed for the case"])
