@@ -350,5 +350,5 @@ Minor
      - floorplan check (orientations)
    * - M12
      - A 32-bit write cannot change part of a 128-bit word.
-     - A staging register, committed by the fourth write of a group.
+     - A staging register, committed by a write to quarter 3.
      - ``test=axi``, every run's weight load

@@ -20,7 +20,7 @@ Resets
 
 * ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and may be asserted
   and released in any order. Each is synchronized inside the tile.
-* Hold ``rst_n`` low for at least four ``clk`` cycles. The tile takes atoms and
+* Hold each reset low for at least four ``clk`` cycles. The tile takes atoms and
   AXI accesses a few cycles after release, and holds its ready outputs low
   until then.
 * ``axi_clk_en`` may be low during an AXI reset. The AXI outputs stay low until
@@ -29,16 +29,16 @@ Resets
 Power
 -----
 
-The tile's grid ends in M8 and M9 straps of 1.6 um at a 21.6 um pitch, VDD and
-VSS side by side. We assume the chip feeds it through bumps on the M9 straps:
-each rail has a bump on every other one of its straps every 43.2 um up the
-strap, the two rails' rows are offset by 21.6 um, and a bump pad covers 16 um
-of its strap. The top's IR analysis is fed at those sites, three points along
-each pad, as ``scripts/bump_sources.py`` writes them from the top's DEF into
-the top's sign-off configuration. A chip with other bump sites must run the
-analysis again at its own. The partitions are fed over their M6 straps, which
-the top's M7 straps join, and the drop budget is 0.7% in a partition and 1.8%
-in the top grid.
+The tile's grid ends in M8 straps of 2.0 um every 7.2 um and M9 straps of 2.0 um
+every 21.6 um, VDD and VSS side by side. We assume the chip feeds it through
+bumps on the M9 straps: each rail has a bump on every other one of its straps
+every 43.2 um up the strap, the two rails' rows are offset by 21.6 um, and a
+bump pad covers 16 um of its strap. The top's IR analysis is fed at those sites,
+three points along each pad, as ``scripts/bump_sources.py`` writes them from the
+top's DEF into the top's sign-off configuration. A chip with other bump sites
+must run the analysis again at its own. The partitions are fed over their M6
+straps, which the top's M7 straps join, and the drop budget is 0.7% in a
+partition and 1.8% in the top grid.
 
 Scan chains
 -----------
@@ -90,11 +90,13 @@ To load or change a network or the parameters:
 #. Poll ``STATUS`` until ``IDLE`` reads 1. Atoms already in the tile finish and
    leave on the force stream.
 #. Write ``PARAM`` and the weight words. Each weight half takes four writes in
-   quarter order, and the fourth commits it.
+   quarter order, and the write to quarter 3 commits it.
 #. Clear ``CTRL.HOLD``.
 
 A core reset clears the parameters and ``CTRL`` but not the weights. After either
-reset, an interrupted weight group must be written again from quarter 0.
+reset, an interrupted weight group must be written again from quarter 0. After a
+core reset the atom sender waits until software has loaded the parameters, and
+any interrupted network, again.
 
 Streams
 -------
@@ -110,13 +112,14 @@ Streams
 Hand-off views
 --------------
 
-``make views`` builds, for each level, the GDS, the LEF abstract, the Liberty
-views by corner, the netlist, the SPEF by corner and the SDC by mode, under
-``build/views``. The figures in the README say which run they come from and
-whether that run is signed off.
-
-``nnp_desc`` does not route clean yet. Its GDS, netlist and SPEF come from its
-routed database, whose SPEF is extracted with the route's faults, and its LEF
-and Liberty views from its clock tree stage, on estimated wires. The top is
-laid out and timed on those views. The B0 databases of the lane, ``nnp_desc``
-and the top are built by ``make eco`` on each level's routed A0 database.
+Every view of a level comes from its repaired, routed database
+(``build/LEVEL/11_repair.odb``). ``make gds LEVEL=...`` streams its GDS and ``make
+abstract LEVEL=...`` writes its LEF and its Liberty views at SS, TT and FF, each
+corner in a session of its own. The routed repair writes the SPEF
+(``build/LEVEL/11_repair.spef``), ``make equivalence LEVEL=...`` writes the
+netlist (``build/equivalence/LEVEL.final.v``), and the SDC by mode are
+``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``. ``make eco``,
+``make eco-gds`` and ``make eco-abstract`` build the same from the B0 database
+(``12_b0``), with ``constraints/b0.sdc`` added to each mode. ``make signoff``
+builds all of them for every level. The figures in the README say which run they
+come from and whether that run is signed off.

@@ -37,6 +37,8 @@ Clocks and resets
 Both resets are synchronized inside the tile, so a glitch-free synchronous copy
 reaches every register. Assertion and release each take effect in the top's
 registers and at the ports two or three ``clk`` cycles after the port changes.
+The AXI ready outputs follow a core reset's assertion at the next ``axi_clk``
+edge, so up to one ``clk`` cycle later while ``axi_clk_en`` runs.
 The core reset reaches the registers of ``nnp_desc`` and the lanes two cycles
 later, through a register stage beside each partition and the partition's own pin
 register. All registers outside the synchronizers use synchronous reset.
@@ -119,6 +121,9 @@ Framing rules:
 * ``CTRL.HOLD`` takes effect at an atom boundary. While it is 1, the tile still
   takes the record beats of an atom whose header it has taken, as the header's
   count gives them, and then holds ``atom_ready`` low until ``HOLD`` is cleared.
+  No header is taken after the response to the write that sets ``HOLD`` is
+  offered. A header that arrives while records are still expected is taken and
+  starts a new atom.
 * An atom whose records have been partly or wholly taken when the core reset is
   asserted is lost, and no output is produced for it.
 
@@ -221,8 +226,12 @@ bits and data 32 bits. ``AWPROT`` and ``ARPROT`` are not present.
      - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
 
 The slave serves one access at a time. A write needs both its address and its
-data. When a write and a read are both waiting, the write is served first, so a
-read of an address that is written at the same time returns the new value.
+data, and the slave takes them in the same cycle. When a write and a read are
+both waiting, the write is served first, so a read of an address that is written
+at the same time returns the new value. The slave chooses at an ``axi_clk`` edge
+at which it is free and no reset holds its readies low: a write if AW and W are
+both valid, else a read. Every output of the port changes only just after an
+``axi_clk`` edge, except that an AXI reset closes the port at any ``clk`` edge.
 Responses are OKAY (0), SLVERR (2) or DECERR (3). Address bits 1:0 are ignored.
 
 Registers
@@ -255,7 +264,7 @@ Registers
      - ``ATOMS``
      - RO
      - 0
-     - energy beats sent since the core reset, modulo 2^32
+     - energy beats taken by the receiver since the core reset, modulo 2^32
    * - 0x00100 to 0x001FF
      - ``PARAM``
      - RW
@@ -267,11 +276,13 @@ Registers
      -
      - network weights, see below
 
-Any other address answers DECERR, and a read of it returns 0. A write with
-``s_axi_wstrb`` other than 0xF, or a write to ``ID``, ``STATUS`` or ``ATOMS``,
-answers SLVERR and changes nothing. ``IDLE`` is 1
+Any other address answers DECERR, whatever the strobe, and a read of it returns
+0. A write with ``s_axi_wstrb`` other than 0xF, or a write to ``ID``, ``STATUS``
+or ``ATOMS``, answers SLVERR and changes nothing. Other bits of ``CTRL`` and
+``STATUS`` read 0, and writes to them have no effect. ``IDLE`` is 1
 when ``HOLD`` is 1 and no atom is in the tile, from its first beat in the input
-register to its last force beat on the port.
+register to its last force beat on the port. With ``HOLD`` set, a read taken
+eight or more ``clk`` cycles after the last force beat sees ``IDLE`` = 1.
 
 ``PARAM`` and ``WEIGHT`` writes are taken only while ``IDLE`` is 1. At other times
 they answer SLVERR and change nothing. So an atom never sees two sets of weights
@@ -322,9 +333,12 @@ A core reset alone (``rst_n``):
 * Clears every core register, ``CTRL``, ``ATOMS`` and the parameters. Weights
   stay in the SRAMs.
 * Drops every atom in the tile. ``force_valid`` is low during the reset.
-* Holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, so no
-  access is taken. An access taken before the reset and not yet answered is
-  answered SLVERR and has no effect if it had not completed.
+* Holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the
+  first ``axi_clk`` edge at which the reset has reached the top's registers, so
+  no access is taken after that edge. An access taken at or before that edge and
+  not yet answered is answered SLVERR and has no effect if it had not completed.
+  An access that the core finished before the reset reached it has taken effect,
+  and is answered OKAY or SLVERR.
 * Clears the weight staging register. Software rewrites an interrupted group from
   quarter 0.
 * Leaves the multicast stages running.
@@ -341,8 +355,8 @@ An AXI reset alone (``axi_rst_n``):
   come.
 * Leaves atom traffic, ``CTRL`` and the parameters as they are.
 
-Ports in reset take no transfer: ``atom_ready`` and the AXI ready outputs are low
-whenever the logic behind them is in reset.
+Ports in reset take no transfer: ``atom_ready`` is low whenever the logic behind
+it is in reset, and the AXI ready outputs are low as the two lists above give.
 
 Partition ports
 ---------------
@@ -370,7 +384,8 @@ before the reset reached ``nnp_desc`` and its beat has been dropped.
      - meaning
    * - ``clk``, ``rst_n``
      - in
-     - clock; synchronous reset from the top, active low
+     - clock; synchronous reset from the top, active low. ``desc_valid`` is
+       taken from the second rising edge of ``clk`` at which ``rst_n`` is high.
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, out
      - scan
@@ -385,7 +400,8 @@ before the reset reached ``nnp_desc`` and its beat has been dropped.
      - out
      - five beats an atom: beats 0 to 3 carry the gradients of descriptors
        ``16 b`` to ``16 b + 15`` at bits ``16 (i % 16) + 15 : 16 (i % 16)``, beat 4
-       carries the energy at bits 31:0 with ``grad_last`` high
+       carries the energy at bits 31:0 and zero in bits 255:32, with
+       ``grad_last`` high
    * - ``grad_ready``
      - in
      - credit return; ``nnp_desc`` buffers two beats a lane

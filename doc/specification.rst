@@ -184,8 +184,8 @@ deliver ``C`` weights a cycle. The customer's range runs from 6 to 20, but other
 counts leave columns idle in every layer and counts above 16 need a 384-bit read.
 
 The 256x128 macro has no write mask. AXI4-Lite writes 32 bits at a time into a
-128-bit staging register in the top, and the fourth write of a group commits the
-word to all four lanes. Weight and parameter writes are taken only while the tile
+128-bit staging register in the top, and a write to quarter 3 commits the word
+to all four lanes. Weight and parameter writes are taken only while the tile
 is held idle, so an atom never runs on a mixture of old and new values.
 
 Throughput
@@ -200,7 +200,7 @@ and sets the pace. The pair stage needs about 190 cycles for 32 records,
 overlapped with the triplet stage of the previous atom, and never waits for the
 triplet stage (see Arbitration above). The tile therefore sustains one atom per
 200 cycles at 16 columns, and the figure scales as 16 / C for smaller counts
-(267 at 12, 400 at 8).
+(267 at 12, 400 at 8). No other atom shape takes longer.
 
 Three lanes of the pair stage compute the 12 radial functions in phases 0 to 3
 of a record and the two angular factors in phase 4. The squares, the cutoff
@@ -269,9 +269,11 @@ synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
 top registers the synchronized core reset once more beside each partition, so
 no reset wire crosses the tile in one cycle, and the partitions take it as a
 synchronous input and register it at their pin. The AXI slave's reset is held for two ``axi_clk`` edges after
-the synchronized release, and the AXI ready and valid outputs are gated off from
-the core domain while either reset applies, so the port is quiet even when
-``axi_clk_en`` is low. In functional mode only ``axi_clk_en`` opens the clock
+the synchronized release. The AXI ready outputs are gated off while either reset
+applies, and the valid outputs while the AXI reset applies. The gates change only
+on ``axi_clk`` edges, so every AXI output can be timed over a whole ``axi_clk``
+cycle, except that an AXI reset closes them at once, so the port is quiet even
+when ``axi_clk_en`` is low. In functional mode only ``axi_clk_en`` opens the clock
 gate, so the AXI domain never sees a 678 ps cycle.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and only
