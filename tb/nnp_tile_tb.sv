@@ -567,6 +567,12 @@ module nnp_tile_tb;
   int axi_release_edges = 0;
   bit axi_window = 1'b1;
   bit axi_ready_window = 1'b1;  // readies also low on the slave's first edge out of reset
+  longint ready_fall_reset = -1;  // core_assert of the reset that ready_fall_edge belongs to
+  longint ready_fall_edge = Never;
+  longint settle_reset = -1;      // axi_assert of the reset that settle_edges counts for
+  int settle_edges = 0;
+  logic [40:0] axi_outputs_before;
+  bit axi_change_allowed = 1'b1;  // the edge after the last sample may change the outputs
 
   int aw_count = 0;
   int w_count = 0;
@@ -609,13 +615,24 @@ module nnp_tile_tb;
     bit core_window;
     bit core_axi_window;
     bit axi_quiet;
+    bit port_closed;
+    logic [40:0] axi_outputs;
     bit now_occupied;
     k = cycle + 1;
     slave_edge = axi_clk_en;
     atom_taken = 1'b0;
     if (k >= 4) begin
       core_window = k >= core_assert + 4 && k <= core_release + 2;
-      core_axi_window = k >= core_assert + 5 && k <= core_release + 2;
+
+      // The AXI readies fall after the first slave edge at which the core reset has
+      // reached the top. With the slower synchronizer that is the first one from edge
+      // core_assert + 4 on, which can be a cycle after atom_ready falls.
+      if (ready_fall_reset != core_assert && slave_edge && k >= core_assert + 4) begin
+        ready_fall_reset = core_assert;
+        ready_fall_edge = k;
+      end
+      core_axi_window = ready_fall_reset == core_assert && k > ready_fall_edge
+                        && k <= core_release + 2;
 
       // atom input
       // HOLD acts at an atom boundary, so the records of an atom already begun are
@@ -686,8 +703,8 @@ module nnp_tile_tb;
       if (core_window && atom_ready) fail("atom_ready high during the core reset");
       if (core_window && force_valid) fail("force_valid high during the core reset");
       if (core_axi_window && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-        fail($sformatf("AXI ready high during the core reset: aw %b w %b ar %b",
-                       s_axi_awready, s_axi_wready, s_axi_arready));
+        fail($sformatf("AXI ready high during the core reset after enabled edge %0d: aw %b w %b ar %b",
+                       ready_fall_edge, s_axi_awready, s_axi_wready, s_axi_arready));
       end
       now_occupied = expect_queue.size() > 0 || in_atom;
       if (now_occupied != occupied) begin
@@ -734,6 +751,26 @@ module nnp_tile_tb;
           r_held_beat = {s_axi_rresp, s_axi_rdata};
         end
       end
+
+      // AXI output timing
+      // The master samples the outputs over a whole axi_clk cycle, so they may change
+      // only on a slave edge, or in an AXI reset until the edge that opens the port.
+      // That edge is counted as if the synchronizer took three cycles, its longest.
+      if (settle_reset != axi_assert) begin
+        settle_reset = axi_assert;
+        settle_edges = 0;
+      end
+      port_closed = k > axi_assert && settle_edges < 2;
+      if (slave_edge && k >= axi_release + 4 && settle_edges < 2) settle_edges++;
+      axi_outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                     s_axi_bresp, s_axi_rresp, s_axi_rdata};
+      if (k >= 5 && !axi_change_allowed && axi_outputs !== axi_outputs_before) begin
+        fail($sformatf("AXI outputs changed on edge %0d, which is not an enabled edge: aw w ar b r %b to %b, bresp rresp %b to %b, rdata %h to %h",
+                       k - 1, axi_outputs_before[40:36], axi_outputs[40:36], axi_outputs_before[35:32],
+                       axi_outputs[35:32], axi_outputs_before[31:0], axi_outputs[31:0]));
+      end
+      axi_outputs_before = axi_outputs;
+      axi_change_allowed = slave_edge || port_closed;
 
       // AXI reset
       // The outputs stay low from the reset until two slave edges after its release.
