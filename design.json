@@ -52,7 +52,8 @@
       "+test=core_reset +seed=5",
       "+test=axi_reset +seed=6",
       "+test=param_change +seed=7",
-      "+test=lane_edge +seed=8"
+      "+test=lane_edge +seed=8",
+      "+test=write_first +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1975,6 +1975,154 @@ module nnp_tile_tb;
     if (with_data) param_shadow[(addr - ParamBase) >> 2] = data;
   endtask
 
+  // A read of CTRL and a write of 1 to it offered in a core reset and held through the
+  // release, the write at a given offset after the read. The reset clears CTRL, so the
+  // read returns 1 only if the write was served first. Offsets count cycles from the
+  // edge after which rst_n falls.
+  task automatic write_first_in_reset(int read_at, int write_at, int release_at);
+    longint start;
+    longint ar_edge;
+    longint aw_edge;
+    longint w_edge;
+    longint b_edge;
+    bit b_done;
+    bit r_done;
+    bit slave_edge;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    int waited;
+    start = cycle;
+    {ar_edge, aw_edge, w_edge, b_edge} = '0;
+    {b_done, r_done} = '0;
+    waited = 0;
+    rst_n = 1'b0;
+    core_assert = cycle;
+    core_release = Never;
+    ctrl_pending = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    while (!(b_done && r_done && rst_n)) begin
+      if (cycle - start == read_at) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = CtrlAddr;
+      end
+      if (cycle - start == write_at) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = CtrlAddr;
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = 32'h1;
+        s_axi_wstrb = 4'hF;
+      end
+      if (cycle - start == release_at) begin
+        rst_n = 1'b1;
+        core_release = cycle;
+      end
+      @(negedge clk);
+      slave_edge = axi_clk_en;
+      if (slave_edge) begin
+        if (s_axi_arvalid && s_axi_arready) ar_edge = cycle + 1;
+        if (s_axi_awvalid && s_axi_awready) aw_edge = cycle + 1;
+        if (s_axi_wvalid && s_axi_wready) w_edge = cycle + 1;
+        if (s_axi_bvalid) begin
+          b_done = 1'b1;
+          bresp = s_axi_bresp;
+          b_edge = cycle + 1;
+        end
+        if (s_axi_rvalid) begin
+          r_done = 1'b1;
+          rresp = s_axi_rresp;
+          rdata = s_axi_rdata;
+        end
+      end
+      step();
+      if (ar_edge != 0) s_axi_arvalid = 1'b0;
+      if (aw_edge != 0) s_axi_awvalid = 1'b0;
+      if (w_edge != 0) s_axi_wvalid = 1'b0;
+      if (++waited > AxiTimeout) begin
+        fail($sformatf("read and write of CTRL offered in the core reset after edge %0d got no response", start));
+        break;
+      end
+    end
+    {s_axi_awvalid, s_axi_wvalid, s_axi_arvalid} = '0;
+    if (!rst_n) begin
+      rst_n = 1'b1;
+      core_release = cycle;
+    end
+    ctrl_pending = 1'b0;
+    if (b_done) note_write(CtrlAddr, 32'h1, 4'hF, bresp, b_edge);
+    note($sformatf("core reset after edge %0d, read after edge %0d, write after edge %0d, release after edge %0d: write taken at edge %0d, read at edge %0d",
+                   start, start + read_at, start + write_at, start + release_at, w_edge, ar_edge));
+    if (aw_edge != w_edge) begin
+      fail($sformatf("write to CTRL: address taken at edge %0d and data at edge %0d", aw_edge, w_edge));
+    end
+    if (ar_edge != 0 && !(w_edge != 0 && w_edge < ar_edge)) begin
+      fail($sformatf("core reset after edge %0d: read of CTRL taken at edge %0d, before the write offered after edge %0d (taken at edge %0d)",
+                     start, ar_edge, start + write_at, w_edge));
+    end
+    if (b_done && bresp != Okay) begin
+      fail($sformatf("write to CTRL offered in the core reset after edge %0d answered %0d", start, bresp));
+    end
+    if (r_done && (rresp != Okay || rdata != 32'h1)) begin
+      fail($sformatf("core reset after edge %0d: read of CTRL returned %h with response %0d, expected 1 and OKAY",
+                     start, rdata, rresp));
+    end
+  endtask
+
+  // Start a core reset after an edge whose next edge is a slave edge, or is not.
+  task automatic align_reset(bit next_on_slave_edge);
+    steps(6);
+    while (axi_clk_en != next_on_slave_edge) step();
+  endtask
+
+  task automatic test_write_first();
+    int fall;
+    int read_at;
+    add_writes("reset");
+    use_case("reset");
+
+    // The first case is placed at fixed edges, with the reset reaching the top's
+    // registers between slave edges.
+    while (cycle < 140) step();
+    write_first_in_reset(5, 11, 16);
+
+    // Both phases of the enable, with the write one to four slave edges after the read.
+    // The read is offered a cycle after the latest slave edge at which the readies may
+    // fall, and the release comes five cycles after the write.
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int later = 1; later <= 4; later++) begin
+        align_reset(phase == 1);
+        fall = phase == 1 ? 5 : 4;
+        read_at = fall + 1;
+        write_first_in_reset(read_at, read_at + 2 * later, read_at + 2 * later + 5);
+      end
+    end
+
+    // Reads offered from five cycles before to six cycles after a core reset starts,
+    // on both phases, so that the reset reaches the top while a ready is high and a
+    // ready that falls late is seen.
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = -5; offset <= 6; offset++) begin
+        align_reset(phase == 1);
+        fork
+          begin
+            steps(offset > 0 ? offset : 0);
+            caught_read();
+          end
+          begin
+            steps(offset < 0 ? -offset : 0);
+            core_reset(12);
+          end
+        join
+      end
+    end
+
+    load_network();
+    send_all();
+    wait_drain();
+    check_atoms_exact();
+  endtask
+
   // The same atoms under the standard parameters, under a second set, and again under
   // the standard set.
   task automatic test_param_change();
@@ -2056,6 +2204,7 @@ module nnp_tile_tb;
       "axi_reset": test_axi_reset();
       "param_change": test_param_change();
       "lane_edge": test_lane_edge();
+      "write_first": test_write_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps(20);
