@@ -260,8 +260,23 @@ proc eco_round {round} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "round $round: nets routed again: [dict size $dirty]"
-    global_route -end_incremental -congestion_report_file $build/12_b0.congestion.rpt
+    # A level whose router mends scattered old wires more slowly than it routes anew routes every signal
+    # net again above its count of changed nets, as in the routed repair.
+    if {[info exists ::reroute_all_above] && [dict size $dirty] > $::reroute_all_above} {
+        puts "round $round: nets changed: [dict size $dirty], every signal net routed again"
+        global_route -end_incremental
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -congestion_report_file $build/12_b0.congestion.rpt -allow_congestion
+    } else {
+        puts "round $round: nets routed again: [dict size $dirty]"
+        global_route -end_incremental -congestion_report_file $build/12_b0.congestion.rpt
+    }
     filler_placement $fill_cells
     check_placement -verbose
     global_connect

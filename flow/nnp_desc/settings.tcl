@@ -34,6 +34,7 @@ set place_density uniform
 # The first repair on routed wires resized about 17,000 cells, and the router then took over 20 minutes
 # to mend the old wires where a new route takes five. Setup misses by far more than sizing can mend,
 # and after any second round the route stayed at 1,300 to 2,200 violations, so the repair ends after
-# its first round.
-set reroute_all_above 10000
+# its first round. The B0 ECO's first round resized cells on 3,830 nets, and the router then left
+# 2,306 markers after finish_route, so a level route follows above 1,000 changed nets, in the ECO too.
+set reroute_all_above 1000
 set routed_repair_rounds 1
