@@ -46,6 +46,8 @@ module nnp_desc_deriv (
   localparam logic [1:0] BUFFER_FULL = 2'd2;
   localparam logic [1:0] BUFFER_BUSY = 2'd3;
 
+  localparam int READ_LATENCY = 3;       // grant to the derivative SRAM's read register
+
   function automatic logic [5:0] slot_base(input logic [2:0] slot);
     return {slot, 3'b000};
   endfunction
@@ -303,10 +305,14 @@ module nnp_desc_deriv (
     end
   end
 
+  // Each macro has its own input and read registers, so an access reaches the macro a cycle after it is
+  // granted here and its data returns three cycles after the grant. Every access to a macro passes the
+  // same input register in order, so a read granted after a write to the same word reads the new word.
   generate
-    for (genvar m = 0; m < 12; m++) begin : g_ram
-      nnp_sram_64x256 u_ram (
+    for (genvar m = 0; m < 12; m++) begin : g_bank
+      nnp_desc_deriv_bank u_bank (
         .clk   (clk),
+        .rst_n (rst_n),
         .ce    (ram_enable[m]),
         .we    (ram_write[m]),
         .addr  (ram_address[m]),
@@ -330,29 +336,33 @@ module nnp_desc_deriv (
   assign sc_members = members[sc_member_slot];
 
   // SCATTER RESPONSES
-  logic         scatter_pending;
-  logic [11:0]  scatter_pending_hit;
-  logic [255:0] scatter_word;
+  // A granted read is followed until its macro's read register holds the word.
+  logic [READ_LATENCY:1] scatter_pending;
+  logic [11:0]           scatter_pending_hit [1:READ_LATENCY];
+  logic [255:0]          scatter_word;
 
   always_comb begin
     scatter_word = '0;
     for (int m = 0; m < 12; m++) begin
-      scatter_word |= ram_rdata[256*m +: 256] & {256{scatter_pending_hit[m]}};
+      scatter_word |= ram_rdata[256*m +: 256] & {256{scatter_pending_hit[READ_LATENCY][m]}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scatter_pending <= 1'b0;
+      scatter_pending <= '0;
       sc_rsp_valid <= 1'b0;
     end else begin
-      scatter_pending <= scatter_fire;
-      sc_rsp_valid <= scatter_pending;
+      scatter_pending <= {scatter_pending[READ_LATENCY-1:1], scatter_fire};
+      sc_rsp_valid <= scatter_pending[READ_LATENCY];
     end
   end
 
   always_ff @(posedge clk) begin
-    scatter_pending_hit <= scatter_hit;
+    scatter_pending_hit[1] <= scatter_hit;
+    for (int s = 2; s <= READ_LATENCY; s++) begin
+      scatter_pending_hit[s] <= scatter_pending_hit[s-1];
+    end
     sc_rsp_data <= scatter_word;
   end
 

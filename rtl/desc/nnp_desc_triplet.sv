@@ -25,7 +25,7 @@ module nnp_desc_triplet (
   output logic [3:0]     group_from_j,
   output logic [767:0]   row_k_data,
   output logic [767:0]   row_j_data,
-  input  logic [3071:0]  ram_rdata,        // macro m at [256m+255:256m]
+  input  logic [3071:0]  ram_rdata,        // macro m at [256m+255:256m], three cycles after the read
 
   // ANGULAR SUMS
   output logic           tri_valid,
@@ -36,29 +36,34 @@ module nnp_desc_triplet (
 
   localparam int VALUES = 34;            // moment values of a row, the member's own factors follow
 
-  // Stages after the issue, which is stage 0. Row k is read, registered, summed and written in four
-  // stages in a row, and row j is written one stage after row k.
+  // Stages after the issue, which is stage 0. Row k is read three stages before it is registered, for
+  // the input and read registers at the macros, then summed and written in the two stages after. Row j
+  // is written one stage after row k.
   localparam int MOMENT_STAGE = 8;       // descriptor moments summed
-  localparam int READ_STAGE = 7;
+  localparam int READ_STAGE = 5;
   localparam int OLD_STAGE = 8;
   localparam int SUM_STAGE = 9;
   localparam int WRITE_STAGE = 10;
   localparam int ROW_STAGE = 11;
   localparam int LAST_STAGE = ROW_STAGE;
 
+  localparam int GROUP_RUN = 4;          // cycles in a row on one group after which a read waits
+
   typedef struct packed {
     logic       valid;
-    logic       pair;          // a triplet, with row-k and row-j terms
-    logic       row_write;     // row j is written at ROW_STAGE
+    logic       pair;           // a triplet, with row-k and row-j terms
+    logic       row_write;      // row j is written at ROW_STAGE
     logic       atom_first;
     logic       atom_last;
     logic       loop_first;
-    logic       row_first;     // j = 0, rows hold nothing of this atom yet
-    logic       capture;       // row k ends here and is the next loop's row j
-    logic       read;          // row k comes from the macros
-    logic       forward_add;   // row k comes from the previous triplet's sum
-    logic       forward_old;   // row k comes from the write stage
-    logic       bank;          // row-j accumulator of this loop
+    logic       row_first;      // j = 0, rows hold nothing of this atom yet
+    logic       capture;        // row k ends here and is the next loop's row j
+    logic       read;           // row k comes from the macros
+    logic       forward_add;    // row k comes from the previous triplet's sum
+    logic       forward_old;    // row k comes from the write stage
+    logic       forward_queued; // row k comes from the write stage a cycle ago
+    logic       forward_landed; // row k comes from the write stage two cycles ago
+    logic       bank;           // row-j accumulator of this loop
     logic       atom;
     logic [4:0] j;
     logic [4:0] k;
@@ -106,7 +111,9 @@ module nnp_desc_triplet (
   logic       candidate_k_end;
   logic       head_busy;
   logic       read_clash;
+  logic       run_clash;
   logic       write_clash;
+  logic [3:0] group_held [1:GROUP_RUN];  // groups the stage uses t cycles from now
   logic       sums_busy;
   logic       issue;
   logic       need_word;
@@ -142,18 +149,53 @@ module nnp_desc_triplet (
     candidate.forward_old = candidate.pair && !candidate.row_first && !candidate.forward_add
                           && stage[2].valid && stage[2].pair
                           && (stage[2].atom == candidate.atom) && (stage[2].k == candidate.k);
-    candidate.read = candidate.pair && !candidate.row_first && !candidate.forward_add && !candidate.forward_old;
+    candidate.forward_queued = candidate.pair && !candidate.row_first && !candidate.forward_add
+                             && !candidate.forward_old && stage[3].valid && stage[3].pair
+                             && (stage[3].atom == candidate.atom) && (stage[3].k == candidate.k);
+    candidate.forward_landed = candidate.pair && !candidate.row_first && !candidate.forward_add
+                             && !candidate.forward_old && !candidate.forward_queued
+                             && stage[4].valid && stage[4].pair
+                             && (stage[4].atom == candidate.atom) && (stage[4].k == candidate.k);
+    candidate.read = candidate.pair && !candidate.row_first && !candidate.forward_add && !candidate.forward_old
+                   && !candidate.forward_queued && !candidate.forward_landed;
   end
 
   // HAZARDS
   // A row-k read must not meet a row-k write or a row-j write on its group, and a row-k write must not
-  // meet a row-j write. A read of the row being written at that moment
-  // waits as well, which also covers the one distance that has no forwarding path.
+  // meet a row-j write. A read of the row being written at that moment waits as well, which also
+  // covers the one distance that has no forwarding path. A read issued six or more cycles after the
+  // last triplet of its row reaches the macros behind that triplet's write, because both pass the same
+  // input registers in order.
   assign read_clash = candidate.read
                     && ((stage[WRITE_STAGE-READ_STAGE].valid && stage[WRITE_STAGE-READ_STAGE].pair
                          && stage[WRITE_STAGE-READ_STAGE].k[1:0] == candidate.k[1:0])
                      || (stage[ROW_STAGE-READ_STAGE].valid && stage[ROW_STAGE-READ_STAGE].row_write
-                         && stage[ROW_STAGE-READ_STAGE].j[1:0] == candidate.k[1:0]));
+                         && stage[ROW_STAGE-READ_STAGE].j[1:0] == candidate.k[1:0])
+                     || run_clash);
+
+  // A read also waits when the stage holds its group in each of the four cycles before it. Without
+  // that, a row-k write and a row-j write on one group followed by three more uses hold the group for
+  // five cycles, and a radial word that waits five cycles stalls the pair stage, which makes one every
+  // five cycles.
+  always_comb begin
+    for (int t = 1; t <= GROUP_RUN; t++) begin
+      group_held[t] = '0;
+      if (stage[READ_STAGE-t].valid && stage[READ_STAGE-t].read) begin
+        group_held[t][stage[READ_STAGE-t].k[1:0]] = 1'b1;
+      end
+      if (stage[WRITE_STAGE-t].valid && stage[WRITE_STAGE-t].pair) begin
+        group_held[t][stage[WRITE_STAGE-t].k[1:0]] = 1'b1;
+      end
+      if (stage[ROW_STAGE-t].valid && stage[ROW_STAGE-t].row_write) begin
+        group_held[t][stage[ROW_STAGE-t].j[1:0]] = 1'b1;
+      end
+    end
+    run_clash = 1'b1;
+    for (int t = 1; t <= GROUP_RUN; t++) begin
+      run_clash &= group_held[t][candidate.k[1:0]];
+    end
+  end
+
   assign write_clash = candidate.pair && stage[ROW_STAGE-WRITE_STAGE].valid
                      && stage[ROW_STAGE-WRITE_STAGE].row_write
                      && (stage[ROW_STAGE-WRITE_STAGE].j[1:0] == candidate.k[1:0]);
@@ -276,12 +318,16 @@ module nnp_desc_triplet (
   );
 
   // ROW-K READ, MODIFY, WRITE
+  // A triplet issued within four cycles of the last one on its row would read the macros ahead of that
+  // write, so it takes the row from the sum, the write stage or one of two copies of the write stage.
   logic          k_read;
   logic          k_write;
   logic [623:0]  k_group_data;
   logic [623:0]  k_old;
   logic [623:0]  k_base;
   logic [623:0]  k_new;
+  logic [623:0]  k_queued;               // k_new a cycle later
+  logic [623:0]  k_landed;               // k_new two cycles later
 
   assign k_read = stage[READ_STAGE].valid && stage[READ_STAGE].read;
   assign k_write = stage[WRITE_STAGE].valid && stage[WRITE_STAGE].pair;
@@ -300,9 +346,18 @@ module nnp_desc_triplet (
       k_old <= {own_k[OLD_STAGE], 544'd0};
     end else if (stage[OLD_STAGE].forward_old) begin
       k_old <= k_new;
+    end else if (stage[OLD_STAGE].forward_queued) begin
+      k_old <= k_queued;
+    end else if (stage[OLD_STAGE].forward_landed) begin
+      k_old <= k_landed;
     end else begin
       k_old <= k_group_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    k_queued <= k_new;
+    k_landed <= k_queued;
   end
 
   assign k_base = stage[SUM_STAGE].forward_add ? k_new : k_old;
@@ -447,7 +502,7 @@ module nnp_desc_triplet (
     end
   end
 
-  // Sums are shown once the atom's last row write has landed.
+  // Sums are shown once the atom's last row write has been granted, which is ahead of any read of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tri_valid <= 1'b0;
@@ -485,6 +540,16 @@ module nnp_desc_triplet (
       assert (!(k_read && j_write && stage[READ_STAGE].k[1:0] == stage[ROW_STAGE].j[1:0]));
       assert (!(k_write && j_write && stage[WRITE_STAGE].k[1:0] == stage[ROW_STAGE].j[1:0]));
       assert (!(stage[ROW_STAGE].valid && stage[ROW_STAGE].atom_last && tri_valid));
+    end
+  end
+
+  // No row is read while an older triplet of the same row is yet to reach its write stage.
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && k_read) begin
+      for (int s = READ_STAGE + 1; s <= WRITE_STAGE; s++) begin
+        assert (!(stage[s].valid && stage[s].pair && stage[s].atom == stage[READ_STAGE].atom
+                  && stage[s].k == stage[READ_STAGE].k));
+      end
     end
   end
 

@@ -268,6 +268,8 @@ module deriv_tb;
   // THROUGHPUT AND COVERAGE
   int forward_add = 0;
   int forward_old = 0;
+  int forward_queued = 0;
+  int forward_landed = 0;
   int read_waits = 0;
   int write_waits = 0;
   int sums_waits = 0;
@@ -291,6 +293,8 @@ module deriv_tb;
       if (dut.u_triplet.issue) begin
         if (dut.u_triplet.candidate.forward_add) forward_add <= forward_add + 1;
         if (dut.u_triplet.candidate.forward_old) forward_old <= forward_old + 1;
+        if (dut.u_triplet.candidate.forward_queued) forward_queued <= forward_queued + 1;
+        if (dut.u_triplet.candidate.forward_landed) forward_landed <= forward_landed + 1;
       end
       if (dut.u_triplet.candidate_valid && dut.u_triplet.read_clash) read_waits <= read_waits + 1;
       if (dut.u_triplet.candidate_valid && !dut.u_triplet.read_clash && dut.u_triplet.write_clash) begin
@@ -361,9 +365,12 @@ module deriv_tb;
     end
     $display("FIGURE back_to_back_pairs %0d", back_to_back);
     if (back_to_back == 0) fail("no atom of 20 followed another back to back");
-    $display("FIGURE forwarding add %0d old %0d", forward_add, forward_old);
+    $display("FIGURE forwarding add %0d old %0d queued %0d landed %0d", forward_add, forward_old, forward_queued,
+             forward_landed);
     $display("FIGURE waits read %0d write %0d sums %0d", read_waits, write_waits, sums_waits);
-    if (forward_add == 0 || forward_old == 0) fail("a forwarding path was never used");
+    if (forward_add == 0 || forward_old == 0 || forward_queued == 0 || forward_landed == 0) begin
+      fail("a forwarding path was never used");
+    end
     $display("FIGURE scatter_wait_max %0d radial_wait_max %0d", scatter_wait_max, radial_wait_max);
     $display("deriv: %0d checks, reference saturations %0d", checks, saturations);
     $display("deriv: %0d passed, %0d failed", checks - failures, failures);

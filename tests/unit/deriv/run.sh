@@ -9,7 +9,8 @@ alone=${ALONE:-6}
 threads=${THREADS:-3}
 
 sources="$root/rtl/macros/fakeram7_64x256.sv $root/rtl/common/nnp_sram_64x256.sv $root/rtl/desc/nnp_desc_triplet_booth.sv
-  $root/rtl/desc/nnp_desc_triplet_math.sv $root/rtl/desc/nnp_desc_triplet.sv $root/rtl/desc/nnp_desc_deriv.sv"
+  $root/rtl/desc/nnp_desc_triplet_math.sv $root/rtl/desc/nnp_desc_triplet.sv $root/rtl/desc/nnp_desc_deriv_bank.sv
+  $root/rtl/desc/nnp_desc_deriv.sv"
 
 mkdir -p "$build"
 verilator --lint-only -Wall --top-module nnp_desc_deriv "$here/waivers.vlt" $sources

@@ -143,7 +143,7 @@ module nnp_desc_deriv (
         end else begin
           data = radial[sc_req_slot][sc_req_index];
         end
-        due = cycle + 2;
+        due = cycle + 4;
         if (due <= last_due) begin
           due = last_due + 1;
         end
