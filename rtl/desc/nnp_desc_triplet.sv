@@ -373,8 +373,10 @@ module nnp_desc_triplet (
 
   // ROW-J ACCUMULATORS
   // Loops alternate between two banks. A loop starts from its row as the row-k chain left it, which the
-  // previous loop's first triplet hands over at its write stage, so row j is never read back. A bank is
-  // read by the row-j write in the cycle the next capture may overwrite it.
+  // previous loop's first triplet hands over at its write stage, so row j is never read back. The row-j
+  // write data is clamped and registered a stage ahead, so it leaves for the macros from a register. The
+  // bank is final by then, and the next capture overwrites it at the end of the write's cycle at the
+  // earliest.
   logic [18*VALUES-1:0] loop_sum [2];
   logic [79:0]          loop_own [2];
   logic [18*VALUES-1:0] loop_start;
@@ -411,10 +413,10 @@ module nnp_desc_triplet (
 
   assign j_write = stage[ROW_STAGE].valid && stage[ROW_STAGE].row_write;
 
-  always_comb begin
-    j_row[623:544] = loop_own[stage[ROW_STAGE].bank];
+  always_ff @(posedge clk) begin
+    j_row[623:544] <= loop_own[stage[ROW_STAGE-1].bank];
     for (int v = 0; v < VALUES; v++) begin
-      j_row[16*v +: 16] = clamp16(loop_sum[stage[ROW_STAGE].bank][18*v +: 18]);
+      j_row[16*v +: 16] <= clamp16(loop_sum[stage[ROW_STAGE-1].bank][18*v +: 18]);
     end
   end
 
