@@ -421,30 +421,56 @@ module nnp_desc_triplet (
   end
 
   // GROUP PORTS
+  // The ports are set a cycle ahead from the ops one stage short of the read, write and row stages, so
+  // the arbitration and the macros' input registers see flops.
+  logic next_read;
+  logic next_k_write;
+  logic next_j_write;
+
   assign row_k_data = {144'd0, k_new};
   assign row_j_data = {144'd0, j_row};
 
-  always_comb begin
+  assign next_read = stage[READ_STAGE-1].valid && stage[READ_STAGE-1].read;
+  assign next_k_write = stage[WRITE_STAGE-1].valid && stage[WRITE_STAGE-1].pair;
+  assign next_j_write = stage[ROW_STAGE-1].valid && stage[ROW_STAGE-1].row_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_enable <= '0;
+      group_write <= '0;
+      group_from_k <= '0;
+      group_from_j <= '0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        group_enable[g] <= 1'b0;
+        group_write[g] <= 1'b0;
+        group_from_k[g] <= 1'b0;
+        group_from_j[g] <= 1'b0;
+        if (next_read && stage[READ_STAGE-1].k[1:0] == 2'(g)) begin
+          group_enable[g] <= 1'b1;
+        end
+        if (next_k_write && stage[WRITE_STAGE-1].k[1:0] == 2'(g)) begin
+          group_enable[g] <= 1'b1;
+          group_write[g] <= 1'b1;
+          group_from_k[g] <= 1'b1;
+        end
+        if (next_j_write && stage[ROW_STAGE-1].j[1:0] == 2'(g)) begin
+          group_enable[g] <= 1'b1;
+          group_write[g] <= 1'b1;
+          group_from_j[g] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      group_enable[g] = 1'b0;
-      group_write[g] = 1'b0;
-      group_address[6*g +: 6] = row_address(stage[READ_STAGE].slot, stage[READ_STAGE].k[4:2]);
-      group_from_k[g] = 1'b0;
-      group_from_j[g] = 1'b0;
-      if (k_read && stage[READ_STAGE].k[1:0] == 2'(g)) begin
-        group_enable[g] = 1'b1;
-      end
-      if (k_write && stage[WRITE_STAGE].k[1:0] == 2'(g)) begin
-        group_enable[g] = 1'b1;
-        group_write[g] = 1'b1;
-        group_address[6*g +: 6] = row_address(stage[WRITE_STAGE].slot, stage[WRITE_STAGE].k[4:2]);
-        group_from_k[g] = 1'b1;
-      end
-      if (j_write && stage[ROW_STAGE].j[1:0] == 2'(g)) begin
-        group_enable[g] = 1'b1;
-        group_write[g] = 1'b1;
-        group_address[6*g +: 6] = row_address(stage[ROW_STAGE].slot, stage[ROW_STAGE].j[4:2]);
-        group_from_j[g] = 1'b1;
+      if (next_j_write && stage[ROW_STAGE-1].j[1:0] == 2'(g)) begin
+        group_address[6*g +: 6] <= row_address(stage[ROW_STAGE-1].slot, stage[ROW_STAGE-1].j[4:2]);
+      end else if (next_k_write && stage[WRITE_STAGE-1].k[1:0] == 2'(g)) begin
+        group_address[6*g +: 6] <= row_address(stage[WRITE_STAGE-1].slot, stage[WRITE_STAGE-1].k[4:2]);
+      end else begin
+        group_address[6*g +: 6] <= row_address(stage[READ_STAGE-1].slot, stage[READ_STAGE-1].k[4:2]);
       end
     end
   end
