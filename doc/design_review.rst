@@ -25,8 +25,8 @@ Serious
      - The triplet stage reads a derivative row again before its write-back has
        landed (triplets (17, 19) then (18, 19)), so earlier terms are lost.
      - Row ``j`` is summed in registers and added once per loop, the write-back
-       is forwarded to the read when rows match, and a read meeting a write on
-       one macro waits a cycle.
+       and the two stages behind it are forwarded to the read when rows match,
+       and a read meeting a write on one macro waits a cycle.
      - unit bench ``tests/unit/deriv`` (every triplet order for 2 to 20
        members, bit-exact against the model), ``test=workload``, and
        ``test=mixed`` with back-to-back atoms of four angular members, the one

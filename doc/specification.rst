@@ -123,6 +123,13 @@ macros ``3 (i % 4)`` to ``3 (i % 4) + 2`` at slot address ``3 + i / 4``, so 20
 rows use five addresses and a row is read and written in one cycle. Of the 96
 words of a slot, 32 radial and 60 angular are used.
 
+Every macro has registers on all its inputs and on its read data
+(``nnp_desc_deriv_bank``), because the macros stand at the die's edges, up to
+230 um from the triplet stage and the scatter. Each wire across the die then runs
+from register to register, and a read returns three cycles after its grant.
+Accesses pass a macro's input register in the order granted, so a read granted
+after a write to the same word returns the new word.
+
 An atom holds its slot from the start of its pair stage to the end of its force
 scatter, about 190 + 200 + 750 + 150 cycles plus the waits for dispatch, so at
 one atom per 200 cycles about seven atoms hold slots at once. The 64 addresses of
@@ -135,9 +142,15 @@ Derivative rows
 The triplet stage loops over ``j`` and, inside, over ``k > j``. Row ``k`` is a
 read-modify-write of three words every cycle. Row ``j``'s terms are summed in
 registers and added once after its loop. A row can come back before its own
-write-back has landed, as triplets (17, 19) and (18, 19) do, so the write-back is
-forwarded to the read when the rows match. A row read that meets one of the
-stage's own writes on the same macros waits a cycle.
+write-back has landed, as triplets (17, 19) and (18, 19) do. A row whose last
+triplet is one to four cycles ahead is therefore taken from that triplet's sum,
+from the write stage, or from one of the two stages between the write stage and
+the macros. At five cycles the read meets that write on its macros and waits a
+cycle, and from six cycles on it passes the macros' input registers behind the
+write. A row read that meets any other of the stage's own writes on the same
+macros also waits a cycle, and so does a read whose macros the stage has held for
+the four cycles before it, so that the pair stage's radial word never waits five
+cycles.
 
 Each row holds angular moments rather than the 16 functions' derivatives. The
 functions are polynomials of degree 1 to 4 in the cosine, so for each of the two
@@ -163,9 +176,9 @@ per-pair word each stay in a one-word register that retries in every cycle until
 the macro is free. The pair stage makes a word at most every five cycles, and the
 triplet stage frees a macro well within that, so the register is empty again
 before the next word is due. An assertion in ``nnp_desc`` fires if the pair stage
-ever holds because one of these registers is still full. In every testbench run a
-radial word waits at most 3 cycles and a per-pair word at most 2. The radial
-waits come to about 21 cycles an atom in the workload run.
+ever holds because one of these registers is still full. The triplet stage holds a
+group of macros for at most four cycles in a row, so a radial word waits at most
+four cycles.
 
 Weights
 ~~~~~~~
@@ -195,7 +208,7 @@ A lane needs 10,848 multiply-accumulates an atom, forward and reverse, so at
 ``C`` columns about 10,850 / C cycles plus about 70 cycles of fill between layers.
 At 16 columns that is about 750 cycles, and four lanes give one atom every 188
 cycles. The triplet stage issues 190 triplets for 20 angular neighbors and waits
-10 cycles where a row read meets its own write, so it takes 200 cycles an atom
+8 cycles where a row read meets its own write, so it takes 198 cycles an atom
 and sets the pace. The pair stage needs about 190 cycles for 32 records,
 overlapped with the triplet stage of the previous atom, and never waits for the
 triplet stage (see Arbitration above). The tile therefore sustains one atom per
@@ -206,7 +219,7 @@ Three lanes of the pair stage compute the 12 radial functions in phases 0 to 3
 of a record and the two angular factors in phase 4. The squares, the cutoff
 chain, the root, the reciprocal and the unit vector run on shared units in the
 turns of a record. An atom of 32 records takes 160 cycles of issue and about 30
-of pipeline. The workload run holds 200 cycles an atom while the pair stage
+of pipeline. The workload run holds 198 cycles an atom while the pair stage
 takes up to 191, so a sixth cycle a record (about 222) does not fit.
 
 The force scatter makes one pass of its 16 GM units a cycle. Every record takes a
@@ -326,8 +339,9 @@ At SS with 5% OCV, 20 ps setup uncertainty and the SRAM derate:
      - 360 um stage to stage in a vertical channel, with repeaters about every
        150 um
    * - derivative row
-     - SRAM read data registered, add and clamp in one stage, write the next
-       cycle, with forwarding
+     - registers at every SRAM input and on its read data, so the wires across
+       the die run register to register; add and clamp in one stage, with
+       forwarding over the four cycles to the macros
 
 The SRAMs are clocked ahead of the flops that drive them, which gives the read
 path the same lead and covers most of their 50 ps input hold. The lead shrinks
