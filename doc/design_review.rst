@@ -289,6 +289,17 @@ revision, and the fixes are in :doc:`floorplan` and the locked limits.
        view of its port in the valid cycle is unchanged.
      - output stage bench (word checked in the lane's valid cycle), tile
        testbench, run record "nnp_desc routes clean"
+   * - F11
+     - With registers at every derivative SRAM, the triplet stage can hold a
+       group of macros for four cycles in a row (a row-k write, the row-j write
+       at a loop's end, a read and a write, as at cycles 61 to 64 of an atom of
+       19). A radial word pushed into the pair stage's one-word register in the
+       cycle before then waits four cycles and is still there when the next word
+       is due, so the pair stage holds and the assertion in ``nnp_desc`` fires.
+     - The radial queue holds two words. The triplet stage still limits a run
+       of holds on one group to four cycles.
+     - partition bench ``tests/unit/scatter`` with dense atoms (32 records, 19
+       or 20 angular members), which fails on every seed without the second word
 
 Minor
 -----

@@ -149,8 +149,8 @@ the macros. At five cycles the read meets that write on its macros and waits a
 cycle, and from six cycles on it passes the macros' input registers behind the
 write. A row read that meets any other of the stage's own writes on the same
 macros also waits a cycle, and so does a read whose macros the stage has held for
-the four cycles before it, so that the pair stage's radial word never waits five
-cycles.
+the four cycles before it, so that no run of holds on a group is longer than
+four cycles.
 
 Each row holds angular moments rather than the 16 functions' derivatives. The
 functions are polynomials of degree 1 to 4 in the cosine, so for each of the two
@@ -171,14 +171,14 @@ writes a row there. The pair stage's radial word comes next, and the force
 scatter's reads take the macros that are left. On the per-pair SRAM the pair
 stage writes in the cycles in which the triplet stage does not read.
 
-The pair stage does not wait for either memory. Its radial word and its
-per-pair word each stay in a one-word register that retries in every cycle until
-the macro is free. The pair stage makes a word at most every five cycles, and the
-triplet stage frees a macro well within that, so the register is empty again
-before the next word is due. An assertion in ``nnp_desc`` fires if the pair stage
-ever holds because one of these registers is still full. The triplet stage holds a
-group of macros for at most four cycles in a row, so a radial word waits at most
-four cycles.
+The pair stage does not wait for either memory. Its per-pair word stays in a
+one-word register and its radial words in a two-word queue, and each retries in
+every cycle until the macro is free. The pair stage makes a word at most every
+five cycles. The triplet stage holds a group of macros for at most four cycles in
+a row, one more than a one-word register can wait before the next word is due,
+so the radial queue holds two words and always has room for the next one. An
+assertion in ``nnp_desc`` fires if the pair stage ever holds because the per-pair
+register or the radial queue is full.
 
 Weights
 ~~~~~~~

@@ -871,8 +871,11 @@ module nnp_desc_pair (
   assign pair_term = {lane_dv[31:16], lane_dv[15:0], angular_value[1], angular_value[0],
                       2'b00, inverse_r[17:4], held_z, unit_y, unit_x};
 
+  // The triplet stage can hold a radial word's macros for four cycles in a row, one more than a
+  // one-word register can wait before the next word is due, so the radial queue holds two.
   nnp_desc_pair_queue #(
-    .WIDTH (261)
+    .WIDTH (261),
+    .DEPTH (2)
   ) u_radial_queue (
     .clk       (clk),
     .rst_n     (rst_n),

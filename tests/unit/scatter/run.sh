@@ -66,14 +66,23 @@ for variant in standin whole; do
     "$root"/rtl/macros/*.sv "$root"/rtl/common/*.sv "${files[@]}" "$here/tb_desc_top.sv" \
     > "$build/build_$variant.log" 2>&1 || { cat "$build/build_$variant.log"; exit 1; }
 
+  # The whole partition also runs dense atoms, whose angular sets of 19 and 20 members hold the
+  # derivative SRAMs longest against the pair stage's radial words.
+  runs=()
   for seed in $seeds; do
-    log="$build/run_${variant}_$seed.log"
-    if "$build/obj_$variant/tb_desc_top" +verilator+seed+"$seed" > "$log" 2>&1 \
+    runs+=("$seed:")
+    [ "$variant" = whole ] && runs+=("$seed:+dense")
+  done
+  for run in "${runs[@]}"; do
+    seed=${run%%:*}
+    extra=${run#*:}
+    log="$build/run_${variant}_$seed${extra:+_dense}.log"
+    if "$build/obj_$variant/tb_desc_top" +verilator+seed+"$seed" $extra > "$log" 2>&1 \
        && grep -q '^1 passed, 0 failed$' "$log"; then
-      echo "partition ($variant), seed $seed: $(grep -E 'atoms,' "$log")"
+      echo "partition ($variant${extra:+, dense}), seed $seed: $(grep -E 'atoms,' "$log")"
       passed=$((passed + 1))
     else
-      echo "partition ($variant), seed $seed: FAILED"
+      echo "partition ($variant${extra:+, dense}), seed $seed: FAILED"
       tail -n 30 "$log"
       failed=$((failed + 1))
     fi

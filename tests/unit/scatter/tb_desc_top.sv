@@ -104,10 +104,21 @@ module tb_desc_top;
   int          atoms_sent = 0;
   int          last_send = 0;
 
+  // A dense run sends atoms of 32 records within 8,000 LSB a component, so most atoms have
+  // 19 or 20 angular members and the triplet stage holds the macros for its longest runs.
+  bit dense = 1'b0;
+  int spread = 26000;
+  initial begin
+    if ($test$plusargs("dense")) begin
+      dense = 1'b1;
+      spread = 8000;
+    end
+  end
+
   function automatic logic [63:0] random_record();
     logic [63:0] record;
     for (int c = 0; c < 3; c++) begin
-      record[18*c +: 18] = 18'($signed($urandom_range(0, 2 * 26000)) - 26000);
+      record[18*c +: 18] = 18'($signed($urandom_range(0, 2 * spread)) - spread);
     end
     record[55:54] = 2'($urandom_range(0, 3));
     record[63:56] = 8'($urandom);
@@ -195,7 +206,7 @@ module tb_desc_top;
     for (int a = 0; a < ATOMS; a++) begin
       logic [255:0] beat;
       int n;
-      n = (a % 7 == 3) ? 0 : ((a % 5 == 1) ? $urandom_range(33, 63) : $urandom_range(1, 32));
+      n = dense ? 32 : ((a % 7 == 3) ? 0 : ((a % 5 == 1) ? $urandom_range(33, 63) : $urandom_range(1, 32)));
       count[a] = n;
       element[a] = 2'($urandom_range(0, 3));
       energy[a] = $urandom;
