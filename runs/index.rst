@@ -457,3 +457,43 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 0
      - on ``nnp_desc``'s routed views; VSS 2.18%; 1,050 wells without a tap
+   * - :doc:`shift-hold-b0`
+     - f9846da
+     - ``nnp_lane``
+     - sign-off, A0 and B0
+     - +37.0 (sign-off)
+     - 0
+     - +11.5 (A0), shift +12.0 (flow); +7.0 (B0 flow)
+     - 
+     - 0
+     - SIGNOFF PASS at A0 and B0, shift hold at the functional margin
+   * - :doc:`desc-sram-registers`
+     - c9686cb
+     - ``nnp_desc``
+     - routed repair, one round
+     - -51.7 (flow)
+     - -42,244
+     - +12.1
+     - none short
+     - 0
+     - registers at every derivative SRAM; 249,899 cells; found to stall the pair stage
+   * - :doc:`desc-sram-registers`
+     - d28a4dc
+     - ``nnp_desc``
+     - routed repair, one round; sign-off --only slack,electrical,rtl,equiv
+     - -10.5 (sign-off)
+     - -168.5
+     - +12.2
+     - none short
+     - 0
+     - two-word radial queue; 17 slew pins; die 89,219 um2, 4.5% over its goal
+   * - :doc:`axi-core-reset`
+     - 9d575eb
+     - tile, RTL
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - write_first run and output timing check fail on d296e4e, pass after

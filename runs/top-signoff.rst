@@ -365,3 +365,51 @@ gradients stand far inside it, and its view carries that path. The min period
 is ``nnp_desc``'s setup miss. The VSS drop peaks at a cell on the south edge,
 and the wells without a tap lie mostly inside ``nnp_desc``'s area; neither was
 traced further.
+
+On nnp_desc's register stages
+-----------------------------
+
+The top was built again on ``nnp_desc``'s views of d28a4dc, whose outline is
+14.9 um wider (run record "Register stages at the derivative SRAMs"), and with
+the AXI port's mend of 9d575eb. The tile is 596.5 by 412.0 um (245,786 um2,
+1.448:1). The route has no marker, and the flow reads setup +6.6 ps, hold
++12.2 ps and shift hold +12.2 ps after the repair on routed wires. A whole run
+(``-j 4``) read::
+
+   FAIL  electrical   11 of 13 items passed, 248 s
+           fail slew/func/SS: 2 pins over; worst u_atom_in.slot[0][240]$_DFFE_PP_/SI 0.158 ns (at most 0.15), hold35945/Y 0.1575 ns (at most 0.15)
+   OPEN  slack        35 of 36 items passed, 248 s
+           fail min_period/func/SS: -0.007937 ns (at least 0), u_desc/clk; 1 of 1 endpoints miss, by 0.007937 ns in all
+   OPEN  ir           1 of 2 items passed, 1431 s
+           fail drop/VSS: 1.9839 % (at most 1.8), 13.9 mV at u_lane1 (100.59, 306.112)
+   OPEN  lvs          6 of 7 items passed, 1728 s
+           fail wells: 1168 n-wells reach no tap (fill every row): 387.654,377.406 um, 387.654,361.206 um, ...
+
+The other 22 checks that had finished passed, among them setup and hold at
+every corner, rtl, bench, gatesim and routing. Its drc drew its windows at about
+three a minute with the other runs beside it, and the run was stopped at the
+session's end with no result, so it is not recorded.
+
+The min period belongs to ``nnp_desc``'s view (-10.5 ps of its own). The two
+slew pins are one net from a hold buffer to a scan input, which the repair on
+routed wires left 8 ps over.
+
+The wells were traced to ``nnp_desc``'s layout. At (387.654, 377.406) um, which
+is (194.454, 365.310) um inside ``nnp_desc``, every row holds cells from its
+left side to about 191 um, nothing from there to 194.24 um, and a buffer or two
+from 194.24 um to the north-east SRAM column's halo at 194.70 um. The empty
+piece is the strip kept free for wires in front of the SRAM's pin edge, which
+detailed placement leaves empty and which gets no fill either. The floorplan
+script meant a tap cell to stand between the strip and the halo, but the taps
+stand in columns (60.3 and 175.3 um in these rows), so each short piece has an
+n-well of its own and no tap. The first well of the run on c9d6f6f, at the west
+edge beside the atom and force band, has the same cause, with the band's strip
+beside the core edge. Fill in the strips, or a tap in each piece, is the next
+change.
+
+The top's B0 ECO on these views (with ``nnp_desc``'s B0 views, 746be2e)
+changed 42 of 30,452 instances (0.14%) and reads setup +6.6 ps, hold +7.1 ps
+and shift hold +7.1 ps with B0's 10 ps in the flow. Its sign-off with ``--only``
+every check but drc and the RTL-level ones passes frozen, electrical, rtl and
+equiv, and leaves slack open on the min period alone (-7.5 ps at SS, from
+``nnp_desc``'s B0 setup of -8.3 ps).

@@ -19,104 +19,93 @@ are recorded in [runs/](runs/), with pictures of the other levels in
 
 ## Status
 
-**The design is not signed off.** The outlines follow the corrected plan:
-lanes of 161.2 by 187.9 um, `nnp_desc` 215.1 by 387.8 um with no SRAM in front
-of its port pins, and a tile of 581.6 by 412.0 um (1.41:1). `nnp_lane` signs
-off at A0 and at B0. `nnp_desc` now routes with no router marker, since each
-descriptor word is built in its lane's port registers, but it misses setup by
-434.6 ps in the flow on paths that cross the die between the triplet stage,
-the derivative SRAMs and the force scatter. The top routes clean on
-`nnp_desc`'s routed views and misses setup by 70.7 ps, at the east lanes'
-gradient inputs of `nnp_desc`.
+**The design is not signed off.** `nnp_lane` signs off at A0 and at B0.
+`nnp_desc` now has registers at every derivative SRAM, so its wires across
+the die run register to register, and it misses setup by 10.5 ps at sign-off
+(-434.3 ps before), on 62 ends at the east lanes' gradient port registers. The
+top meets setup and hold on these views, and misses only `nnp_desc`'s min
+period (-7.9 ps) among its timing items. The tile is 596.5 by 412.0 um
+(1.448:1), and `nnp_desc` at its specified 60% is 4.5% over its die-area goal.
 
-Lane figures come from the recorded sign-off runs on a rebuild at 728a8eb,
-which match those of 4db5fbc (A0 and B0). `nnp_desc` figures come from its
-flow on the build of 93f044c (run record "nnp_desc routes clean"). `nnp_desc`'s sign-off figures come from `signoff run --only slack,electrical`
-on that build. Top figures come from a whole sign-off run on the build of
-c9d6f6f, stopped in its drc and not recorded. RTL freeze is declared at abbae2c.
+Figures come from the build of d28a4dc for `nnp_desc` and the top, and of
+f9846da for the lane, whose RTL and layout scripts are unchanged since but for
+the B0 ECO's reroute bound, which the lane does not reach. Lane figures come
+from its recorded whole sign-off runs; `nnp_desc`'s from `signoff run --only
+slack,electrical,rtl,equiv` (A0) and `--only slack,electrical,frozen` (B0);
+the top's A0 figures from a whole run stopped in its drc, and its B0 figures
+from `--only` runs ([runs/index.rst](runs/index.rst)). RTL freeze is declared at abbae2c.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and at B0 (29 checks). Top: a whole run on the build of c9d6f6f passed 23 checks and left slack, IR and lvs open; its drc had not finished after 65 minutes when the session's time ran out, so that run was stopped and is not recorded. `nnp_desc`: no whole run; its constraint audits on an older layout pass but for port skew (35.6 ps against 33.9) | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-route-clean.rst), [top](runs/top-signoff.rst) |
-| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.0 ps (A0 and B0); top -70.7 ps at the east lanes' gradient inputs of `nnp_desc`, and -238.4 ps at `nnp_desc`'s min period; `nnp_desc` -434.3 ps on its clean route (sign-off --only slack) | sign-off, flow |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +9.7 ps at A0, +5.2 ps at B0; top passes at A0; `nnp_desc` +10.1 ps; no B0 run of `nnp_desc` or of the top on these layouts | sign-off, flow |
-| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: no miss at A0 or B0; top: no miss at A0; `nnp_desc`: 190 pins over, the worst at 887.5 ps | sign-off, flow |
-| B0 change | at most 3% of instances, no loss of setup | lane: 0.01% of instances, setup unchanged; `nnp_desc` and the top: not run on these layouts | ECO log |
-| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top 2.18% VSS against 1.8% (VDD passes) on the layout of c9d6f6f | sign-off, [top grid](runs/top-ir.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and B0 (29 checks). Top A0: a whole run on the build of d28a4dc passed 22 checks and left slack (min period), IR and lvs open and electrical failed (two pins); its drc was still drawing its windows at the session's end, so the run was stopped and is not recorded. Top B0: every check but drc and the RTL-level ones, run with `--only`, passes but slack (min period) and those still open at A0 `nnp_desc`: no whole run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-sram-registers.rst), [top](runs/top-signoff.rst) |
+| core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.0 ps (A0), +36.4 ps in the B0 flow; top passes at every corner, min period at `nnp_desc`'s clock pin -7.9 ps at SS; `nnp_desc` -10.5 ps (62 of 92,316 ends) | sign-off |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +11.5 ps at A0, B0 passes; top passes at A0; `nnp_desc` +12.2 ps at A0, +4.0 ps in its B0 flow (functional and shift) | sign-off, flow |
+| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: no miss at A0 or B0; top: 2 pins at 158 ps on one scan-input net at A0; `nnp_desc`: 17 pins at A0 (worst 222.9 ps), none at B0 | sign-off |
+| B0 change | at most 3% of instances, no loss of setup | lane 0.01%, setup unchanged; `nnp_desc` 0.08% (259 instances), setup -11.5 to -11.3 ps; top 0.14% (42 instances), setup unchanged (+6.6 ps in the flow) | ECO log |
+| static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top VSS 1.98% against 1.8% at `u_lane1` (VDD passes) | sign-off, [top grid](runs/top-ir.rst) |
 | macro power | each 256x128 at 4 mW, 64x256 at 2.5 mW, others 1.5 mW | every 256x128 4.097 to 4.104 mW with its leakage, the register file 8.07 mW; no level adds any | `make targets-check` |
-| outlines | lane 29,500 to 31,000 um2, `nnp_desc` 81,200 to 85,400 um2, tile at most 246,000 um2 and 1.35 to 1.45:1 | 30,301, 83,437 and 239,645 um2, 1.41:1 | floorplan |
-| AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage | [placement](runs/placement-first.rst) |
-| scan shift | 100 MHz, 8 chains a level | 8 chains at every level; shift hold at the top mended in the routed repair | `make scan-check`, sign-off |
+| outlines | lane 29,500 to 31,000 um2, `nnp_desc` 81,200 to 85,400 um2, tile at most 246,000 um2 and 1.35 to 1.45:1 | 30,301 um2; `nnp_desc` 89,219 um2 (4.5% over, at its specified 60%); tile 245,786 um2, 1.448:1 | floorplan |
+| AXI4-Lite clock | 1,356 ps, generated from `clk` | constrained and timed at every stage; the port's gates open and close only on `axi_clk` edges | [AXI port in a core reset](runs/axi-core-reset.rst) |
+| scan shift | 100 MHz, 8 chains a level | 8 chains at every level; shift hold repaired to the functional margin at A0 and by the B0 ECO | [shift hold](runs/shift-hold-b0.rst), sign-off |
 | port budgets | atom 300, force 340, multicast 240, AXI 610 ps | lane and top port budgets pass at sign-off | sign-off |
-| SLVT share | at most 28% of cells | lane 4.4%; whole tile 16.0% at A0; lane hold cells 3.21% of cell area at B0, whole tile 2.93% at A0 | `make targets-check`, `make targets-check-tile` |
-| utilization | 62% lane, 60% `nnp_desc` | 62.4%, 60.0% | floorplan check |
+| SLVT share | at most 28% of cells | lane 4.4%; whole tile 18.7% at A0 (103,635 of 555,005 cells), hold buffers 3.14% of cell area at A0 | `make targets-check`, `make targets-check-tile` |
+| utilization | 62% lane, 60% `nnp_desc` | 62.4%, 60.1% | floorplan check |
 | channels between partitions | at most 12 um | every channel within 12 um | floorplan check |
-| throughput | 200 cycles an atom at 16 columns | 200 cycles, measured over full load | [rate](runs/rate.rst) |
-| cells | lane 48,000, `nnp_desc` 235,000, top 25,000 | lane 40,291, `nnp_desc` 235,675 at synthesis | synthesis |
+| throughput | 200 cycles an atom at 16 columns | 198 cycles, measured over full load | testbench workload run |
+| cells | lane 48,000, `nnp_desc` 235,000, top 25,000 | lane 40,291, `nnp_desc` 249,837 at synthesis | synthesis |
 
 Closed:
 
 - The specification, the review table, the reference model, the RTL of every
-  unit at full size, and the top-level testbench. Over all its runs it covers
-  99.3% of the tile's RTL lines and 98.9% of its branches (the top's B0
-  sign-off run at cfc3e48; `nnp_desc` alone 99.5% and 95.4%, the lane 99.2% and
-  98.3% at its sign-off). The tile's mutation run leaves one survivor, which
-  cannot change the tile's ports (`tb/README.rst`), and `nnp_desc`'s mutation
-  run at its sign-off passes.
-- `nnp_lane` on its 188 um outline, with its crossing pins on M4 and M6,
-  through synthesis, scan, clock tree,
+  unit at full size, and the top-level testbench, whose ten runs pass on the
+  RTL of d28a4dc. The tile's mutation run leaves one survivor, which cannot
+  change the tile's ports (`tb/README.rst`).
+- The AXI4-Lite port in a core reset: the write-first rule holds across the
+  reset, and every AXI output changes only just after an `axi_clk` edge
+  outside an AXI reset, so the multicycle exception from the port gates holds
+  for every transition it covers. The testbench's `write_first` run and its
+  output timing check failed before the change.
+- `nnp_lane` on its 188 um outline, through synthesis, scan, clock tree,
   routing, the repair on extracted wires, GDS, LEF and Liberty views at SS, TT
   and FF, its full sign-off, and the B0 ECO with its own sign-off
   (`signoff/nnp_lane_b0.toml`, with a `[frozen]` table against the A0
   database).
-- `nnp_desc` through routing with no router marker, after its descriptor word
-  moved into the lanes' port registers, and one round of repair on extracted
-  wires, with GDS and views from its routed database
-  ([`nnp_desc` routes clean](runs/desc-route-clean.rst)).
-- The top on the 581.6 by 412.0 um outline, on every partition's routed
-  views, through routing with no router marker (every crossing pin on its
-  tracks) and the repair on extracted wires, which also mends hold in scan
-  shift. Every level's routed repair reads OpenROAD's extraction, as sign-off
-  does, and reads its port budgets again on it.
-- The floorplan check fails where a macro stands in front of a partition's
-  port pins, and the targets check compares every macro's power with its
-  specified figure; both are seen to fail on cases in `tests/cases/`.
-- Flat timing of the lane on its sign-off outputs, one corner a session. The
-  tile's flat run waits for `nnp_desc`'s ([flat timing](runs/flat-timing.rst)).
-- RTL freeze at abbae2c: the RTL of every level as of that commit. From here on
-  the RTL changes only for a report, a review finding or a failing test, and
-  CI runs coverage.
-- Review findings A4 to A6 and F1 to F10 in `doc/design_review.rst`.
-- `nnp_desc`'s constraint audits (sdc, exceptions, constrained) at its full
-  size, with the time-outs raised fourfold (3 h 46 min for the four audits).
-- The targets check also judges the whole tile's SLVT and hold-buffer shares
-  (`make targets-check-tile`), and fails on a case over both limits.
-- CI checks on every level (route report, equivalence of the last routed
-  netlist, and their failing cases).
+- `nnp_desc` through routing with no router marker and one round of repair on
+  extracted wires, with GDS and views from its routed database, and its B0 ECO
+  with B0 views, which the top's B0 takes. Sign-off's rtl check passes on its
+  routed netlist of d28a4dc, with 4,306 of 143,045 compare points (the triplet
+  stage's sums, and 32 port registers behind a register that the RTL reader
+  names by its flat index, listed under `[[retimed]]`) resting on 20,000
+  random cycles rather than a proof; equiv proves the routed netlist equal to
+  the synthesized one.
+- The top on every partition's routed views, through routing with no router
+  marker and the repair on extracted wires, meeting setup and hold.
+- Shift-mode hold: the routed repair leaves it at the functional margin at
+  every level, and the B0 ECO repairs it with B0's uncertainty.
+- The route check judges setup and hold under their own pending rows, and
+  fails on its cases in `tests/cases/route_bad`; the floorplan and targets
+  checks fail on their cases in `tests/cases/`.
+- Flat timing of the lane on its sign-off outputs, one corner a session.
+- Review findings A4 to A6 and F1 to F11 in `doc/design_review.rst`.
 
 Open:
 
-- `nnp_desc`'s setup: -434.6 ps in the flow on its clean route, over about
-  8,000 ends. The twelve derivative SRAMs stand in the corners and at the north
-  and south edges, up to 230 um from the triplet stage that reads and writes
-  all of them, and the scatter's read register takes the data of all twelve.
-  Sizing and buffers do not close such paths. The next change is a register
-  stage at each group of derivative SRAMs, with the triplet stage's forwarding
-  moved by the same cycle. Its 190 slew and capacitance misses stay too,
-  because a second repair round left the router short of a clean route.
-  `nnp_desc`'s drc, lvs, IR, port skew, B0 ECO and whole sign-off were not run
-  on this layout.
-- The top's setup: -70.7 ps at SS from the east lanes' gradient outputs into
-  `nnp_desc`, whose own port registers for them stand far inside it (its
-  worst path, -434.3 ps), and `nnp_desc`'s min period. The `force_ready` miss
-  is gone. Holding those registers beside their pins during placement was
-  tried and broke hold (-94.9 ps at global route), so it is not kept.
-- The top's IR drop (VSS 2.18% against its 1.8% share, at the south edge),
-  its lvs (1,050 n-wells reach no tap, most inside `nnp_desc`'s area, cause
-  not traced), drc, levels, B0 ECO and flat timing on these layouts.
-- The release run of `make signoff`. CI last took 5,873 s, at d4ff146, before
-  `nnp_desc` routed; its routed repair now routes the whole level again once,
-  in about 25 minutes.
+- `nnp_desc`'s setup (-10.5 ps at the east gradient port registers) and its 17
+  slew pins at A0. The B0 ECO's driver resizing mends every such net at B0 and
+  is the next step for A0. A second routed repair round was tried and reached
+  -1.3 ps, within the spread between reroutes, and is not kept.
+- `nnp_desc`'s die area, 4.5% over the goal drawn from the netlist at RTL
+  freeze, since the register stages added 3,350 um2 of cells at the specified
+  60%.
+- The wells: the top's lvs finds 1,168 n-wells with no tap, inside
+  `nnp_desc`. The strips kept free for wires in front of each SRAM's pin edge
+  and beside the atom and force band hold no cells and no fill, so the rows'
+  short pieces between a strip and a macro halo or the core edge have their
+  own n-well and no tap. The strips need fill, or a tap in each such piece.
+- The top's IR drop (VSS 1.98% against its 1.8% share) and its two slew pins.
+- `nnp_desc`'s whole sign-off (drc, lvs, IR, parasitics, port skew, record),
+  the flow's own equivalence proof of `nnp_desc` (undecided), flat timing of the
+  tile, and the release run of `make signoff`.
 
 Every open item with a figure stands in `signoff/pending`.
 
@@ -141,11 +130,10 @@ the targets that sign-off does not measure. A stage is redone only
 when the content of its inputs changes, not their dates
 ([Rebuilds by content](runs/make-content.rst)). Placement, the clock tree and the
 router depend on their thread counts, so these are fixed: one thread, six for
-`nnp_desc`, and six for the router. On this 15-core machine
-`make ci` took 5,873 s (98 minutes) in its last measured run, on the CI
-machine at d4ff146, with the lane and `nnp_desc` built side by side and most of
-it in the routing of `nnp_desc`. That is inside CI's 180 minutes but over the
-30 minutes aimed at.
+`nnp_desc`, and six for the router. `make ci` took 6,668 s (111 minutes) on
+the CI machine at d296e4e, with the lane and `nnp_desc` built side by side and
+most of it in the routing of `nnp_desc`. That is inside CI's 180 minutes but
+over the 30 minutes aimed at.
 
 The project needs the machine's `signoff` command, which is its sign-off; only
 SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
