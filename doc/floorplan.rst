@@ -128,7 +128,10 @@ Descriptor partition
 ``nnp_desc`` is as tall as the two lanes and the channel between them
 (2 x 187.920 + 12 = 387.840 um, a core of 385.56 um), so its width follows from
 its cell area at 60%. On the netlist at RTL freeze (35,728 um2 after scan) that
-gives a core of 211.896 um and a die of 214.056 by 387.840 um (83,020 um2).
+gave a core of 211.896 um and a die of 214.056 by 387.840 um (83,020 um2). The
+registers at the derivative SRAMs bring it to 39,400 um2 after scan, a core of
+227.880 um and a die of 230.040 by 387.840 um (89,219 um2), 4.5% over the
+die-area goal that the RTL freeze set.
 
 Its west and east edges are port edges. Each lane's 1,287 crossing pins stand
 in a span of 70.6 um next to the middle row, and the 390 atom and force pins
@@ -190,8 +193,8 @@ The tile's outline is the sum of its parts:
 * width: west strip 20 + lane + channel 12 + ``nnp_desc`` + channel 12 + lane,
 * height: south strip 12 + ``nnp_desc`` + north strip 12, rounded up to a row.
 
-With the lane at 161.244 by 187.920 um and ``nnp_desc`` at 214.056 um wide,
-the tile is 580.554 by 412.020 um (239,200 um2), or 1.41:1. The locked goals
+With the lane at 161.244 by 187.920 um and ``nnp_desc`` at 230.040 um wide,
+the tile is 596.538 by 412.020 um (245,786 um2), or 1.448:1. The locked goals
 are 1.35 to 1.45:1 and at most 246,000 um2.
 
 The west strip was first 12 um wide like the others. Every port but the

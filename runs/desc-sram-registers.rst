@@ -122,7 +122,7 @@ of the whole level.
 What this costs
 ---------------
 
-The change adds about 8,500 flops, 3,350 um2 of cells after scan. At the
+The change adds about 8,500 flops, 3,450 um2 of cells after scan. At the
 specified 60% the outline grows by 14.9 um to 230.0 um, and its area of
 89,219 um2 is 4.5% over the limit's goal of 85,400 um2, which was drawn at 60%
 from the netlist at RTL freeze. Keeping the outline of RTL freeze would put the

@@ -95,7 +95,7 @@ Open:
   is the next step for A0. A second routed repair round was tried and reached
   -1.3 ps, within the spread between reroutes, and is not kept.
 - `nnp_desc`'s die area, 4.5% over the goal drawn from the netlist at RTL
-  freeze, since the register stages added 3,350 um2 of cells at the specified
+  freeze, since the register stages added 3,450 um2 of cells at the specified
   60%.
 - The wells: the top's lvs finds 1,168 n-wells with no tap, inside
   `nnp_desc`. The strips kept free for wires in front of each SRAM's pin edge
