@@ -386,9 +386,10 @@ the AXI port's mend of 9d575eb. The tile is 596.5 by 412.0 um (245,786 um2,
            fail wells: 1168 n-wells reach no tap (fill every row): 387.654,377.406 um, 387.654,361.206 um, ...
 
 The other 22 checks that had finished passed, among them setup and hold at
-every corner, rtl, bench, gatesim and routing. Its drc drew its windows at about
-three a minute with the other runs beside it, and the run was stopped at the
-session's end with no result, so it is not recorded.
+every corner, rtl, bench, gatesim and routing. Its drc drew about three
+windows a minute with other runs beside it, and after 142 windows the
+machine's out-of-memory killer ended the run (13.6 GB, with the top's B0 run of
+18.2 GB beside it), so it left no drc result and is not recorded.
 
 The min period belongs to ``nnp_desc``'s view (-10.5 ps of its own). The two
 slew pins are one net from a hold buffer to a scan input, which the repair on
