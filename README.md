@@ -37,7 +37,7 @@ from `--only` runs ([runs/index.rst](runs/index.rst)). RTL freeze is declared at
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and B0 (29 checks). Top A0: a whole run on the build of d28a4dc passed 22 checks and left slack (min period), IR and lvs open and electrical failed (two pins); its drc was killed by the machine's out-of-memory killer after 142 windows, with the top's B0 run beside it, so the run is not recorded. Top B0: every check but drc and the RTL-level ones, run with `--only`, passes but slack (min period) and those still open at A0 `nnp_desc`: no whole run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-sram-registers.rst), [top](runs/top-signoff.rst) |
+| sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and B0 (29 checks). Top A0: a whole run on the build of d28a4dc passed 22 checks and left slack (min period), IR and lvs open and electrical failed (two pins); its drc was killed by the machine's out-of-memory killer after 142 windows, with the top's B0 run beside it, so the run is not recorded. Top B0: of the checks run with `--only` (all but drc, mutants, bench, coverage and gatesim), frozen, electrical and the top's setup and hold pass, and slack (min period), IR, lvs and levels stay open as at A0 `nnp_desc`: no whole run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-sram-registers.rst), [top](runs/top-signoff.rst) |
 | core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.0 ps (A0), +36.4 ps in the B0 flow; top passes at every corner, min period at `nnp_desc`'s clock pin -7.9 ps at SS; `nnp_desc` -10.5 ps (62 of 92,316 ends) | sign-off |
 | hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +11.5 ps at A0, B0 passes; top passes at A0; `nnp_desc` +12.2 ps at A0, +4.0 ps in its B0 flow (functional and shift) | sign-off, flow |
 | max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | lane: no miss at A0 or B0; top: 2 pins at 158 ps on one scan-input net at A0; `nnp_desc`: 17 pins at A0 (worst 222.9 ps), none at B0 | sign-off |
