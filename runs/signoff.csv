@@ -1,5 +1,5 @@
 name,figure,value
-nnp_lane,bench_cycles_per_atom,200
+nnp_lane,bench_cycles_per_atom,198
 nnp_lane,bench_lane_columns,16
 nnp_lane,cell_area_um2,7459.17
 nnp_lane,core_area_um2,29551.4
@@ -8,7 +8,7 @@ nnp_lane,excepted_endpoints,0
 nnp_lane,exceptions,2
 nnp_lane,hold_slack_ns,0.011512
 nnp_lane,period_ns,0.678
-nnp_lane,power_mw,85.2537
+nnp_lane,power_mw,85.2643
 nnp_lane,setup_slack_ns,0.036973
 nnp_lane,synth_cells,40291
 nnp_lane,timed_endpoints,41814

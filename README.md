@@ -30,7 +30,10 @@ period (-7.9 ps) among its timing items. The tile is 596.5 by 412.0 um
 Figures come from the build of d28a4dc for `nnp_desc` and the top, and of
 f9846da for the lane, whose RTL and layout scripts are unchanged since but for
 the B0 ECO's reroute bound, which the lane does not reach. Lane figures come
-from its recorded whole sign-off runs; `nnp_desc`'s from `signoff run --only
+from its recorded whole sign-off runs: A0 again at fb5bcdd (SIGNOFF PASS, 28
+checks), B0 at f9846da, which the top's levels check counts as changed since,
+because the lane's bench runs the whole tile's RTL and `nnp_desc`'s files have
+changed (a B0 rerun was stopped at the session's end with 26 checks passed); `nnp_desc`'s from `signoff run --only
 slack,electrical,rtl,equiv` (A0) and `--only slack,electrical,frozen` (B0);
 the top's A0 figures from a whole run that ended in its drc, and its B0 figures
 from `--only` runs ([runs/index.rst](runs/index.rst)). RTL freeze is declared at abbae2c.
