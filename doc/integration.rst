@@ -116,10 +116,13 @@ Every view of a level comes from its repaired, routed database
 (``build/LEVEL/11_repair.odb``). ``make gds LEVEL=...`` streams its GDS and ``make
 abstract LEVEL=...`` writes its LEF and its Liberty views at SS, TT and FF, each
 corner in a session of its own. The routed repair writes the SPEF
-(``build/LEVEL/11_repair.spef``), ``make equivalence LEVEL=...`` writes the
-netlist (``build/equivalence/LEVEL.final.v``), and the SDC by mode are
+(``build/LEVEL/11_repair.spef``), and the SDC by mode are
 ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``. ``make eco``,
-``make eco-gds`` and ``make eco-abstract`` build the same from the B0 database
-(``12_b0``), with ``constraints/b0.sdc`` added to each mode. ``make signoff``
-builds all of them for every level. The figures in the README say which run they
+``make eco-gds`` and ``make eco-abstract`` build the database, SPEF
+(``12_b0.spef``), GDS, LEF and Liberty views of B0, with ``constraints/b0.sdc``
+added to each mode. ``make signoff`` builds all of these for every level, and no
+netlist. The A0 netlist (``build/equivalence/LEVEL.final.v``) is written by
+``make equivalence LEVEL=...``, which then checks it against the RTL, and the
+B0 netlist by ``make equivalence LEVEL=... EQUIVALENCE_STAGE=12_b0``, to the same
+file. The figures in the README say which run they
 come from and whether that run is signed off.

@@ -121,8 +121,8 @@ Framing rules:
 * ``CTRL.HOLD`` takes effect at an atom boundary. While it is 1, the tile still
   takes the record beats of an atom whose header it has taken, as the header's
   count gives them, and then holds ``atom_ready`` low until ``HOLD`` is cleared.
-  No header is taken after the response to the write that sets ``HOLD`` is
-  offered. A header that arrives while records are still expected is taken and
+  No header is taken at an atom boundary after the response to the write that
+  sets ``HOLD`` is offered. A header that arrives while records are still expected is taken and
   starts a new atom.
 * An atom whose records have been partly or wholly taken when the core reset is
   asserted is lost, and no output is produced for it.
