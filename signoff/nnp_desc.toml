@@ -62,13 +62,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
-
-# REGISTER NAMES
-# The RTL reader names one bit of the output stage's unpacked group register by its flat index
-# (c_value[78], element 3 bit 14 counted from element 0 at the top), where synthesis keeps
-# c_value[3][14], so the rtl check finds no pair for it. The final netlist is proved equal to the
-# synthesized one by the equiv check, and the 32 descriptor port registers behind that bit rest on
-# the random runs.
-[[retimed]]
-registers = ["u_output.c_value*"]
-reason = "the RTL reader and synthesis name one bit of the unpacked group register c_value differently"

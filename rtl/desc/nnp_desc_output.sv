@@ -58,7 +58,7 @@ module nnp_desc_output (
 
   logic        c_valid;
   logic [2:0]  c_group;
-  logic [15:0] c_value [8];
+  logic [127:0] c_value;
 
   logic [1023:0] word [4];
   logic          word_full;
@@ -192,7 +192,9 @@ module nnp_desc_output (
   // The converted group is registered before it crosses the die to the four lanes' word registers.
   always_ff @(posedge clk) begin
     c_group <= b_group;
-    c_value <= bf16;
+    for (int n = 0; n < 8; n++) begin
+      c_value[16*n +: 16] <= bf16[n];
+    end
   end
 
   // WORD REGISTERS
@@ -209,7 +211,7 @@ module nnp_desc_output (
       for (int g = 0; g < 8; g++) begin
         if (c_valid && (c_group == 3'(g)) && (lane == 2'(l))) begin
           for (int n = 0; n < 8; n++) begin
-            word[l][128*g + 16*n +: 16] <= c_value[n];
+            word[l][128*g + 16*n +: 16] <= c_value[16*n +: 16];
           end
         end
       end
