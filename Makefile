@@ -93,7 +93,7 @@ $(B)/9_groute.odb: $(B)/9_groute.odb.inputs
 $(B)/10_droute.odb.inputs: $(B)/9_groute.odb flow/detail_route.tcl $(wildcard flow/$(LEVEL)/route_regions.tcl) $(FLOW_COMMON)
 $(B)/10_droute.odb: $(B)/10_droute.odb.inputs
 	$(call layout,$(LEVEL),flow/detail_route.tcl,$(B)/detail_route.log)
-$(B)/11_repair.odb.inputs: $(B)/10_droute.odb flow/routed_repair.tcl flow/hold_ends.tcl constraints/$(LEVEL).shift.sdc $(FLOW_COMMON)
+$(B)/11_repair.odb.inputs: $(B)/10_droute.odb flow/routed_repair.tcl flow/hold_ends.tcl flow/slew_drivers.tcl flow/fill.tcl constraints/$(LEVEL).shift.sdc $(FLOW_COMMON)
 $(B)/11_repair.odb: $(B)/11_repair.odb.inputs
 	$(call layout,$(LEVEL),flow/routed_repair.tcl,$(B)/routed_repair.log)
 
@@ -104,7 +104,7 @@ $(B)/11_repair.odb: $(B)/11_repair.odb.inputs
 eco: $(B)/12_b0.odb
 eco-gds: $(B)/$(LEVEL).b0.gds
 eco-abstract: $(B)/$(LEVEL).b0.lef $(B)/$(LEVEL).b0.SS.lib $(B)/$(LEVEL).b0.TT.lib $(B)/$(LEVEL).b0.FF.lib
-$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl flow/hold_ends.tcl constraints/b0.sdc constraints/$(LEVEL).shift.sdc $(FLOW_COMMON)
+$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl flow/hold_ends.tcl flow/slew_drivers.tcl constraints/b0.sdc constraints/$(LEVEL).shift.sdc $(FLOW_COMMON)
 $(B)/12_b0.odb: $(B)/12_b0.odb.inputs
 	$(call layout,$(LEVEL),eco/b0.tcl,$(B)/eco_b0.log)
 $(B)/$(LEVEL).b0.gds.inputs: $(B)/12_b0.odb flow/gds_merge.py

@@ -1,5 +1,7 @@
 source flow/common.tcl
+source flow/fill.tcl
 source flow/hold_ends.tcl
+source flow/slew_drivers.tcl
 load_corners 10_droute 1
 set_thread_count $route_threads
 set block [ord::get_db_block]
@@ -260,7 +262,7 @@ proc mend_hold_ends {round ends} {
 }
 
 # Nets of every new or moved cell, and the nets named, lose their wires and are routed again.
-proc route_changes {round before nets} {
+proc route_changes {round before nets {reroute_all 1}} {
     global block build fill_cells max_layer min_layer
     set dirty [dict create]
     foreach net $nets {
@@ -284,7 +286,7 @@ proc route_changes {round before nets} {
     }
     # Where a round changes most of a level, the router mends its old wires more slowly than it routes
     # anew, so every signal net is then routed again from a new global route.
-    if {[info exists ::reroute_all_above] && [dict size $dirty] > $::reroute_all_above} {
+    if {$reroute_all && [info exists ::reroute_all_above] && [dict size $dirty] > $::reroute_all_above} {
         puts "round $round: nets changed: [dict size $dirty], every signal net routed again"
         global_route -end_incremental
         foreach net [$block getNets] {
@@ -373,11 +375,85 @@ if {$last_round > 1} {
     }
 }
 
+# SLEW
+# The rounds above route their changes again, and a net can come out longer than the repair saw it.
+# The driver of each net still over its limit takes the next size up, and one at its largest size
+# gets a buffer. Clock nets are left to the report, since a new size there moves the tree's skew.
+set slew_changed 0
+for {set round 11} {$round <= 12} {incr round} {
+    set drivers {}
+    foreach name [slew_drivers] {
+        set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        if {[[$block findNet [get_full_name [get_nets -of_objects $output]]] getSigType] eq "CLOCK"} continue
+        lappend drivers $name
+    }
+    puts "round $round: drivers of nets over the transition limit: [llength $drivers]"
+    if {[llength $drivers] == 0} break
+    set slew_changed 1
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    remove_fillers
+    global_route -start_incremental
+    set largest 0
+    set resized_insts {}
+    foreach name $drivers {
+        set cell [[[$block findInst $name] getMaster] getName]
+        set bigger [next_size $cell]
+        if {$bigger eq ""} {
+            incr largest
+            continue
+        }
+        puts "round $round: $name $cell -> $bigger"
+        replace_cell $name $bigger
+        lappend resized_insts [$block findInst $name]
+    }
+    # With a margin, repair_design also buffers nets that meet the limit, and on nnp_desc that took
+    # 16 ps of setup in one round, so it aims at the limit itself here.
+    if {$largest > 0} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 0
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    # Only new and resized cells move in legalization, and their nets are routed again from the
+    # wires that are left, so that the rest of the route keeps the timing it has.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $resized_insts} continue
+        if {![dict exists $before [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set resized {}
+    foreach name $drivers {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend resized $net
+            }
+        }
+    }
+    route_changes $round $before $resized 0
+    report_round $round
+}
+
+# A larger driver speeds up the short paths through it too, so an end that the slew rounds left under
+# the hold margin gets a delay cell at its own pin where its setup has room.
+if {$slew_changed && [worst_slack -min -corner FF] < $hold_margin} {
+    mend_hold_ends 13 [setup_room [hold_short_ends $hold_margin]]
+    report_round 13
+}
+
 # HOLD IN SCAN SHIFT
 # Shift hold is left the same margin as functional hold, so that B0's larger uncertainty finds the
 # same room in both modes.
 if {[file exists constraints/$level.shift.sdc]} {
-    for {set round 11} {$round <= 12} {incr round} {
+    for {set round 14} {$round <= 15} {incr round} {
         read_mode_constraints shift
         set shift_hold [worst_slack -min -corner FF]
         puts [format "round %d: shift hold %.1f ps" $round $shift_hold]
@@ -388,8 +464,10 @@ if {[file exists constraints/$level.shift.sdc]} {
     read_mode_constraints shift
     puts [format "shift hold %.1f ps" [worst_slack -min -corner FF]]
     read_mode_constraints func
-    report_round 12
+    report_round 15
 }
+
+fill_strips
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -31,10 +31,10 @@ set place_routability 1
 set place_density uniform
 
 # ROUTED REPAIR
-# The first repair on routed wires resized about 17,000 cells, and the router then took over 20 minutes
-# to mend the old wires where a new route takes five. Setup misses by far more than sizing can mend,
-# and after any second round the route stayed at 1,300 to 2,200 violations, so the repair ends after
-# its first round. The B0 ECO's first round resized cells on 3,830 nets, and the router then left
-# 2,306 markers after finish_route, so a level route follows above 1,000 changed nets, in the ECO too.
+# The first repair on routed wires resizes about 10,000 cells, and the router mends that many old
+# wires more slowly than it routes anew (over 20 minutes against five), so a level route follows above
+# 1,000 changed nets, in the B0 ECO too. One round leaves setup 5 to 70 ps short, depending on the
+# build. A second round, with the hold-buffer and buffer-chain trims after it, took the layout of
+# d28a4dc from -11.5 to -1.3 ps with no router marker, so both rounds run.
 set reroute_all_above 1000
-set routed_repair_rounds 1
+set routed_repair_rounds 2
