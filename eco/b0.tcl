@@ -67,9 +67,16 @@ foreach net [$block getNets] {
         set_dont_touch [get_nets [$net getName]]
     }
 }
+# The hold repair makes room for its cells by moving others, dont_touch or not (on nnp_desc it moved
+# a clock buffer by one site), so the frozen cells are also fixed in place until the end.
+set frozen_cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string match "clkbuf_*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend frozen_cells $inst
+        }
     }
 }
 
@@ -292,5 +299,8 @@ report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
 puts [format "setup against the A0 database: %.1f ps, then %.1f ps" $start_setup [worst_slack -max]]
 if {$share > 3.0} {
     error "the ECO changed $changed instances, more than 3% of [dict size $start]"
+}
+foreach inst $frozen_cells {
+    $inst setPlacementStatus PLACED
 }
 save_stage 12_b0
