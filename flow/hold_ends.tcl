@@ -9,6 +9,8 @@ proc hold_short_ends {target} {
             -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        # An output port (the top's multicast outputs) has no cell pin to take a delay cell.
+        if {[string first / [get_full_name $pin]] < 0} continue
         lappend ends [get_full_name $pin]
     }
     return $ends
