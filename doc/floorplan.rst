@@ -168,7 +168,14 @@ logic between them and the corner stacks, so every SRAM's pin edge faces open
 logic. A 3 um strip in front of each pin edge is kept at half density by global
 placement, and detailed placement leaves it to the pin wires. The strips and
 the keep-out in front of the atom and force band are cut where a tap column
-crosses them.
+crosses them. After the last route they get plain fillers, which carry only the
+rails, because an empty strip would cut its rows' n-well into pieces without a
+tap.
+
+Each gradient port register starts level with its pin, just inside the edge of
+its lane's span, and is held there through global placement. Left free, the
+east lanes' registers were drawn up to 60 um into the die by the force scatter,
+and the input paths behind them missed the 400 ps crossing budget.
 
 The descriptor word is built in the port register of the lane that receives it,
 eight BF16 values a cycle, so only the registered 128-bit group and its write
@@ -389,9 +396,9 @@ These pitches come from the top's voltage map (run record "Top grid from the
 voltage map"). Sign-off draws each partition's current at the middle of each of
 its M6 supply pins, so a lane's 123 mA reach the top's grid along one column.
 On the first grid, M7 at 10.8 um and M8 at 21.6 um, the worst drop was 4.77%,
-half of it on M7. On the present grid it is 1.65% on VDD and 2.01% on VSS, most
-of it along the partitions' M6 straps between the top's joins, with
-``nnp_desc`` counted at its SRAMs' power alone. The 2.5% a rail is shared as
+half of it on M7. On the present grid, with each lane at the 85.3 mW of its
+own sign-off run, it is 1.47% on VDD and 1.98% on VSS at the lanes' middle
+(layout of d28a4dc). The 2.5% a rail is shared as
 0.7% in a partition and 1.8% in the top.
 
 Scan

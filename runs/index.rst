@@ -497,3 +497,53 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 
      - write_first run and output timing check fail on d296e4e, pass after
+   * - :doc:`desc-register-names`
+     - 5901647
+     - ``nnp_desc``
+     - sign-off --only rtl, synthesized and routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no ``[[retimed]]`` entry; rtl passes, 4,252 of 143,810 points on random cycles
+   * - :doc:`desc-layout-b7dd87c`
+     - b7dd87c
+     - ``nnp_desc``
+     - routed repair, two rounds; sign-off --only slack,electrical,rtl,equiv
+     - -49.4 (sign-off)
+     - -35,040
+     - +12.5
+     - none short
+     - 0
+     - gradient port registers anchored; no slew pin; die 89,051 um2, 4.3% over its goal
+   * - :doc:`signoff-lane-pass`
+     - b7dd87c
+     - ``nnp_lane``
+     - whole sign-off, A0 and B0, recorded
+     - +37.0 (sign-off)
+     - 0
+     - +11.5 (A0)
+     - 
+     - 0
+     - SIGNOFF PASS at A0 (28 checks) and B0 (29 checks), the same figures as fb5bcdd
+   * - :doc:`top-ir`
+     - b7dd87c
+     - ``nnp_tile``, trial grid
+     - sign-off --only slack,electrical,power,ir,lvs
+     - -2.2 (sign-off)
+     - -4.1
+     - passes (A0)
+     - 
+     - 0
+     - M7 joins beside the lanes' middle: VSS 1.97%, VDD 1.61%; not kept
+   * - :doc:`top-signoff`
+     - dad4df8
+     - ``nnp_tile``
+     - routed repair and B0 ECO; sign-off --only slack,electrical(,frozen)
+     - +6.4 (sign-off)
+     - 0
+     - +10.4 (A0), +5.4 (B0)
+     - 
+     - 0
+     - on b7dd87c's partitions; only ``nnp_desc``'s min period open; lvs passes, wells closed

@@ -13,7 +13,7 @@ nnp_lane,setup_slack_ns,0.036973
 nnp_lane,synth_cells,40291
 nnp_lane,timed_endpoints,41814
 nnp_lane,wire_length_um,390407
-nnp_lane_b0,bench_cycles_per_atom,200
+nnp_lane_b0,bench_cycles_per_atom,198
 nnp_lane_b0,bench_lane_columns,16
 nnp_lane_b0,cell_area_um2,7459.26
 nnp_lane_b0,core_area_um2,29551.4
@@ -22,7 +22,7 @@ nnp_lane_b0,excepted_endpoints,0
 nnp_lane_b0,exceptions,2
 nnp_lane_b0,hold_slack_ns,0.00694
 nnp_lane_b0,period_ns,0.678
-nnp_lane_b0,power_mw,85.2541
+nnp_lane_b0,power_mw,85.2646
 nnp_lane_b0,setup_slack_ns,0.036973
 nnp_lane_b0,synth_cells,40291
 nnp_lane_b0,timed_endpoints,41814

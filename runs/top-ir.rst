@@ -77,3 +77,31 @@ The kept grid leaves the worst VSS drop at 2.01% (14 mV at ``u_lane1``, 100.59,
 partitions' M6 straps between the joins. The next steps are a join over each
 pin's middle that keeps the top's setup, and the run with ``nnp_desc``'s own
 power once it has a sign-off report.
+
+Joins at the lanes' middle (tried, not kept)
+--------------------------------------------
+
+The whole A0 run on the layout of d28a4dc still read VSS 1.98% at ``u_lane1``
+(13.9 mV) and VDD 1.47% (10.3 mV at ``u_lane3``), with each lane counted at its
+own 85.3 mW. The lanes' current enters at the middle of their M6 supply straps,
+at x = 80.622 um in the lane. Over the lanes the M7 straps of 0.9 um every 2.7
+um put a VDD join 0.07 um from that point and the two nearest VSS joins 1.32 and
+1.38 um from it. Taking the 6.7 mV that the first section found on M6 for VSS
+as the cost of that distance, joins closer to the middle for both rails were
+expected to bring VSS to about 11.4 mV (1.63%) and VDD to about the same.
+
+A trial grid laid M7 over the lanes at 0.544 um every 1.792 um, with its offset
+computed from the lane's width so that a VDD join stood 0.2 um from the middle
+and a VSS join 0.696 um from it (1.096 um on the other side); ``nnp_desc`` kept
+its 2.7 um grid. ``signoff run --only power,ir,lvs`` on the top built with it
+on b7dd87c's partitions reads::
+
+   OPEN  ir           1 of 2 items passed, 1218 s
+           fail drop/VSS: 1.9731 % (at most 1.8), 13.8 mV at u_lane3 (515.418, 306.112)
+
+and VDD 1.61% (11.3 mV at ``u_lane3``) in the run before it. VSS moved by 0.1
+mV and VDD grew by 1 mV, so the drop at the lanes' middle does not come from
+the distance to the nearest M7 join, and the estimate above was wrong. The
+trial grid is not kept. The next step is to read the VSS current map of this
+run along the lane's straps, where the first section's split by layer no longer
+holds.

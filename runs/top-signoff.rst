@@ -414,3 +414,38 @@ and shift hold +7.1 ps with B0's 10 ps in the flow. Its sign-off with ``--only``
 every check but drc and the RTL-level ones passes frozen, electrical, rtl and
 equiv, and leaves slack open on the min period alone (-7.5 ps at SS, from
 ``nnp_desc``'s B0 setup of -8.3 ps).
+
+On b7dd87c's partitions
+-----------------------
+
+The top was built again on ``nnp_desc``'s and the lane's layouts of b7dd87c,
+with the grid above (the trial grid of "Top grid from the voltage map" was not
+kept), and with the hold-end fix of dad4df8: the shift-hold round had taken the
+output port ``mcast_out_data[368]`` as an end for a delay cell and stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - B0
+   * - setup (sign-off, SS)
+     - +6.4 ps
+     - +6.6 ps
+   * - hold (sign-off, FF)
+     - +10.4 ps
+     - +5.4 ps
+   * - min period at ``nnp_desc``'s clock pin (SS)
+     - -49.6 ps
+     - -109.2 ps
+   * - electrical
+     - passes
+     - passes
+   * - frozen
+     -
+     - passes, 0.10% of instances changed
+
+The runs were ``--only slack,electrical`` (A0) and ``--only
+slack,electrical,frozen`` (B0). The top's lvs passes all its items on these
+partitions (run on the top of the trial grid), so the strips' fill has closed
+the wells. The top's IR, drc and the whole runs were not run on these builds.
