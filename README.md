@@ -40,9 +40,9 @@ declared at abbae2c.
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at every level, A0 and B0 | `nnp_lane`: SIGNOFF PASS at A0 (28 checks) and B0 (29 checks). Top A0, checks run with `--only`: electrical, power and lvs pass; slack open (`nnp_desc`'s min period only); IR open (VSS, on the layout of d28a4dc). Top B0: frozen and electrical pass; slack open (`nnp_desc`'s B0 min period only); no other check run. `nnp_desc`: rtl, equiv and electrical pass, slack open; no whole run | [lane A0](runs/signoff-lane-pass.rst), [lane B0](runs/eco-b0-lane.rst), [`nnp_desc`](runs/desc-layout-b7dd87c.rst), [top](runs/top-signoff.rst) |
 | core clock, setup (SS, 5% OCV, 20 ps) | 678 ps, WNS >= 0 | lane +37.0 ps (A0), +36.4 ps in the B0 flow; top +6.4 ps, min period at `nnp_desc`'s clock pin -49.6 ps; `nnp_desc` -49.4 ps (2,094 of 92,316 ends, TNS -35.0 ns) | sign-off |
-| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +11.5 ps at A0, B0 passes; top +10.4 ps at A0, +5.4 ps at B0; `nnp_desc` +12.5 ps at A0; `nnp_desc` +4.8 ps in its B0 flow, in both modes | sign-off, flow |
-| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | no pin over the limit at A0 at any level (lane, top and `nnp_desc` at sign-off); at B0 the lane and the top have none at sign-off, and `nnp_desc` 7 pins in its flow (sign-off not finished) | sign-off |
-| B0 change | at most 3% of instances, no loss of setup | lane 0.01%, setup unchanged; `nnp_desc` 0.13% (418 instances), setup -49.6 to -109.2 ps in the flow; top 0.10%, setup +8.2 ps before and after in the flow (+6.6 ps at B0 sign-off) | ECO log |
+| hold (FF) | 5 ps uncertainty at A0, 10 ps at B0 | lane +11.5 ps at A0, B0 passes; top +10.4 ps at A0, +5.4 ps at B0; `nnp_desc` +12.5 ps at A0; `nnp_desc` +4.8 ps at B0 | sign-off, flow |
+| max transition | 150 ps data at A0, 110 ps at B0, 90 ps clock | no pin over the limit at A0 at any level (lane, top and `nnp_desc` at sign-off); at B0 the lane and the top have none at sign-off, and `nnp_desc` 8 pins at SS (worst 188.5 ps), on the buffer chain its ECO added | sign-off |
+| B0 change | at most 3% of instances, no loss of setup | lane 0.01%, setup unchanged; `nnp_desc` 0.13% (418 instances), setup -49.4 ps at A0 and -108.9 ps at B0 at sign-off; top 0.10%, setup +8.2 ps before and after in the flow (+6.6 ps at B0 sign-off) | ECO log |
 | static IR drop | 2.5% a rail, shared as 0.7% a partition and 1.8% the top | lane 0.44% VDD; top VSS 1.98% against 1.8% at the lanes' middle on the layout of d28a4dc (VDD 1.47%); a trial grid on b7dd87c's layout read 1.97% and is not kept | sign-off, [top grid](runs/top-ir.rst) |
 | macro power | each 256x128 at 4 mW, 64x256 at 2.5 mW, others 1.5 mW | every 256x128 4.097 to 4.104 mW with its leakage, the register file 8.07 mW; no level adds any | `make targets-check` |
 | outlines | lane 29,500 to 31,000 um2, `nnp_desc` 81,200 to 85,400 um2, tile at most 246,000 um2 and 1.35 to 1.45:1 | 30,301 um2; `nnp_desc` 89,051 um2 (4.3% over, at its specified 60%); tile 245,608 um2, 1.447:1 | floorplan |
