@@ -120,7 +120,8 @@ corner in a session of its own. The routed repair writes the SPEF
 ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``. ``make eco``,
 ``make eco-gds`` and ``make eco-abstract`` build the database, SPEF
 (``12_b0.spef``), GDS, LEF and Liberty views of B0, with ``constraints/b0.sdc``
-added to each mode. ``make signoff`` builds all of these for every level, and no
+added to each mode. ``make signoff`` builds all of these for every level but the
+top's B0 LEF and Liberty views (``make eco-abstract LEVEL=nnp_tile``), and no
 netlist. The A0 netlist (``build/equivalence/LEVEL.final.v``) is written by
 ``make equivalence LEVEL=...``, which then checks it against the RTL, and the
 B0 netlist by ``make equivalence LEVEL=... EQUIVALENCE_STAGE=12_b0``, to the same
