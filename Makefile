@@ -104,7 +104,7 @@ $(B)/11_repair.odb: $(B)/11_repair.odb.inputs
 eco: $(B)/12_b0.odb
 eco-gds: $(B)/$(LEVEL).b0.gds
 eco-abstract: $(B)/$(LEVEL).b0.lef $(B)/$(LEVEL).b0.SS.lib $(B)/$(LEVEL).b0.TT.lib $(B)/$(LEVEL).b0.FF.lib
-$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl flow/hold_ends.tcl flow/slew_drivers.tcl constraints/b0.sdc constraints/$(LEVEL).shift.sdc $(FLOW_COMMON)
+$(B)/12_b0.odb.inputs: $(B)/11_repair.odb eco/b0.tcl eco/setup_kept.tcl flow/hold_ends.tcl flow/slew_drivers.tcl constraints/b0.sdc constraints/$(LEVEL).shift.sdc $(FLOW_COMMON)
 $(B)/12_b0.odb: $(B)/12_b0.odb.inputs
 	$(call layout,$(LEVEL),eco/b0.tcl,$(B)/eco_b0.log)
 $(B)/$(LEVEL).b0.gds.inputs: $(B)/12_b0.odb flow/gds_merge.py

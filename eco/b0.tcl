@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/hold_ends.tcl
 source flow/slew_drivers.tcl
+source eco/setup_kept.tcl
 # A top's B0 is timed with its partitions' B0 views where they have them.
 set macro_libs [lmap file $macro_libs {
     set b0 [regsub {\.SS\.lib$} $file .b0.SS.lib]
@@ -47,8 +48,12 @@ foreach inst [$block getInsts] {
 # A route that the router left with markers is extracted with its faults, and gets one round, since
 # each round routes the whole level's markers again.
 set faults [expr {[marker_count $build/11_repair.drc.rpt] > 0}]
-set rounds [expr {$faults ? 1 : 3}]
+set rounds [expr {$faults ? 1 : 4}]
 extract_routed $build/12_b0.start.spef $faults
+
+# Setup at each corner that the ECO times, which it must keep.
+set start_setup [setup_by_corner]
+
 # Sign-off checks slew on the scan enable's tree too, which the functional mode holds constant, so
 # each count and repair of slew sets it free.
 unset_case_analysis [get_ports scan_en]
@@ -88,7 +93,7 @@ foreach inst [$block getInsts] {
 # hold, and every instance that it reaches counts against the 3%. Rerouted nets can come out
 # longer, so a round follows while a miss is left.
 set b0_hold_margin 3
-set start_setup [worst_slack -max]
+set start_worst [worst_slack -max]
 
 proc eco_round {round} {
     global block build fill_cells hold_cells max_layer min_layer start b0_hold_margin trim_surplus_hold b0_upper_layers
@@ -118,11 +123,29 @@ proc eco_round {round} {
         replace_cell $name $bigger
     }
 
-    # A driver at its largest size, or a delay cell, gets a buffer from repair_design.
+    # A driver at its largest size, or a delay cell, gets a buffer from repair_design. A buffer that it
+    # puts on a path now slower than the level's worst at the start comes out again, since the ECO may
+    # not lose setup; the net keeps its slew miss, which the report lists.
     if {[llength $largest] > 0} {
         unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin 0
         set_case_analysis 0 [get_ports scan_en]
+        global start_worst
+        set costly {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name]} continue
+            foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+                set slack [get_property $pin slack_max]
+                if {[string is double -strict $slack] && $slack < $start_worst} {
+                    lappend costly $name
+                }
+            }
+        }
+        if {[llength $costly] > 0} {
+            puts "round $round: buffers of repair_design that cost setup, taken out: [llength $costly]"
+            remove_buffers {*}$costly
+        }
     }
 
     # A level with upper layers for them routes there each net that still misses behind a driver at its
@@ -296,9 +319,12 @@ report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner SS -group_path_count 3 -format end
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
-puts [format "setup against the A0 database: %.1f ps, then %.1f ps" $start_setup [worst_slack -max]]
+set lost [setup_lost $start_setup [setup_by_corner]]
 if {$share > 3.0} {
     error "the ECO changed $changed instances, more than 3% of [dict size $start]"
+}
+if {[llength $lost] > 0} {
+    error "the ECO lost setup against the A0 database at [join $lost {, }]"
 }
 foreach inst $frozen_cells {
     $inst setPlacementStatus PLACED

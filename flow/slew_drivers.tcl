@@ -26,17 +26,21 @@ proc slew_drivers {} {
     return [lsort -unique $drivers]
 }
 
+# The next stronger cell of the same kind and threshold voltage. The kit has two families of buffers,
+# plain (BUFx8) and with a larger output stage (BUFx12f): a cell steps within its own family, and from
+# the strongest of the second to the next plain size above it.
 proc next_size {cell} {
     global dont_use_cells
-    if {![regexp {^(.*)x(\d+)(p\d+)?(_ASAP7_75t_.*)$} $cell -> kind whole fraction suffix]} {
+    if {![regexp {^(.*?)x(\d+)(p\d+)?(f?)(_ASAP7_75t_.*)$} $cell -> kind whole fraction family suffix]} {
         return ""
     }
     set drive [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
-    set best ""
-    set best_drive 1e9
+    set best [dict create same "" other ""]
+    set best_drive [dict create same 1e9 other 1e9]
     foreach master [get_lib_cells -quiet */${kind}x*${suffix}] {
         set name [get_name $master]
-        if {![regexp {^.*x(\d+)(p\d+)?_ASAP7} $name -> other_whole other_fraction]} continue
+        if {![regexp {^(.*?)x(\d+)(p\d+)?(f?)_ASAP7} $name -> other_kind other_whole other_fraction other_family]} continue
+        if {$other_kind ne $kind} continue
         set other [expr {$other_whole + ($other_fraction eq "" ? 0 : "0.[string range $other_fraction 1 end]")}]
         set barred 0
         foreach pattern $dont_use_cells {
@@ -44,10 +48,14 @@ proc next_size {cell} {
                 set barred 1
             }
         }
-        if {!$barred && $other > $drive && $other < $best_drive} {
-            set best $name
-            set best_drive $other
+        set key [expr {$other_family eq $family ? "same" : "other"}]
+        if {!$barred && $other > $drive && $other < [dict get $best_drive $key]} {
+            dict set best $key $name
+            dict set best_drive $key $other
         }
     }
-    return $best
+    if {[dict get $best same] ne "" || $family eq ""} {
+        return [dict get $best same]
+    }
+    return [dict get $best other]
 }
