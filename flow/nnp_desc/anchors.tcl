@@ -28,38 +28,3 @@ foreach cell [get_cells {grad_data_q[*]*}] {
 }
 puts "gradient port registers anchored beside their pins: $slot"
 
-
-# SRAM READ REGISTERS
-# Each derivative SRAM's read register is held to a band just beyond the strip in front of the SRAM's
-# pins, since the read path is the SRAM's access and a bare wire. Left free, the registers were drawn
-# 140 to 220 um away by their loads, and that wire missed setup by 40 ps at TT and FF. The band takes
-# other cells too.
-set read_registers 0
-foreach sram [get_cells {u_deriv.g_bank[*].u_bank.u_ram.u_ram}] {
-    set sram_name [get_full_name $sram]
-    set bank [string range $sram_name 0 [expr {[string last .u_ram.u_ram $sram_name] - 1}]]
-    set members [get_cells "$bank.rdata_q\[*\]*"]
-    if {[llength $members] != 256} {
-        error "expected 256 read register bits in $bank, found [llength $members]"
-    }
-    set inst [sta::sta_to_db_inst $sram]
-    set box [$inst getBBox]
-    set gap [expr {round(($macro_halo + 0.5 + $pin_edge_room) * $dbu)}]
-    set depth [expr {round($read_register_depth * $dbu)}]
-    if {[$inst getOrient] eq "R0"} {
-        set x1 [expr {[$box xMin] - $gap}]
-        set x0 [expr {$x1 - $depth}]
-    } else {
-        set x0 [expr {[$box xMax] + $gap}]
-        set x1 [expr {$x0 + $depth}]
-    }
-    set region [odb::dbRegion_create $block "read_band_[regsub -all {[^0-9]} $bank {}]"]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
-    set group [odb::dbGroup_create $region [$region getName]]
-    foreach cell $members {
-        $group addInst [sta::sta_to_db_inst $cell]
-        incr read_registers
-    }
-}
-puts "SRAM read registers held beside their SRAMs: $read_registers"

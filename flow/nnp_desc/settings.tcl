@@ -12,7 +12,6 @@ set pair_gap 30.0                      ;# logic between the two pairs of a row
 set macro_gap 2.0                      ;# between two SRAMs back to back
 set corner_gap 20.0                    ;# logic between the two SRAMs of a corner row
 set pin_edge_room 3.0                  ;# blocked strip in front of each SRAM's pins
-set read_register_depth 6.0            ;# band for an SRAM's read register, beyond that strip
 set band_room 3.0                      ;# blocked margin above and below the atom and force band
 set band_depth 10.0                    ;# reach of that area from the west edge
 
