@@ -33,6 +33,11 @@ set_thread_count $threads
 set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
 
 read_sdc -read_dir /opt/signoff $sdc
+# A level may be synthesized against a larger setup uncertainty than it signs off with, as a margin
+# for its layout.
+if {[info exists env(SYNTH_SETUP_UNCERTAINTY)] && $env(SYNTH_SETUP_UNCERTAINTY) ne ""} {
+    set_clock_uncertainty -setup $env(SYNTH_SETUP_UNCERTAINTY) [all_clocks]
+}
 
 # BUILD
 synthesize -effort medium

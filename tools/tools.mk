@@ -2,7 +2,9 @@
 # $(call synthesize,LEVEL,SDC,LIBRARIES,BLACKBOXES,SOURCES)
 SYNTH_THREADS ?= 4
 SYNTH_LEAK_PRICE ?= 0.5
-synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+synth_leak_price = $(or $(SYNTH_LEAK_PRICE_$(1)),$(SYNTH_LEAK_PRICE))
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(call synth_leak_price,$(1)) \
+	SYNTH_SETUP_UNCERTAINTY=$(SYNTH_SETUP_UNCERTAINTY_$(1)) \
 	/usr/bin/time -f '%e s %M KB' -o build/$(1)/synth.time gatesyn tools/synth.tcl $(1) $(2) build/$(1) "$(3)" "$(4)" $(5) > build/$(1)/synth.log 2>&1
 
 # LAYOUT
@@ -26,7 +28,8 @@ picture = LEVEL=$(1) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_ini
 EQUIVALENCE_DIR ?= build/equivalence
 EQUIVALENCE_WALL ?= 1200
 equivalence = BUILD_DIR=$(EQUIVALENCE_DIR) THREADS=$(SYNTH_THREADS) TIME_LIMIT=$(EQUIVALENCE_WALL) RESETS="$(RESETS_$(1))" \
-	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_NETLIST=build/$(1)/synth.v \
+	SYNTH_LEAK_PRICE=$(call synth_leak_price,$(1)) SYNTH_SETUP_UNCERTAINTY=$(SYNTH_SETUP_UNCERTAINTY_$(1)) \
+	SYNTH_NETLIST=build/$(1)/synth.v \
 	tools/equivalence/run.sh $(1) $(2) $(3) "$(4)" "$(5)" $(6)
 equivalence_ci = BUILD_DIR=$(EQUIVALENCE_DIR) tools/equivalence/ci.sh $(1)
 
