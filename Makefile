@@ -57,7 +57,14 @@ picture: $(B)/7_dplace.png
 abstract: $(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib $(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib
 
 $(B)/synth.v.inputs: tools/synth.tcl constraints/$(LEVEL).func.sdc $(SOURCES_$(LEVEL))
-$(B)/synth.v.inputs: private STAMP_WORDS = $(LIBS_$(LEVEL)) $(BLACKBOXES_$(LEVEL)) $(SYNTH_LEAK_PRICE)
+# nnp_desc is synthesized 40 ps inside its clock, since the estimate at the clock itself missed by
+# 25 ps, with the arithmetic of the pair, triplet and scatter stages at the limit, and the layout then
+# adds its own loss. SLVT is priced lower there, so that the margin costs no area, and therefore no
+# width of the tile (estimate -1 ps for +0.14% of area, against +0 ps for +1.1% at the usual price).
+SYNTH_SETUP_UNCERTAINTY_nnp_desc = 60
+SYNTH_LEAK_PRICE_nnp_desc = 0.3
+$(B)/synth.v.inputs: private STAMP_WORDS = $(strip $(LIBS_$(LEVEL)) $(BLACKBOXES_$(LEVEL)) \
+	$(call synth_leak_price,$(LEVEL)) $(SYNTH_SETUP_UNCERTAINTY_$(LEVEL)))
 $(B)/synth.v: $(B)/synth.v.inputs
 	mkdir -p $(B)
 	$(call synthesize,$(LEVEL),constraints/$(LEVEL).func.sdc,$(LIBS_$(LEVEL)),$(BLACKBOXES_$(LEVEL)),$(SOURCES_$(LEVEL)))
