@@ -2,7 +2,6 @@ set level $::env(LEVEL)
 set build build/$level
 source flow/platform.tcl
 source flow/$level/settings.tcl
-source tools/layout.tcl
 
 # VIEWS
 proc read_libraries {} {
@@ -28,7 +27,6 @@ proc load_stage {stage} {
     global build level platform dont_use_cells
     read_libraries
     read_db $build/$stage.odb
-    repair_pricing
     read_sdc constraints/$level.func.sdc
     source $platform/setRC.tcl
     set_dont_use $dont_use_cells
@@ -49,7 +47,6 @@ proc load_corners {stage {tree_built 0}} {
         }
     }
     read_db $build/$stage.odb
-    repair_pricing
     set ::clock_tree_built $tree_built
     read_sdc constraints/$level.func.sdc
     if {$tree_built} {

@@ -30,12 +30,6 @@ set place_routability 1
 # over the whole core instead of being left where the wires do not need it.
 set place_density uniform
 
-# REPAIR
-# With area priced as usual, repair after the clock tree stopped 58 to 65 ps short with 45% of the
-# cells' area still free in the rows, and its first pass sized 14,907 cells down. The level has room,
-# so period is priced higher.
-set repair_area_per_period 20
-
 # ROUTED REPAIR
 # The first repair on routed wires resizes about 10,000 cells, and the router mends that many old
 # wires more slowly than it routes anew (over 20 minutes against five), so a level route follows above
