@@ -114,6 +114,15 @@ proc eco_round {round} {
             continue
         }
         set bigger [next_size $cell]
+        # Scan flops are barred from the repairs' own choices, but one that drives a net over the limit
+        # may take the next scan flop that the platform pairs with a plain flop.
+        set flops [dict values $::scan_twins]
+        if {$bigger eq "" && $cell in $flops && [regexp {^(.*)x(\d+)(_ASAP7_75t_.*)$} $cell -> kind drive suffix]} {
+            set next "${kind}x[expr {$drive + 1}]$suffix"
+            if {$next in $flops} {
+                set bigger $next
+            }
+        }
         if {$bigger eq ""} {
             puts "round $round: $name ($cell) has no stronger size"
             lappend largest $name
