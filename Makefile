@@ -33,7 +33,7 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 
 # STAGES
 B = build/$(LEVEL)
-FLOW_COMMON = flow/common.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
+FLOW_COMMON = flow/common.tcl tools/layout.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
 
 # Views and GDS come from the repaired, routed database of each level.
 VIEW_STAGE = 11_repair

@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set build build/$level
 source flow/platform.tcl
 source flow/$level/settings.tcl
+source tools/layout.tcl
 
 # VIEWS
 proc read_libraries {} {

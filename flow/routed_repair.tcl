@@ -342,10 +342,33 @@ proc report_round {round} {
     puts [format "round %d: setup %.1f ps, hold %.1f ps, slew and capacitance misses %d" $round $setup $hold $misses]
     return [expr {$misses == 0 && $setup >= 0 && $hold >= 0}]
 }
+# A level may take back a later round of repair that leaves setup at SS worse, since each such round
+# routes again and can draw worse than it repairs.
+proc repair_round_kept {round} {
+    if {![info exists ::keep_better_rounds] || !$::keep_better_rounds} {
+        repair_round $round
+        return
+    }
+    set before [worst_slack -max -corner SS]
+    trial_open
+    repair_round $round
+    set after [worst_slack -max -corner SS]
+    if {$after >= $before} {
+        trial_close 1
+    } else {
+        puts [format "round %d: setup %.1f ps, worse than %.1f ps before it, taken back" $round $after $before]
+        trial_close 0
+    }
+}
+
 # A level may stop after its first round.
 set last_round [expr {[info exists routed_repair_rounds] ? $routed_repair_rounds : 12}]
 for {set round 1} {$round <= 2} {incr round} {
-    repair_round $round
+    if {$round == 1} {
+        repair_round $round
+    } else {
+        repair_round_kept $round
+    }
     if {[report_round $round] || $round >= $last_round} break
 }
 if {$last_round > 1} {
@@ -365,7 +388,7 @@ if {$last_round > 1} {
     }
     # Nets routed again after the trims can come out longer, so a miss they leave gets one more repair.
     if {![report_round 7]} {
-        repair_round 7
+        repair_round_kept 7
         report_round 7
     }
 
