@@ -342,23 +342,23 @@ proc report_round {round} {
     puts [format "round %d: setup %.1f ps, hold %.1f ps, slew and capacitance misses %d" $round $setup $hold $misses]
     return [expr {$misses == 0 && $setup >= 0 && $hold >= 0}]
 }
-# A level may take back a later round of repair that leaves setup at SS worse, since each such round
-# routes again and can draw worse than it repairs.
-proc repair_round_kept {round} {
+# A level may take back a round after the first that leaves setup at SS worse, since each such round
+# routes again and can draw worse than it mends. A round taken back returns 0, which ends its loop.
+proc kept_if_no_worse {round command} {
     if {![info exists ::keep_better_rounds] || !$::keep_better_rounds} {
-        repair_round $round
-        return
+        return [uplevel 1 $command]
     }
     set before [worst_slack -max -corner SS]
     trial_open
-    repair_round $round
+    set result [uplevel 1 $command]
     set after [worst_slack -max -corner SS]
     if {$after >= $before} {
         trial_close 1
-    } else {
-        puts [format "round %d: setup %.1f ps, worse than %.1f ps before it, taken back" $round $after $before]
-        trial_close 0
+        return $result
     }
+    puts [format "round %d: setup %.1f ps, worse than %.1f ps before it, taken back" $round $after $before]
+    trial_close 0
+    return 0
 }
 
 # A level may stop after its first round.
@@ -367,28 +367,28 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$round == 1} {
         repair_round $round
     } else {
-        repair_round_kept $round
+        kept_if_no_worse $round [list repair_round $round]
     }
     if {[report_round $round] || $round >= $last_round} break
 }
 if {$last_round > 1} {
     if {$trim_surplus_hold} {
-        trim_surplus_hold 3
+        kept_if_no_worse 3 {trim_surplus_hold 3}
         report_round 3
     }
 
     # Rounds of hold buffer trimming follow while setup is still within its margin.
     for {set round 4} {$round <= 5} {incr round} {
-        if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_hold_buffers $round]} break
+        if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![kept_if_no_worse $round [list trim_hold_buffers $round]]} break
         report_round $round
     }
     for {set round 6} {$round <= 7} {incr round} {
-        if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![trim_chained_buffers $round]} break
+        if {[worst_slack -max -corner SS] >= $routed_setup_margin || ![kept_if_no_worse $round [list trim_chained_buffers $round]]} break
         report_round $round
     }
     # Nets routed again after the trims can come out longer, so a miss they leave gets one more repair.
     if {![report_round 7]} {
-        repair_round_kept 7
+        kept_if_no_worse 7 {repair_round 7}
         report_round 7
     }
 

@@ -38,6 +38,7 @@ set place_density uniform
 # d28a4dc from -11.5 to -1.3 ps with no router marker, so both rounds run.
 set reroute_all_above 1000
 set routed_repair_rounds 2
-# On the netlist of 3c1b385 the second round went from -55.9 to -60.4 ps and the last from -40.8 to
-# -51.8 ps, each routing the whole level again, so a later round that loses setup is taken back.
+# Each round after the first routes the whole level again, and on the netlist of 3c1b385 the same
+# round moved setup by 20 to 40 ps either way between two builds, so a round that loses setup is
+# taken back.
 set keep_better_rounds 1
