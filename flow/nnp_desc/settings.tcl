@@ -42,3 +42,10 @@ set routed_repair_rounds 2
 # round moved setup by 20 to 40 ps either way between two builds, so a round that loses setup is
 # taken back.
 set keep_better_rounds 1
+
+# CLOCK TREE
+# With the platform's BUFx4 to BUFx12 the tree of 44,000 sinks was 11 levels and 440 to 490 ps deep,
+# and 5% OCV on the branches that two neighbouring registers do not share cost the arithmetic paths
+# 35 to 47 ps. With the larger buffers as well the tree is 9 levels and 50 ps shallower.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
