@@ -42,6 +42,8 @@ set routed_repair_rounds 2
 # round moved setup by 20 to 40 ps either way between two builds, so a round that loses setup is
 # taken back.
 set keep_better_rounds 1
+# In the B0 ECO a net that still misses 110 ps behind a driver at its largest size goes to M5 and M6.
+set b0_upper_layers M5-M6
 
 # CLOCK TREE
 # With the platform's BUFx4 to BUFx12 the tree of 44,000 sinks was 11 levels and 440 to 490 ps deep,
