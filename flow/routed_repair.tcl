@@ -253,12 +253,30 @@ proc mend_hold_ends {round ends} {
             incr small
         }
     }
+    # A delay cell takes 40 to 90 ps at SS, more than the room asked for, so one that leaves its end's
+    # setup short of the margin comes out again (on the top it had taken force_ready's paths to -44 ps).
+    # The router appends a number to each name, so the cells are found as the drivers of the ends.
+    set costly {}
+    foreach end $ends {
+        set pin [get_pins [lindex $end 0]]
+        set setup [find_timing_paths -path_delay max -corner SS -to $pin]
+        if {$setup eq "" || [get_property $setup slack] >= $routed_setup_margin} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {[string match hold_end_${round}_* $cell]} {
+            lappend costly $cell
+        }
+    }
+    if {[llength $costly] > 0} {
+        puts "round $round: delay cells that left setup short, taken out: [llength $costly]"
+        remove_buffers {*}$costly
+    }
     if {$small > 0} {
         repair_timing -setup -setup_margin $routed_setup_margin
     }
     detailed_placement
     route_changes $round $before {}
-    return $count
+    return [expr {$count - [llength $costly]}]
 }
 
 # Nets of every new or moved cell, and the nets named, lose their wires and are routed again.
