@@ -12,7 +12,9 @@ First synthesis
 ---------------
 
 Each level was synthesized at 678 ps before its outline was drawn. The top
-counts only its own cells, with the partitions as black boxes.
+counts only its own cells, with the partitions as black boxes. ``nnp_desc`` is
+now synthesized with 60 ps of setup uncertainty in place of 20, and SLVT priced
+at 0.3 in place of 0.5, as a margin for its layout that costs 0.14% of area.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +420,10 @@ Clock trees
 
 Every level has one tree from its ``clk`` pin, built after placement from
 BUFx4 to BUFx12 cells with a BUFx12 root, its wires estimated on M5 and a
-transition of at most 60 ps at the registers. The SRAM and register file clock
+transition of at most 60 ps at the registers. ``nnp_desc`` also takes BUFx16f
+and BUFx24, with a BUFx24 root, because 5% OCV on the branches of its deeper
+tree that two neighbouring registers do not share cost its arithmetic paths
+35 to 47 ps. The SRAM and register file clock
 pins are set 40 ps ahead of the flops, which the builder realizes as skew. The
 AXI clock gate hangs on the same tree, so both domains share its trunk. The
 top's tree reaches the partitions' ``clk`` pins and balances its own registers
@@ -437,16 +442,16 @@ clock tree path arcs.
      - 52 ps
      - 29c8530
    * - ``nnp_desc``
-     - 423 to 465 ps
-     - 42 ps
-     - 09c7a1e
+     - 386 to 431 ps (9 levels)
+     - 45 ps
+     - 73eebd1
    * - ``nnp_tile``, own registers
      - spread over 36 ps
      - 406 ps with the partition pins
      - e4c88bd
 
 The top's tree reaches the partitions' ``clk`` pins early, by their insertion
-delay (the lanes' 200 to 290 ps and ``nnp_desc``'s 357 to 474 ps), so the
+delay (the lanes' 200 to 290 ps and ``nnp_desc``'s own), so the
 builder's own skew figure, which counts those pins, is large by design. The
 top's own registers lie within 36 ps of one another on the routed layout of the
 west strip change. The AXI clock gate is held at its enable's pin, and the

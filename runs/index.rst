@@ -547,3 +547,53 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 0
      - on b7dd87c's partitions; only ``nnp_desc``'s min period open; lvs passes, wells closed
+   * - :doc:`desc-setup-margin`
+     - e254333
+     - ``nnp_desc``, repair pricing
+     - routed repair
+     - -60.5 (flow)
+     -
+     - 
+     - 1,478 edges over
+     - 0
+     - SLVT 28.4%; pricing taken out
+   * - :doc:`desc-setup-margin`
+     - 4dd2d37
+     - ``nnp_desc``, read registers in a band
+     - routed repair, two rounds, stopped
+     - -172.1 (flow)
+     -
+     - 
+     - 2,008 edges over
+     - 
+     - 3,155 slew misses on routed wires; band taken out
+   * - :doc:`desc-setup-margin`
+     - 3c1b385
+     - ``nnp_desc``, synthesis margin
+     - routed repair, rounds kept
+     - -55.9 (flow)
+     -
+     - 
+     - 2,658 edges over
+     - 0
+     - placement -10.9 ps, -59.2 ps after the tree
+   * - :doc:`desc-setup-margin`
+     - 73eebd1
+     - ``nnp_desc``
+     - routed repair; sign-off --only slack,electrical,rtl,equiv
+     - -41.3 (sign-off)
+     - -24,870
+     - +12.3
+     - 2,620 edges over
+     - 0
+     - tree of 9 levels; die 89,198 um2; B0 ECO of cf52b4c -40.3 ps, 0.11%, 2 pins at 110 ps
+   * - :doc:`desc-setup-margin`
+     - 511b6f7
+     - ``nnp_tile``
+     - routed repair; sign-off --only slack,electrical; B0 ECO stopped
+     - +7.4 (sign-off)
+     - 0
+     - -7.3 (A0)
+     - 
+     - 0
+     - on the partitions of 73eebd1; hold open at force_ready; ECO setup +4.3 to -55.5 ps, stopped
