@@ -189,8 +189,8 @@ Setup is 1.0, 0.9 and 0.9 ps better than at A0 at SS, TT and FF, and hold is
 at SS and from -30.9 to -30.0 ps at FF, with no slew miss after its third
 round. Two pins stay at the limit at sign-off, by 0.1 ps and less. An ECO that aimed 5 ps inside the
 limit (105 ps, as the top's does) was tried on the same database and stopped:
-it met 285 nets over 105 ps, and its first two rounds read -76.6 and -76.5 ps,
-which its setup check would have refused.
+its first two rounds read -76.6 and -76.5 ps, which its setup check would have
+refused.
 
 What is still open
 ------------------
