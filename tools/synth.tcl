@@ -40,7 +40,9 @@ if {[info exists env(SYNTH_SETUP_UNCERTAINTY)] && $env(SYNTH_SETUP_UNCERTAINTY) 
 }
 
 # BUILD
-synthesize -effort medium
+# A level may ask for more effort than medium where its arithmetic has no margin at the clock.
+set effort [expr {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne "" ? $env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort
 report_results
 report_checks -path_count 5 > $outdir/synth_paths.rpt
 report_cell_usage > $outdir/synth_cells.rpt

@@ -3,8 +3,10 @@
 SYNTH_THREADS ?= 4
 SYNTH_LEAK_PRICE ?= 0.5
 synth_leak_price = $(or $(SYNTH_LEAK_PRICE_$(1)),$(SYNTH_LEAK_PRICE))
+SYNTH_EFFORT ?= medium
+synth_effort = $(or $(SYNTH_EFFORT_$(1)),$(SYNTH_EFFORT))
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(call synth_leak_price,$(1)) \
-	SYNTH_SETUP_UNCERTAINTY=$(SYNTH_SETUP_UNCERTAINTY_$(1)) \
+	SYNTH_SETUP_UNCERTAINTY=$(SYNTH_SETUP_UNCERTAINTY_$(1)) SYNTH_EFFORT=$(call synth_effort,$(1)) \
 	/usr/bin/time -f '%e s %M KB' -o build/$(1)/synth.time gatesyn tools/synth.tcl $(1) $(2) build/$(1) "$(3)" "$(4)" $(5) > build/$(1)/synth.log 2>&1
 
 # LAYOUT
@@ -29,6 +31,7 @@ EQUIVALENCE_DIR ?= build/equivalence
 EQUIVALENCE_WALL ?= 1200
 equivalence = BUILD_DIR=$(EQUIVALENCE_DIR) THREADS=$(SYNTH_THREADS) TIME_LIMIT=$(EQUIVALENCE_WALL) RESETS="$(RESETS_$(1))" \
 	SYNTH_LEAK_PRICE=$(call synth_leak_price,$(1)) SYNTH_SETUP_UNCERTAINTY=$(SYNTH_SETUP_UNCERTAINTY_$(1)) \
+	SYNTH_EFFORT=$(call synth_effort,$(1)) \
 	SYNTH_NETLIST=build/$(1)/synth.v \
 	tools/equivalence/run.sh $(1) $(2) $(3) "$(4)" "$(5)" $(6)
 equivalence_ci = BUILD_DIR=$(EQUIVALENCE_DIR) tools/equivalence/ci.sh $(1)
