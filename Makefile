@@ -63,8 +63,11 @@ $(B)/synth.v.inputs: tools/synth.tcl constraints/$(LEVEL).func.sdc $(SOURCES_$(L
 # width of the tile (estimate -1 ps for +0.14% of area, against +0 ps for +1.1% at the usual price).
 SYNTH_SETUP_UNCERTAINTY_nnp_desc = 60
 SYNTH_LEAK_PRICE_nnp_desc = 0.3
+# The longest synthesis effort takes nnp_desc's estimate from 41 to 27 ps short of the clock with that
+# margin, with 2.4% fewer cells, in a little over three minutes.
+SYNTH_EFFORT_nnp_desc = max
 $(B)/synth.v.inputs: private STAMP_WORDS = $(strip $(LIBS_$(LEVEL)) $(BLACKBOXES_$(LEVEL)) \
-	$(call synth_leak_price,$(LEVEL)) $(SYNTH_SETUP_UNCERTAINTY_$(LEVEL)))
+	$(call synth_leak_price,$(LEVEL)) $(SYNTH_SETUP_UNCERTAINTY_$(LEVEL)) $(SYNTH_EFFORT_$(LEVEL)))
 $(B)/synth.v: $(B)/synth.v.inputs
 	mkdir -p $(B)
 	$(call synthesize,$(LEVEL),constraints/$(LEVEL).func.sdc,$(LIBS_$(LEVEL)),$(BLACKBOXES_$(LEVEL)),$(SOURCES_$(LEVEL)))

@@ -29,7 +29,7 @@ report_clock_skew
 report_clock_latency
 
 # REPAIR
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired at the fast corner with the margin that the B0 step needs. The delay cells are

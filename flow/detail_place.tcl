@@ -6,7 +6,7 @@ load_stage 6_stitch
 # func, so its net is buffered only when asked by name.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $max_wire_length
 repair_timing -setup
 
 # THRESHOLD RECOVERY
@@ -33,7 +33,7 @@ puts "threshold recovery: $recovered cells back to LVT"
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 check_placement -verbose
 

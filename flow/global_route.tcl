@@ -17,7 +17,7 @@ global_route -congestion_report_file $build/9_groute.congestion.rpt -allow_conge
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -18,6 +18,10 @@ set band_depth 10.0                    ;# reach of that area from the west edge
 # ROUTING
 set min_layer M2
 set max_layer M6
+# The derivative SRAMs' read registers are drawn 150 to 260 um from their SRAM by the triplet stage and
+# the scatter, which read them. On 73eebd1's layout 2,743 of the 3,072 read wires had no repeater, and
+# the longest took 430 ps after the SRAM's access.
+set max_wire_length 150
 
 # SCAN
 set scan_chains 8
