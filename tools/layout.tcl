@@ -12,3 +12,9 @@ proc trial_close {keep} {
         end_trial -undo
     }
 }
+
+# EFFORT
+# The session's effort: high adds to setup repair and places again around new logic.
+proc layout_effort {effort} {
+    set_effort $effort
+}
