@@ -1,4 +1,5 @@
 source flow/common.tcl
+layout_effort $placement_effort
 load_corners 7_dplace
 
 set block [ord::get_db_block]

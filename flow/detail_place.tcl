@@ -1,4 +1,5 @@
 source flow/common.tcl
+layout_effort $placement_effort
 load_stage 6_stitch
 
 # REPAIR

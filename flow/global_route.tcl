@@ -1,4 +1,5 @@
 source flow/common.tcl
+layout_effort $placement_effort
 load_corners 8_cts 1
 
 # LAYERS

@@ -61,6 +61,7 @@ set hold_margin 12
 # Slew is repaired to within 25% of the 150 ps limit, which leaves few nets above the B0 limit of 110 ps.
 set slew_margin 25
 set max_wire_length 0                   ;# longest unbuffered wire before routing, um; 0 is no limit
+set placement_effort normal             ;# effort of the stages from placement to global route
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Hold buffers beyond the margin on the routed wires are taken out. The earlier stages pad hold on
 # estimated clock latencies, and a lane's port inputs kept four hold cells each that cost setup.

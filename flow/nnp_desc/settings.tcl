@@ -23,6 +23,11 @@ set max_layer M6
 # the longest took 430 ps after the SRAM's access.
 set max_wire_length 150
 
+# EFFORT
+# The setup repair's longer search and the placement again around new logic took the tree's stage from
+# -57.9 to -13.9 ps and global route from -78.0 to -44.9 ps, for four more minutes on the tree.
+set placement_effort high
+
 # SCAN
 set scan_chains 8
 set async_inputs {}
