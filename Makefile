@@ -126,7 +126,7 @@ $(B)/$(LEVEL).b0.gds: $(B)/$(LEVEL).b0.gds.inputs
 
 # B0 views of a partition, one corner a session as for A0, from the ECO's database.
 $(B)/$(LEVEL).b0.SS.lib.inputs: $(B)/12_b0.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
-$(B)/$(LEVEL).b0.lef $(B)/$(LEVEL).b0.SS.lib: $(B)/$(LEVEL).b0.SS.lib.inputs
+$(B)/$(LEVEL).b0.lef $(B)/$(LEVEL).b0.SS.lib &: $(B)/$(LEVEL).b0.SS.lib.inputs
 	ABSTRACT_STAGE=12_b0 CORNER=SS $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.b0.SS.log)
 $(B)/$(LEVEL).b0.TT.lib.inputs $(B)/$(LEVEL).b0.FF.lib.inputs: $(B)/12_b0.odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
 $(B)/$(LEVEL).b0.TT.lib $(B)/$(LEVEL).b0.FF.lib: $(B)/$(LEVEL).b0.%.lib: $(B)/$(LEVEL).b0.%.lib.inputs
@@ -158,9 +158,10 @@ $(B)/7_dplace.png: $(B)/7_dplace.png.inputs
 	$(call picture,$(LEVEL),7_dplace)
 
 # PARTITION VIEWS
-# One session for each corner, so a view never takes another corner's delays. The LEF comes with SS.
+# One session for each corner, so a view never takes another corner's delays. The LEF comes with SS,
+# from the same session, so the two are one grouped target.
 $(B)/$(LEVEL).SS.lib.inputs: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
-$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib: $(B)/$(LEVEL).SS.lib.inputs
+$(B)/$(LEVEL).lef $(B)/$(LEVEL).SS.lib &: $(B)/$(LEVEL).SS.lib.inputs
 	ABSTRACT_STAGE=$(VIEW_STAGE) CORNER=SS $(call layout,$(LEVEL),flow/abstract.tcl,$(B)/abstract.SS.log)
 $(B)/$(LEVEL).TT.lib.inputs $(B)/$(LEVEL).FF.lib.inputs: $(B)/$(VIEW_STAGE).odb flow/abstract.tcl constraints/$(LEVEL).func.sdc
 $(B)/$(LEVEL).TT.lib $(B)/$(LEVEL).FF.lib: $(B)/$(LEVEL).%.lib: $(B)/$(LEVEL).%.lib.inputs
