@@ -24,7 +24,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {nnp_lane nnp_desc}
-add_pdn_stripe -grid partitions -layer M7 -width 0.9 -spacing 0.352 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partitions -layers {M7 M8}
+# The first pair starts at least 0.5 um inside a block's west edge and the last ends 0.3 um inside its
+# east edge. pdngen keeps a strap that lies within the block and its halo, so at a fixed offset a pair
+# could hang over the edge, as one did on nnp_desc at 227.988 um. The channel's M6 straps then ran up
+# to it and closed in the block's M6 pins (131 router markers).
+set strap_width 0.9
+set strap_pair [expr {2 * $strap_width + 0.352}]
+set strap_pitch 2.7
+set west_room 0.5
+set east_room 0.3
+foreach cell {nnp_lane nnp_desc} {
+    set width [expr {[[[ord::get_db] findMaster $cell] getWidth] / double([$block getDbUnitsPerMicron])}]
+    set last [expr {$width - $east_room - $strap_pair + $strap_width / 2}]
+    set offset [expr {$last - $strap_pitch * floor(($last - $west_room - $strap_width / 2) / $strap_pitch)}]
+    define_pdn_grid -name $cell -voltage_domains CORE -macro -cells $cell
+    add_pdn_stripe -grid $cell -layer M7 -width $strap_width -spacing 0.352 -pitch $strap_pitch -offset $offset
+    add_pdn_connect -grid $cell -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $cell -layers {M7 M8}
+}
