@@ -48,3 +48,8 @@ set b0_repair_transition 105
 # rows for a buffer, between the repeater column and the junctions. It is routed again on M6 and M7,
 # where M6 has about 60% of M4's resistance.
 set b0_upper_layers M6-M7
+
+# EFFORT
+# On nnp_desc's views of 42c912d the top at normal effort read -6.2 ps of setup at sign-off on the
+# force_ready ends, whose hold window is narrow; at high effort it read +3.4 ps, with hold +11.0 ps.
+set placement_effort high
