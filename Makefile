@@ -103,7 +103,7 @@ $(B)/9_groute.odb: $(B)/9_groute.odb.inputs
 $(B)/10_droute.odb.inputs: $(B)/9_groute.odb flow/detail_route.tcl $(wildcard flow/$(LEVEL)/route_regions.tcl) $(FLOW_COMMON)
 $(B)/10_droute.odb: $(B)/10_droute.odb.inputs
 	$(call layout,$(LEVEL),flow/detail_route.tcl,$(B)/detail_route.log)
-$(B)/11_repair.odb.inputs: $(B)/10_droute.odb flow/routed_repair.tcl flow/hold_ends.tcl flow/slew_drivers.tcl flow/fill.tcl constraints/$(LEVEL).shift.sdc $(FLOW_COMMON)
+$(B)/11_repair.odb.inputs: $(B)/10_droute.odb flow/routed_repair.tcl flow/hold_ends.tcl flow/slew_drivers.tcl flow/fill.tcl constraints/$(LEVEL).shift.sdc constraints/b0.sdc $(FLOW_COMMON)
 $(B)/11_repair.odb: $(B)/11_repair.odb.inputs
 	$(call layout,$(LEVEL),flow/routed_repair.tcl,$(B)/routed_repair.log)
 

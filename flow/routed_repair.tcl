@@ -420,10 +420,20 @@ if {$last_round > 1} {
 # The rounds above route their changes again, and a net can come out longer than the repair saw it.
 # The driver of each net still over its limit takes the next size up, and one at its largest size
 # gets a buffer. Clock nets are left to the report, since a new size there moves the tree's skew.
+# A size is one step, and on nnp_desc a BUFx5 behind a detour was still short after two rounds.
+# A level may have the rounds aim at B0's limit, so that its B0 ECO finds few nets to mend.
+set aim_at_b0 [expr {[info exists routed_slew_at_b0] && $routed_slew_at_b0}]
 set slew_changed 0
-for {set round 11} {$round <= 12} {incr round} {
+for {set round 11} {$round <= 14} {incr round} {
     set drivers {}
-    foreach name [slew_drivers] {
+    if {$aim_at_b0} {
+        read_sdc constraints/b0.sdc
+    }
+    set over [slew_drivers]
+    if {$aim_at_b0} {
+        read_mode_constraints func
+    }
+    foreach name $over {
         set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
         if {[[$block findNet [get_full_name [get_nets -of_objects $output]]] getSigType] eq "CLOCK"} continue
         lappend drivers $name
@@ -486,15 +496,15 @@ for {set round 11} {$round <= 12} {incr round} {
 # A larger driver speeds up the short paths through it too, so an end that the slew rounds left under
 # the hold margin gets a delay cell at its own pin where its setup has room.
 if {$slew_changed && [worst_slack -min -corner FF] < $hold_margin} {
-    mend_hold_ends 13 [setup_room [hold_short_ends $hold_margin]]
-    report_round 13
+    mend_hold_ends 15 [setup_room [hold_short_ends $hold_margin]]
+    report_round 15
 }
 
 # HOLD IN SCAN SHIFT
 # Shift hold is left the same margin as functional hold, so that B0's larger uncertainty finds the
 # same room in both modes.
 if {[file exists constraints/$level.shift.sdc]} {
-    for {set round 14} {$round <= 15} {incr round} {
+    for {set round 16} {$round <= 17} {incr round} {
         read_mode_constraints shift
         set shift_hold [worst_slack -min -corner FF]
         puts [format "round %d: shift hold %.1f ps" $round $shift_hold]
@@ -505,7 +515,7 @@ if {[file exists constraints/$level.shift.sdc]} {
     read_mode_constraints shift
     puts [format "shift hold %.1f ps" [worst_slack -min -corner FF]]
     read_mode_constraints func
-    report_round 15
+    report_round 17
 }
 
 fill_strips

@@ -53,6 +53,9 @@ set routed_repair_rounds 2
 set keep_better_rounds 1
 # In the B0 ECO a net that still misses 110 ps behind a driver at its largest size goes to M5 and M6.
 set b0_upper_layers M5-M6
+# The last slew rounds of the routed repair aim at B0's 110 ps. At high effort 871 nets stood between
+# 110 and 150 ps, and the B0 ECO's repair of them cost up to 190 ps of setup.
+set routed_slew_at_b0 1
 
 # CLOCK TREE
 # With the platform's BUFx4 to BUFx12 the tree of 44,000 sinks was 11 levels and 440 to 490 ps deep,
