@@ -202,8 +202,8 @@ The tile's outline is the sum of its parts:
 * width: west strip 20 + lane + channel 12 + ``nnp_desc`` + channel 12 + lane,
 * height: south strip 12 + ``nnp_desc`` + north strip 12, rounded up to a row.
 
-With the lane at 161.244 by 187.920 um and ``nnp_desc`` at 230.040 um wide,
-the tile is 596.538 by 412.020 um (245,786 um2), or 1.448:1. The locked goals
+With the lane at 161.244 by 187.920 um and ``nnp_desc`` at 227.988 um wide,
+the tile is 594.486 by 412.020 um (244,938 um2), or 1.443:1. The locked goals
 are 1.35 to 1.45:1 and at most 246,000 um2.
 
 The west strip was first 12 um wide like the others. Every port but the
@@ -388,7 +388,10 @@ supply pins. The SRAMs' M4 rails are joined to the M5 straps that cross them.
 
 The top adds M5 and M6 straps in its strips and channels and M7 straps of
 0.544 um at a 10.8 um pitch there. Over the partitions M7 is 0.9 um at a 2.7 um
-pitch, and these straps join the partitions' M6 pins. M8 carries 2.0 um straps
+pitch, and these straps join the partitions' M6 pins. Each block's straps are
+placed from its own width, the first pair at least 0.5 um inside its west edge
+and the last 0.3 um inside its east edge, so that no strap hangs over an edge
+where the channel's M6 straps would run up to it across the block's M6 pins. M8 carries 2.0 um straps
 at a 7.2 um pitch and M9 2.0 um straps at a 21.6 um pitch, VDD and VSS 1.6 um
 apart, fed at the bump sites. Vias between M6 and M7 use a cut pitch of 0.078
 um and those between M8 and M9 0.114 um, because the grid generator's default
@@ -442,9 +445,9 @@ clock tree path arcs.
      - 52 ps
      - 29c8530
    * - ``nnp_desc``
-     - 386 to 431 ps (9 levels)
-     - 45 ps
-     - 73eebd1
+     - 394 to 440 ps (8 to 10 levels)
+     - 46 ps
+     - 42c912d
    * - ``nnp_tile``, own registers
      - spread over 36 ps
      - 406 ps with the partition pins
