@@ -34,6 +34,10 @@ BLACKBOXES_nnp_tile = nnp_desc nnp_lane
 # STAGES
 B = build/$(LEVEL)
 FLOW_COMMON = flow/common.tcl tools/layout.tcl flow/platform.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).func.sdc
+# Every stage of the top times the partitions by their slow and fast views, so each depends on them.
+ifeq ($(LEVEL),nnp_tile)
+FLOW_COMMON += $(foreach level,nnp_lane nnp_desc,$(foreach view,lef SS.lib FF.lib,build/$(level)/$(level).$(view)))
+endif
 
 # Views and GDS come from the repaired, routed database of each level.
 VIEW_STAGE = 11_repair
@@ -174,10 +178,9 @@ build/nnp_lane/outline.tcl: FORCE
 	$(MAKE) floorplan LEVEL=nnp_lane
 endif
 ifeq ($(LEVEL),nnp_tile)
-$(B)/1_floorplan.odb.inputs: build/nnp_lane/nnp_lane.SS.lib build/nnp_desc/nnp_desc.SS.lib
-build/nnp_lane/nnp_lane.lef build/nnp_lane/nnp_lane.SS.lib &: FORCE
+build/nnp_lane/nnp_lane.lef build/nnp_lane/nnp_lane.SS.lib build/nnp_lane/nnp_lane.FF.lib &: FORCE
 	$(MAKE) abstract LEVEL=nnp_lane
-build/nnp_desc/nnp_desc.lef build/nnp_desc/nnp_desc.SS.lib &: FORCE
+build/nnp_desc/nnp_desc.lef build/nnp_desc/nnp_desc.SS.lib build/nnp_desc/nnp_desc.FF.lib &: FORCE
 	$(MAKE) abstract LEVEL=nnp_desc
 $(B)/$(LEVEL).gds.inputs: $(GDS_CELLS_nnp_tile)
 build/nnp_lane/nnp_lane.gds: FORCE
