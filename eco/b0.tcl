@@ -197,8 +197,20 @@ proc eco_round {round} {
             incr count
         }
         puts "round $round: hold ends given a delay cell: $count"
+        # The setup repair that follows is kept only where setup at no corner ends worse. On the top it
+        # sized the force_ready tree for SS and took 1.6 ps at FF from another end.
         if {$count > 0} {
+            set before [setup_by_corner]
+            trial_open
             repair_timing -setup -setup_margin $::routed_setup_margin
+            set worse {}
+            dict for {corner slack} [setup_by_corner] {
+                if {$slack < [dict get $before $corner] - 0.05} {
+                    lappend worse $corner
+                }
+            }
+            trial_close [expr {[llength $worse] == 0}]
+            puts "round $round: setup repair after the delay cells [expr {[llength $worse] ? "taken back" : "kept"}]"
         }
     }
 
