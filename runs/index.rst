@@ -597,3 +597,63 @@ SS; hold, overflow and DRC come with routing and are not reached yet.
      - 
      - 0
      - on the partitions of 73eebd1; hold open at force_ready; ECO setup +4.3 to -55.5 ps, stopped
+   * - :doc:`desc-effort`
+     - ad9614c
+     - ``nnp_desc``, synthesis at the longest effort, long wires repeated
+     - routed repair, two rounds, stopped
+     - -41.8 (flow)
+     -
+     -
+     -
+     - 0
+     - 244,950 cells at synthesis; -57.9 ps after the tree
+   * - :doc:`desc-effort`
+     - 42c912d
+     - ``nnp_desc``, high layout effort up to global route
+     - routed repair; sign-off --only slack,electrical,rtl,equiv
+     - -1.2 (sign-off)
+     - -4.6
+     - +6.1
+     - 2,542 at global route
+     - 0
+     - 1 slew miss (160.6 ps); B0 ECO from 871 nets over 110 ps: -35.7 and -190.9 ps, stopped
+   * - :doc:`desc-effort`
+     - 0cfc955
+     - ``nnp_desc``, slew rounds at B0's limit
+     - routed repair; sign-off --only slack,electrical,rtl,equiv
+     - -1.3 (sign-off)
+     - -7.7
+     - +6.6
+     - 2,542 at global route
+     - 0
+     - TT and FF pass, electrical passes; die 88,423 um2; SLVT 21.6%; B0 ECO 0.13%: -1.2 ps, hold +4.6 ps, 5 pins over 110 ps (worst 132.0)
+   * - :doc:`desc-effort`
+     - c14c10d
+     - ``nnp_tile``, high layout effort, on 42c912d's partitions
+     - routed repair; sign-off --only slack,electrical
+     - +3.4 (sign-off)
+     - 0
+     - +11.0
+     -
+     - 0
+     - at normal effort -6.2 ps and +9.3 ps; 131 router markers before the blocks' straps were kept inside
+   * - :doc:`desc-effort`
+     - 5f6c3c4
+     - ``nnp_tile``, on 0cfc955's partitions
+     - routed repair; sign-off --only slack,electrical; B0 ECO stopped
+     - -1.3 (sign-off)
+     - -2.4
+     - +6.1
+     - 140 at global route
+     - 0
+     - min period at nnp_desc's pin -1.3 ps; tile SLVT 15.4%; first B0 ECO kept SS, lost 1.7 ps at FF, stopped
+   * - :doc:`desc-effort`
+     - 1d6f8c2
+     - ``nnp_tile``, B0 ECO on 0cfc955's partitions
+     - B0 ECO; sign-off --only slack,electrical,frozen
+     - +2.4 (sign-off)
+     - 0
+     - +4.3 (B0)
+     -
+     - 0
+     - 0.22% of instances; only nnp_desc_b0's min period open; tile hold buffers 2.85%
