@@ -166,7 +166,9 @@ The B0 ECO on that layout::
 
 The ECO loses no setup at any corner. Its own timing read the same four worst
 slew pins after its fourth and last round; the worst of them first showed
-after that round's route, and an ECO with more rounds was not tried.
+after that round's route. An ECO with six rounds in place of four was tried on
+the same database and is not kept: its fifth and sixth rounds left 2 misses
+in its own timing (setup -1.5 ps, hold +4.5 ps).
 
 The top
 -------
