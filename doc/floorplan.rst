@@ -203,7 +203,7 @@ The tile's outline is the sum of its parts:
 * height: south strip 12 + ``nnp_desc`` + north strip 12, rounded up to a row.
 
 With the lane at 161.244 by 187.920 um and ``nnp_desc`` at 227.988 um wide,
-the tile is 594.486 by 412.020 um (244,938 um2), or 1.443:1. The locked goals
+the tile is 594.486 by 412.020 um (244,940 um2), or 1.443:1. The locked goals
 are 1.35 to 1.45:1 and at most 246,000 um2.
 
 The west strip was first 12 um wide like the others. Every port but the
